@@ -338,6 +338,7 @@ Clocks, resets and test
      - 11
      - scan chain outputs
 
+``clk``, ``rst_n`` and the test ports are on the south edge, ``pclk`` and ``presetn`` on the north edge.
 Chains 0 to 7 run through the banks (two per bank, bank ``b`` on chains ``2b`` and ``2b+1``), chains 8 and 9 through the top's ``clk`` domain and chain 10 through the ``pclk`` domain.
 In functional operation ``test_mode`` and ``scan_en`` are low and the scan chains have no effect.
 
@@ -493,7 +494,7 @@ Where requests meet
    * - an operation that reaches a line while that line's waiting operations are being replayed
      - it waits behind them and is answered after them
    * - a fill and operations on other lines of its set
-     - the fill is installed before operations of its set that arrive after it wait at the bank's issue stage; replays continue
+     - while the fill waits to enter the bank pipeline, new operations of its set are held at the bank's issue stage, and replays continue, so the fill is installed within a bounded time under any traffic
    * - two fills to one set
      - they are installed one after the other, each choosing its victim after the previous one is written
    * - a fill whose set has no way free of waiting operations
@@ -542,11 +543,13 @@ Core reset
 ``m_axi_rready`` and ``m_axi_bready`` fall with them.
 
 ``chk_ready`` and ``ret_ready`` are driven from registers and fall at the second rising edge of ``clk`` after ``rst_n`` falls.
-A check or return accepted at the first or second edge is lost with the reset and gets no answer.
+A check or return accepted at the first or second edge is lost with the reset.
+Every check that has not been answered when the core logic enters reset gets no answer.
 The core logic is reset from the third edge on, so no port accepts a transfer while the logic behind it is in reset.
 Updates that were not written back to host memory are lost.
 
-After ``rst_n`` rises, the core leaves reset at the third rising edge of ``clk``, clears its tags and shows ``STATUS.READY``.
+After ``rst_n`` rises, the top's core logic leaves reset at the third rising edge of ``clk`` and the banks one edge later, because each bank registers its reset input.
+The banks then clear their tags, and ``STATUS.READY`` is set.
 ``CTRL.ENABLE`` is clear, so software must set it again.
 An APB access in the first ``pclk`` cycle after ``rst_n`` rises completes with PSLVERR, since the core is still in reset or clearing its tags.
 

@@ -14,8 +14,12 @@ module fakeregfile_128x64 (
   reg [63:0] mem [0:127];
 
   // A read of the word written on the same edge returns the old contents
+  // inverted, because the real macro gives no defined data there and no
+  // logic may use such a read.
   always @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in && wen_in && raddr_in == waddr_in) begin
+      rdata_out <= ~mem[raddr_in];
+    end else if (ren_in) begin
       rdata_out <= mem[raddr_in];
     end
   end
