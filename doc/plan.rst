@@ -1,10 +1,201 @@
 Design plan
 ===========
 
-.. The sections below on the bank link and the bank pipeline are the contract between ccu_top and ccu_bank.
+The credit cache keeps the end-to-end credit state of one 800G NIC port.
+It answers one credit check from the packet scheduler and applies one credit return from the receive parser in every cycle of the 1.2 ns core clock.
+Host memory holds a 64-bit record for each of the 2^24 destinations, and the block caches recently used records in four banks.
+We build it as one top, ``ccu_top``, around four copies of one hardened bank partition, ``ccu_bank`` (``u_bank0`` to ``u_bank3``), in ASAP7 without the SLVT implant.
+
+Everything seen at the ports and registers, including the order rules and the resets, is specified in the Interface specification (doc/interface.rst).
+This plan is the rest of the specification, for the people who build and sign off the block.
+
+Function
+--------
+
+A check is granted when the counter of its traffic class is at least its demand, and a granted check subtracts the demand.
+A return adds its credit and saturates at 0xFFFF.
+Operations on one destination take effect in acceptance order, a return first when a check and a return are accepted on the same edge.
+The outcome of every check is therefore that of a plain sequential table of records, which is also the testbench's reference model.
+
+The hash (Interface specification, Hash) splits a destination into a bank, a set and a tag.
+Each bank is 4-way set-associative with 128 sets, so the block holds 2,048 records.
+The hash is one XOR level and can be inverted, so a victim's destination is rebuilt from its bank, set and tag and never stored in the bank.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Placed in
+   * - check ingress, hash and steering, order counters
+     - top
+     - west strip
+   * - return ingress and held-return queue
+     - top
+     - south end of the west strip, under the ``ret_`` pins
+   * - answer merge and ``rsp_`` register
+     - top
+     - west strip, at the ``rsp_`` pins
+   * - message intake, miss request queue, write fence
+     - top
+     - east strip
+   * - victim writeback buffer
+     - top
+     - east strip
+   * - AXI master and fill routing
+     - top
+     - east strip, at the ``m_axi_`` pins
+   * - clean sequencer
+     - top
+     - east strip
+   * - registers and APB bridge
+     - top
+     - north end of the east strip, under the ``apb_`` pins
+   * - reset control (``ccu_reset_ctrl``)
+     - top
+     - next to the ``clk`` pin
+   * - input and fill buffers, pipeline B0 to B4
+     - bank
+     - logic area above the SRAM row
+   * - miss-status entries, replay, victim choice, pseudo-LRU and dirty flops
+     - bank
+     - logic area above the SRAM row
+   * - tag SRAM and four data SRAMs
+     - bank
+     - row along the south edge of the bank frame
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``ccu_sram_2p``, ``ccu_clock_gate``, ``ccu_sync`` and ``ccu_reset_sync``.
+Sizes shared by both levels are in rtl/ccu_params.vh.
+``MSHR_ENTRIES`` is 16, and any power of two from 8 to 32 is allowed.
+After the first synthesis we set it to bring ``ccu_bank`` nearest 22,000 cells.
+
+Memories
+--------
+
+Every SRAM is the kit's ``fakeregfile_128x64``, with 128 words of 64 bits, one read port and one write port, both clocked by ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Copies
+     - One word holds
+   * - tag
+     - one per bank
+     - ``{valid, tag[14:0]}`` of ways 0 to 3 of one set
+   * - data way 0 to 3
+     - four per bank
+     - the record of the line in that way of one set
+   * - miss request queue
+     - one, top
+     - one AXI read: bank, entry, line and its write-fence stamp
+   * - held-return queue
+     - one, top
+     - one held return: bank, line, class, credit and its order stamp
+   * - victim writeback buffer
+     - one, top
+     - half a victim: word 0 holds the destination in bits [23:0], word 1 the record
+
+That makes 4 x 5 + 3 = 23 SRAMs.
+A victim needs a 24-bit address and a 64-bit record, so it takes two words, and the writeback buffer holds 64 victims.
+The valid bits live in the tag SRAM, so after every core reset each bank writes its 128 sets invalid before it raises ``ready``.
+
+We plan with these figures of the macro:
+
+- Footprint 8.36 x 33.6 um (281 um2), with all 210 signal pins on M4 along one long edge (the west edge in R0) and power pins on M4.
+- Clock-to-output 218 ps, setup and hold 50 ps.
+- 4 mW for the IR drop analysis.
+
+Its Liberty has a typical corner only (0.7 V, 25 C).
+Sign-off derates it by 10% at every corner, and every figure that rests on it is an estimate: SRAM paths and their hold fixes, the bank's timing model, and the SRAMs' share of power.
+The macro gives no defined data on a read of the word written on the same edge.
+Our simulation model returns the inverted old word in that case, so logic that used such a read would fail in simulation.
+
+Top
+---
+
+Ingress and steering
+~~~~~~~~~~~~~~~~~~~~
+
+Checks and returns are registered at the ports.
+``chk_ready`` and ``ret_ready`` come from registers backed by a skid entry, so no path runs from a valid input to a ready output.
+The hash and the fan-out to the four banks take one stage, from the ingress register to the top's link register of the chosen bank.
+A bank link has a return lane and a check lane, so a check and a return to the same bank are both sent in the same cycle.
+
+The top holds the input-buffer credits of every bank.
+A check that cannot be sent stays in the ingress register, and ``chk_ready`` is low until it leaves.
+A return that cannot be sent is written to the held-return queue (128 entries), and ``ret_ready`` falls only when the queue is about to fill.
+
+Order rule
+~~~~~~~~~~
+
+The top keeps four counters per bank: returns accepted, returns issued, checks accepted and checks issued.
+At acceptance every check records its bank's returns-accepted count, counting a return accepted on the same edge as older.
+Every return records its bank's checks-accepted count, not counting a check accepted on the same edge.
+A check is sent only when its bank's returns-issued count has reached its record.
+It may leave in the same cycle as the last older return of its bank, because the bank writes the return lane first.
+A return is sent, from the port or from the held-return queue, only when its bank's checks-issued count has reached its record and no older return of its bank is still held.
+
+The rule holds for every operation from acceptance, not only for operations that wait for a credit.
+Every wait points at an older operation, so the rule cannot deadlock.
+Each counter wraps and is compared modulo its width, which must exceed the number of operations of its kind that can sit between acceptance and issue.
+For returns that is the held-return queue plus the ingress and skid registers, and for checks only the ingress and skid registers.
+
+Answer merge
+~~~~~~~~~~~~
+
+A bank drives its answer from the B4 register, and the top captures it either straight into the ``rsp_`` register or into that bank's answer buffer (8 entries).
+The merge picks round robin among the banks that have an answer.
+The bank takes an answer credit at B0 for every check and replayed check, so it never sends an answer that the buffer cannot hold, and ``rsp_`` needs no ready.
+
+On the hit path the answer credit has the longest loop.
+From a check entering B0 to its credit being usable again at B0 it takes at most eight cycles when the answer leaves at once, so eight answer credits let a bank issue a check every cycle.
+
+Misses, victims and the write fence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Victims and miss requests leave a bank as one stream of messages, at most one per cycle from B4, in pipeline order.
+The top takes each bank's messages from its message buffer strictly in that order.
+A victim is written to the writeback buffer, and a miss request to the miss request queue.
+
+The write fence keeps a read from passing the writeback of its own record:
+
+- The top counts victims as they enter the writeback buffer and counts write responses as they arrive.
+- Each miss request is stamped with the victim count when it enters the queue. By then every earlier victim of its bank is in the buffer, because the bank's stream is ordered.
+- A read is sent on AR only when the write responses have caught up with its stamp.
+
+The stamp counts victims of every bank, which is more than needed but keeps the fence to one counter pair.
+
+At most one read is outstanding per miss-status entry, so at most 4 x ``MSHR_ENTRIES`` requests (64) are in the queue or on the AXI port.
+The queue holds 128, so it cannot overflow even at 32 entries per bank, and the banks need no credit for it.
+Reads use ARID = {bank, entry}, and R data is routed by the bank bits of RID to that bank's fill lane under its fill credits.
+
+Each bank holds 16 victim credits, one for each of its slots in the writeback buffer, so the buffer cannot overflow either.
+The buffer's read port gives one victim every two cycles to the AXI write channels.
+That is above the victim rate that 64 outstanding reads allow with a read latency over 128 cycles (about 154 ns).
+
+Clean
+~~~~~
+
+A ``CMD`` write with ``CLEAN`` sends ``clean_start`` to all four banks, with ``clean_invalidate`` for clean and invalidate.
+Each bank walks 512 clean steps, one per way of each set, through B0 among the traffic.
+The walk visits every set for one way before it moves to the next way, so consecutive steps never wait for each other at B0.
+``STATUS.CLEAN_BUSY`` clears when every bank's ``clean_busy`` is low, the writeback buffer is empty and every write response has arrived.
+When every line is dirty the writeback buffer sets the pace, and a clean takes at least 4,096 cycles (2,048 victims at two cycles each).
+
+Registers and APB bridge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers sit in the ``clk`` domain.
+The bridge carries one APB access at a time to the ``clk`` half as a request and acknowledge handshake through two-flop synchronizers, with address and data held stable while the request is up.
 
 Bank link
 ---------
+
+The bank link and the bank pipeline below are the contract between ``ccu_top`` and ``ccu_bank``.
 
 Every signal between the top and a bank is driven from a register and captured in a register on the other side.
 Flow control is by credits, so no ready signal crosses the boundary.
@@ -22,7 +213,7 @@ A credit return is a one-cycle pulse that gives back one credit.
      - core clock
    * - ``rst_n``
      - 1
-     - synchronous reset from the top's core reset register, active low; the bank registers it once more
+     - synchronous reset from the top's core reset register, active low, which the bank registers once more
    * - ``op_ret_valid``
      - 1
      - return lane: a return is sent
@@ -95,7 +286,7 @@ A credit return is a one-cycle pulse that gives back one credit.
      - its scheduler tag, grant and error
    * - ``msg_valid``
      - 1
-     - a message to memory: a miss request or a victim
+     - a message to memory, either a miss request or a victim
    * - ``msg_victim``
      - 1
      - 1 for a victim (write back ``msg_data``), 0 for a miss request
@@ -110,7 +301,7 @@ A credit return is a one-cycle pulse that gives back one credit.
      - the victim's record
    * - ``hit_pulse``, ``miss_pulse``
      - 1, 1
-     - an operation hit at its first lookup; a miss request was sent
+     - a pulse for each operation that hit at its first lookup, and for each miss request sent
    * - ``ready``
      - 1
      - the bank has cleared its tags after reset
@@ -150,19 +341,19 @@ A credit return is a one-cycle pulse that gives back one credit.
      - 8 (``MSG_BUF_DEPTH``)
      - bank
      - at B0, by every new operation, fill and clean step
-     - by the bank itself at B4 when the step sends no message; ``msg_credit`` when the top takes the message out
+     - by the bank itself at B4 when the step sends no message, or ``msg_credit`` when the top takes the message out
    * - answer buffer
      - top, one per bank
      - 8 (``ANS_BUF_DEPTH``)
      - bank
      - at B0, by every check and replayed check
-     - by the bank itself at B4 when the check is not answered; ``ans_credit`` when the top sends the answer
+     - by the bank itself at B4 when the check is not answered, or ``ans_credit`` when the top sends the answer
    * - victim slots
      - top writeback buffer
      - 16 per bank (``VIC_CREDITS``)
      - bank
      - at B0, by every fill and clean step
-     - by the bank itself at B4 when no victim is sent; ``vic_credit`` when the top has read the victim out for the AXI write
+     - by the bank itself at B4 when no victim is sent, or ``vic_credit`` when the top has read the victim out for the AXI write
 
 The return lane and the check lane can both carry an operation in the same cycle, and the bank writes the return into its input buffer ahead of the check.
 The top sends an operation only while it holds a credit for it, counting both lanes.
@@ -180,18 +371,19 @@ Bank pipeline
    * - Stage
      - Work
    * - B0
-     - issue register; picks one of: a ready replay (oldest entry first), a fill or clean step, the head of the input buffer
+     - issue register, which takes a ready replay (oldest entry first), a fill or clean step, or the head of the input buffer
    * - B1
-     - reads the tag SRAM and the four data SRAMs at the set; compares the line with every miss-status entry
+     - reads the tag SRAM and the four data SRAMs at the set, and compares the line with every miss-status entry
    * - B2
-     - tag compare and hit way; park and miss decision; victim choice for fills; forward select for B3
+     - tag compare and hit way, park and miss decision, victim choice for fills, forward select for B3
    * - B3
      - update: picks the newest of three in-flight records of the same line, or the SRAM record, then subtracts or adds with saturation and decides the grant
    * - B4
-     - writes the data SRAM word, the tag for fills, dirty and pseudo-LRU flops; answers the top; sends the message
+     - writes the data SRAM word, the tag for fills and the dirty and pseudo-LRU flops, answers the top and sends the message
 
 A write at B4 lands on the edge that ends B4, and a read launched on that edge returns old data.
-An operation in B3 therefore has up to three older writes that its SRAM read does not contain: the one in B4 and two history registers holding the writes of the two previous cycles.
+An operation in B3 therefore has up to three older writes that its SRAM read does not contain.
+They are the one in B4 and two history registers holding the writes of the two previous cycles.
 B4 and both history registers hold the whole 64-bit record with its set and tag.
 The forward select is decided at B2 from registered set and tag compares, qualified by whether the older operation hit and wrote.
 Forwarding matches on the line alone, not on the class, so an SRAM word that was read on the edge of its own write is never used.
@@ -213,6 +405,344 @@ Rules:
   If no way qualifies, the fill waits at B0 and replays go ahead.
 - When a fill is installed, its line's entries become ready and replay oldest first through B0, ahead of fills and new operations.
   A replay drops out of the match when it issues and frees its entry at B4.
-- A fill with an error installs nothing and makes its line's entries ready with the error; their checks are answered with the error and their returns are dropped.
+- A fill with an error installs nothing and makes its line's entries ready with the error.
+  Their checks are answered with the error and their returns are dropped.
 - A clean step covers one way of one set, so it sends at most one victim.
   It writes the line back if dirty, clears the dirty bit, and with invalidate also clears the valid bit.
+
+Critical paths
+~~~~~~~~~~~~~~
+
+The B3 update is the block's critical loop.
+Because the forward select is settled at B2, B3 holds only a 4:1 record mux, one 16-bit add or subtract with saturation, the grant compare and the result mux, and its result feeds the history registers and the next operation's forward mux.
+It has to close at SS in 1.2 ns on LVT cells.
+
+The second path is the tag SRAM read into the way compare at B2.
+With the 10% derate the SRAM output arrives about 240 ps after the clock, which leaves about 0.9 ns after the 36 ps uncertainty for the compare, the hit way and the park decision.
+The park compare against the miss-status entries starts in B1 from registered lines, so it stays off this path.
+
+Hazards
+-------
+
+Each hazard that the pipeline has to resolve is listed with the rule above that closes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - Closed by
+   * - a record read at B1 on the edge of its own write at B4
+     - forwarding from B4 and the two history registers, matched on the line and carrying whole records
+   * - a later operation passing an earlier one on the same line
+     - parking on a waiting entry even on a tag hit
+   * - two misses to one line in consecutive cycles
+     - parking on an operation in B2 or B3 that missed or parked on the line
+   * - an operation arriving behind the last replay of its line
+     - a replay leaves the match when it issues, and a park on an installed line is ready at once
+   * - a miss with no free entry
+     - B0 keeps as many free entries as operations in B1 to B3
+   * - a fill or clean step reading its set before older writes land
+     - the fill and clean step entry rule, and the bar on operations behind a fill or clean step
+   * - steady traffic to one set starving a waiting fill
+     - new operations of the set are held while the fill waits at B0
+   * - a fill evicting a line that has waiting operations
+     - the victim choice skips those ways, and the fill waits while replays continue
+   * - a read passing the writeback of its own record
+     - the ordered message stream and the write fence
+   * - a check and a return passing each other in the top
+     - the per-bank order counters
+
+Latency and throughput
+----------------------
+
+A hit with no contention loads these registers, counting edges from the one that accepted the check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - ingress register
+   * - 1
+     - top link register of the bank, after the hash
+   * - 2
+     - bank input register
+   * - 3
+     - B0, with the input buffer empty
+   * - 4 to 7
+     - B1 to B4
+   * - 8
+     - ``rsp_`` register, after the merge
+
+The hit latency is therefore 8 cycles, and 2 of the 10 cycles that the scheduler's issue window allows are left for waiting in the input buffer and at the merge.
+The testbench measures the largest latency over the sustained workload (``hit_latency_max``).
+
+One check and one return per cycle are sustained for these reasons:
+
+- With destinations spread, each bank receives half an operation per cycle on average, and B0 takes one per cycle.
+- The two lanes let a bank take a check and a return in the same cycle, so a return to the same bank never costs a check slot.
+- The input buffer holds 8 operations, and its credit loop (link register, bank input register, buffer exit, ``op_credit`` back at the top) is about four cycles, so credits run out only under a burst to one bank.
+- A return that meets a full buffer goes to the held-return queue instead of stopping the parser.
+- With hits only, there are no replays, fills or clean steps to take B0 slots, and the answer credits cover their loop as shown above.
+
+Misses add the AXI read latency and a replay pass, and are not part of the sustained rate.
+
+Resets
+------
+
+The behaviour at the ports and the minimum reset lengths are specified in the Interface specification, section Resets.
+All reset handling of the top sits in ``ccu_reset_ctrl``, and ``test_mode`` bypasses every synchronizer in it so that the tester drives the resets directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Source
+     - Clears
+   * - ``core_rst_n``
+     - ``rst_n`` through a two-flop synchronizer, low from the second ``clk`` edge
+     - the top's ``clk`` logic from the third edge, and the banks' ``rst_n`` pins
+   * - ``axi_rst_n``
+     - ``rst_n`` through a reset synchronizer with asynchronous assertion
+     - gates ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready`` at once
+   * - ``apb_rst_n``
+     - ``presetn`` through a two-flop synchronizer on ``pclk``
+     - the ``pclk`` half of the register bridge
+   * - ``bridge_rst_n``
+     - ``core_rst_n`` and a copy of ``apb_rst_n`` synchronized to ``clk``
+     - the ``clk`` half of the register bridge
+   * - ``core_on_pclk``
+     - ``core_rst_n`` synchronized to ``pclk``
+     - the ``pclk`` half of the register bridge as well, so APB accesses get PSLVERR while the core is in reset
+
+The reset synchronizer behind ``axi_rst_n`` holds the only flops with an asynchronous reset.
+Every other flop resets synchronously, so the two-flop delay of ``core_rst_n`` gives the order that the Interface specification requires.
+``chk_ready`` and ``ret_ready`` are their registers gated with ``core_rst_n``, so they fall at the second edge after ``rst_n`` falls, one edge before the logic behind them resets.
+
+Each bank registers ``core_rst_n`` once more, so the banks enter and leave reset one edge after the top's core.
+That cycle does no harm, because the top's core is already in reset when the banks enter it and sends nothing to a bank before its ``ready`` rises.
+
+Either reset alone leaves the register bridge idle and consistent, because each half is cleared by its own reset and by a synchronized copy of the other.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``
+     - ``test_mode``
+   * - func
+     - 1.2 ns
+     - 10 ns, asynchronous to ``clk``
+     - 0
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+Each mode has its own SDC for each level.
+The planned timing exceptions are these, and each one carries its reason in the SDC:
+
+- Every path between ``clk`` and ``pclk`` gets ``set_max_delay`` of 1.2 ns without clock latency and no hold check. Each one ends in a two-flop synchronizer or in data that the bridge handshake holds stable for at least two cycles of the receiving clock.
+- Every path from ``rst_n`` and ``presetn`` gets the same bound and no hold or removal check, because both are asynchronous and their release is synchronized again inside. The bound also covers the path through the asynchronous clear of the AXI reset synchronizer to the gated AXI ports, so those ports fall within one core cycle.
+
+No multicycle path and no false path inside one clock is planned.
+
+Scan
+----
+
+Every flop is a scan flop except the asynchronous-reset flops of the AXI reset synchronizer, which have no scan twin in the kit and stay out of the chains.
+The clock gates are ICGs whose test enable is ``scan_en``.
+A chain stays inside one clock domain and never ends on the first stage of a synchronizer.
+The scan ports are declared in the RTL of both levels, and the top passes each bank's two chains straight to top ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Domain
+   * - 0 to 7
+     - ``ccu_bank``, bank ``b`` on chains ``2b`` and ``2b+1``
+     - ``clk``
+   * - 8 and 9
+     - ``ccu_top``
+     - ``clk``
+   * - 10
+     - ``ccu_top``
+     - ``pclk``
+
+Chains are balanced within each level by the scan step, and their lengths are taken from its report.
+
+Floorplan
+---------
+
+The partition sizes follow from the cell estimates and the SRAM areas at the specification's starting utilization.
+Utilization counts standard cells plus macros over the core area, from the synthesized netlist with scan flops, and at the top each partition counts as a macro of its full area.
+We take 0.12 um2 as the average placed cell, which is what a netlist gives when one cell in six is a scan flop of about 0.36 um2 and the rest are gates of about 0.07 um2.
+All sizes below are recomputed with the real cell area after the first synthesis.
+
+.. code-block:: text
+
+   A_sram = 8.36 * 33.6                                        = 281 um2
+
+   A_bank = (N_bank * a_cell + 5 * A_sram) / U_bank
+          = (22,000 * 0.12 + 5 * 281) / 0.53                    = 7,630 um2
+   bank   = sqrt(A_bank)                                        = 87 x 87 um
+
+   A_top  = (4 * 87^2 + N_top * a_cell + 3 * A_sram) / U_top
+          = (30,276 + 15,000 * 0.12 + 3 * 281) / 0.52           = 63,300 um2
+   top    = sqrt(1.5 * A_top) x sqrt(A_top / 1.5)               = 308 x 205 um
+
+   cluster = 2 * 87 + 12 (channel)                              = 186 um
+   strips  = 308 - 186                                          = 122 um (west 45, east 77)
+
+Bank
+~~~~
+
+``ccu_bank`` is a rectangle of about 87 x 87 um at 53%, routed on M1 to M5.
+In its own frame the five SRAMs sit in a row along the south edge, 33.6 um high.
+From west to east they are a data SRAM mirrored (MY) so that its pins face east, then two back-to-back pairs (R0 and MY), the first of them a data SRAM and the tag SRAM.
+Each of the two 10.8 um channels takes two facing pin edges, and the last pin edge faces the open logic area east of the row.
+The tag SRAM takes the middle place because its read into the way compare is the second critical path.
+The logic fills the area east of the row and between the row and the north edge.
+
+All signal pins and the clock pin are on the north edge.
+Operations, answers and their credits sit on the west part, messages, fills and their credits on the east part, and the clock, reset, test and status pins in the middle.
+With 16 entries the bank has 291 pins, so they fit the 87 um edge at a spacing of about 0.3 um, which is several tracks on the vertical layers.
+
+Top
+~~~
+
+``ccu_top`` is a 1.5:1 rectangle of about 308 x 205 um at 52%, with signals on M1 to M7 and power on M8 and M9.
+The four banks form a 2 x 2 cluster with 12 um channels.
+``u_bank0`` (south-west) and ``u_bank2`` (south-east) are R0, and ``u_bank1`` and ``u_bank3`` are MX, so every bank's pins and clock pin face the central horizontal channel.
+That channel and M6 over the banks carry the buses between the west strip and the east strip.
+
+The strips are wider than the top's own logic needs.
+The top's cells and three SRAMs fill about a tenth of the area outside the cluster, which leaves room for the repeaters on the buses to the far banks.
+The west strip (about 45 um) holds the check ingress, hash and steering, the answer merge and the return path with the held-return queue SRAM at its south end.
+The east strip (about 77 um) holds the miss request queue and writeback SRAMs facing the logic, the AXI master at the pins, fill routing, and the registers and APB bridge at its north end.
+About 9 um remain above and below the cluster for the top's own routing and the clock trunk.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``chk_``, ``rsp_``
+     - 71
+   * - south
+     - ``ret_``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 70
+   * - east
+     - ``m_axi_``
+     - 243
+   * - north
+     - ``apb_``, ``pclk``, ``presetn``
+     - 83
+
+Clock tree
+----------
+
+``clk`` enters the top on the south edge at the cluster's centre line.
+The top's tree runs up the vertical channel to the centre and splits along the horizontal channel to the four bank clock pins, which are equally far from the centre because of the mirrored placement.
+Separate branches feed the strips, balanced against the banks' internal latency.
+Clock buffers are LVT, because SLVT is not available.
+
+.. list-table:: Insertion delay budget at SS
+   :header-rows: 1
+
+   * - Segment
+     - Delay
+   * - port driver (``BUFx4_ASAP7_75t_R``)
+     - about 40 ps
+   * - ``clk`` port to a bank clock pin
+     - 200 ps
+   * - bank clock pin to a bank sink
+     - 280 ps
+   * - total with the 5% late derate, (40 + 480) x 1.05
+     - 546 ps
+   * - specification's cap
+     - 595 ps
+
+The top's own sinks are balanced to the same 480 ps, so the skew over every flop and SRAM of both levels stays within the specification's 100 ps.
+The remaining 49 ps is kept as margin for the far sinks behind the SRAM rows.
+The cap is checked as the timing tool reports it, with the port's driving cell and the derate, and measured flat over both levels by our own script.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - standard cell rails, both levels
+   * - M3 to M5
+     - bank straps, with the M5 straps over the SRAMs reaching their M4 pins and serving as the bank's supply pins
+   * - M6, M7
+     - top straps, with a VDD and a VSS M6 strap across the SRAM row of every bank
+   * - M8, M9
+     - top mesh, fed at the bump points on M9 (``power.sources`` of the top)
+
+The specification's IR drop limit of 2.5% per rail is shared out as 1.5% at the top and 1.0% inside a bank, because the drops of the two levels add.
+The bank's pins are whole M5 straps, so its own IR analysis is fed at the points where the top's M6 straps cross them (``power.sources`` of the bank).
+That way the M5 run from the crossing down to an SRAM is counted in the bank's share and not lost between the levels.
+
+Hold
+----
+
+The SRAM inputs need about 23 ps more hold at FF than the flops that drive them give, which takes about 1,500 delay buffers per bank.
+They are placed in the pin channels next to the SRAMs.
+The channels are held to half density, which leaves several times the area of the buffers (about 110 um2).
+The cell estimate for the bank leaves room for them.
+
+Verification
+------------
+
+The testbench checks the top against the sequential reference model and tests the banks where they stand (``dut.u_bank0`` to ``dut.u_bank3``).
+Its runs are selected with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - one check and one return every cycle for 4,000 cycles, all hits, each stream rotating over the banks with the two streams two banks apart, and prints ``FIGURE check_rate``, ``FIGURE return_rate`` and ``FIGURE hit_latency_max`` and gives the activity for power
+   * - ``spread``
+     - the same load with an independent random bank for each stream, so a check and a return meet in one bank in a quarter of the cycles, and fails below 0.99 operations per cycle on either port
+   * - ``random``
+     - random traffic over crowded sets with misses, evictions, random AXI latency and a clean in mid-traffic, then clean and invalidate, compared with the model and with memory
+   * - ``directed``
+     - the review cases one by one (hit then fill, two fills to one set, clean behind hits, stream on a cold line, back-to-back misses, clean with the write channel held, evictions from every bank, class collision, miss after eviction, fill among hits)
+   * - ``order``
+     - R1, C, R2 on one destination of a stalled bank, the answer time while returns stream into one bank, and random traffic leaning on one bank
+   * - ``axi_errors``
+     - read errors of each kind and a write error on a dirty victim, with error capture and counters
+   * - ``apb``
+     - reset values, access rules, hit and miss counters, ``CMD`` rules and disabling
+   * - ``saturate``
+     - counters driven to zero and to 0xFFFF, a return and a check on one counter in the same cycle
+   * - ``full``
+     - every read stalled at the address channel and then at the data channel, and the writeback buffer filled with the write channel held
+   * - ``reset_core``
+     - ``rst_n`` alone for its minimum length at five offsets inside a cycle in mid-traffic, with an APB access during the reset or in the first ``pclk`` cycle after it
+   * - ``reset_apb``
+     - ``presetn`` alone in traffic, in each cycle of a register write, and together with ``rst_n``
+   * - ``cases``
+     - the operation sequences listed in tests/cases/cases.lst, including every counterexample of the protocol models
+
+The protocol models (Murphi) and what they leave out are described in Protocol models (doc/models.rst), and ``make model`` runs them.
+Beyond the testbench, ``make signoff`` runs our own scripts for a scan shift simulation through every chain, a four-state simulation of the reset, and the flat clock insertion, skew and timing across both levels.

@@ -1,0 +1,128 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+NICE := nice -n 10
+PYTHON ?= python3
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+LEVELS := ccu_bank ccu_top
+
+.PHONY: all tech synth validate early vt-mix vt-mix-case ci ci-signoff signoff FORCE
+all: synth
+
+# CONTENT STAMPS
+# A stage depends on build/stamps/STAGE.sha256, which is rewritten only when
+# the checksum of the stage's inputs and settings changes. Dates do not
+# count, so a fresh checkout over a kept build folder redoes nothing.
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(SETTINGS_$*)'; sha256sum $(sort $(INPUTS_$*)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* changed"; fi
+
+FORCE:
+
+# TECHNOLOGY
+TECH_DIR := $(BUILD)/tech
+TECH_SETUP := $(TECH_DIR)/tech.tcl
+INPUTS_tech := flow/tech/setup.tcl \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_*_nldm_2*) \
+  $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds) \
+  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp \
+  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SETTINGS_tech := $(PLATFORM_DIR)
+
+tech: $(TECH_SETUP)
+
+$(TECH_SETUP): $(STAMPS)/tech.sha256
+	$(NICE) tclsh flow/tech/setup.tcl $(PLATFORM_DIR) $(TECH_DIR)
+
+# SYNTHESIS
+# RTL file lists come from each level's design description, without the
+# simulation models of the macros.
+design_files = $(filter %.v,$(filter-out rtl/macros/%,$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)))
+RTL_ccu_bank := $(or $(call design_files,ccu_bank),$(filter-out rtl/ccu_top%,$(wildcard rtl/*.v)))
+RTL_ccu_top := $(or $(call design_files,ccu_top),$(wildcard rtl/*.v))
+BLACKBOXES_ccu_bank :=
+BLACKBOXES_ccu_top := ccu_bank
+SYNTH_DELAY_PS ?= 1000
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+define synth_level
+INPUTS_synth_$(1) := flow/synth/synth.tcl flow/synth/timing.tcl constraints/$(1)_func.sdc \
+  $(TECH_SETUP) $(STAMPS)/tech.sha256 $$(RTL_$(1)) $(wildcard rtl/*.vh)
+SETTINGS_synth_$(1) := $(1) $$(RTL_$(1)) bb=$$(BLACKBOXES_$(1)) delay=$(SYNTH_DELAY_PS)
+
+$(STAMPS)/synth_$(1).sha256: $(TECH_SETUP)
+
+$(BUILD)/$(1)/synth.v: $(STAMPS)/synth_$(1).sha256
+	@mkdir -p $$(@D)
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES="$$(RTL_$(1))" SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
+	  SYNTH_DELAY_PS=$(SYNTH_DELAY_PS) SYNTH_THREADS=$(THREADS) TECH_SETUP=$(TECH_SETUP) \
+	  $(NICE) yosys -q -l $$(@D)/synth.log -c flow/synth/synth.tcl > /dev/null
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_BLOCK_LIBS= TECH_SETUP=$(TECH_SETUP) \
+	  $(NICE) sta -no_splash -exit flow/synth/timing.tcl > $$(@D)/synth_timing.log 2>&1
+	@grep -E " cells$$$$|Chip area" $$(@D)/synth_cells.txt
+	@grep -E "^wns|^tns" $$(@D)/synth_timing.txt
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+.PHONY: synth-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+# VT MIX
+# Each level is read from its latest database, else its netlist.
+VT_MIX_INPUT_ccu_bank ?= $(BUILD)/ccu_bank/synth.v
+VT_MIX_INPUT_ccu_top ?= $(BUILD)/ccu_top/synth.v
+
+vt-mix: $(foreach level,$(LEVELS),$(VT_MIX_INPUT_$(level)))
+	$(PYTHON) scripts/vt_mix.py --report $(BUILD)/vt_mix.rpt $(foreach level,$(LEVELS),$(level)=$(VT_MIX_INPUT_$(level)))
+
+# The bad netlist must be refused, or the check is not working.
+vt-mix-case:
+	@if $(PYTHON) scripts/vt_mix.py bad=tests/cases/vt_mix_slvt.v; then echo "vt_mix passed a netlist with SLVT cells"; exit 1; fi
+
+# SIGN-OFF
+# The early runs read each level's synthesized netlist unless the flow
+# names a placed database in EARLY_INPUT_<level>.
+EARLY_INPUT_ccu_bank ?= $(BUILD)/ccu_bank/synth.v
+EARLY_INPUT_ccu_top ?= $(BUILD)/ccu_top/synth.v
+
+validate:
+	@for level in $(LEVELS); do signoff validate signoff/$$level.toml; done
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+ci-signoff:
+	@for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench; done
+
+define signoff_level
+early-$(1): $$(EARLY_INPUT_$(1))
+	signoff run signoff/$(1).toml --early $$(EARLY_INPUT_$(1))
+
+signoff-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
+	signoff run signoff/$(1).toml
+
+.PHONY: early-$(1) signoff-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+# The top's run reads the bank's own run, so the bank goes first.
+signoff-ccu_top: signoff-ccu_bank
+signoff: signoff-ccu_top
+
+# CI
+ci: vt-mix-case early vt-mix ci-signoff
+
+# PLACE AND ROUTE, PROTOCOL MODELS
+-include flow/pnr.mk
+-include model/model.mk

@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan.
+They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults they could show with a failing case.
+Every finding below was fixed in the plan before the RTL was written.
+
+Cases S-1 to S-5 were found later, on the specification, and their fixes are part of it.
+The architecture changes since the plan are listed last with their reasons.
+
+The cover column names the testbench run (``+test=NAME``) or the sign-off step that exercises each case.
+Results are kept with the runs and in the README, not here.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - DR-1
+     - A check and a return to the same bank in one cycle (one cycle in four with spread destinations) share one link, so the check slot is lost and the check rate falls to about 0.75.
+     - serious
+     - Each bank link has a return lane and a check lane into an 8-entry input buffer, drained one per cycle at B0. The held-return queue takes only the returns that cannot be sent at once.
+     - ``workload`` (``check_rate`` and ``return_rate``), ``spread``
+   * - DR-2
+     - A fill follows a hit on way 2 of its set by one cycle, reads the set before the hit's write lands and evicts way 2, so the update is lost or written back stale.
+     - serious
+     - A fill or clean step enters B1 only when nothing of its set is in B1 to B4, and no operation enters B1 behind it until the cycle after its write.
+     - ``directed`` (hit then fill, two fills to one set, clean behind hits), pipeline model
+   * - DR-3
+     - With bank 0 out of credit, return R1 (+10) is held, check C (demand 50) waits and return R2 (+100) is held, and C waits for both returns and is granted where the model denies it.
+     - serious
+     - Per-bank counters of accepted and issued checks and returns order every check against the returns of its bank from acceptance (see S-3).
+     - ``order``
+   * - DR-4
+     - A check on line A reaches B1 just after the last replay of A issues, matches that still valid entry and parks with no fill to come, so it is never answered.
+     - serious
+     - A replay drops out of the match when it issues, and an operation that parks on an installed line is ready at once. The bank replays ready entries until none is left.
+     - ``directed`` (stream on a cold line), message model deadlock check
+   * - DR-5
+     - Two checks to one cold line in consecutive cycles both miss, because the second compares before the first has its entry, so two reads and two fills follow.
+     - serious
+     - An operation also compares its line with the operations in B2 and B3 and parks on one that missed or parked.
+     - ``directed`` (back-to-back misses, 2 to 4 operations and exactly one read), pipeline model
+   * - DR-6
+     - ``rst_n`` falls just after an edge while ``chk_valid``, ``chk_ready`` and ``m_axi_arvalid`` are high, so the next edge completes a handshake that the reset throws away and ARVALID is high during ARESETn.
+     - serious
+     - Revised by S-5. ``chk_ready`` and ``ret_ready`` fall from registers at the second edge after ``rst_n`` falls and the core resets one edge later. The AXI valids are gated asynchronously by the core reset synchronizer, with a written ``set_max_delay``.
+     - ``reset_core``
+   * - DR-7
+     - A clean step of a set with four dirty ways holds one victim credit while the writeback buffer has room for one victim, so three victims are lost.
+     - serious
+     - A clean step covers one way of one set and takes one victim credit like a fill, because a bank sends at most one message per cycle.
+     - ``directed`` (clean with the write channel held), ``full``
+   * - DR-8
+     - A victim needs a 24-bit address and a 64-bit record (88 bits), which do not fit one 64-bit SRAM word.
+     - serious
+     - Two words per victim (address, then record), so the writeback buffer holds 64 victims, with 16 victim credits per bank.
+     - ``directed`` (evictions from every bank, each write checked against the model)
+   * - DR-9
+     - With 250 ps to a bank pin and 300 ps inside, the port driver (40 ps) and the 5% late derate give (40 + 550) x 1.05 = 620 ps against the 595 ps cap.
+     - serious
+     - 200 ps to a bank pin and 280 ps inside a bank at SS before derate, 546 ps with driver and derate.
+     - flat insertion and skew script in ``make signoff``
+   * - DR-10
+     - The bank's supply pins are whole M5 straps, so the M5 run from the top's crossing down to an SRAM (about 1.9% with example strap sizes) is counted at neither level, and both levels can pass while the real drop is about 4%.
+     - serious
+     - The bank's IR analysis is fed where the top's M6 straps cross its M5 straps, and the top places a VDD and a VSS M6 strap over the SRAM row of every bank.
+     - IR drop in the sign-off of both levels, with the per-rail sum in the README
+   * - DR-11
+     - The SRAM inputs need about 23 ps more hold at FF, about 1,500 delay buffers per bank placed next to the SRAM pins.
+     - minor
+     - The pin channels between the SRAMs are sized for the buffers, and the bank's cell estimate allows for them.
+     - hold at FF in the bank's sign-off, placement density around the SRAM pins
+
+Later cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - S-1
+     - An operation reads its record at B1 on the edge on which an older operation writes the same word at B4, and the macro gives no defined data for that read.
+     - serious
+     - Forwarding at B3 matches on the line alone and carries whole 64-bit records from B4 and two history registers, so a word read on the edge of its own write is never used.
+     - ``directed`` (class collision), with the SRAM simulation model returning inverted data on such a read
+   * - S-2
+     - A victim still waiting to enter the writeback buffer is not counted when a later miss on the same record is stamped, so the read can pass the writeback.
+     - serious
+     - Victims and miss requests leave a bank as one ordered message stream, so a miss is stamped only after every earlier victim of its bank has entered the buffer.
+     - ``directed`` (miss after eviction)
+   * - S-3
+     - A check that found credit at once is sent ahead of older held returns of its bank, or a return passes it, because only waiting checks were ordered.
+     - serious
+     - The per-bank accepted and issued counters order every check and return from acceptance.
+     - ``order``
+   * - S-4
+     - Steady traffic to one set keeps that set in B1 to B4 every cycle, so a fill waiting at B0 never enters and its waiting operations are never answered.
+     - serious
+     - While a fill or clean step waits at B0, new operations of its set do not enter B1, and replays continue.
+     - ``directed`` (fill among hits)
+   * - S-5
+     - The asynchronous gate on ``chk_ready`` and ``ret_ready`` can drop them inside the scheduler's and the parser's setup window, so the two sides disagree on a handshake.
+     - serious
+     - ``chk_ready`` and ``ret_ready`` fall from registers at the second ``clk`` edge after ``rst_n`` falls, and the core logic resets one edge later. The AXI valids are still gated asynchronously.
+     - ``reset_core``
+
+Architecture changes since the plan
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Change
+     - Reason
+     - Covered by
+   * - A clean step covers one way of one set and takes one victim credit, where the plan had one step per set taking four.
+     - A bank sends at most one message per cycle from B4, so a step can send only one victim.
+     - ``directed`` (clean behind hits, clean with the write channel held), ``full``
+   * - The hit latency is 8 cycles rather than 7.
+     - Both sides of the bank link are registered, so no ready or combinational path crosses the partition boundary. Two of the 10 cycles remain for contention.
+     - ``workload`` (``hit_latency_max``)
+   * - The bank registers its reset input once more.
+     - The reset from the top to the four banks is a long net with a large fan-out in each bank, and registering it at the bank keeps the link rule that every signal is registered on both sides.
+     - ``reset_core``

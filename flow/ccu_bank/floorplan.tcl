@@ -1,0 +1,65 @@
+# SRAM ROW
+# The five SRAMs sit on the south edge, west to east: one SRAM mirrored so that
+# its pins face east, then two back-to-back pairs (R0 and MY). The first two
+# channels each take two facing pin edges, and the last pins face the open
+# logic area east of the row. The tag SRAM takes the middle place, because its
+# read feeds the way compare, the second tightest path after the update loop.
+set sram_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend sram_names [$inst getName]
+  }
+}
+set tag_name [lsearch -inline -all -regexp $sram_names {tag}]
+set data_names [lsort -dictionary [lsearch -inline -all -not -regexp $sram_names {tag}]]
+if {[llength $tag_name] != 1 || [llength $data_names] != 4} {
+  utl::error FLW 10 "expected one tag and four data SRAMs, found: $sram_names"
+}
+set sram_order [list [lindex $data_names 0] [lindex $data_names 1] $tag_name [lindex $data_names 2] [lindex $data_names 3]]
+
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [ord::dbu_to_microns [$sram getWidth]]
+set sram_height [ord::dbu_to_microns [$sram getHeight]]
+
+# Origins sit on a multiple of the M4 pitch, so every M4 pin is on a track.
+set m4_pitch [ord::dbu_to_microns [[$tech findLayer M4] getPitch]]
+set sram_y [expr {ceil($core_y0 / $m4_pitch) * $m4_pitch}]
+set sram_x0 $core_x0
+set sram_x1 [expr {$sram_x0 + $sram_width + $sram_channel}]
+set sram_x2 [expr {$sram_x1 + $sram_width}]
+set sram_x3 [expr {$sram_x2 + $sram_width + $sram_channel}]
+set sram_x4 [expr {$sram_x3 + $sram_width}]
+set sram_places [list \
+  [list $sram_x0 MY] \
+  [list $sram_x1 R0] \
+  [list $sram_x2 MY] \
+  [list $sram_x3 R0] \
+  [list $sram_x4 MY]]
+foreach name $sram_order place $sram_places {
+  lassign $place x orientation
+  place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# PINS
+# Every signal pin is on the north edge. Operations and answers go west, the
+# memory side (messages, fills, victims) goes east, and the clock with the test
+# and status pins takes the middle.
+set die_x1 [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_y1 [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set middle [expr {$die_x1 / 2}]
+set band [expr {$die_x1 / 8}]
+set m5_pitch [ord::dbu_to_microns [[$tech findLayer M5] getPitch]]
+set m5_offset [ord::dbu_to_microns [[$tech findLayer M5] getOffset]]
+set clk_x [expr {round(($middle - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset}]
+place_pin -pin_name clk -layer $pin_layer_v -location [list $clk_x $die_y1] -pin_size {0.048 0.192} -force_to_die_boundary
+
+set west_ports [port_names {op_* ans_*}]
+set east_ports [port_names {msg_* fill_* vic_credit}]
+set middle_ports {}
+foreach name [port_names *] {
+  if {$name ni [concat clk $west_ports $east_ports]} { lappend middle_ports $name }
+}
+set_io_pin_constraint -pin_names $west_ports -region top:$core_x0-[expr {$middle - $band}]
+set_io_pin_constraint -pin_names $east_ports -region top:[expr {$middle + $band}]-$core_x1
+set_io_pin_constraint -pin_names $middle_ports -region top:[expr {$middle - $band}]-[expr {$middle + $band}]

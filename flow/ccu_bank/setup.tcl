@@ -1,0 +1,30 @@
+set design_name ccu_bank
+set block_lefs {}
+set block_libs_ss {}
+set block_libs_tt {}
+set block_libs_ff {}
+
+# FLOORPLAN
+set core_utilization 0.53
+set core_aspect 1.0                   ;# height over width
+set core_margin 1.08                  ;# die edge to core, four rows
+set sram_master fakeregfile_128x64
+set sram_channel 10.8                 ;# between two facing SRAM pin edges
+set macro_halo 1.08                   ;# rows cut around every macro
+
+# ROUTING
+set signal_layers M2-M5
+set clock_layers M4-M5
+set pin_layer_h M4
+set pin_layer_v M5
+
+# POWER
+set supply_pin_layer M5
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_chains {clk {0 1}}           ;# clock port and its chain indices
+set scan_strip 10.0                   ;# width of one serpentine column

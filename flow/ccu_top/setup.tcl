@@ -1,0 +1,33 @@
+set design_name ccu_top
+set block_lefs [list $::env(BANK_VIEWS)/ccu_bank.lef]
+set block_libs_ss [list $::env(BANK_VIEWS)/ccu_bank_ss.lib]
+set block_libs_tt [list $::env(BANK_VIEWS)/ccu_bank_tt.lib]
+set block_libs_ff [list $::env(BANK_VIEWS)/ccu_bank_ff.lib]
+
+# FLOORPLAN
+set core_utilization 0.52
+set core_aspect [expr {1 / 1.5}]      ;# height over width
+set core_margin 1.08
+set bank_master ccu_bank
+set bank_channel_x 8.1                ;# between west and east banks, carries the clock trunk
+set bank_channel_y 11.88              ;# between south and north banks, all bank pins face it
+set west_share [expr {45.0 / 120.0}]  ;# of the width left beside the cluster
+set sram_master fakeregfile_128x64
+set macro_halo 1.08
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_h M4
+set pin_layer_v M5
+
+# POWER
+set supply_pin_layer M9
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_chains {clk {8 9} pclk {10}}  ;# clock port and its chain indices
+set scan_strip 12.0

@@ -1,0 +1,137 @@
+# PLACE AND ROUTE THROUGH PLACEMENT
+
+PNR_THREADS ?= 8
+TECH_DIR ?= build/tech
+BANK_DIR ?= build/ccu_bank
+TOP_DIR ?= build/ccu_top
+BANK_NETLIST ?= $(BANK_DIR)/synth.v
+TOP_NETLIST ?= $(TOP_DIR)/synth.v
+BANK_SDC ?= constraints/ccu_bank.sdc
+TOP_SDC ?= constraints/ccu_top.sdc
+BANK_VIEW_SDC ?= $(BANK_DIR)/views/ccu_bank_view.sdc
+
+PNR_STAGES := flow/stages/load.tcl flow/stages/scan.tcl
+BANK_SETUP := flow/ccu_bank/setup.tcl $(TECH_DIR)/tech.tcl
+TOP_SETUP := flow/ccu_top/setup.tcl $(TECH_DIR)/tech.tcl
+BANK_VIEWS := $(BANK_DIR)/views/ccu_bank.lef $(BANK_DIR)/views/ccu_bank_ss.lib \
+	$(BANK_DIR)/views/ccu_bank_tt.lib $(BANK_DIR)/views/ccu_bank_ff.lib
+
+# One OpenROAD session per stage, niced, with a fixed thread count.
+# $(1) block, $(2) stage script, $(3) log name, $(4) netlist, $(5) SDC
+define pnr_session
+	@mkdir -p $(BUILD_$(1))/logs
+	@echo "pnr: $(1) $(3)"
+	@env BLOCK=$(1) BUILD_DIR=$(BUILD_$(1)) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow \
+		THREADS=$(PNR_THREADS) NETLIST=$(4) SDC=$(5) BANK_VIEWS=$(BANK_DIR)/views $(PNR_EXTRA) \
+		nice openroad -no_init -no_splash -threads $(PNR_THREADS) -exit $(2) \
+		> $(BUILD_$(1))/logs/$(3).log 2>&1 \
+		|| { tail -n 40 $(BUILD_$(1))/logs/$(3).log; echo "pnr: $(1) $(3) failed, see $(BUILD_$(1))/logs/$(3).log"; exit 1; }
+endef
+BUILD_ccu_bank := $(BANK_DIR)
+BUILD_ccu_top := $(TOP_DIR)
+
+.PHONY: floorplan-bank global-place-bank place-bank views-bank floorplan-top global-place-top place-top \
+	check-floorplan-bank check-floorplan-top check-floorplan-case check-flow-case images-pnr ci-flow
+
+floorplan-bank: $(BANK_DIR)/2_floorplan.odb
+global-place-bank: $(BANK_DIR)/3_1_global_place.odb
+place-bank: $(BANK_DIR)/3_place.odb
+views-bank: $(BANK_VIEWS)
+floorplan-top: $(TOP_DIR)/2_floorplan.odb
+global-place-top: $(TOP_DIR)/3_1_global_place.odb
+place-top: $(TOP_DIR)/3_place.odb
+
+# CCU_BANK
+$(BANK_DIR)/2_floorplan.odb: $(BANK_NETLIST) $(BANK_SDC) $(PNR_STAGES) $(BANK_SETUP) \
+		flow/stages/floorplan.tcl flow/stages/pdn.tcl flow/ccu_bank/floorplan.tcl flow/ccu_bank/pdn.tcl
+	$(call pnr_session,ccu_bank,flow/stages/floorplan.tcl,2_floorplan,$(BANK_NETLIST),$(BANK_SDC))
+
+$(BANK_DIR)/3_1_global_place.odb: $(BANK_DIR)/2_floorplan.odb flow/stages/global_place.tcl
+	$(call pnr_session,ccu_bank,flow/stages/global_place.tcl,3_1_global_place,,$(BANK_SDC))
+
+$(BANK_DIR)/3_place.odb: $(BANK_DIR)/3_1_global_place.odb flow/stages/place.tcl
+	$(call pnr_session,ccu_bank,flow/stages/place.tcl,3_place,,$(BANK_SDC))
+
+# Abstract and timing models of the placed bank, one corner per session. The
+# models come from the functional constraints without the clock port's driving
+# cell, which the top's own tree replaces.
+$(BANK_DIR)/views/ccu_bank_view.sdc: constraints/ccu_bank_func.sdc
+	@mkdir -p $(@D)
+	@test "$$(grep -c 'set_driving_cell.*\[get_ports clk\]' $<)" = 1 \
+		|| { echo "pnr: expected one driving cell line for clk in $<"; exit 1; }
+	grep -v 'set_driving_cell.*\[get_ports clk\]' $< > $@
+
+$(BANK_DIR)/views/ccu_bank.lef: $(BANK_DIR)/3_place.odb $(BANK_VIEW_SDC) flow/stages/views.tcl
+	$(call pnr_session,ccu_bank,flow/stages/views.tcl,views_lef,,$(BANK_VIEW_SDC))
+
+$(BANK_DIR)/views/ccu_bank_%.lib: PNR_EXTRA = VIEW_CORNER=$*
+$(BANK_DIR)/views/ccu_bank_%.lib: $(BANK_DIR)/3_place.odb $(BANK_VIEW_SDC) flow/stages/views.tcl
+	$(call pnr_session,ccu_bank,flow/stages/views.tcl,views_$*,,$(BANK_VIEW_SDC))
+
+# CCU_TOP
+$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(BANK_VIEWS) $(PNR_STAGES) $(TOP_SETUP) \
+		flow/stages/floorplan.tcl flow/stages/pdn.tcl flow/ccu_top/floorplan.tcl flow/ccu_top/pdn.tcl
+	$(call pnr_session,ccu_top,flow/stages/floorplan.tcl,2_floorplan,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_DIR)/3_1_global_place.odb: $(TOP_DIR)/2_floorplan.odb flow/stages/global_place.tcl
+	$(call pnr_session,ccu_top,flow/stages/global_place.tcl,3_1_global_place,,$(TOP_SDC))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_1_global_place.odb flow/stages/place.tcl
+	$(call pnr_session,ccu_top,flow/stages/place.tcl,3_place,,$(TOP_SDC))
+
+# FLOORPLAN CHECK
+# $(1) block, $(2) floorplan database, $(3) placed database, $(4) report
+define floorplan_check
+	@mkdir -p $(dir $(4))
+	env BLOCK=$(1) FLOORPLAN_DB=$(2) PLACED_DB=$(3) BANK_VIEWS=$(BANK_DIR)/views \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(4) 2>&1 \
+		|| { grep -E "^(FAIL|floorplan)|rror" $(4); exit 1; }
+	@grep -E "^floorplan" $(4)
+endef
+
+check-floorplan-bank: $(BANK_DIR)/2_floorplan.odb $(BANK_DIR)/3_place.odb
+	$(call floorplan_check,ccu_bank,$(BANK_DIR)/2_floorplan.odb,$(BANK_DIR)/3_place.odb,$(BANK_DIR)/reports/check_floorplan.rpt)
+
+check-floorplan-top: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb
+	$(call floorplan_check,ccu_top,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/reports/check_floorplan.rpt)
+
+# A spoiled copy of the placed bank must be refused, each spoilt item by name,
+# or the check is not working.
+FLOORPLAN_CASE_DIR := build/flowb/floorplan_case
+check-floorplan-case: $(BANK_DIR)/2_floorplan.odb $(BANK_DIR)/3_1_global_place.odb tests/cases/floorplan_bad.tcl scripts/check_floorplan.tcl
+	@mkdir -p $(FLOORPLAN_CASE_DIR)
+	env GOOD_DB=$(BANK_DIR)/3_1_global_place.odb BAD_DB=$(FLOORPLAN_CASE_DIR)/bad.odb \
+		openroad -no_init -no_splash -exit tests/cases/floorplan_bad.tcl > $(FLOORPLAN_CASE_DIR)/spoil.log 2>&1
+	@if env BLOCK=ccu_bank FLOORPLAN_DB=$(BANK_DIR)/2_floorplan.odb PLACED_DB=$(FLOORPLAN_CASE_DIR)/bad.odb \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_CASE_DIR)/check.rpt 2>&1; then \
+		echo "check_floorplan passed a spoiled floorplan"; exit 1; fi
+	@for item in macros:orientation pins:clock scan:chain; do \
+		grep -q "^FAIL  $$item" $(FLOORPLAN_CASE_DIR)/check.rpt \
+			|| { echo "check_floorplan missed $$item"; exit 1; }; done
+	@echo "check_floorplan refused the spoiled floorplan: $$(grep -c '^FAIL' $(FLOORPLAN_CASE_DIR)/check.rpt) items"
+
+# LAYOUT PICTURES
+PYTHON_EXE ?= python3
+$(BANK_DIR)/3_place.png $(TOP_DIR)/3_place.png: %/3_place.png: %/3_place.odb scripts/layout_shapes.tcl scripts/layout_image.py
+	env IMAGE_DB=$< IMAGE_SHAPES=$*/3_place.shapes openroad -no_init -no_splash -exit scripts/layout_shapes.tcl > $*/logs/image.log 2>&1
+	$(PYTHON_EXE) scripts/layout_image.py $*/3_place.shapes $@
+
+images-pnr: $(BANK_DIR)/3_place.png $(TOP_DIR)/3_place.png
+
+# CI
+# The bank through global placement, with its constraint, macro and supply
+# checks, then the floorplan check on the result and on a spoiled copy.
+ci-flow: $(BANK_DIR)/3_1_global_place.odb check-floorplan-case check-flow-case
+	$(call floorplan_check,ccu_bank,$(BANK_DIR)/2_floorplan.odb,$(BANK_DIR)/3_1_global_place.odb,$(BANK_DIR)/reports/check_floorplan_ci.rpt)
+
+# A constraint that matches nothing must stop the flow when it is read.
+FLOW_CASE_DIR := build/flowb/flow_case
+check-flow-case: $(BANK_NETLIST) tests/cases/unmatched_constraint.sdc $(PNR_STAGES) flow/stages/floorplan.tcl
+	@mkdir -p $(FLOW_CASE_DIR)/logs
+	@if env BLOCK=ccu_bank BUILD_DIR=$(FLOW_CASE_DIR) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow THREADS=$(PNR_THREADS) \
+		NETLIST=$(BANK_NETLIST) SDC=tests/cases/unmatched_constraint.sdc \
+		openroad -no_init -no_splash -exit flow/stages/floorplan.tcl > $(FLOW_CASE_DIR)/logs/floorplan.log 2>&1; then \
+		echo "the flow accepted a constraint that matches nothing"; exit 1; fi
+	@grep -q "FLW-0001.*no_such_port" $(FLOW_CASE_DIR)/logs/floorplan.log \
+		|| { echo "the flow failed, but not on the unmatched constraint"; tail -5 $(FLOW_CASE_DIR)/logs/floorplan.log; exit 1; }
+	@echo "the flow refused the unmatched constraint"

@@ -1,0 +1,33 @@
+set load_stage 3_1_global_place.odb
+source $::env(FLOW_DIR)/stages/load.tcl
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build_dir/reports/grid_$net.rpt
+}
+
+# TIMING AT SS
+# Clocks are ideal until the tree is built.
+estimate_parasitics -placement
+set timing_report $build_dir/reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout input_pin} -digits 1 > $timing_report
+report_checks -path_delay max -group_path_count 200 -format end >> $timing_report
+report_wns -digits 1
+report_tns -digits 1
+report_wns -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+report_design_area
+report_design_area >> $timing_report
+
+write_db $build_dir/3_place.odb

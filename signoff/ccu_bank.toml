@@ -1,0 +1,54 @@
+include = "signoff/ccu_bank.limits.toml"
+design = "designs/ccu_bank.json"
+
+[files]
+synth = "build/ccu_bank/synth.v"
+odb = "build/ccu_bank/final.odb"
+gds = "build/ccu_bank/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ccu_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccu_bank_shift.sdc"]
+
+# PORT BUDGETS
+# The bank's own budgets, from the plan's split of each link cycle between
+# the top and the bank. Every link signal is registered on both sides.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the two chains stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+# UNUSED INPUTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no reset synchronizer to bypass; the port keeps the test interface of the bank the same as the top's"

@@ -1,0 +1,1184 @@
+  // TRAFFIC HELPERS
+  logic [23:0] pool [$];                   // destinations of the random traffic
+  logic [23:0] recent [4];
+  bit          traffic_on = 1'b0;
+  int          traffic_idle_pct = 0;
+
+  function automatic logic [23:0] pick(input int local_pct = 30);
+    logic [23:0] dest;
+    if (random_below(100) < local_pct && recent[0] != '0) begin
+      dest = recent[random_below(4)];
+    end else begin
+      dest = pool[random_below(pool.size())];
+    end
+    recent[random_below(4)] = dest;
+    return dest;
+  endfunction
+
+  function automatic logic [15:0] random_demand(input logic [23:0] dest, input logic [1:0] tc);
+    logic [15:0] value;
+    int choice;
+    value = counter(dest, tc);
+    choice = random_below(10);
+    if (choice == 0) return 16'h0;
+    if (choice == 1) return 16'hFFFF;
+    if (choice < 6) return 16'(random_below(int'(value) + 1));
+    if (value > 16'hFEFF) return 16'hFFFF;
+    return value + 16'(random_between(1, 256));
+  endfunction
+
+  function automatic logic [15:0] random_credit();
+    int choice;
+    choice = random_below(20);
+    if (choice == 0) return 16'h0;
+    if (choice == 1) return 16'hFFFF - 16'(random_below(256));
+    return 16'(random_below(1024));
+  endfunction
+
+  task automatic random_checks(input int count);
+    logic [23:0] dest;
+    logic [1:0] tc;
+    for (int i = 0; i < count; i++) begin
+      if (random_below(100) < traffic_idle_pct) wait_cycles(random_between(1, 4));
+      dest = pick();
+      tc = 2'(random_below(4));
+      check(dest, tc, random_demand(dest, tc));
+    end
+  endtask
+
+  task automatic random_returns(input int count);
+    for (int i = 0; i < count; i++) begin
+      if (random_below(100) < traffic_idle_pct) wait_cycles(random_between(1, 4));
+      give(pick(), 2'(random_below(4)), random_credit());
+    end
+  endtask
+
+  task automatic random_traffic(input int count);
+    fork
+      random_checks(count);
+      random_returns(count);
+    join
+  endtask
+
+  // Runs until traffic_on is cleared, for the reset tests.
+  task automatic background_traffic();
+    while (traffic_on) begin
+      if (chk_queue.size() < 4) random_checks(1);
+      if (ret_queue.size() < 4) random_returns(1);
+      @(posedge clk);
+    end
+  endtask
+
+  // Destinations in distinct sets, count per bank.
+  task automatic spread_pool(input int per_bank, input int first_set);
+    pool.delete();
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < per_bank; i++) pool.push_back(dest_in(b, (first_set + i) % 128));
+    end
+  endtask
+
+  // Hot sets that hold more lines than ways, so fills keep evicting.
+  task automatic crowded_pool(input int sets_per_bank, input int lines_per_set, input int first_set);
+    logic [23:0] lines [$];
+    pool.delete();
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < sets_per_bank; s++) begin
+        fill_set(b, (first_set + s) % 128, lines_per_set, lines);
+        foreach (lines[i]) pool.push_back(lines[i]);
+      end
+    end
+  endtask
+
+  task automatic wait_reads(input logic [23:0] dest, input int count, input int limit = 2000);
+    int start;
+    start = cycle;
+    while (mem.reads_of(record_addr(table_base, dest)) < count) begin
+      @(posedge clk);
+      if (int'(cycle) - start > limit) begin
+        fail($sformatf("no read of destination %h after %0d cycles", dest, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_reads(input logic [23:0] dest, input int count, input string what);
+    int seen;
+    seen = mem.reads_of(record_addr(table_base, dest));
+    if (seen != count) fail($sformatf("%s: %0d reads of destination %h, expected %0d", what, seen, dest, count));
+  endtask
+
+  function automatic logic [39:0] addr_of(input logic [23:0] dest);
+    return record_addr(table_base, dest);
+  endfunction
+
+  // WORKLOAD
+  // One check and one return every cycle, all hits, with the two streams two banks apart.
+  logic [23:0] working [4][64];
+
+  task automatic warm_working_set();
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 64; i++) working[b][i] = dest_in(b, 2 * i + random_below(2));
+    end
+    for (int i = 0; i < 64; i++) begin
+      for (int b = 0; b < 4; b++) give(working[b][i], 2'(random_below(4)), 16'(random_below(1024)));
+    end
+    drain();
+    wait_idle();
+  endtask
+
+  task automatic test_workload();
+    int length;
+    int start;
+    int reads_before;
+    real start_ns;
+    real end_ns;
+    mem.init_mask = 16'h3FFF;
+    axi_settings(8, 24, 100, 1'b1);
+    bring_up(13'(random_below(8192)));
+    warm_working_set();
+    reads_before = mem.reads_total;
+    length = 4000;
+    start = cycle + 40;
+    window_start = start;
+    window_end = start + length;
+    fork
+      for (int c = 0; c < length; c++) begin
+        int b;
+        b = c % 4;
+        check(working[b][(c / 4) % 64], 2'(random_below(4)), 16'(random_below(2048)), start + c);
+      end
+      for (int c = 0; c < length; c++) begin
+        int b;
+        logic [23:0] dest;
+        b = (c + 2) % 4;
+        dest = (c >= 2 && random_below(2) == 0) ? working[b][((c - 2) / 4) % 64] : working[b][random_below(64)];
+        give(dest, 2'(random_below(4)), 16'(random_below(1024)), start + c);
+      end
+      begin
+        wait (int'(cycle) >= start);
+        start_ns = $realtime;
+        wait (int'(cycle) >= start + length);
+        end_ns = $realtime;
+      end
+    join
+    drain();
+    if (mem.reads_total != reads_before) fail($sformatf("%0d reads in the all-hit window", mem.reads_total - reads_before));
+    $display("FIGURE check_rate %0.4f", real'(window_checks) / real'(length));
+    $display("FIGURE return_rate %0.4f", real'(window_returns) / real'(length));
+    $display("FIGURE hit_latency_max %0d", window_latency_max);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", end_ns);
+    for (int b = 0; b < 4; b++) begin
+      reg_expect(REG_BANK_MISSES + 12'(8 * b), 32'd64);
+      reg_expect(REG_BANK_HITS + 12'(8 * b), 32'(length / 2));
+    end
+    clean_and_compare(1'b0);
+  endtask
+
+  // SPREAD
+  // Independent bank choice on both streams, so a check and a return meet in one bank in a
+  // quarter of the cycles.
+  task automatic test_spread();
+    int length;
+    int start;
+    logic [23:0] last_check;
+    mem.init_mask = 16'h3FFF;
+    axi_settings(8, 24, 100, 1'b1);
+    bring_up(13'(random_below(8192)));
+    warm_working_set();
+    length = 3000;
+    start = cycle + 40;
+    window_start = start;
+    window_end = start + length;
+    last_check = working[0][0];
+    for (int c = 0; c < length; c++) begin
+      logic [23:0] check_dest;
+      logic [23:0] return_dest;
+      int choice;
+      choice = random_below(8);
+      check_dest = (choice == 0) ? last_check : working[random_below(4)][random_below(64)];
+      return_dest = (choice == 1) ? check_dest : working[random_below(4)][random_below(64)];
+      check(check_dest, 2'(random_below(4)), 16'(random_below(2048)), start + c);
+      give(return_dest, 2'(random_below(4)), 16'(random_below(1024)), start + c);
+      last_check = check_dest;
+    end
+    drain();
+    $display("FIGURE spread_check_rate %0.4f", real'(window_checks) / real'(length));
+    $display("FIGURE spread_return_rate %0.4f", real'(window_returns) / real'(length));
+    $display("FIGURE spread_latency_max %0d", window_latency_max);
+    if (real'(window_checks) < 0.99 * length) fail($sformatf("check rate %0.4f under 0.99", real'(window_checks) / real'(length)));
+    if (real'(window_returns) < 0.99 * length) fail($sformatf("return rate %0.4f under 0.99", real'(window_returns) / real'(length)));
+    clean_and_compare(1'b0);
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    mem.init_mask = 16'h3FFF;
+    axi_settings(2, 60, 70, 1'b1);
+    mem.r_gap_pct = 20;
+    mem.write_latency_min = 1;
+    mem.write_latency_max = 30;
+    bring_up(13'(random_below(8192)));
+    answer_limit = 5000;
+    crowded_pool(3, 7, random_below(128));
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 16; i++) pool.push_back(dest_in(b, random_below(128)));
+    end
+    traffic_idle_pct = 30;
+    fork
+      random_traffic(3000);
+      begin
+        wait_cycles(1500);
+        reg_write(REG_CMD, 32'h1);
+      end
+    join
+    clean_and_compare(1'b0);
+    random_traffic(1000);
+    clean_and_compare(1'b1);
+    begin
+      int reads [16];
+      for (int i = 0; i < 16; i++) reads[i] = mem.reads_of(addr_of(pool[i]));
+      for (int i = 0; i < 16; i++) check(pool[i], 2'(i), 16'h1);
+      drain();
+      for (int i = 0; i < 16; i++) begin
+        if (mem.reads_of(addr_of(pool[i])) != reads[i] + 1)
+          fail($sformatf("destination %h read %0d times after clean and invalidate", pool[i], mem.reads_of(addr_of(pool[i])) - reads[i]));
+      end
+    end
+    random_traffic(500);
+    clean_and_compare(1'b0);
+  endtask
+
+  // DIRECTED CASES
+  // DR-2: hits on every way of a full set while a fill for that set arrives, swept over the
+  // cycle in which the read data is given.
+  task automatic case_hit_then_fill();
+    logic [23:0] lines [$];
+    int start;
+    for (int offset = -6; offset <= 10; offset++) begin
+      int bank;
+      bank = (offset + 6) % 4;
+      fill_set(bank, offset + 6, 5, lines);
+      for (int i = 0; i < 4; i++) begin
+        give(lines[i], 2'(i), 16'h10 + 16'(i));
+        check(lines[i], 2'(i), 16'h0);
+      end
+      drain();
+      mem.hold(addr_of(lines[4]));
+      give(lines[4], 2'b00, 16'h1);
+      wait_reads(lines[4], 1);
+      start = cycle + 20;
+      mem.release_read(addr_of(lines[4]), start + offset);
+      for (int i = 0; i < 4; i++) give(lines[i], 2'(i), 16'h100, start + i);
+      for (int i = 0; i < 4; i++) check(lines[3 - i], 2'(i), 16'h1, start + 4 + i);
+      drain();
+      foreach (lines[i]) probe(lines[i], 2'(i));
+      drain();
+    end
+  endtask
+
+  // DR-2: two fills into one set, with free ways and with a full set.
+  task automatic case_two_fills();
+    logic [23:0] lines [$];
+    int start;
+    int resident;
+    for (int gap = 0; gap < 6; gap++) begin
+      for (int full = 0; full < 2; full++) begin
+        int bank;
+        bank = gap % 4;
+        resident = full ? 4 : 2;
+        fill_set(bank, 20 + 2 * gap + full, resident + 2, lines);
+        for (int i = 0; i < resident; i++) begin
+          give(lines[i], 2'(i), 16'h20);
+          check(lines[i], 2'(i), 16'h0);
+        end
+        drain();
+        mem.hold(addr_of(lines[resident]));
+        mem.hold(addr_of(lines[resident + 1]));
+        give(lines[resident], 2'b01, 16'h3);
+        give(lines[resident + 1], 2'b10, 16'h5);
+        wait_reads(lines[resident], 1);
+        wait_reads(lines[resident + 1], 1);
+        start = cycle + 10;
+        mem.release_read(addr_of(lines[resident]), start);
+        mem.release_read(addr_of(lines[resident + 1]), start + gap);
+        for (int i = 0; i < resident; i++) give(lines[i], 2'(i), 16'h40, start + i);
+        drain();
+        foreach (lines[i]) probe(lines[i], 2'(i));
+        drain();
+      end
+    end
+  endtask
+
+  // DR-2: clean steps among hits on dirty lines, then a clean with traffic stopped.
+  bit clean_running = 1'b0;
+
+  task automatic case_clean_behind_hits();
+    logic [23:0] lines [$];
+    logic [31:0] status;
+    crowded_pool(16, 4, 40);
+    foreach (pool[i]) give(pool[i], 2'(i), 16'h7);
+    for (int i = 0; i < pool.size(); i += 8) check(pool[i], 2'b00, 16'h0);
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      clean_running = 1'b1;
+      fork
+        begin
+          reg_write(REG_CMD, 32'h1);
+          reg_read(REG_STATUS, status);
+          if (!status[2]) fail("CLEAN_BUSY clear right after a clean was started");
+          wait_status(2, 1'b0, 4000);
+          clean_running = 1'b0;
+        end
+        while (clean_running) begin
+          give(pool[random_below(pool.size())], 2'(random_below(4)), 16'(random_below(16)));
+          check(pool[random_below(pool.size())], 2'(random_below(4)), 16'(random_below(8)));
+          @(posedge clk);
+        end
+      join
+      drain();
+      clean_and_compare(1'b0);
+    end
+  endtask
+
+  // DR-4: checks on one cold destination every cycle across its miss, fill and replays.
+  task automatic case_stream_on_cold_line();
+    int delays [5] = '{1, 4, 8, 16, 30};
+    logic [23:0] dest;
+    int start;
+    foreach (delays[k]) begin
+      dest = dest_in(k % 4, 60 + k);
+      mem.hold(addr_of(dest));
+      start = cycle + 5;
+      fork
+        for (int i = 0; i < 48; i++) begin
+          check(dest, 2'(i % 4), 16'(random_below(64)), start + i);
+          if (i % 3 == 0) give(dest, 2'(i % 4), 16'd20, start + i);
+        end
+        begin
+          wait_reads(dest, 1);
+          mem.release_read(addr_of(dest), cycle + delays[k]);
+        end
+      join
+      drain();
+      expect_reads(dest, 1, "DR-4 stream on a cold line");
+    end
+  endtask
+
+  // DR-5: two to four back-to-back operations on a cold destination send one read.
+  task automatic case_back_to_back_misses();
+    logic [23:0] dest;
+    int start;
+    for (int count = 2; count <= 4; count++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int mixed = 0; mixed < 2; mixed++) begin
+          dest = dest_in(b, 70 + 2 * count + mixed);
+          start = cycle + 5;
+          for (int i = 0; i < count; i++) begin
+            if (mixed && i % 2 == 1) give(dest, 2'(i), 16'd9, start + i);
+            else check(dest, 2'(i), 16'(random_below(2048)), start + i);
+          end
+          drain();
+          wait_cycles(20);
+          expect_reads(dest, 1, $sformatf("DR-5 %0d back-to-back operations", count));
+        end
+      end
+    end
+  endtask
+
+  // DR-7: a clean of sets with four dirty ways each while the write channel is held.
+  task automatic case_clean_full_victims();
+    logic [31:0] status;
+    crowded_pool(20, 4, 80);
+    foreach (pool[i]) give(pool[i], 2'(i), 16'h30);
+    for (int i = 0; i < pool.size(); i += 4) check(pool[i], 2'b00, 16'h0);
+    drain();
+    wait_idle();
+    mem.block_aw = 1'b1;
+    reg_write(REG_CMD, 32'h1);
+    wait_cycles(1500);
+    reg_read(REG_STATUS, status);
+    if (!status[2]) fail("clean finished while the write channel was held");
+    mem.block_aw = 1'b0;
+    wait_status(2, 1'b0, 4000);
+    compare_memory("clean with the write channel held");
+  endtask
+
+  // DR-8: dirty evictions from every bank, each write back checked against the model.
+  task automatic case_evictions_all_banks();
+    int written_before [4];
+    foreach (written_before[b]) written_before[b] = mem.writes_per_bank[b];
+    crowded_pool(2, 10, 100);
+    mem.aw_ready_pct = 50;
+    mem.w_ready_pct = 40;
+    mem.write_latency_max = 40;
+    traffic_idle_pct = 0;
+    random_traffic(1200);
+    drain();
+    axi_settings(4, 20, 100, 1'b1);
+    mem.write_latency_max = 8;
+    for (int b = 0; b < 4; b++) begin
+      if (mem.writes_per_bank[b] - written_before[b] < 10)
+        fail($sformatf("bank %0d wrote back only %0d victims", b, mem.writes_per_bank[b] - written_before[b]));
+    end
+  endtask
+
+  // A return to one class and a check of another class of the same record, a few cycles
+  // apart, where the check reads the data word on the edge of the return's write.
+  task automatic case_class_collision();
+    logic [23:0] dest;
+    int start;
+    for (int gap = 1; gap <= 6; gap++) begin
+      for (int order = 0; order < 3; order++) begin
+        dest = dest_in(gap % 4, 104 + 2 * gap + (order % 2));
+        mem.poke(addr_of(dest), {16'h0042, 16'h0777, 16'h9000, 16'h1234});
+        check(dest, 2'b11, 16'h0);
+        drain();
+        start = cycle + 5;
+        case (order)
+          0: begin
+            give(dest, 2'b00, 16'h0011, start);
+            check(dest, 2'b01, 16'h9000, start + gap);
+          end
+          1: begin
+            check(dest, 2'b01, 16'h9000, start);
+            give(dest, 2'b00, 16'h0011, start + gap);
+          end
+          default: begin
+            give(dest, 2'b01, 16'h0011, start);
+            check(dest, 2'b01, 16'h9011, start + gap);
+          end
+        endcase
+        drain();
+        for (int tc = 0; tc < 4; tc++) probe(dest, 2'(tc));
+        drain();
+      end
+    end
+  endtask
+
+  // Dirty evictions followed at once by misses on the evicted records, with slow write
+  // responses, so every read must wait for its own write back.
+  task automatic case_miss_after_eviction();
+    logic [23:0] lines [$];
+    int start;
+    int writes_before;
+    for (int b = 0; b < 4; b++) begin
+      fill_set(b, 116 + b, 8, lines);
+      for (int i = 0; i < 4; i++) begin
+        give(lines[i], 2'(i), 16'h100);
+        check(lines[i], 2'b00, 16'h0);
+      end
+      drain();
+      mem.write_latency_min = 30;
+      mem.write_latency_max = 50;
+      writes_before = mem.writes_total;
+      start = cycle + 5;
+      for (int i = 4; i < 8; i++) check(lines[i], 2'b00, 16'h0, start + i);
+      for (int i = 0; i < 300 && mem.writes_total < writes_before + 4; i++) @(posedge clk);
+      for (int i = 0; i < 4; i++) check(lines[i], 2'(i), counter(lines[i], 2'(i)));
+      drain();
+      mem.write_latency_min = 2;
+      mem.write_latency_max = 8;
+      foreach (lines[i]) probe(lines[i], 2'(i));
+      drain();
+    end
+  endtask
+
+  // A fill that waits for its set at the issue stage while checks to another line of that set
+  // arrive every cycle.
+  task automatic case_fill_not_starved();
+    logic [23:0] lines [$];
+    logic [11:0] tag;
+    int start;
+    int release_cycle;
+    for (int b = 0; b < 4; b++) begin
+      fill_set(b, 120 + b, 5, lines);
+      for (int i = 0; i < 4; i++) check(lines[i], 2'b00, 16'h0);
+      drain();
+      mem.hold(addr_of(lines[4]));
+      offer_check(lines[4], 2'b00, 16'h0, 0, tag);
+      wait_reads(lines[4], 1);
+      start = cycle + 5;
+      release_cycle = start + 20;
+      mem.release_read(addr_of(lines[4]), release_cycle);
+      fork
+        for (int i = 0; i < 200; i++) check(lines[0], 2'(i), 16'h0, start + i);
+        begin
+          wait (answered_at[tag] >= 0 || int'(cycle) > release_cycle + 400);
+          if (answered_at[tag] < 0 || answered_at[tag] - release_cycle > 100)
+            fail($sformatf("fill in bank %0d answered %0d cycles after its read data", b, answered_at[tag] - release_cycle));
+        end
+      join
+      drain();
+    end
+  endtask
+
+  task automatic test_directed();
+    mem.init_mask = 16'h3FFF;
+    axi_settings(4, 20, 100, 1'b1);
+    mem.write_latency_max = 8;
+    bring_up(13'(random_below(8192)));
+    answer_limit = 4000;
+    $display("directed: hit then fill");
+    case_hit_then_fill();
+    $display("directed: two fills to one set");
+    case_two_fills();
+    $display("directed: clean behind hits");
+    case_clean_behind_hits();
+    $display("directed: stream on a cold line");
+    case_stream_on_cold_line();
+    $display("directed: back-to-back misses");
+    case_back_to_back_misses();
+    $display("directed: clean with the write channel held");
+    case_clean_full_victims();
+    $display("directed: evictions from every bank");
+    case_evictions_all_banks();
+    $display("directed: class collision");
+    case_class_collision();
+    $display("directed: miss after eviction");
+    case_miss_after_eviction();
+    $display("directed: fill among hits");
+    case_fill_not_starved();
+    clean_and_compare(1'b0);
+  endtask
+
+  // ORDER
+  // Fills bank 0 with held misses so that its input buffer and credits run out.
+  task automatic stall_bank(input int bank, ref logic [23:0] cold [$]);
+    cold.delete();
+    for (int i = 0; i < 28; i++) begin
+      cold.push_back(dest_in(bank, (3 * i + 1) % 128));
+      mem.hold(addr_of(cold[i]));
+      give(cold[i], 2'(i), 16'h1);
+    end
+  endtask
+
+  task automatic release_all(ref logic [23:0] cold [$]);
+    foreach (cold[i]) mem.release_read(addr_of(cold[i]), cycle + i);
+  endtask
+
+  task automatic test_order();
+    logic [23:0] cold [$];
+    logic [23:0] target;
+    logic [23:0] second;
+    logic [23:0] other;
+    logic [23:0] hot [8];
+    logic [11:0] tag;
+    mem.init_mask = 16'h3FFF;
+    axi_settings(4, 20, 100, 1'b1);
+    bring_up(13'(random_below(8192)));
+    answer_limit = 6000;
+
+    // R1, C, R2 on one destination of a stalled bank
+    for (int bank = 0; bank < 4; bank++) begin
+      target = dest_in(bank, 2);
+      second = dest_in(bank, 5);
+      other = dest_in((bank + 1) % 4, 7);
+      mem.poke(addr_of(target), {16'h0, 16'h0, 16'h0, 16'd40});
+      mem.poke(addr_of(second), {16'h0, 16'h0, 16'd300, 16'h0});
+      check(target, 2'b11, 16'h0);
+      check(second, 2'b11, 16'h0);
+      check(other, 2'b11, 16'h0);
+      drain();
+      stall_bank(bank, cold);
+      wait_cycles(60);
+      give(target, 2'b00, 16'd5);
+      offer_check(target, 2'b00, 16'd50, 0, tag);
+      wait_accepted(tag);
+      give(target, 2'b00, 16'd100);
+      check(other, 2'b00, 16'h1);
+      give(second, 2'b01, 16'd7);
+      check(second, 2'b01, 16'd307);
+      wait_cycles(150);
+      release_all(cold);
+      drain();
+      probe(target, 2'b00);
+      probe(second, 2'b01);
+      drain();
+    end
+
+    // Answer time while returns stream into one bank
+    for (int i = 0; i < 8; i++) hot[i] = dest_in(3, 30 + i);
+    for (int i = 0; i < 8; i++) check(hot[i], 2'b00, 16'h0);
+    drain();
+    answer_limit = 400;
+    fork
+      for (int i = 0; i < 1500; i++) give(hot[i % 8], 2'(i), 16'h1);
+      for (int i = 0; i < 100; i++) begin
+        wait_cycles(12);
+        check(hot[random_below(8)], 2'(random_below(4)), 16'(random_below(64)));
+      end
+    join
+    drain();
+    answer_limit = 6000;
+
+    // Random traffic leaning on one bank with slow reads
+    pool.delete();
+    for (int s = 0; s < 8; s++) begin
+      logic [23:0] lines [$];
+      fill_set(0, 40 + s, 6, lines);
+      foreach (lines[i]) pool.push_back(lines[i]);
+    end
+    for (int b = 1; b < 4; b++) begin
+      for (int i = 0; i < 6; i++) pool.push_back(dest_in(b, 40 + i));
+    end
+    axi_settings(20, 150, 50, 1'b1);
+    traffic_idle_pct = 0;
+    random_traffic(2500);
+    drain();
+    axi_settings(4, 20, 100, 1'b1);
+    clean_and_compare(1'b0);
+  endtask
+
+  // AXI ERRORS
+  task automatic read_error_case(input logic [23:0] dest, input logic [1:0] resp);
+    logic [11:0] tag;
+    int reads;
+    reads = mem.reads_of(addr_of(dest));
+    mem.read_error_resp = resp;
+    mem.read_errors[longint'(addr_of(dest))] = 1;
+    mem.hold(addr_of(dest));
+    poisoned[int'(dest)] = 1'b1;
+    check(dest, 2'b00, 16'h0);
+    wait_reads(dest, reads + 1);
+    give(dest, 2'b01, 16'h55);
+    check(dest, 2'b01, 16'h1);
+    give(dest, 2'b10, 16'h66);
+    offer_check(dest, 2'b10, 16'h0, 0, tag);
+    wait_accepted(tag);
+    wait_cycles(10);
+    mem.release_read(addr_of(dest), cycle);
+    drain();
+    wait_cycles(20);
+    poisoned.delete(int'(dest));
+    probe(dest, 2'b01);
+    probe(dest, 2'b10);
+    drain();
+    expect_reads(dest, reads + 2, "read again after a read error");
+  endtask
+
+  task automatic test_axi_errors();
+    logic [23:0] first;
+    logic [23:0] dest;
+    logic [23:0] victim;
+    logic [23:0] lines [$];
+    int errors_before;
+    mem.init_mask = 16'h3FFF;
+    axi_settings(4, 12, 100, 1'b1);
+    bring_up(13'(random_below(8192)));
+    answer_limit = 4000;
+
+    // read errors of each kind
+    first = dest_in(1, 9);
+    read_error_case(first, 2'b10);
+    reg_expect(REG_STATUS, 32'h0000_0008, 32'h0000_0018);
+    reg_expect(REG_RD_ERR_COUNT, 32'd1);
+    reg_expect(REG_RD_ERR_DEST, {8'h0, first});
+    read_error_case(dest_in(2, 10), 2'b11);
+    read_error_case(dest_in(3, 11), 2'b01);
+    reg_expect(REG_RD_ERR_COUNT, 32'd3);
+    reg_expect(REG_RD_ERR_DEST, {8'h0, first});
+    reg_write(REG_ERR_CLEAR, 32'h0000_0008);
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_0018);
+    dest = dest_in(0, 12);
+    read_error_case(dest, 2'b10);
+    reg_expect(REG_RD_ERR_DEST, {8'h0, dest});
+    reg_expect(REG_RD_ERR_COUNT, 32'd4);
+    reg_expect(REG_WR_ERR_COUNT, 32'd0);
+
+    // a write error on a dirty victim loses the record
+    fill_set(2, 33, 9, lines);
+    victim = lines[0];
+    give(victim, 2'b00, 16'h0123);
+    check(victim, 2'b00, 16'h0);
+    drain();
+    errors_before = mem.write_errors_sent;
+    mem.write_errors[longint'(addr_of(victim))] = 1;
+    for (int i = 1; i < 9 && mem.write_errors[longint'(addr_of(victim))] > 0; i++) begin
+      give(lines[i], 2'b11, 16'h1);
+      check(lines[i], 2'b11, 16'h0);
+      drain();
+      wait_cycles(30);
+    end
+    if (mem.write_errors[longint'(addr_of(victim))] > 0) fail("the victim of the write error case was never written back");
+    for (int i = 0; i < 200 && mem.write_errors_sent == errors_before; i++) @(posedge clk);
+    model.forget(victim);
+    reg_expect(REG_STATUS, 32'h0000_0010, 32'h0000_0010);
+    reg_expect(REG_WR_ERR_COUNT, 32'd1);
+    probe(victim, 2'b00);
+    drain();
+    reg_write(REG_ERR_CLEAR, 32'h0000_0010);
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_0010);
+    reg_expect(REG_WR_ERR_COUNT, 32'd1);
+    reg_expect(REG_RD_ERR_COUNT, 32'd4);
+    clean_and_compare(1'b0);
+  endtask
+
+  // REGISTERS
+  task automatic test_apb();
+    logic [31:0] data;
+    bit error;
+    logic [11:0] undefined [10] = '{12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h060, 12'h100, 12'hFFC};
+    logic [11:0] read_only [7] = '{REG_ID, REG_STATUS, REG_RD_ERR_COUNT, REG_WR_ERR_COUNT, REG_RD_ERR_DEST, REG_BANK_HITS, REG_BANK_MISSES + 12'h18};
+    logic [23:0] dest;
+    logic [23:0] cold;
+    axi_settings(4, 12, 100, 1'b0);
+    wait_status(0, 1'b1);
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_TABLE_BASE, 32'h0);
+    reg_expect(REG_STATUS, 32'h3);
+    reg_expect(REG_RD_ERR_COUNT, 32'h0);
+    reg_expect(REG_WR_ERR_COUNT, 32'h0);
+    reg_expect(REG_RD_ERR_DEST, 32'h0);
+    for (int b = 0; b < 4; b++) begin
+      reg_expect(REG_BANK_HITS + 12'(8 * b), 32'h0);
+      reg_expect(REG_BANK_MISSES + 12'(8 * b), 32'h0);
+    end
+    reg_expect(REG_ID | 12'h003, ID_VALUE);
+
+    // read-only, write-only and undefined addresses
+    foreach (read_only[i]) begin
+      reg_read(read_only[i], data);
+      reg_write(read_only[i], ~data, 1'b1);
+      reg_expect(read_only[i], data);
+    end
+    foreach (undefined[i]) begin
+      reg_access(1'b0, undefined[i], '0, data, error);
+      if (!error) fail($sformatf("read of undefined address %h completed without PSLVERR", undefined[i]));
+      reg_write(undefined[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_TABLE_BASE, 32'h0);
+    reg_access(1'b0, REG_CMD, '0, data, error);
+    if (!error && data != 0) fail($sformatf("read of CMD returns %h", data));
+    reg_access(1'b0, REG_ERR_CLEAR, '0, data, error);
+    if (!error && data != 0) fail($sformatf("read of ERR_CLEAR returns %h", data));
+
+    // undefined bits
+    reg_write(REG_TABLE_BASE, 32'hFFFF_FFFF);
+    reg_expect(REG_TABLE_BASE, 32'h1FFF);
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, 32'h0);
+    wait_cycles(20);
+    table_base = 13'h0ABC;
+    mem.base = table_base;
+    reg_write(REG_TABLE_BASE, {19'd0, table_base});
+    reg_expect(REG_TABLE_BASE, {19'd0, table_base});
+    ready_allowed = 1'b1;
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h1);
+
+    // hit and miss counters, one operation at a time
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 3; i++) begin
+        dest = dest_in(b, 10 * i + b);
+        check(dest, 2'(i), 16'h5);
+        drain();
+        check(dest, 2'(i), 16'h6);
+        drain();
+        give(dest, 2'(i), 16'h6);
+        wait_cycles(20);
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      reg_expect(REG_BANK_MISSES + 12'(8 * b), 32'd3);
+      reg_expect(REG_BANK_HITS + 12'(8 * b), 32'd6);
+    end
+
+    // CMD rules
+    reg_write(REG_CMD, 32'h2, 1'b1);
+    reg_write(REG_CMD, 32'h3, 1'b1);
+    reg_write(REG_CMD, 32'h1);
+    reg_expect(REG_STATUS, 32'h4, 32'h4);
+    reg_write(REG_CMD, 32'h1, 1'b1);
+    wait_status(2, 1'b0, 4000);
+    compare_memory("clean");
+
+    // not idle: a miss held in memory keeps CMD invalidate from being accepted
+    cold = dest_in(1, 99);
+    mem.hold(addr_of(cold));
+    check(cold, 2'b00, 16'h0);
+    wait_reads(cold, 1);
+    set_enable(1'b0);
+    reg_expect(REG_STATUS, 32'h0, 32'h2);
+    reg_write(REG_CMD, 32'h3, 1'b1);
+    mem.release_read(addr_of(cold), cycle);
+    drain();
+    wait_status(1, 1'b1);
+    reg_write(REG_CMD, 32'h3);
+    wait_status(2, 1'b0, 4000);
+    compare_memory("clean and invalidate");
+    set_enable(1'b1);
+    check(cold, 2'b00, 16'h0);
+    drain();
+    expect_reads(cold, 2, "access after clean and invalidate");
+
+    // disable stops acceptance, and a check offered while disabled waits
+    set_enable(1'b0);
+    check(dest, 2'b00, 16'h1);
+    wait_cycles(100);
+    if (!chk_valid) fail("check accepted while disabled");
+    set_enable(1'b1);
+    drain();
+    clean_and_compare(1'b0);
+  endtask
+
+  // SATURATION
+  task automatic saturate_sequence(input logic [23:0] dest, input int gap);
+    bit is_check [17] = '{1, 1, 0, 1, 0, 0, 1, 1, 0, 0, 1, 0, 1, 1, 0, 1, 1};
+    int classes [17] = '{0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 2, 2, 3, 3, 3, 3};
+    logic [15:0] amounts [17] = '{16'd1, 16'd0, 16'd0, 16'd0, 16'd1, 16'hFFFF, 16'hFFFF, 16'd1, 16'h8000, 16'h8000,
+                                  16'hFFFF, 16'hFFFE, 16'hFFFF, 16'hFFFF, 16'd1, 16'hFFFF, 16'd0};
+    int start;
+    mem.poke(addr_of(dest), {16'hFFFE, 16'h0001, 16'hFFFF, 16'h0000});
+    check(dest, 2'b00, 16'h0);
+    drain();
+    start = cycle + 5;
+    for (int i = 0; i < 17; i++) begin
+      if (is_check[i]) check(dest, 2'(classes[i]), amounts[i], start + gap * i);
+      else give(dest, 2'(classes[i]), amounts[i], start + gap * i);
+    end
+    drain();
+    for (int tc = 0; tc < 4; tc++) probe(dest, 2'(tc));
+    drain();
+  endtask
+
+  task automatic test_saturate();
+    logic [23:0] dests [8];
+    axi_settings(4, 12, 100, 1'b1);
+    bring_up(13'(random_below(8192)));
+    for (int gap = 1; gap <= 6; gap++) saturate_sequence(dest_in(gap % 4, 3 * gap), gap);
+
+    // a return and a check on one counter in the same cycle, return first
+    for (int i = 0; i < 4; i++) begin
+      logic [23:0] dest;
+      int start;
+      dest = dest_in(i, 50 + i);
+      mem.poke(addr_of(dest), {16'h0, 16'hFFF0, 16'h0, 16'h0});
+      check(dest, 2'd0, 16'h0);
+      drain();
+      start = cycle + 5;
+      give(dest, 2'd0, 16'd5, start);
+      check(dest, 2'd0, 16'd5, start);
+      give(dest, 2'd2, 16'h20, start + 1);
+      check(dest, 2'd2, 16'hFFFF, start + 1);
+      drain();
+    end
+
+    // random amounts at the edges
+    for (int i = 0; i < 8; i++) begin
+      dests[i] = dest_in(i % 4, 60 + i);
+      mem.poke(addr_of(dests[i]), {16'hFFFF, 16'hFFFE, 16'h0001, 16'h0000});
+    end
+    for (int i = 0; i < 3000; i++) begin
+      logic [15:0] amounts [7] = '{16'h0, 16'h1, 16'h7FFF, 16'h8000, 16'hFFFE, 16'hFFFF, 16'h2};
+      logic [15:0] amount;
+      amount = amounts[random_below(7)];
+      if (random_below(2) == 0) check(dests[random_below(8)], 2'(random_below(4)), amount);
+      else give(dests[random_below(8)], 2'(random_below(4)), amount);
+    end
+    drain();
+    clean_and_compare(1'b0);
+  endtask
+
+  // FULL QUEUES
+  task automatic test_full();
+    logic [23:0] cold [$];
+    int accepted;
+    int start;
+    axi_settings(4, 40, 100, 1'b1);
+    bring_up(13'(random_below(8192)));
+
+    // reads stalled at the address channel, then at the data channel
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 48; i++) cold.push_back(dest_in(b, (5 * i) % 128));
+    end
+    mem.block_ar = 1'b1;
+    fork
+      for (int i = 0; i < 3 * cold.size(); i++) check(cold[i % cold.size()], 2'(i), 16'(random_below(4)));
+      for (int i = 0; i < 2 * cold.size(); i++) give(cold[(7 * i) % cold.size()], 2'(i), 16'h3);
+      begin
+        wait_cycles(1500);
+        accepted = checks_accepted + returns_accepted;
+        wait_cycles(200);
+        if (checks_accepted + returns_accepted != accepted) fail("operations accepted with every read stalled for 1500 cycles");
+        if (chk_ready || ret_ready) fail("ports still ready with every read stalled");
+        $display("full: %0d checks and %0d returns accepted with reads stalled", checks_accepted, returns_accepted);
+        mem.hold_reads = 1'b1;
+        mem.block_ar = 1'b0;
+        wait_cycles(600);
+        $display("full: %0d reads outstanding with read data held", mem.reads_waiting());
+        if (mem.reads_waiting() < 4) fail($sformatf("only %0d reads sent with every bank stalled", mem.reads_waiting()));
+        mem.hold_reads = 1'b0;
+      end
+    join
+    drain();
+    if (mem.reads_outstanding_max > 4 * MSHR_ENTRIES) fail($sformatf("%0d reads outstanding", mem.reads_outstanding_max));
+
+    // victim buffer full with the write channel held
+    crowded_pool(12, 6, 0);
+    foreach (pool[i]) give(pool[i], 2'(i), 16'h9);
+    drain();
+    mem.block_aw = 1'b1;
+    start = cycle;
+    fork
+      random_traffic(1500);
+      begin
+        wait_cycles(1500);
+        mem.block_aw = 1'b0;
+      end
+    join
+    drain();
+    clean_and_compare(1'b0);
+  endtask
+
+  // CORE RESET
+  // Even rounds make an APB access during the reset, odd rounds one in the first pclk cycle
+  // after it.
+  bit apb_in_reset_done = 1'b0;
+
+  task automatic core_reset_in_traffic(input int round, input real offset_ns);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    traffic_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    wait_cycles(random_between(200, 1500));
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b0;
+    apb_in_reset_done = 1'b0;
+    if (round % 2 == 0) begin
+      fork
+        begin
+          logic [31:0] unused;
+          bit failed;
+          bit cut;
+          #(5.0);
+          apb.access(1'b1, REG_CTRL, 32'h0, unused, failed, cut);
+          if (cut) fail("APB access abandoned during the core reset");
+          apb_in_reset_done = 1'b1;
+        end
+      join_none
+    end
+    #(RESET_NS);
+    rst_n = 1'b1;
+    if (round % 2 == 0) begin
+      wait (apb_in_reset_done);
+    end else begin
+      apb.access(1'b0, REG_STATUS, '0, data, error, aborted);
+      if (aborted || !error) fail("APB access in the first pclk cycle after rst_n rose completed without PSLVERR");
+    end
+    wait_status(0, 1'b1);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_TABLE_BASE, 32'h0);
+    reg_write(REG_TABLE_BASE, {19'd0, table_base});
+    if (chk_queue.size() == 0) check(pool[0], 2'b00, 16'h0);
+    set_enable(1'b1);
+    wait_cycles(random_between(200, 600));
+    traffic_on = 1'b0;
+    wait_cycles(2);
+    drain();
+  endtask
+
+  task automatic test_reset_core();
+    mem.init_mask = 16'h3FFF;
+    axi_settings(2, 40, 80, 1'b1);
+    mem.write_latency_max = 20;
+    bring_up(13'(random_below(8192)));
+    answer_limit = 5000;
+    crowded_pool(3, 6, random_below(128));
+    for (int i = 0; i < 5; i++) core_reset_in_traffic(i, period_ns * (0.05 + 0.2 * i));
+    random_traffic(300);
+    clean_and_compare(1'b0);
+  endtask
+
+  // APB RESET
+  task automatic apb_reset_pulse(input int after_edges, input real phase_ns);
+    repeat (after_edges) @(posedge pclk);
+    #(phase_ns);
+    presetn = 1'b0;
+    #(RESET_NS);
+    presetn = 1'b1;
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic [31:0] old_base;
+    logic [31:0] new_base;
+    bit error;
+    bit aborted;
+    int accepted;
+    int length;
+    mem.init_mask = 16'h3FFF;
+    axi_settings(4, 20, 100, 1'b1);
+    bring_up(13'(random_below(8192)));
+    answer_limit = 4000;
+    spread_pool(16, 0);
+    warm(pool);
+
+    // presetn alone in traffic
+    for (int i = 0; i < 3; i++) begin
+      traffic_on = 1'b1;
+      fork
+        background_traffic();
+      join_none
+      wait_cycles(random_between(100, 400));
+      accepted = checks_accepted + returns_accepted;
+      fork
+        apb.access(1'b0, REG_STATUS, '0, data, error, aborted);
+        apb_reset_pulse(random_below(3), 0.5 + 3.0 * i);
+      join
+      if (checks_accepted + returns_accepted - accepted < 40) fail("traffic stalled during presetn");
+      reg_expect(REG_CTRL, 32'h1);
+      reg_expect(REG_TABLE_BASE, {19'd0, table_base});
+      traffic_on = 1'b0;
+      wait_cycles(2);
+      drain();
+    end
+
+    // presetn in each cycle of a register write
+    set_enable(1'b0);
+    wait_idle();
+    reg_write(REG_TABLE_BASE, {19'd0, table_base});
+    length = apb.last_wait + 3;
+    old_base = {19'd0, table_base};
+    for (int edges = 0; edges <= length; edges++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        new_base = 32'(random_below(8192));
+        fork
+          apb.access(1'b1, REG_TABLE_BASE, new_base, data, error, aborted);
+          apb_reset_pulse(edges, phase ? 6.1 : 1.1);
+        join
+        if (!aborted && error) fail("write of TABLE_BASE failed with PSLVERR");
+        if (!aborted) old_base = new_base;
+        reg_access(1'b0, REG_TABLE_BASE, '0, data, error);
+        if (error) fail("first access after presetn failed");
+        if (data != old_base && data != new_base)
+          fail($sformatf("TABLE_BASE reads %h after presetn cut a write of %h over %h", data, new_base, old_base));
+        old_base = data;
+        reg_access(1'b0, REG_ID, '0, data, error);
+        if (error || data != ID_VALUE) fail("ID read after presetn failed");
+      end
+    end
+    reg_write(REG_TABLE_BASE, {19'd0, table_base});
+    reg_expect(REG_TABLE_BASE, {19'd0, table_base});
+    set_enable(1'b1);
+    random_traffic(200);
+    drain();
+
+    // both resets together
+    traffic_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    wait_cycles(random_between(100, 400));
+    #(0.37);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_NS);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    apb.access(1'b0, REG_STATUS, '0, data, error, aborted);
+    if (aborted || !error) fail("APB access right after both resets completed without PSLVERR");
+    wait_status(0, 1'b1);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_TABLE_BASE, 32'h0);
+    reg_write(REG_TABLE_BASE, {19'd0, table_base});
+    set_enable(1'b1);
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_cycles(2);
+    drain();
+    clean_and_compare(1'b0);
+  endtask
+
+  // OPERATION SEQUENCES FROM FILES
+  // tests/cases/cases.lst names one case file per line. A case file holds one item per line,
+  // numbers in decimal, and '#' starts a comment:
+  //   M <dest> <c0> <c1> <c2> <c3>   record in host memory before the case (class 0 first)
+  //   L <min> <max>                  AXI read latency in cycles for the case
+  //   C <cycle> <dest> <tc> <demand> check offered from that cycle of the case
+  //   R <cycle> <dest> <tc> <credit> return offered from that cycle of the case
+  // Checks and returns are offered in file order on their own port, each no earlier than its
+  // cycle, so a C and an R of one cycle meet on one edge. Before each case the cache is cleaned
+  // and invalidated, so every destination starts cold.
+  task automatic run_case_file(input string name);
+    int file;
+    int fields;
+    int line_number;
+    int values [6];
+    string line;
+    string kind;
+    int start;
+    file = $fopen(name, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open case file %s", name));
+      return;
+    end
+    clean_and_compare(1'b1);
+    axi_settings(4, 12, 100, 1'b1);
+    start = cycle + 10;
+    line_number = 0;
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0) break;
+      line_number++;
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] == "#") begin
+          line = line.substr(0, i - 1);
+          break;
+        end
+      end
+      kind = "";
+      fields = $sscanf(line, "%s %d %d %d %d %d", kind, values[0], values[1], values[2], values[3], values[4]);
+      if (fields <= 0 || kind == "") continue;
+      if (kind == "M" && fields == 6) begin
+        model.forget(24'(values[0]));
+        mem.poke(addr_of(24'(values[0])), {16'(values[4]), 16'(values[3]), 16'(values[2]), 16'(values[1])});
+      end else if (kind == "L" && fields == 3) begin
+        mem.read_latency_min = values[0];
+        mem.read_latency_max = values[1];
+      end else if (kind == "C" && fields == 5) begin
+        check(24'(values[1]), 2'(values[2]), 16'(values[3]), start + values[0]);
+      end else if (kind == "R" && fields == 5) begin
+        give(24'(values[1]), 2'(values[2]), 16'(values[3]), start + values[0]);
+      end else begin
+        fail($sformatf("%s line %0d not understood: %s", name, line_number, line));
+      end
+    end
+    $fclose(file);
+    drain();
+    $display("case %s: %0d lines", name, line_number);
+  endtask
+
+  task automatic test_cases();
+    int list;
+    int count;
+    string name;
+    mem.init_mask = 16'hFFFF;
+    axi_settings(4, 12, 100, 1'b1);
+    bring_up(13'(random_below(8192)));
+    answer_limit = 4000;
+    list = $fopen("tests/cases/cases.lst", "r");
+    if (list == 0) begin
+      fail("cannot open tests/cases/cases.lst");
+      return;
+    end
+    count = 0;
+    while (!$feof(list)) begin
+      name = "";
+      if ($fscanf(list, "%s", name) != 1) break;
+      if (name.len() == 0 || name[0] == "#") continue;
+      run_case_file({"tests/cases/", name});
+      count++;
+    end
+    $fclose(list);
+    if (count == 0) fail("no case files listed");
+    clean_and_compare(1'b0);
+  endtask
