@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
+.SECONDEXPANSION:
 .DEFAULT_GOAL := all
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -80,16 +81,18 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
 # VT MIX
-# Each level is read from its latest database, else its netlist.
+# Each level is read from its netlist unless the flow names a database in
+# VT_MIX_INPUT_<level>.
 VT_MIX_INPUT_ccu_bank ?= $(BUILD)/ccu_bank/synth.v
 VT_MIX_INPUT_ccu_top ?= $(BUILD)/ccu_top/synth.v
 
-vt-mix: $(foreach level,$(LEVELS),$(VT_MIX_INPUT_$(level)))
+vt-mix: $$(foreach level,$(LEVELS),$$(VT_MIX_INPUT_$$(level)))
 	$(PYTHON) scripts/vt_mix.py --report $(BUILD)/vt_mix.rpt $(foreach level,$(LEVELS),$(level)=$(VT_MIX_INPUT_$(level)))
 
 # The bad netlist must be refused, or the check is not working.
 vt-mix-case:
-	@if $(PYTHON) scripts/vt_mix.py bad=tests/cases/vt_mix_slvt.v; then echo "vt_mix passed a netlist with SLVT cells"; exit 1; fi
+	@if $(PYTHON) scripts/vt_mix.py bad=tests/cases/vt_mix_slvt.v; then echo "vt-mix-case: vt_mix passed a netlist with SLVT cells"; exit 1; fi
+	@echo "vt-mix-case: the netlist with SLVT cells was refused"
 
 # SIGN-OFF
 # The early runs read each level's synthesized netlist unless the flow
@@ -102,11 +105,13 @@ validate:
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
+# Partial runs keep their own folders, so the bank's whole run, which the top
+# reads, is never overwritten.
 ci-signoff:
-	@for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench; done
+	@for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/ci/$$level; done
 
 define signoff_level
-early-$(1): $$(EARLY_INPUT_$(1))
+early-$(1): $$$$(EARLY_INPUT_$(1))
 	signoff run signoff/$(1).toml --early $$(EARLY_INPUT_$(1))
 
 signoff-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
@@ -118,7 +123,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
 # The top's run reads the bank's own run, so the bank goes first.
 signoff-ccu_top: signoff-ccu_bank
-signoff: signoff-ccu_top
+signoff: signoff-ccu_top vt-mix
 
 # CI
 ci: vt-mix-case early vt-mix ci-signoff

@@ -73,7 +73,7 @@
       "+test=cases"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/plan.rst",
   "model": null,
   "macros": [
     "fakeregfile_128x64"

@@ -98,9 +98,9 @@ check-floorplan-top: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb
 # A spoiled copy of the placed bank must be refused, each spoilt item by name,
 # or the check is not working.
 FLOORPLAN_CASE_DIR := build/flowb/floorplan_case
-check-floorplan-case: $(BANK_DIR)/2_floorplan.odb $(BANK_DIR)/3_1_global_place.odb tests/cases/floorplan_bad.tcl scripts/check_floorplan.tcl
+check-floorplan-case: $(BANK_DIR)/2_floorplan.odb $(BANK_DIR)/3_place.odb tests/cases/floorplan_bad.tcl scripts/check_floorplan.tcl
 	@mkdir -p $(FLOORPLAN_CASE_DIR)
-	env GOOD_DB=$(BANK_DIR)/3_1_global_place.odb BAD_DB=$(FLOORPLAN_CASE_DIR)/bad.odb \
+	env GOOD_DB=$(BANK_DIR)/3_place.odb BAD_DB=$(FLOORPLAN_CASE_DIR)/bad.odb \
 		openroad -no_init -no_splash -exit tests/cases/floorplan_bad.tcl > $(FLOORPLAN_CASE_DIR)/spoil.log 2>&1
 	@if env BLOCK=ccu_bank FLOORPLAN_DB=$(BANK_DIR)/2_floorplan.odb PLACED_DB=$(FLOORPLAN_CASE_DIR)/bad.odb \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_CASE_DIR)/check.rpt 2>&1; then \
@@ -120,9 +120,9 @@ images-pnr: $(BANK_DIR)/3_place.png $(TOP_DIR)/3_place.png
 
 # CI
 # The bank through global placement, with its constraint, macro and supply
-# checks, then the floorplan check on the result and on a spoiled copy.
-ci-flow: $(BANK_DIR)/3_1_global_place.odb check-floorplan-case check-flow-case
-	$(call floorplan_check,ccu_bank,$(BANK_DIR)/2_floorplan.odb,$(BANK_DIR)/3_1_global_place.odb,$(BANK_DIR)/reports/check_floorplan_ci.rpt)
+# checks, and on through legalization, so that the floorplan check sees legal
+# cells around the macros. The checks then run on their bad inputs too.
+ci-flow: check-floorplan-bank check-floorplan-case check-flow-case
 
 # A constraint that matches nothing must stop the flow when it is read.
 FLOW_CASE_DIR := build/flowb/flow_case

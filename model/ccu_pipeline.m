@@ -1,16 +1,6 @@
 -- CONFIGURATION
 
 const
-  LINE_COUNT: 3;                 -- destinations of one set
-  WAY_COUNT: 2;
-  ENTRY_COUNT: 2;                -- miss-status entries
-  CLASS_COUNT: 2;
-  VALUE_MAX: 1;                  -- class counters, saturating
-  SEQ_MOD: 8;                    -- order stamps count modulo this
-  WAIT_LIMIT: 12;                -- cycles a fill or clean step may wait at B0
-  READ_ERRORS: true;
-  CLEAN_STEPS: true;
-
   -- 0 is the plan. The others each remove one rule to show that the model finds the fault.
   PLAN: 0;
   NO_STAGE_COMPARE: 1;           -- no park on a miss or park ahead in B2 or B3
@@ -22,7 +12,20 @@ const
   NO_OPERATION_HOLD: 7;          -- operations enter B1 behind a fill
   NO_WRITE_GAP: 8;               -- operations enter B1 in the cycle after a fill's write
   NO_ENTRY_RESERVE: 9;           -- B0 issues without counting free entries
+  NO_DROPOUT_NOR_READY: 10;      -- neither drop-out nor ready at once
   VARIANT: 0;
+
+  LINE_COUNT: 3;                 -- destinations of one set
+  WAY_COUNT: 2;
+  ENTRY_COUNT: 2;                -- miss-status entries
+  -- Two classes only where forwarding by class is tried. One class keeps the run short.
+  CLASS_COUNT: (VARIANT = CLASS_FORWARD) ? 2 : 1;
+  VALUE_MAX: 1;                  -- class counters, saturating
+  SEQ_MOD: 8;                    -- order stamps count modulo this
+  WAIT_LIMIT: 12;                -- cycles a fill or clean step may wait at B0
+  READ_ERRORS: true;
+  CLEAN_STEPS: true;
+
 
 -- TYPES
 
@@ -78,7 +81,7 @@ type
     way: way_t;                  -- hit way, fill victim way, clean way
     base: record_t;              -- B3: SRAM record of the hit way
     base_collided: boolean;
-    content: record_t;            -- B4 write data; fill data from B1 on
+    content: record_t;           -- B4 write data; fill data from B1 on
     victim: boolean;
     victim_line: line_t;
     victim_record: record_t;
@@ -165,6 +168,16 @@ begin
     return !tags[w].valid;
   end;
   return !line_has_entries(tags[w].line);
+end;
+
+function dropout(): boolean;
+begin
+  return VARIANT != NO_DROPOUT & VARIANT != NO_DROPOUT_NOR_READY;
+end;
+
+function ready_at_once(): boolean;
+begin
+  return VARIANT != NO_READY_AT_ONCE & VARIANT != NO_DROPOUT_NOR_READY;
 end;
 
 function unissued(state: entry_state_t): boolean;
@@ -542,7 +555,7 @@ ruleset pick: way_t do
         elsif n3.park_state = ISSUED_FAILED then
           n3.park_state := FAILED;
         end;
-        if hit < WAY_COUNT & VARIANT != NO_READY_AT_ONCE then
+        if hit < WAY_COUNT & ready_at_once() then
           n3.park_state := READY;
         elsif n3.park_state != FAILED then
           n3.park_state := WAITING;
@@ -608,7 +621,7 @@ ruleset pick: way_t do
       n2.matched := false;
       for e: entry_t do
         if entries[e].state != FREE & entries[e].line = b1.line
-           & (unissued(entries[e].state) | VARIANT = NO_DROPOUT) then
+           & (unissued(entries[e].state) | !dropout()) then
           n2.matched := true;
           n2.matched_state := entries[e].state;
         end;
@@ -766,6 +779,22 @@ invariant "one waiting primary entry per line"
 invariant "a waiting line is not cached"
   forall e: entry_t do
     entries[e].state = WAITING -> way_of(entries[e].line) = WAY_COUNT
+  end;
+
+-- A waiting entry is answered only by a fill of its line, so one must be on its way.
+invariant "every waiting entry has a read on its way"
+  forall e: entry_t do
+    entries[e].state = WAITING ->
+      exists p: entry_t do
+        entries[p].state = WAITING & entries[p].primary & entries[p].line = entries[e].line
+      end
+      & (requested[entries[e].line]
+         | (fill.item = FILL & fill.line = entries[e].line)
+         | (b1.item = FILL & b1.line = entries[e].line)
+         | (b2.item = FILL & b2.line = entries[e].line)
+         | (b3.item = FILL & b3.line = entries[e].line)
+         | (b4.item = FILL & b4.line = entries[e].line)
+         | (b4.item = NEW & b4.outcome = MISS & b4.line = entries[e].line))
   end;
 
 invariant "memory and cache agree with the sequential table when quiet"

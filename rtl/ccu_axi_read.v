@@ -7,6 +7,8 @@ module ccu_axi_read (
   responses_seen,
   miss_head_valid,
   miss_head_data,
+  miss_head_load,
+  miss_next_data,
   miss_pop,
   arvalid,
   arready,
@@ -31,7 +33,7 @@ module ccu_axi_read (
 `include "ccu_params.vh"
 /* verilator lint_on UNUSEDPARAM */
 
-  localparam MISS_WIDTH = 12 + 2 + ENTRY_BITS + SET_BITS + TAG_BITS;
+  localparam MISS_WIDTH = 24 + 2 + ENTRY_BITS + SET_BITS + TAG_BITS;
   localparam BEAT_WIDTH = AXI_ID_BITS + 2 + 64;
   localparam ID_COUNT   = 4 * MSHR_ENTRIES;
   localparam FILL_BITS  = $clog2(FILL_BUF_DEPTH + 1);
@@ -41,11 +43,13 @@ module ccu_axi_read (
   input                        rst_n;
   input                        scan_en;
   input  [12:0]                table_base;
-  input  [11:0]                responses_seen;     // write responses received
+  input  [23:0]                responses_seen;     // write responses received
 
   // miss request queue
   input                        miss_head_valid;
   input  [MISS_WIDTH-1:0]      miss_head_data;     // {fence stamp, bank, entry, set, tag}
+  input                        miss_head_load;
+  input  [MISS_WIDTH-1:0]      miss_next_data;
   output                       miss_pop;
 
   // AXI read channels
@@ -72,17 +76,33 @@ module ccu_axi_read (
 
   // WRITE FENCE
   // The stamp counts the victims that entered the writeback buffer before
-  // the miss request. Both counters wrap, and they never differ by half
-  // their range, because at most 64 victims are buffered and 63 writes outstanding.
-  wire [11:0]               stamp      = miss_head_data[MISS_WIDTH-1 -: 12];
-  wire [11:0]               fence_gap  = responses_seen - stamp;
-  wire [1:0]                miss_bank  = miss_head_data[MISS_WIDTH-13 -: 2];
+  // the miss request, and the fence is met once the write responses reach
+  // it. Both counts wrap. The compare stays right while fewer than 2^23
+  // write responses arrive during the wait of one read, so the counts are
+  // 24 bits wide, because cleans can keep the write channel busy while
+  // the read channel is held.
+  // The compare is registered, and made for the entry that becomes the head
+  // at the same edge. The response count only grows, so a result one cycle
+  // old can only delay a read, never release it early.
+  reg         fence_met;
+  wire [23:0] head_gap = responses_seen - miss_head_data[MISS_WIDTH-1 -: 24];
+  wire [23:0] next_gap = responses_seen - miss_next_data[MISS_WIDTH-1 -: 24];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fence_met <= 1'b0;
+    end else begin
+      fence_met <= miss_head_load ? !next_gap[23] : !head_gap[23];
+    end
+  end
+
+  wire [1:0]                miss_bank  = miss_head_data[MISS_WIDTH-25 -: 2];
   wire [ENTRY_BITS-1:0]     miss_entry = miss_head_data[SET_BITS+TAG_BITS +: ENTRY_BITS];
   wire [SET_BITS+TAG_BITS-1:0] miss_line = miss_head_data[SET_BITS+TAG_BITS-1:0];
   wire [6:0]                miss_set   = miss_line[21:15];
   wire [14:0]               miss_tag   = miss_line[14:0];
 
-  wire                      source_valid = miss_head_valid && !fence_gap[11];
+  wire                      source_valid = miss_head_valid && fence_met;
 
   // RECORD ADDRESS
   wire [8:0]  index = {miss_set, miss_bank};

@@ -21,7 +21,7 @@ module ccu_axi_write (
   input  [1:0]  bresp,
 
   output [3:0]  vic_credit,
-  output [11:0] responses_seen,
+  output [23:0] responses_seen,
   output        write_error,
   output        idle
 );
@@ -29,11 +29,11 @@ module ccu_axi_write (
   // VICTIM WORDS
   reg        have_address;
   reg [25:0] address_word;     // {bank, destination}
-  reg [11:0] issued;
-  reg [11:0] responses;
+  reg [23:0] issued;
+  reg [23:0] responses;
 
-  wire [11:0] in_flight  = issued - responses;
-  wire        room       = (in_flight < 12'd63);
+  wire [23:0] in_flight  = issued - responses;
+  wire        room       = (in_flight < 24'd63);
   wire        aw_spare_valid;
   wire        w_spare_valid;
 
@@ -51,7 +51,7 @@ module ccu_axi_write (
     if (!rst_n) begin
       have_address <= 1'b0;
       address_word <= 26'd0;
-      issued       <= 12'd0;
+      issued       <= 24'd0;
       vic_credit_q <= 4'd0;
     end else begin
       vic_credit_q <= take_record ? (4'd1 << bank) : 4'd0;
@@ -60,7 +60,7 @@ module ccu_axi_write (
         address_word <= victim_head_data[25:0];
       end else if (take_record) begin
         have_address <= 1'b0;
-        issued       <= issued + 12'd1;
+        issued       <= issued + 24'd1;
       end
     end
   end
@@ -137,12 +137,12 @@ module ccu_axi_write (
       bready_q      <= 1'b0;
       response_q    <= 1'b0;
       write_error_q <= 1'b0;
-      responses     <= 12'd0;
+      responses     <= 24'd0;
     end else begin
       bready_q      <= 1'b1;
       response_q    <= bvalid && bready_q;
       write_error_q <= bvalid && bready_q && (bresp != 2'b00);
-      responses     <= responses + {11'd0, response_q};
+      responses     <= responses + {23'd0, response_q};
     end
   end
 
@@ -151,6 +151,6 @@ module ccu_axi_write (
   assign responses_seen = responses;
   assign write_error    = write_error_q;
   assign idle           = !have_address && !awvalid_q && !wvalid_q && !aw_spare_q && !w_spare_q
-                          && (in_flight == 12'd0) && !response_q;
+                          && (in_flight == 24'd0) && !response_q;
 
 endmodule

@@ -23,7 +23,7 @@ module ccu_msg_arbiter (
 `include "ccu_params.vh"
 /* verilator lint_on UNUSEDPARAM */
 
-  localparam MISS_WIDTH = 12 + 2 + ENTRY_BITS + SET_BITS + TAG_BITS;
+  localparam MISS_WIDTH = 24 + 2 + ENTRY_BITS + SET_BITS + TAG_BITS;
 
   input                       clk;
   input                       rst_n;
@@ -100,7 +100,7 @@ module ccu_msg_arbiter (
 
   // MISS REQUESTS
   reg  [1:0]            miss_turn;
-  reg  [11:0]           entered_q;
+  reg  [23:0]           entered_q;
   reg                   miss_write_q;
   reg  [MISS_WIDTH-1:0] miss_word_q;
 
@@ -148,7 +148,7 @@ module ccu_msg_arbiter (
       victim_bank    <= 2'd0;
       victim_write_q <= 1'b0;
       victim_word_q  <= 64'd0;
-      entered_q      <= 12'd0;
+      entered_q      <= 24'd0;
     end else begin
       miss_write_q   <= miss_go;
       victim_write_q <= first_go || second_word;
@@ -164,7 +164,7 @@ module ccu_msg_arbiter (
       end else if (second_word) begin
         second_word   <= 1'b0;
         victim_word_q <= victim_head[63:0];
-        entered_q     <= entered_q + 12'd1;
+        entered_q     <= entered_q + 24'd1;
       end
     end
   end

@@ -10,6 +10,8 @@ module ccu_sram_fifo #(
   input              pop,
   output             head_valid,
   output [WIDTH-1:0] head_data,
+  output             head_load,    // the head is loaded from next_data at this edge
+  output [WIDTH-1:0] next_data,
   output [7:0]       count,
   output             full,
   output             empty
@@ -93,6 +95,8 @@ module ccu_sram_fifo #(
   end
 
   assign head_valid = head_valid_q;
+  assign head_load  = head_free && read_valid;
+  assign next_data  = rd_data[WIDTH-1:0];
   assign head_data  = head_q;
   assign count      = total;
   assign full       = (total == LIMIT);

@@ -57,7 +57,7 @@ module ccu_top (
 `include "ccu_params.vh"
 /* verilator lint_on UNUSEDPARAM */
 
-  localparam MISS_WIDTH = 12 + 2 + ENTRY_BITS + SET_BITS + TAG_BITS;
+  localparam MISS_WIDTH = 24 + 2 + ENTRY_BITS + SET_BITS + TAG_BITS;
 
   // CLOCKS, RESETS AND TEST
   input                    clk;
@@ -341,6 +341,8 @@ module ccu_top (
     .pop        (held_pop),
     .head_valid (held_head_valid),
     .head_data  (held_head_data),
+    .head_load  (),
+    .next_data  (),
     .count      (),
     .full       (held_full),
     .empty      (held_empty)
@@ -371,6 +373,8 @@ module ccu_top (
   wire                  miss_empty;
   wire                  miss_head_valid;
   wire [MISS_WIDTH-1:0] miss_head_data;
+  wire                  miss_head_load;
+  wire [MISS_WIDTH-1:0] miss_next_data;
   wire                  miss_pop;
   wire                  victim_push;
   wire [63:0]           victim_push_data;
@@ -413,6 +417,8 @@ module ccu_top (
     .pop        (miss_pop),
     .head_valid (miss_head_valid),
     .head_data  (miss_head_data),
+    .head_load  (miss_head_load),
+    .next_data  (miss_next_data),
     .count      (),
     .full       (miss_full),
     .empty      (miss_empty)
@@ -430,6 +436,8 @@ module ccu_top (
     .pop        (victim_pop),
     .head_valid (victim_head_valid),
     .head_data  (victim_head_data),
+    .head_load  (),
+    .next_data  (),
     .count      (victim_count),
     .full       (),
     .empty      (victim_empty)
@@ -437,7 +445,7 @@ module ccu_top (
 
   // AXI READ
   wire [12:0] table_base;
-  wire [11:0] responses_seen;
+  wire [23:0] responses_seen;
   wire        arvalid;
   wire        rready;
   wire        read_error;
@@ -452,6 +460,8 @@ module ccu_top (
     .responses_seen  (responses_seen),
     .miss_head_valid (miss_head_valid),
     .miss_head_data  (miss_head_data),
+    .miss_head_load  (miss_head_load),
+    .miss_next_data  (miss_next_data),
     .miss_pop        (miss_pop),
     .arvalid         (arvalid),
     .arready         (m_axi_arready),

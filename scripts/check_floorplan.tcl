@@ -1,7 +1,3 @@
-# Holds a placed block and the flow's settings to the floorplan and scan
-# targets of the specification. Usage, from the project root:
-#   BLOCK=ccu_bank FLOORPLAN_DB=... PLACED_DB=... openroad -exit scripts/check_floorplan.tcl
-
 set failures 0
 proc result {ok item detail} {
   global failures

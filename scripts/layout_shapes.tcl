@@ -1,5 +1,3 @@
-# Writes the boxes that the layout picture shows: die, instances, supply
-# wires and pins, in microns.
 read_db $::env(IMAGE_DB)
 set block [ord::get_db_block]
 set out [open $::env(IMAGE_SHAPES) w]
@@ -32,6 +30,7 @@ foreach net [$block getNets] {
   }
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       puts $out "PIN [box_microns $box]"

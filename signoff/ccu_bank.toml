@@ -45,10 +45,10 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the two chains stitched after placement; the RTL declares the scan ports and ties scan_out low"
+reason = "Scan flops are swapped in and the two chains stitched after placement. The RTL declares the scan ports and ties scan_out low."
 
 # UNUSED INPUTS
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the bank has no reset synchronizer to bypass; the port keeps the test interface of the bank the same as the top's"
+reason = "The bank has no reset synchronizer to bypass. The port keeps the test interface of the bank the same as that of the top."

@@ -32,52 +32,52 @@ report = "build/signoff/ccu_bank/report.json"
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets; each enters two-flop synchronizers, and rst_n also clears the synchronizer that gates the AXI valids"
+reason = "Both resets are asynchronous. Each enters two-flop synchronizers, and rst_n also clears the synchronizer that gates the AXI valids."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset.core_sync_reg", "u_reset.apb_sync_reg"]
-reason = "each domain's synchronized reset is synchronized again into the other domain to clear its half of the register bridge"
+reason = "The synchronized reset of each domain is synchronized again into the other domain, where it clears that half of the register bridge."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.request_reg", "u_apb_bridge.acknowledge_reg"]
-reason = "request and acknowledge levels of the register bridge handshake"
+reason = "Request and acknowledge levels of the register bridge handshake."
 
 [[crossing]]
 scheme = "qualified"
 from = ["reg_addr[*]_reg", "reg_write_reg", "reg_wdata[*]_reg", "u_regs.cmd_clean_reg", "u_regs.cmd_invalidate_reg"]
-reason = "access held by the pclk half from its request until the acknowledge returns; the clk half reads it only while the synchronized request is high"
+reason = "The pclk half holds the access from its request until the acknowledge returns, and the clk half reads it only while the synchronized request is high."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.rdata_hold[*]_reg", "u_apb_bridge.error_hold_reg"]
-reason = "read data and error held by the clk half with the acknowledge; the pclk half takes them once the synchronized acknowledge is high"
+reason = "The clk half holds read data and error with the acknowledge, and the pclk half takes them once the synchronized acknowledge is high."
 
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the top's three chains stitched after placement; the RTL declares the scan ports and ties the top's scan_out bits low"
+reason = "Scan flops are swapped in and the three chains of the top stitched after placement. The RTL declares the scan ports and ties the scan_out bits of the top low."
 
 # CONSTANT OUTPUTS AND UNREAD INPUTS
 [[allow]]
 what = "constant_output"
 names = ["m_axi_wstrb", "m_axi_wlast"]
-reason = "every write is one whole 64-bit record in a single beat, so the strobes are all ones and every beat is the last"
+reason = "Every write is one whole 64-bit record in a single beat, so the strobes are all ones and every beat is the last."
 
 [[allow]]
 what = "constant_output"
 names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]"]
-reason = "records are 8-byte aligned, so the low three address bits are zero"
+reason = "Records are 8-byte aligned, so the low three address bits are zero."
 
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers are 32-bit words and the byte offset is ignored"
+reason = "Registers are 32-bit words and the byte offset is ignored."
 
 [[allow]]
 what = "unread_input"
 names = ["apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register has a writable bit above bit 12, the top bit of TABLE_BASE"
+reason = "No register has a writable bit above bit 12, the top bit of TABLE_BASE."

@@ -1116,6 +1116,9 @@
     string line;
     string kind;
     int start;
+    int first;
+    int words;
+    int operations;
     file = $fopen(name, "r");
     if (file == 0) begin
       fail($sformatf("cannot open case file %s", name));
@@ -1125,6 +1128,7 @@
     axi_settings(4, 12, 100, 1'b1);
     start = cycle + 10;
     line_number = 0;
+    operations = 0;
     while (!$feof(file)) begin
       line = "";
       if ($fgets(line, file) == 0) break;
@@ -1135,26 +1139,42 @@
           break;
         end
       end
-      kind = "";
-      fields = $sscanf(line, "%s %d %d %d %d %d", kind, values[0], values[1], values[2], values[3], values[4]);
-      if (fields <= 0 || kind == "") continue;
-      if (kind == "M" && fields == 6) begin
+      first = -1;
+      words = 0;
+      for (int i = 0; i < line.len(); i++) begin
+        if (!(line[i] inside {" ", "\t", "\n", "\r"}) && (i == 0 || line[i - 1] inside {" ", "\t"})) words++;
+        if (first < 0 && !(line[i] inside {" ", "\t", "\n", "\r"})) first = i;
+      end
+      if (first < 0) continue;
+      kind = line.substr(first, first);
+      fields = -1;
+      if (kind == "M" && words == 6) begin
+        fields = $sscanf(line.substr(first + 1, line.len() - 1), "%d %d %d %d %d", values[0], values[1], values[2], values[3], values[4]);
+      end else if (kind == "L" && words == 3) begin
+        fields = $sscanf(line.substr(first + 1, line.len() - 1), "%d %d", values[0], values[1]);
+      end else if ((kind == "C" || kind == "R") && words == 5) begin
+        fields = $sscanf(line.substr(first + 1, line.len() - 1), "%d %d %d %d", values[0], values[1], values[2], values[3]);
+      end
+      if (kind == "M" && fields == 5) begin
         model.forget(24'(values[0]));
         mem.poke(addr_of(24'(values[0])), {16'(values[4]), 16'(values[3]), 16'(values[2]), 16'(values[1])});
-      end else if (kind == "L" && fields == 3) begin
+      end else if (kind == "L" && fields == 2) begin
         mem.read_latency_min = values[0];
         mem.read_latency_max = values[1];
-      end else if (kind == "C" && fields == 5) begin
+      end else if (kind == "C" && fields == 4) begin
         check(24'(values[1]), 2'(values[2]), 16'(values[3]), start + values[0]);
-      end else if (kind == "R" && fields == 5) begin
+        operations++;
+      end else if (kind == "R" && fields == 4) begin
         give(24'(values[1]), 2'(values[2]), 16'(values[3]), start + values[0]);
+        operations++;
       end else begin
         fail($sformatf("%s line %0d not understood: %s", name, line_number, line));
       end
     end
     $fclose(file);
     drain();
-    $display("case %s: %0d lines", name, line_number);
+    $display("case %s: %0d operations", name, operations);
+    if (operations == 0) fail($sformatf("case file %s holds no operation", name));
   endtask
 
   task automatic test_cases();

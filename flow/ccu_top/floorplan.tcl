@@ -37,6 +37,13 @@ foreach {name place} $bank_places {
 set cluster_x1 [expr {$east_x + $bank_width}]
 set channel_y [expr {$cluster_y + $bank_height + $bank_channel_y / 2}]
 
+# CHANNELS
+# Soft blockages keep the strips' logic out of the channels during global
+# placement, because the channels carry every bank link and the clock trunk.
+# Repair and tree buffers may still be legalized into them.
+create_blockage -soft -region [list $cluster_x [expr {$cluster_y + $bank_height}] $cluster_x1 $north_y]
+create_blockage -soft -region [list [expr {$cluster_x + $bank_width}] $cluster_y $east_x [expr {$north_y + $bank_height}]]
+
 # SRAMS
 # The held-return queue sits at the south end of the west strip, mirrored so
 # that its pins face the return ingress. The miss request queue and the victim

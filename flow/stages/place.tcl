@@ -4,10 +4,17 @@ source $::env(FLOW_DIR)/stages/load.tcl
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
+set_max_fanout $max_fanout [current_design]
 repair_design
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# SETUP REPAIR
+# Clocks are ideal until the tree is built.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -17,7 +24,6 @@ foreach net {VDD VSS} {
 }
 
 # TIMING AT SS
-# Clocks are ideal until the tree is built.
 estimate_parasitics -placement
 set timing_report $build_dir/reports/place_timing.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

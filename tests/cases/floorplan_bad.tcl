@@ -1,16 +1,17 @@
-# Spoils a placed bank in three ways that the floorplan check must catch: an
-# SRAM turned to R180, the clock pin moved to the south edge, and one scan
-# chain link cut.
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 
+# SRAM TURNED TO R180
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R180
+    $inst setPlacementStatus FIRM
     break
   }
 }
 
+# CLOCK PIN MOVED TO THE SOUTH EDGE
 set clock_pin [$block findBTerm clk]
 foreach pin [$clock_pin getBPins] {
   foreach box [$pin getBoxes] {
@@ -25,6 +26,7 @@ set pin [odb::dbBPin_create $clock_pin]
 odb::dbBox_create $pin $layer $x 0 [expr {$x + $width}] $height
 $pin setPlacementStatus PLACED
 
+# ONE SCAN LINK CUT
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     [$inst findITerm SI] disconnect
