@@ -158,7 +158,7 @@ AXI4 master
 The interconnect port must accept these conventions:
 
 - Single-beat reads and writes of one 64-bit record, with 40-bit addresses aligned to 8 bytes.
-- Read IDs of 6 bits (``{bank, miss-status entry}``) with 16 miss-status entries per bank, and at most one read outstanding per ID, so at most 64 reads are outstanding. Read data may return in any order across IDs.
+- Read IDs of 7 bits (``{bank, miss-status entry}``) with 32 miss-status entries per bank, and at most one read outstanding per ID, so at most 128 reads are outstanding. Read data may return in any order across IDs.
 - One write ID, with AWID, WID and BID left out. Write responses must return in order.
 - The signals that a single-beat master may leave out are not ported, and their AXI4 defaults apply.
 - ``m_axi_wstrb`` is always 0xFF and ``m_axi_wlast`` is always 1.

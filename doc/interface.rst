@@ -177,7 +177,7 @@ Writes use one ID, so the AWID, WID and BID signals are left out as well, and wr
      - record address, bits [2:0] zero
    * - ``m_axi_arid``
      - out
-     - 6
+     - 7
      - {bank, miss-status entry}
    * - ``m_axi_rvalid``
      - in
@@ -197,7 +197,7 @@ Writes use one ID, so the AWID, WID and BID signals are left out as well, and wr
      - OKAY (0) or an error (SLVERR 2, DECERR 3); EXOKAY is taken as an error
    * - ``m_axi_rid``
      - in
-     - 6
+     - 7
      - the ARID of the read
    * - ``m_axi_awvalid``
      - out
@@ -244,7 +244,7 @@ Writes use one ID, so the AWID, WID and BID signals are left out as well, and wr
      - 2
      - OKAY or an error
 
-The ID width is two bank bits plus ``log2(MSHR_ENTRIES)`` entry bits, six bits with 16 entries.
+The ID width is two bank bits plus ``log2(MSHR_ENTRIES)`` entry bits, seven bits with 32 entries.
 Read data can return in any order across IDs.
 At most one read is outstanding per ID, so at most ``4 x MSHR_ENTRIES`` reads are outstanding.
 The master never makes a valid signal depend on a ready signal, and holds address and data stable while valid is high and ready is low.
@@ -415,6 +415,7 @@ A write to a read-only register completes with PSLVERR and has no effect.
      - miss requests sent by bank ``b``, wrapping
 
 ``STATUS.READY`` is set once every bank has cleared its tags after the core reset.
+Because every access completes with PSLVERR until then, software polls ``STATUS`` until a read completes without PSLVERR, and ``READY`` then reads 1.
 ``STATUS.IDLE`` is set when no operation is held anywhere in the block: ingress, queues, banks, miss-status entries, miss requests, victims and outstanding AXI transactions.
 ``STATUS.CLEAN_BUSY`` is set from the ``CMD`` write that starts a clean until every dirty line has been written back and its write response has arrived.
 
@@ -518,7 +519,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously inside the block.
-Every flop except those of the reset synchronizers takes a synchronous reset.
+Every control flop takes a synchronous reset, and only the reset synchronizers have an asynchronous one.
+Storage arrays whose entries are qualified by reset valid bits or pointers (buffer entries, the read ID table) have no reset.
 
 .. list-table::
    :header-rows: 1

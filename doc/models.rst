@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-We check the miss, fill, victim and replay protocol of a bank in two Murphi models before its RTL is written.
+We check the miss, fill, victim and replay protocol of a bank in two Murphi models.
 The message model covers what passes between a bank, the top's queues and host memory.
 The pipeline model follows one bank cycle by cycle through B0 to B4 with its tables.
 Both are run by Rumur at the smallest size at which requests collide: one set with two ways, three destinations in that set and two miss-status entries.
@@ -19,6 +19,7 @@ Message model
 ``model/ccu_message.m`` treats the bank as one step per operation.
 A new operation hits, misses and takes a primary entry, or parks behind the entries of its line.
 The bank sends victims and miss requests in one ordered stream, and the top takes them in that order.
+A clean step may write back any dirty way at any time, which stands for the clean walk.
 
 .. list-table:: Message model contents
    :header-rows: 1
@@ -99,7 +100,7 @@ A read of a word on the edge of its own write is flagged, and the model fails if
      - one record per line, a read flag per line
 
 B0 issues at most one item per cycle, in this order: the oldest ready entry, the fill at the head of the fill buffer, the next clean step, the operation at the head of the input buffer.
-Each item is held back by exactly the rules of the plan's bank pipeline, evaluated in the cycle in which it sits at B0:
+Each item is held back by the rules of the plan's bank pipeline and by nothing else, evaluated in the cycle in which it sits at B0:
 
 - no operation or replay enters B1 while a fill or clean step is in B1 to B4 or wrote on the last edge
 - a fill or clean step enters B1 only when B1 to B4 are empty, and a fill only when some way qualifies
@@ -112,7 +113,7 @@ The model checks the following:
 - no stage uses a tag or data word that was read on the edge of its own write
 - there is one waiting primary per line, a waiting line is not cached, and every waiting entry has a read of its line outstanding or a fill of its line on the way
 - a ready replay finds its line cached, and an entry is allocated only when one is free
-- a fill or clean step waits fewer than 12 cycles at B0
+- a fill or clean step waits at most 6 cycles at B0 (``WAIT_LIMIT``)
 - memory and cache agree with the table whenever the model is quiet, and a quiet state can be reached from every state
 
 Running the models
@@ -150,7 +151,7 @@ Variants
 
 A constant ``VARIANT`` at the top of each model removes one rule of the plan.
 ``make model-variant MODEL_NAME=pipeline MODEL_VARIANT=2`` runs one variant and passes when the checker finds an error (``MODEL_EXPECT=pass`` reverses this).
-``make model-variants`` runs every variant that must fail.
+``make model-variants`` runs every variant that must fail, and took 3 min 3 s.
 The variants run on one thread, so the search is breadth first and the trace is a shortest one.
 The log with the trace is ``build/model/NAME_VARIANT.log``.
 
@@ -163,15 +164,15 @@ The log with the trace is ``build/model/NAME_VARIANT.log``.
      - Operation sequence
    * - message 1
      - reads wait for their fence stamp
-     - fill data differs from the table, 54,746 states
+     - fill data differs from the table, 80,926 states
      - ``model_write_fence.ops``
    * - message 2
      - the top takes a bank's messages in order (it may take a miss request ahead of an older victim)
-     - fill data differs from the table, 35,848 states
+     - fill data differs from the table, 68,960 states
      - ``model_write_fence.ops``
    * - message 3
      - a fill evicts only a way whose line has no entry
-     - replay finds its line evicted, 5,370 states
+     - replay finds its line evicted, 13,203 states
      - ``model_busy_way.ops``
    * - pipeline 1
      - park on a miss or park ahead in B2 or B3 (DR-5)
@@ -187,7 +188,7 @@ The log with the trace is ``build/model/NAME_VARIANT.log``.
      - ``model_class_forward.ops``
    * - pipeline 6
      - new operations wait while a fill or clean step waits at B0
-     - clean step starved at B0, 494,210 states
+     - clean step waits past the bound at B0, 7,113 states
      - ``model_fill_under_hits.ops``
    * - pipeline 7
      - no operation enters B1 behind a fill or clean step
@@ -206,7 +207,8 @@ The traces are short.
 In message 1 and 2, a return makes a line dirty, the fill of another line evicts it, and a check on it misses at once, so its read passes the victim's write.
 In pipeline 1, two checks to a cold line on consecutive cycles both miss.
 In pipeline 2, a clean step enters B1 one cycle behind a fill and reads the tags on the fill's write edge.
-In pipeline 6, a clean step waits at B0 while new checks of its set keep B1 to B4 busy.
+In pipeline 6, a new check passes a clean step that waits at B0 and keeps B1 to B4 busy, so the clean step waits longer than the bound.
+With a limit of 12 the same variant fails on a stream of checks that holds the clean step at B0 for more than 12 cycles.
 In pipeline 10, the second of two checks to a cold line reaches B1 as the first one's replay issues, matches that entry and waits for a fill that has already happened.
 
 The ``.ops`` files repeat these cases at full size.
@@ -220,13 +222,41 @@ The plan passes both models at this size.
 These points were open in the plan, and the models settle them as follows.
 
 - The replay drop-out and ready-at-once each close the DR-4 case alone.
-  With both removed the model fails, and with either one removed it passes (pipeline 3 and 4, run with ``MODEL_EXPECT=pass``).
+  With both removed the model fails (pipeline 10), and with either one removed it passes (pipeline 3 and 4).
   Because ready entries issue ahead of new operations, a new operation never parks on an installed line, so ready-at-once is never used in the plan.
-  The plan and pipeline 4 reach exactly the same 5,886,134 states.
+  The plan and pipeline 4 reach the same 5,886,134 states.
 - The extra hold cycle after a fill's write is not needed with the SRAM timing above (pipeline 8 passes).
   We kept it in the plan configuration.
-- A fill or clean step waits at most a bounded number of cycles at B0 (see the run record below), so the hold of new operations is enough against starvation.
-- The top must take a bank's victims and miss requests in stream order; the write fence alone does not protect a read that is stamped before an older victim of its bank.
+- With the hold of new operations, a fill or clean step waits at most 6 cycles at B0 with two entries.
+  The check fails with a limit of 5 and reaches the same states with limits of 6, 7 and 12.
+  We did not run larger sizes.
+  Ready entries replay ahead of a fill, so we expect the bound to grow with the number of entries.
+- The top must take a bank's victims and miss requests in stream order.
+  The write fence alone does not protect a read that is stamped before an older victim of its bank (message 2).
+
+.. list-table:: Variants that must pass, with ``MODEL_EXPECT=pass MODEL_VARIANT_THREADS=4 MODEL_TIMEOUT=600``
+   :header-rows: 1
+
+   * - Variant
+     - States
+     - Rules fired
+     - Checker time
+     - Result
+   * - pipeline 3, no replay drop-out
+     - 8,175,472
+     - 19,769,735
+     - 296 s
+     - no error
+   * - pipeline 4, no ready-at-once
+     - 5,886,134
+     - 14,717,657
+     - 229 s
+     - no error
+   * - pipeline 8, no hold cycle after a fill's write
+     - 5,933,957
+     - 14,839,014
+     - 219 s
+     - no error
 
 Decisions made for the models
 -----------------------------
@@ -250,6 +280,7 @@ These choices are not stated in the plan and should be added to its bank pipelin
    A hit sets the dirty bit only when it changes the record, although it writes the whole record in every case.
 #. B0 gives a fill priority over a clean step.
 #. A write response with an error counts for the fence like any other response.
+   Only the run with write errors switched on covers this.
 #. In the message model a fill finds its primary entry by line, not by entry number.
    This is equivalent because there is one primary per line, which the model checks.
 
@@ -259,11 +290,15 @@ What the models leave out
 - Both models have one set and one bank.
   Other sets of a bank compete only for entries and credits, and other banks only for the top's queues.
 - The message model has no pipeline timing, one class and no read-modify-write.
-  Credits for operations and answers, the held-return queue, the answer merge, AXI ID reuse, clean and invalidate, and resets are not modelled.
-  Write errors are in the model but switched off (``WRITE_ERRORS``), because they only turn off the data check of the line that lost its record.
+  Credits for operations and answers, the held-return queue, the answer merge, AXI ID reuse, clean with invalidate, and resets are not modelled.
+  Write errors are in the model but switched off (``WRITE_ERRORS``) in ``make model``.
+  A write error only turns off the data check of the line that lost its record.
 - The pipeline model has an input buffer of one operation (any arrival pattern is allowed), a fill buffer of one, and no answer, message or victim credits, so the top always takes what the bank sends.
   Victim choice is free among the qualified ways, which includes pseudo-LRU but does not check the pseudo-LRU bits themselves.
   Clean with invalidate is not modelled.
 - Counters hold 0 or 1 and operations change them by 1, so saturation at 0xFFFF and demands larger than one are not covered.
 - Order stamps count modulo 8 in the pipeline model and modulo 3 in the message model, which is more than the operations that can be pending on one line (six and two).
-- Run with two classes, the pipeline model in the plan configuration did not finish within the time limit, so the whole-record forwarding is checked with two classes only through variant 5.
+- With two classes the pipeline model in the plan configuration is too large for the time limit.
+  A run without the liveness pass searched 160.9 million states in 15 minutes without an error and was stopped unfinished.
+  The whole-record forwarding is otherwise checked with two classes only through variant 5.
+- With write errors switched on, the message model passes with 12,807,747 states in 439 s on three threads, which is over the time limit, so ``make model`` leaves them off.

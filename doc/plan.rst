@@ -69,8 +69,8 @@ Units
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``ccu_sram_2p``, ``ccu_clock_gate``, ``ccu_sync`` and ``ccu_reset_sync``.
 Sizes shared by both levels are in rtl/ccu_params.vh.
-``MSHR_ENTRIES`` is 16, and any power of two from 8 to 32 is allowed.
-After the first synthesis we set it to bring ``ccu_bank`` nearest 22,000 cells.
+``MSHR_ENTRIES`` can be set from 8 to 32.
+After the first synthesis we set it to 32, which brings ``ccu_bank`` nearest 22,000 cells: the synthesized bank has 16,718 cells with 16 entries, 19,125 with 24 and 21,888 with 32.
 
 Memories
 --------
@@ -169,13 +169,13 @@ The write fence keeps a read from passing the writeback of its own record:
 
 The stamp counts victims of every bank, which is more than needed but keeps the fence to one counter pair.
 
-At most one read is outstanding per miss-status entry, so at most 4 x ``MSHR_ENTRIES`` requests (64) are in the queue or on the AXI port.
+At most one read is outstanding per miss-status entry, so at most 4 x ``MSHR_ENTRIES`` requests (128) are in the queue or on the AXI port.
 The queue holds 128, so it cannot overflow even at 32 entries per bank, and the banks need no credit for it.
 Reads use ARID = {bank, entry}, and R data is routed by the bank bits of RID to that bank's fill lane under its fill credits.
 
 Each bank holds 16 victim credits, one for each of its slots in the writeback buffer, so the buffer cannot overflow either.
 The buffer's read port gives one victim every two cycles to the AXI write channels.
-That is above the victim rate that 64 outstanding reads allow with a read latency over 128 cycles (about 154 ns).
+That is above the victim rate that 128 outstanding reads allow with a read latency over 256 cycles (about 307 ns).
 
 Clean
 ~~~~~
@@ -616,7 +616,7 @@ The logic fills the area east of the row and between the row and the north edge.
 
 All signal pins and the clock pin are on the north edge.
 Operations, answers and their credits sit on the west part, messages, fills and their credits on the east part, and the clock, reset, test and status pins in the middle.
-With 16 entries the bank has 291 pins, so they fit the 87 um edge at a spacing of about 0.3 um, which is several tracks on the vertical layers.
+With 32 entries the bank has 293 pins, so they fit the 87 um edge at a spacing of about 0.3 um, which is several tracks on the vertical layers.
 
 Top
 ~~~

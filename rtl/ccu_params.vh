@@ -1,6 +1,6 @@
 // Sizes shared by the top and the bank partitions.
 
-localparam MSHR_ENTRIES   = 16;                     // miss-status entries per bank, 8 to 32
+localparam MSHR_ENTRIES   = 32;                     // miss-status entries per bank, 8 to 32
 localparam ENTRY_BITS     = $clog2(MSHR_ENTRIES);
 localparam AXI_ID_BITS    = 2 + ENTRY_BITS;         // {bank, entry}
 localparam SET_BITS       = 7;
