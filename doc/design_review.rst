@@ -130,8 +130,8 @@ Architecture changes since the plan
    * - A clean step covers one way of one set and takes one victim credit, where the plan had one step per set taking four.
      - A bank sends at most one message per cycle from B4, so a step can send only one victim.
      - ``directed`` (clean behind hits, clean with the write channel held), ``full``
-   * - The hit latency is 8 cycles rather than 7.
-     - Both sides of the bank link are registered, so no ready or combinational path crosses the partition boundary. Two of the 10 cycles remain for contention.
+   * - The hit latency is 9 cycles rather than 7.
+     - Both sides of the bank link are registered, so no ready or combinational path crosses the partition boundary, and the plan's count of 7 left out the cycle in which the scheduler samples ``rsp_valid``. One of the 10 cycles remains for contention.
      - ``workload`` (``hit_latency_max``)
    * - The bank registers its reset input once more.
      - The reset from the top to the four banks is a long net with a large fan-out in each bank, and registering it at the bank keeps the link rule that every signal is registered on both sides.

@@ -445,7 +445,7 @@ Clearing ``CTRL.ENABLE`` stops acceptance, and operations already accepted compl
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A check that hits and meets no contention is answered 8 cycles after the edge that accepted it: ``rsp_valid`` is high in the eighth cycle after that edge.
+A check that hits and meets no contention is answered 9 cycles after the edge that accepted it, so the scheduler samples ``rsp_valid`` high on the ninth rising edge after the one on which it saw ``chk_ready`` and ``chk_valid`` high.
 The block sustains one check and one return per cycle when their destinations are spread over the banks and hit.
 A miss adds the AXI read latency and one more pass through the bank.
 

@@ -475,7 +475,7 @@ A hit with no contention loads these registers, counting edges from the one that
    * - 8
      - ``rsp_`` register, after the merge
 
-The hit latency is therefore 8 cycles, and 2 of the 10 cycles that the scheduler's issue window allows are left for waiting in the input buffer and at the merge.
+The scheduler samples ``rsp_valid`` at edge 9, so the hit latency is 9 cycles, and 1 of the 10 cycles that the scheduler's issue window allows is left for waiting in the input buffer and at the merge.
 The testbench measures the largest latency over the sustained workload (``hit_latency_max``).
 
 One check and one return per cycle are sustained for these reasons:
