@@ -122,6 +122,7 @@ Running the models
 ``make model`` generates each verifier with Rumur, compiles it with ``gcc -std=c11 -O2 -mcx16`` and runs it with four threads under a 300 s time-out.
 A run passes only when the verifier exits with zero and prints ``No error found``.
 A time-out, a crash or a missing verdict fails the target.
+We saw the target fail on a variant run with the wrong expectation, on a run cut short with ``MODEL_TIMEOUT=2`` and on an undefined variant number.
 Build files and logs go to ``build/model/``, and the operation sequences in ``tests/cases/`` are written by ``python3 model/cases.py``.
 
 .. list-table:: Results of ``make model``
@@ -135,16 +136,17 @@ Build files and logs go to ``build/model/``, and the operation sequences in ``te
    * - message
      - 1,095,323
      - 6,079,784
-     - 34 s
+     - 33 s
      - no error
    * - pipeline
      - 5,886,134
      - 14,717,657
-     - 225 s
+     - 195 s
      - no error
 
-The whole target took 4 min 50 s of wall time on the 15-core build machine.
-In the pipeline run the state search takes about 35 s and Rumur's liveness pass the remaining 190 s.
+The whole target took 4 min 17 s of wall time on the 15-core build machine.
+In the pipeline run the state search takes about 35 s and Rumur's liveness pass the rest.
+Over three runs the pipeline checker took between 195 s and 225 s, so a loaded machine could push it past the 300 s time-out.
 
 Variants
 --------

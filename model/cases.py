@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the operation sequences in tests/cases/ that repeat the model counterexamples."""
 
 import pathlib
 

@@ -507,6 +507,8 @@ end;
 
 -- PROPERTIES
 
+invariant "a defined variant" VARIANT >= PLAN & VARIANT <= EVICT_BUSY_WAY;
+
 invariant "a line sits in one way at most"
   forall v: way_t do forall w: way_t do
     (v != w & ways[v].valid & ways[w].valid) -> ways[v].line != ways[w].line

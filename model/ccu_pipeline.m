@@ -22,7 +22,7 @@ const
   CLASS_COUNT: (VARIANT = CLASS_FORWARD) ? 2 : 1;
   VALUE_MAX: 1;                  -- class counters, saturating
   SEQ_MOD: 8;                    -- order stamps count modulo this
-  WAIT_LIMIT: 12;                -- cycles a fill or clean step may wait at B0
+  WAIT_LIMIT: 6;                 -- cycles a fill or clean step may wait at B0
   READ_ERRORS: true;
   CLEAN_STEPS: true;
 
@@ -764,6 +764,8 @@ ruleset pick: way_t do
 end;
 
 -- PROPERTIES
+
+invariant "a defined variant" VARIANT >= PLAN & VARIANT <= NO_DROPOUT_NOR_READY;
 
 invariant "a line sits in one way at most"
   forall v: way_t do forall w: way_t do

@@ -27,12 +27,12 @@ define model_check
 	@status=0; \
 	timeout $(MODEL_TIMEOUT) nice $(MODEL_BUILD)/$(1)_$(2) > $(MODEL_BUILD)/$(1)_$(2).log 2>&1 || status=$$?; \
 	log=$(MODEL_BUILD)/$(1)_$(2).log; \
-	explored=$$(grep -E '^[[:space:]]+[0-9]+ states, ' $$log | tail -1 | sed 's/^[[:space:]]*//'); \
+	explored=$$(grep -E '^[[:space:]]+[0-9]+ states, ' $$log | tail -1 | sed 's/^[[:space:]]*//' || true); \
 	if [ $$status -eq 0 ] && grep -q 'No error found' $$log; then result=pass; \
 	elif [ $$status -eq 1 ] && grep -q 'error(s) found' $$log; then result=fail; \
 	else result="no verdict, exit $$status"; fi; \
 	echo "MODEL $(1) variant $(2): $$result ($$explored)"; \
-	grep -E 'Assertion failed|invariant .* failed|liveness property .* violated|deadlock' $$log | head -1; \
+	grep -E 'Assertion failed|invariant .* failed|liveness property .* violated|deadlock' $$log | head -1 || true; \
 	[ "$$result" = "$(3)" ] || { echo "MODEL $(1) variant $(2): expected $(3), see $$log"; exit 1; }
 endef
 
