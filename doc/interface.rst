@@ -457,7 +457,7 @@ An operation that misses allocates a miss-status entry and sends one read of the
 Further operations on the same line wait behind it in entries of their own, in acceptance order, and no second read of the line is sent.
 When the read data arrives, the line is installed in a way of its set and the waiting operations are replayed in their order.
 The installed line evicts the line in that way, which is written back if it is dirty.
-A line is dirty once a return or a granted check has changed it.
+A line becomes dirty when a return or a granted check is applied to it, even one that leaves the record unchanged (a credit or demand of zero), so such a line is written back when it is evicted.
 
 A bank stops taking new operations when its miss-status entries are all in use, and continues as soon as fills free them.
 An operation that cannot take a miss-status entry therefore waits in the bank's input buffer and then at the ports, and is never dropped.

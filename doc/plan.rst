@@ -410,6 +410,16 @@ Rules:
 - A clean step covers one way of one set, so it sends at most one victim.
   It writes the line back if dirty, clears the dirty bit, and with invalidate also clears the valid bit.
 
+These details are settled as the models in doc/models.rst ("Decisions made for the models") check them:
+
+- Entries of parked and missing operations are written on the edge that ends B3, so an operation in B4 is already in the entry table. A new operation compares its line at B1 with the table as it stands in that cycle, and at B2 with the operations then in B3 and B4.
+- Only new operations count against the free entries at B0. Replays hold their own entry, and fills and clean steps take none.
+- A replay never parks and never misses, and it takes no part in either compare.
+- A parked operation is failed if what it parked on carries a read error, ready if its own tag compare hits, and waiting otherwise.
+- A fill with a read error passes B0 to B4 under the same exclusion as a fill and marks the waiting entries of its line failed at B4. It writes neither tag nor data. A fill marks only the waiting entries of its line.
+- A fill installs its line clean. B0 gives a fill priority over a clean step.
+- A write response with an error counts for the write fence like any other response.
+
 Critical paths
 ~~~~~~~~~~~~~~
 
