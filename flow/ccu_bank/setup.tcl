@@ -24,7 +24,7 @@ set tap_distance 25
 
 # PLACEMENT
 set place_density 0.62
-set max_fanout 16                     ;# repair only, so scan enable becomes a tree and not a chain
+set max_fanout 24                     ;# repair only, so scan enable becomes a tree and not a chain
 
 # SCAN
 set scan_chains {clk {0 1}}           ;# clock port and its chain indices

@@ -13,9 +13,12 @@ foreach line [split [read $chain_file] "\n"] {
 }
 close $chain_file
 
-# Chain 0 loses its output port, which is left undriven.
+# Chain 0 loses its output port, which is left undriven. The old net is
+# renamed too, since it carries the port's name into the written netlist.
 set scan_out [$block findBTerm "scan_out\[0\]"]
+set old_net [$scan_out getNet]
 $scan_out disconnect
+$old_net rename scan_out_cut_last
 $scan_out connect [odb::dbNet_create $block scan_out_cut]
 
 # Chain 1 skips its hundredth flop, so it is one stage short.

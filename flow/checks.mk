@@ -1,0 +1,120 @@
+# FOUR-STATE RESET CHECK AND SCAN SHIFT SIMULATION
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BANK_DIR ?= build/ccu_bank
+TOP_DIR ?= build/ccu_top
+CHECKS_DIR := build/checks
+SRAM_MODEL := rtl/macros/fakeregfile_128x64.v
+CHECKS_NICE := nice -n 10
+
+.PHONY: xcheck xcheck-bank xcheck-top xcheck-case scan-shift scan-shift-bank scan-shift-top scan-shift-case
+
+# XCHECK
+# Icarus runs the RTL of each level from an unknown start through its resets
+# and fails on any unknown control output. The kit's clock gate is replaced
+# by our own behavioural model of it.
+XCHECK_FILES_ccu_bank = $(RTL_ccu_bank)
+XCHECK_FILES_ccu_top = $(RTL_ccu_top)
+
+# $(1) testbench, $(2) RTL files, $(3) folder
+define xcheck_sim
+	@mkdir -p $(3)
+	iverilog -g2012 -I rtl -s $(basename $(notdir $(1))) -o $(3)/sim.vvp \
+		$(1) scripts/xcheck_icg.v $(SRAM_MODEL) $(2) > $(3)/compile.log 2>&1 \
+		|| { cat $(3)/compile.log; echo "xcheck: $(1) does not compile"; exit 1; }
+	timeout 600 $(CHECKS_NICE) vvp -n $(3)/sim.vvp > $(3)/sim.log 2>&1 \
+		|| { tail -n 20 $(3)/sim.log; echo "xcheck: the simulation in $(3) did not finish"; exit 1; }
+endef
+
+# $(1) level, $(2) folder
+define xcheck_verdict
+	@grep -E "^XCHECK (FAIL|ccu_)" $(2)/sim.log || true
+	@if grep -qx "XCHECK PASS" $(2)/sim.log && ! grep -q "^XCHECK FAIL" $(2)/sim.log; then \
+		echo "xcheck: $(1) PASS"; else echo "xcheck: $(1) FAIL, see $(2)/sim.log"; exit 1; fi
+endef
+
+xcheck: xcheck-bank xcheck-top
+
+xcheck-bank:
+	$(call xcheck_sim,scripts/xcheck_bank_tb.v,$(XCHECK_FILES_ccu_bank),$(CHECKS_DIR)/xcheck_ccu_bank)
+	$(call xcheck_verdict,ccu_bank,$(CHECKS_DIR)/xcheck_ccu_bank)
+
+xcheck-top:
+	$(call xcheck_sim,scripts/xcheck_top_tb.v,$(XCHECK_FILES_ccu_top),$(CHECKS_DIR)/xcheck_ccu_top)
+	$(call xcheck_verdict,ccu_top,$(CHECKS_DIR)/xcheck_ccu_top)
+
+# A copy of the bank whose msg_victim flop has lost its reset must be refused,
+# with that output named, or the check is not working.
+XCHECK_CASE_DIR := $(CHECKS_DIR)/xcheck_case
+xcheck-case:
+	@mkdir -p $(XCHECK_CASE_DIR)
+	sed -f tests/cases/xcheck_unreset.sed rtl/ccu_bank.v > $(XCHECK_CASE_DIR)/ccu_bank.v
+	@test "$$(diff rtl/ccu_bank.v $(XCHECK_CASE_DIR)/ccu_bank.v | grep -c '^[<>]')" = 1 \
+		|| { echo "xcheck-case: the patch must remove exactly one line of rtl/ccu_bank.v"; exit 1; }
+	$(call xcheck_sim,scripts/xcheck_bank_tb.v,$(filter-out rtl/ccu_bank.v,$(XCHECK_FILES_ccu_bank)) $(XCHECK_CASE_DIR)/ccu_bank.v,$(XCHECK_CASE_DIR))
+	@if grep -qx "XCHECK PASS" $(XCHECK_CASE_DIR)/sim.log; then \
+		echo "xcheck-case: the bank with an unreset msg_victim passed"; exit 1; fi
+	@grep -q "^XCHECK FAIL .* ccu_bank.msg_victim = x" $(XCHECK_CASE_DIR)/sim.log \
+		|| { tail -n 5 $(XCHECK_CASE_DIR)/sim.log; echo "xcheck-case: failed, but not on msg_victim"; exit 1; }
+	@echo "xcheck-case: the bank with an unreset msg_victim was refused"
+
+# SCAN SHIFT
+# Each placed database is written out as a netlist and shifted through every
+# chain with the kit's cell models. SCAN_DB_<level> can name a later database
+# of the level. The top is shifted with each bank as one stage per chain,
+# which covers its own chains and its wiring of the bank chains in about two
+# minutes. SCAN_SHIFT_BANKS=netlist puts the bank's netlist in every bank
+# instead, which takes about ten minutes.
+SCAN_KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_DB_ccu_bank ?= $(BANK_DIR)/3_place.odb
+SCAN_DB_ccu_top ?= $(TOP_DIR)/3_place.odb
+SCAN_BANKS := u_bank0:0 u_bank1:2 u_bank2:4 u_bank3:6
+SCAN_SHIFT_BANKS ?= one-stage
+SCAN_TOP_BANKS = $(if $(filter netlist,$(SCAN_SHIFT_BANKS)),\
+	$(foreach bank,$(SCAN_BANKS),--chains $(BANK_DIR)/scan_chains.txt:$(bank)),\
+	$(foreach bank,$(SCAN_BANKS),--one-stage $(bank):clk))
+
+# $(1) level, $(2) placed database
+define scan_netlist
+$(CHECKS_DIR)/scan_$(1)/netlist.v: $(2) scripts/scan_shift.tcl
+	@mkdir -p $$(@D)
+	env SCAN_DB=$(2) SCAN_NETLIST=$$@ $(CHECKS_NICE) openroad -no_init -no_splash -threads 1 -exit scripts/scan_shift.tcl \
+		> $$(@D)/netlist.log 2>&1 || { tail -n 20 $$(@D)/netlist.log; rm -f $$@; exit 1; }
+endef
+$(eval $(call scan_netlist,ccu_bank,$(SCAN_DB_ccu_bank)))
+$(eval $(call scan_netlist,ccu_top,$(SCAN_DB_ccu_top)))
+
+# $(1) top, $(2) netlists and chains, $(3) folder
+define scan_shift_run
+	$(CHECKS_NICE) python3 scripts/scan_shift.py --top $(1) $(2) --macro-model $(SRAM_MODEL) \
+		--kit-models $(SCAN_KIT_MODELS) --work $(3)
+endef
+
+scan-shift: scan-shift-bank scan-shift-top
+
+scan-shift-bank: $(CHECKS_DIR)/scan_ccu_bank/netlist.v $(BANK_DIR)/scan_chains.txt scripts/scan_shift.py
+	$(call scan_shift_run,ccu_bank,--netlist $< --chains $(BANK_DIR)/scan_chains.txt,$(CHECKS_DIR)/scan_ccu_bank)
+
+scan-shift-top: $(CHECKS_DIR)/scan_ccu_top/netlist.v $(CHECKS_DIR)/scan_ccu_bank/netlist.v $(TOP_DIR)/scan_chains.txt \
+		$(BANK_DIR)/scan_chains.txt scripts/scan_shift.py
+	$(call scan_shift_run,ccu_top,--netlist $< --netlist $(CHECKS_DIR)/scan_ccu_bank/netlist.v \
+		--chains $(TOP_DIR)/scan_chains.txt $(SCAN_TOP_BANKS),$(CHECKS_DIR)/scan_ccu_top_$(SCAN_SHIFT_BANKS))
+
+# A copy of the placed bank with chain 0's output cut and one flop left out of
+# chain 1 must fail on both chains, or the check is not working.
+SCAN_CASE_DIR := $(CHECKS_DIR)/scan_case
+scan-shift-case: $(SCAN_DB_ccu_bank) $(BANK_DIR)/scan_chains.txt tests/cases/scan_shift_broken.tcl scripts/scan_shift.tcl scripts/scan_shift.py
+	@mkdir -p $(SCAN_CASE_DIR)
+	env SCAN_DB=$< SCAN_NETLIST=$(SCAN_CASE_DIR)/netlist.v SCAN_EDIT=tests/cases/scan_shift_broken.tcl \
+		SCAN_CHAINS=$(BANK_DIR)/scan_chains.txt $(CHECKS_NICE) openroad -no_init -no_splash -threads 1 \
+		-exit scripts/scan_shift.tcl > $(SCAN_CASE_DIR)/netlist.log 2>&1 \
+		|| { tail -n 20 $(SCAN_CASE_DIR)/netlist.log; exit 1; }
+	@if $(call scan_shift_run,ccu_bank,--netlist $(SCAN_CASE_DIR)/netlist.v --chains $(BANK_DIR)/scan_chains.txt,$(SCAN_CASE_DIR)) \
+		> $(SCAN_CASE_DIR)/run.log; then echo "scan-shift-case: the broken chains passed"; exit 1; fi
+	@awk '$$1 == 0 && $$4 == -1 && $$NF == "FAIL" { found = 1 } END { exit !found }' $(SCAN_CASE_DIR)/run.log \
+		|| { cat $(SCAN_CASE_DIR)/run.log; echo "scan-shift-case: chain 0 did not fail as a lost output"; exit 1; }
+	@awk '$$1 == 1 && $$4 == $$3 - 1 && $$NF == "FAIL" { found = 1 } END { exit !found }' $(SCAN_CASE_DIR)/run.log \
+		|| { cat $(SCAN_CASE_DIR)/run.log; echo "scan-shift-case: chain 1 did not fail one stage short"; exit 1; }
+	@echo "scan-shift-case: the broken chains were refused"
+	@grep -E "^ +[01] clk" $(SCAN_CASE_DIR)/run.log
