@@ -19,6 +19,7 @@
     "rtl/ccu_msg_buffer.v",
     "rtl/ccu_regs.v",
     "rtl/ccu_reset_ctrl.v",
+    "rtl/ccu_reset_copy.v",
     "rtl/ccu_reset_sync.v",
     "rtl/ccu_sram_fifo.v",
     "rtl/ccu_steer.v",

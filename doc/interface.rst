@@ -547,10 +547,11 @@ Core reset
 ``chk_ready`` and ``ret_ready`` are driven from registers and fall at the second rising edge of ``clk`` after ``rst_n`` falls.
 A check or return accepted at the first or second edge is lost with the reset.
 Every check that has not been answered when the core logic enters reset gets no answer.
-The core logic is reset from the third edge on, so no port accepts a transfer while the logic behind it is in reset.
+``rsp_valid`` is gated low from the same edge.
+The core logic is reset from the fourth edge on, so no port accepts a transfer while the logic behind it is in reset.
 Updates that were not written back to host memory are lost.
 
-After ``rst_n`` rises, the top's core logic leaves reset at the third rising edge of ``clk`` and the banks one edge later, because each bank registers its reset input.
+After ``rst_n`` rises, the top's core logic leaves reset at the fourth rising edge of ``clk`` and the banks one edge later, because each bank registers its reset input.
 The banks then clear their tags, and ``STATUS.READY`` is set.
 ``CTRL.ENABLE`` is clear, so software must set it again.
 An APB access in the first ``pclk`` cycle after ``rst_n`` rises completes with PSLVERR, since the core is still in reset or clearing its tags.

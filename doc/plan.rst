@@ -512,7 +512,7 @@ All reset handling of the top sits in ``ccu_reset_ctrl``, and ``test_mode`` bypa
      - Clears
    * - ``core_rst_n``
      - ``rst_n`` through a two-flop synchronizer, low from the second ``clk`` edge
-     - the top's ``clk`` logic from the third edge, and the banks' ``rst_n`` pins
+     - gates ``chk_ready``, ``ret_ready`` and ``rsp_valid`` at once, and drives one registered copy per unit (``ccu_reset_copy``), so the top's ``clk`` logic is reset from the fourth edge and the banks, which register their ``rst_n`` pins again, from the fifth
    * - ``axi_rst_n``
      - ``rst_n`` through a reset synchronizer with asynchronous assertion
      - gates ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready`` at once
@@ -528,6 +528,7 @@ All reset handling of the top sits in ``ccu_reset_ctrl``, and ``test_mode`` bypa
 
 The reset synchronizer behind ``axi_rst_n`` holds the only flops with an asynchronous reset.
 Every other flop resets synchronously, so the two-flop delay of ``core_rst_n`` gives the order that the Interface specification requires.
+The per-unit copies are kit flops in ``ccu_reset_copy``, because synthesis merges equal registers, and one copy would bring back a reset net that crosses the whole top in one cycle (it missed setup by 113 ps at placement).
 ``chk_ready`` and ``ret_ready`` are their registers gated with ``core_rst_n``, so they fall at the second edge after ``rst_n`` falls, one edge before the logic behind them resets.
 
 Each bank registers ``core_rst_n`` once more, so the banks enter and leave reset one edge after the top's core.

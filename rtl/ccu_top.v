@@ -140,6 +140,123 @@ module ccu_top (
     .core_on_pclk (core_on_pclk)
   );
 
+  // CORE RESET DISTRIBUTION
+  // Every unit takes its reset from its own registered copy, one edge after
+  // the synchronizer, so no reset net has to cross the whole top in a cycle.
+  // The ready gates and the copies are the synchronizer's only loads.
+  wire rst_chk_ingress_n;
+  wire rst_ret_ingress_n;
+  wire rst_steer_n;
+  wire rst_held_queue_n;
+  wire rst_answer_merge_n;
+  wire rst_msg_arbiter_n;
+  wire rst_miss_queue_n;
+  wire rst_victim_buffer_n;
+  wire rst_axi_read_n;
+  wire rst_axi_write_n;
+  wire rst_regs_n;
+  wire rst_clean_ctrl_n;
+  wire rst_bank0_n;
+  wire rst_bank1_n;
+  wire rst_bank2_n;
+  wire rst_bank3_n;
+
+  ccu_reset_copy u_rst_chk_ingress_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_chk_ingress_n)
+  );
+
+  ccu_reset_copy u_rst_ret_ingress_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_ret_ingress_n)
+  );
+
+  ccu_reset_copy u_rst_steer_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_steer_n)
+  );
+
+  ccu_reset_copy u_rst_held_queue_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_held_queue_n)
+  );
+
+  ccu_reset_copy u_rst_answer_merge_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_answer_merge_n)
+  );
+
+  ccu_reset_copy u_rst_msg_arbiter_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_msg_arbiter_n)
+  );
+
+  ccu_reset_copy u_rst_miss_queue_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_miss_queue_n)
+  );
+
+  ccu_reset_copy u_rst_victim_buffer_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_victim_buffer_n)
+  );
+
+  ccu_reset_copy u_rst_axi_read_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_axi_read_n)
+  );
+
+  ccu_reset_copy u_rst_axi_write_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_axi_write_n)
+  );
+
+  ccu_reset_copy u_rst_regs_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_regs_n)
+  );
+
+  ccu_reset_copy u_rst_clean_ctrl_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_clean_ctrl_n)
+  );
+
+  ccu_reset_copy u_rst_bank0_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_bank0_n)
+  );
+
+  ccu_reset_copy u_rst_bank1_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_bank1_n)
+  );
+
+  ccu_reset_copy u_rst_bank2_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_bank2_n)
+  );
+
+  ccu_reset_copy u_rst_bank3_copy (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (rst_bank3_n)
+  );
+
   // BANK LINK WIRES
   wire [3:0]              op_ret_valid;
   wire [27:0]             op_ret_set;
@@ -187,7 +304,7 @@ module ccu_top (
   reg  enable_q;
 
   always @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!rst_chk_ingress_n) begin
       enable_q <= 1'b0;
     end else begin
       enable_q <= ctrl_enable;
@@ -213,7 +330,7 @@ module ccu_top (
     .SIDE  (8)
   ) u_chk_ingress (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_chk_ingress_n),
     .enable       (enable_q),
     .port_valid   (chk_valid),
     .port_ready   (chk_ready_q),
@@ -235,6 +352,11 @@ module ccu_top (
   // before it clears the ready registers themselves.
   assign chk_ready = chk_ready_q && core_rst_n;
 
+  // Answers stop with the ready outputs, before the merge is reset.
+  wire rsp_valid_q;
+
+  assign rsp_valid = rsp_valid_q && core_rst_n;
+
   // RETURN INGRESS
   wire        ret_ready_q;
   wire        ret_main_valid;
@@ -254,7 +376,7 @@ module ccu_top (
     .SIDE  (4)
   ) u_ret_ingress (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_ret_ingress_n),
     .enable       (enable_q),
     .port_valid   (ret_valid),
     .port_ready   (ret_ready_q),
@@ -286,7 +408,7 @@ module ccu_top (
 
   ccu_steer u_steer (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rst_steer_n),
     .chk_main_valid   (chk_main_valid),
     .chk_main_fresh   (chk_main_fresh),
     .chk_main_data    (chk_main_data),
@@ -335,7 +457,7 @@ module ccu_top (
     .CAPACITY (128)
   ) u_held_queue (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_held_queue_n),
     .push       (held_push),
     .push_data  (held_push_data),
     .pop        (held_pop),
@@ -353,13 +475,13 @@ module ccu_top (
 
   ccu_answer_merge u_answer_merge (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_answer_merge_n),
     .ans_valid     (ans_valid),
     .ans_ctag      (ans_ctag),
     .ans_grant     (ans_grant),
     .ans_error     (ans_error),
     .ans_credit    (ans_credit),
-    .rsp_valid     (rsp_valid),
+    .rsp_valid     (rsp_valid_q),
     .rsp_tag       (rsp_tag),
     .rsp_grant     (rsp_grant),
     .rsp_error     (rsp_error),
@@ -387,7 +509,7 @@ module ccu_top (
 
   ccu_msg_arbiter u_msg_arbiter (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_msg_arbiter_n),
     .scan_en      (scan_en),
     .msg_valid    (msg_valid),
     .msg_victim   (msg_victim),
@@ -411,7 +533,7 @@ module ccu_top (
     .CAPACITY (128)
   ) u_miss_queue (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_miss_queue_n),
     .push       (miss_push),
     .push_data  (miss_push_data),
     .pop        (miss_pop),
@@ -430,7 +552,7 @@ module ccu_top (
     .CAPACITY (128)
   ) u_victim_buffer (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_victim_buffer_n),
     .push       (victim_push),
     .push_data  (victim_push_data),
     .pop        (victim_pop),
@@ -454,7 +576,7 @@ module ccu_top (
 
   ccu_axi_read u_axi_read (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (rst_axi_read_n),
     .scan_en         (scan_en),
     .table_base      (table_base),
     .responses_seen  (responses_seen),
@@ -491,7 +613,7 @@ module ccu_top (
 
   ccu_axi_write u_axi_write (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (rst_axi_write_n),
     .table_base        (table_base),
     .victim_head_valid (victim_head_valid),
     .victim_head_data  (victim_head_data),
@@ -559,7 +681,7 @@ module ccu_top (
 
   ccu_regs u_regs (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rst_regs_n),
     .reg_valid        (reg_valid),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -587,7 +709,7 @@ module ccu_top (
 
   ccu_clean_ctrl u_clean_ctrl (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rst_clean_ctrl_n),
     .start            (cmd_clean),
     .invalidate       (cmd_invalidate),
     .bank_clean_busy  (bank_clean_busy),
@@ -605,7 +727,7 @@ module ccu_top (
   // BANKS
   ccu_bank u_bank0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rst_bank0_n),
     .op_ret_valid     (op_ret_valid[0]),
     .op_ret_set       (op_ret_set[6:0]),
     .op_ret_tag       (op_ret_tag[14:0]),
@@ -651,7 +773,7 @@ module ccu_top (
 
   ccu_bank u_bank1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rst_bank1_n),
     .op_ret_valid     (op_ret_valid[1]),
     .op_ret_set       (op_ret_set[13:7]),
     .op_ret_tag       (op_ret_tag[29:15]),
@@ -697,7 +819,7 @@ module ccu_top (
 
   ccu_bank u_bank2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rst_bank2_n),
     .op_ret_valid     (op_ret_valid[2]),
     .op_ret_set       (op_ret_set[20:14]),
     .op_ret_tag       (op_ret_tag[44:30]),
@@ -743,7 +865,7 @@ module ccu_top (
 
   ccu_bank u_bank3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rst_bank3_n),
     .op_ret_valid     (op_ret_valid[3]),
     .op_ret_set       (op_ret_set[27:21]),
     .op_ret_tag       (op_ret_tag[59:45]),

@@ -17,7 +17,6 @@ module ccu_apb_master (
   int errors = 0;
   int accesses = 0;
   int last_wait = 0;                        // pclk cycles with PREADY low in the last access
-  int slow_wait = 0;
 
   initial begin
     psel = 1'b0;
@@ -83,7 +82,6 @@ module ccu_apb_master (
     penable <= 1'b0;
     accesses++;
     last_wait = waits;
-    if (waits > slow_wait) slow_wait = waits;
   endtask
 
 endmodule

@@ -77,7 +77,6 @@ module ccu_axi_mem #(
   int          read_errors_sent = 0;
   int          write_errors_sent = 0;
   int          reads_outstanding_max = 0;
-  int          last_ar_cycle = 0;
   logic [39:0] written_addr [$];             // write backs for the bench to check
   logic [63:0] written_data [$];
 
@@ -244,7 +243,6 @@ module ccu_axi_mem #(
     reads.push_back(request);
     ar_count[longint'(araddr)] = reads_of(araddr) + 1;
     reads_total++;
-    last_ar_cycle = cycle;
     if (reads_waiting() > reads_outstanding_max) reads_outstanding_max = reads_waiting();
   endtask
 

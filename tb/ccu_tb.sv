@@ -18,14 +18,16 @@ module ccu_tb;
   localparam logic [11:0] REG_BANK_MISSES = 12'h044;
   localparam logic [31:0] ID_VALUE = 32'h4343_5501;
   localparam real RESET_NS = 40.0;          // minimum length of either reset
+  localparam int HIT_LATENCY = 9;           // edges from acceptance to rsp_valid, hit without contention
 
   // CLOCKS AND RESETS
   real         period_ns = 1.2;
   real         pclk_ns = 10.0;
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        presetn = 1'b1;
+  bit          started = 1'b0;             // the first reset has been released
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.2;
@@ -85,6 +87,7 @@ module ccu_tb;
   logic                   apb_pslverr;
 
   logic [10:0]            scan_out;
+  logic                   test_mode = 1'b0;
   logic [31:0]            cycle = '0;
 
   ccu_top dut (
@@ -92,7 +95,7 @@ module ccu_tb;
     .rst_n         (rst_n),
     .pclk          (pclk),
     .presetn       (presetn),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (11'd0),
     .scan_out      (scan_out),
@@ -220,7 +223,6 @@ module ccu_tb;
   int          answer_limit = 0;            // cycles from acceptance to answer, 0 for none
   int          reset_edges = 0;
   bit          ready_allowed = 1'b0;
-  bit          answers_allowed_in_reset = 1'b1;
 
   // measurement window
   int          window_start = -1;
@@ -407,7 +409,9 @@ module ccu_tb;
       reset_edges = 0;
     end
 
-    if (reset_edges >= 3) begin
+    if (!started) begin
+      ready_allowed = 1'b0;
+    end else if (reset_edges >= 3) begin
       ready_allowed = 1'b0;
       if (chk_ready || ret_ready) fail($sformatf("ready high at edge %0d of the core reset", reset_edges));
     end else if (!ready_allowed && (chk_ready || ret_ready)) begin
@@ -420,7 +424,7 @@ module ccu_tb;
     if (trace && chk_valid && chk_ready) $display("trace %0d check %h class %0d demand %h tag %h", cycle, chk_head.dest, chk_head.tc, chk_head.amount, chk_head.tag);
     if (trace && rsp_valid) $display("trace %0d answer tag %h grant %b error %b", cycle, rsp_tag, rsp_grant, rsp_error);
 
-    if (rsp_valid) begin
+    if (rsp_valid && started) begin
       if (reset_edges >= 4) fail("answer while the core is in reset");
       else take_answer(rsp_tag, rsp_grant, rsp_error);
     end
@@ -592,13 +596,17 @@ module ccu_tb;
   endtask
 
   // BRING-UP
+  // Both resets fall after time 0, so that the asynchronous clears see an edge, and nothing is
+  // judged before the first release because a netlist may start from any state.
   task automatic power_on();
+    #(0.5);
     rst_n = 1'b0;
     presetn = 1'b0;
     #(RESET_NS + 17.1);
     presetn = 1'b1;
     #(7.3);
     rst_n = 1'b1;
+    started = 1'b1;
   endtask
 
   task automatic bring_up(input logic [12:0] base);
@@ -719,9 +727,11 @@ module ccu_tb;
     endcase
     drain();
     if (outstanding != 0) fail($sformatf("%0d checks never answered", outstanding));
-    $display("checks %0d (granted %0d, denied %0d), returns %0d, answers %0d, reads %0d, writes %0d, cycles %0d",
-             checks_accepted, model.checks_granted, model.checks_denied, returns_accepted, answers,
-             mem.reads_total, mem.writes_total, cycle);
+    $display("checks %0d (granted %0d, denied %0d, errors %0d), returns %0d (saturated %0d, dropped %0d), answers %0d",
+             checks_accepted, model.checks_granted, model.checks_denied, errors_answered, returns_accepted,
+             model.returns_saturated, returns_dropped, answers);
+    $display("longest answer %0d cycles; lost to the core reset: %0d checks, %0d returns; reads %0d (errors %0d), writes %0d (errors %0d), cycles %0d",
+             latency_max, checks_lost, returns_lost, mem.reads_total, mem.read_errors_sent, mem.writes_total, mem.write_errors_sent, cycle);
     finish_run();
   end
 

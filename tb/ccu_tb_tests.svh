@@ -1,12 +1,13 @@
   // TRAFFIC HELPERS
   logic [23:0] pool [$];                   // destinations of the random traffic
-  logic [23:0] recent [4];
+  logic [23:0] recent [4] = '{24'd0, 24'd0, 24'd0, 24'd0};
   bit          traffic_on = 1'b0;
   int          traffic_idle_pct = 0;
+  int          traffic_local_pct = 30;     // share of picks among the last few destinations
 
-  function automatic logic [23:0] pick(input int local_pct = 30);
+  function automatic logic [23:0] pick();
     logic [23:0] dest;
-    if (random_below(100) < local_pct && recent[0] != '0) begin
+    if (random_below(100) < traffic_local_pct && recent[0] != '0) begin
       dest = recent[random_below(4)];
     end else begin
       dest = pool[random_below(pool.size())];
@@ -165,6 +166,7 @@
     if (mem.reads_total != reads_before) fail($sformatf("%0d reads in the all-hit window", mem.reads_total - reads_before));
     $display("FIGURE check_rate %0.4f", real'(window_checks) / real'(length));
     $display("FIGURE return_rate %0.4f", real'(window_returns) / real'(length));
+    // Latency counts edges from the accepting edge to the edge that samples rsp_valid high.
     $display("FIGURE hit_latency_max %0d", window_latency_max);
     $display("FIGURE window_start_ns %0.1f", start_ns);
     $display("FIGURE window_end_ns %0.1f", end_ns);
@@ -513,6 +515,30 @@
     end
   endtask
 
+  // Four cold lines of one set, each with waiting operations, filled together, and a fifth line
+  // of the set whose fill must not take a way whose line still has waiting operations.
+  task automatic case_fill_with_busy_ways();
+    logic [23:0] lines [$];
+    int start;
+    for (int delay = 0; delay < 8; delay++) begin
+      fill_set(delay % 4, 124 + delay / 4, 5, lines);
+      foreach (lines[i]) mem.hold(addr_of(lines[i]));
+      start = cycle + 5;
+      for (int round = 0; round < 3; round++) begin
+        foreach (lines[i]) begin
+          if (round < 2 || i < 4) check(lines[i], 2'(round), 16'(random_below(32)), start + 5 * round + i);
+        end
+      end
+      foreach (lines[i]) wait_reads(lines[i], 1);
+      start = cycle + 5;
+      for (int i = 0; i < 4; i++) mem.release_read(addr_of(lines[i]), start);
+      mem.release_read(addr_of(lines[4]), start + delay);
+      drain();
+      foreach (lines[i]) probe(lines[i], 2'(i));
+      drain();
+    end
+  endtask
+
   task automatic test_directed();
     mem.init_mask = 16'h3FFF;
     axi_settings(4, 20, 100, 1'b1);
@@ -539,6 +565,8 @@
     case_miss_after_eviction();
     $display("directed: fill among hits");
     case_fill_not_starved();
+    $display("directed: fill with every way busy");
+    case_fill_with_busy_ways();
     clean_and_compare(1'b0);
   endtask
 
@@ -626,6 +654,14 @@
     traffic_idle_pct = 0;
     random_traffic(2500);
     drain();
+
+    // Many operations parked on few lines in every bank, replayed while entries are reused
+    crowded_pool(2, 6, 60);
+    axi_settings(30, 200, 80, 1'b1);
+    traffic_local_pct = 70;
+    random_traffic(2500);
+    drain();
+    traffic_local_pct = 30;
     axi_settings(4, 20, 100, 1'b1);
     clean_and_compare(1'b0);
   endtask
@@ -771,14 +807,17 @@
     reg_write(REG_CTRL, 32'hFFFF_FFFF);
     reg_expect(REG_CTRL, 32'h1);
 
-    // hit and miss counters, one operation at a time
+    // hit and miss counters and the hit latency, one operation at a time
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < 3; i++) begin
+        logic [11:0] tag;
         dest = dest_in(b, 10 * i + b);
         check(dest, 2'(i), 16'h5);
         drain();
-        check(dest, 2'(i), 16'h6);
+        offer_check(dest, 2'(i), 16'h6, 0, tag);
         drain();
+        if (answered_at[tag] - expect_cycle[tag] != HIT_LATENCY)
+          fail($sformatf("hit answered after %0d cycles, expected %0d", answered_at[tag] - expect_cycle[tag], HIT_LATENCY));
         give(dest, 2'(i), 16'h6);
         wait_cycles(20);
       end
@@ -815,6 +854,34 @@
     check(cold, 2'b00, 16'h0);
     drain();
     expect_reads(cold, 2, "access after clean and invalidate");
+
+    // with test_mode high the resets reach the logic without synchronizers
+    wait_idle();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_NS);
+    test_mode = 1'b1;
+    #(RESET_NS);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    wait_status(0, 1'b1);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_TABLE_BASE, 32'h0);
+    reg_write(REG_TABLE_BASE, 32'h0123);
+    reg_expect(REG_TABLE_BASE, 32'h0123);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_NS);
+    test_mode = 1'b0;
+    #(RESET_NS);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    wait_status(0, 1'b1);
+    reg_expect(REG_TABLE_BASE, 32'h0);
+    reg_write(REG_TABLE_BASE, {19'd0, table_base});
+    set_enable(1'b1);
+    check(cold, 2'b00, 16'h0);
+    drain();
 
     // disable stops acceptance, and a check offered while disabled waits
     set_enable(1'b0);
@@ -885,6 +952,37 @@
   endtask
 
   // FULL QUEUES
+  // Every line of the cache dirty, so that each clean step and each way is exercised, then a
+  // second clean that must find nothing to write. Last, one bank alone dirty behind a slow write
+  // channel, so that CLEAN_BUSY has to wait for the slowest bank.
+  task automatic whole_cache_clean();
+    logic [23:0] lines [$];
+    logic [23:0] first_bank [$];
+    int writes;
+    pool.delete();
+    for (int s = 0; s < 128; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        fill_set(b, s, 4, lines);
+        foreach (lines[i]) begin
+          pool.push_back(lines[i]);
+          if (b == 0) first_bank.push_back(lines[i]);
+        end
+      end
+    end
+    foreach (pool[i]) give(pool[i], 2'(i), 16'h11);
+    drain();
+    clean_and_compare(1'b0);
+    writes = mem.writes_total;
+    clean_and_compare(1'b0);
+    if (mem.writes_total != writes) fail($sformatf("a clean of a clean cache wrote %0d records", mem.writes_total - writes));
+    foreach (first_bank[i]) give(first_bank[i], 2'(i + 1), 16'h22);
+    drain();
+    mem.aw_ready_pct = 15;
+    mem.w_ready_pct = 15;
+    clean_and_compare(1'b0);
+    axi_settings(4, 40, 100, 1'b1);
+  endtask
+
   task automatic test_full();
     logic [23:0] cold [$];
     int accepted;
@@ -893,13 +991,18 @@
     bring_up(13'(random_below(8192)));
 
     // reads stalled at the address channel, then at the data channel
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < 48; i++) cold.push_back(dest_in(b, (5 * i) % 128));
+    // The first checks go to distinct lines, so every entry of every bank holds a primary miss
+    // and every read ID is in use.
+    for (int i = 0; i < MSHR_ENTRIES + 16; i++) begin
+      for (int b = 0; b < 4; b++) cold.push_back(dest_in(b, (5 * i) % 128));
     end
     mem.block_ar = 1'b1;
     fork
       for (int i = 0; i < 3 * cold.size(); i++) check(cold[i % cold.size()], 2'(i), 16'(random_below(4)));
-      for (int i = 0; i < 2 * cold.size(); i++) give(cold[(7 * i) % cold.size()], 2'(i), 16'h3);
+      begin
+        wait_cycles(400);
+        for (int i = 0; i < 2 * cold.size(); i++) give(cold[(7 * i) % cold.size()], 2'(i), 16'h3);
+      end
       begin
         wait_cycles(1500);
         accepted = checks_accepted + returns_accepted;
@@ -911,12 +1014,17 @@
         mem.block_ar = 1'b0;
         wait_cycles(600);
         $display("full: %0d reads outstanding with read data held", mem.reads_waiting());
-        if (mem.reads_waiting() < 4) fail($sformatf("only %0d reads sent with every bank stalled", mem.reads_waiting()));
+        if (mem.reads_waiting() != 4 * MSHR_ENTRIES)
+          fail($sformatf("%0d reads outstanding with every entry a primary miss, expected %0d", mem.reads_waiting(), 4 * MSHR_ENTRIES));
         mem.hold_reads = 1'b0;
       end
     join
     drain();
     if (mem.reads_outstanding_max > 4 * MSHR_ENTRIES) fail($sformatf("%0d reads outstanding", mem.reads_outstanding_max));
+
+    // every way of every set dirty, cleaned twice
+    axi_settings(4, 40, 100, 1'b1);
+    whole_cache_clean();
 
     // victim buffer full with the write channel held
     crowded_pool(12, 6, 0);
@@ -1105,9 +1213,10 @@
   //   L <min> <max>                  AXI read latency in cycles for the case
   //   C <cycle> <dest> <tc> <demand> check offered from that cycle of the case
   //   R <cycle> <dest> <tc> <credit> return offered from that cycle of the case
-  // Checks and returns are offered in file order on their own port, each no earlier than its
-  // cycle, so a C and an R of one cycle meet on one edge. Before each case the cache is cleaned
-  // and invalidated, so every destination starts cold.
+  // M and L take effect as they are read, so they belong ahead of the operations. Checks and
+  // returns are offered in file order on their own port, each no earlier than its cycle, so a C
+  // and an R of one cycle meet on one edge. Before each case the cache is cleaned and
+  // invalidated, so every destination starts cold.
   task automatic run_case_file(input string name);
     int file;
     int fields;
