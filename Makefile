@@ -130,4 +130,5 @@ ci: vt-mix-case early vt-mix ci-signoff
 
 # PLACE AND ROUTE, PROTOCOL MODELS
 -include flow/pnr.mk
+-include flow/checks.mk
 -include model/model.mk

@@ -21,7 +21,7 @@ XCHECK_FILES_ccu_top = $(RTL_ccu_top)
 define xcheck_sim
 	@mkdir -p $(3)
 	iverilog -g2012 -I rtl -s $(basename $(notdir $(1))) -o $(3)/sim.vvp \
-		$(1) scripts/xcheck_icg.v $(SRAM_MODEL) $(2) > $(3)/compile.log 2>&1 \
+		$(1) scripts/xcheck_icg.v scripts/xcheck_dff.v $(SRAM_MODEL) $(2) > $(3)/compile.log 2>&1 \
 		|| { cat $(3)/compile.log; echo "xcheck: $(1) does not compile"; exit 1; }
 	timeout 600 $(CHECKS_NICE) vvp -n $(3)/sim.vvp > $(3)/sim.log 2>&1 \
 		|| { tail -n 20 $(3)/sim.log; echo "xcheck: the simulation in $(3) did not finish"; exit 1; }
@@ -63,14 +63,15 @@ xcheck-case:
 # Each placed database is written out as a netlist and shifted through every
 # chain with the kit's cell models. SCAN_DB_<level> can name a later database
 # of the level. The top is shifted with each bank as one stage per chain,
-# which covers its own chains and its wiring of the bank chains in about two
+# which covers its own chains and its wiring of the bank chains in about three
 # minutes. SCAN_SHIFT_BANKS=netlist puts the bank's netlist in every bank
-# instead, which takes about ten minutes.
+# instead, which takes five times as long.
 SCAN_KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_DB_ccu_bank ?= $(BANK_DIR)/3_place.odb
 SCAN_DB_ccu_top ?= $(TOP_DIR)/3_place.odb
 SCAN_BANKS := u_bank0:0 u_bank1:2 u_bank2:4 u_bank3:6
 SCAN_SHIFT_BANKS ?= one-stage
+SCAN_SHIFT_TIMEOUT ?= $(if $(filter netlist,$(SCAN_SHIFT_BANKS)),3600,900)
 SCAN_TOP_BANKS = $(if $(filter netlist,$(SCAN_SHIFT_BANKS)),\
 	$(foreach bank,$(SCAN_BANKS),--chains $(BANK_DIR)/scan_chains.txt:$(bank)),\
 	$(foreach bank,$(SCAN_BANKS),--one-stage $(bank):clk))
@@ -88,7 +89,7 @@ $(eval $(call scan_netlist,ccu_top,$(SCAN_DB_ccu_top)))
 # $(1) top, $(2) netlists and chains, $(3) folder
 define scan_shift_run
 	$(CHECKS_NICE) python3 scripts/scan_shift.py --top $(1) $(2) --macro-model $(SRAM_MODEL) \
-		--kit-models $(SCAN_KIT_MODELS) --work $(3)
+		--kit-models $(SCAN_KIT_MODELS) --timeout $(SCAN_SHIFT_TIMEOUT) --work $(3)
 endef
 
 scan-shift: scan-shift-bank scan-shift-top

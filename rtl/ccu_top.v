@@ -657,6 +657,14 @@ module ccu_top (
   wire        cmd_clean;
   wire        cmd_invalidate;
 
+    // The APB outputs are gated by the synchronized reset, so they are low from
+  // the second pclk edge after presetn falls, one edge before the bridge resets.
+  wire apb_pready_q;
+  wire apb_pslverr_q;
+
+  assign apb_pready  = apb_pready_q && apb_rst_n;
+  assign apb_pslverr = apb_pslverr_q && apb_rst_n;
+
   ccu_apb_bridge u_apb_bridge (
     .pclk         (pclk),
     .apb_rst_n    (apb_rst_n),
@@ -667,8 +675,8 @@ module ccu_top (
     .apb_paddr    (apb_paddr),
     .apb_pwdata   (apb_pwdata),
     .apb_prdata   (apb_prdata),
-    .apb_pready   (apb_pready),
-    .apb_pslverr  (apb_pslverr),
+    .apb_pready   (apb_pready_q),
+    .apb_pslverr  (apb_pslverr_q),
     .clk          (clk),
     .bridge_rst_n (bridge_rst_n),
     .reg_valid    (reg_valid),

@@ -323,7 +323,7 @@ def main():
     parser.add_argument("--macro-model", action="append", default=[])
     parser.add_argument("--kit-models", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 

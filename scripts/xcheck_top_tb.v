@@ -110,12 +110,11 @@ module xcheck_top_tb;
   // CHECK WINDOWS
   // Each group of outputs is checked from the edge at which the reset acts
   // on it, and then through every later reset. The AXI valids and readies are
-  // gated asynchronously, the port readies fall at the second clk edge, the
-  // core logic resets at the third, the banks at the fourth and the APB side
-  // at the second pclk edge.
+  // gated asynchronously, the port readies and rsp_valid fall at the second
+  // clk edge, the core logic resets at the fourth, the banks at the fifth and
+  // the APB side at the second pclk edge.
   reg     axi_open = 1'b0;
   reg     ready_open = 1'b0;
-  reg     core_open = 1'b0;
   reg     bank_open = 1'b0;
   reg     apb_open = 1'b0;
   integer unknowns = 0;
@@ -128,9 +127,7 @@ module xcheck_top_tb;
     check_axi;
     repeat (2) @(posedge clk);
     ready_open = 1'b1;
-    @(posedge clk);
-    core_open = 1'b1;
-    @(posedge clk);
+    repeat (3) @(posedge clk);
     bank_open = 1'b1;
   end
 
@@ -148,7 +145,7 @@ module xcheck_top_tb;
     end
   endtask
 
-  // Bank outputs in place, one edge behind the top's core
+  // Bank outputs in place, one edge behind the top's core logic
   task check_bank(input [8*8-1:0] bank, input op_credit, input fill_credit, input ans_valid, input msg_valid,
                   input msg_victim, input hit_pulse, input miss_pulse, input ready, input idle, input clean_busy);
     begin
@@ -184,8 +181,6 @@ module xcheck_top_tb;
     if (ready_open) begin
       if (^chk_ready === 1'bx) report("chk_ready", chk_ready);
       if (^ret_ready === 1'bx) report("ret_ready", ret_ready);
-    end
-    if (core_open) begin
       if (^rsp_valid === 1'bx) report("rsp_valid", rsp_valid);
     end
     if (bank_open) begin
