@@ -108,7 +108,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # Partial runs keep their own folders, so the bank's whole run, which the top
 # reads, is never overwritten.
 ci-signoff:
-	@for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/ci/$$level; done
+	@for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(CI_CORES) --only lock,design,bench --out $(BUILD)/ci/$$level; done
 
 define signoff_level
 early-$(1): $$$$(EARLY_INPUT_$(1))
@@ -126,7 +126,26 @@ signoff-ccu_top: signoff-ccu_bank
 signoff: signoff-ccu_top vt-mix
 
 # CI
-ci: vt-mix-case early vt-mix ci-signoff
+# Function, mutants, the bank's flow through placement and the early
+# constraint runs. Run with make -j so the long items overlap; each signoff
+# run is pinned to CI_CORES cores.
+CI_CORES ?= 4
+
+ci-mutants: $(foreach level,$(LEVELS),ci-mutants-$(level))
+
+ci-mutants-%:
+	signoff run signoff/$*.toml -j $(CI_CORES) --only mutants --out $(BUILD)/ci/mutants_$*
+
+ci-early-ccu_bank: $(BUILD)/ccu_bank/3_place.odb
+	signoff run signoff/ccu_bank.toml -j $(CI_CORES) --early $< --out $(BUILD)/ci/early_ccu_bank
+
+ci-early-ccu_top: $(BUILD)/ccu_top/synth.v
+	signoff run signoff/ccu_top.toml -j $(CI_CORES) --early $< --out $(BUILD)/ci/early_ccu_top
+
+ci: vt-mix-case validate vt-mix ci-signoff ci-mutants ci-flow ci-early-ccu_bank ci-early-ccu_top xcheck xcheck-case
+	@echo "ci: every item passed"
+
+.PHONY: ci-mutants ci-early-ccu_bank ci-early-ccu_top
 
 # PLACE AND ROUTE, PROTOCOL MODELS
 -include flow/pnr.mk
