@@ -29,6 +29,16 @@ $(STAMPS)/%.sha256: FORCE
 
 FORCE:
 
+# Source files of later stages get one content stamp each, so a stage can
+# list its scripts as $(call content,FILES) and is redone only when one of
+# them changes.
+content = $(patsubst %,$(STAMPS)/file/%.sha256,$(1))
+
+$(STAMPS)/file/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # TECHNOLOGY
 TECH_DIR := $(BUILD)/tech
 TECH_SETUP := $(TECH_DIR)/tech.tcl

@@ -11,8 +11,8 @@ TOP_SDC ?= constraints/ccu_top.sdc
 BANK_VIEW_SDC ?= $(BANK_DIR)/views/ccu_bank_view.sdc
 
 PNR_STAGES := flow/stages/load.tcl flow/stages/scan.tcl
-BANK_SETUP := flow/ccu_bank/setup.tcl $(TECH_DIR)/tech.tcl
-TOP_SETUP := flow/ccu_top/setup.tcl $(TECH_DIR)/tech.tcl
+BANK_SETUP := $(call content,flow/ccu_bank/setup.tcl) $(TECH_DIR)/tech.tcl
+TOP_SETUP := $(call content,flow/ccu_top/setup.tcl) $(TECH_DIR)/tech.tcl
 BANK_VIEWS := $(BANK_DIR)/views/ccu_bank.lef $(BANK_DIR)/views/ccu_bank_ss.lib \
 	$(BANK_DIR)/views/ccu_bank_tt.lib $(BANK_DIR)/views/ccu_bank_ff.lib
 
@@ -42,41 +42,41 @@ global-place-top: $(TOP_DIR)/3_1_global_place.odb
 place-top: $(TOP_DIR)/3_place.odb
 
 # CCU_BANK
-$(BANK_DIR)/2_floorplan.odb: $(BANK_NETLIST) $(BANK_SDC) $(PNR_STAGES) $(BANK_SETUP) \
-		flow/stages/floorplan.tcl flow/stages/pdn.tcl flow/ccu_bank/floorplan.tcl flow/ccu_bank/pdn.tcl
+$(BANK_DIR)/2_floorplan.odb: $(BANK_NETLIST) $(call content,$(BANK_SDC) $(PNR_STAGES)) $(BANK_SETUP) \
+		$(call content,flow/stages/floorplan.tcl flow/stages/pdn.tcl flow/ccu_bank/floorplan.tcl flow/ccu_bank/pdn.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/floorplan.tcl,2_floorplan,$(BANK_NETLIST),$(BANK_SDC))
 
-$(BANK_DIR)/3_1_global_place.odb: $(BANK_DIR)/2_floorplan.odb flow/stages/global_place.tcl
+$(BANK_DIR)/3_1_global_place.odb: $(BANK_DIR)/2_floorplan.odb $(call content,flow/stages/global_place.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/global_place.tcl,3_1_global_place,,$(BANK_SDC))
 
-$(BANK_DIR)/3_place.odb: $(BANK_DIR)/3_1_global_place.odb flow/stages/place.tcl
+$(BANK_DIR)/3_place.odb: $(BANK_DIR)/3_1_global_place.odb $(call content,flow/stages/place.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/place.tcl,3_place,,$(BANK_SDC))
 
 # Abstract and timing models of the placed bank, one corner per session. The
 # models come from the functional constraints without the clock port's driving
 # cell, which the top's own tree replaces.
-$(BANK_DIR)/views/ccu_bank_view.sdc: constraints/ccu_bank_func.sdc
+$(BANK_DIR)/views/ccu_bank_view.sdc: $(call content,constraints/ccu_bank_func.sdc)
 	@mkdir -p $(@D)
-	@test "$$(grep -c 'set_driving_cell.*\[get_ports clk\]' $<)" = 1 \
-		|| { echo "pnr: expected one driving cell line for clk in $<"; exit 1; }
-	grep -v 'set_driving_cell.*\[get_ports clk\]' $< > $@
+	@test "$$(grep -c 'set_driving_cell.*\[get_ports clk\]' constraints/ccu_bank_func.sdc)" = 1 \
+		|| { echo "pnr: expected one driving cell line for clk in constraints/ccu_bank_func.sdc"; exit 1; }
+	grep -v 'set_driving_cell.*\[get_ports clk\]' constraints/ccu_bank_func.sdc > $@
 
-$(BANK_DIR)/views/ccu_bank.lef: $(BANK_DIR)/3_place.odb $(BANK_VIEW_SDC) flow/stages/views.tcl
+$(BANK_DIR)/views/ccu_bank.lef: $(BANK_DIR)/3_place.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/views.tcl,views_lef,,$(BANK_VIEW_SDC))
 
 $(BANK_DIR)/views/ccu_bank_%.lib: PNR_EXTRA = VIEW_CORNER=$*
-$(BANK_DIR)/views/ccu_bank_%.lib: $(BANK_DIR)/3_place.odb $(BANK_VIEW_SDC) flow/stages/views.tcl
+$(BANK_DIR)/views/ccu_bank_%.lib: $(BANK_DIR)/3_place.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/views.tcl,views_$*,,$(BANK_VIEW_SDC))
 
 # CCU_TOP
-$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(BANK_VIEWS) $(PNR_STAGES) $(TOP_SETUP) \
-		flow/stages/floorplan.tcl flow/stages/pdn.tcl flow/ccu_top/floorplan.tcl flow/ccu_top/pdn.tcl
+$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(call content,$(TOP_SDC) $(PNR_STAGES)) $(BANK_VIEWS) $(TOP_SETUP) \
+		$(call content,flow/stages/floorplan.tcl flow/stages/pdn.tcl flow/ccu_top/floorplan.tcl flow/ccu_top/pdn.tcl)
 	$(call pnr_session,ccu_top,flow/stages/floorplan.tcl,2_floorplan,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_DIR)/3_1_global_place.odb: $(TOP_DIR)/2_floorplan.odb flow/stages/global_place.tcl
+$(TOP_DIR)/3_1_global_place.odb: $(TOP_DIR)/2_floorplan.odb $(call content,flow/stages/global_place.tcl)
 	$(call pnr_session,ccu_top,flow/stages/global_place.tcl,3_1_global_place,,$(TOP_SDC))
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_1_global_place.odb flow/stages/place.tcl
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_1_global_place.odb $(call content,flow/stages/place.tcl)
 	$(call pnr_session,ccu_top,flow/stages/place.tcl,3_place,,$(TOP_SDC))
 
 # FLOORPLAN CHECK
