@@ -1,0 +1,66 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a record of its own.
+Timing is at the SS corner with 5% OCV, 36 ps setup uncertainty and ideal clocks, read with the functional constraints (``scan_en`` and ``test_mode`` held at 0) and placement parasitics.
+The SRAM timing rests on its typical-only Liberty with a 10% derate, so every slack here is an estimate.
+Hold, overflow and DRC are not measured before the clock tree and routing, and are marked as not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - ccu_bank, 16 entries
+     - f33e125
+     - detailed placement
+     - -8.8
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - :doc:`p1_bank_place`
+   * - P2
+     - ccu_bank, 32 entries
+     - b78d454
+     - detailed placement
+     - -13.7
+     - -24.2
+     - not run
+     - not run
+     - not run
+     - 5,024
+     - :doc:`p2_bank_place`
+   * - P3
+     - ccu_top, one reset net
+     - b78d454
+     - detailed placement
+     - -113
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - :doc:`p3_top_place`
+   * - P4
+     - ccu_top, reset copies
+     - 3ca1588
+     - detailed placement
+     - -54.5
+     - -3,177
+     - not run
+     - not run
+     - not run
+     - 45,677
+     - :doc:`p3_top_place`
