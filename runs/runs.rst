@@ -22,7 +22,7 @@ Hold, overflow and DRC are not measured before the clock tree and routing, and a
      - Record
    * - P1
      - ccu_bank, 16 entries
-     - f33e125
+     - d1ae9ae
      - detailed placement
      - -8.8
      - not kept
