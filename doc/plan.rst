@@ -597,28 +597,32 @@ Floorplan
 
 The partition sizes follow from the cell estimates and the SRAM areas at the specification's starting utilization.
 Utilization counts standard cells plus macros over the core area, from the synthesized netlist with scan flops, and at the top each partition counts as a macro of its full area.
-We take 0.12 um2 as the average placed cell, which is what a netlist gives when one cell in six is a scan flop of about 0.36 um2 and the rest are gates of about 0.07 um2.
-All sizes below are recomputed with the real cell area after the first synthesis.
+The flow computes the core from the synthesized netlist with scan flops in place (``reports/floorplan_size.rpt`` of each level), so the sizes below follow every change of the RTL.
+The figures are those of runs P2 and P4 in runs/runs.rst.
 
 .. code-block:: text
 
-   A_sram = 8.36 * 33.6                                        = 281 um2
+   A_sram  = 8.36 * 33.6                                        = 281 um2
 
-   A_bank = (N_bank * a_cell + 5 * A_sram) / U_bank
-          = (22,000 * 0.12 + 5 * 281) / 0.53                    = 7,630 um2
-   bank   = sqrt(A_bank)                                        = 87 x 87 um
+   A_bank  = (cells + 5 * A_sram) / U_bank
+           = (3,548 + 1,405) / 0.53                             = 9,345 um2
+   bank    = square, snapped to rows and sites                  = 96.8 x 97.2 um core, 98.9 x 99.4 um die
 
-   A_top  = (4 * 87^2 + N_top * a_cell + 3 * A_sram) / U_top
-          = (30,276 + 15,000 * 0.12 + 3 * 281) / 0.52           = 63,300 um2
-   top    = sqrt(1.5 * A_top) x sqrt(A_top / 1.5)               = 308 x 205 um
+   A_top   = (cells + 4 * A_bank_die + 3 * A_sram) / U_top
+           = (5,081 + 40,161) / 0.52                            = 87,000 um2
+   top     = 1.5:1, snapped to rows and sites                   = 361.4 x 241.4 um core
 
-   cluster = 2 * 87 + 12 (channel)                              = 186 um
-   strips  = 308 - 186                                          = 122 um (west 45, east 77)
+   cluster = 2 * 98.9 + channel (8.2)                           = 206 um wide
+   strips  = 361.4 - 206, split 45:120                          = west 42 um, east 113 um
+
+The plan's estimate was 22,000 cells of 0.12 um2 for a bank (87 x 87 um) and 15,000 for the top (308 x 205 um).
+The bank came out at that count, with smaller cells, but SRAM channels and rows round it up to about 97 um.
+The top's own logic is about twice the estimate, so its strips are wider than planned.
 
 Bank
 ~~~~
 
-``ccu_bank`` is a rectangle of about 87 x 87 um at 53%, routed on M1 to M5.
+``ccu_bank`` is a square of about 97 x 97 um at 53%, routed on M1 to M5.
 In its own frame the five SRAMs sit in a row along the south edge, 33.6 um high.
 From west to east they are a data SRAM mirrored (MY) so that its pins face east, then two back-to-back pairs (R0 and MY), the first of them a data SRAM and the tag SRAM.
 Each of the two 10.8 um channels takes two facing pin edges, and the last pin edge faces the open logic area east of the row.
@@ -627,13 +631,13 @@ The logic fills the area east of the row and between the row and the north edge.
 
 All signal pins and the clock pin are on the north edge.
 Operations, answers and their credits sit on the west part, messages, fills and their credits on the east part, and the clock, reset, test and status pins in the middle.
-With 32 entries the bank has 293 pins, so they fit the 87 um edge at a spacing of about 0.3 um, which is several tracks on the vertical layers.
+With 32 entries the bank has 293 pins, so they fit the 97 um edge at a spacing of about 0.3 um, which is several tracks on the vertical layers.
 
 Top
 ~~~
 
-``ccu_top`` is a 1.5:1 rectangle of about 308 x 205 um at 52%, with signals on M1 to M7 and power on M8 and M9.
-The four banks form a 2 x 2 cluster with 12 um channels.
+``ccu_top`` is a 1.5:1 rectangle of about 361 x 241 um at 52%, with signals on M1 to M7 and power on M8 and M9.
+The four banks form a 2 x 2 cluster with channels of 8.2 um between the columns and 11.9 um between the rows, within the specification's 12 um.
 ``u_bank0`` (south-west) and ``u_bank2`` (south-east) are R0, and ``u_bank1`` and ``u_bank3`` are MX, so every bank's pins and clock pin face the central horizontal channel.
 That channel and M6 over the banks carry the buses between the west strip and the east strip.
 
