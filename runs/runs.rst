@@ -30,7 +30,7 @@ Hold, overflow and DRC are not measured before the clock tree and routing, and a
      - not run
      - not run
      - not kept
-     - :doc:`p1_bank_place`
+     - p1_bank_place.rst
    * - P2
      - ccu_bank, 32 entries
      - b78d454
@@ -41,7 +41,7 @@ Hold, overflow and DRC are not measured before the clock tree and routing, and a
      - not run
      - not run
      - 5,024
-     - :doc:`p2_bank_place`
+     - p2_bank_place.rst
    * - P3
      - ccu_top, one reset net
      - b78d454
@@ -52,7 +52,7 @@ Hold, overflow and DRC are not measured before the clock tree and routing, and a
      - not run
      - not run
      - not kept
-     - :doc:`p3_top_place`
+     - p3_top_place.rst
    * - P4
      - ccu_top, reset copies
      - 3ca1588
@@ -63,4 +63,4 @@ Hold, overflow and DRC are not measured before the clock tree and routing, and a
      - not run
      - not run
      - 45,677
-     - :doc:`p3_top_place`
+     - p3_top_place.rst
