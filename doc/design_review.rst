@@ -51,7 +51,7 @@ Findings on the plan
    * - DR-6
      - ``rst_n`` falls just after an edge while ``chk_valid``, ``chk_ready`` and ``m_axi_arvalid`` are high, so the next edge completes a handshake that the reset throws away and ARVALID is high during ARESETn.
      - serious
-     - Revised by S-5. ``chk_ready`` and ``ret_ready`` fall from registers at the second edge after ``rst_n`` falls and the core resets one edge later. The AXI valids are gated asynchronously by the core reset synchronizer, with a written ``set_max_delay``.
+     - Revised by S-5. ``chk_ready`` and ``ret_ready`` fall from registers at the second edge after ``rst_n`` falls, ``rsp_valid`` is gated with them, and the core logic resets from the fourth edge. The AXI valids are gated asynchronously by the core reset synchronizer, with a written ``set_max_delay``.
      - ``reset_core``
    * - DR-7
      - A clean step of a set with four dirty ways holds one victim credit while the writeback buffer has room for one victim, so three victims are lost.
@@ -95,12 +95,12 @@ Later cases
      - An operation reads its record at B1 on the edge on which an older operation writes the same word at B4, and the macro gives no defined data for that read.
      - serious
      - Forwarding at B3 matches on the line alone and carries whole 64-bit records from B4 and two history registers, so a word read on the edge of its own write is never used.
-     - ``directed`` (class collision), with the SRAM simulation model returning inverted data on such a read
+     - ``directed`` (class collision), with the SRAM simulation model returning inverted data on such a read; the pipeline model's class-forwarding variant
    * - S-2
      - A victim still waiting to enter the writeback buffer is not counted when a later miss on the same record is stamped, so the read can pass the writeback.
      - serious
      - Victims and miss requests leave a bank as one ordered message stream, so a miss is stamped only after every earlier victim of its bank has entered the buffer.
-     - ``directed`` (miss after eviction)
+     - ``directed`` (miss after eviction); the message model's variant that takes a miss ahead of an older victim
    * - S-3
      - A check that found credit at once is sent ahead of older held returns of its bank, or a return passes it, because only waiting checks were ordered.
      - serious
@@ -110,11 +110,11 @@ Later cases
      - Steady traffic to one set keeps that set in B1 to B4 every cycle, so a fill waiting at B0 never enters and its waiting operations are never answered.
      - serious
      - While a fill or clean step waits at B0, new operations of its set do not enter B1, and replays continue.
-     - ``directed`` (fill among hits)
+     - ``directed`` (fill among hits); the pipeline model's variant without the hold, which misses the 6-cycle bound
    * - S-5
      - The asynchronous gate on ``chk_ready`` and ``ret_ready`` can drop them inside the scheduler's and the parser's setup window, so the two sides disagree on a handshake.
      - serious
-     - ``chk_ready`` and ``ret_ready`` fall from registers at the second ``clk`` edge after ``rst_n`` falls, and the core logic resets one edge later. The AXI valids are still gated asynchronously.
+     - ``chk_ready`` and ``ret_ready`` fall from registers at the second ``clk`` edge after ``rst_n`` falls, ``rsp_valid`` is gated with them, and the core logic resets from the fourth edge through one registered reset copy per unit. The AXI valids are still gated asynchronously.
      - ``reset_core``
 
 Architecture changes since the plan
