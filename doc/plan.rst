@@ -719,8 +719,9 @@ Hold
 ----
 
 The SRAM inputs need about 23 ps more hold at FF than the flops that drive them give, which takes about 1,500 delay buffers per bank.
-They are placed in the pin channels next to the SRAMs.
-The channels are held to half density, which leaves several times the area of the buffers (about 110 um2).
+They are placed in the two 10.8 um pin channels next to the SRAMs.
+We meant to hold the channels to half density, but the detailed placer refuses partial blockages there (DPL-0036), so they are left open, and run P2 placed them at 40% and 47%.
+The buffers (about 130 um2) bring them to roughly 85 to 90%, which has to be read at global routing.
 The cell estimate for the bank leaves room for them.
 
 Verification
@@ -743,15 +744,15 @@ Its runs are selected with ``+test=NAME``:
    * - ``directed``
      - the review cases one by one (hit then fill, two fills to one set, clean behind hits, stream on a cold line, back-to-back misses, clean with the write channel held, evictions from every bank, class collision, miss after eviction, fill among hits)
    * - ``order``
-     - R1, C, R2 on one destination of a stalled bank, the answer time while returns stream into one bank, and random traffic leaning on one bank
+     - R1, C, R2 on one destination of a stalled bank, the answer time while returns stream into one bank, random traffic leaning on one bank, and many operations waiting on a few lines
    * - ``axi_errors``
      - read errors of each kind and a write error on a dirty victim, with error capture and counters
    * - ``apb``
-     - reset values, access rules, hit and miss counters, ``CMD`` rules and disabling
+     - reset values, access rules, hit and miss counters, ``CMD`` rules, disabling, a phase with ``test_mode`` high, and a hit without contention that must take exactly 9 cycles
    * - ``saturate``
      - counters driven to zero and to 0xFFFF, a return and a check on one counter in the same cycle
    * - ``full``
-     - every read stalled at the address channel and then at the data channel, and the writeback buffer filled with the write channel held
+     - every read stalled at the address channel and then at the data channel, the writeback buffer filled with the write channel held, and a clean of the whole cache
    * - ``reset_core``
      - ``rst_n`` alone for its minimum length at five offsets inside a cycle in mid-traffic, with an APB access during the reset or in the first ``pclk`` cycle after it
    * - ``reset_apb``
