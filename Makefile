@@ -159,5 +159,6 @@ ci: vt-mix-case validate vt-mix ci-signoff ci-mutants ci-flow ci-early-ccu_bank 
 
 # PLACE AND ROUTE, PROTOCOL MODELS
 -include flow/pnr.mk
+-include flow/route.mk
 -include flow/checks.mk
 -include model/model.mk

@@ -5,6 +5,7 @@ Every run that decided something is listed here, failed ones too, with a record 
 Timing is at the SS corner with 5% OCV, 36 ps setup uncertainty and ideal clocks, read with the functional constraints (``scan_en`` and ``test_mode`` held at 0) and placement parasitics.
 The SRAM timing rests on its typical-only Liberty with a 10% derate, so every slack here is an estimate.
 Hold, overflow and DRC are not measured before the clock tree and routing, and are marked as not run.
+Routed timing (R1) uses parasitics extracted from the layout.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +65,14 @@ Hold, overflow and DRC are not measured before the clock tree and routing, and a
      - not run
      - 45,677
      - p3_top_place.rst
+   * - R1
+     - ccu_bank, 32 entries
+     - b78d454
+     - detailed routing, 6 iterations, GDS
+     - -17.1
+     - -19.4
+     - +2.2 ps at FF
+     - 537 (first global route)
+     - 1,150
+     - 4,090 cells, 58.9%
+     - r1_bank_route.rst

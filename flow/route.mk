@@ -1,0 +1,87 @@
+# CLOCK TREE, ROUTING AND FINISH
+
+ROUTE_STAGES := flow/stages/open.tcl
+
+# Detailed route iterations. The router's own limit is 64. A run that must
+# land by a given time can set fewer and reports the markers left.
+ROUTE_ITERATIONS ?= 64
+CELL_GDS := $(TECH_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(TECH_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_STREAM := $(FLOW_HOME)/util/def2stream.py
+BANK_FINAL_VIEWS := $(BANK_DIR)/views/final_lef.done $(BANK_DIR)/views/final_ss.done \
+	$(BANK_DIR)/views/final_tt.done $(BANK_DIR)/views/final_ff.done
+
+.PHONY: cts-bank grt-bank route-bank final-bank views-bank-final cts-top grt-top route-top final-top
+
+cts-bank: $(BANK_DIR)/4_cts.odb
+grt-bank: $(BANK_DIR)/5_1_grt.odb
+route-bank: $(BANK_DIR)/5_route.odb
+final-bank: $(BANK_DIR)/final.odb $(BANK_DIR)/final.gds
+views-bank-final: $(BANK_FINAL_VIEWS)
+cts-top: $(TOP_DIR)/4_cts.odb
+grt-top: $(TOP_DIR)/5_1_grt.odb
+route-top: $(TOP_DIR)/5_route.odb
+final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+
+# GDS
+# Streamed from the DEF with the platform's layer map as the technology build
+# keeps it in its .lyt. KLayout takes a map file's path from the DEF's folder,
+# and the separate asap7.map has no VIA purpose, which empties every via
+# cell, so only the .lyt is given, by absolute path. The register file has no
+# layout in the kit, so its cell stays empty and is judged as a black box.
+# $(1) block, $(2) folder, $(3) extra GDS
+define gds_stream
+	GDS_ALLOW_EMPTY=fakeregfile_128x64 $(KLAYOUT) -zz \
+		-rd design_name=$(1) -rd in_def=$(2)/final.def -rd in_files="$(CELL_GDS) $(3)" \
+		-rd seal_file= -rd out_file=$(2)/final.gds \
+		-rd tech_file=$(abspath $(TECH_DIR)/klayout/asap7.lyt) -rd layer_map= \
+		-r $(GDS_STREAM) > $(2)/logs/gds.log 2>&1 \
+		|| { rm -f $(2)/final.gds; tail -n 20 $(2)/logs/gds.log; exit 1; }
+	@grep -E "^\[(WARNING|ERROR)\]" $(2)/logs/gds.log || true
+endef
+KLAYOUT ?= klayout
+
+# CCU_BANK
+$(BANK_DIR)/4_cts.odb: $(BANK_DIR)/3_place.odb $(call content,$(ROUTE_STAGES) flow/stages/cts.tcl flow/stages/clock_leaves.tcl flow/ccu_bank/clock.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/cts.tcl,4_cts,,$(BANK_SDC))
+
+$(BANK_DIR)/5_1_grt.odb: $(BANK_DIR)/4_cts.odb $(call content,flow/stages/grt.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/grt.tcl,5_1_grt,,$(BANK_SDC))
+
+$(BANK_DIR)/5_route.odb $(TOP_DIR)/5_route.odb: PNR_EXTRA = ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+$(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_1_grt.odb $(call content,flow/stages/route.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/route.tcl,5_route,,$(BANK_SDC))
+
+$(BANK_DIR)/final.odb: $(BANK_DIR)/5_route.odb $(call content,flow/stages/finish.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/finish.tcl,6_final,,$(BANK_SDC))
+
+$(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb
+	$(call gds_stream,ccu_bank,$(BANK_DIR),)
+
+# Views of the routed bank, one session each. They replace the views of the
+# placed bank in the same folder, so the top's later stages read the routed
+# bank's insertion delay.
+$(BANK_DIR)/views/final_lef.done: $(BANK_DIR)/final.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views_final.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/views_final.tcl,views_final_lef,,$(BANK_VIEW_SDC))
+	@touch $@
+
+$(BANK_DIR)/views/final_%.done: PNR_EXTRA = VIEW_CORNER=$*
+$(BANK_DIR)/views/final_%.done: $(BANK_DIR)/final.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views_final.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/views_final.tcl,views_final_$*,,$(BANK_VIEW_SDC))
+	@touch $@
+
+# CCU_TOP
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(BANK_FINAL_VIEWS) $(call content,$(ROUTE_STAGES) flow/stages/cts.tcl) \
+		$(call content,flow/stages/clock_leaves.tcl flow/ccu_top/clock.tcl)
+	$(call pnr_session,ccu_top,flow/stages/cts.tcl,4_cts,,$(TOP_SDC))
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(call content,flow/stages/grt.tcl)
+	$(call pnr_session,ccu_top,flow/stages/grt.tcl,5_1_grt,,$(TOP_SDC))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call content,flow/stages/route.tcl)
+	$(call pnr_session,ccu_top,flow/stages/route.tcl,5_route,,$(TOP_SDC))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb $(call content,flow/stages/finish.tcl)
+	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(BANK_DIR)/final.gds
+	$(call gds_stream,ccu_top,$(TOP_DIR),$(BANK_DIR)/final.gds)

@@ -1,0 +1,88 @@
+# LEAF NETS OF THE TREE
+# A leaf net is driven by a tree buffer, clocks at least one flop, and is
+# reached from the root net through buffers alone, so never behind a clock
+# gate.
+proc clock_leaf_nets {root_net} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![clock_net_below $net $root_net]} { continue }
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+          lappend leaves [list $net $inst]
+          break
+        }
+      }
+    }
+  }
+  if {[llength $leaves] == 0} {
+    utl::error FLW 72 "the tree of [$root_net getName] has no leaf buffers"
+  }
+  return $leaves
+}
+
+# Whether a net is fed from the root net through buffers only.
+proc clock_net_below {net root_net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getId] == [$root_net getId]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# The leaf net whose buffer is nearest a pin.
+proc nearest_leaf_net {iterm root_net} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 73 "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+  }
+  set best ""
+  set best_distance 1e30
+  foreach leaf [clock_leaf_nets $root_net] {
+    lassign $leaf net inst
+    lassign [$inst getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
+# A leaf buffer of its own for a group of macro clock pins. It takes the
+# input net of the nearest leaf buffer and sits by the pins, so the pins are
+# clocked with the flops of that leaf and get a short, sharp edge.
+proc clock_own_leaf {name master_name iterms root_net} {
+  set block [ord::get_db_block]
+  set leaf_net [nearest_leaf_net [lindex $iterms 0] $root_net]
+  set leaf_buffer ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+  }
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  return $buffer
+}

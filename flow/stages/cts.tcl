@@ -1,0 +1,45 @@
+set load_stage 3_place.odb
+source $::env(FLOW_DIR)/stages/open.tcl
+
+# CLOCK WIRE ESTIMATE
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on
+# the top clock layer, which has about 19.
+set clock_top_layer [lindex [split $clock_layers -] end]
+set_wire_rc -clock -layer $clock_top_layer
+estimate_parasitics -placement
+
+# CLOCK TREE
+# The block's own script builds the tree and hangs the SRAM clock pins on it.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_supply_pins
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again with the clocks propagated.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency -scenes ss -digits 1
+report_clock_skew -scenes ss -digits 1
+report_stage_timing 4_cts_pre_repair
+
+# REPAIR AT BOTH CORNERS
+repair_design
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supply_pins
+
+estimate_parasitics -placement
+report_clock_latency -scenes ss -digits 1 > $build_dir/reports/4_cts_clock.rpt
+report_clock_latency -scenes ff -digits 1 >> $build_dir/reports/4_cts_clock.rpt
+report_stage_timing 4_cts
+report_design_area
+write_db $build_dir/4_cts.odb

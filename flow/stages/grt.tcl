@@ -1,0 +1,43 @@
+set ::clock_tree_built 1
+set load_stage 4_cts.odb
+source $::env(FLOW_DIR)/stages/open.tcl
+
+# GLOBAL ROUTE
+# The route stops on any overflow unless ALLOW_CONGESTION is set for a run
+# that has to produce a database anyway. The congestion report is kept for
+# the look at the map that has to come before a change.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The SRAM pin channels are left only on the vertical layers, so the layers
+# above M2 keep more of their capacity than the platform's 25%.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-[lindex [split $signal_layers -] end] 0.10
+set congestion_report $build_dir/reports/congestion.rpt
+set congestion_option {}
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
+  set congestion_option -allow_congestion
+}
+global_route -congestion_report_file $congestion_report -congestion_iterations 30 -verbose {*}$congestion_option
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt_pre_repair
+
+# REPAIR ON ROUTED WIRES
+set_placement_padding -global -left 1 -right 1
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report {*}$congestion_option
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report {*}$congestion_option
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_latency -scenes ss -digits 1 > $build_dir/reports/5_1_grt_clock.rpt
+report_clock_latency -scenes ff -digits 1 >> $build_dir/reports/5_1_grt_clock.rpt
+report_stage_timing 5_1_grt
+report_design_area
+write_db $build_dir/5_1_grt.odb

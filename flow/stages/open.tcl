@@ -1,0 +1,68 @@
+source $::env(TECH_DIR)/tech.tcl
+source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
+set_thread_count $::env(THREADS)
+set build_dir $::env(BUILD_DIR)
+file mkdir $build_dir/reports
+
+# LIBERTY
+# From the tree on, repair sees the slow and the fast corner together, so
+# setup and hold are fixed in one pass. The register file has one typical
+# view, which serves both corners.
+define_corners ss ff
+foreach corner {ss ff} {
+  foreach lib [concat [set libs_$corner] $macro_libs [set block_libs_$corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# DESIGN
+read_db $build_dir/$load_stage
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# CONSTRAINTS
+# Port budgets follow the tree, so a stage after the tree sets
+# clock_tree_built before the constraints are read. Every warning of the read
+# stops the flow, as in placement.
+proc read_constraints {} {
+  tee -variable sdc_messages [list read_sdc $::env(SDC)]
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
+    utl::error FLW 60 "constraints: $message"
+  }
+}
+read_constraints
+source $rc_script
+set_dont_use $dont_use
+
+# REPAIR MARGIN
+# Hold inside a block reads a few ps worse in flat timing than alone.
+set hold_margin 10                    ;# ps
+
+# SUPPLY PIN CHECK
+proc check_supply_pins {} {
+  global_connect
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} { continue }
+      if {[$iterm getNet] eq "NULL"} {
+        utl::error FLW 61 "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+}
+
+# TIMING SUMMARY
+# Worst setup and hold over both corners to the log, and the worst paths of
+# each corner to the stage's report.
+proc report_stage_timing {stage} {
+  set report $::build_dir/reports/${stage}_timing.rpt
+  report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -scenes ss -group_path_count 1 -digits 1 >> $report
+  foreach command {{report_wns -digits 1} {report_tns -digits 1} {report_worst_slack -min -digits 1}} {
+    {*}$command
+    {*}$command >> $report
+  }
+}
