@@ -539,6 +539,122 @@
     end
   endtask
 
+  // REUSED ENTRIES
+  // Waits until every queued offer has been accepted, without waiting for answers.
+  task automatic wait_offers(input int limit = 4000);
+    int start;
+    start = cycle;
+    while (chk_queue.size() > 0 || ret_queue.size() > 0 || chk_valid || ret_valid) begin
+      @(posedge clk);
+      if (int'(cycle) - start > limit) begin
+        fail($sformatf("offers not accepted after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Parks a number of checks behind one held miss, so that the bank's lowest entries stay
+  // taken until the line is released.
+  task automatic occupy_entries(input logic [23:0] filler, input int count);
+    int reads;
+    reads = mem.reads_of(addr_of(filler));
+    mem.hold(addr_of(filler));
+    for (int i = 0; i < count; i++) check(filler, 2'(i), 16'(random_below(64)));
+    wait_offers();
+    wait_reads(filler, reads + 1);
+    wait_cycles(30);
+  endtask
+
+  // One fill readies entries whose age order differs from their index order. The entry of
+  // an early line is freed and taken again by a younger operation on the target line, while a
+  // third line waits for a read that fails.
+  task automatic case_reused_entries(input int bank, input int first_set, input bit with_error, input int lag);
+    logic [23:0] filler;
+    logic [23:0] early;
+    logic [23:0] failing;
+    logic [23:0] target;
+    filler = dest_in(bank, first_set);
+    early = dest_in(bank, first_set + 1);
+    failing = dest_in(bank, first_set + 2);
+    target = dest_in(bank, first_set + 3);
+    mem.poke(addr_of(target), {16'h0040, 16'h0030, 16'h0020, 16'h0010});
+    mem.hold(addr_of(early));
+    mem.hold(addr_of(failing));
+    mem.hold(addr_of(target));
+    if (with_error) begin
+      mem.read_error_resp = 2'b10;
+      mem.read_errors[longint'(addr_of(failing))] = 1;
+      poisoned[int'(failing)] = 1'b1;
+    end
+    occupy_entries(filler, 20);
+
+    // early line, failing line, then the target's primary
+    check(early, 2'b00, 16'h1);
+    for (int i = 0; i < 3; i++) check(failing, 2'(i), 16'h2);
+    check(target, 2'b01, 16'h0030);
+    wait_offers();
+    wait_reads(target, 1);
+    wait_cycles(20);
+
+    // free the early entry, then park younger operations on the target
+    mem.release_read(addr_of(early), cycle);
+    wait_cycles(60);
+    check(target, 2'b01, 16'h0001);
+    for (int i = 0; i < 5; i++) check(failing, 2'(i), 16'h3);
+    give(target, 2'b01, 16'h0005);
+    check(target, 2'b01, 16'h0005);
+    check(target, 2'b01, 16'h0001);
+    check(target, 2'b10, 16'h0041);
+    wait_offers();
+    wait_cycles(20);
+
+    // the target's fill lands right behind the error replays when it is given a few cycles later
+    if (with_error) mem.release_read(addr_of(failing), cycle);
+    mem.release_read(addr_of(target), cycle + lag);
+    wait_cycles(60);
+    if (!with_error) mem.release_read(addr_of(failing), cycle);
+    mem.release_read(addr_of(filler), cycle);
+    drain();
+    wait_cycles(20);
+    poisoned.delete(int'(failing));
+    for (int tc = 0; tc < 4; tc++) probe(target, 2'(tc));
+    probe(failing, 2'b00);
+    probe(filler, 2'b00);
+    drain();
+  endtask
+
+  // Four cold lines of one full set, each with one waiting check, filled back to back. Each
+  // fill must leave alone the ways installed by the fills before it, whose checks have not
+  // replayed yet. The held filler line moves the entries of the four lines to the given index.
+  task automatic case_pinned_fills(input int bank, input int set, input int taken);
+    logic [23:0] lines [$];
+    logic [23:0] filler;
+    fill_set(bank, set, 8, lines);
+    filler = dest_in(bank, (set + 64) % 128);
+    for (int i = 0; i < 4; i++) begin
+      give(lines[i], 2'(i), 16'h11);
+      check(lines[i], 2'(i), 16'h0);
+    end
+    drain();
+    for (int i = 0; i < 4; i++) check(lines[(taken + i) % 4], 2'b00, 16'h0);
+    drain();
+
+    for (int i = 4; i < 8; i++) mem.hold(addr_of(lines[i]));
+    occupy_entries(filler, taken);
+    for (int i = 4; i < 8; i++) check(lines[i], 2'(i), 16'h5);
+    wait_offers();
+    for (int i = 4; i < 8; i++) wait_reads(lines[i], 1);
+    wait_cycles(20);
+
+    mem.r_gap_pct = 0;
+    for (int i = 4; i < 8; i++) mem.release_read(addr_of(lines[i]), cycle);
+    wait_cycles(80);
+    mem.release_read(addr_of(filler), cycle);
+    drain();
+    foreach (lines[i]) for (int tc = 0; tc < 4; tc++) probe(lines[i], 2'(tc));
+    drain();
+  endtask
+
   task automatic test_directed();
     mem.init_mask = 16'h3FFF;
     axi_settings(4, 20, 100, 1'b1);
@@ -567,6 +683,8 @@
     case_fill_not_starved();
     $display("directed: fill with every way busy");
     case_fill_with_busy_ways();
+    $display("directed: fills into one set with pinned ways");
+    for (int i = 0; i < 16; i++) case_pinned_fills(i % 4, 40 + 3 * i, (i < 8) ? i % 4 + 1 : i % 4 + 19);
     clean_and_compare(1'b0);
   endtask
 
@@ -722,6 +840,11 @@
     reg_expect(REG_RD_ERR_COUNT, 32'd4);
     reg_expect(REG_WR_ERR_COUNT, 32'd0);
 
+    // read errors while entries are reused out of index order
+    for (int i = 0; i < 8; i++) case_reused_entries(i % 4, 60 + 8 * (i % 4), i % 4 != 0, i);
+    reg_expect(REG_RD_ERR_COUNT, 32'd10);
+    reg_write(REG_ERR_CLEAR, 32'h0000_0008);
+
     // a write error on a dirty victim loses the record
     fill_set(2, 33, 9, lines);
     victim = lines[0];
@@ -746,7 +869,7 @@
     reg_write(REG_ERR_CLEAR, 32'h0000_0010);
     reg_expect(REG_STATUS, 32'h0, 32'h0000_0010);
     reg_expect(REG_WR_ERR_COUNT, 32'd1);
-    reg_expect(REG_RD_ERR_COUNT, 32'd4);
+    reg_expect(REG_RD_ERR_COUNT, 32'd10);
     clean_and_compare(1'b0);
   endtask
 
@@ -913,10 +1036,50 @@
     drain();
   endtask
 
+  // A clean stopped by its victim credits at way 0 of set 16, behind sixteen dirty lines in way 0
+  // and a held write channel, while a fill of that way waits with several operations behind it.
+  // The clean step must wait until the last replay of the line has written the way.
+  task automatic case_clean_behind_replays(input int bank);
+    logic [23:0] dirty [$];
+    logic [23:0] target;
+    logic [23:0] other;
+    logic [31:0] status;
+    for (int set = 0; set < 16; set++) dirty.push_back(dest_in(bank, set));
+    foreach (dirty[i]) give(dirty[i], 2'(i), 16'h21);
+    drain();
+    target = dest_in(bank, 16);
+    other = dest_in(bank, 100);
+    mem.hold(addr_of(target));
+    mem.hold(addr_of(other));
+    for (int i = 0; i < 6; i++) begin
+      give(target, 2'(i), 16'h9);
+      check(target, 2'(i + 1), 16'h4);
+    end
+    check(other, 2'b00, 16'h1);
+    wait_offers();
+    wait_reads(target, 1);
+    wait_reads(other, 1);
+    wait_cycles(20);
+
+    axi_settings(4, 12, 100, 1'b0);
+    mem.block_aw = 1'b1;
+    reg_write(REG_CMD, 32'h1);
+    wait_cycles(300);
+    mem.release_read(addr_of(target), cycle);
+    mem.release_read(addr_of(other), cycle + 2);
+    wait_cycles(40);
+    mem.block_aw = 1'b0;
+    wait_status(2, 1'b0, 4000);
+    drain();
+    clean_and_compare(1'b0);
+    axi_settings(4, 12, 100, 1'b1);
+  endtask
+
   task automatic test_saturate();
     logic [23:0] dests [8];
     axi_settings(4, 12, 100, 1'b1);
     bring_up(13'(random_below(8192)));
+    for (int b = 0; b < 4; b++) case_clean_behind_replays(b);
     for (int gap = 1; gap <= 6; gap++) saturate_sequence(dest_in(gap % 4, 3 * gap), gap);
 
     // a return and a check on one counter in the same cycle, return first
