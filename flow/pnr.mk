@@ -10,7 +10,7 @@ BANK_SDC ?= constraints/ccu_bank.sdc
 TOP_SDC ?= constraints/ccu_top.sdc
 BANK_VIEW_SDC ?= $(BANK_DIR)/views/ccu_bank_view.sdc
 
-PNR_STAGES := flow/stages/load.tcl flow/stages/scan.tcl
+PNR_STAGES := flow/stages/load.tcl flow/stages/common.tcl flow/stages/scan.tcl
 BANK_SETUP := $(call content,flow/ccu_bank/setup.tcl) $(TECH_DIR)/tech.tcl
 TOP_SETUP := $(call content,flow/ccu_top/setup.tcl) $(TECH_DIR)/tech.tcl
 BANK_VIEWS := $(BANK_DIR)/views/ccu_bank.lef $(BANK_DIR)/views/ccu_bank_ss.lib \

@@ -1,6 +1,6 @@
 # CLOCK TREE, ROUTING AND FINISH
 
-ROUTE_STAGES := flow/stages/open.tcl
+ROUTE_STAGES := flow/stages/open.tcl flow/stages/common.tcl
 
 # Detailed route iterations. The router's own limit is 64. A run that must
 # land by a given time can set fewer and reports the markers left.

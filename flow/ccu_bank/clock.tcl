@@ -1,21 +1,7 @@
-# The tree builder would put the SRAMs on a macro tree of their own and clock
-# them well before the flops. Their clock pins are taken off the net for the
-# build. Each SRAM then gets a leaf buffer of its own, a copy of the nearest
-# leaf buffer on the same input net, so that it is clocked with the flops
-# around it.
+source $::env(FLOW_DIR)/stages/clock_leaves.tcl
+
 # SRAM CLOCK PINS
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} { continue }
-  foreach pin_name {rclk wclk} {
-    set iterm [$inst findITerm $pin_name]
-    lappend sram_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
-  }
-}
-if {[llength $sram_clock_pins] != 10} {
-  utl::error FLW 70 "expected ten SRAM clock pins, found [llength $sram_clock_pins]"
-}
+set sram_clock_pins [sram_clock_detach $sram_master 10]
 
 # REGISTER TREE
 clock_tree_synthesis \
@@ -26,14 +12,4 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # SRAM LEAF BUFFERS
-# The two clock pins of an SRAM load about 50 fF, several flop leaves' worth,
-# so its leaf buffer is the largest clock buffer.
-source $::env(FLOW_DIR)/stages/clock_leaves.tcl
-set sram_index 0
-foreach {read_pair write_pair} $sram_clock_pins {
-  lassign $read_pair read_iterm root_net
-  lassign $write_pair write_iterm
-  set buffer [clock_own_leaf clkbuf_sram_$sram_index $clock_root_buffer [list $read_iterm $write_iterm] $root_net]
-  utl::info FLW 71 "[[$read_iterm getInst] getName] clocked by [$buffer getName] ([[$buffer getMaster] getName]) from [[[$buffer findITerm A] getNet] getName]"
-  incr sram_index
-}
+sram_clock_attach $sram_clock_pins $clock_root_buffer

@@ -86,3 +86,38 @@ proc clock_own_leaf {name master_name iterms root_net} {
   }
   return $buffer
 }
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own and clock
+# them well before the flops. Their clock pins are taken off the net for the
+# build, and each SRAM then gets a leaf buffer of its own, a copy of the
+# nearest leaf buffer on the same input net, so that it is clocked with the
+# flops around it.
+proc sram_clock_detach {sram_master expected} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} { continue }
+    foreach pin_name {rclk wclk} {
+      set iterm [$inst findITerm $pin_name]
+      lappend pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  if {[llength $pins] != $expected} {
+    utl::error FLW 70 "expected $expected SRAM clock pins, found [llength $pins]"
+  }
+  return $pins
+}
+
+# The two clock pins of an SRAM load about 50 fF, several flop leaves' worth,
+# so its leaf buffer is the largest clock buffer.
+proc sram_clock_attach {pins buffer_master} {
+  set sram_index 0
+  foreach {read_pair write_pair} $pins {
+    lassign $read_pair read_iterm root_net
+    lassign $write_pair write_iterm
+    set buffer [clock_own_leaf clkbuf_sram_$sram_index $buffer_master [list $read_iterm $write_iterm] $root_net]
+    utl::info FLW 71 "[[$read_iterm getInst] getName] clocked by [$buffer getName] ([[$buffer getMaster] getName]) from [[[$buffer findITerm A] getNet] getName]"
+    incr sram_index
+  }
+}

@@ -22,14 +22,8 @@ set tech [[ord::get_db] getTech]
 
 # CONSTRAINTS
 # Port budgets follow the tree, so a stage after the tree sets
-# clock_tree_built before the constraints are read. Every warning of the read
-# stops the flow, as in placement.
-proc read_constraints {} {
-  tee -variable sdc_messages [list read_sdc $::env(SDC)]
-  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
-    utl::error FLW 60 "constraints: $message"
-  }
-}
+# clock_tree_built before the constraints are read again.
+source $::env(FLOW_DIR)/stages/common.tcl
 read_constraints
 source $rc_script
 set_dont_use $dont_use
@@ -37,19 +31,6 @@ set_dont_use $dont_use
 # REPAIR MARGIN
 # Hold inside a block reads a few ps worse in flat timing than alone.
 set hold_margin 10                    ;# ps
-
-# SUPPLY PIN CHECK
-proc check_supply_pins {} {
-  global_connect
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {POWER GROUND}} { continue }
-      if {[$iterm getNet] eq "NULL"} {
-        utl::error FLW 61 "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
-      }
-    }
-  }
-}
 
 # TIMING SUMMARY
 # Worst setup and hold over both corners to the log, and the worst paths of
