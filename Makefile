@@ -8,6 +8,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
+# Cores of each signoff run
+CI_CORES ?= 4
 NICE := nice -n 10
 PYTHON ?= python3
 
@@ -105,9 +107,9 @@ vt-mix-case:
 	@echo "vt-mix-case: the netlist with SLVT cells was refused"
 
 # SIGN-OFF
-# The early runs read each level's synthesized netlist unless the flow
-# names a placed database in EARLY_INPUT_<level>.
-EARLY_INPUT_ccu_bank ?= $(BUILD)/ccu_bank/synth.v
+# The early runs read the bank's placed database, which the flow builds, and
+# the top's synthesized netlist, since the top is not placed in CI.
+EARLY_INPUT_ccu_bank ?= $(BUILD)/ccu_bank/3_place.odb
 EARLY_INPUT_ccu_top ?= $(BUILD)/ccu_top/synth.v
 
 validate:
@@ -122,7 +124,7 @@ ci-signoff:
 
 define signoff_level
 early-$(1): $$$$(EARLY_INPUT_$(1))
-	signoff run signoff/$(1).toml --early $$(EARLY_INPUT_$(1))
+	signoff run signoff/$(1).toml -j $(CI_CORES) --early $$(EARLY_INPUT_$(1)) --out $(BUILD)/early/$(1)
 
 signoff-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 	signoff run signoff/$(1).toml
@@ -137,25 +139,17 @@ signoff: signoff-ccu_top vt-mix
 
 # CI
 # Function, mutants, the bank's flow through placement and the early
-# constraint runs. Run with make -j so the long items overlap; each signoff
-# run is pinned to CI_CORES cores.
-CI_CORES ?= 4
+# constraint runs. Run with make -j so the long items overlap.
 
 ci-mutants: $(foreach level,$(LEVELS),ci-mutants-$(level))
 
 ci-mutants-%:
 	signoff run signoff/$*.toml -j $(CI_CORES) --only mutants --out $(BUILD)/ci/mutants_$*
 
-ci-early-ccu_bank: $(BUILD)/ccu_bank/3_place.odb
-	signoff run signoff/ccu_bank.toml -j $(CI_CORES) --early $< --out $(BUILD)/ci/early_ccu_bank
-
-ci-early-ccu_top: $(BUILD)/ccu_top/synth.v
-	signoff run signoff/ccu_top.toml -j $(CI_CORES) --early $< --out $(BUILD)/ci/early_ccu_top
-
-ci: vt-mix-case validate vt-mix ci-signoff ci-mutants ci-flow ci-early-ccu_bank ci-early-ccu_top xcheck xcheck-case
+ci: vt-mix-case validate vt-mix ci-signoff ci-mutants ci-flow early xcheck xcheck-case
 	@echo "ci: every item passed"
 
-.PHONY: ci-mutants ci-early-ccu_bank ci-early-ccu_top
+.PHONY: ci-mutants
 
 # PLACE AND ROUTE, PROTOCOL MODELS
 -include flow/pnr.mk
