@@ -138,7 +138,7 @@ signoff-ccu_top: signoff-ccu_bank
 signoff: signoff-ccu_top vt-mix
 
 # CI
-# Function, mutants, the bank's flow through placement and the early
+# Function, coverage, mutants, the bank's flow through placement and the early
 # constraint runs. Run with make -j so the long items overlap.
 
 ci-mutants: $(foreach level,$(LEVELS),ci-mutants-$(level))
@@ -146,10 +146,15 @@ ci-mutants: $(foreach level,$(LEVELS),ci-mutants-$(level))
 ci-mutants-%:
 	signoff run signoff/$*.toml -j $(CI_CORES) --only mutants --out $(BUILD)/ci/mutants_$*
 
-ci: vt-mix-case validate vt-mix ci-signoff ci-mutants ci-flow early xcheck xcheck-case
+ci-coverage: $(foreach level,$(LEVELS),ci-coverage-$(level))
+
+ci-coverage-%:
+	signoff run signoff/$*.toml -j $(CI_CORES) --only coverage --out $(BUILD)/ci/coverage_$*
+
+ci: vt-mix-case validate vt-mix ci-signoff ci-mutants ci-coverage ci-flow early xcheck xcheck-case
 	@echo "ci: every item passed"
 
-.PHONY: ci-mutants
+.PHONY: ci-mutants ci-coverage
 
 # PLACE AND ROUTE, PROTOCOL MODELS
 -include flow/pnr.mk
