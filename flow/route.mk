@@ -85,3 +85,13 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb $(call content,flow/stages/finish.t
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(BANK_DIR)/final.gds
 	$(call gds_stream,ccu_top,$(TOP_DIR),$(BANK_DIR)/final.gds)
+
+# IR FEED POINTS
+# Bumps of the top and the M6 crossings over the bank, from the top's
+# floorplan. The files are committed, so sign-off reads them without a
+# layout; this rule writes them again after a floorplan change.
+.PHONY: power-sources
+power-sources: $(TOP_DIR)/2_floorplan.odb
+	TOP_ODB=$< TOP_OUT=signoff/ccu_top.sources.toml BANK_OUT=signoff/ccu_bank.sources.toml \
+		openroad -no_init -no_splash -exit scripts/power_sources.tcl > $(TOP_DIR)/logs/power_sources.log 2>&1 \
+		|| { tail -n 20 $(TOP_DIR)/logs/power_sources.log; exit 1; }

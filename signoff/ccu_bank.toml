@@ -1,10 +1,14 @@
-include = "signoff/ccu_bank.limits.toml"
+include = ["signoff/ccu_bank.limits.toml", "signoff/ccu_bank.sources.toml"]
 design = "designs/ccu_bank.json"
 
+# A saved layout can be judged with -D layout=FOLDER.
+[vars]
+layout = "build/ccu_bank"
+
 [files]
-synth = "build/ccu_bank/synth.v"
-odb = "build/ccu_bank/final.odb"
-gds = "build/ccu_bank/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]

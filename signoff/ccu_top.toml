@@ -1,4 +1,4 @@
-include = "signoff/ccu_top.limits.toml"
+include = ["signoff/ccu_top.limits.toml", "signoff/ccu_top.sources.toml"]
 design = "designs/ccu_top.json"
 
 [files]
