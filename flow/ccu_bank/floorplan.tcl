@@ -1,9 +1,12 @@
 # SRAM ROW
-# The five SRAMs sit on the south edge, west to east: one SRAM mirrored so that
-# its pins face east, then two back-to-back pairs (R0 and MY). The first two
-# channels each take two facing pin edges, and the last pins face the open
-# logic area east of the row. The tag SRAM takes the middle place, because its
-# read feeds the way compare, the second tightest path after the update loop.
+# The five SRAMs sit on the south edge, west to east, all mirrored (MY) so
+# that every pin edge faces east into a channel of its own. Run R1 had two
+# back-to-back pairs, whose two 10.8 um channels each took two facing pin
+# edges (about 420 pins with their hold buffers) and overflowed at global
+# route; with one pin edge a channel the load of each is halved. The last
+# pin edge faces the open logic area east of the row. The tag SRAM takes the
+# middle place, because its read feeds the way compare, the second tightest
+# path after the update loop.
 set sram_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -24,21 +27,28 @@ set sram_height [ord::dbu_to_microns [$sram getHeight]]
 # Origins sit on a multiple of the M4 pitch, so every M4 pin is on a track.
 set m4_pitch [ord::dbu_to_microns [[$tech findLayer M4] getPitch]]
 set sram_y [expr {ceil($core_y0 / $m4_pitch) * $m4_pitch}]
-set sram_x0 $core_x0
-set sram_x1 [expr {$sram_x0 + $sram_width + $sram_channel}]
-set sram_x2 [expr {$sram_x1 + $sram_width}]
-set sram_x3 [expr {$sram_x2 + $sram_width + $sram_channel}]
-set sram_x4 [expr {$sram_x3 + $sram_width}]
-set sram_places [list \
-  [list $sram_x0 MY] \
-  [list $sram_x1 R0] \
-  [list $sram_x2 MY] \
-  [list $sram_x3 R0] \
-  [list $sram_x4 MY]]
+set sram_places {}
+for {set index 0} {$index < 5} {incr index} {
+  lappend sram_places [list [expr {$core_x0 + $index * ($sram_width + $sram_channel)}] MY]
+}
 foreach name $sram_order place $sram_places {
   lassign $place x orientation
   place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus FIRM
+}
+
+# PIN CHANNELS
+# The row leaves only M5 across it, so a net between an SRAM and logic placed
+# in another SRAM's channel cannot get there. Run R2 overflowed over the
+# SRAMs, and with the channels between SRAMs blocked run R3 packed 1,500
+# cells into the strip east of the row and overflowed over the last SRAM.
+# Soft blockages keep the global placer's logic out of the whole band beside
+# the SRAMs; repair and hold buffers may still go there.
+foreach place $sram_places {
+  set x [expr {[lindex $place 0] + $sram_width}]
+  set x_end [expr {min($x + $sram_channel, $core_x1)}]
+  if {$place eq [lindex $sram_places end]} { set x_end $core_x1 }
+  create_blockage -soft -region [list $x $sram_y $x_end [expr {$sram_y + $sram_height}]]
 }
 
 # PINS

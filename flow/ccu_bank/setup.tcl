@@ -9,7 +9,7 @@ set core_utilization 0.53
 set core_aspect 1.0                   ;# height over width
 set core_margin 1.08                  ;# die edge to core, four rows
 set sram_master fakeregfile_128x64
-set sram_channel 10.8                 ;# between two facing SRAM pin edges
+set sram_channel 10.8                 ;# east of each SRAM pin edge
 set macro_halo 1.08                   ;# rows cut around every macro
 
 # ROUTING
