@@ -3,7 +3,10 @@ source constraints/ccu_top_func.sdc
 # FLOW
 # Placement, the tree and repair run on one set of constraints. Scan enable
 # is left free, so the scan inputs of the flops get hold repair at the
-# functional clock and the enable itself gets the budget of the scan ports.
+# functional clock. The enable settles many cycles before the first shift
+# edge and both sign-off modes hold it by case analysis, so it gets the whole
+# cycle here. With the scan ports' 600 ps, repair chased a 550 ps enable tree
+# across the die.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$clk_outside -max 600 [get_ports scan_en]
+set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]

@@ -8,10 +8,15 @@ source $::env(FLOW_DIR)/stages/clock_leaves.tcl
 set sram_clock_pins [sram_clock_detach $sram_master 6]
 
 # REGISTER AND BANK TREE
+# The clock gates go on the macro tree with the banks. In the builder's
+# default clusters of four gates up to 200 um apart, gated flops arrived up
+# to 612 ps (SS); clusters of 16 within 40 um brought that to 548 ps.
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
+  -macro_clustering_size 16 \
+  -macro_clustering_max_diameter 40 \
   -repair_clock_nets \
   -apply_ndr none
 

@@ -30,7 +30,9 @@ report_stage_timing 4_cts_pre_repair
 # REPAIR AT BOTH CORNERS
 repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+# Scan paths between gated and free branches took over 8,000 hold buffers at
+# the top, past the default cap of 20% of the cells (RSZ-0060).
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
