@@ -16,13 +16,16 @@ TOP_SETUP := $(call content,flow/ccu_top/setup.tcl) $(TECH_DIR)/tech.tcl
 BANK_VIEWS := $(BANK_DIR)/views/ccu_bank.lef $(BANK_DIR)/views/ccu_bank_ss.lib \
 	$(BANK_DIR)/views/ccu_bank_tt.lib $(BANK_DIR)/views/ccu_bank_ff.lib
 
-# One OpenROAD session per stage, niced, with a fixed thread count.
-# $(1) block, $(2) stage script, $(3) log name, $(4) netlist, $(5) SDC
+# One OpenROAD session per stage, niced, with a fixed thread count. Extra
+# settings go in as an argument, since a target's own variables would pass
+# down to every stage that make builds on the way.
+# $(1) block, $(2) stage script, $(3) log name, $(4) netlist, $(5) SDC,
+# $(6) bank views folder (default: placed views), $(7) extra environment
 define pnr_session
 	@mkdir -p $(BUILD_$(1))/logs
 	@echo "pnr: $(1) $(3)"
 	@env BLOCK=$(1) BUILD_DIR=$(BUILD_$(1)) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow \
-		THREADS=$(PNR_THREADS) NETLIST=$(4) SDC=$(5) BANK_VIEWS=$(BANK_DIR)/views $(PNR_EXTRA) \
+		THREADS=$(PNR_THREADS) NETLIST=$(4) SDC=$(5) BANK_VIEWS=$(or $(6),$(BANK_DIR)/views) $(7) \
 		nice openroad -no_init -no_splash -threads $(PNR_THREADS) -exit $(2) \
 		> $(BUILD_$(1))/logs/$(3).log 2>&1 \
 		|| { tail -n 40 $(BUILD_$(1))/logs/$(3).log; echo "pnr: $(1) $(3) failed, see $(BUILD_$(1))/logs/$(3).log"; exit 1; }
@@ -64,12 +67,13 @@ $(BANK_DIR)/views/ccu_bank_view.sdc: $(call content,constraints/ccu_bank_func.sd
 $(BANK_DIR)/views/ccu_bank.lef: $(BANK_DIR)/3_place.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/views.tcl,views_lef,,$(BANK_VIEW_SDC))
 
-$(BANK_DIR)/views/ccu_bank_%.lib: PNR_EXTRA = VIEW_CORNER=$*
-$(BANK_DIR)/views/ccu_bank_%.lib: $(BANK_DIR)/3_place.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views.tcl)
-	$(call pnr_session,ccu_bank,flow/stages/views.tcl,views_$*,,$(BANK_VIEW_SDC))
+# Static pattern rules, so the views are explicit targets and their content
+# stamps find the rule that makes them.
+$(filter %.lib,$(BANK_VIEWS)): $(BANK_DIR)/views/ccu_bank_%.lib: $(BANK_DIR)/3_place.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/views.tcl,views_$*,,$(BANK_VIEW_SDC),,VIEW_CORNER=$*)
 
 # CCU_TOP
-$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(call content,$(TOP_SDC) $(PNR_STAGES)) $(BANK_VIEWS) $(TOP_SETUP) \
+$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(call content,$(TOP_SDC) $(PNR_STAGES) $(BANK_VIEWS)) $(TOP_SETUP) \
 		$(call content,flow/stages/floorplan.tcl flow/stages/pdn.tcl flow/ccu_top/floorplan.tcl flow/ccu_top/pdn.tcl)
 	$(call pnr_session,ccu_top,flow/stages/floorplan.tcl,2_floorplan,$(TOP_NETLIST),$(TOP_SDC))
 
@@ -112,9 +116,13 @@ check-floorplan-case: $(BANK_DIR)/2_floorplan.odb $(BANK_DIR)/3_place.odb tests/
 
 # LAYOUT PICTURES
 PYTHON_EXE ?= python3
-$(BANK_DIR)/3_place.png $(TOP_DIR)/3_place.png: %/3_place.png: %/3_place.odb scripts/layout_shapes.tcl scripts/layout_image.py
-	env IMAGE_DB=$< IMAGE_SHAPES=$*/3_place.shapes openroad -no_init -no_splash -exit scripts/layout_shapes.tcl > $*/logs/image.log 2>&1
-	$(PYTHON_EXE) scripts/layout_image.py $*/3_place.shapes $@
+# Pictures of any stage's database, for the run records.
+define stage_image
+$(1)/%.png: $(1)/%.odb scripts/layout_shapes.tcl scripts/layout_image.py
+	env IMAGE_DB=$$< IMAGE_SHAPES=$(1)/$$*.shapes openroad -no_init -no_splash -exit scripts/layout_shapes.tcl > $(1)/logs/image.log 2>&1
+	$$(PYTHON_EXE) scripts/layout_image.py $(1)/$$*.shapes $$@
+endef
+$(foreach dir,$(BANK_DIR) $(TOP_DIR),$(eval $(call stage_image,$(dir))))
 
 images-pnr: $(BANK_DIR)/3_place.png $(TOP_DIR)/3_place.png
 

@@ -7,8 +7,8 @@ ROUTE_STAGES := flow/stages/open.tcl flow/stages/common.tcl
 ROUTE_ITERATIONS ?= 64
 CELL_GDS := $(TECH_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(TECH_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 GDS_STREAM := $(FLOW_HOME)/util/def2stream.py
-BANK_FINAL_VIEWS := $(BANK_DIR)/views/final_lef.done $(BANK_DIR)/views/final_ss.done \
-	$(BANK_DIR)/views/final_tt.done $(BANK_DIR)/views/final_ff.done
+BANK_FINAL_VIEWS := $(BANK_DIR)/views_final/ccu_bank.lef $(BANK_DIR)/views_final/ccu_bank_ss.lib \
+	$(BANK_DIR)/views_final/ccu_bank_tt.lib $(BANK_DIR)/views_final/ccu_bank_ff.lib
 
 .PHONY: cts-bank grt-bank route-bank final-bank views-bank-final cts-top grt-top route-top final-top
 
@@ -47,9 +47,8 @@ $(BANK_DIR)/4_cts.odb: $(BANK_DIR)/3_place.odb $(call content,$(ROUTE_STAGES) fl
 $(BANK_DIR)/5_1_grt.odb: $(BANK_DIR)/4_cts.odb $(call content,flow/stages/grt.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/grt.tcl,5_1_grt,,$(BANK_SDC))
 
-$(BANK_DIR)/5_route.odb $(TOP_DIR)/5_route.odb: PNR_EXTRA = ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 $(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_1_grt.odb $(call content,flow/stages/route.tcl)
-	$(call pnr_session,ccu_bank,flow/stages/route.tcl,5_route,,$(BANK_SDC))
+	$(call pnr_session,ccu_bank,flow/stages/route.tcl,5_route,,$(BANK_SDC),,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
 $(BANK_DIR)/final.odb: $(BANK_DIR)/5_route.odb $(call content,flow/stages/finish.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/finish.tcl,6_final,,$(BANK_SDC))
@@ -57,31 +56,29 @@ $(BANK_DIR)/final.odb: $(BANK_DIR)/5_route.odb $(call content,flow/stages/finish
 $(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb
 	$(call gds_stream,ccu_bank,$(BANK_DIR),)
 
-# Views of the routed bank, one session each. They replace the views of the
-# placed bank in the same folder, so the top's later stages read the routed
-# bank's insertion delay.
-$(BANK_DIR)/views/final_lef.done: $(BANK_DIR)/final.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views_final.tcl)
+# Views of the routed bank, one session each, in a folder of their own. The
+# top's stages from the clock tree on read them, so its tree is balanced to
+# the routed bank's insertion delay.
+$(BANK_DIR)/views_final/ccu_bank.lef: $(BANK_DIR)/final.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views_final.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/views_final.tcl,views_final_lef,,$(BANK_VIEW_SDC))
-	@touch $@
 
-$(BANK_DIR)/views/final_%.done: PNR_EXTRA = VIEW_CORNER=$*
-$(BANK_DIR)/views/final_%.done: $(BANK_DIR)/final.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views_final.tcl)
-	$(call pnr_session,ccu_bank,flow/stages/views_final.tcl,views_final_$*,,$(BANK_VIEW_SDC))
-	@touch $@
+$(filter %.lib,$(BANK_FINAL_VIEWS)): $(BANK_DIR)/views_final/ccu_bank_%.lib: $(BANK_DIR)/final.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views_final.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/views_final.tcl,views_final_$*,,$(BANK_VIEW_SDC),,VIEW_CORNER=$*)
 
 # CCU_TOP
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(BANK_FINAL_VIEWS) $(call content,$(ROUTE_STAGES) flow/stages/cts.tcl) \
+BANK_FINAL_DIR := $(BANK_DIR)/views_final
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(call content,$(BANK_FINAL_VIEWS) $(ROUTE_STAGES) flow/stages/cts.tcl) \
 		$(call content,flow/stages/clock_leaves.tcl flow/ccu_top/clock.tcl)
-	$(call pnr_session,ccu_top,flow/stages/cts.tcl,4_cts,,$(TOP_SDC))
+	$(call pnr_session,ccu_top,flow/stages/cts.tcl,4_cts,,$(TOP_SDC),$(BANK_FINAL_DIR))
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(call content,flow/stages/grt.tcl)
-	$(call pnr_session,ccu_top,flow/stages/grt.tcl,5_1_grt,,$(TOP_SDC))
+	$(call pnr_session,ccu_top,flow/stages/grt.tcl,5_1_grt,,$(TOP_SDC),$(BANK_FINAL_DIR))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call content,flow/stages/route.tcl)
-	$(call pnr_session,ccu_top,flow/stages/route.tcl,5_route,,$(TOP_SDC))
+	$(call pnr_session,ccu_top,flow/stages/route.tcl,5_route,,$(TOP_SDC),$(BANK_FINAL_DIR),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb $(call content,flow/stages/finish.tcl)
-	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC))
+	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC),$(BANK_FINAL_DIR))
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(BANK_DIR)/final.gds
 	$(call gds_stream,ccu_top,$(TOP_DIR),$(BANK_DIR)/final.gds)

@@ -24,7 +24,7 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "ccu_bank"
 lef = "build/ccu_bank/views/ccu_bank.lef"
 gds = "build/ccu_bank/final.gds"
-lib = { slow = "build/ccu_bank/views/ccu_bank_ss.lib", typical = "build/ccu_bank/views/ccu_bank_tt.lib", fast = "build/ccu_bank/views/ccu_bank_ff.lib" }
+lib = { slow = "build/ccu_bank/views_final/ccu_bank_ss.lib", typical = "build/ccu_bank/views_final/ccu_bank_tt.lib", fast = "build/ccu_bank/views_final/ccu_bank_ff.lib" }
 report = "build/signoff/ccu_bank/report.json"
 
 # CROSSINGS

@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 set load_stage final.odb
 source $::env(FLOW_DIR)/stages/load.tcl
-set view_dir $build_dir/views
+set view_dir $build_dir/views_final
 file mkdir $view_dir
 
 # ABSTRACT
