@@ -126,16 +126,37 @@ define signoff_level
 early-$(1): $$$$(EARLY_INPUT_$(1))
 	signoff run signoff/$(1).toml -j $(CI_CORES) --early $$(EARLY_INPUT_$(1)) --out $(BUILD)/early/$(1)
 
+# The verdict's exit status is kept, so the top and the own scripts still
+# run after a failing level, and the signoff target fails at the end.
 signoff-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
-	signoff run signoff/$(1).toml
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES); echo $$$$? > $(BUILD)/signoff/$(1).status
 
 .PHONY: early-$(1) signoff-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
-# The top's run reads the bank's own run, so the bank goes first.
+# The top's run reads the bank's own run, so the bank goes first. The own
+# scripts cover what the command does not measure: flat timing, clock
+# insertion and skew over both levels, the IR sum, scan shift, the four-state
+# reset, the Vt mix and the starting utilization and outline of each level.
+SIGNOFF_CORES ?= 8
+OWN_CHECKS := flat-timing flat-timing-case ir-sum ir-sum-case scan-shift scan-shift-case \
+	xcheck xcheck-case vt-mix vt-mix-case check-floorplan-bank check-floorplan-top
+FINAL_NETLISTS := $(foreach level,$(LEVELS),VT_MIX_INPUT_$(level)=$(BUILD)/$(level)/final.v)
 signoff-ccu_top: signoff-ccu_bank
-signoff: signoff-ccu_top vt-mix
+signoff: signoff-ccu_top
+	@failed=""; \
+	for level in $(LEVELS); do \
+		test "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 || failed="$$failed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(FINAL_NETLISTS) > $(BUILD)/signoff/$$check.log 2>&1; status=$$?; \
+		echo "signoff: $$check exit $$status"; \
+		test $$status = 0 || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed (logs in $(BUILD)/signoff)"; exit 1; fi; \
+	echo "signoff: every level and own check passed"
 
 # CI
 # Function, coverage, mutants, the bank's flow through placement and the early
@@ -151,7 +172,7 @@ ci-coverage: $(foreach level,$(LEVELS),ci-coverage-$(level))
 ci-coverage-%:
 	signoff run signoff/$*.toml -j $(CI_CORES) --only coverage --out $(BUILD)/ci/coverage_$*
 
-ci: vt-mix-case validate vt-mix ci-signoff ci-mutants ci-coverage ci-flow early xcheck xcheck-case
+ci: vt-mix-case ir-sum-case validate vt-mix ci-signoff ci-mutants ci-coverage ci-flow early xcheck xcheck-case
 	@echo "ci: every item passed"
 
 .PHONY: ci-mutants ci-coverage
@@ -160,4 +181,5 @@ ci: vt-mix-case validate vt-mix ci-signoff ci-mutants ci-coverage ci-flow early 
 -include flow/pnr.mk
 -include flow/route.mk
 -include flow/checks.mk
+-include flow/signoff.mk
 -include model/model.mk

@@ -624,8 +624,9 @@ Bank
 
 ``ccu_bank`` is a square of about 97 x 97 um at 53%, routed on M1 to M5.
 In its own frame the five SRAMs sit in a row along the south edge, 33.6 um high.
-From west to east they are a data SRAM mirrored (MY) so that its pins face east, then two back-to-back pairs (R0 and MY), the first of them a data SRAM and the tag SRAM.
-Each of the two 10.8 um channels takes two facing pin edges, and the last pin edge faces the open logic area east of the row.
+Every SRAM is mirrored (MY), so that all pin edges face east, and each is followed by a 10.8 um channel that takes its pin edge alone.
+The last pin edge faces an 11.8 um strip at the core's east edge, which opens into the logic area above the row.
+An earlier row of two back-to-back pairs put two facing pin edges, about 420 pins with their hold buffers, into each of two 10.8 um channels, and global routing overflowed there (run R1).
 The tag SRAM takes the middle place because its read into the way compare is the second critical path.
 The logic fills the area east of the row and between the row and the north edge.
 
@@ -714,12 +715,16 @@ Power grid
 The specification's IR drop limit of 2.5% per rail is shared out as 1.5% at the top and 1.0% inside a bank, because the drops of the two levels add.
 The bank's pins are whole M5 straps, so its own IR analysis is fed at the points where the top's M6 straps cross them (``power.sources`` of the bank).
 That way the M5 run from the crossing down to an SRAM is counted in the bank's share and not lost between the levels.
+``make power-sources`` writes the feed points of both levels from the top's floorplan (scripts/power_sources.tcl).
+The top gets a bump wherever an M9 strap crosses an M8 strap of the same net, fed at five points along the M9 strap under a 16 um pad, about 33 bumps a rail (signoff/ccu_top.sources.toml).
+The bank gets the crossings of the top's M6 straps with its M5 pins over ``u_bank0``, 162 a rail, in its own frame (signoff/ccu_bank.sources.toml).
+The mirrored copies see the same pitch, offset by a few microns.
 
 Hold
 ----
 
 The SRAM inputs need about 23 ps more hold at FF than the flops that drive them give, which takes about 1,500 delay buffers per bank.
-They are placed in the two 10.8 um pin channels next to the SRAMs.
+They are placed in the 10.8 um pin channels east of the SRAMs.
 We meant to hold the channels to half density, but the detailed placer refuses partial blockages there (DPL-0036), so they are left open, and run P2 placed them at 40% and 47%.
 The buffers (about 130 um2) bring them to roughly 85 to 90%, which has to be read at global routing.
 The cell estimate for the bank leaves room for them.
@@ -762,3 +767,10 @@ Its runs are selected with ``+test=NAME``:
 
 The protocol models (Murphi) and what they leave out are described in Protocol models (doc/models.rst), and ``make model`` runs them.
 Beyond the testbench, ``make signoff`` runs our own scripts for a scan shift simulation through every chain, a four-state simulation of the reset, and the flat clock insertion, skew and timing across both levels.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f2ae28b, the last change to rtl/ and designs/.
+The testbench reaches every line and branch of both levels (100% in ``signoff run --only coverage``), and CI runs coverage from this point on.
+A later change to the RTL needs its reason from a report, a review finding or a failing test, named in its commit.

@@ -1,0 +1,307 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out_dir $::env(FLAT_OUT)
+set bank_dir $::env(FLAT_BANK_DIR)
+set top_dir $::env(FLAT_TOP_DIR)
+set path_count $::env(FLAT_PATHS)
+file mkdir $out_dir
+set result [open $out_dir/result.txt w]
+puts $result "session $mode $corner"
+
+# RESULT LINES
+# Every check and figure goes to result.txt, which flat_report.py reads.
+# A session that stops early still writes its failure and the end line.
+set failed 0
+proc record {kind name status text} {
+  if {$status eq "FAIL"} { set ::failed 1 }
+  puts $::result "$kind $name $status $text"
+  flush $::result
+  puts "FLAT $kind $name $status $text"
+}
+
+proc stop {name text} {
+  record check $name FAIL $text
+  puts $::result "end"
+  close $::result
+  exit 1
+}
+
+# INPUTS
+source $::env(FLAT_TECH)
+set corner_name [string toupper $corner]
+set libs [concat [set libs_$corner] $macro_libs]
+set bank_netlist $bank_dir/layout/final.v
+set top_netlist $top_dir/layout/final.v
+set bank_spef [expr {[info exists ::env(FLAT_BANK_SPEF)] ? $::env(FLAT_BANK_SPEF) : "$bank_dir/parasitics/$corner_name.spef"}]
+set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : "$top_dir/parasitics/$corner_name.spef"}]
+set sdc_files $::env(FLAT_SDC)
+set missing {}
+foreach file [concat $libs $bank_netlist $top_netlist $bank_spef $top_spef $sdc_files] {
+  if {![file readable $file] || [file size $file] == 0} { lappend missing $file }
+}
+if {[llength $missing]} { stop inputs "missing or empty: [join $missing {, }]" }
+record check inputs PASS "[llength $libs] Liberty files, both netlists, both SPEF files, $sdc_files"
+
+# SPEF HEADERS
+# The design name and the divider are read from the header, so a SPEF of the
+# wrong level or with another divider is refused before it is annotated.
+foreach {spef design} [list $top_spef ccu_top $bank_spef ccu_bank] {
+  set channel [open $spef]
+  set header [read $channel 4096]
+  close $channel
+  if {![regexp {\*DESIGN\s+"([^"]*)"} $header -> found]} { stop spef_header "$spef has no *DESIGN line" }
+  if {$found ne $design} { stop spef_header "$spef is of $found, not $design" }
+  if {![regexp {\*DIVIDER\s+(\S)} $header -> divider] || $divider ne "/"} { stop spef_header "$spef does not use / as its divider" }
+}
+
+# CLOCK GATE ARCS
+# The kit's clock gates give their CLK to GCLK arc a when condition on ENA
+# and SE, and OpenSTA drops the arc once case analysis holds either high.
+# Shift mode holds scan_en high, which would leave every register behind a
+# gate without a clock. The session reads its own copy of each library
+# with that condition removed.
+file mkdir $out_dir/lib
+set gate_arcs 0
+set session_libs {}
+foreach lib $libs {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {} text]
+  if {$count} {
+    set lib $out_dir/lib/[file tail $lib]
+    set channel [open $lib w]
+    puts -nonewline $channel $text
+    close $channel
+    incr gate_arcs $count
+  }
+  lappend session_libs $lib
+}
+if {!$gate_arcs} { stop clock_gate_arcs "no clock gate arc with the ENA and SE condition found in [join $libs {, }]" }
+record check clock_gate_arcs PASS "$gate_arcs conditions removed from CLK to GCLK arcs in a copy of the libraries"
+
+# LIBERTY AND NETLISTS
+# The bank comes from its own netlist, so no Liberty view of ccu_bank is read.
+suppress_msg 1212
+foreach lib $session_libs { read_liberty $lib }
+read_verilog $bank_netlist
+read_verilog $top_netlist
+if {[catch {link_design -no_black_boxes ccu_top} linked] || $linked != 1} {
+  stop link "ccu_top does not link, and the log names the missing modules"
+}
+
+# LINK CHECK
+set unlinked {}
+set leaf_count 0
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} continue
+  incr leaf_count
+  if {[get_property $cell liberty_cell] eq "NULL"} { lappend unlinked [get_full_name $cell] }
+}
+set banks {}
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set cell [get_cells -quiet $bank]
+  if {$cell eq "" || ![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne "ccu_bank"} {
+    lappend unlinked "$bank (not a ccu_bank netlist)"
+  } else {
+    lappend banks $bank
+  }
+}
+if {[llength $unlinked]} {
+  stop link "[llength $unlinked] instances have no Liberty cell or netlist: [join [lrange $unlinked 0 9] {, }]"
+}
+record check link PASS "$leaf_count leaf instances, banks [join $banks {, }] from the bank netlist"
+record figure leaf_instances - $leaf_count
+
+# The SDC and every figure below are in ps.
+if {abs([sta::unit_scale time] - 1e-12) > 1e-15} { stop units "the session's time unit is not 1 ps" }
+
+# PARASITICS
+read_spef $top_spef
+foreach bank $banks { read_spef -path $bank $bank_spef }
+
+# A driver without parasitics only matters when its net has loads. Unread
+# inputs and the tree's dummy loads are left out of the count.
+report_parasitic_annotation -report_unannotated > $out_dir/annotation.txt
+set channel [open $out_dir/annotation.txt]
+set lines [split [read $channel] \n]
+close $channel
+set section ""
+set counts {}
+set loaded {}
+foreach line $lines {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    set section $kind
+    dict set counts $kind $count
+    continue
+  }
+  if {[string trim $line] eq ""} continue
+  if {$section eq ""} { stop annotation "unexpected line in report_parasitic_annotation: $line" }
+  set name [string trim $line]
+  set pin [sta::find_pin $name]
+  set loads 0
+  if {$pin eq "NULL"} {
+    set loads -1
+  } else {
+    foreach vertex [$pin vertices] {
+      if {$vertex eq "NULL"} continue
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        if {[[$edges next] role] eq "wire"} { incr loads }
+      }
+      $edges finish
+    }
+  }
+  if {$loads != 0} { lappend loaded "$name ($section)" }
+}
+if {[dict size $counts] != 2} { stop annotation "report_parasitic_annotation gave no counts of unannotated drivers" }
+set text "[dict get $counts unannotated] unannotated and [dict get $counts {partially unannotated}] partially annotated drivers, [llength $loaded] of them with loads"
+if {[llength $loaded]} {
+  stop annotation "$text: [join [lrange $loaded 0 9] {, }]"
+}
+record check annotation PASS $text
+
+# CONSTRAINTS
+# The trees are built, so the SDC's port budgets count from the mean clock
+# arrival of the registers of both levels.
+set ::clock_tree_built 1
+foreach sdc $sdc_files { source $sdc }
+set_propagated_clock [all_clocks]
+
+# CLOCK COVERAGE
+# A register clock pin without an arrival is timed by nothing, so it fails
+# here. Every register of both levels is triggered on the rising edge.
+set unclocked {}
+set register_count 0
+foreach pin [all_registers -clock_pins] {
+  incr register_count
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} { lappend unclocked [get_full_name $pin] }
+}
+if {[llength $unclocked]} {
+  record check clock_coverage FAIL "[llength $unclocked] of $register_count register clock pins have no clock arrival: [join [lrange $unclocked 0 4] {, }]"
+} else {
+  record check clock_coverage PASS "$register_count register clock pins, each with a clock arrival"
+}
+
+# SLACK
+# Setup is judged at the slow corner and hold at the fast one.
+set side [expr {$corner eq "ss" ? "max" : "min"}]
+set check_name [expr {$side eq "max" ? "setup" : "hold"}]
+sta::redirect_string_begin
+report_worst_slack -$side -digits 2
+set worst [sta::redirect_string_end]
+if {![regexp "worst slack $side (-?\[0-9.\]+)" $worst -> slack]} {
+  stop ${check_name}_slack "no constrained path, report_worst_slack gave: [string trim $worst]"
+}
+report_checks -path_delay $side -group_path_count $path_count -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap} -digits 1 > $out_dir/paths.rpt
+sta::redirect_string_begin
+report_tns -$side -digits 2
+set total [string trim [sta::redirect_string_end]]
+record figure ${check_name}_slack_ps - $slack
+record check ${check_name}_slack [expr {$slack >= 0 ? "PASS" : "FAIL"}] "$slack ps in $mode at $corner_name ($total)"
+
+# CLOCK INSERTION AND SKEW
+# The late arrival of the rising edge at every sink of clk, with the SDC's
+# port driver and derates. Sinks are the flops and both clock pins of every
+# SRAM, in the top and in every bank. Skew is the spread of those arrivals.
+if {$::env(FLAT_CLOCKS)} {
+  set insertion_limit 595.0            ;# ps
+  set skew_limit 100.0                 ;# ps
+  set bank_pin_budget 200.0            ;# ps before derate, from the clk port
+  set bank_inside_budget 280.0         ;# ps before derate, from the bank pin
+  set late_derate 1.05
+
+  # The port's own arrival leaves the SDC's driving cell out, so the driver
+  # is read at the first cells on the clk net, next to the port.
+  set port_loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet clk]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend port_loads $arrival }
+  }
+  if {![llength $port_loads]} { stop clock_sinks "no clocked cell on the clk port's net" }
+  set port_arrival [tcl::mathfunc::min {*}$port_loads]
+
+  set arrivals {}
+  set levels {}
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {"clk" ni $clocks} continue
+    set name [get_full_name $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      lappend unclocked $name
+      continue
+    }
+    set level [expr {[regexp {^(u_bank[0-3])/} $name -> bank] ? $bank : "top"}]
+    lappend arrivals [list $name $arrival]
+    dict lappend levels $level $arrival
+  }
+  if {[llength $unclocked]} { stop clock_sinks "[llength $unclocked] sinks of clk have no arrival: [join [lrange $unclocked 0 9] {, }]" }
+  if {![llength $arrivals]} { stop clock_sinks "no sink of clk found" }
+  set arrivals [lsort -real -index 1 $arrivals]
+  lassign [lindex $arrivals 0] earliest_pin earliest
+  lassign [lindex $arrivals end] latest_pin latest
+  set skew [expr {$latest - $earliest}]
+
+  set clock_report [open $out_dir/clock.rpt w]
+  puts $clock_report "clk sinks at $corner_name in $mode, late arrival of the rising edge (ps)\n"
+  puts $clock_report [format "%-12s %6s %10s %10s %10s" level sinks earliest latest spread]
+  set top_latest 0.0
+  foreach level [concat top $banks] {
+    if {![dict exists $levels $level]} { stop clock_sinks "$level has no sink of clk" }
+    set group [lsort -real [dict get $levels $level]]
+    set first [lindex $group 0]
+    set last [lindex $group end]
+    puts $clock_report [format "%-12s %6d %10.1f %10.1f %10.1f" $level [llength $group] $first $last [expr {$last - $first}]]
+    if {$level eq "top"} { set top_latest $last } else { set bank_latest($level) $last }
+  }
+
+  # The arrival at a bank's clock pin is read at the first cells that the
+  # pin drives inside the bank, since a hierarchical pin has no timing node.
+  # The short wire from the pin to those cells counts as the top's. The two
+  # segments are divided by the late derate to compare with their budgets.
+  puts $clock_report "\nbank clock pins, before derate (budget $bank_pin_budget ps from the port, $bank_inside_budget ps inside)\n"
+  puts $clock_report [format "%-12s %10s %10s  %s" bank "to pin" inside "first cell"]
+  foreach bank $banks {
+    set first_cells {}
+    set pin_net [get_nets -quiet $bank/clk]
+    if {$pin_net eq ""} { stop bank_clock_pin "no net clk inside $bank" }
+    foreach pin [get_pins -quiet -of_objects $pin_net] {
+      if {[get_property $pin direction] ne "input"} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend first_cells [list [get_full_name $pin] $arrival] }
+    }
+    if {![llength $first_cells]} { stop bank_clock_pin "no clocked cell on the clk net inside $bank" }
+    lassign [lindex [lsort -real -index 1 $first_cells] 0] first_cell pin_arrival
+    set to_pin [expr {($pin_arrival - $port_arrival) / $late_derate}]
+    set inside [expr {($bank_latest($bank) - $pin_arrival) / $late_derate}]
+    puts $clock_report [format "%-12s %10.1f %10.1f  %s" $bank $to_pin $inside $first_cell]
+    record figure bank_pin_insertion_ps.$bank [expr {$to_pin <= $bank_pin_budget ? "within" : "over"}] [format %.1f $to_pin]
+    record figure bank_inside_insertion_ps.$bank [expr {$inside <= $bank_inside_budget ? "within" : "over"}] [format %.1f $inside]
+  }
+
+  puts $clock_report "\nlatest sinks\n"
+  foreach entry [lrange [lreverse $arrivals] 0 9] { puts $clock_report [format "%10.1f  %s" {*}[lreverse $entry]] }
+  puts $clock_report "\nearliest sinks\n"
+  foreach entry [lrange $arrivals 0 9] { puts $clock_report [format "%10.1f  %s" {*}[lreverse $entry]] }
+  close $clock_report
+
+  record figure clk_sinks - [llength $arrivals]
+  record figure clk_port_driver_ps - [format %.1f $port_arrival]
+  record figure clk_insertion_min_ps - [format %.1f $earliest]
+  record figure clk_insertion_max_ps - [format %.1f $latest]
+  record figure clk_skew_ps - [format %.1f $skew]
+  record figure top_insertion_max_ps - [format %.1f $top_latest]
+  record check clk_insertion [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}] \
+    [format "%.1f ps at %s, limit %.0f" $latest $latest_pin $insertion_limit]
+  record check clk_skew [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] \
+    [format "%.1f ps from %s to %s, limit %.0f" $skew $earliest_pin $latest_pin $skew_limit]
+}
+
+puts $result "end"
+close $result
+exit $failed
