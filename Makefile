@@ -130,7 +130,8 @@ early-$(1): $$$$(EARLY_INPUT_$(1))
 # run after a failing level, and the signoff target fails at the end.
 signoff-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES); echo $$$$? > $(BUILD)/signoff/$(1).status
+	status=0; signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=$$$$?; \
+		echo $$$$status > $(BUILD)/signoff/$(1).status
 
 .PHONY: early-$(1) signoff-$(1)
 endef
@@ -141,6 +142,10 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 # insertion and skew over both levels, the IR sum, scan shift, the four-state
 # reset, the Vt mix and the starting utilization and outline of each level.
 SIGNOFF_CORES ?= 8
+# The record check compares a run's main figures with runs/signoff.csv.
+# After a change that moves them on purpose, run with SIGNOFF_RECORD=--record
+# and commit the file.
+SIGNOFF_RECORD ?=
 OWN_CHECKS := flat-timing flat-timing-case ir-sum ir-sum-case scan-shift scan-shift-case \
 	xcheck xcheck-case vt-mix vt-mix-case check-floorplan-bank check-floorplan-top
 FINAL_NETLISTS := $(foreach level,$(LEVELS),VT_MIX_INPUT_$(level)=$(BUILD)/$(level)/final.v)

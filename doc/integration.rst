@@ -9,7 +9,9 @@ The ports and registers are specified in the Interface specification (doc/interf
 Hand-off views
 --------------
 
-Every view is built by make from a clean checkout (``make handoff``) into build/ccu_bank/views/ and build/ccu_top/views/, and none of them is committed.
+Every view is built by make from a clean checkout, and none of them is committed.
+The routed bank's LEF and Liberty are written by ``make views-bank-final`` into build/ccu_bank/views_final/, and the GDS, netlist, DEF and SPEF of each level by ``make final-bank`` and ``make final-top`` into build/ccu_bank/ and build/ccu_top/ (final.gds, final.v, final.def, final.spef).
+The top's own LEF and Liberty have no make target yet.
 
 .. list-table::
    :header-rows: 1

@@ -2,9 +2,12 @@
 
 ROUTE_STAGES := flow/stages/open.tcl flow/stages/common.tcl
 
-# Detailed route iterations. The router's own limit is 64. A run that must
-# land by a given time can set fewer and reports the markers left.
-ROUTE_ITERATIONS ?= 64
+# Detailed route iterations. On the bank the first four take most of the
+# violations (16,418, 4,942, 4,850, 819), and from about the tenth each
+# stubborn-tiles pass takes two to six minutes for a few markers (59 after
+# 12, 10 after 13, 8 after 20). Fourteen bound a run to about 45 minutes;
+# the markers left are listed at sign-off. The router's own limit is 64.
+ROUTE_ITERATIONS ?= 14
 CELL_GDS := $(TECH_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(TECH_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 GDS_STREAM := $(FLOW_HOME)/util/def2stream.py
 BANK_FINAL_VIEWS := $(BANK_DIR)/views_final/ccu_bank.lef $(BANK_DIR)/views_final/ccu_bank_ss.lib \

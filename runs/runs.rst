@@ -5,7 +5,7 @@ Every run that decided something is listed here, failed ones too, with a record 
 Timing is at the SS corner with 5% OCV, 36 ps setup uncertainty and ideal clocks, read with the functional constraints (``scan_en`` and ``test_mode`` held at 0) and placement parasitics.
 The SRAM timing rests on its typical-only Liberty with a 10% derate, so every slack here is an estimate.
 Hold, overflow and DRC are not measured before the clock tree and routing, and are marked as not run.
-Routed timing (R1) uses parasitics extracted from the layout.
+Routed timing (R1, R4, T1) is the flow's own report on parasitics extracted from the layout, with the flow constraints (``scan_en`` free); the sign-off figures are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,36 @@ Routed timing (R1) uses parasitics extracted from the layout.
      - 1,150
      - 4,090 cells, 58.9%
      - r1_bank_route.rst
+   * - R2
+     - ccu_bank, all SRAMs MY
+     - 605cf70 (before blockages)
+     - global routing, stopped on overflow
+     - not run
+     - not run
+     - not run
+     - 386
+     - not run
+     - not kept
+     - r2_bank_floorplan.rst
+   * - R3
+     - ccu_bank, channels blocked, M3 at 5.4 um
+     - 605cf70 (before the east strip was blocked)
+     - global routing, stopped during repair
+     - -257 before repair
+     - not kept
+     - not run
+     - 197
+     - not run
+     - not kept
+     - r2_bank_floorplan.rst
+   * - R4
+     - ccu_bank, band beside the row blocked
+     - 605cf70
+     - detailed routing, 14 iterations, GDS, views
+     - -66.3
+     - -1,035
+     - +4.6 ps at FF
+     - 0
+     - 10
+     - 5,480, 58%
+     - r2_bank_floorplan.rst
