@@ -80,8 +80,11 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(call content,flow/stages/grt.tcl)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call content,flow/stages/route.tcl)
 	$(call pnr_session,ccu_top,flow/stages/route.tcl,5_route,,$(TOP_SDC),$(BANK_FINAL_DIR),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb $(call content,flow/stages/finish.tcl)
-	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC),$(BANK_FINAL_DIR))
+$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(call content,flow/stages/eco.tcl flow/stages/clock_leaves.tcl)
+	$(call pnr_session,ccu_top,flow/stages/eco.tcl,5_2_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_2_eco.odb $(call content,flow/stages/finish.tcl)
+	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC),$(BANK_FINAL_DIR),FINISH_FROM=5_2_eco.odb)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(BANK_DIR)/final.gds
 	$(call gds_stream,ccu_top,$(TOP_DIR),$(BANK_DIR)/final.gds)

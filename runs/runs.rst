@@ -109,3 +109,14 @@ Routed timing (R1, R4, T1) is the flow's own report on parasitics extracted from
      - 10
      - 5,480, 58%
      - r2_bank_floorplan.rst
+   * - T1
+     - ccu_top on the R4 bank
+     - c4f9396
+     - detailed routing, 14 iterations, GDS
+     - -46.3
+     - -156
+     - -17.0 ps at FF
+     - 0
+     - 6
+     - 46,744, 54%
+     - t1_top_route.rst

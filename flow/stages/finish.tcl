@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
-set load_stage 5_route.odb
+# The top finishes from its post-route fix stage.
+set load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_route.odb"}]
 source $::env(FLOW_DIR)/stages/open.tcl
 
 # FINAL DATABASE
