@@ -122,16 +122,24 @@ early: $(foreach level,$(LEVELS),early-$(level))
 ci-signoff:
 	@for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(CI_CORES) --only lock,design,bench --out $(BUILD)/ci/$$level; done
 
+# Sources that a level's run reads. The pending list only turns a FAIL
+# into OPEN, so an edit of it does not redo the runs.
+SIGNOFF_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh rtl/macros/*.v tb/* designs/*.json constraints/*.sdc \
+	signoff/*.toml))
+
 define signoff_level
 early-$(1): $$$$(EARLY_INPUT_$(1))
 	signoff run signoff/$(1).toml -j $(CI_CORES) --early $$(EARLY_INPUT_$(1)) --out $(BUILD)/early/$(1)
 
 # The verdict's exit status is kept, so the top and the own scripts still
-# run after a failing level, and the signoff target fails at the end.
-signoff-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
+# run after a failing level, and the signoff target fails at the end. A
+# level's run is redone when its layout or a source that it reads changes.
+signoff-$(1): $(BUILD)/signoff/$(1).status
+
+$(BUILD)/signoff/$(1).status: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $$(call content,$$(SIGNOFF_SOURCES))
 	@mkdir -p $(BUILD)/signoff
 	status=0; signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=$$$$?; \
-		echo $$$$status > $(BUILD)/signoff/$(1).status
+		echo $$$$status > $$@
 
 .PHONY: early-$(1) signoff-$(1)
 endef
@@ -149,7 +157,7 @@ SIGNOFF_RECORD ?=
 OWN_CHECKS := flat-timing flat-timing-case ir-sum ir-sum-case scan-shift scan-shift-case \
 	xcheck xcheck-case vt-mix vt-mix-case check-floorplan-bank check-floorplan-top
 FINAL_NETLISTS := $(foreach level,$(LEVELS),VT_MIX_INPUT_$(level)=$(BUILD)/$(level)/final.v)
-signoff-ccu_top: signoff-ccu_bank
+$(BUILD)/signoff/ccu_top.status: $(BUILD)/signoff/ccu_bank.status
 signoff: signoff-ccu_top
 	@failed=""; \
 	for level in $(LEVELS); do \
