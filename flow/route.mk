@@ -81,7 +81,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call content,flow/stages/route.
 	$(call pnr_session,ccu_top,flow/stages/route.tcl,5_route,,$(TOP_SDC),$(BANK_FINAL_DIR),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(call content,flow/stages/eco.tcl flow/stages/clock_leaves.tcl)
-	$(call pnr_session,ccu_top,flow/stages/eco.tcl,5_2_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+	$(call pnr_session,ccu_top,flow/stages/eco.tcl,5_2_eco,,$(TOP_SDC),$(BANK_FINAL_DIR))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/5_2_eco.odb $(call content,flow/stages/finish.tcl)
 	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC),$(BANK_FINAL_DIR),FINISH_FROM=5_2_eco.odb)
