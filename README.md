@@ -6,7 +6,7 @@ It is built for ASAP7 without the SLVT implant at 1.2 ns (833 MHz), as four iden
 
 <img src="runs/img/ccu_top_place.png" width="420" alt="ccu_top after placement: four banks in a 2 x 2 cluster, west and east strips">
 
-**Status: not signed off.** Both levels are routed to GDS at 1.2 ns and have had a whole sign-off run (bank run R4, top run T1). Each miss stands in signoff/pending with its figure; the largest are setup at the SS corner (bank -66 ps, top -44 ps), hold on the scan paths behind one clock gate of the top (-109 ps), a few route markers at SRAM and clock pin corners, and signal slew on the test nets. The RTL is frozen at f2ae28b.
+**Status: not signed off.** Both levels are routed to GDS at 1.2 ns and have had a whole sign-off run: the bank (R4) is OPEN, and the top (T1) is FAIL, since its DRC and LVS misses were added to signoff/pending only after its run. Each miss stands in signoff/pending with its figure; the largest are setup at the SS corner (bank -66 ps, top -44 ps), hold on the scan paths behind one clock gate of the top (-109 ps), a few route markers at SRAM and clock pin corners, and signal slew on the test nets. The RTL is frozen at f2ae28b.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ Figures are from the sign-off runs of this pass unless a placement run is named.
 | top: 1.5:1, 52%, channels at most 12 um, M1 to M7, M8/M9 power | 361.4 x 241.4 um core (0.668), 51.9%, channels 8.2 and 11.9 um, signals M2 to M7, straps to M9 | `make check-floorplan-top`, T1 |
 | static IR drop within 2.5% per rail, both levels added | VDD 0.91% (bank) + 14.1% (top), VSS 0.93% + 10.8% (open: the top, see below) | `make ir-sum`, R4 and T1 |
 | bank about 22,000 cells (`MSHR_ENTRIES` 8 to 32) | 21,883 synthesized with 32 entries | R4 |
-| top about 15,000 cells | 30,415 synthesized (open, see below) | T1 |
+| top about 15,000 cells, about 103,000 over all levels | 30,415 synthesized (open, see below); 106,329 over all levels | T1 |
 | functional and scan shift modes, full scan, clock gating | chains stitched at both levels, shift simulated through every chain | `make scan-shift` |
 | coverage of lines and branches at least 90% | 100% and 100% at both levels | `make ci` |
 | mutants caught (sign-off bars 26 of 30, 14 of 20) | bank 27 of 30 and 19 of 20, top 28 of 30 and 17 of 20 | `make ci` |
@@ -46,7 +46,7 @@ Open, each with its figure in signoff/pending:
 - Six route markers in the top where leaf clock nets meet the banks' clk pins, from the same clk pin drawing as in the bank.
 - The bank's run is OPEN, so the top's `levels` check cannot pass.
 - Static IR drop in the top: 14.1% on VDD and 10.8% on VSS against its 1.5%, fed at the bumps. The bank alone is within its 1.0% (0.91% and 0.93%). The cause in the top's M6 to M9 grid is not found yet.
-- The GDS of the top places the two mirrored banks 99.36 um too low, because the stream reads the DEF without the bank's LEF and cannot mirror it about its size (LVS `gds/cells`).
+- The GDS of the top places the two mirrored banks 99.36 um too low, because the stream reads the DEF without the bank's LEF and cannot mirror it about its size (LVS `gds/cells`). The misplaced banks overlap the central channel and the south banks, and the top's DRC fails 37 of its 40 rules, with most markers there; the deck has to run again on a corrected GDS.
 - Clock slew at TT in the top (285 ps against 60 ps on 449 pins), behind the message buffers' clock gates.
 - Flat timing over both levels (`make flat-timing`): setup -86.5 ps at SS from `u_bank2/ans_valid_reg` into the answer merge buffers, a path that crosses the bank boundary and so is seen only flat, hold -77.3 ps at FF on the same scan paths as the top's own run, and a skew of 165 ps between the message buffers' gated branches. The path to the bank pins is 222 ps against its 200 ps budget.
 - The top is about twice the planned 15,000 cells. The per-bank message buffers (8 entries of 87 bits each) and the read ID table behind `RD_ERR_DEST` are the largest items.
