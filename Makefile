@@ -164,7 +164,7 @@ signoff: signoff-ccu_top
 		test "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 || failed="$$failed $$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check $(FINAL_NETLISTS) > $(BUILD)/signoff/$$check.log 2>&1; status=$$?; \
+		status=0; $(MAKE) --no-print-directory $$check $(FINAL_NETLISTS) > $(BUILD)/signoff/$$check.log 2>&1 || status=$$?; \
 		echo "signoff: $$check exit $$status"; \
 		test $$status = 0 || failed="$$failed $$check"; \
 	done; \

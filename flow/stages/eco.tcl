@@ -31,7 +31,8 @@ if {[llength $touched]} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
-  # Each pass goes over the whole top (8 to 10 minutes), so one pass only.
+  # Each pass goes over the whole top (8 to 10 minutes), so the router
+  # stops after its second pass.
   detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt -droute_end_iter 1 -verbose 1
 }
 check_supply_pins
