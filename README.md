@@ -51,6 +51,7 @@ Open, each with its figure in signoff/pending:
 - Flat timing over both levels (`make flat-timing`): setup -86.5 ps at SS from `u_bank2/ans_valid_reg` into the answer merge buffers, a path that crosses the bank boundary and so is seen only flat, hold -77.3 ps at FF on the same scan paths as the top's own run, and a skew of 165 ps between the message buffers' gated branches. The path to the bank pins is 222 ps against its 200 ps budget.
 - The top is about twice the planned 15,000 cells. The per-bank message buffers (8 entries of 87 bits each) and the read ID table behind `RD_ERR_DEST` are the largest items.
 - The models were written alongside the RTL rather than before it.
+- `make signoff` in this pass built both levels, found the bank's run up to date and ran the top's, but its sequence of own checks stopped after `flat-timing` (a shell flag ended the loop at the first failing check; fixed since). The other own checks were run one by one, with the results above.
 
 ## Using the repository
 
