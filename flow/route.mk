@@ -31,12 +31,12 @@ final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 # and the separate asap7.map has no VIA purpose, which empties every via
 # cell, so only the .lyt is given, by absolute path. The register file has no
 # layout in the kit, so its cell stays empty and is judged as a black box.
-# $(1) block, $(2) folder, $(3) extra GDS
+# $(1) block, $(2) folder, $(3) extra GDS, $(4) layer file (default: the kit's)
 define gds_stream
 	GDS_ALLOW_EMPTY=fakeregfile_128x64 $(KLAYOUT) -zz \
 		-rd design_name=$(1) -rd in_def=$(2)/final.def -rd in_files="$(CELL_GDS) $(3)" \
 		-rd seal_file= -rd out_file=$(2)/final.gds \
-		-rd tech_file=$(abspath $(TECH_DIR)/klayout/asap7.lyt) -rd layer_map= \
+		-rd tech_file=$(abspath $(or $(4),$(TECH_DIR)/klayout/asap7.lyt)) -rd layer_map= \
 		-r $(GDS_STREAM) > $(2)/logs/gds.log 2>&1 \
 		|| { rm -f $(2)/final.gds; tail -n 20 $(2)/logs/gds.log; exit 1; }
 	@grep -E "^\[(WARNING|ERROR)\]" $(2)/logs/gds.log || true
@@ -86,8 +86,16 @@ $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(call content,flow/stages/eco.tc
 $(TOP_DIR)/final.odb: $(TOP_DIR)/5_2_eco.odb $(call content,flow/stages/finish.tcl)
 	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC),$(BANK_FINAL_DIR),FINISH_FROM=5_2_eco.odb)
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(BANK_DIR)/final.gds
-	$(call gds_stream,ccu_top,$(TOP_DIR),$(BANK_DIR)/final.gds)
+# The top's layer file also lists the bank's LEF. Without it KLayout has no
+# size for ccu_bank and places the mirrored copies 99.36 um too low (run T1).
+TOP_LYT := $(TOP_DIR)/klayout/ccu_top.lyt
+$(TOP_LYT): $(TECH_DIR)/klayout/asap7.lyt $(BANK_DIR)/views/ccu_bank.lef
+	@mkdir -p $(@D)
+	@test "$$(grep -c '</lefdef>' $<)" = 1 || { echo "gds: expected one lefdef section in $<"; exit 1; }
+	sed 's|</lefdef>|<lef-files>$(abspath $(BANK_DIR)/views/ccu_bank.lef)</lef-files></lefdef>|' $< > $@
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(BANK_DIR)/final.gds $(TOP_LYT)
+	$(call gds_stream,ccu_top,$(TOP_DIR),$(BANK_DIR)/final.gds,$(TOP_LYT))
 
 # IR FEED POINTS
 # Bumps of the top and the M6 crossings over the bank, from the top's
