@@ -10,3 +10,12 @@ source constraints/ccu_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+
+# Test mode is set before a test and held, and each sign-off mode holds it
+# by case analysis. Under case analysis here, its port net got no buffers,
+# since repair sees no slew on a constant, and it drove its loads at 686 ps
+# (run T1). So the flow leaves it free and times none of its paths, which
+# reach the APB outputs through the reset bypass.
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}$clk_outside 0 [get_ports test_mode]
+set_false_path -from [get_ports test_mode]

@@ -13,16 +13,18 @@ GDS_STREAM := $(FLOW_HOME)/util/def2stream.py
 BANK_FINAL_VIEWS := $(BANK_DIR)/views_final/ccu_bank.lef $(BANK_DIR)/views_final/ccu_bank_ss.lib \
 	$(BANK_DIR)/views_final/ccu_bank_tt.lib $(BANK_DIR)/views_final/ccu_bank_ff.lib
 
-.PHONY: cts-bank grt-bank route-bank final-bank views-bank-final cts-top grt-top route-top final-top
+.PHONY: cts-bank grt-bank route-bank eco-bank final-bank views-bank-final cts-top grt-top route-top eco-top final-top
 
 cts-bank: $(BANK_DIR)/4_cts.odb
 grt-bank: $(BANK_DIR)/5_1_grt.odb
 route-bank: $(BANK_DIR)/5_route.odb
+eco-bank: $(BANK_DIR)/5_2_eco.odb
 final-bank: $(BANK_DIR)/final.odb $(BANK_DIR)/final.gds
 views-bank-final: $(BANK_FINAL_VIEWS)
 cts-top: $(TOP_DIR)/4_cts.odb
 grt-top: $(TOP_DIR)/5_1_grt.odb
 route-top: $(TOP_DIR)/5_route.odb
+eco-top: $(TOP_DIR)/5_2_eco.odb
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
 # GDS
@@ -53,7 +55,15 @@ $(BANK_DIR)/5_1_grt.odb: $(BANK_DIR)/4_cts.odb $(call content,flow/stages/grt.tc
 $(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_1_grt.odb $(call content,flow/stages/route.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/route.tcl,5_route,,$(BANK_SDC),,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
-$(BANK_DIR)/final.odb: $(BANK_DIR)/5_route.odb $(call content,flow/stages/finish.tcl)
+# Repair on extracted wires, with only the changed nets routed again.
+ECO_ROUTE_ITERATIONS ?= 6
+$(BANK_DIR)/5_route.spef: $(BANK_DIR)/5_route.odb $(call content,flow/stages/extract.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/extract.tcl,5_route_extract,,$(BANK_SDC))
+
+$(BANK_DIR)/5_2_eco.odb: $(BANK_DIR)/5_route.odb $(BANK_DIR)/5_route.spef $(call content,flow/stages/eco.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/eco.tcl,5_2_eco,,$(BANK_SDC),,ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS))
+
+$(BANK_DIR)/final.odb: $(BANK_DIR)/5_2_eco.odb $(call content,flow/stages/finish.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/finish.tcl,6_final,,$(BANK_SDC))
 
 $(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb
@@ -80,11 +90,14 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(call content,flow/stages/grt.tcl)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call content,flow/stages/route.tcl)
 	$(call pnr_session,ccu_top,flow/stages/route.tcl,5_route,,$(TOP_SDC),$(BANK_FINAL_DIR),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
-$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(call content,flow/stages/eco.tcl flow/stages/clock_leaves.tcl)
-	$(call pnr_session,ccu_top,flow/stages/eco.tcl,5_2_eco,,$(TOP_SDC),$(BANK_FINAL_DIR))
+$(TOP_DIR)/5_route.spef: $(TOP_DIR)/5_route.odb $(call content,flow/stages/extract.tcl)
+	$(call pnr_session,ccu_top,flow/stages/extract.tcl,5_route_extract,,$(TOP_SDC),$(BANK_FINAL_DIR))
+
+$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(call content,flow/stages/eco.tcl)
+	$(call pnr_session,ccu_top,flow/stages/eco.tcl,5_2_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/5_2_eco.odb $(call content,flow/stages/finish.tcl)
-	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC),$(BANK_FINAL_DIR),FINISH_FROM=5_2_eco.odb)
+	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC),$(BANK_FINAL_DIR))
 
 # The top's layer file also lists the bank's LEF. Without it KLayout has no
 # size for ccu_bank and places the mirrored copies 99.36 um too low (run T1).

@@ -6,7 +6,9 @@
 read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set bump_pad 16.0                     ;# um, points spread along the strap under the pad
+set bump_pitch 50.4                   ;# um, between bumps of one rail
+set bump_start {VSS 12.6 VDD 37.8}    ;# um, first bump from the core's lower left corner
+set bump_pad 16.0                     ;# um, feed points lie on the straps under the pad
 set bump_points {-8 -4 0 4 8}
 
 proc microns {value} { return [expr {double($value) / $::dbu}] }
@@ -47,39 +49,56 @@ proc point_list {points} {
 }
 
 # BUMPS
-# One bump where an M9 strap crosses an M8 strap of the same net, with feed
-# points along the M9 strap under the pad.
+# The M8 and M9 straps are finer than the bump pitch, so a bump is placed at
+# the crossing nearest each site of the bump map. It feeds every M9 strap of
+# its net under the pad, at points along the strap.
+proc centres {boxes axis} {
+  set result {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$axis eq "x"} { lappend result [expr {($x0 + $x1) / 2}] } else { lappend result [expr {($y0 + $y1) / 2}] }
+  }
+  return [lsort -integer -unique $result]
+}
+
+proc nearest {values target} {
+  set best [lindex $values 0]
+  foreach value $values {
+    if {abs($value - $target) < abs($best - $target)} { set best $value }
+  }
+  return $best
+}
+
+set core [$block getCoreArea]
+set pad_half [expr {round($bump_pad / 2 * $dbu)}]
 set top_file [open $::env(TOP_OUT) w]
 puts $top_file "# Written by scripts/power_sources.tcl from the top's layout; do not edit."
 puts $top_file "\[power\]"
 foreach net_name {VDD VSS} {
+  set columns [centres [strap_boxes $net_name M9] x]
+  set rows [centres [strap_boxes $net_name M8] y]
+  set start [expr {round([dict get $bump_start $net_name] * $dbu)}]
+  set pitch [expr {round($bump_pitch * $dbu)}]
   set points {}
-  foreach m9 [strap_boxes $net_name M9] {
-    lassign $m9 x0 y0 x1 y1
-    set horizontal [expr {($x1 - $x0) > ($y1 - $y0)}]
-    foreach m8 [strap_boxes $net_name M8] {
-      set cross [overlap $m9 $m8]
-      if {$cross eq ""} { continue }
-      lassign $cross cx0 cy0 cx1 cy1
-      set cx [expr {($cx0 + $cx1) / 2}]
-      set cy [expr {($cy0 + $cy1) / 2}]
-      foreach offset $bump_points {
-        set step [expr {round($offset * $dbu)}]
-        if {$horizontal} {
-          set px [expr {$cx + $step}]
-          if {$px < $x0 || $px > $x1} { continue }
-          lappend points [list M9 [microns $px] [microns $cy]]
-        } else {
-          set py [expr {$cy + $step}]
-          if {$py < $y0 || $py > $y1} { continue }
-          lappend points [list M9 [microns $cx] [microns $py]]
+  set bumps 0
+  for {set site_x [expr {[$core xMin] + $start}]} {$site_x < [$core xMax]} {incr site_x $pitch} {
+    for {set site_y [expr {[$core yMin] + $start}]} {$site_y < [$core yMax]} {incr site_y $pitch} {
+      set bump_x [nearest $columns $site_x]
+      set bump_y [nearest $rows $site_y]
+      incr bumps
+      foreach column $columns {
+        if {abs($column - $bump_x) > $pad_half} { continue }
+        foreach offset $bump_points {
+          set py [expr {$bump_y + round($offset * $dbu)}]
+          if {$py < [$core yMin] || $py > [$core yMax]} { continue }
+          lappend points [list M9 [microns $column] [microns $py]]
         }
       }
     }
   }
   if {[llength $points] == 0} { utl::error FLW 92 "no bump points on $net_name" }
   puts $top_file "sources.$net_name = [point_list $points]"
-  utl::info FLW 93 "top $net_name: [llength $points] feed points"
+  utl::info FLW 93 "top $net_name: $bumps bumps, [llength $points] feed points"
 }
 close $top_file
 

@@ -11,9 +11,16 @@ add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 5.31 -pitch 10.8 -offse
 add_pdn_stripe -grid core -layer M4 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 2.484 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.6 -pitch 50.4 -offset 12.6
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.6 -pitch 50.4 -offset 12.6
+
+# UPPER MESH
+# Each M7 strap lies on an M5 strap of its own net, so an SRAM's current
+# rises through stacked vias instead of running along M6. M8 and M9 are at
+# the deck's largest width (2 um) on a 7.2 um pitch, which divides the bump
+# pitch, so every bump sits on a crossing of its net. With M8 and M9 at
+# 1.6 um on the bump pitch, the drop was 14.1% (run T1).
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 10.8 -offset 1.35
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 5.2
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 5.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M4}

@@ -1,39 +1,102 @@
 set ::clock_tree_built 1
 set load_stage 5_route.odb
 source $::env(FLOW_DIR)/stages/open.tcl
-source $::env(FLOW_DIR)/stages/clock_leaves.tcl
 
 # UNCLOCKED CLOCK GATES
-# The tree builder left one of the top's 160 clock gates with its clock pin
-# on no net (u_axi_read.g_id[87], run T1), without a message. Such a gate
-# takes the input net of the nearest leaf buffer, and only its net is routed
-# again.
-set root_net [$block findNet clk]
-set touched {}
+# The top's tree stage joins any gate that the tree builder left on no net,
+# so one found here is an error.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} { continue }
-  set iterm [$inst findITerm CLK]
-  if {[$iterm getNet] ne "NULL"} { continue }
-  set leaf_net [nearest_leaf_net $iterm $root_net]
-  foreach load [$leaf_net getITerms] {
-    if {[$load isOutputSignal]} { set leaf_buffer [$load getInst] }
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+    utl::error FLW 80 "[$inst getName]/CLK is on no net after routing"
   }
-  set parent_net [[$leaf_buffer findITerm A] getNet]
-  $iterm connect $parent_net
-  lappend touched $parent_net
-  utl::warn FLW 80 "[$inst getName]/CLK was on no net, joined to [$parent_net getName]"
 }
 
-if {[llength $touched]} {
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  global_route -start_incremental
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  # Each pass goes over the whole top (8 to 10 minutes), so the router
-  # stops after its second pass.
-  detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt -droute_end_iter 1 -verbose 1
+# EXTRACTED PARASITICS
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/5_route.spef
 }
+report_stage_timing 5_2_eco_pre_repair
+
+# NET SIGNATURES
+# A net's pins with their cells and places. A net whose signature changes
+# in repair loses its wires and is routed again.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set signatures_before [net_signatures]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR ON EXTRACTED WIRES
+# The routed databases miss setup by up to 66 ps through placement fanout
+# buffers, and the scan enable and test mode nets break the slew limit; no
+# stage repairs them after detailed routing.
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells that repair left alone are locked while the new and resized ones
+# are legalized, so that only their nets need new wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} { continue }
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} { continue }
+  if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched 0
+dict for {name signature} [net_signatures] {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $signature} { continue }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr touched
+}
+utl::info FLW 81 "$touched nets changed in repair and are routed again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+# Each pass goes over the whole block, and the first one takes most of the
+# markers, so the router stops after a few.
+detailed_route \
+  -output_drc $build_dir/reports/5_2_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+  -verbose 1
+
+# FILL
+set fillers $fill_cells
+foreach name $fill_cells {
+  lappend fillers [regsub {_L$} $name _R]
+}
+filler_placement $fillers
+check_placement -verbose
 check_supply_pins
+report_design_area
 write_db $build_dir/5_2_eco.odb

@@ -1,6 +1,5 @@
 set ::clock_tree_built 1
-# The top finishes from its post-route fix stage.
-set load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_route.odb"}]
+set load_stage 5_2_eco.odb
 source $::env(FLOW_DIR)/stages/open.tcl
 
 # FINAL DATABASE
