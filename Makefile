@@ -127,6 +127,7 @@ ci-signoff:
 SIGNOFF_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh rtl/macros/*.v tb/* designs/*.json constraints/*.sdc \
 	signoff/*.toml))
 
+SIGNOFF_CORES ?= 8
 define signoff_level
 early-$(1): $$$$(EARLY_INPUT_$(1))
 	signoff run signoff/$(1).toml -j $(CI_CORES) --early $$(EARLY_INPUT_$(1)) --out $(BUILD)/early/$(1)
@@ -149,7 +150,6 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 # scripts cover what the command does not measure: flat timing, clock
 # insertion and skew over both levels, the IR sum, scan shift, the four-state
 # reset, the Vt mix and the starting utilization and outline of each level.
-SIGNOFF_CORES ?= 8
 # The record check compares a run's main figures with runs/signoff.csv.
 # After a change that moves them on purpose, run with SIGNOFF_RECORD=--record
 # and commit the file.
