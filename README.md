@@ -6,7 +6,7 @@ It is built for ASAP7 without the SLVT implant at 1.2 ns (833 MHz), as four iden
 
 <img src="runs/img/ccu_top_place.png" width="420" alt="ccu_top after placement: four banks in a 2 x 2 cluster, west and east strips">
 
-**Status: not signed off.** Both levels are routed to GDS at 1.2 ns and have had a whole sign-off run: the bank (R4) is OPEN, and the top (T1) is FAIL, since its DRC and LVS misses were added to signoff/pending only after its run. Each miss stands in signoff/pending with its figure; the largest are setup at the SS corner (bank -66 ps, top -44 ps), hold on the scan paths behind one clock gate of the top (-109 ps), a few route markers at SRAM and clock pin corners, and signal slew on the test nets. The RTL is frozen at f2ae28b.
+**Status: not signed off.** Both levels are routed to GDS at 1.2 ns, and one `make signoff` has run the whole sign-off at both levels and every own check: the bank (R4) is OPEN, and the top (T1, its GDS streamed again with the bank's LEF) is FAIL, since its one LVS short and the change of its DRC misses were added to signoff/pending only after its run. Each miss stands in signoff/pending with its figure; the largest are setup at the SS corner (bank -66 ps, top -44 ps), hold on the scan paths behind one clock gate of the top (-109 ps), the top's IR drop, a few route markers at SRAM and clock pin corners, and signal slew on the test nets. The RTL is frozen at f2ae28b.
 
 ## Targets and results
 
@@ -46,12 +46,12 @@ Open, each with its figure in signoff/pending:
 - Six route markers in the top where leaf clock nets meet the banks' clk pins, from the same clk pin drawing as in the bank.
 - The bank's run is OPEN, so the top's `levels` check cannot pass.
 - Static IR drop in the top: 14.1% on VDD and 10.8% on VSS against its 1.5%, fed at the bumps. The bank alone is within its 1.0% (0.91% and 0.93%). The cause in the top's M6 to M9 grid is not found yet.
-- The GDS of the top places the two mirrored banks 99.36 um too low, because the stream reads the DEF without the bank's LEF and cannot mirror it about its size (LVS `gds/cells`). The misplaced banks overlap the central channel and the south banks, and the top's DRC fails 37 of its 40 rules, with most markers there; the deck has to run again on a corrected GDS.
+- The top's GDS first placed the two mirrored banks 99.36 um too low, because the stream read the DEF without the bank's LEF. The stream now reads a run-time copy of the layer file with the bank's LEF. On the corrected GDS, LVS traces every connection and finds one short (VDD to two leaf clock nets, the router's M6 shorts at the banks' clk pins), and DRC leaves one rule, M4.W.3 (234 markers of vertical M4 at an even multiple of the minimum width), on the 185 of 925 windows that the deck samples.
 - Clock slew at TT in the top (285 ps against 60 ps on 449 pins), behind the message buffers' clock gates.
 - Flat timing over both levels (`make flat-timing`): setup -86.5 ps at SS from `u_bank2/ans_valid_reg` into the answer merge buffers, a path that crosses the bank boundary and so is seen only flat, hold -77.3 ps at FF on the same scan paths as the top's own run, and a skew of 165 ps between the message buffers' gated branches. The path to the bank pins is 222 ps against its 200 ps budget.
 - The top is about twice the planned 15,000 cells. The per-bank message buffers (8 entries of 87 bits each) and the read ID table behind `RD_ERR_DEST` are the largest items.
 - The models were written alongside the RTL rather than before it.
-- `make signoff` in this pass built both levels, found the bank's run up to date and ran the top's, but its sequence of own checks stopped after `flat-timing` (a shell flag ended the loop at the first failing check; fixed since). The other own checks were run one by one, with the results above.
+- `make signoff` ran once in full: it redid the top's post-route stage, final database and GDS, found the bank's run up to date, ran the top's sign-off, and ran every own check in turn (`flat-timing` and `ir-sum` fail on their figures, the others pass).
 
 ## Using the repository
 
