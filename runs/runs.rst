@@ -120,3 +120,14 @@ Routed timing (R1, R4, T1) is the flow's own report on parasitics extracted from
      - 6
      - 46,744, 54%
      - t1_top_route.rst
+   * - R5
+     - ccu_bank, R4 repaired after routing
+     - bafc921
+     - post-route repair, 7 router passes, GDS, views
+     - -8.7 (on ``scan_en``; +0.2 at sign-off)
+     - -180
+     - +9.6 ps at FF
+     - 0
+     - 12
+     - 5,488, 58%
+     - r5_bank_eco.rst
