@@ -46,7 +46,7 @@ Open, each with its figure in signoff/pending:
 - Six route markers in the top where leaf clock nets meet the banks' clk pins, from the same clk pin drawing as in the bank.
 - The bank's run is OPEN, so the top's `levels` check cannot pass.
 - Static IR drop in the top: 14.1% on VDD and 10.8% on VSS against its 1.5%, fed at the bumps. The bank alone is within its 1.0% (0.91% and 0.93%). The cause in the top's M6 to M9 grid is not found yet.
-- The top's GDS first placed the two mirrored banks 99.36 um too low, because the stream read the DEF without the bank's LEF. The stream now reads a run-time copy of the layer file with the bank's LEF. On the corrected GDS, LVS traces every connection and finds one short (VDD to two leaf clock nets, the router's M6 shorts at the banks' clk pins), and DRC leaves one rule, M4.W.3 (234 markers of vertical M4 at an even multiple of the minimum width), on the 185 of 925 windows that the deck samples.
+- The top's GDS first placed the two mirrored banks 99.36 um too low, because the stream read the DEF without the bank's LEF. The stream now reads a run-time copy of the layer file with the bank's LEF. On the corrected GDS, LVS traces every connection and finds one short (VDD to two leaf clock nets, the router's M6 shorts at the banks' clk pins), and DRC leaves one rule, M4.W.3 (234 markers of vertical M4 at an even multiple of the minimum width), on the 185 of 925 windows that the deck samples. Every one of these lies on a via pad over an SRAM supply bar inside a bank. The bank's own run draws the register file's LEF bars into its black box and finds none there, while the top's run leaves the register file inside the bank's GDS empty, so the pads stand alone. The row in signoff/pending is marked 'tool:', and the bank's own DRC run stands in for these vias.
 - Clock slew at TT in the top (285 ps against 60 ps on 449 pins), behind the message buffers' clock gates.
 - Flat timing over both levels (`make flat-timing`): setup -86.5 ps at SS from `u_bank2/ans_valid_reg` into the answer merge buffers, a path that crosses the bank boundary and so is seen only flat, hold -77.3 ps at FF on the same scan paths as the top's own run, and a skew of 165 ps between the message buffers' gated branches. The path to the bank pins is 222 ps against its 200 ps budget.
 - The top is about twice the planned 15,000 cells. The per-bank message buffers (8 entries of 87 bits each) and the read ID table behind `RD_ERR_DEST` are the largest items.
