@@ -708,15 +708,19 @@ Power grid
    * - M3 to M5
      - bank straps, with the M5 straps over the SRAMs reaching their M4 pins and serving as the bank's supply pins
    * - M6, M7
-     - top straps, with a VDD and a VSS M6 strap across the SRAM row of every bank
+     - top straps, with a VDD and a VSS M6 strap across the SRAM row of every bank, and each M7 strap over an M5 strap of its net
    * - M8, M9
-     - top mesh, fed at the bump points on M9 (``power.sources`` of the top)
+     - top mesh of 2 um straps at 7.2 um, fed at the bump points on M9 (``power.sources`` of the top)
 
 The specification's IR drop limit of 2.5% per rail is shared out as 1.5% at the top and 1.0% inside a bank, because the drops of the two levels add.
 The bank's pins are whole M5 straps, so its own IR analysis is fed at the points where the top's M6 straps cross them (``power.sources`` of the bank).
 That way the M5 run from the crossing down to an SRAM is counted in the bank's share and not lost between the levels.
 ``make power-sources`` writes the feed points of both levels from the top's floorplan (scripts/power_sources.tcl).
-The top gets a bump wherever an M9 strap crosses an M8 strap of the same net, fed at five points along the M9 strap under a 16 um pad, about 33 bumps a rail (signoff/ccu_top.sources.toml).
+The top's bumps stand on a 50.4 um map for each rail, 35 a rail, with VDD and VSS offset by half a pitch in both directions.
+A bump feeds every M9 strap of its net under its 16 um pad, at five points along each strap (signoff/ccu_top.sources.toml).
+The mesh is much finer than the bumps because the M9 and M8 of this kit are thin (0.4 ohm a square).
+With 1.6 um straps on the bump pitch itself, the drop of the top alone was 14.1%, most of it spread from the bumps to the banks over M8 and M7.
+The M8 and M9 straps are at the deck's largest width of 2 um, and the 7.2 um pitch divides the bump pitch, so every bump sits on a crossing of its net.
 The bank gets the crossings of the top's M6 straps with its M5 pins over ``u_bank0``, 162 a rail, in its own frame (signoff/ccu_bank.sources.toml).
 The mirrored copies see the same pitch, offset by a few microns.
 

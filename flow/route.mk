@@ -93,8 +93,8 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call content,flow/stages/route.
 $(TOP_DIR)/5_route.spef: $(TOP_DIR)/5_route.odb $(call content,flow/stages/extract.tcl)
 	$(call pnr_session,ccu_top,flow/stages/extract.tcl,5_route_extract,,$(TOP_SDC),$(BANK_FINAL_DIR))
 
-$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(call content,flow/stages/eco.tcl)
-	$(call pnr_session,ccu_top,flow/stages/eco.tcl,5_2_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS))
+$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(call content,flow/stages/eco.tcl flow/ccu_top/eco.tcl)
+	$(call pnr_session,ccu_top,flow/ccu_top/eco.tcl,5_2_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/5_2_eco.odb $(call content,flow/stages/finish.tcl)
 	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC),$(BANK_FINAL_DIR))
