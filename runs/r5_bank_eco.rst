@@ -48,7 +48,7 @@ Extraction now runs in a session of its own (``flow/stages/extract.tcl``), and t
      - 2
    * - IR drop VDD, VSS
      - 0.91%, 0.93%
-     - 0.93%, 0.93%
+     - 0.91%, 0.93%
    * - clock insertion at SS, skew
      - not kept
      - 245 ps, 37 ps
