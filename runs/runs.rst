@@ -5,7 +5,7 @@ Every run that decided something is listed here, failed ones too, with a record 
 Timing is at the SS corner with 5% OCV, 36 ps setup uncertainty and ideal clocks, read with the functional constraints (``scan_en`` and ``test_mode`` held at 0) and placement parasitics.
 The SRAM timing rests on its typical-only Liberty with a 10% derate, so every slack here is an estimate.
 Hold, overflow and DRC are not measured before the clock tree and routing, and are marked as not run.
-Routed timing (R1, R4, T1) is the flow's own report on parasitics extracted from the layout, with the flow constraints (``scan_en`` free); the sign-off figures are in the README.
+Routed timing (R1, R4, R5, T1, T2) is the flow's own report on parasitics extracted from the layout, with the flow constraints (``scan_en`` free); the sign-off figures are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +131,14 @@ Routed timing (R1, R4, T1) is the flow's own report on parasitics extracted from
      - 12
      - 5,488, 58%
      - r5_bank_eco.rst
+   * - T2
+     - ccu_top on the R5 bank, new grid
+     - 05d5ad5
+     - post-route repair, whole top routed again, GDS
+     - -21.5
+     - -88 (sign-off)
+     - +6.6 ps at FF
+     - 0
+     - 6
+     - 46,788, 54%
+     - t2_top_second_pass.rst

@@ -27,16 +27,16 @@ ccu_top,bench_spread_latency_max,17
 ccu_top,bench_spread_return_rate,0.9963
 ccu_top,bench_window_end_ns,5905.8
 ccu_top,bench_window_start_ns,1105.8
-ccu_top,cell_area_um2,6353.28
+ccu_top,cell_area_um2,6397.59
 ccu_top,core_area_um2,87227
 ccu_top,die_area_um2,88533.6
 ccu_top,excepted_endpoints,473
 ccu_top,exceptions,17
-ccu_top,hold_slack_ns,-0.108644
+ccu_top,hold_slack_ns,0.006631
 ccu_top,max_delays_ns,1.2
 ccu_top,period_ns,1.2
-ccu_top,power_mw,234.632
-ccu_top,setup_slack_ns,-0.043991
+ccu_top,power_mw,234.668
+ccu_top,setup_slack_ns,-0.021477
 ccu_top,synth_cells,30408
 ccu_top,timed_endpoints,35588
-ccu_top,wire_length_um,392860
+ccu_top,wire_length_um,395405
