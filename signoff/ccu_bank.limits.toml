@@ -23,3 +23,10 @@ uncertainty_ns = [0.008, 0.036]
 
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
+
+# OUTLINE
+# Set at RTL freeze from the outline that 53% starting utilization gives
+# on the frozen netlist (96.8 x 97.2 um core, 9,829 um2 die).
+[[goal]]
+figure = "die_area_um2"
+max = 9900

@@ -88,3 +88,10 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 10
+
+# OUTLINE
+# Set at RTL freeze from the 1.5:1 outline that 52% starting utilization
+# gives on the frozen netlist (361.4 x 241.4 um core, 88,534 um2 die).
+[[goal]]
+figure = "die_area_um2"
+max = 89200
