@@ -51,6 +51,28 @@ foreach place $sram_places {
   create_blockage -soft -region [list $x $sram_y $x_end [expr {$sram_y + $sram_height}]]
 }
 
+# SRAM CORNERS
+# In runs R4 and R5 the router left shorts and spacing markers where nets
+# from the logic to the north turn into the pin channels round the north-east
+# corner of an SRAM. An L of routing obstruction on M2 to M4 outside the
+# corner keeps wires a few tracks off it, and a soft blockage keeps the
+# global placer's logic out of the band north of it. A hard one would cover
+# the end caps of the rows that the halo cuts.
+set corner_size 0.432
+foreach place $sram_places {
+  set x1 [expr {[lindex $place 0] + $sram_width}]
+  set y1 [expr {$sram_y + $sram_height}]
+  set north [list [expr {$x1 - $corner_size}] $y1 [expr {$x1 + $corner_size}] [expr {$y1 + $corner_size}]]
+  set east [list $x1 [expr {$y1 - $corner_size}] [expr {$x1 + $corner_size}] $y1]
+  foreach layer {M2 M3 M4} {
+    foreach box [list $north $east] {
+      lassign [lmap value $box {ord::microns_to_dbu $value}] bx0 by0 bx1 by1
+      odb::dbObstruction_create $block [$tech findLayer $layer] $bx0 $by0 $bx1 $by1
+    }
+  }
+  create_blockage -soft -region [list [expr {$x1 - 2.0}] $y1 [expr {min($x1 + 2.0, $core_x1)}] [expr {$y1 + 2 * $macro_halo}]]
+}
+
 # PINS
 # Every signal pin is on the north edge. Operations and answers go west, the
 # memory side (messages, fills, victims) goes east, and the clock with the test
@@ -62,7 +84,13 @@ set band [expr {$die_x1 / 8}]
 set m5_pitch [ord::dbu_to_microns [[$tech findLayer M5] getPitch]]
 set m5_offset [ord::dbu_to_microns [[$tech findLayer M5] getOffset]]
 set clk_x [expr {round(($middle - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset}]
-place_pin -pin_name clk -layer $pin_layer_v -location [list $clk_x $die_y1] -pin_size {0.048 0.192} -force_to_die_boundary
+# Runs R4 and R5 drew clk 0.048 um wide, an even multiple of the M5 minimum
+# width (M5.W.3), with signal pins two tracks away (M5 spacing markers). It
+# is now drawn at the minimum width, and the other pins keep a micron clear
+# on each side.
+set clk_width [ord::dbu_to_microns [[$tech findLayer M5] getWidth]]
+place_pin -pin_name clk -layer $pin_layer_v -location [list $clk_x $die_y1] -pin_size [list $clk_width 0.192] -force_to_die_boundary
+set clk_clear 1.0
 
 set west_ports [port_names {op_* ans_*}]
 set east_ports [port_names {msg_* fill_* vic_credit}]
@@ -72,4 +100,6 @@ foreach name [port_names *] {
 }
 set_io_pin_constraint -pin_names $west_ports -region top:$core_x0-[expr {$middle - $band}]
 set_io_pin_constraint -pin_names $east_ports -region top:[expr {$middle + $band}]-$core_x1
-set_io_pin_constraint -pin_names $middle_ports -region top:[expr {$middle - $band}]-[expr {$middle + $band}]
+set half [expr {[llength $middle_ports] / 2}]
+set_io_pin_constraint -pin_names [lrange $middle_ports 0 [expr {$half - 1}]] -region top:[expr {$middle - $band}]-[expr {$clk_x - $clk_clear}]
+set_io_pin_constraint -pin_names [lrange $middle_ports $half end] -region top:[expr {$clk_x + $clk_clear}]-[expr {$middle + $band}]
