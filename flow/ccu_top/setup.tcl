@@ -28,6 +28,8 @@ set tap_distance 25
 # PLACEMENT
 set place_density 0.62
 set max_fanout 16                     ;# repair only, so scan enable becomes a tree and not a chain
+set repair_slew_margin 20             ;# percent, before routing
+set repair_cap_margin 20              ;# percent, before routing
 
 # SCAN
 set scan_chains {clk {8 9} pclk {10}}  ;# clock port and its chain indices

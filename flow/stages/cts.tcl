@@ -28,7 +28,7 @@ report_clock_skew -scenes ss -digits 1
 report_stage_timing 4_cts_pre_repair
 
 # REPAIR AT BOTH CORNERS
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 # Scan paths between gated and free branches took over 8,000 hold buffers at
 # the top, past the default cap of 20% of the cells (RSZ-0060).

@@ -22,7 +22,7 @@ report_stage_timing 5_1_grt_pre_repair
 
 # REPAIR ON ROUTED WIRES
 set_placement_padding -global -left 1 -right 1
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report {*}$congestion_option

@@ -2,10 +2,13 @@ set load_stage 3_1_global_place.odb
 source $::env(FLOW_DIR)/stages/load.tcl
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
+# Routed wires add about a fifth to a placed net's slew: runs R5 and T2 kept
+# fanout buffer nets that met 320 ps here and read up to 393 ps at sign-off.
+# Slew and capacitance are repaired with that margin before the tree.
 estimate_parasitics -placement
 buffer_ports
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1
