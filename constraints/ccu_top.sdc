@@ -19,3 +19,8 @@ set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_input_delay {*}$clk_outside 0 [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
+
+# With test_mode free, presetn also reaches the APB outputs through the
+# reset bypass. Those paths exist only in test modes, where the tester holds
+# presetn high. With test_mode held low, presetn reaches no output.
+set_false_path -from [get_ports presetn] -to [get_ports apb_* -filter "direction == output"]

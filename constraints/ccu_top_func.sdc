@@ -53,8 +53,9 @@ set sta_preset_clear_arcs_enabled 1
 
 # rst_n pulls the AXI valids and readies low in the cycle it falls, through
 # the asynchronous clear of the synchronizer that gates the AXI port. The
-# bound is one core cycle less the port budget, so the ports are low before
-# the next edge.
+# bound is one core cycle, from which the timer takes the ports' 600 ps
+# output delay, so the valids are low 600 ps after rst_n falls and the
+# slave sees them low at the next edge.
 set_max_delay 1200 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {m_axi_arvalid m_axi_awvalid m_axi_wvalid m_axi_rready m_axi_bready}]
 
 # SCHEDULER CHECKS AND ANSWERS (WEST)
