@@ -55,8 +55,11 @@ $(BANK_DIR)/5_1_grt.odb: $(BANK_DIR)/4_cts.odb $(call content,flow/stages/grt.tc
 $(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_1_grt.odb $(call content,flow/stages/route.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/route.tcl,5_route,,$(BANK_SDC),,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
-# Repair on extracted wires, with only the changed nets routed again.
-ECO_ROUTE_ITERATIONS ?= 6
+# Repair on extracted wires, with only the changed nets routed again. The
+# router goes on over the whole block and stops early once it is clean. Run
+# R6 left about a thousand markers after twelve passes of the first route,
+# so the second route gets ten passes instead of six.
+ECO_ROUTE_ITERATIONS ?= 10
 $(BANK_DIR)/5_route.spef: $(BANK_DIR)/5_route.odb $(call content,flow/stages/extract.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/extract.tcl,5_route_extract,,$(BANK_SDC))
 
@@ -71,12 +74,25 @@ $(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb
 
 # Views of the routed bank, one session each, in a folder of their own. The
 # top's stages from the clock tree on read them, so its tree is balanced to
-# the routed bank's insertion delay.
-$(BANK_DIR)/views_final/ccu_bank.lef: $(BANK_DIR)/final.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views_final.tcl)
-	$(call pnr_session,ccu_bank,flow/stages/views_final.tcl,views_final_lef,,$(BANK_VIEW_SDC))
+# the routed bank's insertion delay. The models are measured from bare edges
+# at every pin, so their constraints leave out the ports' driving cells and
+# budgets.
+BANK_FINAL_VIEW_SDC := $(BANK_DIR)/views_final/ccu_bank_view.sdc
+$(BANK_FINAL_VIEW_SDC): $(call content,constraints/ccu_bank_func.sdc)
+	@mkdir -p $(@D)
+	@test "$$(grep -cE '^set_(driving_cell|input_delay|output_delay) ' constraints/ccu_bank_func.sdc)" = 6 \
+		|| { echo "route: expected two driving cell and four port delay lines in constraints/ccu_bank_func.sdc"; exit 1; }
+	grep -vE '^set_(driving_cell|input_delay|output_delay) ' constraints/ccu_bank_func.sdc > $@
 
-$(filter %.lib,$(BANK_FINAL_VIEWS)): $(BANK_DIR)/views_final/ccu_bank_%.lib: $(BANK_DIR)/final.odb $(BANK_VIEW_SDC) $(call content,flow/stages/views_final.tcl)
-	$(call pnr_session,ccu_bank,flow/stages/views_final.tcl,views_final_$*,,$(BANK_VIEW_SDC),,VIEW_CORNER=$*)
+$(BANK_DIR)/final.spef: $(BANK_DIR)/final.odb
+	@test -s $@ || { echo "route: $@ was not written with $<"; exit 1; }
+
+$(BANK_DIR)/views_final/ccu_bank.lef: $(BANK_DIR)/final.odb $(BANK_FINAL_VIEW_SDC) $(call content,flow/stages/views_final.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/views_final.tcl,views_final_lef,,$(BANK_FINAL_VIEW_SDC))
+
+$(filter %.lib,$(BANK_FINAL_VIEWS)): $(BANK_DIR)/views_final/ccu_bank_%.lib: $(BANK_DIR)/final.odb $(BANK_DIR)/final.spef \
+		$(BANK_FINAL_VIEW_SDC) $(call content,flow/stages/views_final.tcl flow/stages/view_tables.py)
+	$(call pnr_session,ccu_bank,flow/stages/views_final.tcl,views_final_$*,,$(BANK_FINAL_VIEW_SDC),,VIEW_CORNER=$* PYTHON=$(PYTHON))
 
 # CCU_TOP
 BANK_FINAL_DIR := $(BANK_DIR)/views_final

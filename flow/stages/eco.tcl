@@ -83,8 +83,8 @@ utl::info FLW 81 "$touched nets changed in repair and are routed again"
 global_route -end_incremental
 
 # DETAILED ROUTE
-# Each pass goes over the whole block, and the first one takes most of the
-# markers, so the router stops after a few.
+# Each pass goes over the whole block, so the markers that the first route
+# left are worked on too.
 detailed_route \
   -output_drc $build_dir/reports/5_2_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
