@@ -7,7 +7,8 @@ read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bump_pitch 50.4                   ;# um, between bumps of one rail
-set bump_start {VSS 12.6 VDD 37.8}    ;# um, first bump from the core's lower left corner
+set bump_start_x 12.6                 ;# um, first column of both rails from the core's west edge
+set bump_start_y {VSS 12.6 VDD 37.8}  ;# um, first row of each rail from the core's south edge
 set bump_pad 16.0                     ;# um, feed points lie on the straps under the pad
 set bump_points {-8 -4 0 4 8}
 
@@ -50,8 +51,10 @@ proc point_list {points} {
 
 # BUMPS
 # The M8 and M9 straps are finer than the bump pitch, so a bump is placed at
-# the crossing nearest each site of the bump map. It feeds every M9 strap of
-# its net under the pad, at points along the strap.
+# the crossing of its net nearest each site of the bump map. It feeds every
+# M9 strap of its net under the pad, at points along the strap. Both rails
+# share the columns and alternate in the rows, so every SRAM has a bump of
+# each rail within about 20 um.
 proc centres {boxes axis} {
   set result {}
   foreach box $boxes {
@@ -77,12 +80,13 @@ puts $top_file "\[power\]"
 foreach net_name {VDD VSS} {
   set columns [centres [strap_boxes $net_name M9] x]
   set rows [centres [strap_boxes $net_name M8] y]
-  set start [expr {round([dict get $bump_start $net_name] * $dbu)}]
+  set start_x [expr {round($bump_start_x * $dbu)}]
+  set start_y [expr {round([dict get $bump_start_y $net_name] * $dbu)}]
   set pitch [expr {round($bump_pitch * $dbu)}]
   set points {}
   set bumps 0
-  for {set site_x [expr {[$core xMin] + $start}]} {$site_x < [$core xMax]} {incr site_x $pitch} {
-    for {set site_y [expr {[$core yMin] + $start}]} {$site_y < [$core yMax]} {incr site_y $pitch} {
+  for {set site_x [expr {[$core xMin] + $start_x}]} {$site_x < [$core xMax]} {incr site_x $pitch} {
+    for {set site_y [expr {[$core yMin] + $start_y}]} {$site_y < [$core yMax]} {incr site_y $pitch} {
       set bump_x [nearest $columns $site_x]
       set bump_y [nearest $rows $site_y]
       incr bumps

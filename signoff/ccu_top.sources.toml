@@ -1,489 +1,489 @@
 # Written by scripts/power_sources.tcl from the top's layout; do not edit.
 [power]
 sources.VDD = [
-  ["M9", 31.480, 30.680],
-  ["M9", 31.480, 34.680],
-  ["M9", 31.480, 38.680],
-  ["M9", 31.480, 42.680],
-  ["M9", 31.480, 46.680],
-  ["M9", 38.680, 30.680],
-  ["M9", 38.680, 34.680],
-  ["M9", 38.680, 38.680],
-  ["M9", 38.680, 42.680],
-  ["M9", 38.680, 46.680],
-  ["M9", 45.880, 30.680],
-  ["M9", 45.880, 34.680],
-  ["M9", 45.880, 38.680],
-  ["M9", 45.880, 42.680],
-  ["M9", 45.880, 46.680],
-  ["M9", 31.480, 81.080],
-  ["M9", 31.480, 85.080],
-  ["M9", 31.480, 89.080],
-  ["M9", 31.480, 93.080],
-  ["M9", 31.480, 97.080],
-  ["M9", 38.680, 81.080],
-  ["M9", 38.680, 85.080],
-  ["M9", 38.680, 89.080],
-  ["M9", 38.680, 93.080],
-  ["M9", 38.680, 97.080],
-  ["M9", 45.880, 81.080],
-  ["M9", 45.880, 85.080],
-  ["M9", 45.880, 89.080],
-  ["M9", 45.880, 93.080],
-  ["M9", 45.880, 97.080],
-  ["M9", 31.480, 131.480],
-  ["M9", 31.480, 135.480],
-  ["M9", 31.480, 139.480],
-  ["M9", 31.480, 143.480],
-  ["M9", 31.480, 147.480],
-  ["M9", 38.680, 131.480],
-  ["M9", 38.680, 135.480],
-  ["M9", 38.680, 139.480],
-  ["M9", 38.680, 143.480],
-  ["M9", 38.680, 147.480],
-  ["M9", 45.880, 131.480],
-  ["M9", 45.880, 135.480],
-  ["M9", 45.880, 139.480],
-  ["M9", 45.880, 143.480],
-  ["M9", 45.880, 147.480],
-  ["M9", 31.480, 181.880],
-  ["M9", 31.480, 185.880],
-  ["M9", 31.480, 189.880],
-  ["M9", 31.480, 193.880],
-  ["M9", 31.480, 197.880],
-  ["M9", 38.680, 181.880],
-  ["M9", 38.680, 185.880],
-  ["M9", 38.680, 189.880],
-  ["M9", 38.680, 193.880],
-  ["M9", 38.680, 197.880],
-  ["M9", 45.880, 181.880],
-  ["M9", 45.880, 185.880],
-  ["M9", 45.880, 189.880],
-  ["M9", 45.880, 193.880],
-  ["M9", 45.880, 197.880],
-  ["M9", 31.480, 232.280],
-  ["M9", 31.480, 236.280],
-  ["M9", 31.480, 240.280],
-  ["M9", 38.680, 232.280],
-  ["M9", 38.680, 236.280],
-  ["M9", 38.680, 240.280],
-  ["M9", 45.880, 232.280],
-  ["M9", 45.880, 236.280],
-  ["M9", 45.880, 240.280],
-  ["M9", 81.880, 30.680],
-  ["M9", 81.880, 34.680],
-  ["M9", 81.880, 38.680],
-  ["M9", 81.880, 42.680],
-  ["M9", 81.880, 46.680],
-  ["M9", 89.080, 30.680],
-  ["M9", 89.080, 34.680],
-  ["M9", 89.080, 38.680],
-  ["M9", 89.080, 42.680],
-  ["M9", 89.080, 46.680],
-  ["M9", 96.280, 30.680],
-  ["M9", 96.280, 34.680],
-  ["M9", 96.280, 38.680],
-  ["M9", 96.280, 42.680],
-  ["M9", 96.280, 46.680],
-  ["M9", 81.880, 81.080],
-  ["M9", 81.880, 85.080],
-  ["M9", 81.880, 89.080],
-  ["M9", 81.880, 93.080],
-  ["M9", 81.880, 97.080],
-  ["M9", 89.080, 81.080],
-  ["M9", 89.080, 85.080],
-  ["M9", 89.080, 89.080],
-  ["M9", 89.080, 93.080],
-  ["M9", 89.080, 97.080],
-  ["M9", 96.280, 81.080],
-  ["M9", 96.280, 85.080],
-  ["M9", 96.280, 89.080],
-  ["M9", 96.280, 93.080],
-  ["M9", 96.280, 97.080],
-  ["M9", 81.880, 131.480],
-  ["M9", 81.880, 135.480],
-  ["M9", 81.880, 139.480],
-  ["M9", 81.880, 143.480],
-  ["M9", 81.880, 147.480],
-  ["M9", 89.080, 131.480],
-  ["M9", 89.080, 135.480],
-  ["M9", 89.080, 139.480],
-  ["M9", 89.080, 143.480],
-  ["M9", 89.080, 147.480],
-  ["M9", 96.280, 131.480],
-  ["M9", 96.280, 135.480],
-  ["M9", 96.280, 139.480],
-  ["M9", 96.280, 143.480],
-  ["M9", 96.280, 147.480],
-  ["M9", 81.880, 181.880],
-  ["M9", 81.880, 185.880],
-  ["M9", 81.880, 189.880],
-  ["M9", 81.880, 193.880],
-  ["M9", 81.880, 197.880],
-  ["M9", 89.080, 181.880],
-  ["M9", 89.080, 185.880],
-  ["M9", 89.080, 189.880],
-  ["M9", 89.080, 193.880],
-  ["M9", 89.080, 197.880],
-  ["M9", 96.280, 181.880],
-  ["M9", 96.280, 185.880],
-  ["M9", 96.280, 189.880],
-  ["M9", 96.280, 193.880],
-  ["M9", 96.280, 197.880],
-  ["M9", 81.880, 232.280],
-  ["M9", 81.880, 236.280],
-  ["M9", 81.880, 240.280],
-  ["M9", 89.080, 232.280],
-  ["M9", 89.080, 236.280],
-  ["M9", 89.080, 240.280],
-  ["M9", 96.280, 232.280],
-  ["M9", 96.280, 236.280],
-  ["M9", 96.280, 240.280],
-  ["M9", 132.280, 30.680],
-  ["M9", 132.280, 34.680],
-  ["M9", 132.280, 38.680],
-  ["M9", 132.280, 42.680],
-  ["M9", 132.280, 46.680],
-  ["M9", 139.480, 30.680],
-  ["M9", 139.480, 34.680],
-  ["M9", 139.480, 38.680],
-  ["M9", 139.480, 42.680],
-  ["M9", 139.480, 46.680],
-  ["M9", 146.680, 30.680],
-  ["M9", 146.680, 34.680],
-  ["M9", 146.680, 38.680],
-  ["M9", 146.680, 42.680],
-  ["M9", 146.680, 46.680],
-  ["M9", 132.280, 81.080],
-  ["M9", 132.280, 85.080],
-  ["M9", 132.280, 89.080],
-  ["M9", 132.280, 93.080],
-  ["M9", 132.280, 97.080],
-  ["M9", 139.480, 81.080],
-  ["M9", 139.480, 85.080],
-  ["M9", 139.480, 89.080],
-  ["M9", 139.480, 93.080],
-  ["M9", 139.480, 97.080],
-  ["M9", 146.680, 81.080],
-  ["M9", 146.680, 85.080],
-  ["M9", 146.680, 89.080],
-  ["M9", 146.680, 93.080],
-  ["M9", 146.680, 97.080],
-  ["M9", 132.280, 131.480],
-  ["M9", 132.280, 135.480],
-  ["M9", 132.280, 139.480],
-  ["M9", 132.280, 143.480],
-  ["M9", 132.280, 147.480],
-  ["M9", 139.480, 131.480],
-  ["M9", 139.480, 135.480],
-  ["M9", 139.480, 139.480],
-  ["M9", 139.480, 143.480],
-  ["M9", 139.480, 147.480],
-  ["M9", 146.680, 131.480],
-  ["M9", 146.680, 135.480],
-  ["M9", 146.680, 139.480],
-  ["M9", 146.680, 143.480],
-  ["M9", 146.680, 147.480],
-  ["M9", 132.280, 181.880],
-  ["M9", 132.280, 185.880],
-  ["M9", 132.280, 189.880],
-  ["M9", 132.280, 193.880],
-  ["M9", 132.280, 197.880],
-  ["M9", 139.480, 181.880],
-  ["M9", 139.480, 185.880],
-  ["M9", 139.480, 189.880],
-  ["M9", 139.480, 193.880],
-  ["M9", 139.480, 197.880],
-  ["M9", 146.680, 181.880],
-  ["M9", 146.680, 185.880],
-  ["M9", 146.680, 189.880],
-  ["M9", 146.680, 193.880],
-  ["M9", 146.680, 197.880],
-  ["M9", 132.280, 232.280],
-  ["M9", 132.280, 236.280],
-  ["M9", 132.280, 240.280],
-  ["M9", 139.480, 232.280],
-  ["M9", 139.480, 236.280],
-  ["M9", 139.480, 240.280],
-  ["M9", 146.680, 232.280],
-  ["M9", 146.680, 236.280],
-  ["M9", 146.680, 240.280],
-  ["M9", 182.680, 30.680],
-  ["M9", 182.680, 34.680],
-  ["M9", 182.680, 38.680],
-  ["M9", 182.680, 42.680],
-  ["M9", 182.680, 46.680],
-  ["M9", 189.880, 30.680],
-  ["M9", 189.880, 34.680],
-  ["M9", 189.880, 38.680],
-  ["M9", 189.880, 42.680],
-  ["M9", 189.880, 46.680],
-  ["M9", 197.080, 30.680],
-  ["M9", 197.080, 34.680],
-  ["M9", 197.080, 38.680],
-  ["M9", 197.080, 42.680],
-  ["M9", 197.080, 46.680],
-  ["M9", 182.680, 81.080],
-  ["M9", 182.680, 85.080],
-  ["M9", 182.680, 89.080],
-  ["M9", 182.680, 93.080],
-  ["M9", 182.680, 97.080],
-  ["M9", 189.880, 81.080],
-  ["M9", 189.880, 85.080],
-  ["M9", 189.880, 89.080],
-  ["M9", 189.880, 93.080],
-  ["M9", 189.880, 97.080],
-  ["M9", 197.080, 81.080],
-  ["M9", 197.080, 85.080],
-  ["M9", 197.080, 89.080],
-  ["M9", 197.080, 93.080],
-  ["M9", 197.080, 97.080],
-  ["M9", 182.680, 131.480],
-  ["M9", 182.680, 135.480],
-  ["M9", 182.680, 139.480],
-  ["M9", 182.680, 143.480],
-  ["M9", 182.680, 147.480],
-  ["M9", 189.880, 131.480],
-  ["M9", 189.880, 135.480],
-  ["M9", 189.880, 139.480],
-  ["M9", 189.880, 143.480],
-  ["M9", 189.880, 147.480],
-  ["M9", 197.080, 131.480],
-  ["M9", 197.080, 135.480],
-  ["M9", 197.080, 139.480],
-  ["M9", 197.080, 143.480],
-  ["M9", 197.080, 147.480],
-  ["M9", 182.680, 181.880],
-  ["M9", 182.680, 185.880],
-  ["M9", 182.680, 189.880],
-  ["M9", 182.680, 193.880],
-  ["M9", 182.680, 197.880],
-  ["M9", 189.880, 181.880],
-  ["M9", 189.880, 185.880],
-  ["M9", 189.880, 189.880],
-  ["M9", 189.880, 193.880],
-  ["M9", 189.880, 197.880],
-  ["M9", 197.080, 181.880],
-  ["M9", 197.080, 185.880],
-  ["M9", 197.080, 189.880],
-  ["M9", 197.080, 193.880],
-  ["M9", 197.080, 197.880],
-  ["M9", 182.680, 232.280],
-  ["M9", 182.680, 236.280],
-  ["M9", 182.680, 240.280],
-  ["M9", 189.880, 232.280],
-  ["M9", 189.880, 236.280],
-  ["M9", 189.880, 240.280],
-  ["M9", 197.080, 232.280],
-  ["M9", 197.080, 236.280],
-  ["M9", 197.080, 240.280],
-  ["M9", 233.080, 30.680],
-  ["M9", 233.080, 34.680],
-  ["M9", 233.080, 38.680],
-  ["M9", 233.080, 42.680],
-  ["M9", 233.080, 46.680],
-  ["M9", 240.280, 30.680],
-  ["M9", 240.280, 34.680],
-  ["M9", 240.280, 38.680],
-  ["M9", 240.280, 42.680],
-  ["M9", 240.280, 46.680],
-  ["M9", 247.480, 30.680],
-  ["M9", 247.480, 34.680],
-  ["M9", 247.480, 38.680],
-  ["M9", 247.480, 42.680],
-  ["M9", 247.480, 46.680],
-  ["M9", 233.080, 81.080],
-  ["M9", 233.080, 85.080],
-  ["M9", 233.080, 89.080],
-  ["M9", 233.080, 93.080],
-  ["M9", 233.080, 97.080],
-  ["M9", 240.280, 81.080],
-  ["M9", 240.280, 85.080],
-  ["M9", 240.280, 89.080],
-  ["M9", 240.280, 93.080],
-  ["M9", 240.280, 97.080],
-  ["M9", 247.480, 81.080],
-  ["M9", 247.480, 85.080],
-  ["M9", 247.480, 89.080],
-  ["M9", 247.480, 93.080],
-  ["M9", 247.480, 97.080],
-  ["M9", 233.080, 131.480],
-  ["M9", 233.080, 135.480],
-  ["M9", 233.080, 139.480],
-  ["M9", 233.080, 143.480],
-  ["M9", 233.080, 147.480],
-  ["M9", 240.280, 131.480],
-  ["M9", 240.280, 135.480],
-  ["M9", 240.280, 139.480],
-  ["M9", 240.280, 143.480],
-  ["M9", 240.280, 147.480],
-  ["M9", 247.480, 131.480],
-  ["M9", 247.480, 135.480],
-  ["M9", 247.480, 139.480],
-  ["M9", 247.480, 143.480],
-  ["M9", 247.480, 147.480],
-  ["M9", 233.080, 181.880],
-  ["M9", 233.080, 185.880],
-  ["M9", 233.080, 189.880],
-  ["M9", 233.080, 193.880],
-  ["M9", 233.080, 197.880],
-  ["M9", 240.280, 181.880],
-  ["M9", 240.280, 185.880],
-  ["M9", 240.280, 189.880],
-  ["M9", 240.280, 193.880],
-  ["M9", 240.280, 197.880],
-  ["M9", 247.480, 181.880],
-  ["M9", 247.480, 185.880],
-  ["M9", 247.480, 189.880],
-  ["M9", 247.480, 193.880],
-  ["M9", 247.480, 197.880],
-  ["M9", 233.080, 232.280],
-  ["M9", 233.080, 236.280],
-  ["M9", 233.080, 240.280],
-  ["M9", 240.280, 232.280],
-  ["M9", 240.280, 236.280],
-  ["M9", 240.280, 240.280],
-  ["M9", 247.480, 232.280],
-  ["M9", 247.480, 236.280],
-  ["M9", 247.480, 240.280],
-  ["M9", 283.480, 30.680],
-  ["M9", 283.480, 34.680],
-  ["M9", 283.480, 38.680],
-  ["M9", 283.480, 42.680],
-  ["M9", 283.480, 46.680],
-  ["M9", 290.680, 30.680],
-  ["M9", 290.680, 34.680],
-  ["M9", 290.680, 38.680],
-  ["M9", 290.680, 42.680],
-  ["M9", 290.680, 46.680],
-  ["M9", 297.880, 30.680],
-  ["M9", 297.880, 34.680],
-  ["M9", 297.880, 38.680],
-  ["M9", 297.880, 42.680],
-  ["M9", 297.880, 46.680],
-  ["M9", 283.480, 81.080],
-  ["M9", 283.480, 85.080],
-  ["M9", 283.480, 89.080],
-  ["M9", 283.480, 93.080],
-  ["M9", 283.480, 97.080],
-  ["M9", 290.680, 81.080],
-  ["M9", 290.680, 85.080],
-  ["M9", 290.680, 89.080],
-  ["M9", 290.680, 93.080],
-  ["M9", 290.680, 97.080],
-  ["M9", 297.880, 81.080],
-  ["M9", 297.880, 85.080],
-  ["M9", 297.880, 89.080],
-  ["M9", 297.880, 93.080],
-  ["M9", 297.880, 97.080],
-  ["M9", 283.480, 131.480],
-  ["M9", 283.480, 135.480],
-  ["M9", 283.480, 139.480],
-  ["M9", 283.480, 143.480],
-  ["M9", 283.480, 147.480],
-  ["M9", 290.680, 131.480],
-  ["M9", 290.680, 135.480],
-  ["M9", 290.680, 139.480],
-  ["M9", 290.680, 143.480],
-  ["M9", 290.680, 147.480],
-  ["M9", 297.880, 131.480],
-  ["M9", 297.880, 135.480],
-  ["M9", 297.880, 139.480],
-  ["M9", 297.880, 143.480],
-  ["M9", 297.880, 147.480],
-  ["M9", 283.480, 181.880],
-  ["M9", 283.480, 185.880],
-  ["M9", 283.480, 189.880],
-  ["M9", 283.480, 193.880],
-  ["M9", 283.480, 197.880],
-  ["M9", 290.680, 181.880],
-  ["M9", 290.680, 185.880],
-  ["M9", 290.680, 189.880],
-  ["M9", 290.680, 193.880],
-  ["M9", 290.680, 197.880],
-  ["M9", 297.880, 181.880],
-  ["M9", 297.880, 185.880],
-  ["M9", 297.880, 189.880],
-  ["M9", 297.880, 193.880],
-  ["M9", 297.880, 197.880],
-  ["M9", 283.480, 232.280],
-  ["M9", 283.480, 236.280],
-  ["M9", 283.480, 240.280],
-  ["M9", 290.680, 232.280],
-  ["M9", 290.680, 236.280],
-  ["M9", 290.680, 240.280],
-  ["M9", 297.880, 232.280],
-  ["M9", 297.880, 236.280],
-  ["M9", 297.880, 240.280],
-  ["M9", 333.880, 30.680],
-  ["M9", 333.880, 34.680],
-  ["M9", 333.880, 38.680],
-  ["M9", 333.880, 42.680],
-  ["M9", 333.880, 46.680],
-  ["M9", 341.080, 30.680],
-  ["M9", 341.080, 34.680],
-  ["M9", 341.080, 38.680],
-  ["M9", 341.080, 42.680],
-  ["M9", 341.080, 46.680],
-  ["M9", 348.280, 30.680],
-  ["M9", 348.280, 34.680],
-  ["M9", 348.280, 38.680],
-  ["M9", 348.280, 42.680],
-  ["M9", 348.280, 46.680],
-  ["M9", 333.880, 81.080],
-  ["M9", 333.880, 85.080],
-  ["M9", 333.880, 89.080],
-  ["M9", 333.880, 93.080],
-  ["M9", 333.880, 97.080],
-  ["M9", 341.080, 81.080],
-  ["M9", 341.080, 85.080],
-  ["M9", 341.080, 89.080],
-  ["M9", 341.080, 93.080],
-  ["M9", 341.080, 97.080],
-  ["M9", 348.280, 81.080],
-  ["M9", 348.280, 85.080],
-  ["M9", 348.280, 89.080],
-  ["M9", 348.280, 93.080],
-  ["M9", 348.280, 97.080],
-  ["M9", 333.880, 131.480],
-  ["M9", 333.880, 135.480],
-  ["M9", 333.880, 139.480],
-  ["M9", 333.880, 143.480],
-  ["M9", 333.880, 147.480],
-  ["M9", 341.080, 131.480],
-  ["M9", 341.080, 135.480],
-  ["M9", 341.080, 139.480],
-  ["M9", 341.080, 143.480],
-  ["M9", 341.080, 147.480],
-  ["M9", 348.280, 131.480],
-  ["M9", 348.280, 135.480],
-  ["M9", 348.280, 139.480],
-  ["M9", 348.280, 143.480],
-  ["M9", 348.280, 147.480],
-  ["M9", 333.880, 181.880],
-  ["M9", 333.880, 185.880],
-  ["M9", 333.880, 189.880],
-  ["M9", 333.880, 193.880],
-  ["M9", 333.880, 197.880],
-  ["M9", 341.080, 181.880],
-  ["M9", 341.080, 185.880],
-  ["M9", 341.080, 189.880],
-  ["M9", 341.080, 193.880],
-  ["M9", 341.080, 197.880],
-  ["M9", 348.280, 181.880],
-  ["M9", 348.280, 185.880],
-  ["M9", 348.280, 189.880],
-  ["M9", 348.280, 193.880],
-  ["M9", 348.280, 197.880],
-  ["M9", 333.880, 232.280],
-  ["M9", 333.880, 236.280],
-  ["M9", 333.880, 240.280],
-  ["M9", 341.080, 232.280],
-  ["M9", 341.080, 236.280],
-  ["M9", 341.080, 240.280],
-  ["M9", 348.280, 232.280],
-  ["M9", 348.280, 236.280],
-  ["M9", 348.280, 240.280]
+  ["M9", 9.880, 30.680],
+  ["M9", 9.880, 34.680],
+  ["M9", 9.880, 38.680],
+  ["M9", 9.880, 42.680],
+  ["M9", 9.880, 46.680],
+  ["M9", 17.080, 30.680],
+  ["M9", 17.080, 34.680],
+  ["M9", 17.080, 38.680],
+  ["M9", 17.080, 42.680],
+  ["M9", 17.080, 46.680],
+  ["M9", 24.280, 30.680],
+  ["M9", 24.280, 34.680],
+  ["M9", 24.280, 38.680],
+  ["M9", 24.280, 42.680],
+  ["M9", 24.280, 46.680],
+  ["M9", 9.880, 81.080],
+  ["M9", 9.880, 85.080],
+  ["M9", 9.880, 89.080],
+  ["M9", 9.880, 93.080],
+  ["M9", 9.880, 97.080],
+  ["M9", 17.080, 81.080],
+  ["M9", 17.080, 85.080],
+  ["M9", 17.080, 89.080],
+  ["M9", 17.080, 93.080],
+  ["M9", 17.080, 97.080],
+  ["M9", 24.280, 81.080],
+  ["M9", 24.280, 85.080],
+  ["M9", 24.280, 89.080],
+  ["M9", 24.280, 93.080],
+  ["M9", 24.280, 97.080],
+  ["M9", 9.880, 131.480],
+  ["M9", 9.880, 135.480],
+  ["M9", 9.880, 139.480],
+  ["M9", 9.880, 143.480],
+  ["M9", 9.880, 147.480],
+  ["M9", 17.080, 131.480],
+  ["M9", 17.080, 135.480],
+  ["M9", 17.080, 139.480],
+  ["M9", 17.080, 143.480],
+  ["M9", 17.080, 147.480],
+  ["M9", 24.280, 131.480],
+  ["M9", 24.280, 135.480],
+  ["M9", 24.280, 139.480],
+  ["M9", 24.280, 143.480],
+  ["M9", 24.280, 147.480],
+  ["M9", 9.880, 181.880],
+  ["M9", 9.880, 185.880],
+  ["M9", 9.880, 189.880],
+  ["M9", 9.880, 193.880],
+  ["M9", 9.880, 197.880],
+  ["M9", 17.080, 181.880],
+  ["M9", 17.080, 185.880],
+  ["M9", 17.080, 189.880],
+  ["M9", 17.080, 193.880],
+  ["M9", 17.080, 197.880],
+  ["M9", 24.280, 181.880],
+  ["M9", 24.280, 185.880],
+  ["M9", 24.280, 189.880],
+  ["M9", 24.280, 193.880],
+  ["M9", 24.280, 197.880],
+  ["M9", 9.880, 232.280],
+  ["M9", 9.880, 236.280],
+  ["M9", 9.880, 240.280],
+  ["M9", 17.080, 232.280],
+  ["M9", 17.080, 236.280],
+  ["M9", 17.080, 240.280],
+  ["M9", 24.280, 232.280],
+  ["M9", 24.280, 236.280],
+  ["M9", 24.280, 240.280],
+  ["M9", 60.280, 30.680],
+  ["M9", 60.280, 34.680],
+  ["M9", 60.280, 38.680],
+  ["M9", 60.280, 42.680],
+  ["M9", 60.280, 46.680],
+  ["M9", 67.480, 30.680],
+  ["M9", 67.480, 34.680],
+  ["M9", 67.480, 38.680],
+  ["M9", 67.480, 42.680],
+  ["M9", 67.480, 46.680],
+  ["M9", 74.680, 30.680],
+  ["M9", 74.680, 34.680],
+  ["M9", 74.680, 38.680],
+  ["M9", 74.680, 42.680],
+  ["M9", 74.680, 46.680],
+  ["M9", 60.280, 81.080],
+  ["M9", 60.280, 85.080],
+  ["M9", 60.280, 89.080],
+  ["M9", 60.280, 93.080],
+  ["M9", 60.280, 97.080],
+  ["M9", 67.480, 81.080],
+  ["M9", 67.480, 85.080],
+  ["M9", 67.480, 89.080],
+  ["M9", 67.480, 93.080],
+  ["M9", 67.480, 97.080],
+  ["M9", 74.680, 81.080],
+  ["M9", 74.680, 85.080],
+  ["M9", 74.680, 89.080],
+  ["M9", 74.680, 93.080],
+  ["M9", 74.680, 97.080],
+  ["M9", 60.280, 131.480],
+  ["M9", 60.280, 135.480],
+  ["M9", 60.280, 139.480],
+  ["M9", 60.280, 143.480],
+  ["M9", 60.280, 147.480],
+  ["M9", 67.480, 131.480],
+  ["M9", 67.480, 135.480],
+  ["M9", 67.480, 139.480],
+  ["M9", 67.480, 143.480],
+  ["M9", 67.480, 147.480],
+  ["M9", 74.680, 131.480],
+  ["M9", 74.680, 135.480],
+  ["M9", 74.680, 139.480],
+  ["M9", 74.680, 143.480],
+  ["M9", 74.680, 147.480],
+  ["M9", 60.280, 181.880],
+  ["M9", 60.280, 185.880],
+  ["M9", 60.280, 189.880],
+  ["M9", 60.280, 193.880],
+  ["M9", 60.280, 197.880],
+  ["M9", 67.480, 181.880],
+  ["M9", 67.480, 185.880],
+  ["M9", 67.480, 189.880],
+  ["M9", 67.480, 193.880],
+  ["M9", 67.480, 197.880],
+  ["M9", 74.680, 181.880],
+  ["M9", 74.680, 185.880],
+  ["M9", 74.680, 189.880],
+  ["M9", 74.680, 193.880],
+  ["M9", 74.680, 197.880],
+  ["M9", 60.280, 232.280],
+  ["M9", 60.280, 236.280],
+  ["M9", 60.280, 240.280],
+  ["M9", 67.480, 232.280],
+  ["M9", 67.480, 236.280],
+  ["M9", 67.480, 240.280],
+  ["M9", 74.680, 232.280],
+  ["M9", 74.680, 236.280],
+  ["M9", 74.680, 240.280],
+  ["M9", 110.680, 30.680],
+  ["M9", 110.680, 34.680],
+  ["M9", 110.680, 38.680],
+  ["M9", 110.680, 42.680],
+  ["M9", 110.680, 46.680],
+  ["M9", 117.880, 30.680],
+  ["M9", 117.880, 34.680],
+  ["M9", 117.880, 38.680],
+  ["M9", 117.880, 42.680],
+  ["M9", 117.880, 46.680],
+  ["M9", 125.080, 30.680],
+  ["M9", 125.080, 34.680],
+  ["M9", 125.080, 38.680],
+  ["M9", 125.080, 42.680],
+  ["M9", 125.080, 46.680],
+  ["M9", 110.680, 81.080],
+  ["M9", 110.680, 85.080],
+  ["M9", 110.680, 89.080],
+  ["M9", 110.680, 93.080],
+  ["M9", 110.680, 97.080],
+  ["M9", 117.880, 81.080],
+  ["M9", 117.880, 85.080],
+  ["M9", 117.880, 89.080],
+  ["M9", 117.880, 93.080],
+  ["M9", 117.880, 97.080],
+  ["M9", 125.080, 81.080],
+  ["M9", 125.080, 85.080],
+  ["M9", 125.080, 89.080],
+  ["M9", 125.080, 93.080],
+  ["M9", 125.080, 97.080],
+  ["M9", 110.680, 131.480],
+  ["M9", 110.680, 135.480],
+  ["M9", 110.680, 139.480],
+  ["M9", 110.680, 143.480],
+  ["M9", 110.680, 147.480],
+  ["M9", 117.880, 131.480],
+  ["M9", 117.880, 135.480],
+  ["M9", 117.880, 139.480],
+  ["M9", 117.880, 143.480],
+  ["M9", 117.880, 147.480],
+  ["M9", 125.080, 131.480],
+  ["M9", 125.080, 135.480],
+  ["M9", 125.080, 139.480],
+  ["M9", 125.080, 143.480],
+  ["M9", 125.080, 147.480],
+  ["M9", 110.680, 181.880],
+  ["M9", 110.680, 185.880],
+  ["M9", 110.680, 189.880],
+  ["M9", 110.680, 193.880],
+  ["M9", 110.680, 197.880],
+  ["M9", 117.880, 181.880],
+  ["M9", 117.880, 185.880],
+  ["M9", 117.880, 189.880],
+  ["M9", 117.880, 193.880],
+  ["M9", 117.880, 197.880],
+  ["M9", 125.080, 181.880],
+  ["M9", 125.080, 185.880],
+  ["M9", 125.080, 189.880],
+  ["M9", 125.080, 193.880],
+  ["M9", 125.080, 197.880],
+  ["M9", 110.680, 232.280],
+  ["M9", 110.680, 236.280],
+  ["M9", 110.680, 240.280],
+  ["M9", 117.880, 232.280],
+  ["M9", 117.880, 236.280],
+  ["M9", 117.880, 240.280],
+  ["M9", 125.080, 232.280],
+  ["M9", 125.080, 236.280],
+  ["M9", 125.080, 240.280],
+  ["M9", 161.080, 30.680],
+  ["M9", 161.080, 34.680],
+  ["M9", 161.080, 38.680],
+  ["M9", 161.080, 42.680],
+  ["M9", 161.080, 46.680],
+  ["M9", 168.280, 30.680],
+  ["M9", 168.280, 34.680],
+  ["M9", 168.280, 38.680],
+  ["M9", 168.280, 42.680],
+  ["M9", 168.280, 46.680],
+  ["M9", 175.480, 30.680],
+  ["M9", 175.480, 34.680],
+  ["M9", 175.480, 38.680],
+  ["M9", 175.480, 42.680],
+  ["M9", 175.480, 46.680],
+  ["M9", 161.080, 81.080],
+  ["M9", 161.080, 85.080],
+  ["M9", 161.080, 89.080],
+  ["M9", 161.080, 93.080],
+  ["M9", 161.080, 97.080],
+  ["M9", 168.280, 81.080],
+  ["M9", 168.280, 85.080],
+  ["M9", 168.280, 89.080],
+  ["M9", 168.280, 93.080],
+  ["M9", 168.280, 97.080],
+  ["M9", 175.480, 81.080],
+  ["M9", 175.480, 85.080],
+  ["M9", 175.480, 89.080],
+  ["M9", 175.480, 93.080],
+  ["M9", 175.480, 97.080],
+  ["M9", 161.080, 131.480],
+  ["M9", 161.080, 135.480],
+  ["M9", 161.080, 139.480],
+  ["M9", 161.080, 143.480],
+  ["M9", 161.080, 147.480],
+  ["M9", 168.280, 131.480],
+  ["M9", 168.280, 135.480],
+  ["M9", 168.280, 139.480],
+  ["M9", 168.280, 143.480],
+  ["M9", 168.280, 147.480],
+  ["M9", 175.480, 131.480],
+  ["M9", 175.480, 135.480],
+  ["M9", 175.480, 139.480],
+  ["M9", 175.480, 143.480],
+  ["M9", 175.480, 147.480],
+  ["M9", 161.080, 181.880],
+  ["M9", 161.080, 185.880],
+  ["M9", 161.080, 189.880],
+  ["M9", 161.080, 193.880],
+  ["M9", 161.080, 197.880],
+  ["M9", 168.280, 181.880],
+  ["M9", 168.280, 185.880],
+  ["M9", 168.280, 189.880],
+  ["M9", 168.280, 193.880],
+  ["M9", 168.280, 197.880],
+  ["M9", 175.480, 181.880],
+  ["M9", 175.480, 185.880],
+  ["M9", 175.480, 189.880],
+  ["M9", 175.480, 193.880],
+  ["M9", 175.480, 197.880],
+  ["M9", 161.080, 232.280],
+  ["M9", 161.080, 236.280],
+  ["M9", 161.080, 240.280],
+  ["M9", 168.280, 232.280],
+  ["M9", 168.280, 236.280],
+  ["M9", 168.280, 240.280],
+  ["M9", 175.480, 232.280],
+  ["M9", 175.480, 236.280],
+  ["M9", 175.480, 240.280],
+  ["M9", 211.480, 30.680],
+  ["M9", 211.480, 34.680],
+  ["M9", 211.480, 38.680],
+  ["M9", 211.480, 42.680],
+  ["M9", 211.480, 46.680],
+  ["M9", 218.680, 30.680],
+  ["M9", 218.680, 34.680],
+  ["M9", 218.680, 38.680],
+  ["M9", 218.680, 42.680],
+  ["M9", 218.680, 46.680],
+  ["M9", 225.880, 30.680],
+  ["M9", 225.880, 34.680],
+  ["M9", 225.880, 38.680],
+  ["M9", 225.880, 42.680],
+  ["M9", 225.880, 46.680],
+  ["M9", 211.480, 81.080],
+  ["M9", 211.480, 85.080],
+  ["M9", 211.480, 89.080],
+  ["M9", 211.480, 93.080],
+  ["M9", 211.480, 97.080],
+  ["M9", 218.680, 81.080],
+  ["M9", 218.680, 85.080],
+  ["M9", 218.680, 89.080],
+  ["M9", 218.680, 93.080],
+  ["M9", 218.680, 97.080],
+  ["M9", 225.880, 81.080],
+  ["M9", 225.880, 85.080],
+  ["M9", 225.880, 89.080],
+  ["M9", 225.880, 93.080],
+  ["M9", 225.880, 97.080],
+  ["M9", 211.480, 131.480],
+  ["M9", 211.480, 135.480],
+  ["M9", 211.480, 139.480],
+  ["M9", 211.480, 143.480],
+  ["M9", 211.480, 147.480],
+  ["M9", 218.680, 131.480],
+  ["M9", 218.680, 135.480],
+  ["M9", 218.680, 139.480],
+  ["M9", 218.680, 143.480],
+  ["M9", 218.680, 147.480],
+  ["M9", 225.880, 131.480],
+  ["M9", 225.880, 135.480],
+  ["M9", 225.880, 139.480],
+  ["M9", 225.880, 143.480],
+  ["M9", 225.880, 147.480],
+  ["M9", 211.480, 181.880],
+  ["M9", 211.480, 185.880],
+  ["M9", 211.480, 189.880],
+  ["M9", 211.480, 193.880],
+  ["M9", 211.480, 197.880],
+  ["M9", 218.680, 181.880],
+  ["M9", 218.680, 185.880],
+  ["M9", 218.680, 189.880],
+  ["M9", 218.680, 193.880],
+  ["M9", 218.680, 197.880],
+  ["M9", 225.880, 181.880],
+  ["M9", 225.880, 185.880],
+  ["M9", 225.880, 189.880],
+  ["M9", 225.880, 193.880],
+  ["M9", 225.880, 197.880],
+  ["M9", 211.480, 232.280],
+  ["M9", 211.480, 236.280],
+  ["M9", 211.480, 240.280],
+  ["M9", 218.680, 232.280],
+  ["M9", 218.680, 236.280],
+  ["M9", 218.680, 240.280],
+  ["M9", 225.880, 232.280],
+  ["M9", 225.880, 236.280],
+  ["M9", 225.880, 240.280],
+  ["M9", 261.880, 30.680],
+  ["M9", 261.880, 34.680],
+  ["M9", 261.880, 38.680],
+  ["M9", 261.880, 42.680],
+  ["M9", 261.880, 46.680],
+  ["M9", 269.080, 30.680],
+  ["M9", 269.080, 34.680],
+  ["M9", 269.080, 38.680],
+  ["M9", 269.080, 42.680],
+  ["M9", 269.080, 46.680],
+  ["M9", 276.280, 30.680],
+  ["M9", 276.280, 34.680],
+  ["M9", 276.280, 38.680],
+  ["M9", 276.280, 42.680],
+  ["M9", 276.280, 46.680],
+  ["M9", 261.880, 81.080],
+  ["M9", 261.880, 85.080],
+  ["M9", 261.880, 89.080],
+  ["M9", 261.880, 93.080],
+  ["M9", 261.880, 97.080],
+  ["M9", 269.080, 81.080],
+  ["M9", 269.080, 85.080],
+  ["M9", 269.080, 89.080],
+  ["M9", 269.080, 93.080],
+  ["M9", 269.080, 97.080],
+  ["M9", 276.280, 81.080],
+  ["M9", 276.280, 85.080],
+  ["M9", 276.280, 89.080],
+  ["M9", 276.280, 93.080],
+  ["M9", 276.280, 97.080],
+  ["M9", 261.880, 131.480],
+  ["M9", 261.880, 135.480],
+  ["M9", 261.880, 139.480],
+  ["M9", 261.880, 143.480],
+  ["M9", 261.880, 147.480],
+  ["M9", 269.080, 131.480],
+  ["M9", 269.080, 135.480],
+  ["M9", 269.080, 139.480],
+  ["M9", 269.080, 143.480],
+  ["M9", 269.080, 147.480],
+  ["M9", 276.280, 131.480],
+  ["M9", 276.280, 135.480],
+  ["M9", 276.280, 139.480],
+  ["M9", 276.280, 143.480],
+  ["M9", 276.280, 147.480],
+  ["M9", 261.880, 181.880],
+  ["M9", 261.880, 185.880],
+  ["M9", 261.880, 189.880],
+  ["M9", 261.880, 193.880],
+  ["M9", 261.880, 197.880],
+  ["M9", 269.080, 181.880],
+  ["M9", 269.080, 185.880],
+  ["M9", 269.080, 189.880],
+  ["M9", 269.080, 193.880],
+  ["M9", 269.080, 197.880],
+  ["M9", 276.280, 181.880],
+  ["M9", 276.280, 185.880],
+  ["M9", 276.280, 189.880],
+  ["M9", 276.280, 193.880],
+  ["M9", 276.280, 197.880],
+  ["M9", 261.880, 232.280],
+  ["M9", 261.880, 236.280],
+  ["M9", 261.880, 240.280],
+  ["M9", 269.080, 232.280],
+  ["M9", 269.080, 236.280],
+  ["M9", 269.080, 240.280],
+  ["M9", 276.280, 232.280],
+  ["M9", 276.280, 236.280],
+  ["M9", 276.280, 240.280],
+  ["M9", 312.280, 30.680],
+  ["M9", 312.280, 34.680],
+  ["M9", 312.280, 38.680],
+  ["M9", 312.280, 42.680],
+  ["M9", 312.280, 46.680],
+  ["M9", 319.480, 30.680],
+  ["M9", 319.480, 34.680],
+  ["M9", 319.480, 38.680],
+  ["M9", 319.480, 42.680],
+  ["M9", 319.480, 46.680],
+  ["M9", 326.680, 30.680],
+  ["M9", 326.680, 34.680],
+  ["M9", 326.680, 38.680],
+  ["M9", 326.680, 42.680],
+  ["M9", 326.680, 46.680],
+  ["M9", 312.280, 81.080],
+  ["M9", 312.280, 85.080],
+  ["M9", 312.280, 89.080],
+  ["M9", 312.280, 93.080],
+  ["M9", 312.280, 97.080],
+  ["M9", 319.480, 81.080],
+  ["M9", 319.480, 85.080],
+  ["M9", 319.480, 89.080],
+  ["M9", 319.480, 93.080],
+  ["M9", 319.480, 97.080],
+  ["M9", 326.680, 81.080],
+  ["M9", 326.680, 85.080],
+  ["M9", 326.680, 89.080],
+  ["M9", 326.680, 93.080],
+  ["M9", 326.680, 97.080],
+  ["M9", 312.280, 131.480],
+  ["M9", 312.280, 135.480],
+  ["M9", 312.280, 139.480],
+  ["M9", 312.280, 143.480],
+  ["M9", 312.280, 147.480],
+  ["M9", 319.480, 131.480],
+  ["M9", 319.480, 135.480],
+  ["M9", 319.480, 139.480],
+  ["M9", 319.480, 143.480],
+  ["M9", 319.480, 147.480],
+  ["M9", 326.680, 131.480],
+  ["M9", 326.680, 135.480],
+  ["M9", 326.680, 139.480],
+  ["M9", 326.680, 143.480],
+  ["M9", 326.680, 147.480],
+  ["M9", 312.280, 181.880],
+  ["M9", 312.280, 185.880],
+  ["M9", 312.280, 189.880],
+  ["M9", 312.280, 193.880],
+  ["M9", 312.280, 197.880],
+  ["M9", 319.480, 181.880],
+  ["M9", 319.480, 185.880],
+  ["M9", 319.480, 189.880],
+  ["M9", 319.480, 193.880],
+  ["M9", 319.480, 197.880],
+  ["M9", 326.680, 181.880],
+  ["M9", 326.680, 185.880],
+  ["M9", 326.680, 189.880],
+  ["M9", 326.680, 193.880],
+  ["M9", 326.680, 197.880],
+  ["M9", 312.280, 232.280],
+  ["M9", 312.280, 236.280],
+  ["M9", 312.280, 240.280],
+  ["M9", 319.480, 232.280],
+  ["M9", 319.480, 236.280],
+  ["M9", 319.480, 240.280],
+  ["M9", 326.680, 232.280],
+  ["M9", 326.680, 236.280],
+  ["M9", 326.680, 240.280]
 ]
 sources.VSS = [
   ["M9", 6.280, 5.480],
