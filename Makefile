@@ -195,4 +195,5 @@ ci: vt-mix-case ir-sum-case validate vt-mix ci-signoff ci-mutants ci-coverage ci
 -include flow/route.mk
 -include flow/checks.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
 -include model/model.mk

@@ -1,222 +1,533 @@
 Integration notes
 =================
 
-The credit cache is delivered as one hard block, ``ccu_top``, which contains four placements of the hardened bank partition ``ccu_bank``.
-It connects to the packet scheduler on the west edge, the receive parser on the south edge, host memory through an AXI4 master on the east edge and the register bus through APB on the north edge.
-It is built in ASAP7 from LVT and RVT cells only and contains no SLVT instance.
-The ports and registers are specified in the Interface specification (doc/interface.rst) and the implementation in the Design plan (doc/plan.rst).
+The credit cache is delivered as one hard macro, ``ccu_top``, which holds four placements of the hardened bank ``ccu_bank`` in a 2 x 2 cluster, three register-file SRAMs of its own and the top logic.
+Each bank holds five SRAMs.
+Both levels are built in ASAP7 from LVT and RVT cells only, with one supply and no power gating.
+The chip places ``ccu_top``; the bank's views are handed over too, because the top's GDS, netlist and timing model are built on them.
 
-Hand-off views
---------------
+Every figure below names the layout run that it comes from: R5 for the bank and T2 for the top.
+These runs are not signed off (see the README for every open item).
+The SRAM has a typical-only Liberty view, derated by 10% in the constraints, so every SS and FF figure that runs through an SRAM is an estimate.
 
-Every view is built by make from a clean checkout, and none of them is committed.
-The routed bank's LEF and Liberty are written by ``make views-bank-final`` into build/ccu_bank/views_final/, and the GDS, netlist, DEF and SPEF of each level by ``make final-bank`` and ``make final-top`` into build/ccu_bank/ and build/ccu_top/ (final.gds, final.v, final.def, final.spef).
-The top's own LEF and Liberty have no make target yet.
+Outline and pins
+----------------
+
+Both outlines are rectangles with the origin at the lower left corner.
+Signal pins sit on the die edge, horizontal pins on M4 and vertical pins on M5.
+The abstracts block every layer that the level uses, so nothing of the chip is routed over either macro.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``ccu_bank``
-     - ``ccu_top``
-   * - GDS
-     - layout of one bank
-     - layout of the top with the four banks merged
-   * - LEF
-     - abstract with pins on the north edge and M5 supply pins
-     - abstract with pins on all four edges and M9 supply pins
-   * - Liberty
-     - timing model at SS, TT and FF
-     - timing model at SS, TT and FF
-   * - netlist
-     - Verilog, final routed netlist
-     - Verilog, final routed netlist with the banks as instances
-   * - SPEF
-     - parasitics of the routed bank
-     - parasitics of the routed top, banks excluded
-   * - SDC
-     - func and shift, from constraints/
-     - func and shift, from constraints/
+   * - Level
+     - Size (um)
+     - Signal pins
+     - Supply pins
+     - Obstructions
+   * - ``ccu_top``
+     - 363.528 x 243.54
+     - 469
+     - ``VDD``, ``VSS``: vertical M9 straps, 2 um wide at a 7.2 um pitch per rail
+     - M1 to M9 and the Vt implant layers, whole outline
+   * - ``ccu_bank``
+     - 98.928 x 99.36
+     - 293
+     - ``VDD``, ``VSS``: 18 vertical M5 straps each, 0.216 um wide at a 5.4 um pitch
+     - M1 to M5 and the Vt implant layers, from x = 1.08 to 97.848 um
 
-.. list-table:: Corners
+Pin map of ``ccu_top`` (T2), with the span of each group along its edge:
+
+.. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Supply and temperature
-     - Used for
-   * - SS
-     - 0.63 V, 100 C
-     - setup and hold, 5% OCV
-   * - TT
-     - 0.7 V, 25 C
-     - typical figures
-   * - FF
-     - 0.77 V, 0 C
-     - hold, 5% OCV
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - west
+     - M4
+     - ``chk_valid``, ``chk_dest[23:0]``, ``chk_tc[1:0]``, ``chk_demand[15:0]``, ``chk_tag[11:0]``, ``chk_ready``, ``rsp_valid``, ``rsp_grant``, ``rsp_error``, ``rsp_tag[11:0]`` (71)
+     - y = 118.4 to 125.2
+   * - south
+     - M5
+     - ``ret_valid``, ``ret_dest[23:0]``, ``ret_tc[1:0]``, ``ret_credit[15:0]``, ``ret_ready`` (44)
+     - x = 53.4 to 57.6
+   * - south
+     - M5
+     - ``clk`` at x = 162.7, ``rst_n`` at x = 181.6, ``scan_en``, ``test_mode``, ``scan_in[10:0]``, ``scan_out[10:0]`` (26)
+     - x = 61.7 to 228.6
+   * - east
+     - M4
+     - every ``m_axi_`` port (245)
+     - y = 111.6 to 135.0
+   * - north
+     - M5
+     - every ``apb_`` port, ``pclk``, ``presetn`` (83)
+     - x = 267.7 to 362.4
 
-Notes on the views:
-
-- Each Liberty view is written in a session with one corner loaded, from an SDC without the clock port's driving cell, so the chip's own clock driver is not counted twice.
-- The top's Liberty is timed with the bank's Liberty as given, so it leaves out paths inside the banks. For chip timing at sign-off quality, read both netlists and link them, then read the top's SPEF and the bank's SPEF once for each instance (``-path u_bank0`` to ``-path u_bank3``).
-- The SRAM macro ``fakeregfile_128x64`` has a typical-corner Liberty only. Sign-off derates it by 10%, and every SS and FF figure that rests on it is an estimate.
-- The kit has no layout for the SRAM macro, so the GDS carries it as an empty cell of its LEF size. Chip DRC and LVS need the memory's own layout.
+Every signal pin of ``ccu_bank`` (R5) is on the north edge on M5, between x = 26.6 and 77.8 um.
+The top places the north banks mirrored, so all bank pins face the channel between the bank rows.
+The bank's ports are internal to ``ccu_top`` and are described in the Design plan, "Bank link".
 
 Clocks
 ------
 
+``clk`` is the core clock at 1.2 ns and ``pclk`` the APB clock at 10 ns.
+The two are asynchronous.
+Every path between them ends in a two-flop synchronizer or in data held by the register bridge handshake, and is bounded to 1.2 ns without clock latency.
+In the shift mode both clocks run at 10 ns (100 MHz).
+
+The insertion delay of ``clk`` runs from the port to every flop and SRAM clock pin, the banks' included.
+The table gives it as the read-back times the hand-off views (``make handoff-check``): the port driven by ``BUFx4_ASAP7_75t_R`` and 5% OCV applied, minimum from the early arrivals and maximum from the late ones.
+At the top the banks are read from their hand-off model, whose clock tree path is added at each bank's ``clk`` pin.
+
+.. list-table:: ``clk`` insertion delay (ps), read-back of R5 and T2
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Minimum
+     - Maximum
+     - Spread
+   * - ``ccu_top``
+     - SS
+     - 371.8
+     - 581.6
+     - 209.8
+   * - ``ccu_top``
+     - TT
+     - 278.0
+     - 454.0
+     - 176.1
+   * - ``ccu_top``
+     - FF
+     - 224.6
+     - 383.7
+     - 159.1
+   * - ``ccu_bank``
+     - SS
+     - 204.1
+     - 284.2
+     - 80.1
+   * - ``ccu_bank``
+     - TT
+     - 148.9
+     - 209.9
+     - 61.1
+   * - ``ccu_bank``
+     - FF
+     - 118.6
+     - 169.1
+     - 50.6
+
+The spread mixes early and late arrivals, so it is larger than the skew.
+The skew over every sink of both levels, from the late arrivals at SS, is 147.6 ps between two message buffer entries of the top (433.7 to 581.3 ps over 28,376 sinks, ``make flat-timing`` on R5 and T2).
+The specification's limits are 595 ps of insertion, which is met, and 100 ps of skew, which is not.
+
+The Liberty models carry the insertion delay as the clock tree path of their ``clk`` and ``pclk`` pins.
+Those values leave out the port driver and the derate, which the chip's own constraints apply.
+
+The bank's model is the one the top is built and signed off with, and it is measured on the bank's extracted SPEF.
+Clock-to-output is a table over the slew at ``clk`` (20 to 200 ps) and the output load, without derate, since the top derates it as a cell delay.
+Setup and hold at each input are tables over the slews at ``clk`` and at the input (10 to 800 ps), and include the bank's own derates.
+Slews outside these ranges are extrapolated, so the top's tree must bring at most 200 ps to every bank clock pin.
+The SS and TT models give the latest clock-to-output and the FF model the earliest, because FF is the hold corner.
+Hold read at SS on bank outputs can therefore be up to 21 ps optimistic, and setup read at FF up to 10 ps.
+The bank's clock tree path is a single value, taken at 100 ps of clock slew.
+On the twenty worst boundary paths of each kind the model and flat timing agree within 4.4 ps (setup at SS) and 3.1 ps (hold at FF), on the layouts of runs R5 and T2.
+
+.. list-table:: Clock tree path of the hand-off models, rising edge (ps)
+   :header-rows: 1
+
+   * - Model
+     - SS
+     - TT
+     - FF
+   * - ``ccu_top``, ``clk``
+     - 367.1 to 529.3
+     - 279.0 to 418.6
+     - 228.0 to 356.9
+   * - ``ccu_top``, ``pclk``
+     - 51.1 to 57.5
+     - 39.6 to 44.7
+     - 33.1 to 37.7
+   * - ``ccu_bank``, ``clk``
+     - 190.2 to 243.6
+     - 142.1 to 183.3
+     - 115.2 to 150.2
+
+Port timing
+-----------
+
+The port budgets are the delays outside the block, counted from the mean clock arrival at the block's registers.
+The hand-off SDC names the register whose clock pin lies nearest that mean at SS (``-reference_pin``), so it reads without the project's own helper.
+It keeps the Tcl of the project's constraints (``{*}`` expansion, ``-filter`` on ports, OpenSTA's ``sta_preset_clear_arcs_enabled``), and it has been read in OpenSTA only.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
+Minimum delays are 0 throughout.
+
+.. list-table:: ``ccu_top``, functional mode
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - scheduler checks (``chk_``, ``chk_ready`` out)
+     - west
+     - ``clk``
+     - 540 ps
+     - 480 ps
+   * - answers (``rsp_``)
+     - west
+     - ``clk``
+     - none
+     - 480 ps
+   * - parser returns (``ret_``, ``ret_ready`` out)
+     - south
+     - ``clk``
+     - 660 ps
+     - 660 ps
+   * - AXI4 master (``m_axi_``)
+     - east
+     - ``clk``
+     - 600 ps
+     - 600 ps
+   * - APB3 slave (``apb_``)
+     - north
+     - ``pclk``
+     - 4 ns
+     - 4 ns
+   * - scan chains 0 to 9
+     - south
+     - ``clk``
+     - 600 ps
+     - 600 ps
+   * - scan chain 10
+     - south
+     - ``pclk``
+     - 600 ps
+     - 600 ps
+
+In the shift mode every port has 4 ns on its clock.
+``chk_ready``, ``ret_ready`` and every ``rsp_`` output come from registers.
+
+The bank's own constraints give every bank input 700 ps and every bank output 750 ps on ``clk``, the bank's share of the link cycles inside the top.
+
+Every exception of the top's hand-off SDC, with its reason as the file gives it:
+
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Pin
-     - Period (func)
-     - Period (shift)
-   * - ``clk``
-     - south edge, at the centre line of the bank cluster
-     - 1.2 ns
-     - 10 ns
-   * - ``pclk``
-     - north edge
-     - 10 ns, asynchronous to ``clk``
-     - 10 ns
+   * - Exception
+     - Mode
+     - Reason
+   * - ``set_max_delay 1200 -ignore_clock_latency`` between ``clk`` and ``pclk``, both ways, with ``set_false_path -hold``
+     - both
+     - the clocks are asynchronous, and every path ends in a two-flop synchronizer or in data held by the register bridge handshake
+   * - ``set_max_delay 1200 -ignore_clock_latency`` from ``rst_n`` and ``presetn``, with ``set_false_path -hold``
+     - func
+     - both resets are asynchronous and enter two-flop synchronizers
+   * - ``set_max_delay 1200 -ignore_clock_latency`` from ``rst_n`` to the AXI valid and ready outputs
+     - func
+     - ``rst_n`` pulls them low in the cycle it falls, through the asynchronous clear of the synchronizer that gates the AXI port
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - func
+     - functional mode holds scan shift off and keeps the reset synchronizers in the reset paths
+   * - ``set_case_analysis 1`` on ``scan_en``, ``test_mode``, ``rst_n`` and ``presetn``
+     - shift
+     - the tester shifts with the synchronizers bypassed and both resets inactive
+   * - 10% cell derate on ``fakeregfile_128x64``
+     - both
+     - the register file has a typical view only
 
-The insertion delay of ``clk`` is at most 595 ps from the pin to every flop and SRAM of both levels at SS, counting the port's driving cell and the 5% late derate, with skew within 100 ps.
-This matches the scheduler and the parser on the same clock root, so the port budgets below hold without extra balancing at the chip.
-The constraints use 36 ps of setup uncertainty and 8 ps of hold uncertainty.
-The only crossings between ``clk`` and ``pclk`` are the register bridge and the reset synchronizers, and they are constrained inside the block.
+The bank's constraints hold ``scan_en`` by case analysis in each mode (0 in func, 1 in shift) and have no other exception.
 
 Resets
 ------
+
+Both resets are active low, asserted asynchronously and released synchronously inside the block, so the chip needs no synchronizer for them.
+Each can be asserted alone.
+``rst_n`` is also ARESETn of the AXI port, so the interconnect port that the block drives must be reset with it.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Pin
-     - Minimum length
-     - Domain
-   * - ``rst_n``
-     - south edge
-     - 40 ns
-     - ``clk``, and ARESETn of the AXI port
-   * - ``presetn``
-     - north edge
-     - 40 ns
-     - ``pclk``
-
-Both resets are active low, may be asserted at any time and are synchronized inside the block, so the chip needs no reset synchronizer for them.
-Each can be asserted alone.
-``rst_n`` must also reset the AXI interconnect port that the block drives, because transactions in flight are dropped with it.
-After ``rst_n`` the block leaves reset disabled, and software must wait for ``STATUS.READY``, write ``TABLE_BASE`` and set ``CTRL.ENABLE``.
-
-Port timing
------------
-
-The block's port budgets are given as the input delay and output delay of the external side, counted from the mean clock arrival at the registers.
-Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constraints.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
      - Edge
-     - Input delay
-     - Output delay
-   * - ``chk_``
-     - west
-     - 540 ps
-     - 480 ps (``chk_ready``)
-   * - ``rsp_``
-     - west
-     - none
-     - 480 ps
-   * - ``ret_``
+     - Domain
+     - Minimum length
+   * - ``rst_n``
      - south
-     - 660 ps
-     - 660 ps (``ret_ready``)
-   * - ``m_axi_``
-     - east
-     - 600 ps
-     - 600 ps
-   * - ``apb_``
+     - ``clk``
+     - 40 ns
+   * - ``presetn``
      - north
-     - 4 ns
-     - 4 ns
-   * - ``scan_in``, ``scan_out`` in func mode
-     - south
-     - 600 ps
-     - 600 ps
-   * - every port in shift mode
-     - any
-     - 4 ns
-     - 4 ns
+     - ``pclk``
+     - 40 ns
 
-``chk_ready``, ``ret_ready`` and every ``rsp_`` output come from registers.
-The AXI valid and ready outputs are also gated by ``rst_n`` through the asynchronous clear of the AXI reset synchronizer, and that path is bounded to one core cycle.
-
-AXI4 master
------------
-
-The interconnect port must accept these conventions:
-
-- Single-beat reads and writes of one 64-bit record, with 40-bit addresses aligned to 8 bytes.
-- Read IDs of 7 bits (``{bank, miss-status entry}``) with 32 miss-status entries per bank, and at most one read outstanding per ID, so at most 128 reads are outstanding. Read data may return in any order across IDs.
-- One write ID, with AWID, WID and BID left out. Write responses must return in order.
-- The signals that a single-beat master may leave out are not ported, and their AXI4 defaults apply.
-- ``m_axi_wstrb`` is always 0xFF and ``m_axi_wlast`` is always 1.
-- RRESP or BRESP other than OKAY, EXOKAY included, is taken as an error.
-
-The block orders a read of a record behind the write response of its own writeback, so the interconnect need not order reads against writes.
-
-APB
----
-
-The register port is APB3 with PREADY and PSLVERR, 12-bit byte addresses and 32-bit data, clocked by ``pclk``.
-Every access has at least one wait state, because it crosses into the ``clk`` domain and back.
-An access completes with PSLVERR and no effect at an undefined address, on a write to a read-only register, and while the core is in reset or clearing its tags.
-``presetn`` alone does not disturb traffic on the other ports.
+The sequence after each reset, what it clears and how software enables the block are specified in the Interface specification, "Resets" and "Enabling the block".
 
 Scan and test
 -------------
 
-.. list-table::
+The block has 11 scan chains, every flop in one of them except the two asynchronous-reset flops of the AXI reset synchronizer.
+``scan_en`` high shifts every chain by one bit per rising edge of its clock, and ``test_mode`` high bypasses the reset synchronizers so that the tester drives ``rst_n`` and ``presetn`` directly.
+Both are low in functional operation.
+Scan flops have inverting outputs, so a chain with an odd number of flops returns its pattern inverted.
+
+.. list-table:: Chains (R5 and T2)
    :header-rows: 1
 
-   * - Port
-     - Function
-   * - ``scan_en``
-     - shift when high, low in functional operation
-   * - ``test_mode``
-     - bypasses the reset synchronizers so that the tester drives ``rst_n`` and ``presetn`` directly, low in functional operation
-   * - ``scan_in[10:0]``, ``scan_out[10:0]``
-     - chains 0 to 7 through the banks (bank ``b`` on ``2b`` and ``2b+1``), 8 and 9 through the top's ``clk`` domain, 10 through the ``pclk`` domain
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - bank ``b`` carries chains ``2b`` (2,519 flops) and ``2b+1`` (2,520 flops)
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk``
+     - 4,097
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk``
+     - 4,098
+   * - 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - ``pclk``
+     - 68
 
-Both clocks shift at 10 ns.
-The clock gates are enabled by ``scan_en``, so every scan flop shifts.
-The only flops outside the chains are the two asynchronous-reset flops of the AXI reset synchronizer.
-The scan flops have inverting outputs, so a pattern that passes an odd number of flops comes out inverted.
-Chain lengths are reported by the scan step of each level.
+``make scan-shift`` shifted a pattern through every chain of both levels, on the placed databases of R5 and T2.
+The bank's two chains run from its own ``scan_in[1:0]`` to ``scan_out[1:0]``.
 
 Power
 -----
 
-The block has one supply, VDD and VSS, with no power gating.
-M8 and M9 carry only power, and the chip connects to the top's M9 mesh at the bump points given in the top's sign-off configuration (``power.sources``).
-Signals use M1 to M7, and routing over the block is not planned.
+The block has one supply, ``VDD`` and ``VSS``, with no power gating.
+The chip connects to the top's M9 straps at the bump points of the top's sign-off configuration (``power.sources``), which ``make power-sources`` writes from the top's floorplan.
+The bumps stand on a 50.4 um map for each rail, 35 a rail, with ``VDD`` and ``VSS`` offset by half a pitch in both directions.
+A bump feeds every M9 strap of its net under its 16 um pad, at five points 4 um apart along each strap, which gives 483 feed points on ``VDD`` and 525 on ``VSS``.
+The bank is fed where the top's M6 straps cross its M5 supply pins, at 162 points per rail.
 
-The specification's static IR drop limit of 2.5% per rail runs from those bump points down to every cell and SRAM pin.
-It is shared out as 1.5% in the top's grid and 1.0% inside each bank, and every SRAM counts 4 mW.
+The specification's static IR drop limit of 2.5% per rail is shared out as 1.5% for the top's grid and 1.0% inside each bank, because their drops add.
+Every SRAM counts 4 mW.
 The chip's own drop above the bump points is outside this budget.
 
-Technology setup
-----------------
+.. list-table:: Static IR drop
+   :header-rows: 1
 
-``make tech`` builds the SLVT-free technology under build/tech/ from the installed ASAP7 kit.
-It contains the technology LEF, the LVT and RVT cell LEF, GDS and Liberty at SS, TT and FF, the SRAM macro's LEF and Liberty, the extraction rules and the GDS layer map.
-The SLVT views are never copied, so no tool of the flow can pick an SLVT cell, and the Vt mix of every netlist is reported per level at sign-off.
-An ECO at the chip must use the same setup to keep the block free of SLVT cells.
+   * - Rail
+     - ``ccu_bank`` (R5)
+     - ``ccu_top`` (T2)
+     - Sum
+     - Limit
+   * - ``VDD``
+     - 0.912% (6.4 mV)
+     - 4.802% (33.6 mV)
+     - 5.714%
+     - 2.5%
+   * - ``VSS``
+     - 0.926% (6.5 mV)
+     - 4.386% (30.7 mV)
+     - 5.313%
+     - 2.5%
 
-Status
+The bank meets its share and the top does not (``make ir-sum``).
+
+Vt mix
 ------
 
-The sign-off status of both levels, with every open item and its best figure, is kept in the README.
+No view contains an SLVT cell: the technology setup leaves the SLVT views out, and ``make handoff`` runs scripts/vt_mix.py on every hand-off netlist.
+
+.. list-table:: Instances by Vt, hand-off netlists of R5 and T2
+   :header-rows: 1
+
+   * - Netlist
+     - LVT
+     - RVT
+     - SLVT
+     - Other
+     - LVT share
+   * - ``ccu_bank``, logic
+     - 21,038
+     - 5,244
+     - 0
+     - 5 SRAMs
+     - 80.0%
+   * - ``ccu_bank``, with fill, tap and decap
+     - 59,127
+     - 12,514
+     - 0
+     - 5 SRAMs
+     - 82.5%
+   * - ``ccu_top``, own logic
+     - 29,095
+     - 14,555
+     - 0
+     - 3 SRAMs, 4 banks
+     - 66.7%
+   * - ``ccu_top``, with fill, tap and decap
+     - 188,898
+     - 39,822
+     - 0
+     - 3 SRAMs, 4 banks
+     - 82.6%
+
+The Liberty models hold one cell each, the level itself.
+They are written on the LVT and RVT libraries of build/tech/lib, which hold no SLVT file.
+
+Registers
+---------
+
+The register map, its access rules and the AXI4 and APB conventions are specified in the Interface specification, "Registers" and "Ports".
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into build/handoff/LEVEL/ from the routed databases and the sign-off extraction, with build/handoff/manifest.txt listing each file with its level, corner or mode, make target, run and checksum.
+It reads the stage outputs and never runs the flow.
+None of the views is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Corner or mode
+     - Target
+     - Run
+   * - ``ccu_top.gds``
+     - ``ccu_top``
+     - none
+     - ``make handoff-ccu_top``
+     - T2
+   * - ``ccu_top.lef``
+     - ``ccu_top``
+     - none
+     - ``make handoff-ccu_top``
+     - T2
+   * - ``ccu_top_ss.lib``, ``ccu_top_tt.lib``, ``ccu_top_ff.lib``
+     - ``ccu_top``
+     - SS, TT, FF
+     - ``make handoff-ccu_top``
+     - T2
+   * - ``ccu_top.v``, ``ccu_top_physical.v``
+     - ``ccu_top``
+     - none
+     - ``make handoff-ccu_top``
+     - T2
+   * - ``ccu_top_ss.spef``, ``ccu_top_ff.spef``
+     - ``ccu_top``
+     - SS, FF
+     - ``make handoff-ccu_top``
+     - T2
+   * - ``ccu_top_func.sdc``, ``ccu_top_shift.sdc``
+     - ``ccu_top``
+     - func, shift
+     - ``make handoff-ccu_top``
+     - T2
+   * - ``ccu_bank.gds``
+     - ``ccu_bank``
+     - none
+     - ``make handoff-ccu_bank``
+     - R5
+   * - ``ccu_bank.lef``
+     - ``ccu_bank``
+     - none
+     - ``make handoff-ccu_bank``
+     - R5
+   * - ``ccu_bank_ss.lib``, ``ccu_bank_tt.lib``, ``ccu_bank_ff.lib``
+     - ``ccu_bank``
+     - SS, TT, FF
+     - ``make handoff-ccu_bank``
+     - R5
+   * - ``ccu_bank.v``, ``ccu_bank_physical.v``
+     - ``ccu_bank``
+     - none
+     - ``make handoff-ccu_bank``
+     - R5
+   * - ``ccu_bank_ss.spef``, ``ccu_bank_ff.spef``
+     - ``ccu_bank``
+     - SS, FF
+     - ``make handoff-ccu_bank``
+     - R5
+   * - ``ccu_bank_func.sdc``, ``ccu_bank_shift.sdc``
+     - ``ccu_bank``
+     - func, shift
+     - ``make handoff-ccu_bank``
+     - R5
+
+After a new layout run, ``make handoff HANDOFF_RUN_ccu_bank=NAME HANDOFF_RUN_ccu_top=NAME`` writes the views again with the runs' names.
+
+Notes on the views:
+
+- The GDS is the flow's own stream of each level, with fill, tap and decap cells and the kit's layer map. The top's GDS carries the bank's GDS as cell ``ccu_bank``, placed four times. The installed ASAP7 platform has no metal fill setup, so no metal fill is drawn.
+- The kit has no layout for ``fakeregfile_128x64``, so the GDS carries it as an empty cell. Chip DRC and LVS need the memory's own layout.
+- The logic netlist leaves out fill, tap and decap cells. The physical netlist keeps them and carries the supply pins, for LVS. In the top's netlists each bank is one instance of ``ccu_bank``.
+- The kit's extraction rules have one corner, so sign-off's SS and FF SPEF are the same extraction, byte for byte, and there is no TT extraction. TT timing reads the SS file.
+- Each Liberty model is written in a session with one corner loaded, from the functional constraints without the clock ports' driving cells, on the sign-off SPEF of that corner. The top's model reads the bank's hand-off model.
+- The models list ``VDD`` and ``VSS`` as inputs without arcs.
+- The models are written in the functional mode, with ``scan_en`` held low, so they have no scan shift arcs. Shift-mode timing at the chip must read the netlists.
+- The flow's own routed bank views (build/ccu_bank/views_final, which the top's clock tree stage reads) are written after extract_parasitics, which leaves the timer without wire parasitics. Their clock tree path at SS is 154.7 to 193.2 ps, against 190.2 to 243.6 ps in the hand-off model. The hand-off models read the SPEF instead. The top's clock tree stage of T2 read the shorter figure.
+
+Read-back
+---------
+
+``make handoff-check`` reads the hand-off folder alone, as chip integration would.
+OpenSTA links each level's logic netlist against the kit's Liberty, the register file's view and, for the top, the bank's hand-off model, reads the level's SPEF and its hand-off SDC, and times it in the functional mode at SS, TT and FF and in the shift mode at SS.
+A session fails on a missing file, an unlinked instance, a pin that differs between the netlist, the model and the abstract, a loaded net without parasitics, any message while the SDC is read, and an unclocked register in the functional mode.
+KLayout opens each GDS and compares its top cell and bounding box with the LEF, and the top's ``ccu_bank`` cell with the bank's own GDS.
+``make handoff-check-case`` must see the check refuse a bank GDS whose top cell is renamed, a bank Liberty without the ``msg_victim`` pin (in the bank's session and where the top links it) and a bank SPEF with the clock net alone.
+It does not repeat what ``signoff`` judges.
+
+.. list-table:: Read-back of R5 and T2 (ps)
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Setup at TT
+     - Hold at TT
+     - Hold at FF
+   * - ``ccu_top``, on the bank's model
+     - -94.1 (TNS -4,019)
+     - +160.1
+     - +12.2
+     - +4.1
+   * - ``ccu_bank``
+     - +0.1
+     - +136.0
+     - +14.4
+     - +9.6
+
+The top's setup at SS on the bank's hand-off model is close to the flat timing of both netlists, and far from the -21.5 ps that the top's sign-off read on the flow's bank views:
+
+.. list-table:: ``ccu_top`` on the bank's model against the flat run (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Hand-off
+     - Flat
+     - Difference
+   * - setup at SS, func
+     - -94.1
+     - -100.8
+     - +6.8
+   * - latest ``clk`` arrival at SS
+     - 581.6
+     - 581.3
+     - +0.3
+   * - hold at FF, func
+     - +4.1
+     - +1.0
+     - +3.1
+   * - setup at SS, shift
+     - +311.5
+     - +311.5
+     - 0.0
+
+In the shift mode OpenSTA drops the ``CLK`` to ``GCLK`` arc of the kit's clock gate, whose timing condition names ``SE``, so the registers behind clock gates are left untimed (2,952 of 5,044 register clock pins in the bank and 5,568 of 8,272 in the top).
+The flat run times them on a copy of the libraries without that condition, and the shift figures of the two are not like for like.

@@ -1,0 +1,1 @@
+/^    pin("msg_victim") {$/,/^    }$/d
