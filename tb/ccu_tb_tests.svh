@@ -655,6 +655,88 @@
     drain();
   endtask
 
+  // Five cold lines of one full set, each with one waiting check, filled back to back in the
+  // order of their reads. The first four fills pin all four ways until their checks replay, so
+  // the fifth fill finds no way that qualifies and must wait. The held filler line moves the
+  // entries of the five lines to the given index, and the order in which the old lines are used
+  // last moves the ways that the fills take.
+  task automatic case_fifth_fill(input int bank, input int set, input int taken, input int rotation);
+    logic [23:0] lines [$];
+    logic [23:0] filler;
+    bit shuffle;
+    fill_set(bank, set, 9, lines);
+    filler = dest_in(bank, (set + 64) % 128);
+    for (int i = 0; i < 4; i++) begin
+      give(lines[i], 2'(i), 16'h13);
+      check(lines[i], 2'(i), 16'h0);
+    end
+    drain();
+    for (int i = 0; i < 4; i++) check(lines[(rotation + i) % 4], 2'b00, 16'h0);
+    drain();
+
+    for (int i = 4; i < 9; i++) mem.hold(addr_of(lines[i]));
+    if (taken > 0) occupy_entries(filler, taken);
+    for (int i = 4; i < 9; i++) check(lines[i], 2'(i), 16'h6);
+    wait_offers();
+    for (int i = 4; i < 9; i++) wait_reads(lines[i], 1);
+    wait_cycles(20);
+
+    shuffle = mem.out_of_order;
+    mem.out_of_order = 1'b0;
+    mem.r_gap_pct = 0;
+    for (int i = 4; i < 9; i++) mem.release_read(addr_of(lines[i]), cycle);
+    wait_cycles(80);
+    mem.out_of_order = shuffle;
+    if (taken > 0) mem.release_read(addr_of(filler), cycle);
+    drain();
+    foreach (lines[i]) probe(lines[i], 2'(i));
+    drain();
+  endtask
+
+  // PSEUDO-LRU
+  // Four lines go into every set of every bank, the first of them is used again, and a fifth
+  // line is filled. Whatever the tree holds, the fifth fill must not evict the line used last.
+  // It runs on an empty cache, so that each set holds exactly its four lines when the first one
+  // is used again. The tree bits of a set are all rewritten by those five uses.
+  task automatic case_recent_line_kept();
+    logic [23:0] lines [4][128][5];
+    logic [23:0] picked [$];
+    int reads [4][128];
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 128; s++) begin
+        fill_set(b, s, 5, picked);
+        foreach (picked[i]) lines[b][s][i] = picked[i];
+      end
+    end
+
+    // four ways in order, then the first line again
+    for (int k = 0; k < 5; k++) begin
+      for (int s = 0; s < 128; s++) begin
+        for (int b = 0; b < 4; b++) check(lines[b][s][k % 4], 2'(k), 16'h0);
+      end
+      drain();
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 128; s++) reads[b][s] = mem.reads_of(addr_of(lines[b][s][0]));
+    end
+
+    // the fifth line, then the line used last
+    for (int s = 0; s < 128; s++) begin
+      for (int b = 0; b < 4; b++) check(lines[b][s][4], 2'b00, 16'h0);
+    end
+    drain();
+    for (int s = 0; s < 128; s++) begin
+      for (int b = 0; b < 4; b++) check(lines[b][s][0], 2'b01, 16'h0);
+    end
+    drain();
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 128; s++) begin
+        if (mem.reads_of(addr_of(lines[b][s][0])) != reads[b][s])
+          fail($sformatf("bank %0d set %0d: the fill of a fifth line evicted the line used last", b, s));
+      end
+    end
+  endtask
+
   task automatic test_directed();
     mem.init_mask = 16'h3FFF;
     axi_settings(4, 20, 100, 1'b1);
@@ -685,6 +767,19 @@
     case_fill_with_busy_ways();
     $display("directed: fills into one set with pinned ways");
     for (int i = 0; i < 16; i++) case_pinned_fills(i % 4, 40 + 3 * i, (i < 8) ? i % 4 + 1 : i % 4 + 19);
+    $display("directed: a fifth fill behind four pinned ways");
+    for (int i = 0; i < 5; i++) case_fifth_fill(0, 10 + 7 * i, 18 + i, i);
+    for (int i = 0; i < 16; i++) case_fifth_fill(0, 2 + 5 * i, i / 4 + 1, i % 4);
+    for (int b = 1; b < 4; b++) begin
+      case_fifth_fill(b, 50 + b, 0, b);
+      case_fifth_fill(b, 60 + b, 9 * b, b + 1);
+      case_fifth_fill(b, 70 + b, 27, b + 2);
+    end
+
+    // the last case needs an empty cache
+    clean_and_compare(1'b1);
+    $display("directed: line used last kept by every set");
+    case_recent_line_kept();
     clean_and_compare(1'b0);
   endtask
 
@@ -701,6 +796,109 @@
 
   task automatic release_all(ref logic [23:0] cold [$]);
     foreach (cold[i]) mem.release_read(addr_of(cold[i]), cycle + i);
+  endtask
+
+  // Waits for the answer to one check, which must have been accepted already.
+  task automatic wait_answer(input logic [11:0] tag, input int limit = 4000);
+    int start;
+    start = cycle;
+    while (answered_at[tag] < 0) begin
+      @(posedge clk);
+      if (int'(cycle) - start > limit) begin
+        fail($sformatf("check %h not answered after %0d cycles", tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Two checks on one line whose entries are in the reverse of their age order. The older takes
+  // entry high while entry low is held by another line, and the younger takes entry low once
+  // that line has been answered. The replays after the fill must keep the age order, and the
+  // two checks are chosen so that the other order changes both grants.
+  task automatic case_reversed_entries(input int bank, input int low, input int high);
+    logic [23:0] filler;
+    logic [23:0] early;
+    logic [23:0] target;
+    logic [11:0] tag;
+    drain();
+    filler = dest_in(bank, 90 + 2 * bank);
+    early = dest_in(bank, 91 + 2 * bank);
+    target = dest_in(bank, 100 + bank);
+    mem.poke(addr_of(target), {16'h0, 16'h0, 16'h0030, 16'h0});
+    mem.hold(addr_of(filler));
+    mem.hold(addr_of(early));
+    mem.hold(addr_of(target));
+
+    // entries below low and between low and high held by the filler
+    for (int i = 0; i < low; i++) check(filler, 2'(i), 16'h0);
+    offer_check(early, 2'b00, 16'h0, 0, tag);
+    for (int i = low + 1; i < high; i++) check(filler, 2'(i), 16'h0);
+    check(target, 2'b01, 16'h0030);
+    wait_offers();
+    wait_reads(target, 1);
+    wait_cycles(20);
+
+    // free entry low and give it to the younger check
+    mem.release_read(addr_of(early), cycle);
+    wait_answer(tag);
+    wait_cycles(10);
+    check(target, 2'b01, 16'h0001);
+    wait_offers();
+    wait_cycles(20);
+
+    mem.release_read(addr_of(target), cycle);
+    wait_cycles(60);
+    mem.release_read(addr_of(filler), cycle);
+    drain();
+    probe(target, 2'b01);
+    probe(filler, 2'b00);
+    drain();
+  endtask
+
+  // A fill arrives while checks on another line of its set hit in every cycle. New operations
+  // of the set are held from the time the fill waits at B0 until the cycle after its write, and
+  // the replays of the filled line go ahead of them. So the last hit answered before the first
+  // replay must lie at least a fill pass (five cycles) earlier.
+  task automatic case_replay_ahead_of_hits(input int bank, input int set);
+    logic [23:0] lines [$];
+    logic [11:0] replayed [$];
+    logic [11:0] hits [$];
+    logic [11:0] tag;
+    int start;
+    int first_replay;
+    int last_hit;
+    int later_hits;
+    fill_set(bank, set, 2, lines);
+    check(lines[0], 2'b00, 16'h0);
+    drain();
+
+    mem.hold(addr_of(lines[1]));
+    for (int i = 0; i < 3; i++) begin
+      offer_check(lines[1], 2'(i), 16'h0, 0, tag);
+      replayed.push_back(tag);
+    end
+    wait_offers();
+    wait_reads(lines[1], 1);
+    start = cycle + 10;
+    mem.release_read(addr_of(lines[1]), start + 20);
+    for (int i = 0; i < 80; i++) begin
+      offer_check(lines[0], 2'(i), 16'h0, start + i, tag);
+      hits.push_back(tag);
+    end
+    drain();
+
+    first_replay = answered_at[replayed[0]];
+    foreach (replayed[i]) if (answered_at[replayed[i]] < first_replay) first_replay = answered_at[replayed[i]];
+    last_hit = -1;
+    later_hits = 0;
+    foreach (hits[i]) begin
+      if (answered_at[hits[i]] < first_replay && answered_at[hits[i]] > last_hit) last_hit = answered_at[hits[i]];
+      if (answered_at[hits[i]] > first_replay) later_hits++;
+    end
+    if (last_hit < 0 || later_hits == 0)
+      fail($sformatf("bank %0d: the fill did not arrive inside the stream of hits", bank));
+    else if (first_replay - last_hit < 5)
+      fail($sformatf("bank %0d: a hit answered %0d cycles before the first replay passed it", bank, first_replay - last_hit));
   endtask
 
   task automatic test_order();
@@ -741,6 +939,21 @@
       probe(target, 2'b00);
       probe(second, 2'b01);
       drain();
+    end
+
+    // replays ahead of held hits
+    for (int bank = 0; bank < 4; bank++) begin
+      case_replay_ahead_of_hits(bank, 110 + bank);
+      case_replay_ahead_of_hits(bank, 20 + 3 * bank);
+    end
+
+    // entries reused out of their age order
+    for (int bank = 0; bank < 4; bank++) begin
+      case_reversed_entries(bank, 9, 31);
+      case_reversed_entries(bank, 0, 31);
+      case_reversed_entries(bank, 30, 31);
+      case_reversed_entries(bank, 3, 4);
+      case_reversed_entries(bank, 8 * bank + 1, 8 * bank + 6);
     end
 
     // Answer time while returns stream into one bank
@@ -811,6 +1024,50 @@
     expect_reads(dest, reads + 2, "read again after a read error");
   endtask
 
+  // Every read ID in use at once, then the reads fail one at a time. RD_ERR_DEST must name the
+  // destination of each failed read, which the ID table holds from the read's own request
+  // through 127 later ones.
+  task automatic case_error_dest_every_id();
+    logic [23:0] lines [$];
+    logic [11:0] tags [$];
+    logic [11:0] tag;
+    logic [31:0] count;
+    int limit;
+    for (int e = 0; e < MSHR_ENTRIES; e++) begin
+      for (int b = 0; b < 4; b++) lines.push_back(dest_in(b, (3 * e + 1) % 128));
+    end
+    reg_read(REG_RD_ERR_COUNT, count);
+    mem.read_error_resp = 2'b10;
+    foreach (lines[i]) begin
+      mem.hold(addr_of(lines[i]));
+      mem.read_errors[longint'(addr_of(lines[i]))] = 1;
+      poisoned[int'(lines[i])] = 1'b1;
+    end
+
+    // The checks wait far longer than the usual answer limit while the reads fail in turn.
+    limit = answer_limit;
+    answer_limit = 0;
+    foreach (lines[i]) begin
+      offer_check(lines[i], 2'(i), 16'h1, 0, tag);
+      tags.push_back(tag);
+    end
+    wait_offers();
+    foreach (lines[i]) wait_reads(lines[i], 1);
+    if (mem.reads_waiting() != 4 * MSHR_ENTRIES)
+      fail($sformatf("%0d reads outstanding with every entry a primary miss, expected %0d", mem.reads_waiting(), 4 * MSHR_ENTRIES));
+    reg_write(REG_ERR_CLEAR, 32'h0000_0008);
+
+    foreach (lines[i]) begin
+      mem.release_read(addr_of(lines[i]), cycle);
+      wait_answer(tags[i]);
+      reg_expect(REG_RD_ERR_DEST, {8'h0, lines[i]});
+      reg_write(REG_ERR_CLEAR, 32'h0000_0008);
+    end
+    reg_expect(REG_RD_ERR_COUNT, count + 32'(lines.size()));
+    foreach (lines[i]) poisoned.delete(int'(lines[i]));
+    answer_limit = limit;
+  endtask
+
   task automatic test_axi_errors();
     logic [23:0] first;
     logic [23:0] dest;
@@ -870,6 +1127,9 @@
     reg_expect(REG_STATUS, 32'h0, 32'h0000_0010);
     reg_expect(REG_WR_ERR_COUNT, 32'd1);
     reg_expect(REG_RD_ERR_COUNT, 32'd10);
+
+    // every read ID
+    case_error_dest_every_id();
     clean_and_compare(1'b0);
   endtask
 
