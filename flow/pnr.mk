@@ -116,11 +116,16 @@ check-floorplan-case: $(BANK_DIR)/2_floorplan.odb $(BANK_DIR)/3_place.odb tests/
 
 # LAYOUT PICTURES
 PYTHON_EXE ?= python3
-# Pictures of any stage's database, for the run records.
+# Pictures of any stage's database, for the run records: supply grid and
+# cells (STAGE.png), or cells and the routed clock tree (STAGE_clock.png).
 define stage_image
 $(1)/%.png: $(1)/%.odb scripts/layout_shapes.tcl scripts/layout_image.py
 	env IMAGE_DB=$$< IMAGE_SHAPES=$(1)/$$*.shapes openroad -no_init -no_splash -exit scripts/layout_shapes.tcl > $(1)/logs/image.log 2>&1
 	$$(PYTHON_EXE) scripts/layout_image.py $(1)/$$*.shapes $$@
+
+$(1)/%_clock.png: $(1)/%.odb scripts/layout_shapes.tcl scripts/layout_image.py
+	env IMAGE_KIND=clock IMAGE_DB=$$< IMAGE_SHAPES=$(1)/$$*_clock.shapes openroad -no_init -no_splash -exit scripts/layout_shapes.tcl > $(1)/logs/image_clock.log 2>&1
+	$$(PYTHON_EXE) scripts/layout_image.py $(1)/$$*_clock.shapes $$@
 endef
 $(foreach dir,$(BANK_DIR) $(TOP_DIR),$(eval $(call stage_image,$(dir))))
 
