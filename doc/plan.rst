@@ -619,6 +619,36 @@ The plan's estimate was 22,000 cells of 0.12 um2 for a bank (87 x 87 um) and 15,
 The bank came out at that count, with smaller cells, but SRAM channels and rows round it up to about 97 um.
 The top's own logic is about twice the estimate, so its strips are wider than planned.
 
+The planned size of the top is now 30,400 cells, the count of its frozen netlist (30,408 in run T2).
+Two structures that the estimate of 15,000 left out hold most of the difference, as the flop counts per unit of the synthesized netlist show.
+
+.. list-table:: Top flops by unit (synthesized netlist of run T2)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Clock gates
+     - Content
+   * - ``u_axi_read``
+     - 3,030
+     - 128
+     - the read ID table, 128 entries (four banks of 32 MSHR entries) of 22 bits, each behind its own clock gate
+   * - ``u_msg_arbiter.g_bank[0..3]``
+     - 4 x 707
+     - 4 x 8
+     - the per-bank message buffers, 8 entries of 87 bits each
+   * - everything else
+     - 2,407
+     - 0
+     - ingress, steering, answer merge, registers, AXI write, queues, resets
+
+The read ID table is kept only to report the destination of a read error (``RD_ERR_DEST``), and its 128-to-1 read multiplexer of 22 bits adds roughly as many cells again as its flops.
+Each message buffer adds an 8-to-1 multiplexer of 87 bits.
+Together these two account for about 12,000 cells, which closes most of the gap to the estimate.
+The all-level figure is 4 x 21,883 + 30,408 = 117,940 synthesized cells.
+Sign-off's figure ``all_levels_cells`` is the sum of each level's ``logic_cells``, a smaller count than synthesis gives, and reads 106,329 in run T2 (27,197 + 4 x 19,783).
+The RTL is frozen, so the planned size follows the netlist rather than the other way round.
+
 Bank
 ~~~~
 
@@ -632,6 +662,10 @@ The logic fills the area east of the row and between the row and the north edge.
 
 All signal pins and the clock pin are on the north edge.
 Operations, answers and their credits sit on the west part, messages, fills and their credits on the east part, and the clock, reset, test and status pins in the middle.
+The clock pin is drawn at the M5 minimum width of 0.024 um, since the deck allows only odd multiples of it (M5.W.3), and no other pin comes within 1 um of it.
+Runs R4 and R5 drew it 0.048 um wide with pins two tracks away, which broke M5.W.3 and M5 spacing.
+Where nets from the logic turn round the north-east corner of an SRAM into its pin channel, the router left shorts in runs R4 and R5.
+An L-shaped routing obstruction of 0.432 um on M2 to M4 outside each such corner keeps wires off it, and a soft blockage keeps the global placer's cells out of the band north of it.
 With 32 entries the bank has 293 pins, so they fit the 97 um edge at a spacing of about 0.3 um, which is several tracks on the vertical layers.
 
 Top
@@ -706,9 +740,9 @@ Power grid
    * - M1, M2
      - standard cell rails, both levels
    * - M3 to M5
-     - bank straps, with the M5 straps over the SRAMs reaching their M4 pins and serving as the bank's supply pins
+     - bank straps, with the M5 straps over the SRAMs reaching their M4 pins and serving as the bank's supply pins, and at the top M3 at 5.4 um a net, M4 at 10.8 um and M5 at 5.4 um
    * - M6, M7
-     - top straps, with a VDD and a VSS M6 strap across the SRAM row of every bank, and each M7 strap over an M5 strap of its net
+     - top straps at 10.8 um a net, each M7 strap over an M5 strap of its net, and straps of their own over the banks and SRAMs (below)
    * - M8, M9
      - top mesh of 2 um straps at 7.2 um, fed at the bump points on M9 (``power.sources`` of the top)
 
@@ -716,13 +750,159 @@ The specification's IR drop limit of 2.5% per rail is shared out as 1.5% at the 
 The bank's pins are whole M5 straps, so its own IR analysis is fed at the points where the top's M6 straps cross them (``power.sources`` of the bank).
 That way the M5 run from the crossing down to an SRAM is counted in the bank's share and not lost between the levels.
 ``make power-sources`` writes the feed points of both levels from the top's floorplan (scripts/power_sources.tcl).
-The top's bumps stand on a 50.4 um map for each rail, 35 a rail, with VDD and VSS offset by half a pitch in both directions.
+
+Bumps
+~~~~~
+
+The top's bumps stand on a 50.4 um map for each rail, 35 a rail.
+Both rails use the same columns, from 12.6 um, and alternate in the rows, VSS from 12.6 um and VDD from 37.8 um.
+Every SRAM then has a bump of each rail within about 20 um.
+With the rails offset by half a pitch in both directions, the held-return queue's SRAM in the south-west corner was 36 um from the nearest VDD bump and read 12.4 mV on VDD.
 A bump feeds every M9 strap of its net under its 16 um pad, at five points along each strap (signoff/ccu_top.sources.toml).
+Since the rails share a column, one of them stands 3.6 um beside the site, on the nearest M9 strap of its net.
 The mesh is much finer than the bumps because the M9 and M8 of this kit are thin (0.4 ohm a square).
-With 1.6 um straps on the bump pitch itself, the drop of the top alone was 14.1%, most of it spread from the bumps to the banks over M8 and M7.
-The M8 and M9 straps are at the deck's largest width of 2 um, and the 7.2 um pitch divides the bump pitch, so every bump sits on a crossing of its net.
-The bank gets the crossings of the top's M6 straps with its M5 pins over ``u_bank0``, 162 a rail, in its own frame (signoff/ccu_bank.sources.toml).
-The mirrored copies see the same pitch, offset by a few microns.
+With 1.6 um straps on the bump pitch itself, the drop of the top alone was 14.1% (run T1).
+The M8 and M9 straps are at the deck's largest width of 2 um, and the 7.2 um pitch divides the bump pitch.
+The bank gets the crossings of the top's M6 straps with its M5 pins over ``u_bank0``, 234 a rail, in its own frame (signoff/ccu_bank.sources.toml).
+The mirrored copies see the same rows of crossings with VDD and VSS exchanged.
+Read with these feed points, the bank of run R5 drops 0.92% on VDD and 0.86% on VSS (0.91% and 0.93% with the 162 feed points of T2), so it keeps within its share.
+
+Drop budget
+~~~~~~~~~~~
+
+About 200 of the top's 235 mW enter through the four banks, and the IR check loads each bank pin's current (about 4 mA) at the pin's middle.
+In run T2 the worst point of both rails was such a pin middle of ``u_bank2`` (4.80% on VDD, 4.39% on VSS).
+We split that drop along the path that carries the most current from the pin middle up to a bump.
+Each segment is its current in the T2 current files times the drawn resistance of the strap or via array, with the IR check's layer resistances.
+These products add up to more than the reported drop, because the check meshes the wider shapes, so they show where the drop is rather than its exact size.
+The part above M8 is bounded by the top's cells in the channel beside ``u_bank2``, which read at most 3.0 mV on VDD and 4.1 mV on VSS, their own rails included.
+
+.. list-table:: Drop from a bump to the worst bank pin, run T2, and the budget (mV)
+   :header-rows: 1
+
+   * - Segment
+     - VDD
+     - VSS
+     - Budget
+   * - bump to M8 (M9, V8 and M8)
+     - below 3.0
+     - below 4.1
+     - 3.5
+   * - M8 to M7 and along M7 to the M6 crossing
+     - 6.4
+     - 9.2
+     - 1.5
+   * - M6 to M7 (V6, four cuts)
+     - 7.7
+     - 8.9
+     - 0.5
+   * - along M6 to the pin
+     - 6.2
+     - 2.7
+     - 0.5
+   * - pin to M6 (V5, four cuts)
+     - 4.6
+     - 7.7
+     - 1.5
+   * - along the pin (M5, 0.216 um) to its middle
+     - 13.5
+     - 16.1
+     - 1.5
+   * - margin
+     -
+     -
+     - 1.5
+   * - total
+     - 33.6 reported
+     - 30.7 reported
+     - 10.5 (1.5%)
+
+Every segment below M8 was over its budget, and the pin was the largest.
+The nearest M6 strap of each net crossed a pin about 3 um from its middle, and a crossing had only four V5 and four V6 cuts.
+
+The top's own cells and SRAMs share only the part above M8 with the banks, and for them we allow 4 mV from M8 down to a cell rail or an SRAM pin.
+T2 broke that in two places:
+
+- The core straps stopped at the rows' halo of 1.08 um, exactly on the rail of the last row beside a macro, so that rail got no via to M3. The last row of the channel between the bank rows read 26.0 mV on VDD.
+- An SRAM's supply pins are M4 bars across its width, loaded at their middle, and only one or two M5 straps of each net crossed an SRAM. ``u_miss_queue`` read 19.4 mV on VSS.
+
+Grid
+~~~~
+
+Over each bank the top draws its own M6 and M7 straps, placed from the bank's pins as the database gives them (flow/ccu_top/pdn.tcl):
+
+- Eight M6 straps of 0.288 um, VDD and VSS in turn 0.4 um apart, lie across the pin middles, so each middle has a strap of its net 0.2 um away on one side and 0.6 um on the other. The deck wants a V5 cut as wide as the M6 strap across it, so a V5 array on a pin holds one row of four cuts, and the pin current has to be shared by several straps.
+- An M7 strap of 0.544 um, the widest M7 in the deck, lies over every pin, so the current rises from a pin through stacked arrays and M6 carries almost none of it sideways. A V6 array there has 28 cuts.
+- The other M6 straps keep the top's 5.4 um spacing, centred on the pin middles. None comes within 3.6 um of the bank's north or south edge, so M6 is free over the clk pin. In T2 a VDD strap of the core grid lay just inside the south edge of ``u_bank1`` and ``u_bank3``, over their clk pins, and shorted the leaf clock nets there.
+
+Over each SRAM, M5 straps at 2.16 um a net straddle the middle of the M4 bars, with M6 at 2.16 um and two M7 pairs of 0.544 um.
+The core straps stop 0.81 um from every macro, so an M3 strap reaches past the rail of the last row.
+The M3 straps stand 5.4 um apart a net, so a row that ends at a macro reaches a via of its net within about 5 um.
+With 10.8 um the SRAM clock buffers at such row ends read 13.4 mV on VDD and 11.0 mV on VSS.
+
+Each step was read by the IR check alone on a copy of the T2 database, with the grid rebuilt by pdngen and the feed points written again (G1 to G8):
+
+.. list-table:: Static IR drop of the top on the T2 database
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - T2
+     - 4.80% (``u_bank2``)
+     - 4.39% (``u_bank2``)
+   * - G1: M6 and M7 straps of the top over the banks
+     - 3.73% (last row of the channel)
+     - 2.77% (``u_miss_queue`` SRAM)
+   * - G2: G1, with 0.81 um from the macros and straps over the SRAMs
+     - 1.91% (SRAM clock buffer at a row end)
+     - 1.57% (SRAM clock buffer at a row end)
+   * - G3: G2, with M3 at 5.4 um
+     - 1.77% (``u_held_queue`` SRAM)
+     - 0.94% (``u_bank3``)
+   * - G4: G3, with the bump map above
+     - 1.27% (``u_bank0``)
+     - 0.94% (``u_bank3``)
+
+The bank pins then read 8.9 mV on VDD and 6.6 mV on VSS, within the budget's 9.0 mV below the margin.
+Each of the two bank steps was also taken out of G4 alone, and two other steps did not pay and were left out:
+
+- G7: G4 without the eight M6 straps across the pin middles read 3.58% and 3.37%, at the banks.
+- G8: G4 with the core's M7 straps over the banks in place of one over every pin read 2.05% and 1.84%, at ``u_bank2``.
+- G5: the M8 straps of G2 moved so that a VDD and a VSS strap straddle each bank row's pin middles, at a pitch of 7.176 um. It read 1.94% and 1.58%, no better than G2.
+- G6: M8 and M9 of 1.8 um at 5.6 um on G3, in place of the new bump map. It read 1.51% and 0.95%, just over the limit, at the held-return queue's SRAM.
+
+The top routes signals on M2 to M7, so the straps cost tracks.
+The table gives the share of each layer's tracks that the straps take (strap width plus a wire and its spacing on either side), measured on the T2 database and on G4:
+
+.. list-table:: Tracks taken by the supply straps
+   :header-rows: 1
+
+   * - Layer
+     - over the banks
+     - over the SRAMs
+     - elsewhere
+   * - M3
+     - none
+     - none
+     - 2.7% to 5.1%
+   * - M5
+     - none (bank pins)
+     - 10.3% to 22.6%
+     - 9.0%, unchanged
+   * - M6
+     - 7.1% to 9.4%
+     - 6.2% to 25.1%
+     - 7.0% to 6.5%
+   * - M7
+     - 7.2% to 22.4%
+     - 7.2% to 24.5%
+     - 6.9% to 6.5%
+
+The M7 straps over the bank pins are the dearest step, but the buses between the strips cross the banks on M6 and in the channel, and the vertical layers over the banks carry little.
+The top was built again from its floorplan to global routing with the G4 grid.
+The global router lost 7.5% of its M7 resources and 2.2% of its M3 resources against T2, and still reported no overflow on any layer, as in T2.
+Wire length was 466,603 um against 465,033 um.
 
 Hold
 ----
@@ -732,6 +912,13 @@ They are placed in the 10.8 um pin channels east of the SRAMs.
 We meant to hold the channels to half density, but the detailed placer refuses partial blockages there (DPL-0036), so they are left open, and run P2 placed them at 40% and 47%.
 The buffers (about 130 um2) bring them to roughly 85 to 90%, which has to be read at global routing.
 The cell estimate for the bank leaves room for them.
+
+Slew and load
+-------------
+
+The sign-off limit on signal slew is the library's 320 ps at SS.
+Routed wires add about a fifth to the slew that placement estimates: in runs R5 and T2 nets of placement fanout buffers (``BUFx2`` with 25 loads) met 320 ps at placement and read up to 339 ps (bank) and 393 ps (top) at sign-off.
+Every repair before routing (placement, clock tree, global route) therefore holds slew and capacitance to the limits less 20%, which gives 256 ps.
 
 Verification
 ------------
@@ -751,11 +938,11 @@ Its runs are selected with ``+test=NAME``:
    * - ``random``
      - random traffic over crowded sets with misses, evictions, random AXI latency and a clean in mid-traffic, then clean and invalidate, compared with the model and with memory
    * - ``directed``
-     - the review cases one by one (hit then fill, two fills to one set, clean behind hits, stream on a cold line, back-to-back misses, clean with the write channel held, evictions from every bank, class collision, miss after eviction, fill among hits)
+     - the review cases one by one (hit then fill, two fills to one set, clean behind hits, stream on a cold line, back-to-back misses, clean with the write channel held, evictions from every bank, class collision, miss after eviction, fill among hits), five fills into one full set, and the line used last kept by every set's fifth fill
    * - ``order``
-     - R1, C, R2 on one destination of a stalled bank, the answer time while returns stream into one bank, random traffic leaning on one bank, and many operations waiting on a few lines
+     - R1, C, R2 on one destination of a stalled bank, the answer time while returns stream into one bank, random traffic leaning on one bank, many operations waiting on a few lines, replays of a filled line ahead of the set's new hits, and replays in age order with the entries reversed
    * - ``axi_errors``
-     - read errors of each kind and a write error on a dirty victim, with error capture and counters
+     - read errors of each kind and a write error on a dirty victim, with error capture and counters, and a failing read on each of the 128 read IDs with ``RD_ERR_DEST`` checked after each
    * - ``apb``
      - reset values, access rules, hit and miss counters, ``CMD`` rules, disabling, a phase with ``test_mode`` high, and a hit without contention that must take exactly 9 cycles
    * - ``saturate``
@@ -770,6 +957,7 @@ Its runs are selected with ``+test=NAME``:
      - the operation sequences listed in tests/cases/cases.lst, including every counterexample of the protocol models
 
 The protocol models (Murphi) and what they leave out are described in Protocol models (doc/models.rst), and ``make model`` runs them.
+The mutants that the testbench leaves alive, and why no output can show two of them, are in Surviving mutants (doc/mutants.rst).
 Beyond the testbench, ``make signoff`` runs our own scripts for a scan shift simulation through every chain, a four-state simulation of the reset, and the flat clock insertion, skew and timing across both levels.
 
 RTL freeze
