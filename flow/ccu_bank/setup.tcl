@@ -25,8 +25,8 @@ set tap_distance 25
 # PLACEMENT
 set place_density 0.62
 set max_fanout 24                     ;# repair only, so scan enable becomes a tree and not a chain
-set repair_slew_margin 20             ;# percent, before routing
-set repair_cap_margin 20              ;# percent, before routing
+set repair_slew_margin 0              ;# percent, before routing
+set repair_cap_margin 0               ;# percent, before routing
 
 # SCAN
 set scan_chains {clk {0 1}}           ;# clock port and its chain indices
