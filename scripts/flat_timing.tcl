@@ -8,23 +8,8 @@ file mkdir $out_dir
 set result [open $out_dir/result.txt w]
 puts $result "session $mode $corner"
 
-# RESULT LINES
-# Every check and figure goes to result.txt, which flat_report.py reads.
-# A session that stops early still writes its failure and the end line.
-set failed 0
-proc record {kind name status text} {
-  if {$status eq "FAIL"} { set ::failed 1 }
-  puts $::result "$kind $name $status $text"
-  flush $::result
-  puts "FLAT $kind $name $status $text"
-}
-
-proc stop {name text} {
-  record check $name FAIL $text
-  puts $::result "end"
-  close $::result
-  exit 1
-}
+set result_tag FLAT
+source [file dirname [info script]]/result_lines.tcl
 
 # INPUTS
 source $::env(FLAT_TECH)

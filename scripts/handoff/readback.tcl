@@ -7,21 +7,8 @@ file mkdir $out_dir
 set result [open $out_dir/result.txt w]
 puts $result "session $level $mode $corner"
 
-# RESULT LINES
-set failed 0
-proc record {kind name status text} {
-  if {$status eq "FAIL"} { set ::failed 1 }
-  puts $::result "$kind $name $status $text"
-  flush $::result
-  puts "READBACK $kind $name $status $text"
-}
-
-proc stop {name text} {
-  record check $name FAIL $text
-  puts $::result "end"
-  close $::result
-  exit 1
-}
+set result_tag READBACK
+source [file dirname [info script]]/../result_lines.tcl
 
 # Runs a command with its messages caught, and stops on any warning or error.
 proc quiet {name command} {
