@@ -9,7 +9,7 @@ set result [open $out_dir/result.txt w]
 puts $result "session $mode $corner"
 
 set result_tag FLAT
-source [file dirname [info script]]/result_lines.tcl
+source [file dirname [info script]]/check_session.tcl
 
 # INPUTS
 source $::env(FLAT_TECH)
@@ -105,46 +105,11 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15} { stop units "the session's tim
 read_spef $top_spef
 foreach bank $banks { read_spef -path $bank $bank_spef }
 
-# A driver without parasitics only matters when its net has loads. Unread
-# inputs and the tree's dummy loads are left out of the count.
 report_parasitic_annotation -report_unannotated > $out_dir/annotation.txt
 set channel [open $out_dir/annotation.txt]
-set lines [split [read $channel] \n]
+set annotation [read $channel]
 close $channel
-set section ""
-set counts {}
-set loaded {}
-foreach line $lines {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
-    set section $kind
-    dict set counts $kind $count
-    continue
-  }
-  if {[string trim $line] eq ""} continue
-  if {$section eq ""} { stop annotation "unexpected line in report_parasitic_annotation: $line" }
-  set name [string trim $line]
-  set pin [sta::find_pin $name]
-  set loads 0
-  if {$pin eq "NULL"} {
-    set loads -1
-  } else {
-    foreach vertex [$pin vertices] {
-      if {$vertex eq "NULL"} continue
-      set edges [$vertex out_edge_iterator]
-      while {[$edges has_next]} {
-        if {[[$edges next] role] eq "wire"} { incr loads }
-      }
-      $edges finish
-    }
-  }
-  if {$loads != 0} { lappend loaded "$name ($section)" }
-}
-if {[dict size $counts] != 2} { stop annotation "report_parasitic_annotation gave no counts of unannotated drivers" }
-set text "[dict get $counts unannotated] unannotated and [dict get $counts {partially unannotated}] partially annotated drivers, [llength $loaded] of them with loads"
-if {[llength $loaded]} {
-  stop annotation "$text: [join [lrange $loaded 0 9] {, }]"
-}
-record check annotation PASS $text
+check_annotation $annotation
 
 # CONSTRAINTS
 # The trees are built, so the SDC's port budgets count from the mean clock

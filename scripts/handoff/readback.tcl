@@ -8,7 +8,7 @@ set result [open $out_dir/result.txt w]
 puts $result "session $level $mode $corner"
 
 set result_tag READBACK
-source [file dirname [info script]]/../result_lines.tcl
+source [file dirname [info script]]/../check_session.tcl
 
 # Runs a command with its messages caught, and stops on any warning or error.
 proc quiet {name command} {
@@ -106,42 +106,10 @@ if {[llength $differences]} {
 record check pins PASS "[llength $ports] signal pins in netlist, Liberty and LEF, supplies [join $supplies {, }]"
 
 # PARASITICS
-# A driver without parasitics matters only when its net has loads.
 quiet spef [list read_spef $spef]
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set section ""
-set counts {}
-set loaded {}
-foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
-    set section $kind
-    dict set counts $kind $count
-    continue
-  }
-  if {[string trim $line] eq ""} continue
-  if {$section eq ""} { stop annotation "unexpected line in report_parasitic_annotation: $line" }
-  set pin [sta::find_pin [string trim $line]]
-  set loads 0
-  if {$pin eq "NULL"} {
-    set loads -1
-  } else {
-    foreach vertex [$pin vertices] {
-      if {$vertex eq "NULL"} continue
-      set edges [$vertex out_edge_iterator]
-      while {[$edges has_next]} {
-        if {[[$edges next] role] eq "wire"} { incr loads }
-      }
-      $edges finish
-    }
-  }
-  if {$loads != 0} { lappend loaded "[string trim $line] ($section)" }
-}
-if {[dict size $counts] != 2} { stop annotation "report_parasitic_annotation gave no counts" }
-set text "[dict get $counts unannotated] unannotated and [dict get $counts {partially unannotated}] partially annotated drivers, [llength $loaded] with loads"
-if {[llength $loaded]} { stop annotation "$text: [join [lrange $loaded 0 9] {, }]" }
-record check annotation PASS $text
+check_annotation [sta::redirect_string_end]
 
 # CONSTRAINTS
 # The hand-off SDC must read without a message: a name that matches nothing
