@@ -705,29 +705,65 @@ Clock tree
 ----------
 
 ``clk`` enters the top on the south edge at the cluster's centre line.
-The top's tree runs up the vertical channel to the centre and splits along the horizontal channel to the four bank clock pins, which are equally far from the centre because of the mirrored placement.
-Separate branches feed the strips, balanced against the banks' internal latency.
+It reaches three kinds of sinks: the flops and SRAMs inside the four banks, behind each bank's ``clk`` pin, the top's own flops and three SRAMs, and the top's flops behind its 160 clock gates (one for each of the 32 message buffer entries and one for each of the 128 AXI read IDs).
 Clock buffers are LVT, because SLVT is not available.
+
+Insertion delay split
+~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below is at SS with the 5% late derate.
+A bank's own tree is fixed by its layout, so the split starts from it.
+On its final parasitics (run R5) the bank clocks its flops and SRAMs 216 to 256 ps after an ideal edge at its ``clk`` pin, and about 0.2 ps later for each ps of slew at the pin (222 to 262 ps at 20 ps, 232 to 272 ps at 80 ps).
+The 40 ps spread inside the bank cannot be changed at the top.
+The bank's Liberty of run R5 gave 193 ps as the clock tree path of ``clk``, about 60 ps short of that, because it was written without the bank's wires.
+In run T2 the top was balanced to it, and flat timing read the top's own sinks 433.7 to 581.3 ps and the banks' flops 476.4 to 553.1 ps, 147.6 ps of skew.
+The views are now written on the bank's SPEF, and the tree builder, which reads a single clock tree path from them, balanced the top's flops to the latest bank flop in run T3 and left them at 488 to 623 ps, over the cap.
+So the top drives the bank pins from a branch of its own and sets their time itself.
+
+We put every sink of both levels around one mean arrival M:
+
+- each bank pin at M - 242 ps with an edge of about 20 ps, so the banks' flops fall within M - 20 to M + 20 ps,
+- the top's own flops and SRAMs, gated or not, within M - 40 to M + 40 ps.
+
+The earliest top flop is then 60 ps before the latest bank flop, and the spread over both levels is 80 ps, which leaves 20 ps of the specification's 100 ps for routing.
+The latest sink is at M + 40, so the specification's cap of 595 ps holds for M up to 555 ps.
+In run T2 routing moved the latest top sink from 544.5 ps after the tree to 581.3 ps in flat timing of the final layout, so we keep M near 480 ps after the tree.
 
 .. list-table:: Insertion delay budget at SS
    :header-rows: 1
 
    * - Segment
      - Delay
-   * - port driver (``BUFx4_ASAP7_75t_R``)
-     - about 40 ps
-   * - ``clk`` port to a bank clock pin
-     - 200 ps
-   * - bank clock pin to a bank sink
-     - 280 ps
-   * - total with the 5% late derate, (40 + 480) x 1.05
-     - 546 ps
+   * - ``clk`` port driver (``BUFx4_ASAP7_75t_R``), run T2
+     - 24 ps
+   * - ``clk`` port to a bank clock pin, driver included
+     - M - 242, about 240 ps
+   * - bank clock pin to the bank's flops and SRAMs, 20 ps edge, run R5
+     - 222 to 262 ps
+   * - ``clk`` port to the top's own flops and SRAMs
+     - M - 40 to M + 40
+   * - M after the tree
+     - about 480 ps
+   * - latest sink after routing, estimate
+     - about 560 ps
    * - specification's cap
      - 595 ps
 
-The top's own sinks are balanced to the same 480 ps, so the skew over every flop and SRAM of both levels stays within the specification's 100 ps.
-The remaining 49 ps is kept as margin for the far sinks behind the SRAM rows.
-The cap is checked as the timing tool reports it, with the port's driving cell and the derate, and measured flat over both levels by our own script.
+Tree
+~~~~
+
+The tree is built in flow/ccu_top/clock.tcl in this order:
+
+- The SRAM and bank clock pins are taken off the net, and the tree builder builds a register tree for the top's free flops and a tree of the 160 clock gates, each with a subtree of its flops.
+- Each top SRAM gets two leaf buffers of its own, one for each clock pin, as copies of the nearest register leaf, so it is clocked with the flops around it.
+- Each message buffer gate gets a tree of its own: a buffer beside the gate and four levels of halves, each with a buffer at the centre of its flops. The 86 flops of one entry can sit in two groups about 230 um apart, and the builder's leaf nets spanned up to 250 um, which gave 260 ps of clock slew at TT in run T2. A group is cut along its longer side where the larger half is shortest, and a group of at most 12 flops within 20 um goes on through single buffers, so every flop of the gate has the same depth.
+- The message gates are hung on the net of the macro tree's root buffer, one buffer for each former leaf net, because the builder had balanced them for its own subtrees.
+- Every gated branch is delayed to the mean arrival of the free register tree by delay buffers (``BUFx16f_ASAP7_75t_L``, about 20 ps each) after its gate.
+- A buffer by the ``clk`` port drives a trunk up the vertical channel to the centre of the four bank pins, which are equally far from it because of the mirrored placement, and a buffer beside each pin gives it a sharp edge. Delay buffers after the port buffer bring the bank pins to the middle of the top's arrivals less 242 ps.
+
+The port registers of every interface are on the register tree or on AXI read gates, all near the top's mean arrival, which the port budgets count from.
+The specification's cap and skew are checked in flat timing over both levels by our own script, and the clock slew at TT by sign-off.
+flow/ccu_top/clock_figures.tcl prints, for one corner of a database, the arrivals of the top's flops by branch kind, the bank pins with an estimate of the banks' flops, the clock pin slew, the port registers of each interface against the mean, and the hold buffer count and worst slack.
 
 Power grid
 ----------

@@ -1,11 +1,23 @@
-# The bank clock pins stay on the net, unlike the SRAM clock pins. Their
-# timing models give the bank's own insertion delay as the clock tree
-# path, and the builder starts each bank that much ahead of the top's flops.
-
 source $::env(FLOW_DIR)/stages/clock_leaves.tcl
 
 # SRAM CLOCK PINS
 set sram_clock_pins [sram_clock_detach $sram_master 6]
+
+# BANK CLOCK PINS
+# The builder would balance the top's flops to the bank pins plus the clock
+# tree path of the bank's Liberty (193 ps at SS), but the bank's own flops
+# sit 216 to 256 ps behind an ideal edge at its pin (R5, SS). The banks are
+# therefore taken off the net and get a branch of their own after the tree.
+set bank_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} { continue }
+  set iterm [$inst findITerm clk]
+  lappend bank_clock_pins $iterm
+  $iterm disconnect
+}
+if {[llength $bank_clock_pins] != 4} {
+  utl::error FLW 76 "expected 4 bank clock pins, found [llength $bank_clock_pins]"
+}
 
 # CLOCK GATE ROOTS
 set gate_roots {}
@@ -15,10 +27,10 @@ foreach inst [$block getInsts] {
   if {$net ne "NULL"} { lappend gate_roots [list [$inst findITerm CLK] $net] }
 }
 
-# REGISTER AND BANK TREE
-# The clock gates go on the macro tree with the banks. In the builder's
-# default clusters of four gates up to 200 um apart, gated flops arrived up
-# to 612 ps (SS); clusters of 16 within 40 um brought that to 548 ps.
+# REGISTER AND GATE TREE
+# The clock gates go on the macro tree. In the builder's default clusters of
+# four gates up to 200 um apart, gated flops arrived up to 612 ps (SS);
+# clusters of 16 within 40 um brought that to 548 ps.
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
@@ -41,10 +53,344 @@ foreach pair $gate_roots {
 }
 
 # SRAM LEAF BUFFERS
+# The write clock gets a second leaf buffer beside the first, on the same
+# input net. With both pins on one buffer the SRAMs came 10 to 20 ps after
+# the latest flops on the placement of run T2.
 sram_clock_attach $sram_clock_pins $clock_root_buffer
+foreach {read_pair write_pair} $sram_clock_pins {
+  set write_iterm [lindex $write_pair 0]
+  foreach iterm [[$write_iterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set read_buffer [$iterm getInst] }
+  }
+  set write_buffer [odb::dbInst_create $block [$read_buffer getMaster] [$read_buffer getName]_write]
+  set write_net [odb::dbNet_create $block [$read_buffer getName]_write_net]
+  $write_net setSigType CLOCK
+  [$write_buffer findITerm A] connect [[$read_buffer findITerm A] getNet]
+  [$write_buffer findITerm Y] connect $write_net
+  lassign [$read_buffer getLocation] x y
+  $write_buffer setLocation $x $y
+  $write_buffer setPlacementStatus PLACED
+  $write_iterm disconnect
+  $write_iterm connect $write_net
+}
+
+# TREE EDITS
+set clock_cell_index 0
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc clock_buffer {master_name x y input_net output_net} {
+  global clock_cell_index
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] clkedit_$clock_cell_index]
+  incr clock_cell_index
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  utl::error FLW 77 "clock net [$net getName] has no driver"
+}
+
+proc centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# A chain of buffers right after the driver of a net, which then drives
+# every load that the net had.
+proc delay_root {net count master_name} {
+  set driver [net_driver $net]
+  lassign [[$driver getInst] getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    set next [clock_net clkedit_net_$::clock_cell_index]
+    clock_buffer $master_name $x $y $net $next
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $next
+    }
+    set net $next
+  }
+  return $net
+}
+
+# The timing view of a list of pins of the database.
+proc timing_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { utl::error FLW 85 "no timing pin $name" }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      utl::error FLW 78 "no clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# MESSAGE BUFFER BRANCHES
+# The 86 flops behind one entry's gate sit in up to two groups some 230 um
+# apart, and the builder's leaf nets for them spanned up to 250 um, so they
+# reached 215 ps of slew at TT (run T2). Each such gate gets a tree of its
+# own instead: a buffer beside the gate and four levels of halves, each with
+# a buffer at the centre of its flops. A group is cut along its longer side
+# where the larger half is shortest, so a stray flop gets a branch of its
+# own and does not stretch a leaf.
+proc gated_tree {net} {
+  set cells {}
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        lappend sinks $iterm
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } else {
+        utl::error FLW 79 "[$inst getName] ($master) on the gated clock net [$current getName]"
+      }
+    }
+  }
+  return [list $cells $sinks]
+}
+
+proc remove_cells {cells} {
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} { continue }
+      foreach load [$net getITerms] { $load disconnect }
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+proc halves {sinks} {
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set axis [expr {[extent $sinks 1] >= [extent $sinks 2] ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set count [llength $points]
+  set first [lindex $points 0 $axis]
+  set last [lindex $points end $axis]
+  set best_cost 1e30
+  for {set cut 1} {$cut < $count} {incr cut} {
+    set lower [expr {[lindex $points $cut-1 $axis] - $first}]
+    set upper [expr {$last - [lindex $points $cut $axis]}]
+    set cost [expr {max($lower, $upper) + 200 * abs($count - 2 * $cut)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_cut $cut
+    }
+  }
+  return [list [lmap point [lrange $points 0 $best_cut-1] { lindex $point 0 }] [lmap point [lrange $points $best_cut end] { lindex $point 0 }]]
+}
+
+# Along x (1) or y (2), in database units.
+proc extent {sinks axis} {
+  set values [lmap iterm $sinks { lindex [$iterm getAvgXY] $axis }]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# A group of at most 12 flops within 20 um is not cut further. It goes on
+# through single buffers instead, so that every flop of the gate sits
+# behind the same number of buffers.
+proc build_branch {sinks input_net levels} {
+  lassign [centre $sinks] x y
+  set net [clock_net clkedit_net_$::clock_cell_index]
+  clock_buffer BUFx12_ASAP7_75t_L $x $y $input_net $net
+  if {$levels == 0} {
+    foreach iterm $sinks { $iterm connect $net }
+  } elseif {[llength $sinks] < 2 || ([llength $sinks] <= 12 && [extent $sinks 1] + [extent $sinks 2] <= 20000)} {
+    build_branch $sinks $net [expr {$levels - 1}]
+  } else {
+    foreach half [halves $sinks] {
+      build_branch $half $net [expr {$levels - 1}]
+    }
+  }
+}
+
+set message_gates {}
+foreach pair $gate_roots {
+  set gate [[lindex $pair 0] getInst]
+  if {![string match u_msg_arbiter.* [$gate getName]]} { continue }
+  set gclk_net [[$gate findITerm GCLK] getNet]
+  lassign [gated_tree $gclk_net] cells sinks
+  remove_cells $cells
+  foreach iterm $sinks { $iterm disconnect }
+  lassign [$gate getLocation] x y
+  set root_net [clock_net clkedit_net_$clock_cell_index]
+  clock_buffer $clock_root_buffer $x $y $gclk_net $root_net
+  foreach half [halves $sinks] {
+    build_branch $half $root_net 3
+  }
+  lappend message_gates $gate
+  utl::info FLW 80 "[$gate getName]: [llength $cells] tree cells replaced by four levels for [llength $sinks] flops"
+}
+if {[llength $message_gates] != 32} {
+  utl::error FLW 81 "expected 32 message buffer gates, found [llength $message_gates]"
+}
+
+# MESSAGE GATES ON THE ROOT
+# The builder balanced the gates to its own trees of them, with up to six
+# delay buffers ahead of the compact ones, so the new trees came up to 55 ps
+# late. Each group of message gates on one leaf net gets a buffer of its own
+# from the net of the macro tree's root buffer instead, and the branch
+# latencies below add what each gate needs.
+set regrouped {}
+foreach gate $message_gates {
+  set iterm [$gate findITerm CLK]
+  set net [$iterm getNet]
+  set root_net ""
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { break }
+    if {[string match clkbuf_* [$driver getName]]} { set root_net $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$root_net eq "" || [$root_net getId] == [[$iterm getNet] getId]} { continue }
+  dict lappend regrouped [[$iterm getNet] getName] [list $root_net $iterm]
+}
+dict for {leaf_name entries} $regrouped {
+  set iterms [lmap entry $entries { lindex $entry 1 }]
+  set root_net [lindex $entries 0 0]
+  lassign [centre $iterms] x y
+  set net [clock_net clkedit_net_$clock_cell_index]
+  clock_buffer BUFx12_ASAP7_75t_L $x $y $root_net $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  utl::info FLW 86 "[llength $iterms] message gates moved from $leaf_name to [$root_net getName]"
+}
+
+# Tree buffers left without loads go, up the chain.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(delaybuf_|clkbuf_)} [$inst getName]]} { continue }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} { continue }
+    remove_cells [list $inst]
+    incr removed
+  }
+}
+
+# BRANCH LATENCIES
+# Every gated branch is delayed to the mean arrival of the free register
+# tree, which the builder balanced and which holds most of the top's flops,
+# one delay buffer of about 20 ps at a time at the branch root. A branch
+# that is already later stays as it is.
+set delay_buffer BUFx16f_ASAP7_75t_L
+set delay_step 20.0                   ;# ps at SS, one delay buffer after a tree buffer
+set regs_net [$block findNet clk_regs]
+if {$regs_net eq "NULL"} { utl::error FLW 82 "no register tree net clk_regs" }
+set branches {}
+foreach pair $gate_roots {
+  set gate [[lindex $pair 0] getInst]
+  set gclk_net [[$gate findITerm GCLK] getNet]
+  lassign [gated_tree $gclk_net] cells sinks
+  lappend branches [list $gclk_net [timing_pins $sinks]]
+}
+lassign [gated_tree $regs_net] cells sinks
+set register_pins [timing_pins $sinks]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [mean_arrival $register_pins]
+foreach pass {1 2} {
+  set means [lmap branch $branches { mean_arrival [lindex $branch 1] }]
+  set added 0
+  foreach branch $branches mean $means {
+    set count [expr {int(round(($target - $mean) / $delay_step))}]
+    if {$count <= 0} { continue }
+    delay_root [lindex $branch 0] $count $delay_buffer
+    incr added $count
+  }
+  utl::info FLW 83 "gated branches, pass $pass: means [format %.1f [tcl::mathfunc::min {*}$means]] to [format %.1f [tcl::mathfunc::max {*}$means]] ps against [format %.1f $target], $added delay buffers"
+  estimate_parasitics -placement
+}
+
+set top_pins $register_pins
+foreach branch $branches { set top_pins [concat $top_pins [lindex $branch 1]] }
+
+# BANK BRANCH
+# A buffer by the clk port drives a trunk up the vertical channel to the
+# centre of the four bank pins, which are equally far from it, and a buffer
+# beside each pin gives it a sharp edge. Delay buffers after the port bring
+# the bank pins to the middle of the top's arrivals less the bank's own mean
+# insertion at a sharp edge (242 ps at 20 ps of slew, SS, R5).
+set bank_inside_mean 242.0            ;# ps
+set arrivals [lsort -real [lmap pin $top_pins { get_property $pin arrival_max_rise }]]
+set top_middle [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}]
+set port_net [[$block findBTerm clk] getNet]
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+set trunk_net [clock_net clkedit_net_$clock_cell_index]
+clock_buffer $clock_root_buffer $port_x [expr {$port_y + 2000}] $port_net $trunk_net
+lassign [centre $bank_clock_pins] centre_x centre_y
+set split_net [clock_net clkedit_net_$clock_cell_index]
+clock_buffer $clock_root_buffer $centre_x $centre_y $trunk_net $split_net
+foreach iterm $bank_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set pin_net [clock_net clkedit_net_$clock_cell_index]
+  clock_buffer BUFx12_ASAP7_75t_L $x $y $split_net $pin_net
+  $iterm connect $pin_net
+}
+set bank_pins [timing_pins $bank_clock_pins]
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  set bank_mean [mean_arrival $bank_pins]
+  set count [expr {int(round(($top_middle - $bank_inside_mean - $bank_mean) / $delay_step))}]
+  utl::info FLW 84 "bank pins, pass $pass: [format %.1f $bank_mean] ps against [format %.1f [expr {$top_middle - $bank_inside_mean}]], $count delay buffers"
+  if {$count > 0} { delay_root $trunk_net $count $delay_buffer }
+}
 
 # BANK CLOCK PINS
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $bank_master} { continue }
-  utl::info FLW 74 "[$inst getName]/clk on [[[$inst findITerm clk] getNet] getName]"
+foreach iterm $bank_clock_pins {
+  utl::info FLW 74 "[[$iterm getInst] getName]/clk on [[$iterm getNet] getName]"
 }
