@@ -3,7 +3,7 @@ Surviving mutants
 
 The mutants check of ``signoff`` changes one bit of the RTL at a time and runs the twelve bench runs against each change.
 On the RTL of commit a9a2617 four mutants survived at the bank level and five at the top.
-We added five directed cases to the testbench, and they catch seven of the nine.
+We added five directed cases to the testbench, and they catch six of the nine.
 Two bank mutants cannot change any output of the block, and one top mutant only moves the fall of ``STATUS.CLEAN_BUSY`` by one cycle, which the specification leaves free.
 
 Results

@@ -5,7 +5,9 @@ Every run that decided something is listed here, failed ones too, with a record 
 Timing is at the SS corner with 5% OCV, 36 ps setup uncertainty and ideal clocks, read with the functional constraints (``scan_en`` and ``test_mode`` held at 0) and placement parasitics.
 The SRAM timing rests on its typical-only Liberty with a 10% derate, so every slack here is an estimate.
 Hold, overflow and DRC are not measured before the clock tree and routing, and are marked as not run.
-Routed timing (R1, R4, R5, T1, T2) is the flow's own report on parasitics extracted from the layout, with the flow constraints (``scan_en`` free); the sign-off figures are in the README.
+Routed timing (R1, R4, R5, R6, T1, T2) is the flow's own report on parasitics extracted from the layout, with the flow constraints (``scan_en`` free); the sign-off figures are in the README.
+T3 and T4 give the flow's figures after repair at global routing, and R7 its sign-off figures.
+The check of the bank's timing views against flat timing is in v1_bank_views.rst.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +144,47 @@ Routed timing (R1, R4, R5, T1, T2) is the flow's own report on parasitics extrac
      - 6
      - 46,788, 54%
      - t2_top_second_pass.rst
+   * - R6
+     - ccu_bank, new floorplan, 20% slew margin
+     - 232a5e2
+     - post-route stage, GDS, views (for T3 and T4)
+     - -56.1
+     - -755
+     - +5.3 ps (flow)
+     - 0
+     - 2,166
+     - 5,593, 59%
+     - r6_bank_margins.rst
+   * - R7
+     - ccu_bank, new floorplan, no margin
+     - 0303e8e
+     - post-route stage, GDS, views, sign-off
+     - -30.2 (sign-off)
+     - -327 (sign-off)
+     - -31.3 ps at FF (sign-off)
+     - 0
+     - 30
+     - 5,486, 58%
+     - r7_bank_floorplan.rst
+   * - T3
+     - ccu_top on the R6 bank, new grid and views, stock tree
+     - 232a5e2
+     - global route (stopped in detailed routing)
+     - -207.0
+     - -2,373
+     - +9.1 ps (flow)
+     - 0
+     - not run
+     - 46,922, 54%
+     - t3_t4_top_tree.rst
+   * - T4
+     - as T3, own clock tree
+     - 232a5e2 with the tree of b212e71
+     - global route, detailed routing started
+     - -198.9
+     - -1,084
+     - +8.8 ps (flow)
+     - 0
+     - not run
+     - 47,105, 54%
+     - t3_t4_top_tree.rst
