@@ -54,4 +54,6 @@ The post-route stage is the weak point of this run.
 Its repair is read on wire-load models for the nets it changes (EST-0027), and its router moves wires well beyond those nets, clock nets of the MSHR entries included, so the slack that it reports before routing does not survive.
 A second extraction and repair after the router, or a router pass limited to the changed nets, is the next step for it.
 
-Sign-off was run with ``signoff run signoff/ccu_bank.toml -j 6`` in the run's own build folder; its verdict and the remaining figures are in runs/runs.rst.
+Sign-off ran twice with ``signoff run signoff/ccu_bank.toml -j 6`` in the run's own build folder.
+The first run was FAIL, because signoff/pending still described R5 (among others a row for M5.W.3, which no longer fails).
+With the rows of R7 the second run (``--record``, which wrote runs/signoff.csv) is OPEN: routing, drc (M4.S.2 and V4.S.1-2-3 at one router marker under the pins), lvs, slack and electrical are open, the other 23 checks pass, among them ir (0.92%), clocks (skew 71 ps, TT clock slew 40.4 ps), bench, gatesim, equiv, coverage and mutants.
