@@ -6,7 +6,7 @@ Timing is at the SS corner with 5% OCV, 36 ps setup uncertainty and ideal clocks
 The SRAM timing rests on its typical-only Liberty with a 10% derate, so every slack here is an estimate.
 Hold, overflow and DRC are not measured before the clock tree and routing, and are marked as not run.
 Routed timing (R1, R4, R5, R6, T1, T2) is the flow's own report on parasitics extracted from the layout, with the flow constraints (``scan_en`` free); the sign-off figures are in the README.
-T3 and T4 give the flow's figures after repair at global routing, and R7 its sign-off figures.
+T3 gives the flow's figures after repair at global routing, T4 those on its extracted wires before the post-route repair, and R7 its sign-off figures.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst.
 
 .. list-table::
@@ -180,11 +180,11 @@ The check of the bank's timing views against flat timing is in v1_bank_views.rst
    * - T4
      - as T3, own clock tree
      - 232a5e2 with the tree of b212e71
-     - global route, detailed routing started
-     - -198.9
-     - -1,084
-     - +8.8 ps (flow)
+     - detailed routing (clean), extraction; post-route stage stopped
+     - -197.2 (extracted)
+     - -1,185
+     - -26.0 ps (extracted, before repair)
      - 0
-     - not run
+     - 0
      - 47,105, 54%
      - t3_t4_top_tree.rst

@@ -62,5 +62,14 @@ In T2 it read -41.9 ps at placement.
 Repair cannot move the cells across the die, so the cure is in the netlist's structure: a partial AND in each strip, registered or not.
 That is an RTL change and needs its own review row; it is not made in this pass.
 
-Not run on T3 or T4: detailed routing to the end, the post-route stage, sign-off, IR on the routed layout, flat timing.
-T4's detailed routing was under way when this record was written; runs/runs.rst gives the stage it reached.
+T4's detailed routing ended clean: 13,745 markers in the first pass, 851 in the third and none after the seventh.
+
+.. image:: img/ccu_top_t4_clock.png
+   :width: 600
+
+On the extracted wires (``5_route.spef``) the post-route stage read -197.2 ps of setup (TNS -1,185 ps, again the idle cone) and -26.0 ps of hold before repair.
+Its repair reached -59.8 ps on the idle cone and +10.0 ps of hold (659 hold buffers) on its own reading, and 1,402 nets were routed again.
+That stage was still routing when this pass ended, so nothing after it exists for T4.
+
+Not run on T3 or T4: the end of the post-route stage, the final stage and GDS, sign-off, IR on the routed layout, flat timing.
+T4's routed and extracted databases (``5_route.odb``, ``5_route.spef``) are kept in its build folder.

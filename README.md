@@ -6,7 +6,7 @@ It is built for ASAP7 without the SLVT implant at 1.2 ns (833 MHz), as four iden
 
 **Status: not signed off.** The last whole sign-off of the top is T2 (FAIL, figures below); the bank's latest is R7, SIGNOFF OPEN with every miss in signoff/pending. This pass fixed the bank's timing views (they had no wires), redrew the top's grid (IR 1.27% and 0.94% on the T2 layout against 1.5%), gave the top a clock tree of its own branches (skew 83 ps and TT clock slew 49 ps at the tree stage), drew the bank's clk pin at a legal width (M5.W.3 gone in R7), added the hand-off views with their read-back, and caught six more mutants. The bank's new floorplan routed worse than R5 after the post-route stage, and the top's new layout (T4) has not reached sign-off. The RTL is frozen at f2ae28b.
 
-<img src="runs/img/ccu_bank_r7_clock.png" width="360" alt="ccu_bank R7, routed: cells, SRAMs and the clock tree, supply and signal wiring hidden">
+<img src="runs/img/ccu_top_t4_clock.png" width="520" alt="ccu_top T4, routed before the post-route stage: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_r7_clock.png" width="300" alt="ccu_bank R7, routed: cells, SRAMs and the clock tree, supply and signal wiring hidden">
 
 ## Targets and results
 
