@@ -954,7 +954,8 @@ Slew and load
 
 The sign-off limit on signal slew is the library's 320 ps at SS.
 Routed wires add about a fifth to the slew that placement estimates: in runs R5 and T2 nets of placement fanout buffers (``BUFx2`` with 25 loads) met 320 ps at placement and read up to 339 ps (bank) and 393 ps (top) at sign-off.
-Every repair before routing (placement, clock tree, global route) therefore holds slew and capacitance to the limits less 20%, which gives 256 ps.
+At the top every repair before routing (placement, clock tree, global route) therefore holds slew and capacitance to the limits less 20%, which gives 256 ps (``repair_slew_margin`` and ``repair_cap_margin`` in each level's setup).
+The bank repairs to the limits themselves: with the same margin its placement took 470 more buffers on long nets, its wires grew by 6% and it no longer routed (run R6).
 
 Verification
 ------------

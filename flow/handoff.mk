@@ -8,7 +8,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 # Layout run of each level, as runs/runs.rst names it. After a new run, give
 # its names on the command line.
-HANDOFF_RUN_ccu_bank ?= R5
+HANDOFF_RUN_ccu_bank ?= R7
 HANDOFF_RUN_ccu_top ?= T2
 
 # The kit's extraction rules define one corner, so sign-off writes the same
