@@ -136,3 +136,6 @@ Architecture changes since the plan
    * - The bank registers its reset input once more.
      - The reset from the top to the four banks is a long net with a large fan-out in each bank, and registering it at the bank keeps the link rule that every signal is registered on both sides.
      - ``reset_core``
+   * - The clean controller registers the top's idle and writeback-idle conditions, and the banks' busy and idle bits a second time, before its done and idle conditions (``STATUS.IDLE`` and ``CLEAN_BUSY`` change two cycles after the units rather than one).
+     - Each condition is an AND tree over units on both sides of the die. After the top's placement the tree crossed the die three times and missed setup by 199 ps at global routing (runs T3 and T4, ``arvalid_reg`` to ``u_clean_ctrl.idle_count``). The bank bits are delayed too, so every term of both conditions keeps one age and the done condition's four-cycle hold still covers a victim between bank and buffer.
+     - ``workload``, ``spread``, ``random`` and ``directed`` (clean and compare, which fails if ``CLEAN_BUSY`` clears before a write response), ``apb`` (invalidate refused while a miss is held)

@@ -18,13 +18,13 @@ BANK_FINAL_VIEWS := $(BANK_DIR)/views_final/ccu_bank.lef $(BANK_DIR)/views_final
 cts-bank: $(BANK_DIR)/4_cts.odb
 grt-bank: $(BANK_DIR)/5_1_grt.odb
 route-bank: $(BANK_DIR)/5_route.odb
-eco-bank: $(BANK_DIR)/5_2_eco.odb
+eco-bank: $(BANK_DIR)/5_3_eco.odb
 final-bank: $(BANK_DIR)/final.odb $(BANK_DIR)/final.gds
 views-bank-final: $(BANK_FINAL_VIEWS)
 cts-top: $(TOP_DIR)/4_cts.odb
 grt-top: $(TOP_DIR)/5_1_grt.odb
 route-top: $(TOP_DIR)/5_route.odb
-eco-top: $(TOP_DIR)/5_2_eco.odb
+eco-top: $(TOP_DIR)/5_3_eco.odb
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
 # GDS
@@ -55,18 +55,25 @@ $(BANK_DIR)/5_1_grt.odb: $(BANK_DIR)/4_cts.odb $(call content,flow/stages/grt.tc
 $(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_1_grt.odb $(call content,flow/stages/route.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/route.tcl,5_route,,$(BANK_SDC),,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
-# Repair on extracted wires, with only the changed nets routed again. The
-# router goes on over the whole block and stops early once it is clean. Run
-# R6 left about a thousand markers after twelve passes of the first route,
-# so the second route gets ten passes instead of six.
+# Repair on extracted wires, with only the changed nets routed again, in two
+# rounds. The router goes on over the whole block and stops early once it is
+# clean; it also moves wires that repair did not touch, so in run R7 the
+# slack that one round reported (+0.6 ps setup, +10.0 ps hold) read -30.2
+# and -31.3 ps at sign-off. The second round repairs on the wires that the
+# first one left, and keeps them if it changes no net. Run R6 left about a
+# thousand markers after twelve passes of the first route, so each later
+# route gets ten passes instead of six.
 ECO_ROUTE_ITERATIONS ?= 10
-$(BANK_DIR)/5_route.spef: $(BANK_DIR)/5_route.odb $(call content,flow/stages/extract.tcl)
-	$(call pnr_session,ccu_bank,flow/stages/extract.tcl,5_route_extract,,$(BANK_SDC))
+$(BANK_DIR)/%.spef: $(BANK_DIR)/%.odb $(call content,flow/stages/extract.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/extract.tcl,$*_extract,,$(BANK_SDC),,EXTRACT_STAGE=$*)
 
 $(BANK_DIR)/5_2_eco.odb: $(BANK_DIR)/5_route.odb $(BANK_DIR)/5_route.spef $(call content,flow/stages/eco.tcl)
-	$(call pnr_session,ccu_bank,flow/stages/eco.tcl,5_2_eco,,$(BANK_SDC),,ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS))
+	$(call pnr_session,ccu_bank,flow/stages/eco.tcl,5_2_eco,,$(BANK_SDC),,ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_IN=5_route ECO_OUT=5_2_eco)
 
-$(BANK_DIR)/final.odb: $(BANK_DIR)/5_2_eco.odb $(call content,flow/stages/finish.tcl)
+$(BANK_DIR)/5_3_eco.odb: $(BANK_DIR)/5_2_eco.odb $(BANK_DIR)/5_2_eco.spef $(call content,flow/stages/eco.tcl)
+	$(call pnr_session,ccu_bank,flow/stages/eco.tcl,5_3_eco,,$(BANK_SDC),,ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_IN=5_2_eco ECO_OUT=5_3_eco)
+
+$(BANK_DIR)/final.odb: $(BANK_DIR)/5_3_eco.odb $(call content,flow/stages/finish.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/finish.tcl,6_final,,$(BANK_SDC))
 
 $(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb
@@ -106,13 +113,16 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(call content,flow/stages/grt.tcl)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call content,flow/stages/route.tcl)
 	$(call pnr_session,ccu_top,flow/stages/route.tcl,5_route,,$(TOP_SDC),$(BANK_FINAL_DIR),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
-$(TOP_DIR)/5_route.spef: $(TOP_DIR)/5_route.odb $(call content,flow/stages/extract.tcl)
-	$(call pnr_session,ccu_top,flow/stages/extract.tcl,5_route_extract,,$(TOP_SDC),$(BANK_FINAL_DIR))
+$(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb $(call content,flow/stages/extract.tcl)
+	$(call pnr_session,ccu_top,flow/stages/extract.tcl,$*_extract,,$(TOP_SDC),$(BANK_FINAL_DIR),EXTRACT_STAGE=$*)
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(call content,flow/stages/eco.tcl flow/ccu_top/eco.tcl)
-	$(call pnr_session,ccu_top,flow/ccu_top/eco.tcl,5_2_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS))
+	$(call pnr_session,ccu_top,flow/ccu_top/eco.tcl,5_2_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_IN=5_route ECO_OUT=5_2_eco)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_2_eco.odb $(call content,flow/stages/finish.tcl)
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_DIR)/5_2_eco.spef $(call content,flow/stages/eco.tcl flow/ccu_top/eco.tcl)
+	$(call pnr_session,ccu_top,flow/ccu_top/eco.tcl,5_3_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_IN=5_2_eco ECO_OUT=5_3_eco)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_3_eco.odb $(call content,flow/stages/finish.tcl)
 	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC),$(BANK_FINAL_DIR))
 
 # The top's layer file also lists the bank's LEF. Without it KLayout has no

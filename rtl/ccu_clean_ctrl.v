@@ -21,6 +21,10 @@ module ccu_clean_ctrl (
   reg [3:0] bank_busy_q;
   reg [3:0] bank_idle_q;
   reg [3:0] bank_ready_q;
+  reg [3:0] bank_busy_qq;
+  reg [3:0] bank_idle_qq;
+  reg       writeback_idle_q;
+  reg       top_idle_q;
   reg       busy_q;
   reg [3:0] seen_q;
   reg [1:0] done_count;
@@ -28,19 +32,31 @@ module ccu_clean_ctrl (
   reg       idle_q;
 
   // BANK STATUS
+  // The top's idle and writeback-idle conditions are AND trees over units on
+  // both sides of the die, so each is registered before it is used. The bank
+  // busy and idle bits are registered once more to keep the same age, so the
+  // done and idle conditions see every unit as it was two cycles before.
   always @(posedge clk) begin
     if (!rst_n) begin
-      start_q      <= 1'b0;
-      invalidate_q <= 1'b0;
-      bank_busy_q  <= 4'd0;
-      bank_idle_q  <= 4'd0;
-      bank_ready_q <= 4'd0;
+      start_q          <= 1'b0;
+      invalidate_q     <= 1'b0;
+      bank_busy_q      <= 4'd0;
+      bank_idle_q      <= 4'd0;
+      bank_ready_q     <= 4'd0;
+      bank_busy_qq     <= 4'd0;
+      bank_idle_qq     <= 4'd0;
+      writeback_idle_q <= 1'b0;
+      top_idle_q       <= 1'b0;
     end else begin
-      start_q      <= start;
-      invalidate_q <= invalidate;
-      bank_busy_q  <= bank_clean_busy;
-      bank_idle_q  <= bank_idle;
-      bank_ready_q <= bank_ready;
+      start_q          <= start;
+      invalidate_q     <= invalidate;
+      bank_busy_q      <= bank_clean_busy;
+      bank_idle_q      <= bank_idle;
+      bank_ready_q     <= bank_ready;
+      bank_busy_qq     <= bank_busy_q;
+      bank_idle_qq     <= bank_idle_q;
+      writeback_idle_q <= writeback_idle;
+      top_idle_q       <= top_idle;
     end
   end
 
@@ -48,7 +64,7 @@ module ccu_clean_ctrl (
   // Each bank must be seen busy before its walk counts as done, and the done
   // condition must hold for four cycles, to cover the cycles in which a
   // victim moves between the bank, the link and the buffers.
-  wire done = (seen_q == 4'hF) && (bank_busy_q == 4'd0) && writeback_idle;
+  wire done = (seen_q == 4'hF) && (bank_busy_qq == 4'd0) && writeback_idle_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -72,7 +88,7 @@ module ccu_clean_ctrl (
   end
 
   // IDLE
-  wire idle_now = (bank_idle_q == 4'hF) && top_idle && writeback_idle && !busy_q && !start_q;
+  wire idle_now = (bank_idle_qq == 4'hF) && top_idle_q && writeback_idle_q && !busy_q && !start_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin

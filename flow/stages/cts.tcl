@@ -29,7 +29,9 @@ report_stage_timing 4_cts_pre_repair
 
 # REPAIR AT BOTH CORNERS
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+strengthen_fanout_buffers
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+strengthen_fanout_buffers
 # Scan paths between gated and free branches took over 8,000 hold buffers at
 # the top, past the default cap of 20% of the cells (RSZ-0060).
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40

@@ -1,5 +1,11 @@
+# ROUNDS
+# Each round reads the database that the round before it routed, with the
+# parasitics extracted from it in a session of their own, and writes the
+# next: 5_route to 5_2_eco, then 5_2_eco to 5_3_eco.
 set ::clock_tree_built 1
-set load_stage 5_route.odb
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+set load_stage $eco_in.odb
 source $::env(FLOW_DIR)/stages/open.tcl
 
 # UNCLOCKED CLOCK GATES
@@ -14,13 +20,15 @@ foreach inst [$block getInsts] {
 
 # EXTRACTED PARASITICS
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/$eco_in.spef
 }
-report_stage_timing 5_2_eco_pre_repair
+report_stage_timing ${eco_out}_pre_repair
 
 # NET SIGNATURES
 # A net's pins with their cells and places. A net whose signature changes
-# in repair loses its wires and is routed again.
+# in repair loses its wires and is routed again. The kit's LVT and RVT cells
+# of one function share their outline and pins, so a swap between them
+# (the master's suffix) keeps the wires.
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -28,7 +36,8 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      set master [regsub {_[LR]$} [[$inst getMaster] getName] {}]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $master [$inst getLocation] [$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -51,6 +60,7 @@ remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 repair_design
+strengthen_fanout_buffers
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
@@ -60,7 +70,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} { continue }
-  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} { continue }
+  set master [[$inst getMaster] getName]
+  if {[regsub {_[LR]$} [dict get $masters_before $name] {}] ne [regsub {_[LR]$} $master {}]} { continue }
   if {[$inst getPlacementStatus] ne "PLACED"} { continue }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -84,11 +95,13 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 # Each pass goes over the whole block, so the markers that the first route
-# left are worked on too.
-detailed_route \
-  -output_drc $build_dir/reports/5_2_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-  -verbose 1
+# left are worked on too. A round that changed no net keeps its wires.
+if {$touched > 0} {
+  detailed_route \
+    -output_drc $build_dir/reports/${eco_out}_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -verbose 1
+}
 
 # FILL
 set fillers $fill_cells
@@ -99,4 +112,4 @@ filler_placement $fillers
 check_placement -verbose
 check_supply_pins
 report_design_area
-write_db $build_dir/5_2_eco.odb
+write_db $build_dir/$eco_out.odb

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set load_stage 5_2_eco.odb
+set load_stage 5_3_eco.odb
 source $::env(FLOW_DIR)/stages/open.tcl
 
 # FINAL DATABASE

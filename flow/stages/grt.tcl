@@ -23,12 +23,14 @@ report_stage_timing 5_1_grt_pre_repair
 # REPAIR ON ROUTED WIRES
 set_placement_padding -global -left 1 -right 1
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+strengthen_fanout_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report {*}$congestion_option
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+strengthen_fanout_buffers
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -4,11 +4,14 @@ source $::env(FLOW_DIR)/stages/load.tcl
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Routed wires add about a fifth to a placed net's slew: runs R5 and T2 kept
 # fanout buffer nets that met 320 ps here and read up to 393 ps at sign-off.
-# Slew and capacitance are repaired with that margin before the tree.
+# Both levels give their fanout buffers more drive (common.tcl); the top
+# also repairs slew and capacitance with a margin (its setup.tcl), which at
+# the bank cost 6% of wire length and left it unroutable (run R6).
 estimate_parasitics -placement
 buffer_ports
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+strengthen_fanout_buffers
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1
@@ -18,6 +21,7 @@ detailed_placement
 # Clocks are ideal until the tree is built.
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+strengthen_fanout_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose
