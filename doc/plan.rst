@@ -184,6 +184,7 @@ A ``CMD`` write with ``CLEAN`` sends ``clean_start`` to all four banks, with ``c
 Each bank walks 512 clean steps, one per way of each set, through B0 among the traffic.
 The walk visits every set for one way before it moves to the next way, so consecutive steps never wait for each other at B0.
 ``STATUS.CLEAN_BUSY`` clears when every bank's ``clean_busy`` is low, the writeback buffer is empty and every write response has arrived.
+The clean controller reads the banks' busy and idle bits and the top's idle and writeback-idle conditions two registers after the units, every term at the same age, since each condition is an AND over units on both sides of the die; ``CLEAN_BUSY`` and ``STATUS.IDLE`` follow the units two cycles late.
 When every line is dirty the writeback buffer sets the pace, and a clean takes at least 4,096 cycles (2,048 victims at two cycles each).
 
 Registers and APB bridge
@@ -957,6 +958,17 @@ Routed wires add about a fifth to the slew that placement estimates: in runs R5 
 At the top every repair before routing (placement, clock tree, global route) therefore holds slew and capacitance to the limits less 20%, which gives 256 ps (``repair_slew_margin`` and ``repair_cap_margin`` in each level's setup).
 The bank repairs to the limits themselves: with the same margin its placement took 470 more buffers on long nets, its wires grew by 6% and it no longer routed (run R6).
 
+The misses that were left in R7 sit on three nets of fanout buffers (``BUFx2`` with 12 and 24 loads, up to 345.5 ps), and one of them (``fanout2367``, 235 ps at its output and 142 ps through the next cell) is on the bank's worst setup path.
+At both levels every buffer of two or three drive strengths with 12 or more loads therefore gets the buffer of four drive strengths of its flavour after each repair (placement, tree, global route and post-route; ``strengthen_fanout_buffers`` in flow/stages/common.tcl).
+Tried on a copy of R7's final database, this touched 864 buffers, about 25 um2, and leaves every other net to the limits without a margin.
+
+Post-route repair
+-----------------
+
+Repair on extracted wires runs in two rounds, each on the parasitics of the database before it, extracted in a session of its own (``5_route`` to ``5_2_eco``, then ``5_2_eco`` to ``5_3_eco``).
+A round routes again only the nets whose pins it changed; a swap between an LVT and an RVT cell of one function keeps its wires, since the two share outline and pins, and a round that changes no net leaves the wires as they were.
+The router still goes over the whole block and moves wires that repair did not touch: in R7 one round reported +0.6 ps of setup and +10.0 ps of hold, and sign-off read -30.2 ps and -31.3 ps after its router had moved the MSHR entries' clock nets.
+
 Verification
 ------------
 
@@ -1003,3 +1015,4 @@ RTL freeze
 The RTL is frozen at commit f2ae28b, the last change to rtl/ and designs/.
 The testbench reaches every line and branch of both levels (100% in ``signoff run --only coverage``), and CI runs coverage from this point on.
 A later change to the RTL needs its reason from a report, a review finding or a failing test, named in its commit.
+Since the freeze one change has been made: the clean controller's registered idle and writeback-idle conditions (Design review, "Architecture changes since the plan"), for the top's setup miss of 199 ps in runs T3 and T4.

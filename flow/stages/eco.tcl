@@ -84,13 +84,69 @@ foreach inst $locked {
 check_placement -verbose
 
 set touched 0
+set changed_cells {}
 dict for {name signature} [net_signatures] {
   if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $signature} { continue }
   set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set old_master [expr {[dict exists $masters_before [$inst getName]] ? [dict get $masters_before [$inst getName]] : ""}]
+    if {$old_master eq "" || [regsub {_[LR]$} $old_master {}] ne [regsub {_[LR]$} [[$inst getMaster] getName] {}]} {
+      dict set changed_cells [$inst getName] $inst
+    }
+  }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr touched
 }
 utl::info FLW 81 "$touched nets changed in repair and are routed again"
+
+# NEIGHBOURS OF NEW CELLS
+# In run R8 the router stopped on pins of untouched flops next to new hold
+# buffers (DRT-1231, u_mshr.entry_data[1466]_reg/D has no access point),
+# whose wires left no way into the pin. Every net of a cell in the rows of a
+# new or resized cell and the rows beside it, up to 1 um to each side, is
+# routed again as well; clock nets keep their wires, since moving them
+# shifts the clock arrivals that hold was repaired against (run R7).
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {round(1.0 * $dbu)}]
+set reach_y [expr {round(0.27 * $dbu)}]
+set bin [expr {round(5.0 * $dbu)}]
+set areas [dict create]
+dict for {name inst} $changed_cells {
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+  for {set bx [expr {[lindex $area 0] / $bin}]} {$bx <= [lindex $area 2] / $bin} {incr bx} {
+    for {set by [expr {[lindex $area 1] / $bin}]} {$by <= [lindex $area 3] / $bin} {incr by} {
+      dict lappend areas "$bx $by" $area
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [dict exists $changed_cells [$inst getName]]} { continue }
+  set box [$inst getBBox]
+  set near 0
+  foreach bx [lsort -unique [list [expr {[$box xMin] / $bin}] [expr {[$box xMax] / $bin}]]] {
+    foreach by [lsort -unique [list [expr {[$box yMin] / $bin}] [expr {[$box yMax] / $bin}]]] {
+      if {$near || ![dict exists $areas "$bx $by"]} { continue }
+      foreach area [dict get $areas "$bx $by"] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set near 1; break }
+      }
+    }
+  }
+  if {!$near} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr neighbours
+    }
+  }
+}
+utl::info FLW 83 "[dict size $changed_cells] new or resized cells; $neighbours nets of their neighbours are routed again too"
 global_route -end_incremental
 
 # DETAILED ROUTE
