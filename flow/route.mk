@@ -55,14 +55,13 @@ $(BANK_DIR)/5_1_grt.odb: $(BANK_DIR)/4_cts.odb $(call content,flow/stages/grt.tc
 $(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_1_grt.odb $(call content,flow/stages/route.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/route.tcl,5_route,,$(BANK_SDC),,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
-# Repair on extracted wires, with only the changed nets routed again, in two
-# rounds. The router goes on over the whole block and stops early once it is
-# clean; it also moves wires that repair did not touch, so in run R7 the
-# slack that one round reported (+0.6 ps setup, +10.0 ps hold) read -30.2
-# and -31.3 ps at sign-off. The second round repairs on the wires that the
-# first one left, and keeps them if it changes no net. Run R6 left about a
-# thousand markers after twelve passes of the first route, so each later
-# route gets ten passes instead of six.
+# Repair on extracted wires in two rounds, each routing every signal net
+# again from its guides when it changed one. In run R7 one round reported
+# +0.6 ps setup and +10.0 ps hold and sign-off read -30.2 and -31.3 ps, since
+# the router moved wires that repair had not touched. The second round
+# repairs on the wires that the first one left, and keeps them if it changes
+# no net. Run R6 left about a thousand markers after twelve passes of the
+# first route, so each later route gets ten passes instead of six.
 ECO_ROUTE_ITERATIONS ?= 10
 $(BANK_DIR)/%.spef: $(BANK_DIR)/%.odb $(call content,flow/stages/extract.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/extract.tcl,$*_extract,,$(BANK_SDC),,EXTRACT_STAGE=$*)
@@ -116,11 +115,11 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call content,flow/stages/route.
 $(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb $(call content,flow/stages/extract.tcl)
 	$(call pnr_session,ccu_top,flow/stages/extract.tcl,$*_extract,,$(TOP_SDC),$(BANK_FINAL_DIR),EXTRACT_STAGE=$*)
 
-$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(call content,flow/stages/eco.tcl flow/ccu_top/eco.tcl)
-	$(call pnr_session,ccu_top,flow/ccu_top/eco.tcl,5_2_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_IN=5_route ECO_OUT=5_2_eco)
+$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(call content,flow/stages/eco.tcl)
+	$(call pnr_session,ccu_top,flow/stages/eco.tcl,5_2_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_IN=5_route ECO_OUT=5_2_eco)
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_DIR)/5_2_eco.spef $(call content,flow/stages/eco.tcl flow/ccu_top/eco.tcl)
-	$(call pnr_session,ccu_top,flow/ccu_top/eco.tcl,5_3_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_IN=5_2_eco ECO_OUT=5_3_eco)
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_DIR)/5_2_eco.spef $(call content,flow/stages/eco.tcl)
+	$(call pnr_session,ccu_top,flow/stages/eco.tcl,5_3_eco,,$(TOP_SDC),$(BANK_FINAL_DIR),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_IN=5_2_eco ECO_OUT=5_3_eco)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/5_3_eco.odb $(call content,flow/stages/finish.tcl)
 	$(call pnr_session,ccu_top,flow/stages/finish.tcl,6_final,,$(TOP_SDC),$(BANK_FINAL_DIR))
