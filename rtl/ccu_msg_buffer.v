@@ -10,7 +10,7 @@ module ccu_msg_buffer #(
   input  [WIDTH-1:0] push_data,
   input              pop,
   output [WIDTH-1:0] head,
-  output             head_top,     // top bit of the head entry, from a register
+  output             head_top,     // top bit of the head entry
   output             empty
 );
 
@@ -21,8 +21,7 @@ module ccu_msg_buffer #(
   reg [PTR_BITS-1:0] rd_ptr;
   reg [CNT_BITS-1:0] used;
 
-  reg [DEPTH-1:0]    tops;
-  reg                head_top_q;
+  reg [WIDTH-1:0]    head_q;
 
   wire [WIDTH*DEPTH-1:0] store;
 
@@ -44,27 +43,21 @@ module ccu_msg_buffer #(
     end
   end
 
-  // HEAD TOP BIT
-  // The arbiter decides on this bit, so it is kept in a register instead of
-  // coming through the read multiplexer. After the edge the head is the
-  // pushed entry only when nothing else is left in the buffer.
+  // HEAD
+  // The head entry is kept in a register instead of coming through the read
+  // multiplexer, so the read pointer and the multiplexer stay inside the
+  // buffer and only the register crosses to the arbiter, which decides on
+  // its top bit. After the edge the head is the pushed entry only when
+  // nothing else is left in the buffer; an empty buffer's head is not read.
   wire [PTR_BITS-1:0] next_ptr = rd_ptr + 1'b1;
   wire                last_one = (used == {{(CNT_BITS-1){1'b0}}, 1'b1});
   wire                nothing_left = (used == {CNT_BITS{1'b0}}) || (last_one && pop);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      tops       <= {DEPTH{1'b0}};
-      head_top_q <= 1'b0;
+    if (nothing_left) begin
+      head_q <= push_data;
     end else begin
-      if (push) begin
-        tops[wr_ptr] <= push_data[WIDTH-1];
-      end
-      if (nothing_left) begin
-        head_top_q <= push && push_data[WIDTH-1];
-      end else begin
-        head_top_q <= pop ? tops[next_ptr] : tops[rd_ptr];
-      end
+      head_q <= pop ? store[next_ptr*WIDTH +: WIDTH] : store[rd_ptr*WIDTH +: WIDTH];
     end
   end
 
@@ -90,8 +83,8 @@ module ccu_msg_buffer #(
     end
   endgenerate
 
-  assign head  = store[rd_ptr*WIDTH +: WIDTH];
-  assign head_top = head_top_q;
+  assign head     = head_q;
+  assign head_top = head_q[WIDTH-1];
   assign empty    = (used == {CNT_BITS{1'b0}});
 
 endmodule
