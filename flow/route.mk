@@ -60,9 +60,10 @@ $(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_1_grt.odb $(call content,flow/stages/rout
 # +0.6 ps setup and +10.0 ps hold and sign-off read -30.2 and -31.3 ps, since
 # the router moved wires that repair had not touched. The second round
 # repairs on the wires that the first one left, and keeps them if it changes
-# no net. Run R6 left about a thousand markers after twelve passes of the
-# first route, so each later route gets ten passes instead of six.
-ECO_ROUTE_ITERATIONS ?= 10
+# no net. A round routes the whole block from its guides, as the first route
+# does, and gets as many passes: with ten, R8's first round ended at 112
+# markers where its first route had ended at 11 after fourteen.
+ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
 $(BANK_DIR)/%.spef: $(BANK_DIR)/%.odb $(call content,flow/stages/extract.tcl)
 	$(call pnr_session,ccu_bank,flow/stages/extract.tcl,$*_extract,,$(BANK_SDC),,EXTRACT_STAGE=$*)
 
