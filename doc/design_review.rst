@@ -139,6 +139,3 @@ Architecture changes since the plan
    * - The clean controller registers the top's idle and writeback-idle conditions, and the banks' busy and idle bits a second time, before its done and idle conditions (``STATUS.IDLE`` and ``CLEAN_BUSY`` change two cycles after the units rather than one).
      - Each condition is an AND tree over units on both sides of the die. After the top's placement the tree crossed the die three times and missed setup by 199 ps at global routing (runs T3 and T4, ``arvalid_reg`` to ``u_clean_ctrl.idle_count``). The bank bits are delayed too, so every term of both conditions keeps one age and the done condition's four-cycle hold still covers a victim between bank and buffer.
      - ``workload``, ``spread``, ``random`` and ``directed`` (clean and compare, which fails if ``CLEAN_BUSY`` clears before a write response), ``apb`` (invalidate refused while a miss is held)
-   * - Each message buffer keeps its whole head entry in a register, where it kept only the head's top bit, and the arbiter reads the register.
-     - The read pointer drove the 8-entry read multiplexer spread over the buffer's entries, and the multiplexer's output crossed to the arbiter's victim data register: -86.4 ps on extracted wires in run T5 (``u_msg_arbiter.g_bank[1].u_buffer.rd_ptr[0]`` to ``victim_data[3]``), -21.5 ps at sign-off in T2. The register is loaded as the top bit was, so the head is the same entry in every cycle.
-     - ``workload``, ``random``, ``directed`` and ``full`` (victims and miss requests through every buffer, compared with the model and with memory)

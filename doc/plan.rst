@@ -1015,4 +1015,5 @@ RTL freeze
 The RTL is frozen at commit f2ae28b, the last change to rtl/ and designs/.
 The testbench reaches every line and branch of both levels (100% in ``signoff run --only coverage``), and CI runs coverage from this point on.
 A later change to the RTL needs its reason from a report, a review finding or a failing test, named in its commit.
-Since the freeze two changes have been made, both at the top and both for setup misses that repair could not move (Design review, "Architecture changes since the plan"): the clean controller's registered idle and writeback-idle conditions (199 ps in runs T3 and T4), and the message buffers' registered head entry (86.4 ps on T5's extracted wires). T5 was built before the second.
+Since the freeze one change has been made: the clean controller's registered idle and writeback-idle conditions (Design review, "Architecture changes since the plan"), for the top's setup miss of 199 ps in runs T3 and T4.
+A second, the message buffers' head entry in a register for T5's miss into the victim data, was tried in run T6 and taken back: the arbiter's grant then reached every buffer's head register, and T6 read -132.1 ps at global routing against T5's -38.2 ps.

@@ -10,7 +10,7 @@ module ccu_msg_buffer #(
   input  [WIDTH-1:0] push_data,
   input              pop,
   output [WIDTH-1:0] head,
-  output             head_top,     // top bit of the head entry
+  output             head_top,     // top bit of the head entry, from a register
   output             empty
 );
 
@@ -21,7 +21,8 @@ module ccu_msg_buffer #(
   reg [PTR_BITS-1:0] rd_ptr;
   reg [CNT_BITS-1:0] used;
 
-  reg [WIDTH-1:0]    head_q;
+  reg [DEPTH-1:0]    tops;
+  reg                head_top_q;
 
   wire [WIDTH*DEPTH-1:0] store;
 
@@ -43,21 +44,27 @@ module ccu_msg_buffer #(
     end
   end
 
-  // HEAD
-  // The head entry is kept in a register instead of coming through the read
-  // multiplexer, so the read pointer and the multiplexer stay inside the
-  // buffer and only the register crosses to the arbiter, which decides on
-  // its top bit. After the edge the head is the pushed entry only when
-  // nothing else is left in the buffer; an empty buffer's head is not read.
+  // HEAD TOP BIT
+  // The arbiter decides on this bit, so it is kept in a register instead of
+  // coming through the read multiplexer. After the edge the head is the
+  // pushed entry only when nothing else is left in the buffer.
   wire [PTR_BITS-1:0] next_ptr = rd_ptr + 1'b1;
   wire                last_one = (used == {{(CNT_BITS-1){1'b0}}, 1'b1});
   wire                nothing_left = (used == {CNT_BITS{1'b0}}) || (last_one && pop);
 
   always @(posedge clk) begin
-    if (nothing_left) begin
-      head_q <= push_data;
+    if (!rst_n) begin
+      tops       <= {DEPTH{1'b0}};
+      head_top_q <= 1'b0;
     end else begin
-      head_q <= pop ? store[next_ptr*WIDTH +: WIDTH] : store[rd_ptr*WIDTH +: WIDTH];
+      if (push) begin
+        tops[wr_ptr] <= push_data[WIDTH-1];
+      end
+      if (nothing_left) begin
+        head_top_q <= push && push_data[WIDTH-1];
+      end else begin
+        head_top_q <= pop ? tops[next_ptr] : tops[rd_ptr];
+      end
     end
   end
 
@@ -83,8 +90,8 @@ module ccu_msg_buffer #(
     end
   endgenerate
 
-  assign head     = head_q;
-  assign head_top = head_q[WIDTH-1];
+  assign head  = store[rd_ptr*WIDTH +: WIDTH];
+  assign head_top = head_top_q;
   assign empty    = (used == {CNT_BITS{1'b0}});
 
 endmodule
