@@ -902,6 +902,7 @@ Each step was read by the IR check alone on a copy of the T2 database, with the 
      - 0.94% (``u_bank3``)
 
 The bank pins then read 8.9 mV on VDD and 6.6 mV on VSS, within the budget's 9.0 mV below the margin.
+On the routed top of run T5, which has this grid, sign-off read 1.28% on VDD and 0.94% on VSS (8.9 mV and 6.6 mV), and summed with the bank 2.19% and 1.80% against 2.5% (``make ir-sum`` on T5 and R7).
 Each of the two bank steps was also taken out of G4 alone, and two other steps did not pay and were left out:
 
 - G7: G4 without the eight M6 straps across the pin middles read 3.58% and 3.37%, at the banks.

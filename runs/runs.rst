@@ -6,7 +6,7 @@ Timing is at the SS corner with 5% OCV, 36 ps setup uncertainty and ideal clocks
 The SRAM timing rests on its typical-only Liberty with a 10% derate, so every slack here is an estimate.
 Hold, overflow and DRC are not measured before the clock tree and routing, and are marked as not run.
 Routed timing (R1, R4, R5, R6, T1, T2) is the flow's own report on parasitics extracted from the layout, with the flow constraints (``scan_en`` free); the sign-off figures are in the README.
-T3 gives the flow's figures after repair at global routing, T4 those on its extracted wires before the post-route repair, and R7 its sign-off figures.
+T3 gives the flow's figures after repair at global routing, T4 those on its extracted wires before the post-route repair, and R7 its sign-off figures; R8 gives the flow's final figures, T5 sign-off's setup and the flow's final hold, T6 the flow's figures at global routing.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst.
 
 .. list-table::
@@ -188,3 +188,36 @@ The check of the bank's timing views against flat timing is in v1_bank_views.rst
      - 0
      - 47,105, 54%
      - t3_t4_top_tree.rst
+   * - R8
+     - ccu_bank, R7 with fanout buffers of four drive strengths and two post-route rounds
+     - 133a2fa, post-route stage of 4d2b204 and 16ba9db
+     - post-route rounds, GDS, views, sign-off
+     - -5.3 (final, flow)
+     - -12.6
+     - +9.2 ps (final, flow)
+     - 0
+     - 16
+     - 5,516 at global route, 59%
+     - r8_bank_rounds.rst
+   * - T5
+     - ccu_top on the R7 bank, registered idle condition
+     - 133a2fa, post-route stage of 496aee6
+     - post-route rounds, GDS, sign-off
+     - -56.4 (sign-off)
+     - -133 (sign-off)
+     - +8.9 ps (final, flow)
+     - 0
+     - 0
+     - 47,242, 54%
+     - t5_t6_top.rst
+   * - T6
+     - as T5 with a registered message buffer head
+     - cc26b7b
+     - global route
+     - -132.1
+     - -615
+     - +0.8 ps (flow)
+     - 0
+     - not run
+     - not kept
+     - t5_t6_top.rst

@@ -7,18 +7,18 @@ ccu_bank,bench_spread_latency_max,17
 ccu_bank,bench_spread_return_rate,0.9963
 ccu_bank,bench_window_end_ns,5905.8
 ccu_bank,bench_window_start_ns,1105.8
-ccu_bank,cell_area_um2,4020.52
+ccu_bank,cell_area_um2,4060.75
 ccu_bank,core_area_um2,9405.85
 ccu_bank,die_area_um2,9829.49
 ccu_bank,excepted_endpoints,0
 ccu_bank,exceptions,2
-ccu_bank,hold_slack_ns,-0.03128
+ccu_bank,hold_slack_ns,0.00921
 ccu_bank,period_ns,1.2
-ccu_bank,power_mw,50.4247
-ccu_bank,setup_slack_ns,-0.030248
+ccu_bank,power_mw,50.4069
+ccu_bank,setup_slack_ns,-0.005296
 ccu_bank,synth_cells,21883
 ccu_bank,timed_endpoints,21416
-ccu_bank,wire_length_um,250900
+ccu_bank,wire_length_um,254865
 ccu_top,bench_check_rate,1
 ccu_top,bench_hit_latency_max,9
 ccu_top,bench_return_rate,1
@@ -27,16 +27,16 @@ ccu_top,bench_spread_latency_max,17
 ccu_top,bench_spread_return_rate,0.9963
 ccu_top,bench_window_end_ns,5905.8
 ccu_top,bench_window_start_ns,1105.8
-ccu_top,cell_area_um2,6397.59
+ccu_top,cell_area_um2,6851.81
 ccu_top,core_area_um2,87227
 ccu_top,die_area_um2,88533.6
 ccu_top,excepted_endpoints,473
 ccu_top,exceptions,17
-ccu_top,hold_slack_ns,0.006631
+ccu_top,hold_slack_ns,0.008908
 ccu_top,max_delays_ns,1.2
 ccu_top,period_ns,1.2
-ccu_top,power_mw,234.668
-ccu_top,setup_slack_ns,-0.021477
-ccu_top,synth_cells,30408
-ccu_top,timed_endpoints,35588
-ccu_top,wire_length_um,395405
+ccu_top,power_mw,235.17
+ccu_top,setup_slack_ns,-0.056383
+ccu_top,synth_cells,30686
+ccu_top,timed_endpoints,35628
+ccu_top,wire_length_um,421838

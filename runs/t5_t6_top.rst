@@ -59,3 +59,47 @@ Synthesis gave 34,297 cells.
 At the tree stage setup read -7.2 ps, but at global routing -132.1 ps (TNS -615 ps): the arbiter's grant now reaches every buffer's head register as its select, and both that and the victim data path cross the die (``g_bank[0].u_buffer.used[2]`` through the grant into ``victim_data[36]`` with 327 ps in one wire, and into ``g_bank[1].u_buffer.head[21]``).
 Wire length rose to 524,303 um and global routing's hold repair took 1,543 buffers (T5: 138).
 The change was taken back (commit 41c9a37).
+
+Sign-off of T5
+--------------
+
+``signoff run signoff/ccu_top.toml -j 6 --record`` in T5's worktree, with the bank files of R7 (its views, GDS and sign-off report) beside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T2
+     - T5
+   * - setup at SS (func)
+     - -21.5 ps, 15 endpoints
+     - -56.4 ps, 7 of 17,612 endpoints, -133 ps in all, message buffer reads into ``victim_data``
+   * - hold
+     - met
+     - met
+   * - IR drop VDD / VSS (limit 1.5%)
+     - 4.80% / 4.39%
+     - 1.28% / 0.94%, met
+   * - clock slew at TT (limit 60 ps)
+     - 260 ps, 458 pins
+     - 62.2 ps, 6 of 8,275 pins (``u_axi_read.g_id[79].line_q[2]_reg``)
+   * - port skew (limit 60 ps)
+     - 67.8 ps
+     - met
+   * - signal slew at SS over 320 ps
+     - 58 pins, 393 ps
+     - 30 pins, 359.4 ps (placement repeaters driving one load over a long wire)
+   * - routing
+     - 6 markers, 2 shorts at the bank clk pins
+     - met
+   * - LVS
+     - 1 short
+     - 4 shorts, ``fill_credit[0..3]`` to ``msg_tag``: the R7 bank's router short, once in each copy
+   * - mutants
+     - 28 of 30, 17 of 20
+     - 29 of 30, 20 of 20
+
+``make flat-timing`` on T5 and R7 (four sessions, both netlists, each bank copy with its own SPEF): func setup -56.4 ps at SS, the top's own miss; hold -31.3 ps at FF in func and shift, the R7 bank's own miss inside its MSHR entries; shift setup +316.7 ps.
+Clock insertion 442.7 to 626.9 ps and skew 184.2 ps: the latest sink is ``u_msg_arbiter.g_bank[0].u_buffer.g_entry[1].data_q[3]_reg``, behind its entry's clock gate at 289.8 ps, where a BUFx16f of the gate's own tree drives 68 fF and the next stage reads 161 ps on the extracted wires.
+The tree stage had estimated clock wires at the resistance of the top clock layer (M7); the layout picture (runs/img/ccu_top_t5_clock.png) shows long clock branches along the channel between the bank rows, not yet traced net by net.
+The bank pins are reached in 201.0 to 201.7 ps, against the plan's 200 ps.
