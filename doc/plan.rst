@@ -967,8 +967,9 @@ Post-route repair
 -----------------
 
 Repair on extracted wires runs in two rounds, each on the parasitics of the database before it, extracted in a session of its own (``5_route`` to ``5_2_eco``, then ``5_2_eco`` to ``5_3_eco``).
-A round routes again only the nets whose pins it changed; a swap between an LVT and an RVT cell of one function keeps its wires, since the two share outline and pins, and a round that changes no net leaves the wires as they were.
-The router still goes over the whole block and moves wires that repair did not touch: in R7 one round reported +0.6 ps of setup and +10.0 ps of hold, and sign-off read -30.2 ps and -31.3 ps after its router had moved the MSHR entries' clock nets.
+A round that changed a net routes every signal net again from its guides, with the first route's fourteen passes; a swap between an LVT and an RVT cell of one function changes no net, since the two share outline and pins, and a round that changes no net leaves the wires as they were.
+Routing only the changed nets stopped the router on pins of untouched nets (DRT-1231, at the top in T2 and in the bank in R8), and in R7, where it did finish, its router moved wires that repair had not touched: one round reported +0.6 ps of setup and +10.0 ps of hold, and sign-off read -30.2 ps and -31.3 ps.
+With two rounds R8's bank read -5.3 ps and met hold at sign-off; each full route costs about an hour at the bank.
 
 Verification
 ------------
