@@ -163,7 +163,10 @@ OWN_CHECKS := flat-timing flat-timing-case ir-sum ir-sum-case scan-shift scan-sh
 	xcheck xcheck-case vt-mix vt-mix-case check-floorplan-bank check-floorplan-top \
 	compare-views compare-views-case
 FINAL_NETLISTS := $(foreach level,$(LEVELS),VT_MIX_INPUT_$(level)=$(BUILD)/$(level)/final.v)
-$(BUILD)/signoff/ccu_top.status: $(BUILD)/signoff/ccu_bank.status
+# The top's run also reads the bank's final views, which nothing else of
+# the top's chain asks for (run C2's top sign-off started without them).
+$(BUILD)/signoff/ccu_top.status: $(BUILD)/signoff/ccu_bank.status \
+	$(foreach view,ccu_bank.lef ccu_bank_ss.lib ccu_bank_tt.lib ccu_bank_ff.lib,$(BUILD)/ccu_bank/views_final/$(view))
 signoff: signoff-ccu_top
 	@failed=""; \
 	for level in $(LEVELS); do \
