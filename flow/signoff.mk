@@ -1,6 +1,6 @@
 # FLAT TIMING, CLOCK INSERTION AND IR SUM
 
-OWN_DIR := build/own
+OWN_DIR := $(BUILD)/own
 OWN_NICE := nice -n 10
 FLAT_BANK_DIR ?= build/signoff/ccu_bank
 FLAT_TOP_DIR ?= build/signoff/ccu_top
@@ -10,17 +10,18 @@ FLAT_TIMEOUT ?= 600
 IR_BANK_REPORT ?= $(FLAT_BANK_DIR)/report.json
 IR_TOP_REPORT ?= $(FLAT_TOP_DIR)/report.json
 
-.PHONY: flat-timing flat-timing-case ir-sum ir-sum-case own-signoff
+.PHONY: flat-timing flat-timing-case ir-sum ir-sum-case own-signoff hold-buffers clock-branches
 
 # FLAT TIMING
 # One sta session for each mode and corner, since a session with several
 # corners mixes their clock latencies. The four run side by side on one
 # thread each. $(1) output folder, $(2) mode, $(3) corner, $(4) SDC files,
-# $(5) 1 to measure the clock, $(6) further settings.
+# $(5) 1 to measure the clock, $(6) further settings, $(7) script (default:
+# flat_timing.tcl).
 flat_session = env FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(1) FLAT_SDC="$(4)" FLAT_CLOCKS=$(5) \
 	FLAT_BANK_DIR=$(FLAT_BANK_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PATHS=$(FLAT_PATHS) \
 	FLAT_TECH=$(TECH_SETUP) $(6) timeout $(FLAT_TIMEOUT) $(OWN_NICE) sta -no_splash -threads 1 -exit \
-	scripts/flat_timing.tcl > $(1).log 2>&1
+	$(or $(7),scripts/flat_timing.tcl) > $(1).log 2>&1
 
 flat-timing: $(TECH_SETUP)
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
@@ -91,5 +92,34 @@ ir-sum-case:
 			|| { cat $(IR_CASE_DIR)/$$name.log; echo "ir-sum-case: $$name failed, but not because of $$reason"; exit 1; }; \
 		echo "ir-sum-case: $$name refused ($$(grep '^ir-sum: ' $(IR_CASE_DIR)/$$name.log))"; \
 	done
+
+# HOLD BUFFERS AND CLOCK BRANCHES
+# Reports for the next closure round rather than checks, though each fails
+# when it cannot run. The hold buffers of each stage of the top are
+# classified by the endpoints that they feed (scripts/hold_buffers.tcl),
+# and their count is held to the stage's log.
+HOLD_STAGES ?= 4_cts 5_1_grt 5_2_eco 5_3_eco final
+HOLD_DIR := $(OWN_DIR)/hold_buffers
+hold_log = $(TOP_DIR)/logs/$(if $(filter final,$(1)),6_final,$(1)).log
+
+hold-buffers:
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@for stage in $(HOLD_STAGES); do \
+		env HOLD_DB=$(TOP_DIR)/$$stage.odb HOLD_OUT=$(HOLD_DIR)/$$stage.txt timeout $(FLAT_TIMEOUT) $(OWN_NICE) \
+			openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl > $(HOLD_DIR)/$$stage.log 2>&1 \
+			|| { tail -n 5 $(HOLD_DIR)/$$stage.log; echo "hold-buffers: the session on $$stage failed"; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_buffers.py --report $(OWN_DIR)/hold_buffers.rpt \
+		$(foreach stage,$(HOLD_STAGES),$(stage)=$(HOLD_DIR)/$(stage).txt,$(call hold_log,$(stage)))
+
+# Clock arrivals of both levels at SS in func mode, by clock branch, from a
+# session loaded as the flat timing ones are.
+BRANCHES_DIR := $(OWN_DIR)/clock_branches
+BRANCHES_SDC ?= constraints/ccu_top_func.sdc
+clock-branches: $(TECH_SETUP)
+	@rm -rf $(BRANCHES_DIR) && mkdir -p $(BRANCHES_DIR)
+	@$(call flat_session,$(BRANCHES_DIR)/func_ss,func,ss,$(BRANCHES_SDC),0,,scripts/clock_branches.tcl) \
+		|| { tail -n 5 $(BRANCHES_DIR)/func_ss.log; echo "clock-branches: the session failed"; exit 1; }
+	@cat $(BRANCHES_DIR)/func_ss/clock_branches.rpt
 
 own-signoff: flat-timing ir-sum
