@@ -29,14 +29,14 @@ proc clock_source {pin} {
 }
 
 # SINKS BY BRANCH
-# Sinks are the register clock pins of clk, as in the flat insertion
-# figures. A clock pin that no clock reaches counts as a sink without
+# Sinks are the register and memory clock pins of clk, as in the flat
+# insertion figures. A clock pin that no clock reaches counts as a sink without
 # arrival. A gated sink is grouped by the
 # RTL instance of its gate, with the indices of generate loops left out.
 set groups {}
 set gates {}
 set unclocked {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [clock_sink_pins] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if {[llength $clocks] && "clk" ni $clocks} continue
   set name [get_full_name $pin]
@@ -81,32 +81,6 @@ foreach bank $banks {
   lappend bank_pins [lindex [lsort -real -index 1 $first_cells] 0]
 }
 
-# SRAM CLOCK PINS OUTSIDE THE SINKS
-# all_registers gives only the read clock of the register file, whose write
-# clock has checks but no arc to an output, so the flat figures leave the
-# write clocks out. They get a row of their own and stay out of the total.
-set sink_names {}
-foreach sinks [dict values $groups] {
-  foreach sink $sinks { dict set sink_names [lindex $sink 0] 1 }
-}
-set memories {}
-foreach lib_cell [get_lib_cells */*] {
-  if {[get_property $lib_cell is_memory]} { lappend memories [get_name $lib_cell] }
-}
-set other_pins {}
-foreach memory [lsort -unique $memories] {
-  foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $memory"] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      set name [get_full_name $pin]
-      set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-      if {"clk" ni $clocks || [dict exists $sink_names $name]} continue
-      set arrival [get_property $pin arrival_max_rise]
-      if {![string is double -strict $arrival] || abs($arrival) > 1e6} { stop clock_sinks "$name has no arrival" }
-      lappend other_pins [list $name $arrival]
-    }
-  }
-}
-
 # REPORT
 set order [concat {{top free tree}} \
   [lsort [lsearch -all -inline -not -regexp [dict keys $groups] {^(top |u_bank)}]] \
@@ -138,7 +112,6 @@ foreach group $bank_groups {
   report_group $group - [dict get $groups $group]
   lappend all {*}[dict get $groups $group]
 }
-if {[llength $other_pins]} { report_group "SRAM clock pins outside the sinks" - $other_pins }
 report_group "all sinks" - $all
 close $report
 

@@ -109,6 +109,29 @@ set annotation [read $channel]
 close $channel
 check_annotation $annotation
 
+# CLOCK SINKS
+# all_registers gives only the read clock of the register file, whose write
+# clock has checks but no arc to an output, so the write clock pins of every
+# memory are added to the sinks.
+proc clock_sink_pins {} {
+  set pins [all_registers -clock_pins]
+  set names [dict create]
+  foreach pin $pins { dict set names [get_full_name $pin] 1 }
+  set memories {}
+  foreach lib_cell [get_lib_cells */*] {
+    if {[get_property $lib_cell is_memory]} { lappend memories [get_name $lib_cell] }
+  }
+  foreach memory [lsort -unique $memories] {
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $memory"] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[dict exists $names [get_full_name $pin]] || ![llength [get_property $pin clocks]]} continue
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 # CONSTRAINTS
 # The trees are built, so the SDC's port budgets count from the mean clock
 # arrival of the registers of both levels.

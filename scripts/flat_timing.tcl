@@ -61,7 +61,7 @@ if {$::env(FLAT_CLOCKS)} {
   set arrivals {}
   set levels {}
   set unclocked {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [clock_sink_pins] {
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
     if {"clk" ni $clocks} continue
     set name [get_full_name $pin]
