@@ -6,10 +6,13 @@ HANDOFF_NICE := nice -n 10
 HANDOFF_LEVELS := ccu_bank ccu_top
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-# Layout run of each level, as runs/runs.rst names it. After a new run, give
-# its names on the command line.
+# Layout run of each level, as runs/runs.rst names it, and the commit that
+# the run was built from. After a new run, give both on the command line.
 HANDOFF_RUN_ccu_bank ?= R7
 HANDOFF_RUN_ccu_top ?= T2
+HANDOFF_COMMIT := $(shell git rev-parse --short=7 HEAD 2>/dev/null)
+HANDOFF_COMMIT_ccu_bank ?= $(HANDOFF_COMMIT)
+HANDOFF_COMMIT_ccu_top ?= $(HANDOFF_COMMIT)
 
 # The kit's extraction rules define one corner, so sign-off writes the same
 # extraction under each corner's name. SS and FF are handed over, and the TT
@@ -123,7 +126,8 @@ $(HANDOFF_WORK)/ccu_top_view.sdc: constraints/ccu_top_func.sdc
 # MANIFEST AND VT MIX
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff/manifest.py
 	$(PYTHON) scripts/handoff/manifest.py --root $(HANDOFF_DIR) --out $@ \
-		$(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_RUN_$(level))) $(HANDOFF_FILES)
+		$(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_RUN_$(level)) --commit $(level)=$(HANDOFF_COMMIT_$(level))) \
+		$(HANDOFF_FILES)
 
 # vt_mix.py reads netlists and not Liberty. The models hold one cell each,
 # the level, so their Liberty set is shown free of SLVT by its file names

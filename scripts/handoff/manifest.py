@@ -21,10 +21,19 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the hand-off manifest.")
     parser.add_argument("files", nargs="+", type=Path)
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=RUN", required=True)
+    parser.add_argument("--commit", action="append", default=[], metavar="LEVEL=COMMIT", required=True)
     parser.add_argument("--root", type=Path, required=True, help="the hand-off folder; paths are listed from it")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
     runs = dict(entry.split("=", 1) for entry in arguments.run)
+    commits = dict(entry.split("=", 1) for entry in arguments.commit)
+    if set(commits) != set(runs):
+        print(f"manifest: runs given for {sorted(runs)} but commits for {sorted(commits)}", file=sys.stderr)
+        return 1
+    for level, commit in commits.items():
+        if not re.fullmatch(r"[0-9a-f]{7,40}", commit):
+            print(f"manifest: commit '{commit}' of {level} is not a commit id", file=sys.stderr)
+            return 1
 
     rows = []
     for path in arguments.files:
@@ -37,9 +46,9 @@ def main():
             return 1
         level, qualifier, suffix = match.groups()
         rows.append([str(path.relative_to(arguments.root)), KINDS[suffix], level,
-                     QUALIFIERS.get(qualifier, "-"), f"make handoff-{level}", runs[level], checksum(path)])
+                     QUALIFIERS.get(qualifier, "-"), f"make handoff-{level}", runs[level], commits[level], checksum(path)])
 
-    header = ["file", "view", "level", "corner or mode", "target", "run", "sha256"]
+    header = ["file", "view", "level", "corner or mode", "target", "run", "commit", "sha256"]
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header) - 1)]
     lines = ["# Written by scripts/handoff/manifest.py from the files below; do not edit."]
     for row in [header] + rows:
