@@ -242,7 +242,9 @@ if {$block_name eq "ccu_bank"} {
     set centre [expr {($cluster_x0 + $cluster_x1) / 2}]
 
     # A VDD and a VSS M6 strap over the SRAM row of every bank, the south
-    # 36 um of its own frame.
+    # 36 um of its own frame, across all of the bank's M5 pins of its net.
+    # The straps stop short of the bank's east and west edges, so they are
+    # held to the pins' span. R0 and MX keep the master's x.
     set uncovered {}
     foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
       set box [$bank($name) getBBox]
@@ -254,11 +256,24 @@ if {$block_name eq "ccu_bank"} {
         set row_y1 [$box yMax]
       }
       foreach net_name {VDD VSS} {
+        set pin_xs {}
+        foreach mpin [[[$bank($name) getMaster] findMTerm $net_name] getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            if {[[$geometry getTechLayer] getName] ne "M5"} { continue }
+            lappend pin_xs [expr {[$box xMin] + [$geometry xMin]}] [expr {[$box xMin] + [$geometry xMax]}]
+          }
+        }
+        if {![llength $pin_xs]} {
+          lappend uncovered "$name $net_name (no M5 pin)"
+          continue
+        }
+        set pin_x0 [tcl::mathfunc::min {*}$pin_xs]
+        set pin_x1 [tcl::mathfunc::max {*}$pin_xs]
         set found 0
         foreach swire [[$block findNet $net_name] getSWires] {
           foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} { continue }
-            if {[$wire yMin] >= $row_y0 && [$wire yMax] <= $row_y1 && [$wire xMin] <= [$box xMin] && [$wire xMax] >= [$box xMax]} {
+            if {[$wire yMin] >= $row_y0 && [$wire yMax] <= $row_y1 && [$wire xMin] <= $pin_x0 && [$wire xMax] >= $pin_x1} {
               set found 1
             }
           }
