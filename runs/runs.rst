@@ -9,6 +9,7 @@ Routed timing (R1, R4, R5, R6, T1, T2) is the flow's own report on parasitics ex
 T3 gives the flow's figures after repair at global routing, T4 those on its extracted wires before the post-route repair, and R7 its sign-off figures; R8 gives the flow's final figures, T5 sign-off's setup and the flow's final hold, T6 the flow's figures at global routing.
 R9 gives its sign-off figures, T7 the flow's figures at global routing, T7c sign-off's setup (on the R9 bank) and the flow's final hold.
 C1 (bank) gives its sign-off figures and C1 (top) the flow's figures at global routing.
+C2 gives the sign-off figures of both levels; S1, M2 and M3 the flow's figures at global routing, on C1's bank views.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst.
 
 .. list-table::
@@ -333,3 +334,69 @@ The check of the bank's timing views against flat timing is in v1_bank_views.rst
      - 0 (first route)
      - 47,222 (global route), 54%
      - c1_clean_run.rst
+   * - C2 (bank)
+     - ccu_bank, ``make -j3 signoff`` from a clean checkout, both levels
+     - 6584539
+     - post-route rounds, GDS, views, sign-off (OPEN after a second run with the run's rows)
+     - -3.7 (sign-off)
+     - -11.3
+     - -2.3 ps (sign-off)
+     - 0
+     - 6
+     - 5,519 (final), 59%
+     - c2_clean_run.rst
+   * - C2 (top)
+     - ccu_top, from the same run; its sign-off at 16820d1, which changes no stage
+     - 6584539
+     - post-route rounds, GDS, sign-off (OPEN), own checks, hand-off
+     - -20.5 (sign-off)
+     - -139.8
+     - -47.4 ps (sign-off)
+     - 0
+     - 0 (234 'tool:' DRC markers)
+     - 47,251 (final), 54%
+     - c2_clean_run.rst
+   * - S1
+     - ccu_top and ccu_bank, C1's global placement stitched by clock branch, at 2 threads
+     - 53d23bf
+     - global route (top), tree (bank)
+     - -4.2 (top, global route)
+     - -7.1
+     - +9.8 ps (flow)
+     - 0
+     - not run
+     - 46,485 (top, global route), 53%
+     - round3_trials.rst
+   * - M1
+     - ccu_top, head register with a binary read pointer, S1's stitch
+     - a113fe1 with 53d23bf
+     - placement (stopped)
+     - -90.9 (placement)
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - round3_trials.rst
+   * - M2
+     - ccu_top, one-hot read select
+     - 1940f9c with 53d23bf
+     - global route
+     - -56.1 (global route)
+     - -161.7
+     - flow, met
+     - 0
+     - not run
+     - not kept
+     - round3_trials.rst
+   * - M3
+     - ccu_top, M2 without the reflection step
+     - f00b6e5
+     - global route
+     - -9.6 (global route)
+     - -37.2
+     - flow, met
+     - 0
+     - not run
+     - not kept
+     - round3_trials.rst

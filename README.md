@@ -4,53 +4,68 @@ The credit cache keeps the end-to-end credit state of one port of an 800G NIC.
 It answers one credit check per cycle from the packet scheduler, applies one credit return per cycle from the receive parser, and keeps a 64-bit record of four 16-bit class counters per 24-bit destination, cached in four 4-way banks of 128 sets and backed by host memory over an AXI4 master.
 It is built for ASAP7 without the SLVT implant at 1.2 ns (833 MHz), as four identical hardened bank partitions (`ccu_bank`) and a top (`ccu_top`), with 23 SRAMs.
 
-**Status: not signed off.** Run C1, the first `make -j3 signoff` from a clean checkout since T2 (commit 8c4137c, records in runs/c1_clean_run.rst), built both levels through the bank's first post-route round and the top's first route, and stopped in the top's first post-route round (GRT-0703 in setup repair, fixed in the flow since: the round now repairs outside incremental global routing). Its bank was finished and signed off from the same checkout: OPEN, with setup -6.9 ps on an input path, 4 router markers, 1 short and 2 slew pins open. The latest top signed off is still T7c on the R9 bank (runs/r9_t7_closure.rst): OPEN on setup (-33.2 ps, the message buffers' reads into the victim data), one slew pin and the DRC 'tool:' row, with flat timing over both levels meeting hold and the insertion cap but not setup (-33.2 ps) or skew (117.7 ps). The RTL is that of the freeze at f2ae28b with one change, the registered idle condition of the clean controller (doc/design_review.rst).
+**Status: not signed off; release 1.0 made from run C2.** C2 is the first `make -j3 signoff` since T2 that built both levels from a clean checkout and signed off both in one build folder (commit 6584539, record in runs/c2_clean_run.rst). The bank's sign-off is OPEN on setup (-3.7 ps on the input `fill_valid`), hold (-2.3 ps on one scan hop), clock slew at TT (62.6 ps on three pins), one signal slew pin, six router markers and one short. The top's is OPEN on setup (-20.5 ps, the message buffers' reads into the victim data), hold (-47.4 ps at FF on scan hops between message buffer entries), seven signal slew pins, the bank's level and the DRC 'tool:' row. Both hold misses, the bank's clock slew and most of the top's setup loss come from the post-route round, which routed the clock nets again with every other net. Release 1.0 (doc/release.rst) hands integration C2's views with these items open. The RTL is that of the freeze at f2ae28b with one change, the registered idle condition of the clean controller (doc/design_review.rst).
 
-<img src="runs/img/ccu_top_t7c_clock.png" width="520" alt="ccu_top T7c, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_c1_clock.png" width="300" alt="ccu_bank C1, final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
+<img src="runs/img/ccu_top_c2_clock.png" width="520" alt="ccu_top C2, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_c2_clock.png" width="300" alt="ccu_bank C2, final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
 
 ## Targets and results
 
-Figures are from sign-off runs unless a flow stage or an own script is named. SRAM timing and power rest on a typical-only Liberty (derated by 10%) and are estimates. The bank's figures are C1's, the top's and those over both levels T7c's with R9's bank: C1's top stopped before sign-off, so no figure here comes from one clean run of both levels. T7c was placed and routed on the R8 bank's views and signed off on R9's, whose abstracts are identical (runs/r9_t7_closure.rst).
+Figures are from sign-off runs unless a flow stage or an own script is named. SRAM timing and power rest on a typical-only Liberty (derated by 10%) and are estimates. Every figure is C2's (commit 6584539, runs/c2_clean_run.rst), both levels from one clean `make -j3 signoff`, unless another run is named.
 
 | Target (the specification's) | Result | Run, commit |
 |---|---|---|
-| check rate, return rate at least 1.0 per cycle | 1.0, 1.0 | bench `workload`, sign-off R7 and T2 |
-| hit answered within 10 cycles | 9 cycles | bench `workload`, sign-off R7 and T2 |
-| random bank spread (review finding DR-1) at least 0.99 | 0.991 checks, 0.996 returns | bench `spread`, sign-off R7 and T2 |
-| 1.2 ns at SS, 5% OCV, 36 ps setup uncertainty, `ccu_bank` | -6.9 ps, 9 of 10,591 endpoints, from the input `fill_valid` (C1, open); +12.4 ps in R9 | [C1](runs/c1_clean_run.rst), [R9](runs/r9_t7_closure.rst) |
-| same, `ccu_top` | WNS -33.2 ps, 8 of 17,612 endpoints, -134.1 ps in all, on the message buffers' reads into the victim data (T7c, open); -56.4 ps in T5 | [T7c](runs/r9_t7_closure.rst), [T5](runs/t5_t6_top.rst) |
-| hold at FF, 8 ps uncertainty | met at both levels (C1's bank +8.0 ps, T7c) and flat (+7.5 ps, T7c with R9) | C1, T7c, `make flat-timing` |
-| flat timing over both levels, SS and FF, both modes | T7c with R9: func setup -33.2 ps at SS (the top's own miss), hold +7.5 ps at FF in both modes, shift setup +63.5 ps; the views agree with flat timing within 4.4 ps (record V1) | `make flat-timing` on T7c and R9; [V1](runs/v1_bank_views.rst) |
-| clock insertion at most 595 ps, skew within 100 ps over every flop and SRAM of both levels | flat on T7c and R9: 470.4 to 588.1 ps (met), skew 117.7 ps (open), the latest at a message buffer entry behind its gate's own tree; T5 with R7: up to 626.9 ps, 184.2 ps | `make flat-timing` on T7c and R9 |
-| clock slew within 60 ps at TT | met at both levels (C1's bank 39.7 ps, T7c; the top read 62.2 ps on 6 pins in T5) | C1, T7c |
-| zero SLVT instances, Vt mix per level | 0 SLVT; 81.8% LVT and 18.2% RVT (bank), 81.1% and 18.9% (top), counting fill, decap and tap cells of both flavours | `make vt-mix` on the final netlists, R9 and T7c |
-| partition: rectangle, 53% starting utilization, M1 to M5 | 96.8 x 97.2 um core, 52.7%, M1 to M5, die 9,829 um2 (goal at most 9,900) | `make check-floorplan-bank`, R7 |
-| top: 1.5:1, 52%, channels at most 12 um, M1 to M7, M8/M9 power | 361.4 x 241.4 um core (0.668), 51.9%, channels 8.2 and 11.9 um, signals M2 to M7, straps to M9, die 88,534 um2 (goal at most 89,200) | `make check-floorplan-top`, T2 |
-| static IR drop within 2.5% per rail, both levels added | summed 2.19% on VDD and 1.93% on VSS (T7c with R9); top 1.28% and 1.06% (within its 1.5%), bank 0.92% and 0.86% (within its 1.0%; C1's bank 0.92% on VDD) | `make ir-sum` on T7c and R9 |
-| bank about 22,000 cells (`MSHR_ENTRIES` 8 to 32) | 21,883 synthesized with 32 entries | R7 |
-| top about 15,000 cells, about 103,000 over all levels | 30,693 synthesized in T5 (30,408 before the registered idle condition) (the plan's size is now 30,400, doc/plan.rst "Floorplan"); 117,940 synthesized over all levels, 106,329 in sign-off's own count (`all_levels_cells`) | T2 |
-| functional and scan shift modes, full scan, clock gating | chains stitched at both levels, shift simulated through every chain | `make scan-shift` |
-| coverage of lines and branches at least 90% | 100% and 100% at both levels | `make ci`, R7 |
-| mutants caught (sign-off bars 26 of 30, 14 of 20) | bank 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (doc/mutants.rst) | sign-off C1 (bank) and T7c |
+| check rate, return rate at least 1.0 per cycle | 1.0, 1.0 | bench `workload`, sign-off C2 (both levels) |
+| hit answered within 10 cycles | 9 cycles | bench `workload`, sign-off C2 |
+| random bank spread (review finding DR-1) at least 0.99 | 0.991 checks, 0.996 returns | bench `spread`, sign-off C2 |
+| 1.2 ns at SS, 5% OCV, 36 ps setup uncertainty, `ccu_bank` | -3.7 ps, 5 of 10,591 endpoints, -11.3 ps in all, from the input `fill_valid` (open); C1 -6.9 ps, R9 +12.4 ps | [C2](runs/c2_clean_run.rst) |
+| same, `ccu_top` | -20.5 ps, 22 of 17,612 endpoints, -139.8 ps in all, on the message buffers' reads into the victim data (open); T7c -33.2 ps | [C2](runs/c2_clean_run.rst) |
+| hold at FF, 8 ps uncertainty | bank -2.3 ps (1 endpoint, a scan hop), top -47.4 ps (90 endpoints, scan hops between message buffer entries), flat -47.4 ps (open); C1's bank +8.0 ps, T7c met | C2, `make flat-timing` |
+| flat timing over both levels, SS and FF, both modes | func setup -20.5 ps at SS (the top's own miss), hold -47.4 ps at FF in both modes, shift setup +292.4 ps at SS | `make flat-timing` on C2 |
+| clock insertion at most 595 ps, skew within 100 ps over every flop and SRAM of both levels | 464.4 to 588.5 ps (met, 6.5 ps inside), skew 124.0 ps (open), both ends message buffer entries; bank pins at 245 ps against the 200 ps budget | `make flat-timing`, `make clock-branches` on C2 |
+| clock slew within 60 ps at TT | top 33.8 ps (met); bank 62.6 ps on 3 pins of one MSHR leaf (open) | C2 |
+| zero SLVT instances, Vt mix per level | 0 SLVT; 81.8% LVT and 18.2% RVT (bank), 80.6% and 19.4% (top), counting fill, decap and tap cells of both flavours | `make handoff` (scripts/vt_mix.py on the hand-off netlists), C2 |
+| partition: rectangle, 53% starting utilization, M1 to M5 | 96.8 x 97.2 um core, 52.7%, M1 to M5, die 9,829 um2 (goal at most 9,900) | `make check-floorplan-bank`, C2 |
+| top: 1.5:1, 52%, channels at most 12 um, M1 to M7, M8/M9 power | 361.4 x 241.4 um core (0.668), 51.9%, channels 8.2 and 11.9 um, signals M2 to M7, straps to M9, die 88,534 um2 (goal at most 89,200) | `make check-floorplan-top`, C2 |
+| static IR drop within 2.5% per rail, both levels added | summed 2.19% on VDD and 1.80% on VSS; top 1.28% and 0.94% (within its 1.5%), bank 0.92% and 0.86% (within its 1.0%) | `make ir-sum` on C2 |
+| bank about 22,000 cells (`MSHR_ENTRIES` 8 to 32) | 21,883 synthesized with 32 entries | C2 |
+| top about 15,000 cells, about 103,000 over all levels | 30,686 synthesized (the plan's size is now 30,400, doc/plan.rst "Floorplan"); 106,497 over all levels in sign-off's own count (`all_levels_cells`) | C2 |
+| functional and scan shift modes, full scan, clock gating | chains stitched at both levels; a pattern shifted through every chain of the placed netlists, which the later stages change only by buffers (bank 2 chains of 2,519 and 2,520 flops, top 11 chains, the banks as one stage each) | `make scan-shift` on C2 |
+| coverage of lines and branches at least 90% | 100% and 100% at both levels | sign-off C2 |
+| mutants caught (sign-off bars 26 of 30, 14 of 20) | bank 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (doc/mutants.rst) | sign-off C2 |
 
 ## What is closed and what is open
 
-Done in this pass (C1, runs/c1_clean_run.rst):
-- `make -j3 signoff` lays the two levels side by side: the top's tree, routing and repair read the bank's views of its first route, and the bank's post-route rounds and sign-off run beside the top, with each stage's thread count pinned and its times listed in build/stage_times.txt. C1 measured the chain up to the top's first post-route round (the top's tree started 62 minutes after synthesis); from its parts and T7c's, the whole chain comes to about 4.5 hours.
-- `make compare-views` compares the bank's views of its first route with its final views on every boundary arc: on C1 the clock tree path moved by under 1 ps, data arcs by up to 25 ps (setup) and 7 ps (hold at FF).
-- The post-route round times the nets that repair makes on estimated wires (T7c's 163 um net got a BUFx16f instead of a BUFx2 in a trial), repairs slew and capacitance with 10% margins, and routes globally again after repair; a swap round stops if a net changes.
-- The bank's insertion delay comes from its views of the same run; the views write it after their models, which are byte-identical to R9's signed-off ones (read first, it had moved their SS clock-to-output up to 17 ps, found before C1).
-- The top's hand-off Liberty has tables over clock and data slews, and `make handoff-check` compares it port by port with flat timing (T7c: within 4.8 ps against a 5 ps tolerance).
+Done in this pass (runs/c2_clean_run.rst, runs/round3_trials.rst):
+- C2: both levels from a fresh clone to sign-off in one `make -j3 signoff`, 4 h 40 min as run (279.6 minutes from the first start to the last end, with two pauses of make, a second sign-off of the bank and a restart of the top's sign-off; about 4 h 15 min for the same stages without them); the stage times are in the record. It needed a second sign-off of the bank with the run's own rows, and a fix of make (commit 16820d1: the top's sign-off now waits for the bank's final views, which nothing else had asked for).
+- Release 1.0 from C2 (doc/release.rst, below): the hand-off views of both levels, their read-back and `--release` runs.
+- `make hold-buffers` and `make clock-branches`: the top's hold buffers of each stage by mode and by the endpoints that they feed, and the flat clock arrivals by clock branch, both for the next round.
+- The flat clock figures now count the register file's write clock pins, and the top's floorplan check holds the M6 straps over each bank's SRAM row to the span of its supply pins (the old item failed on every placed top since the bank grid was drawn inside the banks' edges; C2's own check run failed on it).
+- The hand-off manifest lists the commit that each level was built from.
+- For the next clean run, from the trials in runs/round3_trials.rst, none of them in C2 or release 1.0: scan chains stitched by clock branch (S1: the top's tree took 1,475 hold buffers instead of 10,625 on C1's placement), each message buffer's head register with a registered take and a one-hot read select, without the reflection step (M3: no message path failing at global routing; reviewed, doc/design_review.rst), and the post-route round's sizing of drivers on extracted slew (E1). CI passed on them.
 
-Open, each with its figure in signoff/pending (bank rows from C1, top rows from T7c):
-- No sign-off from one clean `make signoff` of both levels: C1's top stopped in its first post-route round (GRT-0703). The round now repairs outside incremental global routing; run by hand on C1's first route it then met setup (0.0 ps), took 380 hold buffers and routed every net again to 0 markers (runs/c1_clean_run.rst).
-- Top setup -33.2 ps (T7c, 8 endpoints) on the message buffers' read selects into the victim data; C1's top read -43.1 ps at global routing on the same path. Tried: a head register (T6), a placement region (T7b, failed in the placers), reflection into the east strip (T7c, kept), repeated reflection (T8), the reflected cells held during the second spread (T9, diverged), new nets timed on estimates in the post-route round (C1, not reached). The plan's next step is a register on each buffer's read data (doc/plan.rst, "Top").
-- Flat clock skew 117.7 ps (limit 100) and insertion 588.1 ps of 595 (T7c with R9). C1's tree on its own placement came out later (156.8 ps of skew, 592.8 ps latest after the tree stage, against T7c's 126.8 and 551.5 ps).
-- Bank setup -6.9 ps (C1, 9 endpoints from the input `fill_valid`), 4 router markers (3 at SRAM pin edges), 1 short that LVS also finds, 2 slew pins (334.6 and 322.0 ps) on output port buffers driven by INVx1 over about 40 um.
-- Top signal slew: 1 pin (417 ps, T7c) behind the BUFx2 that the post-route round now sizes on estimated wire.
-- The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again with signoff 1.6d in T7c's run: unchanged.
+Open, each with its figure in signoff/pending (C2's rows):
+- The post-route round routes the clock nets again with every other net. In C2 that cost hold at both levels (bank -2.3 ps, top -47.4 ps at FF, both on scan hops between clock gates), clock slew in the bank (62.6 ps on one MSHR leaf) and most of the top's setup (met on the timer before its new route, -59.6 ps after it, -20.5 ps after the swap round). C1's round, with incremental global routing, had kept the clock wires; the next round keeps them.
+- Top setup -20.5 ps (22 endpoints) on the message buffers' reads into the victim data. Tried: T6, T7b, T7c (kept), T8, T9, C1's estimated nets; the head register with a registered take and without the reflection step (trial M3) left no message path failing at global routing.
+- Flat clock skew 124.0 ps (limit 100), insertion 464.4 to 588.5 ps (cap 595), both ends message buffer entries; the bank pins are reached at 245 ps against the 200 ps budget.
+- Bank: setup -3.7 ps from the input `fill_valid` through two fanout buffers of 24 loads; 1 slew pin (322.6 ps, an INVx1 over 39 um that repair judges on its wire estimate, trial E1); 6 router markers, 4 of them at SRAM pin edges, and 1 short that LVS also finds.
+- Top signal slew: 7 pins up to 353 ps, outputs of placement repeaters on nets that the post-route round routed again.
+- The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again in C2 with signoff 1.6d: the same 234 markers.
+- The top's `levels` item is open while the bank's sign-off is.
 - `rtl/ccu_bank_mshr.v` uses one loop variable (`integer p`) in two always blocks, which Yosys reports as 32 conflicting drivers; sign-off's equivalence passes, and the RTL was left as it is.
 - The models were written alongside the RTL rather than before it.
+
+## Release 1.0
+
+Release 1.0 hands chip integration both levels from run C2 (doc/release.rst; views, ports, clock, power and open items in doc/integration.rst).
+
+| | `ccu_bank` | `ccu_top` |
+|---|---|---|
+| layout | commit 6584539, run C2 | commit 6584539, run C2; sign-off and own checks at 16820d1, which changes no stage |
+| `signoff run` | SIGNOFF OPEN: 23 passed; open routing, LVS, slack, clocks, electrical | SIGNOFF OPEN: 25 passed; open DRC ('tool:' row), slack, electrical, levels |
+| `signoff run --release` | SIGNOFF FAIL: 24 passed; failed routing, LVS, slack, clocks, electrical | {{TOPREL}} |
+| hand-off views | `make handoff`, read back by `make handoff-check` | the same; {{HC}} |
+
+Wall times: `make -j3 signoff` 4 h 40 min as run (279.6 minutes from the first start to the last end, with two pauses of make, a second sign-off of the bank and a restart of the top's sign-off; about 4 h 15 min for the same stages without them); `make handoff` 17.4 minutes (1,045 s, beside the top's sign-off). Closed are function, coverage, mutants, equivalence, gate simulation, crossings, IR drop, power, LVS and routing of the top, the floorplans and the Vt mix; open are the items listed above.
 
 ## Using the repository
 
@@ -97,4 +112,5 @@ Detailed routing stops after 14 iterations (`ROUTE_ITERATIONS`), and so does the
 - doc/design_review.rst: the review findings and their fixes and tests
 - doc/models.rst: the protocol models
 - doc/integration.rst: notes for chip integration
+- doc/release.rst: release 1.0, its views, checks, verdicts and open items
 - runs/runs.rst: the table of runs and their records
