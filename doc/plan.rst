@@ -573,6 +573,8 @@ Scan
 Every flop is a scan flop except the asynchronous-reset flops of the AXI reset synchronizer, which have no scan twin in the kit and stay out of the chains.
 The clock gates are ICGs whose test enable is ``scan_en``.
 A chain stays inside one clock domain and never ends on the first stage of a synchronizer.
+Within a chain the flops behind one clock gate follow one another, and the gated branches come ahead of the free flops.
+A hop between two clock branches needs hold delay unless the capturing branch is clearly the earlier one, and the top's tree stage brings every gated branch to at least the mean arrival of the free flops.
 The scan ports are declared in the RTL of both levels, and the top passes each bank's two chains straight to top ports.
 
 .. list-table::

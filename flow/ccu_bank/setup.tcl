@@ -34,4 +34,3 @@ set strong_drive_blocks {}            ;# drivers of these blocks' pins get six d
 
 # SCAN
 set scan_chains {clk {0 1}}           ;# clock port and its chain indices
-set scan_strip 10.0                   ;# width of one serpentine column

@@ -37,4 +37,3 @@ set strong_drive_blocks [list $bank_master]  ;# drivers of these blocks' pins ge
 
 # SCAN
 set scan_chains {clk {8 9} pclk {10}}  ;# clock port and its chain indices
-set scan_strip 12.0

@@ -10,7 +10,7 @@ if {[file exists $block_script]} { source $block_script }
 check_supply_pins
 
 # SCAN CHAINS
-scan_stitch $scan_chains [ord::microns_to_dbu $scan_strip] $build_dir/scan_chains.txt
+scan_stitch $scan_chains $build_dir/scan_chains.txt
 
 # CONSTRAINT CHECK
 # With the chains in place every port and register is in the timing graph, so

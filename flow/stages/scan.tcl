@@ -42,13 +42,15 @@ proc scan_swap {} {
 }
 
 # CLOCK ROOT
-# Follows a clock pin back through clock gates and buffers to its port.
-proc scan_clock_root {iterm} {
+# Follows a clock pin back through clock gates and buffers to its port, and
+# gives the port with the first gate on the way, or with "" on a free branch.
+proc scan_clock_branch {iterm} {
   set net [$iterm getNet]
+  set gate ""
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq "NULL"} { return "" }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $gate] }
     }
     set driver ""
     foreach candidate [$net getITerms] {
@@ -58,6 +60,7 @@ proc scan_clock_root {iterm} {
     set driver_inst [$driver getInst]
     set driver_master [[$driver_inst getMaster] getName]
     if {[string match ICG* $driver_master]} {
+      if {$gate eq ""} { set gate [$driver_inst getName] }
       set net [[$driver_inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|CKBUF)} $driver_master]} {
       set net [[$driver_inst findITerm A] getNet]
@@ -66,6 +69,10 @@ proc scan_clock_root {iterm} {
     }
   }
   return ""
+}
+
+proc scan_clock_root {iterm} {
+  return [lindex [scan_clock_branch $iterm] 0]
 }
 
 # SYNCHRONIZER FIRST STAGE
@@ -89,75 +96,115 @@ proc scan_is_sync_first {inst root} {
   return 0
 }
 
+# NEAREST FLOP
+# The index of the flop {x y inst} nearest to (x, y), and its distance.
+proc scan_nearest {entries x y} {
+  set best_distance 1e30
+  set best 0
+  set index 0
+  foreach entry $entries {
+    lassign $entry entry_x entry_y
+    set distance [expr {abs($entry_x - $x) + abs($entry_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $index
+    }
+    incr index
+  }
+  return [list $best $best_distance]
+}
+
+# From (x, y) to the nearest flop of a group, and on to the nearest one left
+# until the group is done.
+proc scan_tour {entries x y} {
+  set tour {}
+  while {[llength $entries] > 0} {
+    set index [lindex [scan_nearest $entries $x $y] 0]
+    lappend tour [lindex $entries $index]
+    lassign [lindex $entries $index] x y
+    set entries [lreplace $entries $index $index]
+  }
+  return $tour
+}
+
 # SCAN STITCH
-# Chains follow the placement. The flops of one clock are cut into vertical
-# bands, one per chain, with equal counts. Inside a band the chain runs down
-# and up narrow strips, so it starts and ends at the edge with the scan ports.
-proc scan_stitch {chains strip_width report_file} {
+# A hop between two clock branches needs hold delay unless the capturing
+# branch is clearly the earlier one. In placement order alone, run C1's top
+# crossed branches at two hops in three and its tree took 9,168 hold buffers,
+# so the flops behind one gate follow one another. Gated branches come first
+# because the top's tree stage delays each to at least the free flops' mean.
+# Each step goes to the nearest flop of the branch, then of the nearest gated
+# branch left, and each clock's sequence is cut into chains of equal length.
+proc scan_stitch {chains report_file} {
   set block [ord::get_db_block]
   set scan_enable [[$block findBTerm scan_en] getNet]
   if {$scan_enable eq "NULL"} {
     set scan_enable [odb::dbNet_create $block scan_en]
     [$block findBTerm scan_en] connect $scan_enable
   }
-  set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 
-  set flops {}
+  set branches {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
-    set root [scan_clock_root [$inst findITerm CLK]]
+    lassign [scan_clock_branch [$inst findITerm CLK]] root gate
     if {![dict exists $chains $root]} {
       utl::error FLW 33 "scan flop [$inst getName] has clock root '$root' with no chain"
     }
-    dict lappend flops $root $inst
+    lassign [$inst getLocation] x y
+    dict lappend branches [list $root $gate] [list $x $y $inst]
   }
 
   set report [open $report_file w]
   dict for {root indices} $chains {
-    if {![dict exists $flops $root]} {
+    set gated {}
+    set free {}
+    dict for {key entries} $branches {
+      lassign $key branch_root gate
+      if {$branch_root ne $root} { continue }
+      if {$gate eq ""} {
+        set free $entries
+      } else {
+        lappend gated $entries
+      }
+    }
+    if {[llength $gated] == 0 && [llength $free] == 0} {
       utl::error FLW 34 "no scan flop on clock $root"
     }
-    set members [dict get $flops $root]
-    set by_x {}
-    foreach inst $members {
-      lassign [$inst getLocation] x y
-      lappend by_x [list $x $y $inst]
+    utl::info FLW 36 "scan: clock $root, [llength $gated] gated branches ahead of [llength $free] free flops"
+
+    # Branches in order, from the first chain's input port.
+    set scan_in [$block findBTerm "scan_in\[[lindex $indices 0]\]"]
+    if {$scan_in eq "NULL"} {
+      utl::error FLW 35 "scan ports of chain [lindex $indices 0] are missing"
     }
-    set by_x [lsort -integer -index 0 $by_x]
+    lassign [$scan_in getFirstPinLocation] found x y
+    set sequence {}
+    while {[llength $gated] > 0} {
+      set best_distance 1e30
+      for {set index 0} {$index < [llength $gated]} {incr index} {
+        set distance [lindex [scan_nearest [lindex $gated $index] $x $y] 1]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+      }
+      lappend sequence {*}[scan_tour [lindex $gated $best] $x $y]
+      set gated [lreplace $gated $best $best]
+      lassign [lindex $sequence end] x y
+    }
+    lappend sequence {*}[scan_tour $free $x $y]
+
     set count [llength $indices]
-    set total [llength $by_x]
+    set total [llength $sequence]
     for {set chain 0} {$chain < $count} {incr chain} {
       set index [lindex $indices $chain]
       set first [expr {$chain * $total / $count}]
       set last [expr {($chain + 1) * $total / $count - 1}]
-      set band [lrange $by_x $first $last]
-
-      # Serpentine through strips, in an even number so both ends meet the port edge.
+      set order [lmap entry [lrange $sequence $first $last] { lindex $entry 2 }]
       set scan_in [$block findBTerm "scan_in\[$index\]"]
       set scan_out [$block findBTerm "scan_out\[$index\]"]
       if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
         utl::error FLW 35 "scan ports of chain $index are missing"
-      }
-      set port_y [lindex [[$scan_in getBBox] yMin] 0]
-      set start_down [expr {$port_y > $die_middle}]
-      set x_min [lindex $band 0 0]
-      set x_max [lindex $band end 0]
-      set strips [expr {max(2, 2 * int(ceil(($x_max - $x_min) / double($strip_width) / 2.0)))}]
-      set strip_size [expr {max(1, ($x_max - $x_min + 1) / double($strips))}]
-      set order {}
-      for {set strip 0} {$strip < $strips} {incr strip} {
-        set column {}
-        foreach entry $band {
-          set position [expr {min($strips - 1, int(([lindex $entry 0] - $x_min) / $strip_size))}]
-          if {$position == $strip} { lappend column $entry }
-        }
-        set down [expr {($strip % 2 == 0) == $start_down}]
-        if {$down} {
-          set column [lsort -integer -decreasing -index 1 $column]
-        } else {
-          set column [lsort -integer -increasing -index 1 $column]
-        }
-        foreach entry $column { lappend order [lindex $entry 2] }
       }
 
       # Never end on a synchronizer's first stage.
