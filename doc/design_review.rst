@@ -139,3 +139,6 @@ Architecture changes since the plan
    * - The clean controller registers the top's idle and writeback-idle conditions, and the banks' busy and idle bits a second time, before its done and idle conditions (``STATUS.IDLE`` and ``CLEAN_BUSY`` change two cycles after the units rather than one).
      - Each condition is an AND tree over units on both sides of the die. After the top's placement the tree crossed the die three times and missed setup by 199 ps at global routing (runs T3 and T4, ``arvalid_reg`` to ``u_clean_ctrl.idle_count``). The bank bits are delayed too, so every term of both conditions keeps one age and the done condition's four-cycle hold still covers a victim between bank and buffer.
      - ``workload``, ``spread``, ``random`` and ``directed`` (clean and compare, which fails if ``CLEAN_BUSY`` clears before a write response), ``apb`` (invalidate refused while a miss is held)
+   * - Each message buffer loads its head into a register beside its entries, and the message arbiter chooses a bank a cycle before it reads that bank's head and takes the head with a registered take. A message reaches its queue two cycles later than before, and the top takes at most a miss request every two cycles or a victim every three from one bank, while over all banks the rates stay those of the two queues.
+     - The read pointer's decode, the 8-to-1 read multiplexer over the clock-gated entries and about 600 ps of wire from the west banks to the arbiter in the east strip formed one single-cycle path, the top's worst from run T5 on (-56.4 ps at sign-off in T5, -33.2 ps in T7c, -43.1 ps at global routing in C1). A head register loaded from the arbiter's grant in the same cycle (run T6) put that grant on the same crossing and read -132.1 ps at global routing, so every signal between a buffer and the arbiter now leaves a register. The take of a victim waits for its record, so a miss request behind it in the same bank is stamped after it and the write fence holds.
+     - ``random``, ``directed`` (miss after eviction, evictions from every bank), ``full``, ``axi_errors``

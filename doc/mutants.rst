@@ -138,7 +138,7 @@ Mutants that no test can catch
   The last victim of a walk is in a message buffer from the second cycle after its step was in B3, and the copy of the bank's ``clean_busy`` in ``u_clean_ctrl`` stays high through that cycle.
   From there the message buffers, the victim buffer and the write channel hand it on edge to edge until its response.
   With traffic stopped, the condition therefore holds without a gap once it is first met, and the fourth cycle adds margin that no output can test against the specification.
-  Since the clean controller reads the banks' bits and ``writeback_idle`` one register later, every term of the condition is one cycle older and the argument holds unchanged; the mutant survived again on that RTL (``signoff run --only mutants``, 29 of 30 and 20 of 20, run on the RTL of T5 and again with the message buffer change of T6).
+  Since the clean controller reads the banks' bits and ``writeback_idle`` one register later, every term of the condition is one cycle older and the argument holds unchanged; the mutant survived again on that RTL (``signoff run --only mutants``, 29 of 30 and 20 of 20, run on the RTL of T5, again with the message buffer change of T6, and again with the message buffers' head registers, where it is drawn as number 5).
   With traffic running, a miss request or a fill's victim can break the condition after three cycles.
   The design then waits for the next quiet window, while the mutant has already cleared the bit, but the Interface specification (section Where requests meet) covers only lines written before their clean step, and those are written back by then.
   The mutant is therefore not equivalent, and it stays a survivor, which the bar allows.

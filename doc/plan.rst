@@ -161,6 +161,43 @@ Victims and miss requests leave a bank as one stream of messages, at most one pe
 The top takes each bank's messages from its message buffer strictly in that order.
 A victim is written to the writeback buffer, and a miss request to the miss request queue.
 
+Each message buffer holds 8 messages in entries behind their own clock gates, and one more in a head register beside them.
+The head register is loaded from the entry at the read pointer whenever it is empty or its message is being taken, and on the next edge the entry's credit goes back to the bank (``msg_credit``).
+The message arbiter in the east strip sees only the registered heads.
+In each cycle it chooses round robin one bank whose head is a miss request and another whose head is a victim, and registers both choices.
+In the next cycle it reads each chosen head through a 4-to-1 multiplexer into the write register of its queue.
+A miss request is read once and a victim twice, address word and then record.
+The arbiter takes a head in the cycle of its last read, with a take signal that leaves the arbiter from a register, so the buffer loads its next head at the end of that cycle and the taken head is not offered again.
+A miss request behind a victim of its bank is therefore chosen only after the victim's record has been read, and its stamp counts that victim.
+The arbiter writes a miss request only while the queue holds at most 125 words, and a victim only while the writeback buffer holds at most 124, because two miss requests or two victim words can still be in its registers.
+
+.. list-table:: Message rates
+   :header-rows: 1
+
+   * - Messages
+     - Cycles per message
+     - Before the head register
+   * - miss requests from one bank
+     - 2
+     - 1
+   * - miss requests from two or more banks
+     - 1
+     - 1
+   * - victims from one bank
+     - 3
+     - 2
+   * - victims from two or more banks
+     - 2
+     - 2
+   * - victims and miss requests alternating in one bank
+     - 2.5
+     - 1.5
+
+A miss request and a victim from different banks are read in the same cycle, so over all banks the rates are those of the two queues.
+With no contention a message is written into its queue on the fourth edge after the one that writes it into its entry, two cycles later than before the head register.
+One bank's slower rates cost nothing against the specification.
+Misses are not part of the sustained rate, a bank's share of the victims that 128 outstanding reads allow is one in eight cycles, and the time of a clean has no upper bound.
+
 The write fence keeps a read from passing the writeback of its own record:
 
 - The top counts victims as they enter the writeback buffer and counts write responses as they arrive.
@@ -342,7 +379,7 @@ A credit return is a one-cycle pulse that gives back one credit.
      - 8 (``MSG_BUF_DEPTH``)
      - bank
      - at B0, by every new operation, fill and clean step
-     - by the bank itself at B4 when the step sends no message, or ``msg_credit`` when the top takes the message out
+     - by the bank itself at B4 when the step sends no message, or ``msg_credit`` when the message leaves its entry for the buffer's head register
    * - answer buffer
      - top, one per bank
      - 8 (``ANS_BUF_DEPTH``)
@@ -694,7 +731,18 @@ Setup at global routing read -17.0 ps, against -131.4 ps in T7, the same flow wi
 A placement region for the arbiter (run T7b) failed in the placers: global placement diverged with the region at half density (GPL-0305), and detailed placement could not place the group at a quarter (DPL-0017).
 Holding the reflected cells in place while the placer spread the rest (run T9) stopped its overflow at 0.26, since the held cells overlap, and in run C1 the step on a slightly different placement left -43.1 ps at global routing on the same path.
 The miss is larger than the 16 ps that T7c lost from global routing to sign-off, so placement alone is not expected to close it.
-The next step is in the design: a register on each message buffer's read data beside its entries, with the arbiter's choice made a cycle earlier, takes the die crossing out of the single cycle. The victim path has no latency bound, and each bank's message order, on which the write fence rests, must stay as it is. That change needs its own row in doc/design_review.rst, the review that an architecture change takes, a directed bench case on back-to-back messages from all four banks, and the bench, mutants and coverage again; it has not been made.
+Each message buffer now has a head register beside its entries, and the arbiter chooses a bank a cycle before it reads that bank's head (section Misses, victims and the write fence).
+No single-cycle path both decodes a read pointer and crosses the die, and the arbiter's choice reaches a buffer only through the arbiter's take register.
+Every path between a buffer and the arbiter now runs from a register on one side to a register on the other:
+
+- the take register through the load enable into the buffer's head register, read pointer and count,
+- the head's valid bit and message type through the round robin choice into the take and choice registers,
+- the head through the 4-to-1 multiplexer, selected by a choice register, into the write registers of the two queues,
+- each buffer's empty flag into the idle condition, which the clean controller registers.
+
+The change adds 360 flops, and the top synthesizes to 31,165 cells against 30,693 in run C1.
+In the synthesized netlist at SS without wires, the paths into the head, take, choice and write registers arrive by 363 ps, where the path from a buffer's count into the victim data arrived at 579 ps in C1's netlist.
+The change is not yet placed and routed.
 About 9 um remain above and below the cluster for the top's own routing and the clock trunk.
 
 .. list-table:: Top pins
@@ -1144,5 +1192,7 @@ RTL freeze
 The RTL is frozen at commit f2ae28b, the last change to rtl/ and designs/.
 The testbench reaches every line and branch of both levels (100% in ``signoff run --only coverage``), and CI runs coverage from this point on.
 A later change to the RTL needs its reason from a report, a review finding or a failing test, named in its commit.
-Since the freeze one change has been made: the clean controller's registered idle and writeback-idle conditions (Design review, "Architecture changes since the plan"), for the top's setup miss of 199 ps in runs T3 and T4.
-A second, the message buffers' head entry in a register for T5's miss into the victim data, was tried in run T6 and taken back: the arbiter's grant then reached every buffer's head register, and T6 read -132.1 ps at global routing against T5's -38.2 ps.
+Since the freeze three changes have been made, and one of them was taken back.
+The first is the clean controller's registered idle and writeback-idle conditions (Design review, "Architecture changes since the plan"), for the top's setup miss of 199 ps in runs T3 and T4.
+The second, the message buffers' head entry in a register for T5's miss into the victim data, was tried in run T6 and taken back: the arbiter's grant then reached every buffer's head register, and T6 read -132.1 ps at global routing against T5's -38.2 ps.
+The third is the head register of each message buffer with the arbiter's choice made a cycle earlier (Design review, "Architecture changes since the plan"), for the same miss, which read -33.2 ps at sign-off in run T7c and -43.1 ps at global routing in run C1.

@@ -1,4 +1,4 @@
-// Message buffer of one bank, with a clock gate on every entry.
+// Message buffer of one bank, with a clock gate on every entry and a registered head.
 module ccu_msg_buffer #(
   parameter WIDTH = 8,
   parameter DEPTH = 8
@@ -8,9 +8,10 @@ module ccu_msg_buffer #(
   input              scan_en,
   input              push,
   input  [WIDTH-1:0] push_data,
-  input              pop,
+  input              take,         // from an arbiter register, the head leaves at this edge
   output [WIDTH-1:0] head,
-  output             head_top,     // top bit of the head entry, from a register
+  output             head_valid,
+  output             credit,       // an entry was freed
   output             empty
 );
 
@@ -19,52 +20,63 @@ module ccu_msg_buffer #(
 
   reg [PTR_BITS-1:0] wr_ptr;
   reg [PTR_BITS-1:0] rd_ptr;
-  reg [CNT_BITS-1:0] used;
-
-  reg [DEPTH-1:0]    tops;
-  reg                head_top_q;
+  reg [CNT_BITS-1:0] used;          // entries in use, the head register not counted
+  reg                head_valid_q;
+  reg [WIDTH-1:0]    head_q;
+  reg                credit_q;
+  reg                empty_q;
 
   wire [WIDTH*DEPTH-1:0] store;
 
-  // POINTERS
-  // The bank holds the credits, so a push never finds the buffer full.
+  // HEAD REGISTER
+  // The head is loaded on the buffer's own state and the arbiter's
+  // registered take only, so the arbiter's choice never reaches the load
+  // enable in the cycle in which it is made.
+  wire load = (used != {CNT_BITS{1'b0}}) && (!head_valid_q || take);
+
+  wire [CNT_BITS-1:0] used_next = used + {{(CNT_BITS-1){1'b0}}, push} - {{(CNT_BITS-1){1'b0}}, load};
+  wire                head_next = load || (head_valid_q && !take);
+
+  // The bank holds a credit for every entry, so a push never finds the
+  // entries full. The head register is outside the credits.
   always @(posedge clk) begin
     if (!rst_n) begin
-      wr_ptr <= {PTR_BITS{1'b0}};
-      rd_ptr <= {PTR_BITS{1'b0}};
-      used   <= {CNT_BITS{1'b0}};
+      wr_ptr       <= {PTR_BITS{1'b0}};
+      rd_ptr       <= {PTR_BITS{1'b0}};
+      used         <= {CNT_BITS{1'b0}};
+      head_valid_q <= 1'b0;
+      credit_q     <= 1'b0;
+      empty_q      <= 1'b1;
     end else begin
       if (push) begin
         wr_ptr <= wr_ptr + 1'b1;
       end
-      if (pop) begin
+      if (load) begin
         rd_ptr <= rd_ptr + 1'b1;
       end
-      used <= used + {{(CNT_BITS-1){1'b0}}, push} - {{(CNT_BITS-1){1'b0}}, pop};
+      used         <= used_next;
+      head_valid_q <= head_next;
+      credit_q     <= load;
+      empty_q      <= (used_next == {CNT_BITS{1'b0}}) && !head_next;
     end
   end
 
-  // HEAD TOP BIT
-  // The arbiter decides on this bit, so it is kept in a register instead of
-  // coming through the read multiplexer. After the edge the head is the
-  // pushed entry only when nothing else is left in the buffer.
-  wire [PTR_BITS-1:0] next_ptr = rd_ptr + 1'b1;
-  wire                last_one = (used == {{(CNT_BITS-1){1'b0}}, 1'b1});
-  wire                nothing_left = (used == {CNT_BITS{1'b0}}) || (last_one && pop);
+  // The read multiplexer is an AND-OR over the entries. Synthesis maps
+  // the indexed part-select of the same read in about 3,000 more cells
+  // over the four buffers.
+  reg     [WIDTH-1:0] read_data;
+  integer             entry;
+
+  always @(*) begin
+    read_data = {WIDTH{1'b0}};
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+      read_data = read_data | (store[entry*WIDTH +: WIDTH] & {WIDTH{rd_ptr == entry[PTR_BITS-1:0]}});
+    end
+  end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      tops       <= {DEPTH{1'b0}};
-      head_top_q <= 1'b0;
-    end else begin
-      if (push) begin
-        tops[wr_ptr] <= push_data[WIDTH-1];
-      end
-      if (nothing_left) begin
-        head_top_q <= push && push_data[WIDTH-1];
-      end else begin
-        head_top_q <= pop ? tops[next_ptr] : tops[rd_ptr];
-      end
+    if (load) begin
+      head_q <= read_data;
     end
   end
 
@@ -90,8 +102,9 @@ module ccu_msg_buffer #(
     end
   endgenerate
 
-  assign head  = store[rd_ptr*WIDTH +: WIDTH];
-  assign head_top = head_top_q;
-  assign empty    = (used == {CNT_BITS{1'b0}});
+  assign head       = head_q;
+  assign head_valid = head_valid_q;
+  assign credit     = credit_q;
+  assign empty      = empty_q;
 
 endmodule

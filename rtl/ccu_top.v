@@ -491,7 +491,7 @@ module ccu_top (
   // MESSAGES
   wire                  miss_push;
   wire [MISS_WIDTH-1:0] miss_push_data;
-  wire                  miss_full;
+  wire [7:0]            miss_count;
   wire                  miss_empty;
   wire                  miss_head_valid;
   wire [MISS_WIDTH-1:0] miss_head_data;
@@ -520,7 +520,7 @@ module ccu_top (
     .msg_credit   (msg_credit),
     .miss_push    (miss_push),
     .miss_data    (miss_push_data),
-    .miss_full    (miss_full),
+    .miss_count   (miss_count),
     .victim_push  (victim_push),
     .victim_data  (victim_push_data),
     .victim_count (victim_count),
@@ -541,8 +541,8 @@ module ccu_top (
     .head_data  (miss_head_data),
     .head_load  (miss_head_load),
     .next_data  (miss_next_data),
-    .count      (),
-    .full       (miss_full),
+    .count      (miss_count),
+    .full       (),
     .empty      (miss_empty)
   );
 

@@ -4,7 +4,7 @@ The credit cache keeps the end-to-end credit state of one port of an 800G NIC.
 It answers one credit check per cycle from the packet scheduler, applies one credit return per cycle from the receive parser, and keeps a 64-bit record of four 16-bit class counters per 24-bit destination, cached in four 4-way banks of 128 sets and backed by host memory over an AXI4 master.
 It is built for ASAP7 without the SLVT implant at 1.2 ns (833 MHz), as four identical hardened bank partitions (`ccu_bank`) and a top (`ccu_top`), with 23 SRAMs.
 
-**Status: not signed off.** Run C1, the first `make -j3 signoff` from a clean checkout since T2 (commit 8c4137c, records in runs/c1_clean_run.rst), built both levels through the bank's first post-route round and the top's first route, and stopped in the top's first post-route round (GRT-0703 in setup repair, fixed in the flow since: the round now repairs outside incremental global routing). Its bank was finished and signed off from the same checkout: OPEN, with setup -6.9 ps on an input path, 4 router markers, 1 short and 2 slew pins open. The latest top signed off is still T7c on the R9 bank (runs/r9_t7_closure.rst): OPEN on setup (-33.2 ps, the message buffers' reads into the victim data), one slew pin and the DRC 'tool:' row, with flat timing over both levels meeting hold and the insertion cap but not setup (-33.2 ps) or skew (117.7 ps). The RTL is that of the freeze at f2ae28b with one change, the registered idle condition of the clean controller (doc/design_review.rst).
+**Status: not signed off.** Run C1, the first `make -j3 signoff` from a clean checkout since T2 (commit 8c4137c, records in runs/c1_clean_run.rst), built both levels through the bank's first post-route round and the top's first route, and stopped in the top's first post-route round (GRT-0703 in setup repair, fixed in the flow since: the round now repairs outside incremental global routing). Its bank was finished and signed off from the same checkout: OPEN, with setup -6.9 ps on an input path, 4 router markers, 1 short and 2 slew pins open. The latest top signed off is still T7c on the R9 bank (runs/r9_t7_closure.rst): OPEN on setup (-33.2 ps, the message buffers' reads into the victim data), one slew pin and the DRC 'tool:' row, with flat timing over both levels meeting hold and the insertion cap but not setup (-33.2 ps) or skew (117.7 ps). The RTL is that of the freeze at f2ae28b with two changes, the registered idle condition of the clean controller and a head register in each message buffer, which is not yet placed and routed (doc/design_review.rst).
 
 <img src="runs/img/ccu_top_t7c_clock.png" width="520" alt="ccu_top T7c, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_c1_clock.png" width="300" alt="ccu_bank C1, final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
 
@@ -44,7 +44,7 @@ Done in this pass (C1, runs/c1_clean_run.rst):
 
 Open, each with its figure in signoff/pending (bank rows from C1, top rows from T7c):
 - No sign-off from one clean `make signoff` of both levels: C1's top stopped in its first post-route round (GRT-0703). The round now repairs outside incremental global routing; run by hand on C1's first route it then met setup (0.0 ps), took 380 hold buffers and routed every net again to 0 markers (runs/c1_clean_run.rst).
-- Top setup -33.2 ps (T7c, 8 endpoints) on the message buffers' read selects into the victim data; C1's top read -43.1 ps at global routing on the same path. Tried: a head register (T6), a placement region (T7b, failed in the placers), reflection into the east strip (T7c, kept), repeated reflection (T8), the reflected cells held during the second spread (T9, diverged), new nets timed on estimates in the post-route round (C1, not reached). The plan's next step is a register on each buffer's read data (doc/plan.rst, "Top").
+- Top setup -33.2 ps (T7c, 8 endpoints) on the message buffers' read selects into the victim data; C1's top read -43.1 ps at global routing on the same path. Tried: a head register (T6), a placement region (T7b, failed in the placers), reflection into the east strip (T7c, kept), repeated reflection (T8), the reflected cells held during the second spread (T9, diverged), new nets timed on estimates in the post-route round (C1, not reached). A register on each buffer's read data, with the arbiter's choice a cycle earlier, is now in the RTL and not yet placed and routed (doc/plan.rst, "Top").
 - Flat clock skew 117.7 ps (limit 100) and insertion 588.1 ps of 595 (T7c with R9). C1's tree on its own placement came out later (156.8 ps of skew, 592.8 ps latest after the tree stage, against T7c's 126.8 and 551.5 ps).
 - Bank setup -6.9 ps (C1, 9 endpoints from the input `fill_valid`), 4 router markers (3 at SRAM pin edges), 1 short that LVS also finds, 2 slew pins (334.6 and 322.0 ps) on output port buffers driven by INVx1 over about 40 um.
 - Top signal slew: 1 pin (417 ps, T7c) behind the BUFx2 that the post-route round now sizes on estimated wire.
