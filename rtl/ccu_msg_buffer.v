@@ -19,7 +19,7 @@ module ccu_msg_buffer #(
   localparam CNT_BITS = $clog2(DEPTH + 1);
 
   reg [PTR_BITS-1:0] wr_ptr;
-  reg [PTR_BITS-1:0] rd_ptr;
+  reg [DEPTH-1:0]    rd_sel;         // one-hot read select
   reg [CNT_BITS-1:0] used;          // entries in use, the head register not counted
   reg                head_valid_q;
   reg [WIDTH-1:0]    head_q;
@@ -42,7 +42,7 @@ module ccu_msg_buffer #(
   always @(posedge clk) begin
     if (!rst_n) begin
       wr_ptr       <= {PTR_BITS{1'b0}};
-      rd_ptr       <= {PTR_BITS{1'b0}};
+      rd_sel       <= {{(DEPTH-1){1'b0}}, 1'b1};
       used         <= {CNT_BITS{1'b0}};
       head_valid_q <= 1'b0;
       credit_q     <= 1'b0;
@@ -52,7 +52,7 @@ module ccu_msg_buffer #(
         wr_ptr <= wr_ptr + 1'b1;
       end
       if (load) begin
-        rd_ptr <= rd_ptr + 1'b1;
+        rd_sel <= {rd_sel[DEPTH-2:0], rd_sel[DEPTH-1]};
       end
       used         <= used_next;
       head_valid_q <= head_next;
@@ -61,16 +61,19 @@ module ccu_msg_buffer #(
     end
   end
 
-  // The read multiplexer is an AND-OR over the entries. Synthesis maps
-  // the indexed part-select of the same read in about 3,000 more cells
-  // over the four buffers.
+  // The read multiplexer is an AND-OR over the entries, selected by a
+  // one-hot register, so each entry's select leaves a flop. The placer
+  // spreads a west bank's entries over both strips, and with the select
+  // decoded from a binary pointer the read crossed the die twice (-90.9 ps
+  // at placement in a trial). Synthesis maps the indexed part-select of the
+  // same read in about 3,000 more cells over the four buffers.
   reg     [WIDTH-1:0] read_data;
   integer             entry;
 
   always @(*) begin
     read_data = {WIDTH{1'b0}};
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin
-      read_data = read_data | (store[entry*WIDTH +: WIDTH] & {WIDTH{rd_ptr == entry[PTR_BITS-1:0]}});
+      read_data = read_data | (store[entry*WIDTH +: WIDTH] & {WIDTH{rd_sel[entry]}});
     end
   end
 
