@@ -164,12 +164,12 @@ A victim is written to the writeback buffer, and a miss request to the miss requ
 Each message buffer holds 8 messages in entries behind their own clock gates, and one more in a head register beside them.
 The head register is loaded from the entry at the read pointer whenever it is empty or its message is being taken, and on the next edge the entry's credit goes back to the bank (``msg_credit``).
 The message arbiter in the east strip sees only the registered heads.
-In each cycle it chooses round robin one bank whose head is a miss request and another whose head is a victim, and registers both choices.
+In each cycle it chooses round robin one bank whose head is a miss request and another whose head is a victim, and registers both choices. A head whose take is still pending is not offered, and no victim is chosen in the cycle after a victim was chosen, so a victim's two words are never split.
 In the next cycle it reads each chosen head through a 4-to-1 multiplexer into the write register of its queue.
 A miss request is read once and a victim twice, address word and then record.
 The arbiter takes a head in the cycle of its last read, with a take signal that leaves the arbiter from a register, so the buffer loads its next head at the end of that cycle and the taken head is not offered again.
 A miss request behind a victim of its bank is therefore chosen only after the victim's record has been read, and its stamp counts that victim.
-The arbiter writes a miss request only while the queue holds at most 125 words, and a victim only while the writeback buffer holds at most 124, because two miss requests or two victim words can still be in its registers.
+The room checks are made at the choice, two cycles before the write: a miss request is chosen only while the queue holds at most 125 words, and a victim only while the writeback buffer holds at most 124, because two miss requests or two victim words can still be in the arbiter's registers. A queue can therefore hold up to 127 words when a write lands, and 128 after it.
 
 .. list-table:: Message rates
    :header-rows: 1

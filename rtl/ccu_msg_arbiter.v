@@ -100,8 +100,8 @@ module ccu_msg_arbiter (
   // A bank is chosen one cycle before its head is read, and the take goes
   // back from a register, so no path crosses the die twice in one cycle.
   // A taken head stays in its buffer for one more cycle and is not offered
-  // in it. A victim is taken in its record cycle, and while its address is
-  // written no second victim is chosen.
+  // in it. A victim is taken in its record cycle, and no second victim is
+  // chosen in the cycle in which the first one's address word is read.
   reg        miss_read_q;
   reg  [1:0] miss_bank_q;
   reg  [1:0] miss_turn;
