@@ -142,3 +142,38 @@ Architecture changes since the plan
    * - Each message buffer loads its head into a register beside its entries, and the message arbiter chooses a bank a cycle before it reads that bank's head and takes the head with a registered take. A message reaches its queue two cycles later than before, and the top takes at most a miss request every two cycles or a victim every three from one bank, while over all banks the rates stay those of the two queues.
      - The read pointer's decode, the 8-to-1 read multiplexer over the clock-gated entries and about 600 ps of wire from the west banks to the arbiter in the east strip formed one single-cycle path, the top's worst from run T5 on (-56.4 ps at sign-off in T5, -33.2 ps in T7c, -43.1 ps at global routing in C1). A head register loaded from the arbiter's grant in the same cycle (run T6) put that grant on the same crossing and read -132.1 ps at global routing, so every signal between a buffer and the arbiter now leaves a register. The take of a victim waits for its record, so a miss request behind it in the same bank is stamped after it and the write fence holds.
      - ``random``, ``directed`` (miss after eviction, evictions from every bank), ``full``, ``axi_errors``
+
+Review of the message buffer head register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change was reviewed from the requirements and the changed plan by an engineer who had no part in it, with a throwaway bench of the arbiter, both queues and four bank models (six seeds, bank delays of 0 and 4 cycles) and six mutants of the arbiter, each of which it caught.
+It found no functional fault: each bank's order, the write fence, the message credits, the room checks of both queues, ``idle`` and the clean controller's done condition, and reset all hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Finding
+     - Severity
+     - Outcome
+   * - The plan states that no single-cycle path both decodes a read pointer and crosses the die, which holds only if each buffer's entries and head register are placed together; the flow's reflection of the arbiter into the east strip splits them.
+     - should fix
+     - The read select became a one-hot register, and trials M1 to M3 (runs/round3_trials.rst) judged placement: with the reflection the read still crossed the die twice (-90.9 ps at placement, -56.1 ps at global routing); without it the message paths met at global routing.
+   * - The plan gave the room checks as limits on the queue at the write, and left out two choice rules (a head with a pending take is not offered; no victim is chosen in the cycle after a victim choice).
+     - should fix
+     - The plan states both rules, and that the checks are made at the choice, two cycles before the write.
+   * - The arbiter's choice comment named the wrong cycle as the one in which no second victim is chosen.
+     - should fix
+     - Corrected.
+   * - No bench test makes either room check decide: the peak counts were 126 (miss queue) and 127 (writeback buffer), so a mutant of either limit would survive.
+     - should fix
+     - Open. Both stalls can be reached (all 128 misses outstanding with the AXI read address channel held, or all 64 victim credits held) and need a directed case.
+   * - A miss burst from one bank now drains at one every two cycles, so that bank's hits wait sooner.
+     - note
+     - Outside the specification's rates; the plan's rate table gives it.
+   * - The head registers are on the free clock tree while the entries are behind gates, so an entry-to-head path launches late and captures early.
+     - note
+     - Left to the tree stage; to be read in the next clean run's clock report.
+   * - The read multiplexer's comment quotes a cell count for the part-select form that no record holds.
+     - note
+     - Open.
