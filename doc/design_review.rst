@@ -176,4 +176,4 @@ It found no functional fault: each bank's order, the write fence, the message cr
      - Left to the tree stage; to be read in the next clean run's clock report.
    * - The read multiplexer's comment quotes a cell count for the part-select form that no record holds.
      - note
-     - Open.
+     - The synthesis of both forms is in runs/round3_trials.rst (34,288 and 31,165 cells at the top).
