@@ -66,6 +66,62 @@ proc strengthen_fanout_buffers {} {
   utl::info FLW 90 "$count buffers and inverters given more drive strength"
 }
 
+# SLEW ON EXTRACTED WIRES
+# repair_design rebuffers a net by its own wire estimate even with the SPEF
+# read. In run C1 two INVx1 in the bank drove 39 um of wire into output port
+# buffers (output2315/A, output2236/A): 314 and 316 ps on the first route's
+# extraction, 103 and 117 ps on the estimate (0.17 fF/um against 0.56
+# extracted), so the post-route round left them, and after its new route
+# they read 335 and 322 ps at sign-off. The driver of a pin still above the
+# limit less the margin on the extracted wires takes the next drive
+# strengths of its kind and flavour until its loads are under it.
+proc size_slew_drivers {margin} {
+  set target [expr {[sta::max_slew_check_limit] * (1.0 - $margin / 100.0)}]
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $target} { continue }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { continue }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $net
+    }
+  }
+  set sized 0
+  dict for {driver net} $drivers {
+    set cell [get_cells -of_objects [get_pins $driver]]
+    set master [get_property $cell ref_name]
+    if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_([LR])$} $master -> kind size fast flavour]} {
+      utl::warn FLW 109 "$driver ($master) drives a pin over [format %.0f $target] ps and has no drive strength in its name"
+      continue
+    }
+    set sizes {}
+    foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$flavour] {
+      if {[regexp "^${kind}x(\\d+)(f?)_ASAP7_75t_$flavour\$" [get_name $lib_cell] -> larger larger_fast] && $larger > $size} {
+        lappend sizes [list $larger [get_name $lib_cell]]
+      }
+    }
+    set done 0
+    foreach entry [lsort -integer -index 0 -unique $sizes] {
+      replace_cell [get_name $cell] [lindex $entry 1]
+      set worst 0.0
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      if {$worst <= $target} {
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      incr sized
+    } else {
+      utl::warn FLW 109 "$driver ($master) still drives a pin over [format %.0f $target] ps at its largest size"
+    }
+  }
+  utl::info FLW 108 "[dict size $drivers] drivers of pins over [format %.0f $target] ps on extracted wires, $sized sized up"
+}
+
 # NET SIGNATURES
 # A net's pins with their cells and places. A round in which repair changed
 # no signature keeps its wires. The kit's LVT and RVT cells of one function

@@ -66,6 +66,7 @@ foreach inst [$block getInsts] {
 # 323 ps (limit 320) on the second route's.
 if {$eco_mode eq "full"} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  size_slew_drivers $eco_slew_margin
   strengthen_fanout_buffers
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
