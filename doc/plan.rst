@@ -725,26 +725,22 @@ The west strip (about 45 um) holds the check ingress, hash and steering, the ans
 The east strip (about 77 um) holds the miss request queue and writeback SRAMs facing the logic, the AXI master at the pins, fill routing, and the registers and APB bridge at its north end.
 
 The message arbiter belongs in the east strip, beside the writeback SRAM that its victim data feeds.
-The west banks' message pins, though, lie in the middle of the channel, nearer to the west strip than to the east one, and in run T5 the global placer put about half of the two west banks' message buffer entries in the west strip and the rest in the east strip.
-Each entry's read select then crossed the die three times, and that path into the victim data was the top's worst at sign-off (-56.4 ps).
-After global placement the arbiter's cells in the west strip (those named after it, and the gates whose inputs come only from them, which are its read multiplexers) are therefore reflected across the cluster into the east strip, and the global placer spreads the design again from there (flow/ccu_top/global_place.tcl).
-In run T7c the spread took some of them back: 211 and 200 of the two west buffers' 688 entry flops each ended in the west strip, against 352 and 272 in T5.
-Setup at global routing read -17.0 ps, against -131.4 ps in T7, the same flow without the step.
-A placement region for the arbiter (run T7b) failed in the placers: global placement diverged with the region at half density (GPL-0305), and detailed placement could not place the group at a quarter (DPL-0017).
-Holding the reflected cells in place while the placer spread the rest (run T9) stopped its overflow at 0.26, since the held cells overlap, and in run C1 the step on a slightly different placement left -43.1 ps at global routing on the same path.
-The miss is larger than the 16 ps that T7c lost from global routing to sign-off, so placement alone is not expected to close it.
-Each message buffer now has a head register beside its entries, and the arbiter chooses a bank a cycle before it reads that bank's head (section Misses, victims and the write fence).
-No single-cycle path both decodes a read pointer and crosses the die, and the arbiter's choice reaches a buffer only through the arbiter's take register.
-Every path between a buffer and the arbiter now runs from a register on one side to a register on the other:
+The west banks' message pins, though, lie in the middle of the channel, nearer to the west strip than to the east one, and the global placer spreads each west buffer's entries between the channel and the east strip.
+Up to run C2 each buffer's read (the read pointer's decode and the multiplexer over the entries) fed the victim data register in the same cycle, and that path was the top's worst from run T5 on: -56.4 ps at sign-off in T5, -33.2 ps in T7c, -43.1 ps at global routing in C1.
+A step of the flow reflected the arbiter's cells from the west strip into the east strip after global placement (T7c: -56.4 to -33.2 ps); a placement region (T7b) and the reflected cells held during the second spread (T9) failed in the placers.
 
-- the take register through the load enable into the buffer's head register, read pointer and count,
+Each message buffer now has a head register beside its entries, and the arbiter chooses a bank a cycle before it reads that bank's head (section Misses, victims and the write fence).
+The read select is a one-hot register, so each entry's select leaves a flop, and the arbiter's choice reaches a buffer only through the arbiter's take register.
+Every path between a buffer and the arbiter runs from a register on one side to a register on the other:
+
+- the take register through the load enable into the buffer's head register, read select and count,
 - the head's valid bit and message type through the round robin choice into the take and choice registers,
 - the head through the 4-to-1 multiplexer, selected by a choice register, into the write registers of the two queues,
 - each buffer's empty flag into the idle condition, which the clean controller registers.
 
-The change adds 360 flops, and the top synthesizes to 31,165 cells against 30,693 in run C1.
-In the synthesized netlist at SS without wires, the paths into the head, take, choice and write registers arrive by 363 ps, where the path from a buffer's count into the victim data arrived at 579 ps in C1's netlist.
-The change is not yet placed and routed.
+The change adds 360 flops, and the top synthesizes to 31,001 cells against 30,693 in run C1.
+The reflection step is gone: with the head register it split each west buffer between its entries and the arbiter, and the read then crossed the die twice (trials M1 and M2 in runs/round3_trials.rst, -90.9 ps at placement and -56.1 ps at global routing).
+Without it (trial M3, with the scan order of S1) the top read -9.6 ps at global routing, on AXI read inputs, and no message buffer path was among the failing ones; it has not yet been routed or signed off.
 About 9 um remain above and below the cluster for the top's own routing and the clock trunk.
 
 .. list-table:: Top pins

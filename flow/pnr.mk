@@ -106,7 +106,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(call content,$(TOP_SDC) $(PNR_STAGE
 		$(call content,flow/stages/floorplan.tcl flow/stages/pdn.tcl flow/ccu_top/floorplan.tcl flow/ccu_top/pdn.tcl)
 	$(call pnr_session,ccu_top,flow/stages/floorplan.tcl,2_floorplan,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_DIR)/3_1_global_place.odb: $(TOP_DIR)/2_floorplan.odb $(call content,flow/stages/global_place.tcl flow/ccu_top/global_place.tcl)
+$(TOP_DIR)/3_1_global_place.odb: $(TOP_DIR)/2_floorplan.odb $(call content,flow/stages/global_place.tcl)
 	$(call pnr_session,ccu_top,flow/stages/global_place.tcl,3_1_global_place,,$(TOP_SDC))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_1_global_place.odb $(call content,flow/stages/place.tcl)
