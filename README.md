@@ -4,7 +4,7 @@ The credit cache keeps the end-to-end credit state of one port of an 800G NIC.
 It answers one credit check per cycle from the packet scheduler, applies one credit return per cycle from the receive parser, and keeps a 64-bit record of four 16-bit class counters per 24-bit destination, cached in four 4-way banks of 128 sets and backed by host memory over an AXI4 master.
 It is built for ASAP7 without the SLVT implant at 1.2 ns (833 MHz), as four identical hardened bank partitions (`ccu_bank`) and a top (`ccu_top`), with 23 SRAMs.
 
-**Status: not signed off; release 1.0 made from run C2.** C2 is the first `make -j3 signoff` since T2 that built both levels from a clean checkout and signed off both in one build folder (commit 6584539, record in runs/c2_clean_run.rst). The bank's sign-off is OPEN on setup (-3.7 ps on the input `fill_valid`), hold (-2.3 ps on one scan hop), clock slew at TT (62.6 ps on three pins), one signal slew pin, six router markers and one short. The top's is OPEN on setup (-20.5 ps, the message buffers' reads into the victim data), hold (-47.4 ps at FF on scan hops between message buffer entries), seven signal slew pins, the bank's level and the DRC 'tool:' row. Both hold misses, the bank's clock slew and most of the top's setup loss come from the post-route round, which routed the clock nets again with every other net. Release 1.0 (doc/release.rst) hands integration C2's views with these items open. The RTL is that of the freeze at f2ae28b with one change, the registered idle condition of the clean controller (doc/design_review.rst).
+**Status: not signed off; release 1.0 made from run C2.** C2 is the first `make -j3 signoff` since T2 that built both levels from a clean checkout and signed off both in one build folder (commit 6584539, record in runs/c2_clean_run.rst). The bank's sign-off is OPEN on setup (-3.7 ps on the input `fill_valid`), hold (-2.3 ps on one scan hop), clock slew at TT (62.6 ps on three pins), one signal slew pin, six router markers and one short. The top's is OPEN on setup (-20.5 ps, the message buffers' reads into the victim data), hold (-47.4 ps at FF on scan hops between message buffer entries), seven signal slew pins, the bank's level and the DRC 'tool:' row. Both hold misses, the bank's clock slew and most of the top's setup loss come from the post-route round, which routed the clock nets again with every other net. Release 1.0 (doc/release.rst) hands integration C2's views with these items open. Release 1.0's RTL is that of the freeze at f2ae28b with one change, the registered idle condition of the clean controller; the repository also holds the next round's head register in each message buffer, which is not in the release and not yet routed (doc/design_review.rst).
 
 <img src="runs/img/ccu_top_c2_clock.png" width="520" alt="ccu_top C2, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_c2_clock.png" width="300" alt="ccu_bank C2, final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
 
@@ -51,6 +51,7 @@ Open, each with its figure in signoff/pending (C2's rows):
 - Top signal slew: 7 pins up to 353 ps, outputs of placement repeaters on nets that the post-route round routed again.
 - The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again in C2 with signoff 1.6d: the same 234 markers.
 - The top's `levels` item is open while the bank's sign-off is.
+- The head register's room checks never decide in the bench (the queues peak at 126 and 127 words), so a mutant of either limit would survive; a directed case that stalls the AXI read address channel or holds all victim credits is to come (doc/design_review.rst).
 - `rtl/ccu_bank_mshr.v` uses one loop variable (`integer p`) in two always blocks, which Yosys reports as 32 conflicting drivers; sign-off's equivalence passes, and the RTL was left as it is.
 - The models were written alongside the RTL rather than before it.
 
