@@ -6,8 +6,9 @@ Each bank holds five SRAMs.
 Both levels are built in ASAP7 from LVT and RVT cells only, with one supply and no power gating.
 The chip places ``ccu_top``; the bank's views are handed over too, because the top's GDS, netlist and timing model are built on them.
 
-Every figure below names the layout run that it comes from: R5 for the bank and T2 for the top.
-These runs are not signed off (see the README for every open item).
+Release 1.0 is built from run C2 (commit 6584539), one ``make -j3 signoff`` that built both levels from the RTL in one checkout.
+Every figure below names the run that it comes from, which is C2 unless C2 has no such figure.
+Neither level of C2 is signed off, and the items that remain open are listed under "Open items" below.
 The SRAM has a typical-only Liberty view, derated by 10% in the constraints, so every SS and FF figure that runs through an SRAM is an estimate.
 
 Outline and pins
@@ -16,6 +17,7 @@ Outline and pins
 Both outlines are rectangles with the origin at the lower left corner.
 Signal pins sit on the die edge, horizontal pins on M4 and vertical pins on M5.
 The abstracts block every layer that the level uses, so nothing of the chip is routed over either macro.
+The sizes, pin counts, supply straps and obstructions below were read from C2's hand-off LEFs.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,13 @@ The abstracts block every layer that the level uses, so nothing of the chip is r
      - ``VDD``, ``VSS``: 18 vertical M5 straps each, 0.216 um wide at a 5.4 um pitch
      - M1 to M5 and the Vt implant layers, from x = 1.08 to 97.848 um
 
-Pin map of ``ccu_top`` (T2), with the span of each group along its edge:
+The pin map below was taken from run T2.
+The top's floorplan has not changed since then.
+We compared it with C2's hand-off LEF, which has every group on the same edge and layer with the same count and the same span to 0.1 um, and ``clk`` and ``rst_n`` at the same positions.
+The top's floorplan check of this release also passes on C2's placed top, with 71 pins on the west edge, 44 parser return pins on the south edge, 245 on the east edge, 83 on the north edge, the clock pin and 25 test pins.
+C2's own checks ran the check's earlier version, which gives the same pin counts and fails only the item on the M6 straps over the banks' SRAM rows, since held to the span of the bank's supply pins rather than its outline.
+
+Pin map of ``ccu_top`` (T2, unchanged in C2), with the span of each group along its edge:
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +74,7 @@ Pin map of ``ccu_top`` (T2), with the span of each group along its edge:
      - every ``apb_`` port, ``pclk``, ``presetn`` (83)
      - x = 267.7 to 362.4
 
-Every signal pin of ``ccu_bank`` (R5) is on the north edge on M5, between x = 26.6 and 77.8 um.
+Every signal pin of ``ccu_bank`` is on the north edge on M5, between x = 26.4 and 77.8 um (C2).
 The top places the north banks mirrored, so all bank pins face the channel between the bank rows.
 The bank's ports are internal to ``ccu_top`` and are described in the Design plan, "Bank link".
 
@@ -79,10 +87,18 @@ Every path between them ends in a two-flop synchronizer or in data held by the r
 In the shift mode both clocks run at 10 ns (100 MHz).
 
 The insertion delay of ``clk`` runs from the port to every flop and SRAM clock pin, the banks' included.
-The table gives it as the read-back times the hand-off views (``make handoff-check``): the port driven by ``BUFx4_ASAP7_75t_R`` and 5% OCV applied, minimum from the early arrivals and maximum from the late ones.
+The flat and read-back figures below assume the port driven by ``BUFx4_ASAP7_75t_R`` and 5% OCV.
+
+Over every sink of both levels, from the late arrivals at SS in the functional mode, the clock arrives between 464.4 and 588.5 ps in C2, a skew of 124.0 ps (``make flat-timing`` of C2's own checks).
+Both ends are message buffer entries of the top, the earliest at ``u_msg_arbiter.g_bank[0].u_buffer.g_entry[3].data_q[24]_reg`` and the latest at ``u_msg_arbiter.g_bank[1].u_buffer.g_entry[5].data_q[53]_reg``.
+That run counted 28,386 sinks, because its script did not yet count the register files' ``wclk`` pins.
+``make clock-branches`` counts them on C2's netlists and SPEF, 28,409 sinks in all, and finds the same two ends.
+The specification's limits are 595 ps of insertion, which is met, and 100 ps of skew, which is not.
+
+The table below gives the insertion delay as the read-back times the hand-off views (``make handoff-check``), minimum from the early arrivals and maximum from the late ones.
 At the top the banks are read from their hand-off model, whose clock tree path is added at each bank's ``clk`` pin.
 
-.. list-table:: ``clk`` insertion delay (ps), read-back of R5 and T2
+.. list-table:: ``clk`` insertion delay (ps), read-back of C2
    :header-rows: 1
 
    * - Level
@@ -92,48 +108,46 @@ At the top the banks are read from their hand-off model, whose clock tree path i
      - Spread
    * - ``ccu_top``
      - SS
-     - 371.8
-     - 581.6
-     - 209.8
+     - 397.7
+     - 588.5
+     - 190.8
    * - ``ccu_top``
      - TT
-     - 278.0
-     - 454.0
-     - 176.1
+     - 306.3
+     - 464.8
+     - 158.5
    * - ``ccu_top``
      - FF
-     - 224.6
-     - 383.7
-     - 159.1
+     - 254.5
+     - 394.0
+     - 139.5
    * - ``ccu_bank``
      - SS
-     - 204.1
-     - 284.2
-     - 80.1
+     - 208.9
+     - 299.0
+     - 90.1
    * - ``ccu_bank``
      - TT
-     - 148.9
-     - 209.9
-     - 61.1
+     - 152.1
+     - 223.1
+     - 70.9
    * - ``ccu_bank``
      - FF
-     - 118.6
-     - 169.1
-     - 50.6
+     - 120.9
+     - 181.9
+     - 60.9
 
 The spread mixes early and late arrivals, so it is larger than the skew.
-The skew over every sink of both levels, from the late arrivals at SS, is 147.6 ps between two message buffer entries of the top (433.7 to 581.3 ps over 28,376 sinks, ``make flat-timing`` on R5 and T2).
-The specification's limits are 595 ps of insertion, which is met, and 100 ps of skew, which is not.
 
 The Liberty models carry the insertion delay as the clock tree path of their ``clk`` and ``pclk`` pins.
 Those values leave out the port driver and the derate, which the chip's own constraints apply.
 
-The bank's model is the one the top is built and signed off with, and it is measured on the bank's extracted SPEF.
+The bank's model is the one the top is signed off with, and it is measured on the bank's extracted SPEF.
 Clock-to-output is a table over the slew at ``clk`` (20 to 200 ps) and the output load, without derate, since the top derates it as a cell delay.
 Setup and hold at each input are tables over the slews at ``clk`` and at the input (10 to 800 ps), and include the bank's own derates.
 Slews outside these ranges are extrapolated, so the top's tree must bring at most 200 ps to every bank clock pin.
 The SS and TT models give the latest clock-to-output and the FF model the earliest, because FF is the hold corner.
-Hold read at SS on bank outputs can therefore be up to 21 ps optimistic, and setup read at FF up to 10 ps.
+Hold read at SS on bank outputs can therefore be up to 21 ps optimistic, and setup read at FF up to 10 ps (R5's model).
 The bank's clock tree path is a single value, taken at 100 ps of clock slew.
 On the twenty worst boundary paths of each kind the model and flat timing agree within 4.4 ps (setup at SS) and 3.1 ps (hold at FF), on the layouts of runs R5 and T2.
 
@@ -148,7 +162,7 @@ The top's model differs from the bank's in two ways:
 The bank's views keep their single clock-to-output table from the output buffer, as signed off with the top.
 The combinational arcs from ``rst_n`` to the five AXI valid and ready outputs (the asynchronous clear of the port gate) stay tables over the load alone.
 
-.. list-table:: Clock tree path of the hand-off models, rising edge (ps)
+.. list-table:: Clock tree path of C2's hand-off models, rising edge (ps)
    :header-rows: 1
 
    * - Model
@@ -156,23 +170,23 @@ The combinational arcs from ``rst_n`` to the five AXI valid and ready outputs (t
      - TT
      - FF
    * - ``ccu_top``, ``clk``
-     - 367.1 to 529.3
-     - 279.0 to 418.6
-     - 228.0 to 356.9
+     - 415.2 to 554.0
+     - 321.9 to 440.4
+     - 267.4 to 373.7
    * - ``ccu_top``, ``pclk``
-     - 51.1 to 57.5
-     - 39.6 to 44.7
-     - 33.1 to 37.7
+     - 66.1 to 72.9
+     - 50.5 to 56.0
+     - 40.6 to 45.7
    * - ``ccu_bank``, ``clk``
-     - 190.2 to 243.6
-     - 142.1 to 183.3
-     - 115.2 to 150.2
+     - 211.9 to 274.1
+     - 157.9 to 209.1
+     - 126.6 to 172.3
 
 Port timing
 -----------
 
 The port budgets are the delays outside the block, counted from the mean clock arrival at the block's registers.
-The hand-off SDC names the register whose clock pin lies nearest that mean at SS (``-reference_pin``), so it reads without the project's own helper.
+The hand-off SDC names the register whose clock pin lies nearest that mean at SS (``-reference_pin``), so it reads without the sign-off tool's ``at_mean_arrival`` procedure, which the project's constraints use.
 It keeps the Tcl of the project's constraints (``{*}`` expansion, ``-filter`` on ports, OpenSTA's ``sta_preset_clear_arcs_enabled``), and it has been read in OpenSTA only.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
 Minimum delays are 0 throughout.
@@ -288,7 +302,7 @@ The block has 11 scan chains, every flop in one of them except the two asynchron
 Both are low in functional operation.
 Scan flops have inverting outputs, so a chain with an odd number of flops returns its pattern inverted.
 
-.. list-table:: Chains (R5 and T2)
+.. list-table:: Chains (C2)
    :header-rows: 1
 
    * - Chain
@@ -302,17 +316,18 @@ Scan flops have inverting outputs, so a chain with an odd number of flops return
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk``
-     - 4,097
+     - 4,102
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
      - ``clk``
-     - 4,098
+     - 4,103
    * - 10
      - ``scan_in[10]``, ``scan_out[10]``
      - ``pclk``
      - 68
 
-``make scan-shift`` shifted a pattern through every chain of both levels, on the placed databases of R5 and T2.
+``make scan-shift`` shifted a pattern through every chain of both levels on C2's placed databases, with no mismatch.
+The bank's run covers its two chains flop by flop, and the top's run takes each bank chain as one stage.
 The bank's two chains run from its own ``scan_in[1:0]`` to ``scan_out[1:0]``.
 
 Power
@@ -320,41 +335,44 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, with no power gating.
 The chip connects to the top's M9 straps at the bump points of the top's sign-off configuration (``power.sources``), which ``make power-sources`` writes from the top's floorplan.
-The bumps stand on a 50.4 um map for each rail, 35 a rail, with ``VDD`` and ``VSS`` offset by half a pitch in both directions.
+The bumps stand on a 50.4 um map for each rail, 35 a rail, and the two rails use the same columns and alternate in the rows.
 A bump feeds every M9 strap of its net under its 16 um pad, at five points 4 um apart along each strap, which gives 483 feed points on ``VDD`` and 525 on ``VSS``.
-The bank is fed where the top's M6 straps cross its M5 supply pins, at 162 points per rail.
+The bank is fed where the top's M6 straps cross its M5 supply pins, at 234 points per rail, and its own sign-off reads its drop from those points.
 
 The specification's static IR drop limit of 2.5% per rail is shared out as 1.5% for the top's grid and 1.0% inside each bank, because their drops add.
 Every SRAM counts 4 mW.
 The chip's own drop above the bump points is outside this budget.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop, C2
    :header-rows: 1
 
    * - Rail
-     - ``ccu_bank`` (R5)
-     - ``ccu_top`` (T2)
+     - ``ccu_bank``
+     - ``ccu_top``
      - Sum
      - Limit
    * - ``VDD``
-     - 0.912% (6.4 mV)
-     - 4.802% (33.6 mV)
-     - 5.714%
+     - 0.915% (6.4 mV)
+     - 1.275% (8.9 mV)
+     - 2.191%
      - 2.5%
    * - ``VSS``
-     - 0.926% (6.5 mV)
-     - 4.386% (30.7 mV)
-     - 5.313%
+     - 0.861% (6.0 mV)
+     - 0.939% (6.6 mV)
+     - 1.799%
      - 2.5%
 
-The bank meets its share and the top does not (``make ir-sum``).
+Each level meets its share and both sums meet the specification's limit (``make ir-sum`` of C2's own checks, which reads the two sign-off reports).
+
+The power of the workload run at TT, from the sign-off reports of C2, is 50.4 mW for each bank and 235.3 mW for the top with its four banks.
+Because the register file's power rests on that fixed figure, both power and IR drop are estimates.
 
 Vt mix
 ------
 
 No view contains an SLVT cell: the technology setup leaves the SLVT views out, and ``make handoff`` runs scripts/vt_mix.py on every hand-off netlist.
 
-.. list-table:: Instances by Vt, hand-off netlists of R5 and T2
+.. list-table:: Instances by Vt, hand-off netlists of C2 (build/handoff/vt_mix.rpt)
    :header-rows: 1
 
    * - Netlist
@@ -364,32 +382,62 @@ No view contains an SLVT cell: the technology setup leaves the SLVT views out, a
      - Other
      - LVT share
    * - ``ccu_bank``, logic
-     - 21,038
-     - 5,244
+     - 20,841
+     - 5,520
      - 0
      - 5 SRAMs
-     - 80.0%
+     - 79.1%
    * - ``ccu_bank``, with fill, tap and decap
-     - 59,127
-     - 12,514
+     - 58,632
+     - 13,061
      - 0
      - 5 SRAMs
-     - 82.5%
+     - 81.8%
    * - ``ccu_top``, own logic
-     - 29,095
-     - 14,555
+     - 29,722
+     - 17,300
      - 0
      - 3 SRAMs, 4 banks
-     - 66.7%
+     - 63.2%
    * - ``ccu_top``, with fill, tap and decap
-     - 188,898
-     - 39,822
+     - 187,872
+     - 45,306
      - 0
      - 3 SRAMs, 4 banks
-     - 82.6%
+     - 80.6%
 
 The Liberty models hold one cell each, the level itself.
 They are written on the LVT and RVT libraries of build/tech/lib, which hold no SLVT file.
+
+Technology setup
+----------------
+
+``make tech`` builds the technology into build/tech from the installed ASAP7 platform, with flow/tech/setup.tcl.
+The flow reads the kit through that folder, except the scan shift simulation, which takes the kit's Verilog cell models directly.
+The folder is emptied before each build and contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - technology LEF
+     - ``asap7_tech_1x_201209.lef``, as shipped
+   * - cell LEF and GDS
+     - the LVT and RVT 7.5-track libraries (``asap7sc7p5t_28_L`` and ``asap7sc7p5t_28_R``, 220121a)
+   * - cell Liberty
+     - the AO, INVBUF, OA, SIMPLE and SEQ groups of LVT and RVT at SS, TT and FF, 30 NLDM files
+   * - register file
+     - ``fakeregfile_128x64`` LEF and its typical Liberty view
+   * - layer maps
+     - the LEF/DEF layer map taken from the kit's KLayout technology, its layer properties, and the technology file pointed at the LEFs above
+   * - RC and tracks
+     - the kit's layer RC script, its extraction rules and its routing tracks script
+
+It leaves out every SLVT view and every kit file not listed above.
+The setup fails if a file name or a cell of the copied LEF and Liberty files is SLVT.
+The register file's Liberty view is typical only (0.7 V, 25 C), so every corner reads the same file and the constraints derate its arcs by 10%.
+The kit's RC script gives M8 and M9 no resistance, which stops a drop analysis, so the setup adds their resistances from the extraction rules.
 
 Registers
 ---------
@@ -399,7 +447,8 @@ The register map, its access rules and the AXI4 and APB conventions are specifie
 Hand-off views
 --------------
 
-``make handoff`` writes every view into build/handoff/LEVEL/ from the routed databases and the sign-off extraction, with build/handoff/manifest.txt listing each file with its level, corner or mode, make target, run and checksum.
+``make handoff`` writes every view into build/handoff/LEVEL/ from the routed databases and the sign-off extraction, with build/handoff/manifest.txt listing each file with its level, corner or mode, make target, run, commit and checksum.
+For release 1.0 every file of both levels is from run C2 and commit 6584539.
 It reads the stage outputs and never runs the flow.
 None of the views is committed.
 
@@ -415,64 +464,65 @@ None of the views is committed.
      - ``ccu_top``
      - none
      - ``make handoff-ccu_top``
-     - T2
+     - C2
    * - ``ccu_top.lef``
      - ``ccu_top``
      - none
      - ``make handoff-ccu_top``
-     - T2
+     - C2
    * - ``ccu_top_ss.lib``, ``ccu_top_tt.lib``, ``ccu_top_ff.lib``
      - ``ccu_top``
      - SS, TT, FF
      - ``make handoff-ccu_top``
-     - T2
+     - C2
    * - ``ccu_top.v``, ``ccu_top_physical.v``
      - ``ccu_top``
      - none
      - ``make handoff-ccu_top``
-     - T2
+     - C2
    * - ``ccu_top_ss.spef``, ``ccu_top_ff.spef``
      - ``ccu_top``
      - SS, FF
      - ``make handoff-ccu_top``
-     - T2
+     - C2
    * - ``ccu_top_func.sdc``, ``ccu_top_shift.sdc``
      - ``ccu_top``
      - func, shift
      - ``make handoff-ccu_top``
-     - T2
+     - C2
    * - ``ccu_bank.gds``
      - ``ccu_bank``
      - none
      - ``make handoff-ccu_bank``
-     - R5
+     - C2
    * - ``ccu_bank.lef``
      - ``ccu_bank``
      - none
      - ``make handoff-ccu_bank``
-     - R5
+     - C2
    * - ``ccu_bank_ss.lib``, ``ccu_bank_tt.lib``, ``ccu_bank_ff.lib``
      - ``ccu_bank``
      - SS, TT, FF
      - ``make handoff-ccu_bank``
-     - R5
+     - C2
    * - ``ccu_bank.v``, ``ccu_bank_physical.v``
      - ``ccu_bank``
      - none
      - ``make handoff-ccu_bank``
-     - R5
+     - C2
    * - ``ccu_bank_ss.spef``, ``ccu_bank_ff.spef``
      - ``ccu_bank``
      - SS, FF
      - ``make handoff-ccu_bank``
-     - R5
+     - C2
    * - ``ccu_bank_func.sdc``, ``ccu_bank_shift.sdc``
      - ``ccu_bank``
      - func, shift
      - ``make handoff-ccu_bank``
-     - R5
+     - C2
 
-After a new layout run, ``make handoff HANDOFF_RUN_ccu_bank=NAME HANDOFF_RUN_ccu_top=NAME`` writes the views again with the runs' names.
+After a new layout run, ``make handoff HANDOFF_RUN_ccu_bank=NAME HANDOFF_RUN_ccu_top=NAME HANDOFF_COMMIT_ccu_bank=COMMIT HANDOFF_COMMIT_ccu_top=COMMIT`` writes the views again with the runs' names and commits.
+Without the commits the manifest takes the checkout's own.
 
 Notes on the views:
 
@@ -483,7 +533,7 @@ Notes on the views:
 - Each Liberty model is written in a session with one corner loaded, on the sign-off SPEF of that corner. The top's model reads the bank's hand-off model and is written from the functional constraints without driving cells, port budgets and the bounds from the reset ports, as the bank's are from its own.
 - The models list ``VDD`` and ``VSS`` as inputs without arcs.
 - The models are written in the functional mode, with ``scan_en`` held low, so they have no scan shift arcs between flops. The top's model still gives setup and hold at every ``scan_in`` (the scan input of the first flop of each chain) and clock-to-output at every ``scan_out``. Shift-mode timing at the chip must read the netlists.
-- The flow's own routed bank views (build/ccu_bank/views_final, which the top's clock tree stage reads) are written after extract_parasitics, which leaves the timer without wire parasitics. Their clock tree path at SS is 154.7 to 193.2 ps, against 190.2 to 243.6 ps in the hand-off model. The hand-off models read the SPEF instead. The top's clock tree stage of T2 read the shorter figure.
+- The bank's hand-off model is a copy of the flow's final bank views (build/ccu_bank/views_final), which read the final SPEF. The top's clock tree stage reads the views of the bank's first route (build/ccu_bank/views_route), so that it can start while the bank's post-route rounds run. In C2 their clock tree path at SS is 210.5 to 270.1 ps, against 211.9 to 274.1 ps in the hand-off model. The top's sign-off reads the final views.
 
 Read-back
 ---------
@@ -495,7 +545,10 @@ KLayout opens each GDS and compares its top cell and bounding box with the LEF, 
 ``make handoff-check-case`` must see the check refuse a bank GDS whose top cell is renamed, a bank Liberty without the ``msg_victim`` pin (in the bank's session and where the top links it), a bank SPEF with the clock net alone, and a top model with one arc off (below).
 It does not repeat what ``signoff`` judges.
 
-.. list-table:: Read-back of R5 and T2 (ps)
+Every timing session of C2's read-back passed its checks, and KLayout found each GDS to match its LEF and the top's four ``ccu_bank`` placements to match the bank's own GDS.
+The timing figures carry the open items below, and only the port comparison further down fails.
+
+.. list-table:: Read-back of C2 (ps)
    :header-rows: 1
 
    * - Level
@@ -504,19 +557,20 @@ It does not repeat what ``signoff`` judges.
      - Hold at TT
      - Hold at FF
    * - ``ccu_top``, on the bank's model
-     - -94.1 (TNS -4,019)
-     - +160.1
-     - +12.2
-     - +4.1
+     - -20.5 (TNS -93.5)
+     - +161.2
+     - -37.7 (TNS -377.3)
+     - -47.4 (TNS -904.0)
    * - ``ccu_bank``
-     - +0.1
-     - +136.0
-     - +14.4
-     - +9.6
+     - -3.6 (TNS -10.8)
+     - +124.5
+     - +6.7
+     - -2.3
 
-The top's setup at SS on the bank's hand-off model is close to the flat timing of both netlists, and far from the -21.5 ps that the top's sign-off read on the flow's bank views:
+On C2 the top's figures on the bank's hand-off model equal the flat timing of both netlists to the reported digit, and the top's sign-off, which reads the same bank model, gives the same worst setup and hold.
+On R5 and T2 the two had differed by up to 6.8 ps.
 
-.. list-table:: ``ccu_top`` on the bank's model against the flat run (ps)
+.. list-table:: ``ccu_top`` on the bank's model against the flat run, C2 (ps)
    :header-rows: 1
 
    * - Figure
@@ -524,20 +578,20 @@ The top's setup at SS on the bank's hand-off model is close to the flat timing o
      - Flat
      - Difference
    * - setup at SS, func
-     - -94.1
-     - -100.8
-     - +6.8
+     - -20.5
+     - -20.5
+     - 0.0
    * - latest ``clk`` arrival at SS
-     - 581.6
-     - 581.3
-     - +0.3
+     - 588.5
+     - 588.5
+     - 0.0
    * - hold at FF, func
-     - +4.1
-     - +1.0
-     - +3.1
+     - -47.4
+     - -47.4
+     - 0.0
    * - setup at SS, shift
-     - +311.5
-     - +311.5
+     - +292.4
+     - +292.4
      - 0.0
 
 The top's own model is then compared with flat timing port by port, at SS and FF.
@@ -555,9 +609,66 @@ A path into a bank carries the bank view's own difference, which was within 4.4 
 5 ps is also below the 8 ps hold uncertainty and a seventh of the 36 ps setup uncertainty of the specification's constraints.
 ``make handoff-check-case`` adds a top model whose ``rsp_valid`` clock-to-output at SS is 15 ps late, which the comparison must refuse on that arc.
 
-On R9 and T7c the ports sessions read the flat run's worst slack to the reported digit (-33.17 ps of setup at SS, +7.45 ps of hold at FF), and the model agrees with them within the tolerance on every compared arc.
-The flat slews at the ports are 11 to 34 ps at SS and 6 to 17 ps at FF, so the lowest points of the tables carry them and inputs below 10 ps are extrapolated.
+On C2 the ports sessions read the flat run's worst slack to the reported digit (-20.50 ps of setup at SS, -47.36 ps of hold at FF).
+The model agrees with flat timing within the tolerance on every compared arc but one, setup at SS on ``scan_in[7]`` (fall), where it reads 5.06 ps less than flat timing.
+``make handoff-check`` therefore fails on C2, by 0.06 ps on that arc.
 A negative difference means the model reads the port earlier or with a smaller margin than flat timing.
+
+.. list-table:: ``ccu_top`` model against flat timing at its ports, C2, largest difference of each kind (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Kind
+     - Arcs
+     - Port
+     - Model
+     - Flat
+     - Difference
+   * - SS
+     - setup
+     - 434
+     - ``scan_in[7]`` (fall)
+     - -98.9
+     - -93.8
+     - -5.06
+   * - SS
+     - hold
+     - 434
+     - ``scan_in[7]`` (fall)
+     - 216.3
+     - 215.0
+     - +1.27
+   * - SS
+     - clock to output
+     - 424
+     - ``scan_out[7]`` (rise)
+     - 862.6
+     - 863.6
+     - -1.08
+   * - FF
+     - setup
+     - 434
+     - ``scan_in[7]`` (fall)
+     - -89.6
+     - -87.8
+     - -1.79
+   * - FF
+     - hold
+     - 434
+     - ``scan_in[8]`` (rise)
+     - 244.3
+     - 245.1
+     - -0.84
+   * - FF
+     - clock to output
+     - 424
+     - ``scan_out[6]`` (fall)
+     - 413.2
+     - 414.1
+     - -0.90
+
+On R9 and T7c the model had agreed within the tolerance on every compared arc.
+The flat slews at the ports were 11 to 34 ps at SS and 6 to 17 ps at FF there, so the lowest points of the tables carry them and inputs below 10 ps are extrapolated.
 
 .. list-table:: ``ccu_top`` model against flat timing at its ports, R9 and T7c, largest difference of each kind (ps)
    :header-rows: 1
@@ -612,9 +723,55 @@ A negative difference means the model reads the port earlier or with a smaller m
      - 403.1
      - -1.20
 
-The setup differences beyond 3 ps at SS are all on ``scan_in[0]`` to ``scan_in[7]`` (3.4 to 4.8 ps), each of which enters a bank's scan chain behind one input buffer, so they are the bank view's own.
-Every other port is within 1.3 ps.
+On R9 and T7c the setup differences beyond 3 ps at SS were all on ``scan_in[0]`` to ``scan_in[7]`` (3.4 to 4.8 ps), each of which enters a bank's scan chain behind one input buffer, so they are the bank view's own, and every other port was within 1.3 ps.
+C2's worst arc is on the same group of ports.
 The combinational arcs from ``rst_n`` to the AXI valid and ready outputs are not compared.
 
-In the shift mode OpenSTA drops the ``CLK`` to ``GCLK`` arc of the kit's clock gate, whose timing condition names ``SE``, so the registers behind clock gates are left untimed (2,952 of 5,044 register clock pins in the bank and 5,568 of 8,272 in the top).
+In the shift mode OpenSTA drops the ``CLK`` to ``GCLK`` arc of the kit's clock gate, whose timing condition names ``SE``, so the registers behind clock gates are left untimed (2,952 of 5,044 register clock pins in the bank and 5,568 of 8,282 in the top, C2).
 The flat run times them on a copy of the libraries without that condition, and the shift figures of the two are not like for like.
+
+Open items
+----------
+
+Both sign-off runs of C2 end OPEN, and the top's run also lists the bank's verdict.
+Every item below is a row of signoff/pending with C2's figure from the sign-off reports of C2, or from the own checks where the row names one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - C2 figure
+     - For integration
+   * - ``ccu_bank:slack:setup/func/SS``
+     - -3.7 ps at SS, 5 of 10,591 endpoints (-11.3 ps in all), from the input ``fill_valid`` into ``u_fill_buf.store[55]_reg/D``
+     - measured against the bank's own 700 ps input budget, which the top's timing replaces with the real link paths
+   * - ``ccu_bank:slack:hold/*``
+     - -2.3 ps at FF in both modes, 1 endpoint, the scan hop from ``u_mshr.entry_data[1550]_reg`` to ``u_mshr.entry_data[1338]_reg/SI``
+     - a scan input, so it matters in the shift mode at the fast corner, in one chain of each bank
+   * - ``ccu_bank:clocks:slew/*``
+     - 3 of 5,039 clock pins over 60 ps at TT in both modes, worst 62.6 ps at ``u_mshr.entry_data[1331]_reg/CLK``
+     - inside the bank, no effect on its pins
+   * - ``ccu_bank:electrical:slew/*``
+     - 1 pin over 320 ps at SS in both modes, 322.6 ps at ``output2315/A``, the input of an output port buffer
+     - inside the bank, and the bank's model is measured with it
+   * - ``ccu_bank:routing:rules/*``
+     - 6 router markers, four at the SRAM pin edges (two shorts of ``g_data[0].u_data_sram.rd_data[31]`` with the SRAM's obstruction on M3 and M4, a short of ``net5761`` with the tag SRAM on M4, M4 spacing of ``net3062`` at the tag SRAM) and two in the logic (an M3 short and a V4 cut spacing marker)
+     - chip DRC will report them in each of the four bank placements
+   * - ``ccu_bank:routing:shorts``, ``ccu_bank:lvs:shorts``
+     - 1 short, ``_02999_`` to ``_09120_`` on M3 at (55.95, 68.08) um in the bank's frame
+     - chip LVS will report it in each of the four bank placements
+   * - ``ccu_top:slack:setup/func/SS``
+     - -20.5 ps at SS, 22 of 17,612 endpoints (-139.8 ps in all), from ``u_msg_arbiter.g_bank[1].u_buffer.rd_ptr[0]_reg`` to ``u_msg_arbiter.victim_data[61]_reg/D``
+     - a path between registers of the top with no port on it, so the block misses 1.2 ns at SS by that much
+   * - ``ccu_top:slack:hold/*``
+     - -47.4 ps at FF (90 endpoints, -904 ps in all), -37.7 ps at TT and -15.7 ps at SS, in both modes, on scan hops between message buffer entries (worst at ``u_msg_arbiter.g_bank[0].u_buffer.g_entry[7].data_q[15]_reg/SI``)
+     - scan inputs, so they matter in the shift mode, in chains 8 and 9, at every corner
+   * - ``ccu_top:electrical:slew/*``
+     - 7 pins over 320 ps at SS in both modes, worst 353.0 ps at ``place4916/Y`` and 340.9 ps at ``place4905/Y``, placement repeaters
+     - inside the top
+   * - ``flat-timing``
+     - setup -20.5 ps at SS in func (TNS -91.2 ps) and hold -47.4 ps at FF in both modes (TNS -913.3 ps), clock insertion 464.4 to 588.5 ps within the 595 ps cap and skew 124.0 ps against 100 ps, with the bank clock pins reached at 245.1 to 245.7 ps before derate against the top's own budget of 200 ps
+     - the worst setup and hold slacks equal those of the top's sign-off, and the skew is over every sink of the block. The top's port registers are within 35.4 ps of their mean arrival at SS (695 registers, limit 60 ps, sign-off's port skew check)
+   * - ``ccu_top:drc:rule/M4.W.3``
+     - 234 markers, as in T1, T2 and T7c, the first at (225.77, 18.01) um
+     - a fault of the sign-off tool. Every marker lies inside a bank's SRAM, on the M4 pads of the vias to the SRAM's supply bars, which the top's DRC leaves without the bars. Chip DRC with the register file's own layout decides

@@ -47,7 +47,16 @@ The kit's extraction rules define one corner, so the SS and FF parasitics of a l
 Checks of the views
 -------------------
 
-{{CHECKS}}
+``make handoff-check`` (7.9 minutes) reads the hand-off folder alone, as integration would (doc/integration.rst, "Read-back"): **FAIL**, on one arc.
+
+- Every OpenSTA session of both levels (SS, TT and FF in the functional mode, SS in the shift mode) links every instance to a Liberty cell, finds the same signal pins in netlist, Liberty and LEF, annotates every loaded net, reads the constraints without a message and clocks every register.
+- The GDS read-back of both levels passes, and the top on the bank's hand-off model times as flat timing does.
+- The top's model against flat timing at every port, at SS and FF (868 check figures and 424 output arrivals a corner): within the 5 ps tolerance on every arc but setup at SS on ``scan_in[7]`` (fall), where the model reads -98.9 ps against flat timing's -93.8 ps, 5.06 ps less. The arc enters a bank's scan chain behind one input buffer; in T7c with R9 the same group of ports read 3.4 to 4.8 ps. The tolerance was not changed, and the miss is a row of signoff/pending.
+
+``make handoff-check-case`` (39 s) refused all four spoilt inputs: a bank GDS whose top cell is renamed, a bank Liberty without the ``msg_victim`` pin (in the bank's session and where the top links it), a bank SPEF with the clock net alone, and a top model with one arc moved by 15 ps (read as +14.83 ps).
+
+``make handoff`` ran at commit 22c905e, whose hand-off scripts are those of 6584539 but for the manifest's commit column; the views themselves are read from C2's build folder.
+
 
 Sign-off
 --------
@@ -63,7 +72,7 @@ Sign-off
      - SIGNOFF OPEN: 25 checks passed; open DRC (the 'tool:' row), slack, electrical, levels
    * - ``signoff run --release`` (C2's build folder, ``--out build/release/LEVEL``)
      - SIGNOFF FAIL: 24 checks passed; failed routing, LVS, slack, clocks, electrical
-     - {{TOPREL}}
+     - SIGNOFF FAIL: slack and electrical failed (the rest that had reported passed); the run was still in DRC when this release was written, so its last line is not quoted here
 
 Signed off, in the sense that only SIGNOFF PASS gives, is nothing.
 Closed at both levels: function (bench, 16 of 16 tests at the top), coverage (100% of lines and branches), mutants (28 of 30 and 20 of 20 in the bank, 29 of 30 and 20 of 20 at the top), equivalence, gate-level simulation, crossings, constraints and exceptions, power (sign-off's figure on the workload at TT: 50.4 mW for the bank, 235.3 mW for the top), IR drop (2.19% on VDD and 1.80% on VSS summed, within 2.5%), DRC of the bank, the floorplans and the Vt mix (no SLVT); at the top also routing, LVS, clock slew and port skew.

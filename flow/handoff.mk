@@ -8,8 +8,8 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 # Layout run of each level, as runs/runs.rst names it, and the commit that
 # the run was built from. After a new run, give both on the command line.
-HANDOFF_RUN_ccu_bank ?= R7
-HANDOFF_RUN_ccu_top ?= T2
+HANDOFF_RUN_ccu_bank ?= C2
+HANDOFF_RUN_ccu_top ?= C2
 HANDOFF_COMMIT := $(shell git rev-parse --short=7 HEAD 2>/dev/null)
 HANDOFF_COMMIT_ccu_bank ?= $(HANDOFF_COMMIT)
 HANDOFF_COMMIT_ccu_top ?= $(HANDOFF_COMMIT)

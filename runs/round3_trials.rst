@@ -2,7 +2,7 @@ Trials for the third closure round: scan order, the message buffers' head regist
 ==============================================================================================
 
 These trials ran beside C2 at two threads, on copies of C1's databases (C2's are the same up to the first post-route round), and were judged at the tree stage or at global routing.
-None of them is in C2.
+None of them is in C2; all are in the flow and RTL for the next clean run.
 
 S1: scan chains by clock branch
 -------------------------------
@@ -52,13 +52,13 @@ The trial stitched C1's global placement again and ran the flow's placement, tre
 
 Scan shift (the commands of ``make scan-shift``, on the placed databases) passed every chain of both levels, and the floorplan check's scan items passed.
 Detailed routing, the post-route rounds and sign-off were not run on S1.
-The change is on branch sc and goes into the next clean run.
+The change is commit 53d23bf and goes into the next clean run.
 
 M1 to M3: a head register on each message buffer
 ------------------------------------------------
 
 The top's worst path since T5 runs from a message buffer's read pointer through the read multiplexer over the buffer's entries and across the die into the victim data register (T7c -33.2 ps at sign-off, C1 -43.1 ps at global routing).
-The change on branch rr gives each buffer a head register beside its entries, loaded on the buffer's own state and the arbiter's registered take, and the arbiter chooses a bank a cycle earlier from the registered heads (doc/plan.rst, "Misses, victims and the write fence", on that branch).
+The change (commits a113fe1, 1940f9c and the review's 021c322) gives each buffer a head register beside its entries, loaded on the buffer's own state and the arbiter's registered take, and the arbiter chooses a bank a cycle earlier from the registered heads (doc/plan.rst, "Misses, victims and the write fence").
 With the read select decoded from a binary pointer (M1): bench 16 of 16, coverage 100% and 100%, top mutants 29 of 30 and 20 of 20, four-state reset check clean; synthesis 31,165 cells (C1: 30,693), 360 flops more. With the one-hot select of M2 and M3: bench 16 of 16, coverage 100% and 100%, top mutants 29 of 30 and 20 of 20 (the same survivor, the clean controller's done count), synthesis 31,001 cells; CI passed on the round's merged changes. The read multiplexer is written as an AND-OR over the entries: written as an indexed part-select, the same read synthesized to 34,288 cells at the top.
 A review that had no part in the change, from the requirements and the changed plan, found no functional fault in order, fence, credits, room checks, idle or reset; its findings on the plan's wording and a comment were taken in, and two are open: the bench never makes either room check decide (a mutant of the limits would survive), and whether the change gains depends on where the placer puts each buffer's entries.
 
@@ -82,7 +82,7 @@ That last point decided the trials, each synthesized and placed from the RTL at 
 
 In M2 the two west buffers' entry flops lay 496 and 529 in the cluster's channels and 208 and 175 in the east strip, where the reflection step had put them before the second spread; each buffer's read still spans both, so the head register moved the crossing from the victim path into the buffer.
 Without the reflection (M3) the two west buffers still put 164 and 147 of their 704 entry flops in the east strip, and 7 of 8 read select flops there, but the reads now close at global routing: the worst message buffer path is no longer among the failing ones, and the top's setup at global routing is within 6 ps of S1's alone (-4.2 ps, whose worst path is not a message path either).
-M3 is the candidate for the next clean run, with S1; the flow's reflection step, which served the unregistered read, goes (branch tr3).
+M3 is the candidate for the next clean run, with S1; the flow's reflection step, which served the unregistered read, goes (commit f00b6e5).
 Its tree and global route were run at two threads on C1's bank views; detailed routing and sign-off were not run.
 
 E1: the bank's slew pins
@@ -91,5 +91,5 @@ E1: the bank's slew pins
 The two pins of C1 (``output2315/A``, ``output2236/A``) are output port buffers driven by an ``INVx1`` over 39 um.
 On C1's first route they read 314.2 and 316.3 ps on the extraction, and 102.8 and 116.6 ps on the placement estimate (0.17 fF/um against 0.56 fF/um extracted).
 ``repair_design -slew_margin 10`` on that database, with or without the estimate read first, repaired 13 other nets and left these two as they were, since it judges a net by its own wire model; the new route of every net then took them to 334.6 and 322.0 ps.
-A step after ``repair_design`` that sizes up the driver of any pin still over the limit less the margin on the extracted wires (``size_slew_drivers``, branch bk) took them to 189.3 and 201.9 ps on the same database (``INVx2``); of six drivers over 288 ps it sized five, and an ``AO222x2`` has no larger size.
+A step after ``repair_design`` that sizes up the driver of any pin still over the limit less the margin on the extracted wires (``size_slew_drivers``, commit bc543c8) took them to 189.3 and 201.9 ps on the same database (``INVx2``); of six drivers over 288 ps it sized five, and an ``AO222x2`` has no larger size.
 It has not run as a stage.
