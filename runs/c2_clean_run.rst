@@ -292,6 +292,8 @@ The own checks that ``make signoff`` runs after the top's sign-off, with the scr
      - pass
      - 
 
+Flat timing's worst paths are the top's own: setup at SS from ``u_msg_arbiter.g_bank[1].u_buffer.rd_ptr[0]_reg`` to ``u_msg_arbiter.victim_data[61]_reg`` (-20.5 ps), hold at FF from ``g_bank[0].u_buffer.g_entry[3].data_q[28]_reg`` to ``g_entry[7].data_q[15]_reg/SI`` (-47.4 ps), the same paths and slacks as the top's sign-off on the bank's model (own/flat/*/paths.rpt).
+
 The flat clock figures of the run count 28,386 sinks: the register file's write clock pins were left out, which commit aef7976 mends; ``make clock-branches`` with it counts 28,409 and gives the same earliest and latest sinks.
 
 ``make compare-views`` (build/ccu_bank/views_compare.rpt), the bank's final views less those of its first route, which the top's tree, routing and repair read:
