@@ -25,7 +25,7 @@ Figures are from sign-off runs unless a flow stage or an own script is named. SR
 | clock slew within 60 ps at TT | top 33.8 ps (met); bank 62.6 ps on 3 pins of one MSHR leaf (open) | C2 |
 | zero SLVT instances, Vt mix per level | 0 SLVT; 81.8% LVT and 18.2% RVT (bank), 80.6% and 19.4% (top), counting fill, decap and tap cells of both flavours | `make handoff` (scripts/vt_mix.py on the hand-off netlists), C2 |
 | partition: rectangle, 53% starting utilization, M1 to M5 | 96.8 x 97.2 um core, 52.7%, M1 to M5, die 9,829 um2 (goal at most 9,900) | `make check-floorplan-bank`, C2 |
-| top: 1.5:1, 52%, channels at most 12 um, M1 to M7, M8/M9 power | 361.4 x 241.4 um core (0.668), 51.9%, channels 8.2 and 11.9 um, signals M2 to M7, straps to M9, die 88,534 um2 (goal at most 89,200) | `make check-floorplan-top`, C2 |
+| top: 1.5:1, 52%, channels at most 12 um, M1 to M7, M8/M9 power | 361.4 x 241.4 um core (0.668), 51.9%, channels 8.2 and 11.9 um, signals M2 to M7, straps to M9, die 88,534 um2 (goal at most 89,200) | `make check-floorplan-top` on C2 with commit 2bf34fb (C2's own run of the check failed its stale item on the M6 straps over the banks' SRAM rows) |
 | static IR drop within 2.5% per rail, both levels added | summed 2.19% on VDD and 1.80% on VSS; top 1.28% and 0.94% (within its 1.5%), bank 0.92% and 0.86% (within its 1.0%) | `make ir-sum` on C2 |
 | bank about 22,000 cells (`MSHR_ENTRIES` 8 to 32) | 21,883 synthesized with 32 entries | C2 |
 | top about 15,000 cells, about 103,000 over all levels | 30,686 synthesized (the plan's size is now 30,400, doc/plan.rst "Floorplan"); 106,497 over all levels in sign-off's own count (`all_levels_cells`) | C2 |
