@@ -72,7 +72,7 @@ Sign-off
      - SIGNOFF OPEN: 25 checks passed; open DRC (the 'tool:' row), slack, electrical, levels
    * - ``signoff run --release`` (C2's build folder, ``--out build/release/LEVEL``)
      - SIGNOFF FAIL: 24 checks passed; failed routing, LVS, slack, clocks, electrical
-     - SIGNOFF FAIL: slack and electrical failed (the rest that had reported passed); the run was still in DRC when this release was written, so its last line is not quoted here
+     - SIGNOFF FAIL: 26 checks passed; failed DRC (the 234 M4.W.3 markers, whose 'tool:' row a release run does not accept), slack, electrical, levels
 
 Signed off, in the sense that only SIGNOFF PASS gives, is nothing.
 Closed at both levels: function (bench, 16 of 16 tests at the top), coverage (100% of lines and branches), mutants (28 of 30 and 20 of 20 in the bank, 29 of 30 and 20 of 20 at the top), equivalence, gate-level simulation, crossings, constraints and exceptions, power (sign-off's figure on the workload at TT: 50.4 mW for the bank, 235.3 mW for the top), IR drop (2.19% on VDD and 1.80% on VSS summed, within 2.5%), DRC of the bank, the floorplans and the Vt mix (no SLVT); at the top also routing, LVS, clock slew and port skew.

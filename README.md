@@ -63,7 +63,7 @@ Release 1.0 hands chip integration both levels from run C2 (doc/release.rst; vie
 |---|---|---|
 | layout | commit 6584539, run C2 | commit 6584539, run C2; sign-off and own checks at 16820d1, which changes no stage |
 | `signoff run` | SIGNOFF OPEN: 23 passed; open routing, LVS, slack, clocks, electrical | SIGNOFF OPEN: 25 passed; open DRC ('tool:' row), slack, electrical, levels |
-| `signoff run --release` | SIGNOFF FAIL: 24 passed; failed routing, LVS, slack, clocks, electrical | FAIL on slack and electrical, with DRC still running when this was written (doc/release.rst) |
+| `signoff run --release` | SIGNOFF FAIL: 24 passed; failed routing, LVS, slack, clocks, electrical | SIGNOFF FAIL: 26 passed; failed DRC (the 'tool:' row is not accepted there), slack, electrical, levels |
 | hand-off views | `make handoff`, read back by `make handoff-check` | the same; `make handoff-check` FAIL on one arc: the top's model reads setup at SS on `scan_in[7]` 5.06 ps below flat timing (tolerance 5 ps); `make handoff-check-case` refused all four spoilt inputs |
 
 Wall times: `make -j3 signoff` 4 h 40 min as run (279.6 minutes from the first start to the last end, with two pauses of make, a second sign-off of the bank and a restart of the top's sign-off; about 4 h 15 min for the same stages without them); `make handoff` 17.4 minutes (1,045 s, beside the top's sign-off). Closed are function, coverage, mutants, equivalence, gate simulation, crossings, IR drop, power, LVS and routing of the top, the floorplans and the Vt mix; open are the items listed above.
