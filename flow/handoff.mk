@@ -10,9 +10,8 @@ HANDOFF_MODES := func shift
 # the run was built from. After a new run, give both on the command line.
 HANDOFF_RUN_ccu_bank ?= C2
 HANDOFF_RUN_ccu_top ?= C2
-HANDOFF_COMMIT := $(shell git rev-parse --short=7 HEAD 2>/dev/null)
-HANDOFF_COMMIT_ccu_bank ?= $(HANDOFF_COMMIT)
-HANDOFF_COMMIT_ccu_top ?= $(HANDOFF_COMMIT)
+HANDOFF_COMMIT_ccu_bank ?= 6584539
+HANDOFF_COMMIT_ccu_top ?= 6584539
 
 # The kit's extraction rules define one corner, so sign-off writes the same
 # extraction under each corner's name. SS and FF are handed over, and the TT
