@@ -10,6 +10,7 @@ T3 gives the flow's figures after repair at global routing, T4 those on its extr
 R9 gives its sign-off figures, T7 the flow's figures at global routing, T7c sign-off's setup (on the R9 bank) and the flow's final hold.
 C1 (bank) gives its sign-off figures and C1 (top) the flow's figures at global routing.
 C2 gives the sign-off figures of both levels; S1, M2 and M3 the flow's figures at global routing, on C1's bank views.
+C3 gives the sign-off figures of both levels.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst.
 
 .. list-table::
@@ -400,3 +401,25 @@ The check of the bank's timing views against flat timing is in v1_bank_views.rst
      - not run
      - not kept
      - round3_trials.rst
+   * - C3 (bank)
+     - ccu_bank, ``make -j3 signoff`` from a clean checkout, both levels
+     - 8d2097a
+     - post-route rounds, GDS, views, sign-off (OPEN after a second run with the run's rows)
+     - -2.3 (sign-off)
+     - -6.4
+     - +3.3 ps (sign-off)
+     - 0
+     - 5
+     - 5,333 (final), 57%
+     - c3_clean_run.rst
+   * - C3 (top)
+     - ccu_top, from the same run
+     - 8d2097a
+     - post-route rounds, GDS, sign-off (FAIL on a stale row), own checks
+     - +3.5 (sign-off)
+     - 0
+     - -2.1 ps (sign-off)
+     - 0
+     - 0 (236 'tool:' DRC markers)
+     - 46,706 (final), 53%
+     - c3_clean_run.rst

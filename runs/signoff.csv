@@ -7,18 +7,18 @@ ccu_bank,bench_spread_latency_max,17
 ccu_bank,bench_spread_return_rate,0.9963
 ccu_bank,bench_window_end_ns,5905.8
 ccu_bank,bench_window_start_ns,1105.8
-ccu_bank,cell_area_um2,4052.9
+ccu_bank,cell_area_um2,3867.72
 ccu_bank,core_area_um2,9405.85
 ccu_bank,die_area_um2,9829.49
 ccu_bank,excepted_endpoints,0
 ccu_bank,exceptions,2
-ccu_bank,hold_slack_ns,-0.002306
+ccu_bank,hold_slack_ns,0.003325
 ccu_bank,period_ns,1.2
-ccu_bank,power_mw,50.3992
-ccu_bank,setup_slack_ns,-0.00372
+ccu_bank,power_mw,50.3297
+ccu_bank,setup_slack_ns,-0.002326
 ccu_bank,synth_cells,21883
 ccu_bank,timed_endpoints,21416
-ccu_bank,wire_length_um,252182
+ccu_bank,wire_length_um,227882
 ccu_top,bench_check_rate,1
 ccu_top,bench_hit_latency_max,9
 ccu_top,bench_return_rate,1
@@ -27,16 +27,16 @@ ccu_top,bench_spread_latency_max,17
 ccu_top,bench_spread_return_rate,0.9963
 ccu_top,bench_window_end_ns,5905.8
 ccu_top,bench_window_start_ns,1105.8
-ccu_top,cell_area_um2,6860.84
-ccu_top,core_area_um2,87227
-ccu_top,die_area_um2,88533.6
+ccu_top,cell_area_um2,6315.53
+ccu_top,core_area_um2,87383.4
+ccu_top,die_area_um2,88691.4
 ccu_top,excepted_endpoints,473
 ccu_top,exceptions,17
-ccu_top,hold_slack_ns,-0.047364
+ccu_top,hold_slack_ns,-0.002074
 ccu_top,max_delays_ns,1.2
 ccu_top,period_ns,1.2
-ccu_top,power_mw,235.349
-ccu_top,setup_slack_ns,-0.020503
-ccu_top,synth_cells,30686
-ccu_top,timed_endpoints,35628
-ccu_top,wire_length_um,417688
+ccu_top,power_mw,235.822
+ccu_top,setup_slack_ns,0.003453
+ccu_top,synth_cells,30994
+ccu_top,timed_endpoints,37174
+ccu_top,wire_length_um,408858
