@@ -4,34 +4,34 @@ The credit cache keeps the end-to-end credit state of one port of an 800G NIC.
 It answers one credit check per cycle from the packet scheduler, applies one credit return per cycle from the receive parser, and keeps a 64-bit record of four 16-bit class counters per 24-bit destination, cached in four 4-way banks of 128 sets and backed by host memory over an AXI4 master.
 It is built for ASAP7 without the SLVT implant at 1.2 ns (833 MHz), as four identical hardened bank partitions (`ccu_bank`) and a top (`ccu_top`), with 23 SRAMs.
 
-**Status: not signed off; release 1.0 made from run C2.** C2 is the first `make -j3 signoff` since T2 that built both levels from a clean checkout and signed off both in one build folder (commit 6584539, record in runs/c2_clean_run.rst). The bank's sign-off is OPEN on setup (-3.7 ps on the input `fill_valid`), hold (-2.3 ps on one scan hop), clock slew at TT (62.6 ps on three pins), one signal slew pin, six router markers and one short. The top's is OPEN on setup (-20.5 ps, the message buffers' reads into the victim data), hold (-47.4 ps at FF on scan hops between message buffer entries), seven signal slew pins, the bank's level and the DRC 'tool:' row. Both hold misses, the bank's clock slew and most of the top's setup loss come from the post-route round, which routed the clock nets again with every other net. Release 1.0 (doc/release.rst) hands integration C2's views with these items open. Release 1.0's RTL is that of the freeze at f2ae28b with one change, the registered idle condition of the clean controller; the repository also holds the next round's head register in each message buffer, which is not in the release and not yet routed (doc/design_review.rst).
+**Status: not signed off; release 1.0 is made from run C2, and run C3 is the latest clean run.** C3 is `make -j3 signoff` of commit 8d2097a from a clean checkout (record in runs/c3_clean_run.rst), with the third round's scan order by clock branch, the message buffer head register and the slew sizing of the post-route round. The bank's sign-off is OPEN (after a second run with the run's own rows) on setup (-2.3 ps on the input `fill_valid`), two signal slew pins, five router markers at SRAM pin edges and two shorts. The top's sign-off ended FAIL on one stale row (signal slew, which C3 no longer misses); beyond it, it is open on hold (-2.1 ps at FF on one scan hop), clock slew at TT (197.8 ps on one register that the tree builder left on a trunk net), port skew at SS (71.4 ps against 60), the bank's level and the DRC 'tool:' row; it meets setup (+3.5 ps). Flat timing misses setup by 4.2 ps (the input `chk_valid`), hold by 2.1 ps and clock skew (120.5 ps against 100). Release 1.0 (doc/release.rst) hands integration C2's views; the repository's RTL and flow have moved on since (doc/design_review.rst, runs/).
 
-<img src="runs/img/ccu_top_c2_clock.png" width="520" alt="ccu_top C2, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_c2_clock.png" width="300" alt="ccu_bank C2, final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
+<img src="runs/img/ccu_top_c3_clock.png" width="520" alt="ccu_top C3, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_c3_clock.png" width="300" alt="ccu_bank C3, final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
 
 ## Targets and results
 
-Figures are from sign-off runs unless a flow stage or an own script is named. SRAM timing and power rest on a typical-only Liberty (derated by 10%) and are estimates. Every figure is C2's (commit 6584539, runs/c2_clean_run.rst), both levels from one clean `make -j3 signoff`, unless another run is named.
+Figures are from sign-off runs unless a flow stage or an own script is named. SRAM timing and power rest on a typical-only Liberty (derated by 10%) and are estimates. Every figure is C3's (commit 8d2097a, runs/c3_clean_run.rst), both levels from one clean `make -j3 signoff`, unless another run is named.
 
 | Target (the specification's) | Result | Run, commit |
 |---|---|---|
-| check rate, return rate at least 1.0 per cycle | 1.0, 1.0 | bench `workload`, sign-off C2 (both levels) |
-| hit answered within 10 cycles | 9 cycles | bench `workload`, sign-off C2 |
-| random bank spread (review finding DR-1) at least 0.99 | 0.991 checks, 0.996 returns | bench `spread`, sign-off C2 |
-| 1.2 ns at SS, 5% OCV, 36 ps setup uncertainty, `ccu_bank` | -3.7 ps, 5 of 10,591 endpoints, -11.3 ps in all, from the input `fill_valid` (open); C1 -6.9 ps, R9 +12.4 ps | [C2](runs/c2_clean_run.rst) |
-| same, `ccu_top` | -20.5 ps, 22 of 17,612 endpoints, -139.8 ps in all, on the message buffers' reads into the victim data (open); T7c -33.2 ps | [C2](runs/c2_clean_run.rst) |
-| hold at FF, 8 ps uncertainty | bank -2.3 ps (1 endpoint, a scan hop), top -47.4 ps (90 endpoints, scan hops between message buffer entries), flat -47.4 ps (open); C1's bank +8.0 ps, T7c met | C2, `make flat-timing` |
-| flat timing over both levels, SS and FF, both modes | func setup -20.5 ps at SS (the top's own miss), hold -47.4 ps at FF in both modes, shift setup +292.4 ps at SS | `make flat-timing` on C2 |
-| clock insertion at most 595 ps, skew within 100 ps over every flop and SRAM of both levels | 464.4 to 588.5 ps (met, 6.5 ps inside), skew 124.0 ps (open), both ends message buffer entries; bank pins at 245 ps against the 200 ps budget | `make flat-timing`, `make clock-branches` on C2 |
-| clock slew within 60 ps at TT | top 33.8 ps (met); bank 62.6 ps on 3 pins of one MSHR leaf (open) | C2 |
-| zero SLVT instances, Vt mix per level | 0 SLVT; 81.8% LVT and 18.2% RVT (bank), 80.6% and 19.4% (top), counting fill, decap and tap cells of both flavours | `make handoff` (scripts/vt_mix.py on the hand-off netlists), C2 |
-| partition: rectangle, 53% starting utilization, M1 to M5 | 96.8 x 97.2 um core, 52.7%, M1 to M5, die 9,829 um2 (goal at most 9,900) | `make check-floorplan-bank`, C2 |
-| top: 1.5:1, 52%, channels at most 12 um, M1 to M7, M8/M9 power | 361.4 x 241.4 um core (0.668), 51.9%, channels 8.2 and 11.9 um, signals M2 to M7, straps to M9, die 88,534 um2 (goal at most 89,200) | `make check-floorplan-top` on C2 with commit 2bf34fb (C2's own run of the check failed its stale item on the M6 straps over the banks' SRAM rows) |
-| static IR drop within 2.5% per rail, both levels added | summed 2.19% on VDD and 1.80% on VSS; top 1.28% and 0.94% (within its 1.5%), bank 0.92% and 0.86% (within its 1.0%) | `make ir-sum` on C2 |
-| bank about 22,000 cells (`MSHR_ENTRIES` 8 to 32) | 21,883 synthesized with 32 entries | C2 |
-| top about 15,000 cells, about 103,000 over all levels | 30,686 synthesized (the plan's size is now 30,400, doc/plan.rst "Floorplan"); 106,497 over all levels in sign-off's own count (`all_levels_cells`) | C2 |
-| functional and scan shift modes, full scan, clock gating | chains stitched at both levels; a pattern shifted through every chain of the placed netlists, which the later stages change only by buffers (bank 2 chains of 2,519 and 2,520 flops, top 11 chains, the banks as one stage each) | `make scan-shift` on C2 |
-| coverage of lines and branches at least 90% | 100% and 100% at both levels | sign-off C2 |
-| mutants caught (sign-off bars 26 of 30, 14 of 20) | bank 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (doc/mutants.rst) | sign-off C2 |
+| check rate, return rate at least 1.0 per cycle | 1.0, 1.0 | bench `workload`, sign-off C3 (both levels) |
+| hit answered within 10 cycles | 9 cycles | bench `workload`, sign-off C3 |
+| random bank spread (review finding DR-1) at least 0.99 | 0.991 checks, 0.996 returns | bench `spread`, sign-off C3 |
+| 1.2 ns at SS, 5% OCV, 36 ps setup uncertainty, `ccu_bank` | -2.3 ps, 5 of 10,591 endpoints, -6.4 ps in all, from the input `fill_valid` (open); C2 -3.7 ps, C1 -6.9 ps | [C3](runs/c3_clean_run.rst) |
+| same, `ccu_top` | +3.5 ps (met); C2 -20.5 ps | [C3](runs/c3_clean_run.rst) |
+| hold at FF, 8 ps uncertainty | bank +3.3 ps (met), top -2.1 ps (2 endpoints, a scan hop into the arbiter's victim turn register), flat -2.1 ps (open); C2 -2.3 and -47.4 ps | C3, `make flat-timing` |
+| flat timing over both levels, SS and FF, both modes | func setup -4.2 ps at SS (the input `chk_valid` into the return path's skid), hold -2.1 ps at FF in both modes, shift setup +246.9 ps at SS | `make flat-timing` on C3 |
+| clock insertion at most 595 ps, skew within 100 ps over every flop and SRAM of both levels | 424.9 to 545.4 ps (met), skew 120.5 ps (open), both ends leaves of the top's register tree; bank pins at 201.0 to 203.4 ps against the 200 ps budget | `make flat-timing`, `make clock-branches` on C3 |
+| clock slew within 60 ps at TT; port registers within 60 ps of their mean | bank 53.1 ps (met); top 197.8 ps on one register on a trunk net (open); top port skew 71.4 ps at SS (open; 59.1 at TT, 52.2 at FF) | C3 |
+| zero SLVT instances, Vt mix per level | 0 SLVT; 89.0% LVT and 11.0% RVT (bank), 88.7% and 11.3% (top) in the final netlists | `make vt-mix` on C3 |
+| partition: rectangle, 53% starting utilization, M1 to M5 | 96.8 x 97.2 um core, 52.7%, M1 to M5, die 9,829 um2 (goal at most 9,900) | `make check-floorplan-bank`, C3 |
+| top: 1.5:1, 52%, channels at most 12 um, M1 to M7, M8/M9 power | 361.4 x 241.4 um core (0.668), 51.9%, channels 8.2 and 11.9 um, signals M2 to M7, straps to M9, die 88,534 um2 (goal at most 89,200) | `make check-floorplan-top` on C3 |
+| static IR drop within 2.5% per rail, both levels added | summed 2.19% on VDD and 1.93% on VSS; top 1.27% and 1.07% (within its 1.5%), bank 0.92% and 0.86% (within its 1.0%) | `make ir-sum` on C3 |
+| bank about 22,000 cells (`MSHR_ENTRIES` 8 to 32) | 21,883 synthesized with 32 entries | C3 |
+| top about 15,000 cells, about 103,000 over all levels | 30,994 synthesized (the plan's size is now 30,400, doc/plan.rst "Floorplan"); 106,751 over all levels in sign-off's own count (`all_levels_cells`) | C3 |
+| functional and scan shift modes, full scan, clock gating | chains stitched at both levels; a pattern shifted through every chain of the placed netlists, which the later stages change only by buffers (bank 2 chains of 2,519 and 2,520 flops, top 11 chains, the banks as one stage each) | `make scan-shift` on C3 |
+| coverage of lines and branches at least 90% | 100% and 100% at both levels | sign-off C3 |
+| mutants caught (sign-off bars 26 of 30, 14 of 20) | bank 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (doc/mutants.rst) | sign-off C3 |
 
 ## What is closed and what is open
 
