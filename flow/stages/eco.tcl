@@ -45,8 +45,10 @@ report_stage_timing ${eco_out}_pre_repair
 # Taken before repair and compared after it (common.tcl).
 set signatures_before [net_signatures]
 set masters_before [dict create]
+set places_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [$inst getLocation]
 }
 
 # REPAIR ON EXTRACTED WIRES
@@ -93,37 +95,118 @@ if {$eco_mode eq "full"} {
   swap_to_lvt $hold_margin
 }
 
-set touched [changed_nets $signatures_before [net_signatures]]
+set signatures_after [net_signatures]
+set touched [changed_nets $signatures_before $signatures_after]
 utl::info FLW 81 "$touched nets changed in repair"
 
 if {$eco_mode eq "swap"} { check_kept_nets $touched }
 
 # ROUTER INPUT
-# A full round that changed a net routes every net again, from the guides
-# of a new global route. Routing only the changed nets stopped the router
-# on pins of nets that repair had not touched: at the top in run T2
-# (DRT-1231, op_ret_set[23]_reg/SI has no access point), in the bank in run
-# R8 (h2_record[13]_reg/SE and u_mshr.entry_data[1466]_reg/D), there with
-# the rows filled before routing too. Incremental global routing around the
-# repair, which kept the other nets' guides, stopped setup repair at the top
-# in run C1 (GRT-0703, a moved pin without a route segment) once new nets
-# were timed on estimates. A round that changed no net keeps its wires.
+# A full round keeps the first route's wires of every net that repair left
+# alone, clock nets included, and routes the rest from a new global route.
+# In run C2 the round routed every net again: the clock nets' new wires
+# cost hold at both levels and the bank's clock slew, and the other nets'
+# new detours cost up to 50 ps of setup on paths that repair never touched
+# (trial CK, clock wires kept and the rest routed again).
+#
+# Routing only the changed nets once stopped the router on pins of nets
+# beside them (DRT-1231, no access point: op_ret_set[23]_reg/SI at the top
+# in run T2, u_mshr.entry_data[1466]_reg/D in the bank in run R8), so the
+# signal nets of every cell within reroute_margin of a new, moved or resized
+# cell are routed again too. Should the router still stop there, every
+# signal net but the clock nets is routed again, as in trial CK.
+#
+# Incremental global routing around the repair stopped setup repair at the
+# top in run C1 (GRT-0703, a moved pin without a route segment), so the new
+# global route runs after repair and legalization.
+set reroute_margin 1.0                ;# um around an edited cell
 if {$eco_mode eq "full"} {
+  set reroute {}
   if {$touched > 0} {
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set dbu [$block getDbUnitsPerMicron]
+    set margin_x [expr {round($reroute_margin * $dbu)}]
+    set margin_y [expr {round(0.3 * $dbu)}]
+    set bin [expr {4 * $dbu}]
+    set bins [dict create]
+    set edited {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+          dict lappend bins $x,$y $inst
+        }
+      }
+      set name [$inst getName]
+      if {![dict exists $places_before $name]
+          || [dict get $places_before $name] ne [$inst getLocation]
+          || [regsub {_[LR]$} [dict get $masters_before $name] {}] ne [regsub {_[LR]$} [[$inst getMaster] getName] {}]} {
+        lappend edited $inst
+      }
     }
-    route_globally $build_dir/reports/${eco_out}_congestion.rpt {}
+
+    set reroute_set [dict create]
+    dict for {name signature} $signatures_after {
+      if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $signature} {
+        dict set reroute_set $name 1
+      }
+    }
+    foreach inst $edited {
+      set box [$inst getBBox]
+      set x_low [expr {[$box xMin] - $margin_x}]
+      set x_high [expr {[$box xMax] + $margin_x}]
+      set y_low [expr {[$box yMin] - $margin_y}]
+      set y_high [expr {[$box yMax] + $margin_y}]
+      set near [dict create]
+      for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+        for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
+          if {![dict exists $bins $x,$y]} { continue }
+          foreach other [dict get $bins $x,$y] { dict set near $other 1 }
+        }
+      }
+      foreach other [dict keys $near] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
+            || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} { continue }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+          dict set reroute_set [$net getName] 1
+        }
+      }
+    }
+
+    set clock_rerouted 0
+    foreach name [dict keys $reroute_set] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { continue }
+      if {[$net getSigType] eq "CLOCK"} { incr clock_rerouted }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend reroute $net
+    }
+    utl::info FLW 110 "routing [llength $reroute] nets again ($clock_rerouted clock nets) around [llength $edited] new, moved or resized cells"
+
+    # The kept wires hold their tracks, so the new guides overflow in a few
+    # places (109 of 582,000 edges in the bank's trial on C2's first route)
+    # where the global route of every net had none. The detailed router has
+    # room to go round them, and what it cannot mend shows as markers.
+    route_globally $build_dir/reports/${eco_out}_congestion.rpt -allow_congestion
   }
 
   # Fill before the router, as in the first route.
   place_fill
   if {$touched > 0} {
-    detailed_route \
-      -output_drc $build_dir/reports/${eco_out}_drc.rpt \
-      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-      -verbose 1
+    set route_args [list -output_drc $build_dir/reports/${eco_out}_drc.rpt \
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
+    if {[catch {detailed_route {*}$route_args} message]} {
+      if {![string match *DRT-1231* $message]} { error $message }
+      utl::warn FLW 111 "router stopped on a pin beside the kept wires, so every signal net is routed again: $message"
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      route_globally $build_dir/reports/${eco_out}_congestion.rpt {}
+      detailed_route {*}$route_args
+    }
   }
 }
 
