@@ -70,6 +70,91 @@ foreach pair $gate_roots {
   utl::warn FLW 75 "[[$iterm getInst] getName]/CLK was on no net after the tree, joined to [$nearest_net getName]"
 }
 
+# REGISTERS ON TRUNK NETS
+# In run C3 the builder left u_steer.op_credit_q[3]_reg on
+# clknet_5_13__leaf_clk_regs, a trunk net whose ten leaf buffers sit 38 um
+# away, and its clock pin read 198 ps of slew at TT at sign-off (limit 60).
+# A register that shares a net with tree buffers moves to the leaf net of
+# the same tree whose buffer is nearest.
+proc tree_root_net {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::error FLW 112 "no tree root above clock net [$net getName]"
+}
+
+proc leaf_nets_below {root_net} {
+  set leaves {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} { continue }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend below $output }
+    }
+    if {[llength $below]} {
+      lappend nets {*}$below
+    } else {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc trunk_sinks {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set sinks {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^BUF} [$master getName]]} {
+        if {[[[$iterm getInst] findITerm Y] getNet] ne "NULL"} { incr buffers }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$buffers && [llength $sinks]} { lappend found [list $net $sinks] }
+  }
+  return $found
+}
+
+foreach pair [trunk_sinks] {
+  lassign $pair net sinks
+  set leaves [leaf_nets_below [tree_root_net $net]]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set nearest_distance 1e30
+    foreach leaf $leaves {
+      foreach term [$leaf getITerms] {
+        if {![$term isOutputSignal]} { continue }
+        lassign [[$term getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest_distance $distance
+          set nearest $leaf
+        }
+      }
+    }
+    if {$nearest eq ""} { utl::error FLW 113 "no leaf net below [$net getName]" }
+    $iterm disconnect
+    $iterm connect $nearest
+    utl::info FLW 114 "[[$iterm getInst] getName]/CLK moved from the trunk net [$net getName] to [$nearest getName]"
+  }
+}
+
 # SRAM LEAF BUFFERS
 # The write clock gets a second leaf buffer beside the first, on the same
 # input net. With both pins on one buffer the SRAMs came 10 to 20 ps after
@@ -333,6 +418,61 @@ while {$removed} {
   }
 }
 
+# LATE LEAVES
+# In run C3 the builder drove nine leaves of the register tree, with port
+# registers such as ret_skid_data[18]_reg, from a branch buffer 150 um away
+# behind a wire repeater of the tree's own repair, and they came 166 to
+# 170 ps after the mean of the port registers at the tree stage. A leaf
+# buffer whose input arrives more than late_leaf_limit after the median of
+# its tree's leaf buffers moves to the nearest branch net whose leaf buffers
+# all arrive within 10 ps of that median.
+set late_leaf_limit 30.0              ;# ps at SS
+set regs_net [$block findNet clk_regs]
+if {$regs_net eq "NULL"} { utl::error FLW 82 "no register tree net clk_regs" }
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_buffers {}
+foreach leaf [leaf_nets_below $regs_net] {
+  set driver [[net_driver $leaf] getInst]
+  if {![regexp {^BUF} [[$driver getMaster] getName]]} { continue }
+  set input [$driver findITerm A]
+  lappend leaf_buffers [list $driver $input [mean_arrival [timing_pins [list $input]]]]
+}
+set arrivals [lsort -real [lmap entry $leaf_buffers { lindex $entry 2 }]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set branch_arrivals [dict create]
+foreach entry $leaf_buffers {
+  dict lappend branch_arrivals [[[lindex $entry 1] getNet] getName] [lindex $entry 2]
+}
+set branches_on_time {}
+dict for {name values} $branch_arrivals {
+  if {abs([tcl::mathfunc::max {*}$values] - $median) <= 10.0 && abs([tcl::mathfunc::min {*}$values] - $median) <= 10.0} {
+    lappend branches_on_time [$block findNet $name]
+  }
+}
+set moved 0
+foreach entry $leaf_buffers {
+  lassign $entry buffer input arrival
+  if {$arrival - $median <= $late_leaf_limit} { continue }
+  lassign [$buffer getLocation] x y
+  set nearest ""
+  set nearest_distance 1e30
+  foreach branch $branches_on_time {
+    lassign [[[net_driver $branch] getInst] getLocation] branch_x branch_y
+    set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $branch
+    }
+  }
+  if {$nearest eq ""} { utl::error FLW 116 "no branch of the register tree within 10 ps of its median $median ps" }
+  utl::info FLW 117 "[$buffer getName]: [format %.1f [expr {$arrival - $median}]] ps after the median, moved from [[$input getNet] getName] to [$nearest getName]"
+  $input disconnect
+  $input connect $nearest
+  incr moved
+}
+utl::info FLW 118 "$moved leaf buffers of the register tree moved, median [format %.1f $median] ps"
+
 # BRANCH LATENCIES
 # Every gated branch is delayed to the mean arrival of the free register
 # tree, which the builder balanced and which holds most of the top's flops,
@@ -340,8 +480,6 @@ while {$removed} {
 # that is already later stays as it is.
 set delay_buffer BUFx16f_ASAP7_75t_L
 set delay_step 20.0                   ;# ps at SS, one delay buffer after a tree buffer
-set regs_net [$block findNet clk_regs]
-if {$regs_net eq "NULL"} { utl::error FLW 82 "no register tree net clk_regs" }
 set branches {}
 foreach pair $gate_roots {
   set gate [[lindex $pair 0] getInst]
@@ -414,4 +552,10 @@ foreach pass {1 2} {
 # BANK CLOCK PINS
 foreach iterm $bank_clock_pins {
   utl::info FLW 74 "[[$iterm getInst] getName]/clk on [[$iterm getNet] getName]"
+}
+
+# Every register hangs on a leaf net once the edits are done.
+set left [trunk_sinks]
+if {[llength $left]} {
+  utl::error FLW 115 "[llength $left] clock nets drive both tree buffers and registers, first [[lindex $left 0 0] getName]"
 }
