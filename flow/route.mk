@@ -61,10 +61,11 @@ $(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_1_grt.odb $(call content,flow/stages/rout
 # Repair on extracted wires in two rounds. In run R7 one round reported
 # +0.6 ps setup and +10.0 ps hold and sign-off read -30.2 and -31.3 ps, since
 # the router moved wires that repair had not touched. The first round
-# repairs in full and, when it changed a net, routes every signal net again
-# from its guides with as many passes as the first route (with ten, R8's
-# first round ended at 112 markers where its first route had ended at 11
-# after fourteen). The second round only swaps cells from RVT to LVT on the
+# repairs in full and routes again the nets that repair changed and those
+# around the cells that it added, moved or resized, with as many passes as
+# the first route (with ten, R8's first round ended at 112 markers where its
+# first route had ended at 11 after fourteen); every other wire, clock wires
+# included, stays. The second round only swaps cells from RVT to LVT on the
 # wires that the first one left, and keeps them (flow/stages/eco.tcl).
 ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
 SDC_ccu_bank := $(BANK_SDC)
