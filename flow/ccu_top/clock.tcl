@@ -422,10 +422,13 @@ while {$removed} {
 # In run C3 the builder drove nine leaves of the register tree, with port
 # registers such as ret_skid_data[18]_reg, from a branch buffer 150 um away
 # behind a wire repeater of the tree's own repair, and they came 166 to
-# 170 ps after the mean of the port registers at the tree stage. A leaf
-# buffer whose input arrives more than late_leaf_limit after the median of
-# its tree's leaf buffers moves to the nearest branch net whose leaf buffers
-# all arrive within 10 ps of that median.
+# 170 ps after the mean of the port registers at the tree stage. Moved one
+# by one to the nearest branch whose leaves were on time, they still came
+# 54 ps late over that branch's longer wire (trial T1). The leaf buffers of
+# a branch that arrive more than late_leaf_limit after the median of the
+# tree's leaf buffers get a new branch buffer at their centre instead, of
+# the same cell and on the same net as the on-time branch buffer nearest to
+# them, so they sit as deep in the tree as the other leaves.
 set late_leaf_limit 30.0              ;# ps at SS
 set regs_net [$block findNet clk_regs]
 if {$regs_net eq "NULL"} { utl::error FLW 82 "no register tree net clk_regs" }
@@ -450,11 +453,14 @@ dict for {name values} $branch_arrivals {
     lappend branches_on_time [$block findNet $name]
   }
 }
-set moved 0
+set late_groups [dict create]
 foreach entry $leaf_buffers {
   lassign $entry buffer input arrival
   if {$arrival - $median <= $late_leaf_limit} { continue }
-  lassign [$buffer getLocation] x y
+  dict lappend late_groups [[$input getNet] getName] $input
+}
+dict for {old_name inputs} $late_groups {
+  lassign [centre $inputs] x y
   set nearest ""
   set nearest_distance 1e30
   foreach branch $branches_on_time {
@@ -466,12 +472,49 @@ foreach entry $leaf_buffers {
     }
   }
   if {$nearest eq ""} { utl::error FLW 116 "no branch of the register tree within 10 ps of its median $median ps" }
-  utl::info FLW 117 "[$buffer getName]: [format %.1f [expr {$arrival - $median}]] ps after the median, moved from [[$input getNet] getName] to [$nearest getName]"
-  $input disconnect
-  $input connect $nearest
-  incr moved
+  set branch_buffer [[net_driver $nearest] getInst]
+  set parent [[$branch_buffer findITerm A] getNet]
+  set net [clock_net clkedit_net_$clock_cell_index]
+  clock_buffer [[$branch_buffer getMaster] getName] $x $y $parent $net
+  foreach input $inputs {
+    $input disconnect
+    $input connect $net
+  }
+  utl::info FLW 117 "[llength $inputs] late leaf buffers of $old_name moved to a new branch buffer on [$parent getName], beside [$branch_buffer getName]"
 }
-utl::info FLW 118 "$moved leaf buffers of the register tree moved, median [format %.1f $median] ps"
+utl::info FLW 118 "[dict size $late_groups] late branches of the register tree rebuilt, leaf median [format %.1f $median] ps"
+
+# EARLY LEAVES
+# The earliest sinks of flat timing in run C3 were leaves of the register
+# tree (u_regs.bank_counts[214]_reg at 424.9 ps, against 545.4 ps for the
+# latest), and the port registers of the tree stage ran from 50 ps before
+# their mean. A leaf buffer whose input arrives more than early_leaf_limit
+# before the median gets delay buffers of about leaf_delay_step each ahead
+# of it, so that it comes within that limit.
+set early_leaf_limit 20.0             ;# ps at SS
+set leaf_delay_buffer BUFx4_ASAP7_75t_L
+set leaf_delay_step 15.0              ;# ps at SS, one BUFx4 driving a leaf buffer
+estimate_parasitics -placement
+set padded 0
+set pad_buffers 0
+foreach entry $leaf_buffers {
+  lassign $entry buffer input
+  set arrival [mean_arrival [timing_pins [list $input]]]
+  set count [expr {int(round(($median - $early_leaf_limit / 2 - $arrival) / $leaf_delay_step))}]
+  if {$median - $arrival <= $early_leaf_limit || $count <= 0} { continue }
+  lassign [$buffer getLocation] x y
+  set net [$input getNet]
+  for {set step 0} {$step < $count} {incr step} {
+    set next [clock_net clkedit_net_$clock_cell_index]
+    clock_buffer $leaf_delay_buffer $x $y $net $next
+    set net $next
+  }
+  $input disconnect
+  $input connect $net
+  incr padded
+  incr pad_buffers $count
+}
+utl::info FLW 119 "$padded early leaf buffers of the register tree delayed by $pad_buffers buffers"
 
 # BRANCH LATENCIES
 # Every gated branch is delayed to the mean arrival of the free register
