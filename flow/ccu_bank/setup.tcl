@@ -25,7 +25,7 @@ set tap_distance 25
 
 # PLACEMENT
 set place_density 0.62
-set max_fanout 24                     ;# repair only, so scan enable becomes a tree and not a chain
+set max_fanout 48                     ;# repair only; fanout repair chains its buffers (flow/stages/place.tcl)
 set repair_slew_margin 0              ;# percent, before routing
 set repair_cap_margin 0               ;# percent, before routing
 set eco_slew_margin 10                ;# percent, in the post-route round, which routes again

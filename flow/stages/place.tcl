@@ -9,6 +9,18 @@ source $::env(FLOW_DIR)/stages/load.tcl
 # the bank cost 6% of wire length and left it unroutable (run R6).
 estimate_parasitics -placement
 buffer_ports
+
+# FANOUT LIMIT
+# repair_design splits a net over the fanout limit from its far end back,
+# one buffer each time the loads below a point reach the limit, and counts
+# each buffer as a load of the net above, so a large net becomes buffers in
+# series rather than a tree. With a limit of 24 at the bank, 793 of its 1,770
+# buffers after repair were driven by another buffer, and one reset-like
+# net ran through eight of them (-216.8 ps before setup repair on C2's
+# placement); fill_valid reached the fill buffer through two. A limit of 48
+# left 522 of 1,500 so driven and met setup before repair. At the top, 48
+# took the total negative slack from -5,735 to -1,283 ps but the worst path
+# from -125.4 to -190.2 ps (C3's placement), so the top keeps 16.
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 strengthen_fanout_buffers
