@@ -24,8 +24,9 @@ module ccu_fifo #(
   reg [PTR_BITS-1:0]         wr_ptr;
   reg [CNT_BITS-1:0]         used;
 
-  wire do_push = push && (used != FULL || pop);
-  wire do_pop  = pop && (used != {CNT_BITS{1'b0}});
+  wire slot_free = (used != FULL) || pop;
+  wire do_push   = push && slot_free;
+  wire do_pop    = pop && (used != {CNT_BITS{1'b0}});
 
   // Pointers
   always @(posedge clk) begin
@@ -45,8 +46,12 @@ module ccu_fifo #(
   end
 
   // Storage
+  // The free word at the write pointer takes push_data on every edge, and
+  // push moves only the pointer and the count. Its enable then comes from
+  // registers, because push is often a port valid with little of the cycle
+  // left.
   always @(posedge clk) begin
-    if (do_push) begin
+    if (slot_free) begin
       store[wr_ptr] <= push_data;
     end
   end

@@ -62,6 +62,10 @@ module ccu_ingress #(
   end
 
   // DATA
+  // A free register samples the port on every edge, and the valid flags
+  // above decide whether it holds a transfer. port_valid then reaches only
+  // the control flops and not the data enables. The side field of a register
+  // loaded from the port is ignored while it is fresh.
   always @(posedge clk) begin
     if (!rst_n) begin
       main_data_q <= {WIDTH{1'b0}};
@@ -69,19 +73,14 @@ module ccu_ingress #(
       skid_data_q <= {WIDTH{1'b0}};
       skid_side_q <= {SIDE{1'b0}};
     end else begin
-      if (main_load_skid) begin
-        main_data_q <= skid_data_q;
-        main_side_q <= skid_side_in;
-      end else if (main_load_port) begin
-        main_data_q <= port_data;
-      end else begin
-        main_side_q <= main_side_in;
+      if (main_free) begin
+        main_data_q <= skid_valid_q ? skid_data_q : port_data;
       end
-      if (skid_load_port) begin
+      main_side_q <= main_load_skid ? skid_side_in : main_side_in;
+      if (!skid_valid_q) begin
         skid_data_q <= port_data;
-      end else begin
-        skid_side_q <= skid_side_in;
       end
+      skid_side_q <= skid_side_in;
     end
   end
 
