@@ -128,8 +128,6 @@ module ccu_axi_read (
       araddr_q    <= 40'd0;
       arid_q      <= {AXI_ID_BITS{1'b0}};
       spare_valid <= 1'b0;
-      spare_addr  <= 40'd0;
-      spare_id    <= {AXI_ID_BITS{1'b0}};
     end else if (main_free) begin
       arvalid_q   <= spare_valid || source_take;
       spare_valid <= 1'b0;
@@ -142,8 +140,18 @@ module ccu_axi_read (
       end
     end else if (source_take) begin
       spare_valid <= 1'b1;
-      spare_addr  <= source_addr;
-      spare_id    <= source_id;
+    end
+  end
+
+  // The empty spare follows the source on every edge, so arready reaches
+  // only the output register's enable.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      spare_addr <= 40'd0;
+      spare_id   <= {AXI_ID_BITS{1'b0}};
+    end else if (!spare_valid) begin
+      spare_addr <= source_addr;
+      spare_id   <= source_id;
     end
   end
 

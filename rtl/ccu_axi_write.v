@@ -82,10 +82,9 @@ module ccu_axi_write (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      awvalid_q     <= 1'b0;
-      awaddr_q      <= 40'd0;
-      aw_spare_q    <= 1'b0;
-      aw_spare_addr <= 40'd0;
+      awvalid_q  <= 1'b0;
+      awaddr_q   <= 40'd0;
+      aw_spare_q <= 1'b0;
     end else if (aw_free) begin
       awvalid_q  <= aw_spare_q || take_record;
       aw_spare_q <= 1'b0;
@@ -95,17 +94,15 @@ module ccu_axi_write (
         awaddr_q <= source_addr;
       end
     end else if (take_record) begin
-      aw_spare_q    <= 1'b1;
-      aw_spare_addr <= source_addr;
+      aw_spare_q <= 1'b1;
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      wvalid_q     <= 1'b0;
-      wdata_q      <= 64'd0;
-      w_spare_q    <= 1'b0;
-      w_spare_data <= 64'd0;
+      wvalid_q  <= 1'b0;
+      wdata_q   <= 64'd0;
+      w_spare_q <= 1'b0;
     end else if (w_free) begin
       wvalid_q  <= w_spare_q || take_record;
       w_spare_q <= 1'b0;
@@ -115,8 +112,23 @@ module ccu_axi_write (
         wdata_q <= victim_head_data;
       end
     end else if (take_record) begin
-      w_spare_q    <= 1'b1;
-      w_spare_data <= victim_head_data;
+      w_spare_q <= 1'b1;
+    end
+  end
+
+  // An empty spare follows the source on every edge, so awready and wready
+  // reach only the output registers' enables.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aw_spare_addr <= 40'd0;
+      w_spare_data  <= 64'd0;
+    end else begin
+      if (!aw_spare_q) begin
+        aw_spare_addr <= source_addr;
+      end
+      if (!w_spare_q) begin
+        w_spare_data <= victim_head_data;
+      end
     end
   end
 
