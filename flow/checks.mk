@@ -141,3 +141,100 @@ compare-views-case: scripts/compare_views.py tests/cases/view_small.lib tests/ca
 	@grep -q "arc d clk hold_rising" $(COMPARE_CASE_DIR)/spoilt.log \
 		|| { cat $(COMPARE_CASE_DIR)/spoilt.log; echo "compare_views failed, but not on the missing hold arc"; exit 1; }
 	@echo "compare-views-case: the view without its hold arc was refused"
+
+# RC CORRELATION
+# The global route estimate of each level (5_1_grt with its guides, as the
+# global route stage timed it) against the extraction of its first route
+# (5_route and its SPEF), net by net at SS. RC_SOURCE names the build folder
+# of the run, which is only read, and RC_RUN the folder of the results. The
+# fitted layer RC is then tried on the same guides.
+RC_SOURCE ?= $(BUILD)
+RC_RUN ?= own
+RC_DIR = build/rc_correlation/$(RC_RUN)
+
+.PHONY: rc-correlation rc-correlation-bank rc-correlation-top rc-correlation-case
+
+# $(1) level, $(2) kind, $(3) output folder, $(4) extra environment
+rc_session_command = mkdir -p $(3) && env BLOCK=$(1) BUILD_DIR=$(RC_DIR)/$(1) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow \
+	THREADS=1 SDC=$(SDC_$(1)) BANK_VIEWS=$(RC_SOURCE)/ccu_bank/views_route RC_KIND=$(2) RC_OUT=$(3) $(4) \
+	$(CHECKS_NICE) openroad -no_init -no_splash -threads 1 -exit scripts/rc_correlation.tcl > $(3).log 2>&1
+
+define rc_session
+	$(call rc_session_command,$(1),$(2),$(3),$(4)) \
+		|| { grep -v "STA-1[12][14]" $(3).log | tail -n 20; echo "rc-correlation: $(1) $(2) session failed, see $(3).log"; exit 1; }
+endef
+
+# $(1) level, $(2) estimate folder, $(3) report, $(4) extracted SPEF, $(5) extra options
+define rc_compare
+	$(CHECKS_NICE) $(PYTHON) scripts/rc_correlation.py --design $(1) --run $(RC_RUN) \
+		--estimate-spef $(2)/estimate.spef --estimate-nets $(2)/nets.tsv --estimate-timing $(2)/timing.txt \
+		--global-route $(2)/global_route_layers.csv \
+		--extract-spef $(4) --extract-nets $(RC_DIR)/$(1)/extract/nets.tsv \
+		--extract-timing $(RC_DIR)/$(1)/extract/timing.txt --route-def $(RC_DIR)/$(1)/extract/route.def \
+		--vias $(RC_DIR)/$(1)/extract/vias.tsv --kit-rc $(TECH_DIR)/rc/set_rc.tcl --report $(3) $(5)
+endef
+
+# $(1) level
+define rc_level
+$(RC_DIR)/$(1)/inputs.txt: $(RC_SOURCE)/$(1)/5_1_grt.odb $(RC_SOURCE)/$(1)/5_route.odb $(RC_SOURCE)/$(1)/5_route.spef
+	@mkdir -p $$(@D)
+	for file in $$^; do ln -sfn $$$$(realpath $$$$file) $$(@D)/$$$$(basename $$$$file); done
+	ls -lL $$^ > $$@
+
+$(RC_DIR)/$(1)/estimate/nets.tsv: $(RC_DIR)/$(1)/inputs.txt $(TECH_SETUP) scripts/rc_correlation.tcl
+	$$(call rc_session,$(1),estimate,$(RC_DIR)/$(1)/estimate,)
+
+$(RC_DIR)/$(1)/extract/nets.tsv: $(RC_DIR)/$(1)/inputs.txt $(TECH_SETUP) scripts/rc_correlation.tcl
+	$$(call rc_session,$(1),extract,$(RC_DIR)/$(1)/extract,RC_SPEF=$(RC_DIR)/$(1)/5_route.spef)
+
+$(RC_DIR)/$(1)/report.txt: $(RC_DIR)/$(1)/estimate/nets.tsv $(RC_DIR)/$(1)/extract/nets.tsv scripts/rc_correlation.py
+	$$(call rc_compare,$(1),$(RC_DIR)/$(1)/estimate,$$@,$(RC_DIR)/$(1)/5_route.spef,\
+		--proposal $(RC_DIR)/$(1)/fitted_rc.tcl --proposal-c $(RC_DIR)/$(1)/fitted_c_rc.tcl) > /dev/null
+
+$(RC_DIR)/$(1)/fitted_rc.tcl $(RC_DIR)/$(1)/fitted_c_rc.tcl: $(RC_DIR)/$(1)/report.txt
+	@test -s $$@ || { echo "rc-correlation: $$@ was not written with $$<"; exit 1; }
+endef
+
+# The fitted values on the same guides, as the global route stage would
+# time with them: C and R both fitted (fitted), and the fitted C with the
+# kit's R (fitted_c).
+# $(1) level, $(2) variant
+define rc_variant
+$(RC_DIR)/$(1)/$(2)/nets.tsv: $(RC_DIR)/$(1)/$(2)_rc.tcl scripts/rc_correlation.tcl
+	$$(call rc_session,$(1),estimate,$(RC_DIR)/$(1)/$(2),RC_LAYER_RC=$(RC_DIR)/$(1)/$(2)_rc.tcl)
+
+$(RC_DIR)/$(1)/report_$(2).txt: $(RC_DIR)/$(1)/$(2)/nets.tsv $(RC_DIR)/$(1)/report.txt
+	$$(call rc_compare,$(1),$(RC_DIR)/$(1)/$(2),$$@,$(RC_DIR)/$(1)/5_route.spef,) > /dev/null
+endef
+$(foreach level,$(LEVELS),$(eval $(call rc_level,$(level))))
+$(foreach level,$(LEVELS),$(foreach variant,fitted fitted_c,$(eval $(call rc_variant,$(level),$(variant)))))
+
+rc-correlation: rc-correlation-bank rc-correlation-top
+
+rc-correlation-bank: $(foreach report,report report_fitted report_fitted_c,$(RC_DIR)/ccu_bank/$(report).txt)
+	@cat $^
+
+rc-correlation-top: $(foreach report,report report_fitted report_fitted_c,$(RC_DIR)/ccu_top/$(report).txt)
+	@cat $^
+
+# The top's SPEF given as the bank's must be refused by the session and by
+# the comparison, and so must a bank SPEF with a net that does not parse and
+# one with only two nets, each by its reason.
+RC_CASE_DIR = $(RC_DIR)/case
+rc-correlation-case: $(RC_DIR)/ccu_bank/report.txt $(RC_SOURCE)/ccu_top/5_route.spef tests/cases/rc_two_nets.spef tests/cases/rc_broken_res.sed
+	@mkdir -p $(RC_CASE_DIR)
+	@if $(call rc_session_command,ccu_bank,extract,$(RC_CASE_DIR)/other_level,RC_SPEF=$(RC_SOURCE)/ccu_top/5_route.spef); then \
+		echo "rc-correlation-case: the session read the top's SPEF as the bank's"; exit 1; fi
+	@grep -q "rc_correlation: .* is of ccu_top, not ccu_bank" $(RC_CASE_DIR)/other_level.log \
+		|| { tail -n 5 $(RC_CASE_DIR)/other_level.log; echo "rc-correlation-case: the session failed, but not on the SPEF's design"; exit 1; }
+	sed -f tests/cases/rc_broken_res.sed tests/cases/rc_two_nets.spef > $(RC_CASE_DIR)/broken_res.spef
+	@for spef in $(RC_SOURCE)/ccu_top/5_route.spef:"is of ccu_top, not ccu_bank" \
+			$(RC_CASE_DIR)/broken_res.spef:"SPEF net _00001_ does not parse at" \
+			tests/cases/rc_two_nets.spef:"only 2 of [0-9]* routed nets matched"; do \
+		file=$${spef%%:*}; reason=$${spef#*:}; \
+		if $(call rc_compare,ccu_bank,$(RC_DIR)/ccu_bank/estimate,$(RC_CASE_DIR)/report.txt,$$file,) \
+			> $(RC_CASE_DIR)/compare.log 2>&1; then echo "rc-correlation-case: $$file was accepted"; exit 1; fi; \
+		grep -q "rc_correlation: .*$$reason" $(RC_CASE_DIR)/compare.log \
+			|| { cat $(RC_CASE_DIR)/compare.log; echo "rc-correlation-case: $$file failed, but not with: $$reason"; exit 1; }; \
+		echo "rc-correlation-case: $$(cat $(RC_CASE_DIR)/compare.log)"; done
+	@echo "rc-correlation-case: the session and the comparison refused all three"
