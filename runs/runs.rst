@@ -12,6 +12,7 @@ C1 (bank) gives its sign-off figures and C1 (top) the flow's figures at global r
 C2 gives the sign-off figures of both levels; S1, M2 and M3 the flow's figures at global routing, on C1's bank views.
 C3 gives the sign-off figures of both levels.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst.
+The global route estimate of C2 and C3 against the extraction of their first routes, with a proposed layer RC, is in rc_correlation.rst.
 
 .. list-table::
    :header-rows: 1

@@ -85,6 +85,7 @@ Required tools, all on the build machine: `signoff` (the project's sign-off comm
 | `make handoff-check` | reads the hand-off views back in fresh OpenSTA and KLayout sessions, compares the top with the flat run, and compares the top's model with flat timing at every port within 5 ps; `make handoff-check-case` shows it refusing four spoilt inputs |
 | `make -j3 signoff` | every level from a clean checkout to GDS, `signoff run` on the bank and then the top, and every own check below; fails at the end if anything failed. With `-j3` the bank's post-route rounds and sign-off run beside the top's stages, at the thread counts pinned in flow/pnr.mk and the Makefile for 15 cores; build/stage_times.txt lists each stage's threads, start and end |
 | `make hold-buffers`, `make clock-branches` | reports for closure on a finished run, in build/own: the top's hold buffers at each stage by mode and by the endpoints that they feed, counted against the stage logs, and the flat clock arrivals at SS in `func` by clock branch (free tree, each kind of clock gate, SRAMs, bank clock pins, inside each bank). Both fail when they cannot run |
+| `make rc-correlation` | the global route estimate of each level against the extraction of its first route, net by net at SS, with layer RC fitted to the extraction and tried on the same guides, for the run in `RC_SOURCE` (runs/rc_correlation.rst); `make rc-correlation-case` shows it refusing a SPEF of the other level, an unparsable net and too few matched nets |
 | `make model` | the two Murphi models (outside CI) |
 
 Own checks, each refusing a bad input of its own (`-case` targets):
