@@ -16,6 +16,7 @@ set macro_halo 1.08                   ;# rows cut around every macro
 set signal_layers M2-M5
 set clock_layers M4-M5
 set clock_estimate_layer M5           ;# clock wire resistance and capacitance before routing
+set layer_capacitance {M2 0.198 M3 0.174 M4 0.220 M5 0.170}  ;# fF/um, fitted to run C3's first route
 set pin_layer_h M4
 set pin_layer_v M5
 

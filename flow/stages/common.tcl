@@ -8,6 +8,25 @@ proc read_constraints {} {
   }
 }
 
+# LAYER CAPACITANCE
+# The kit's layer RC was correlated on other designs. On run C3's first
+# routes the global route estimate read signal nets of 20 um and more 10 to
+# 22% faster than the extraction (runs/rc_correlation.rst), so each level
+# takes the layer capacitance fitted to its own extraction
+# (layer_capacitance in setup.tcl). The kit's resistance stays: fitted as
+# well, it took the estimate further from the extraction.
+proc set_design_layer_rc {} {
+  set file [open $::rc_script]
+  set text [read $file]
+  close $file
+  foreach {layer capacitance} $::layer_capacitance {
+    if {![regexp "set_layer_rc -layer $layer -resistance (\\S+)" $text -> resistance]} {
+      utl::error FLW 120 "no resistance of $layer in $::rc_script"
+    }
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+}
+
 # SUPPLY PIN CHECK
 # Every supply pin of every instance must be on its net. Repair adds cells
 # after the grid is built, so each stage that adds cells runs this.

@@ -26,6 +26,7 @@ set tech [[ord::get_db] getTech]
 source $::env(FLOW_DIR)/stages/common.tcl
 read_constraints
 source $rc_script
+set_design_layer_rc
 set_dont_use $dont_use
 
 # REPAIR MARGIN
