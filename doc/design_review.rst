@@ -143,7 +143,7 @@ Architecture changes since the plan
      - The read pointer's decode, the 8-to-1 read multiplexer over the clock-gated entries and about 600 ps of wire from the west banks to the arbiter in the east strip formed one single-cycle path, the top's worst from run T5 on (-56.4 ps at sign-off in T5, -33.2 ps in T7c, -43.1 ps at global routing in C1). A head register loaded from the arbiter's grant in the same cycle (run T6) put that grant on the same crossing and read -132.1 ps at global routing, so every signal between a buffer and the arbiter now leaves a register. The take of a victim waits for its record, so a miss request behind it in the same bank is stamped after it and the write fence holds.
      - ``random``, ``directed`` (miss after eviction, evictions from every bank), ``full``, ``axi_errors``
    * - The ingress and skid registers of checks, returns and AXI read data, and the words of the bank's fill buffer, take their input on every edge on which they are free. The port valid moves only the valid flags, pointers and counts. No port changes its behaviour or timing.
-     - A port valid with most of its cycle spent in the input budget drove the enable of every data flop behind it. In the clean run of commit 8d2097a, ``fill_valid`` reached 48 loads in ``u_fill_buf.store[*]_reg`` through two fanout buffers in series and set the bank's worst setup, -2.3 ps at sign-off into ``u_fill_buf.store[125]_reg/D`` (-3.7 ps in C2, -6.9 ps in C1). At the top ``ret_valid`` reached 32 loads in ``ret_skid_data[*]_reg`` through two fanout buffers in series, +1.4 ps at the top's sign-off and -10.8 ps in flat timing into ``ret_skid_data[26]_reg``. The check and read data skids had the same structure, and ``m_axi_rvalid`` into ``u_axi_read.beat[39]_reg`` read -13.0 ps at C2's top sign-off. In the synthesized netlist each of these valids now reaches 3 to 5 timing endpoints, where it reached 97 to 149 at commit 8d2097a.
+     - A port valid with most of its cycle spent in the input budget drove the enable of every data flop behind it. In the clean run of commit 8d2097a (C3), ``fill_valid`` reached 48 loads in ``u_fill_buf.store[*]_reg`` through two fanout buffers in series and set the bank's worst setup, -2.3 ps at sign-off into ``u_fill_buf.store[125]_reg/D`` (-3.7 ps in C2, -6.9 ps in C1). At the top the check, return and read data skids had the same structure: ``chk_valid`` into ``chk_skid_data[27]_reg`` set flat timing's worst setup in that run, -4.2 ps, and ``m_axi_rvalid`` into ``u_axi_read.beat[39]_reg`` read -13.0 ps at C2's top sign-off. In the synthesized netlist each of these valids now reaches 3 to 5 timing endpoints, where it reached 97 to 149 at commit 8d2097a.
      - Every bench run passes through the ingress registers and the fill buffers. ``order``, ``full``, ``random`` and ``directed`` also load the return skid, and most runs load the check and read data skids and fill the fill buffers. ``directed`` (random data on the ``chk_``, ``ret_`` and ``m_axi_r`` inputs while their valids are low)
    * - The spare entries of the AXI read address, write address and write data slices follow their source on every edge on which they are empty.
      - ``m_axi_awready`` enabled the 40-bit spare address of the write address slice and read -7.4 ps into ``u_axi_write.aw_spare_addr[8]_reg`` at C2's top sign-off (``m_axi_arready`` +15.3 ps and ``m_axi_wready`` +12.4 ps into their slices). A ready now reaches only its output register, whose payload AXI requires to be held while the valid waits.
