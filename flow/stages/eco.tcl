@@ -114,7 +114,13 @@ if {$eco_mode eq "swap"} { check_kept_nets $touched }
 # in run T2, u_mshr.entry_data[1466]_reg/D in the bank in run R8), so the
 # signal nets of every cell within reroute_margin of a new, moved or resized
 # cell are routed again too. Should the router still stop there, every
-# signal net but the clock nets is routed again, as in trial CK.
+# signal net but the clock nets is routed again, as in trial CK. In the
+# bank's trial E1 on C3's first route it stopped so in its third pass
+# (h1_line[12]_reg/SI), and the second route in the same session ended at
+# 369 markers where trial CK, in a session of its own, had ended at 2. The
+# bank therefore keeps only its clock wires (eco_kept_wires in setup.tcl),
+# and the top, whose round E1 routed in 28 minutes to no marker with setup
+# met and hold +3.7 ps on its extraction, keeps every unchanged wire.
 #
 # Incremental global routing around the repair stopped setup repair at the
 # top in run C1 (GRT-0703, a moved pin without a route segment), so the new
@@ -172,6 +178,14 @@ if {$eco_mode eq "full"} {
           if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
           dict set reroute_set [$net getName] 1
         }
+      }
+    }
+
+    # A level whose eco_kept_wires is clock keeps only the clock wires.
+    if {$eco_kept_wires eq "clock"} {
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+        dict set reroute_set [$net getName] 1
       }
     }
 
