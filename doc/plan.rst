@@ -1049,6 +1049,12 @@ The round also repairs slew and capacitance to the limits less 10% (``eco_slew_m
 A swap round keeps every wire; it stops with an error if a net's pins changed (``check_kept_nets``, shown failing on a moved cell by ``make check-swap-case``).
 Until run C1 the round repaired inside incremental global routing, which kept the guides of the other nets. With new nets timed on estimates, setup repair at C1's top stopped on its first move there (GRT-0703, a moved pin without a route segment); without incremental global routing the same repair finished on C1's first route, and the whole round, run by hand there, routed every net again to 0 markers. The round now repairs first and routes the block globally again afterwards, with the global route stage's layer settings (``route_globally`` in flow/stages/common.tcl).
 
+Runs C2 and C3 routed every net again in that new route, clock nets included, which cost hold at both levels, the bank's clock slew in C2 and up to 50 ps of setup on paths that repair had not touched.
+The round now keeps wires (``eco_kept_wires`` in each level's setup).
+The top keeps every wire that repair left alone and routes again only the changed nets and the nets of the cells within 1 um of a new, moved or resized cell; its global route allows the overflow that the kept wires cause.
+On C3's first route (trial E1, runs/round4_trials.rst) that took 28 minutes at 9 threads to no marker, with setup and hold met at sign-off where C3 had -2.1 ps of hold.
+The bank keeps only its clock wires and routes every signal net again: its incremental route in E1 stopped in the router's third pass on a pin without access (DRT-1231), and the route of every signal net that then followed in the same session ended at 369 markers.
+
 Flow run time
 -------------
 
@@ -1138,8 +1144,7 @@ Two detailed routes of each level take 185 of those minutes.
 - The bank's first route, which runs beside the top's placement only, gets 11 threads; the bank's first post-route round gets 6 beside the top's tree, route and first round at 8 to 9; the bank's sign-off runs on 5 cores beside the top's post-route rounds, the top's on 14 alone. Each stage's count is pinned in flow/pnr.mk (``THREADS_<block>_<stage>``) and the Makefile (``SIGNOFF_CORES_<level>``).
 - Each session, synthesis, GDS stream, sign-off run and own check appends its name, thread count, start and end to build/stage_times.txt (scripts/stage_time.sh), from which the run record takes its stage times.
 
-The post-route round still routes every signal net again when it changed one.
-Routing only the changed nets stopped the router on pins of untouched cells beside new ones (DRT-1231, runs T2 and R8); the cause, whether padding of the inserted cells or hold repaired before routing with a larger margin, has not been found, and that change is not in this flow.
+The post-route round routes only what repair changed at the top, and every signal net at the bank ("Post-route repair" above); the bank's DRT-1231 stop, on pins of untouched cells beside new ones (runs T2, R8 and trial E1), has no known cause.
 
 Run C1 (runs/c1_clean_run.rst) measured the first parts of the chain on 8c4137c: the bank's first route took 46.8 minutes at 11 threads, and the top's tree started 62 minutes after the first synthesis; the bank's first post-route round took 79.8 minutes at 6 threads beside the top's tree, global route and first route, which took 67 minutes.
 The top's first post-route round stopped there (GRT-0703), so the whole chain has not been timed; from its parts and T7c's, it comes to about 4.5 hours.

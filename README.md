@@ -35,23 +35,22 @@ Figures are from sign-off runs unless a flow stage or an own script is named. SR
 
 ## What is closed and what is open
 
-Done in this pass (runs/c2_clean_run.rst, runs/round3_trials.rst):
-- C2: both levels from a fresh clone to sign-off in one `make -j3 signoff`, 4 h 40 min as run (279.6 minutes from the first start to the last end, with two pauses of make, a second sign-off of the bank and a restart of the top's sign-off; about 4 h 15 min for the same stages without them); the stage times are in the record. It needed a second sign-off of the bank with the run's own rows, and a fix of make (commit 16820d1: the top's sign-off now waits for the bank's final views, which nothing else had asked for).
-- Release 1.0 from C2 (doc/release.rst, below): the hand-off views of both levels, their read-back and `--release` runs.
-- `make hold-buffers` and `make clock-branches`: the top's hold buffers of each stage by mode and by the endpoints that they feed, and the flat clock arrivals by clock branch, both for the next round.
-- The flat clock figures now count the register file's write clock pins, and the top's floorplan check holds the M6 straps over each bank's SRAM row to the span of its supply pins (the old item failed on every placed top since the bank grid was drawn inside the banks' edges; C2's own check run failed on it).
-- The hand-off manifest lists the commit that each level was built from.
-- For the next clean run, from the trials in runs/round3_trials.rst, none of them in C2 or release 1.0: scan chains stitched by clock branch (S1: the top's tree took 1,475 hold buffers instead of 10,625 on C1's placement), each message buffer's head register with a registered take and a one-hot read select, without the reflection step (M3: no message path failing at global routing; reviewed, doc/design_review.rst), and the post-route round's sizing of drivers on extracted slew (E1). CI passed on them.
+Done in this pass (runs/c3_clean_run.rst, runs/round4_trials.rst, runs/rc_correlation.rst):
+- C3: `make -j3 signoff` of commit 8d2097a from a clean checkout, 3 h 13 min as run with side work beside it, a second sign-off of the bank with the run's own rows and a six-minute stop of make so that the top's sign-off read it. C3 is the first clean run with the third round's changes: the top meets setup, its hold miss fell from 47.4 to 2.1 ps and its tree stage from 10,625 hold buffers to 1,836.
+- The post-route round keeps wires (trial E1 on C3's first routes): the top keeps every wire that repair left alone, clock wires included, and routed its round in 28 minutes to no marker with setup met, hold met at sign-off and no slew pin; the bank keeps only its clock wires, since its incremental route stopped on a pin without access (trial E2, on C3's bank, had not ended at landing).
+- The top's tree script moves a register that the builder left on a trunk net to a leaf, gives late leaves of the register tree a branch buffer of their own, and stops if a register still shares a net with tree buffers (trials T1 to T3: port registers 71.9 ps apart at the tree stage against 221.1 ps in C3).
+- RTL: the ingress, skid and fill buffer registers take their data whenever they are free, so no port valid enables a wide register (`fill_valid`, `chk_valid`, `ret_valid`, `m_axi_rvalid`), and the AXI slices' empty spare entries follow their source (doc/design_review.rst). BENCH_TEXT
+- The bank's fanout limit is 48 instead of 24, since repair chained its fanout buffers (trial F1).
+- `make rc-correlation` compares the global-route estimate with the first route's extraction net by net; each level now sets its layer capacitance fitted to C3's extraction (runs/rc_correlation.rst).
 
-Open, each with its figure in signoff/pending (C2's rows):
-- The post-route round routes the clock nets again with every other net. In C2 that cost hold at both levels (bank -2.3 ps, top -47.4 ps at FF, both on scan hops between clock gates), clock slew in the bank (62.6 ps on one MSHR leaf) and most of the top's setup (met on the timer before its new route, -59.6 ps after it, -20.5 ps after the swap round). C1's round, with incremental global routing, had kept the clock wires; the next round keeps them.
-- Top setup -20.5 ps (22 endpoints) on the message buffers' reads into the victim data. Tried: T6, T7b, T7c (kept), T8, T9, C1's estimated nets; the head register with a registered take and without the reflection step (trial M3) left no message path failing at global routing.
-- Flat clock skew 124.0 ps (limit 100), insertion 464.4 to 588.5 ps (cap 595), both ends message buffer entries; the bank pins are reached at 245 ps against the 200 ps budget.
-- Bank: setup -3.7 ps from the input `fill_valid` through two fanout buffers of 24 loads; 1 slew pin (322.6 ps, an INVx1 over 39 um that repair judges on its wire estimate, trial E1); 6 router markers, 4 of them at SRAM pin edges, and 1 short that LVS also finds.
-- Top signal slew: 7 pins up to 353 ps, outputs of placement repeaters on nets that the post-route round routed again.
-- The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again in C2 with signoff 1.6d: the same 234 markers.
+Open, each with its figure in signoff/pending (C3's rows):
+- Bank: setup -2.3 ps from the input `fill_valid` (the RTL change above is not yet routed), two slew pins (330.7 ps), five router markers at the tag and data SRAM pin edges and two shorts that LVS also finds. MARKER_TEXT
+- Top: hold -2.1 ps at FF on one scan hop, clock slew 197.8 ps at TT on the register on a trunk net, port skew 71.4 ps at SS; E1 and T3 address them, and neither is in a clean run yet.
+- Flat clock skew 120.5 ps (limit 100), both ends leaves of the top's register tree; on the global-route estimate T3 took the register tree's late end in by 56 ps but the message buffer branches came 48 ps later, so the skew moved only from 131.3 to 120.7 ps. Flat setup -4.2 ps (`chk_valid`) and hold -2.1 ps.
+- R4 (the RTL change with E1 and T3 from synthesis) had the tree builder put the top's register tree about 120 ps later than in C3 (nine delay buffers at its root instead of three, the AXI read gates' clock pins at 627 ps against 502 ps), with the bank pins aimed at 358 ps against the 200 ps budget. The cause is not traced, and it has to be understood before the next clean run is judged.
+- The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again in C3 with signoff 1.6d: 236 markers at the same pads.
 - The top's `levels` item is open while the bank's sign-off is.
-- The head register's room checks never decide in the bench (the queues peak at 126 and 127 words), so a mutant of either limit would survive; a directed case that stalls the AXI read address channel or holds all victim credits is to come (doc/design_review.rst).
+- Mutants that survive the bench: `rtl/ccu_clock_gate.v:9` (an MSHR entry gate's clock inverted) and `rtl/ccu_bank.v:480` (`b1_valid` stuck at 0 in `clean_blocked`) in the bank, `rtl/ccu_clean_ctrl.v:82` (`done_count[0]` stuck at 1) in the top.
 - `rtl/ccu_bank_mshr.v` uses one loop variable (`integer p`) in two always blocks, which Yosys reports as 32 conflicting drivers; sign-off's equivalence passes, and the RTL was left as it is.
 - The models were written alongside the RTL rather than before it.
 
