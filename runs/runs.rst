@@ -10,7 +10,7 @@ T3 gives the flow's figures after repair at global routing, T4 those on its extr
 R9 gives its sign-off figures, T7 the flow's figures at global routing, T7c sign-off's setup (on the R9 bank) and the flow's final hold.
 C1 (bank) gives its sign-off figures and C1 (top) the flow's figures at global routing.
 C2 gives the sign-off figures of both levels; S1, M2 and M3 the flow's figures at global routing, on C1's bank views.
-C3 gives the sign-off figures of both levels.
+C3 gives the sign-off figures of both levels; E1, E2, T3, R4 and R4b the flow's figures at the stage named.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst.
 The global route estimate of C2 and C3 against the extraction of their first routes, with a proposed layer RC, is in rc_correlation.rst.
 
@@ -424,3 +424,58 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - 0 (236 'tool:' DRC markers)
      - 46,706 (final), 53%
      - c3_clean_run.rst
+   * - E1
+     - ccu_top and ccu_bank, post-route round keeping every unchanged wire, on C3's first routes
+     - 4c89597
+     - top: round 1 to sign-off checks (partial); bank: round 1 (router stopped, then every signal net routed again)
+     - top met (sign-off), bank met (flow)
+     - 0
+     - top met (sign-off), bank not judged
+     - 0
+     - top 0, bank 369
+     - not kept
+     - round4_trials.rst
+   * - E2
+     - ccu_bank, post-route round keeping the clock wires, on C3's first route
+     - cb97613
+     - round 1 and its extraction
+     - met (flow)
+     - 0
+     - +8.7 ps (flow)
+     - 0
+     - 0
+     - 5,333, 57%
+     - round4_trials.rst
+   * - T3
+     - ccu_top, tree script with trunk and late-leaf fixes, on C3's placement
+     - eaca148
+     - global route
+     - -51.6 (global route, before repair), met after
+     - -522.7
+     - +3.4 ps (flow)
+     - 0
+     - not run
+     - 46,598, 53%
+     - round4_trials.rst
+   * - R4
+     - ccu_bank and ccu_top, input-register RTL with E1 and T3, from synthesis
+     - a1fb835 with eaca148
+     - global route (top on C3's bank views)
+     - bank -161.4, top -54.9 (before repair), met after
+     - -1480.8, -833.3
+     - flow, met
+     - 0
+     - not run
+     - top 46,697, 53%
+     - round4_trials.rst
+   * - R4b
+     - ccu_bank, R4 with layer capacitance fitted to C3
+     - 7b219ad
+     - first route and its extraction
+     - met (first extraction, flow)
+     - 0
+     - not run
+     - 0
+     - 7
+     - 5,343, 57%
+     - round4_trials.rst
