@@ -12,7 +12,7 @@ None of them is in a clean run yet; the next clean run takes them together.
      - Started from
      - Judged at
    * - E1
-     - the post-route round keeps the wires of the nets that repair left alone, clock nets included (commit 4c89597)
+     - the post-route round keeps the wires of the nets that repair left alone, clock nets included (commit a4e4295)
      - C3's first routes of both levels
      - the round's extraction, the swap round, a partial sign-off of the top
    * - T1 to T3

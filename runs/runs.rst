@@ -426,7 +426,7 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - c3_clean_run.rst
    * - E1
      - ccu_top and ccu_bank, post-route round keeping every unchanged wire, on C3's first routes
-     - 4c89597
+     - a4e4295
      - top: round 1 to sign-off checks (partial); bank: round 1 (router stopped, then every signal net routed again)
      - top met (sign-off), bank met (flow)
      - 0
@@ -437,7 +437,7 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - round4_trials.rst
    * - E2
      - ccu_bank, post-route round keeping the clock wires, on C3's first route
-     - cb97613
+     - 215de63
      - round 1 and its extraction
      - met (flow)
      - 0
@@ -448,7 +448,7 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - round4_trials.rst
    * - T3
      - ccu_top, tree script with trunk and late-leaf fixes, on C3's placement
-     - eaca148
+     - d57d566
      - global route
      - -51.6 (global route, before repair), met after
      - -522.7
@@ -459,7 +459,7 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - round4_trials.rst
    * - R4
      - ccu_bank and ccu_top, input-register RTL with E1 and T3, from synthesis
-     - a1fb835 with eaca148
+     - c4d5411 with d57d566
      - global route (top on C3's bank views)
      - bank -161.4, top -54.9 (before repair), met after
      - -1480.8, -833.3
@@ -470,7 +470,7 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - round4_trials.rst
    * - R4b
      - ccu_bank, R4 with layer capacitance fitted to C3
-     - 7b219ad
+     - 8eac236
      - first route and its extraction
      - met (first extraction, flow)
      - 0
