@@ -64,8 +64,9 @@ $(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_1_grt.odb $(call content,flow/stages/rout
 # repairs in full and routes again the nets that repair changed and those
 # around the cells that it added, moved or resized, with as many passes as
 # the first route (with ten, R8's first round ended at 112 markers where its
-# first route had ended at 11 after fourteen); every other wire, clock wires
-# included, stays. The second round only swaps cells from RVT to LVT on the
+# first route had ended at 11 after fourteen); at the top every other wire
+# stays, and the bank routes every signal net again and keeps its clock
+# wires (eco_kept_wires in each level's setup.tcl). The second round only swaps cells from RVT to LVT on the
 # wires that the first one left, and keeps them (flow/stages/eco.tcl).
 ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
 SDC_ccu_bank := $(BANK_SDC)
