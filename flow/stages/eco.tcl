@@ -129,19 +129,8 @@ set reroute_margin 1.0                ;# um around an edited cell
 if {$eco_mode eq "full"} {
   set reroute {}
   if {$touched > 0} {
-    set dbu [$block getDbUnitsPerMicron]
-    set margin_x [expr {round($reroute_margin * $dbu)}]
-    set margin_y [expr {round(0.3 * $dbu)}]
-    set bin [expr {4 * $dbu}]
-    set bins [dict create]
     set edited {}
     foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-          dict lappend bins $x,$y $inst
-        }
-      }
       set name [$inst getName]
       if {![dict exists $places_before $name]
           || [dict get $places_before $name] ne [$inst getLocation]
@@ -156,36 +145,51 @@ if {$eco_mode eq "full"} {
         dict set reroute_set $name 1
       }
     }
-    foreach inst $edited {
-      set box [$inst getBBox]
-      set x_low [expr {[$box xMin] - $margin_x}]
-      set x_high [expr {[$box xMax] + $margin_x}]
-      set y_low [expr {[$box yMin] - $margin_y}]
-      set y_high [expr {[$box yMax] + $margin_y}]
-      set near [dict create]
-      for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
-        for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
-          if {![dict exists $bins $x,$y]} { continue }
-          foreach other [dict get $bins $x,$y] { dict set near $other 1 }
-        }
-      }
-      foreach other [dict keys $near] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
-            || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} { continue }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
-          dict set reroute_set [$net getName] 1
-        }
-      }
-    }
 
-    # A level whose eco_kept_wires is clock keeps only the clock wires.
+    # A level whose eco_kept_wires is clock keeps only the clock wires;
+    # the other keeps every wire but those near an edited cell.
     if {$eco_kept_wires eq "clock"} {
       foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
         dict set reroute_set [$net getName] 1
+      }
+    } else {
+      set dbu [$block getDbUnitsPerMicron]
+      set margin_x [expr {round($reroute_margin * $dbu)}]
+      set margin_y [expr {round(0.3 * $dbu)}]
+      set bin [expr {4 * $dbu}]
+      set bins [dict create]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+          for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            dict lappend bins $x,$y $inst
+          }
+        }
+      }
+      foreach inst $edited {
+        set box [$inst getBBox]
+        set x_low [expr {[$box xMin] - $margin_x}]
+        set x_high [expr {[$box xMax] + $margin_x}]
+        set y_low [expr {[$box yMin] - $margin_y}]
+        set y_high [expr {[$box yMax] + $margin_y}]
+        set near [dict create]
+        for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+          for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
+            if {![dict exists $bins $x,$y]} { continue }
+            foreach other [dict get $bins $x,$y] { dict set near $other 1 }
+          }
+        }
+        foreach other [dict keys $near] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
+              || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} { continue }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+            dict set reroute_set [$net getName] 1
+          }
+        }
       }
     }
 
