@@ -49,15 +49,19 @@ TIMED = scripts/stage_time.sh $(STAGE_TIMES)
 # settings go in as an argument, since a target's own variables would pass
 # down to every stage that make builds on the way.
 # $(1) block, $(2) stage script, $(3) log name, $(4) netlist, $(5) SDC,
-# $(6) bank views folder (default: placed views), $(7) extra environment
+# $(6) bank views folder (default: placed views), $(7) extra environment,
+# $(8) stage whose thread count the session takes (default: the log name)
+pnr_command = $(TIMED) $(1)/$(3) $(call stage_threads,$(1),$(or $(8),$(3))) env BLOCK=$(1) BUILD_DIR=$(BUILD_$(1)) \
+	TECH_DIR=$(TECH_DIR) FLOW_DIR=flow THREADS=$(call stage_threads,$(1),$(or $(8),$(3))) NETLIST=$(4) SDC=$(5) \
+	BANK_VIEWS=$(or $(6),$(BANK_DIR)/views) $(7) \
+	nice openroad -no_init -no_splash -threads $(call stage_threads,$(1),$(or $(8),$(3))) -exit $(2) \
+	> $(BUILD_$(1))/logs/$(3).log 2>&1 \
+	|| { tail -n 40 $(BUILD_$(1))/logs/$(3).log; echo "pnr: $(1) $(3) failed, see $(BUILD_$(1))/logs/$(3).log"; exit 1; }
+
 define pnr_session
 	@mkdir -p $(BUILD_$(1))/logs
 	@echo "pnr: $(1) $(3) at $(call stage_threads,$(1),$(3)) threads"
-	@$(TIMED) $(1)/$(3) $(call stage_threads,$(1),$(3)) env BLOCK=$(1) BUILD_DIR=$(BUILD_$(1)) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow \
-		THREADS=$(call stage_threads,$(1),$(3)) NETLIST=$(4) SDC=$(5) BANK_VIEWS=$(or $(6),$(BANK_DIR)/views) $(7) \
-		nice openroad -no_init -no_splash -threads $(call stage_threads,$(1),$(3)) -exit $(2) \
-		> $(BUILD_$(1))/logs/$(3).log 2>&1 \
-		|| { tail -n 40 $(BUILD_$(1))/logs/$(3).log; echo "pnr: $(1) $(3) failed, see $(BUILD_$(1))/logs/$(3).log"; exit 1; }
+	@$(call pnr_command,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
 endef
 BUILD_ccu_bank := $(BANK_DIR)
 BUILD_ccu_top := $(TOP_DIR)

@@ -78,11 +78,25 @@ define extract_rule
 $(BUILD_$(1))/%.spef: $(BUILD_$(1))/%.odb $$(call content,flow/stages/extract.tcl)
 	$$(call pnr_session,$(1),flow/stages/extract.tcl,$$*_extract,,$(SDC_$(1)),$(2),EXTRACT_STAGE=$$*)
 endef
+# A full round whose router stops on a pin without an access point
+# (DRT-1231) writes its database unrouted around that pin, and the sessions
+# after it route that database, each with a router of its own, while the
+# round's database is missing (route_round in flow/stages/common.tcl, which
+# stops after the third route).
 # $(1) block, $(2) round input, $(3) round output, $(4) mode (full or swap),
 # $(5) bank views folder that the block reads (none for the bank)
 define eco_round
-$(BUILD_$(1))/$(3).odb: $(BUILD_$(1))/$(2).odb $(BUILD_$(1))/$(2).spef $$(call content,flow/stages/eco.tcl)
+$(BUILD_$(1))/$(3).odb: $(BUILD_$(1))/$(2).odb $(BUILD_$(1))/$(2).spef \
+		$$(call content,flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/common.tcl)
 	$$(call pnr_session,$(1),flow/stages/eco.tcl,$(3),,$(SDC_$(1)),$(5),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_IN=$(2) ECO_OUT=$(3) ECO_MODE=$(4))
+	$$(call eco_route_session,$(1),$(3),$(5),2)
+	$$(call eco_route_session,$(1),$(3),$(5),3)
+	@test -s $$@ || { echo "pnr: $(1) $(3) was not written"; exit 1; }
+endef
+# $(1) block, $(2) round output, $(3) bank views folder, $(4) attempt
+define eco_route_session
+	@test -s $(BUILD_$(1))/$(2).odb || { echo "pnr: $(1) $(2) routed again, attempt $(4), at $(call stage_threads,$(1),$(2)) threads"; \
+		$(call pnr_command,$(1),flow/stages/eco_route.tcl,$(2)_route$(4),,$(SDC_$(1)),$(3),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_OUT=$(2) ECO_ROUTE_ATTEMPT=$(4),$(2)); }
 endef
 $(eval $(call extract_rule,ccu_bank,))
 $(eval $(call eco_round,ccu_bank,5_route,5_2_eco,full,))

@@ -31,7 +31,7 @@ set repair_slew_margin 0              ;# percent, before routing
 set repair_cap_margin 0               ;# percent, before routing
 set eco_slew_margin 10                ;# percent, in the post-route round, which routes again
 set eco_cap_margin 10                 ;# percent, in the post-route round
-set eco_kept_wires clock          ;# the post-route round keeps clock wires only
+set eco_kept_wires unchanged      ;# the post-route round keeps every wire that repair left alone
 set strong_drive_blocks {}            ;# drivers of these blocks' pins get six drive strengths
 
 # SCAN

@@ -195,6 +195,173 @@ proc route_globally {congestion_report congestion_option} {
   global_route -congestion_report_file $congestion_report -congestion_iterations 30 -verbose {*}$congestion_option
 }
 
+# NETS AROUND CELLS
+# The signal nets of every cell within margin_x and margin_y microns of one
+# of the given instances, clock nets left out.
+proc signal_nets_near {insts margin_x margin_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin_x [expr {round($margin_x * $dbu)}]
+  set margin_y [expr {round($margin_y * $dbu)}]
+  set bin [expr {4 * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $inst
+      }
+    }
+  }
+
+  set nets [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] - $margin_x}]
+    set x_high [expr {[$box xMax] + $margin_x}]
+    set y_low [expr {[$box yMin] - $margin_y}]
+    set y_high [expr {[$box yMax] + $margin_y}]
+    set near [dict create]
+    for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+      for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
+        if {![dict exists $bins $x,$y]} { continue }
+        foreach other [dict get $bins $x,$y] { dict set near $other 1 }
+      }
+    }
+    foreach other [dict keys $near] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
+          || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} { continue }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# SPLIT POINTS ON PINS
+# The first route leaves a wire cut where a router tile's edge crossed it,
+# and writes the piece on one side with a truncated end at the cut. Such an
+# end can lie on a pin of its own net (h1_line[12]_reg/SI in the bank of
+# run C3: an M2 pin from 52.901 to 53.024 um, access points at 52.929 to
+# 53.001 um, the cut at 53.010 um on a gcell edge). When a later route
+# puts a tile's edge on that gcell line, the tile takes the pin through
+# the wire's end but holds none of its access points, and the router stops
+# (DRT-1231, trial E1). Each net whose kept wire has a truncated end on a
+# gcell line, along the wire, and on one of its own pins is returned with
+# that pin.
+proc split_points_on_pins {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set lines_x [dict create]
+  set lines_y [dict create]
+  foreach x [$grid getGridX] { dict set lines_x $x 1 }
+  foreach y [$grid getGridY] { dict set lines_y $y 1 }
+
+  set decoder [odb::dbWireDecoder]
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    $decoder begin [$net getWire]
+
+    # Truncated ends, each with the other end of its segment
+    set ends {}
+    set previous {}
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode <= $::odb::dbWireDecoder_VWIRE} {
+        set layer [$decoder getLayer]
+        set previous {}
+      } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y extension
+        if {$opcode == $::odb::dbWireDecoder_POINT} { set extension -1 }
+        if {$previous ne {}} {
+          lassign $previous previous_x previous_y previous_extension
+          if {$previous_extension == 0} { lappend ends $previous_x $previous_y $x $y $layer }
+          if {$extension == 0} { lappend ends $x $y $previous_x $previous_y $layer }
+        }
+        set previous [list $x $y $extension]
+      } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set layer [expr {$layer eq [$via getTopLayer] ? [$via getBottomLayer] : [$via getTopLayer]}]
+        if {$previous ne {}} { set previous [lreplace $previous 2 2 -1] }
+      }
+    }
+
+    foreach {x y other_x other_y layer} $ends {
+      if {$y == $other_y && $x != $other_x} {
+        set cut [dict exists $lines_x $x]
+      } elseif {$x == $other_x && $y != $other_y} {
+        set cut [dict exists $lines_y $y]
+      } else {
+        set cut [expr {[dict exists $lines_x $x] || [dict exists $lines_y $y]}]
+      }
+      if {!$cut} { continue }
+      foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+          lassign $geometry pin_layer rect
+          if {$pin_layer eq $layer && $x >= [$rect xMin] && $x <= [$rect xMax]
+              && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+            dict set nets [$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# ROUTE OF A FULL ROUND
+# A router that stops on a pin without an access point (DRT-1231) keeps its
+# own copy of the design and the markers of the stopped run. In trial E1 the
+# bank's second route in the same session read no design, began with the
+# stopped run's 367 markers and ended at 369. So the nets of the cells
+# around each pin that it names lose their wires, the database is written
+# unrouted, and flow/stages/eco_route.tcl routes it in a session of its own,
+# at most eco_route_attempts times in all. Returns 1 once routed.
+set reroute_margin 1.0                ;# um around an edited cell, in x
+set reroute_margin_rows 0.3           ;# um around an edited cell, in y
+set eco_route_attempts 3
+proc route_round {eco_out attempt} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set route_args [list -output_drc $::build_dir/reports/${eco_out}_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} { return 1 }
+  if {![string match *DRT-1231* $message]} { error $message }
+
+  set block [ord::get_db_block]
+  set pins {}
+  set insts {}
+  set nets {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    lappend pins $pin
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set term_name [string range $pin [expr {[string last / $pin] + 1}] end]
+    if {$inst_name eq "PIN"} {
+      lappend nets [[[$block findBTerm $term_name] getNet] getName]
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    lappend insts $inst
+    lappend nets [[[$inst findITerm $term_name] getNet] getName]
+  }
+  if {$pins eq {}} { utl::error FLW 123 "the router stopped on DRT-1231 and its log names no pin" }
+  if {$attempt >= $::eco_route_attempts} {
+    utl::error FLW 123 "the router still stops on pins without access points after $attempt routes: [join $pins]"
+  }
+
+  set nets [lsort -unique [concat $nets [signal_nets_near $insts $::reroute_margin $::reroute_margin_rows]]]
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  utl::warn FLW 111 "route $attempt stopped on a pin without access point ([join $pins]), so [llength $nets] nets around it are routed again in a session of its own"
+  write_db $::build_dir/${eco_out}_unrouted.odb
+  return 0
+}
+
 # FILL
 # Rows hold LVT and RVT cells, and a filler must match the implant of its
 # neighbours, so both flavours of the kit's fillers and decaps are offered.

@@ -11,6 +11,10 @@ set eco_mode full
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} { set eco_mode $::env(ECO_MODE) }
 if {$eco_mode ni {full swap}} { utl::error FLW 87 "ECO_MODE must be full or swap, not $eco_mode" }
 
+# The route sessions after this one run only while the round's database is
+# missing (flow/route.mk), so one left by an earlier run goes first.
+file delete $build_dir/$eco_out.odb $build_dir/${eco_out}_unrouted.odb
+
 # UNCLOCKED CLOCK GATES
 # The top's tree stage joins any gate that the tree builder left on no net,
 # so one found here is an error.
@@ -107,27 +111,26 @@ if {$eco_mode eq "swap"} { check_kept_nets $touched }
 # In run C2 the round routed every net again: the clock nets' new wires
 # cost hold at both levels and the bank's clock slew, and the other nets'
 # new detours cost up to 50 ps of setup on paths that repair never touched
-# (trial CK, clock wires kept and the rest routed again).
+# (trial CK, clock wires kept and the rest routed again). In trial E2 the
+# bank kept only its clock wires, and the new route of every signal net
+# left 13 pins over the slew limit that repair had not seen.
 #
 # Routing only the changed nets once stopped the router on pins of nets
 # beside them (DRT-1231, no access point: op_ret_set[23]_reg/SI at the top
 # in run T2, u_mshr.entry_data[1466]_reg/D in the bank in run R8), so the
 # signal nets of every cell within reroute_margin of a new, moved or resized
-# cell are routed again too. Should the router still stop there, every
-# signal net but the clock nets is routed again, as in trial CK. In the
-# bank's trial E1 on C3's first route it stopped so in its third pass
-# (h1_line[12]_reg/SI), and the second route in the same session ended at
-# 369 markers where trial CK, in a session of its own, had ended at 2. The
-# bank therefore keeps only its clock wires (eco_kept_wires in setup.tcl),
-# and the top, whose round E1 routed in 28 minutes to no marker with setup
-# met and hold +3.7 ps on its extraction, keeps every unchanged wire.
+# cell are routed again too. R8's two pins and h1_line[12]_reg/SI in trial
+# E1 turned out to be ends of kept wires that the first route had cut on the
+# pin (split_points_on_pins in common.tcl finds all three on those first
+# routes), so such nets are routed again as well. Should the router still
+# stop, route_round takes the wires around the pins that it names and
+# routes again in a session of its own.
 #
 # Incremental global routing around the repair stopped setup repair at the
 # top in run C1 (GRT-0703, a moved pin without a route segment), so the new
 # global route runs after repair and legalization.
-set reroute_margin 1.0                ;# um around an edited cell
+set routed 1
 if {$eco_mode eq "full"} {
-  set reroute {}
   if {$touched > 0} {
     set edited {}
     foreach inst [$block getInsts] {
@@ -154,81 +157,49 @@ if {$eco_mode eq "full"} {
         dict set reroute_set [$net getName] 1
       }
     } else {
-      set dbu [$block getDbUnitsPerMicron]
-      set margin_x [expr {round($reroute_margin * $dbu)}]
-      set margin_y [expr {round(0.3 * $dbu)}]
-      set bin [expr {4 * $dbu}]
-      set bins [dict create]
-      foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-          for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-            dict lappend bins $x,$y $inst
-          }
-        }
-      }
-      foreach inst $edited {
-        set box [$inst getBBox]
-        set x_low [expr {[$box xMin] - $margin_x}]
-        set x_high [expr {[$box xMax] + $margin_x}]
-        set y_low [expr {[$box yMin] - $margin_y}]
-        set y_high [expr {[$box yMax] + $margin_y}]
-        set near [dict create]
-        for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
-          for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
-            if {![dict exists $bins $x,$y]} { continue }
-            foreach other [dict get $bins $x,$y] { dict set near $other 1 }
-          }
-        }
-        foreach other [dict keys $near] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
-              || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} { continue }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
-            dict set reroute_set [$net getName] 1
-          }
-        }
+      foreach name [signal_nets_near $edited $reroute_margin $reroute_margin_rows] {
+        dict set reroute_set $name 1
       }
     }
 
+    set reroute 0
     set clock_rerouted 0
     foreach name [dict keys $reroute_set] {
       set net [$block findNet $name]
       if {$net eq "NULL"} { continue }
       if {[$net getSigType] eq "CLOCK"} { incr clock_rerouted }
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      lappend reroute $net
+      incr reroute
     }
-    utl::info FLW 110 "routing [llength $reroute] nets again ($clock_rerouted clock nets) around [llength $edited] new, moved or resized cells"
+    utl::info FLW 110 "routing $reroute nets again ($clock_rerouted clock nets) around [llength $edited] new, moved or resized cells"
 
     # The kept wires hold their tracks, so the new guides overflow in a few
     # places (109 of 582,000 edges in the bank's trial on C2's first route)
     # where the global route of every net had none. The detailed router has
     # room to go round them, and what it cannot mend shows as markers.
     route_globally $build_dir/reports/${eco_out}_congestion.rpt -allow_congestion
+
+    # Cuts on pins are found on the router's own gcell grid, which the
+    # global route has just set. Every net has a guide by now.
+    set split [split_points_on_pins]
+    dict for {name pin} $split {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    utl::info FLW 121 "[dict size $split] nets whose kept wire is cut on one of their own pins are routed again: [join [dict values $split]]"
   }
 
   # Fill before the router, as in the first route.
   place_fill
   if {$touched > 0} {
-    set route_args [list -output_drc $build_dir/reports/${eco_out}_drc.rpt \
-      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
-    if {[catch {detailed_route {*}$route_args} message]} {
-      if {![string match *DRT-1231* $message]} { error $message }
-      utl::warn FLW 111 "router stopped on a pin beside the kept wires, so every signal net is routed again: $message"
-      foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      }
-      route_globally $build_dir/reports/${eco_out}_congestion.rpt {}
-      detailed_route {*}$route_args
-    }
+    set routed [route_round $eco_out 1]
   }
 }
 
-check_placement -verbose
-check_supply_pins
-report_design_area
-write_db $build_dir/$eco_out.odb
+if {$routed} {
+  check_placement -verbose
+  check_supply_pins
+  report_design_area
+  write_db $build_dir/$eco_out.odb
+} else {
+  utl::info FLW 122 "$eco_out is written unrouted and routed again by flow/stages/eco_route.tcl"
+}
