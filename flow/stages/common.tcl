@@ -188,10 +188,24 @@ proc check_kept_nets {changed} {
 # GLOBAL ROUTE
 # The SRAM pin channels are left only on the vertical layers, so the layers
 # above M2 keep more of their capacity than the platform's 25%.
-proc route_globally {congestion_report congestion_option} {
+#
+# Around the wires that a post-route round keeps (kept_wires 1) the global
+# router already counts the tracks that they hold, and a layer adjustment
+# then takes its share of the few tracks left. On C3's first route of the
+# bank the round's 1,072 nets routed globally over 32,761 um with the
+# adjustments and 25,757 um without, and after the detailed route with them
+# 54 of those nets were over 20 um longer than in the first route (42 to
+# 174 um at most) and 30 pins were over the slew limit (trial B1). So the
+# layers keep all of their capacity there.
+proc route_globally {congestion_report congestion_option {kept_wires 0}} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  set_global_routing_layer_adjustment M2 0.25
-  set_global_routing_layer_adjustment M3-[lindex [split $::signal_layers -] end] 0.10
+  set top_layer [lindex [split $::signal_layers -] end]
+  if {$kept_wires} {
+    set_global_routing_layer_adjustment M2-$top_layer 0
+  } else {
+    set_global_routing_layer_adjustment M2 0.25
+    set_global_routing_layer_adjustment M3-$top_layer 0.10
+  }
   global_route -congestion_report_file $congestion_report -congestion_iterations 30 -verbose {*}$congestion_option
 }
 

@@ -162,6 +162,22 @@ if {$eco_mode eq "full"} {
       }
     }
 
+    # Nets on which the route before left a marker start again from the
+    # new global route, since the router keeps their wires and mends them
+    # only where it can (C3's two markers at the tag SRAM's pin edge
+    # outlived trial B1's round).
+    set drc_report $build_dir/reports/${eco_in}_drc.rpt
+    if {![file readable $drc_report]} { utl::error FLW 124 "no router report $drc_report of $eco_in" }
+    set file [open $drc_report]
+    set markers [read $file]
+    close $file
+    set marked [dict create]
+    foreach {source name} [regexp -all -inline {net:(\S+)} $markers] {
+      if {[$block findNet $name] eq "NULL"} { continue }
+      dict set marked $name 1
+      dict set reroute_set $name 1
+    }
+
     set reroute 0
     set clock_rerouted 0
     foreach name [dict keys $reroute_set] {
@@ -171,13 +187,13 @@ if {$eco_mode eq "full"} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       incr reroute
     }
-    utl::info FLW 110 "routing $reroute nets again ($clock_rerouted clock nets) around [llength $edited] new, moved or resized cells"
+    utl::info FLW 110 "routing $reroute nets again ($clock_rerouted clock nets) around [llength $edited] new, moved or resized cells and [dict size $marked] nets with markers"
 
     # The kept wires hold their tracks, so the new guides overflow in a few
     # places (109 of 582,000 edges in the bank's trial on C2's first route)
     # where the global route of every net had none. The detailed router has
     # room to go round them, and what it cannot mend shows as markers.
-    route_globally $build_dir/reports/${eco_out}_congestion.rpt -allow_congestion
+    route_globally $build_dir/reports/${eco_out}_congestion.rpt -allow_congestion [expr {$eco_kept_wires ne "clock"}]
 
     # Cuts on pins are found on the router's own gcell grid, which the
     # global route has just set. Every net has a guide by now.
