@@ -335,8 +335,8 @@ proc split_points_on_pins {} {
 # around each pin that it names lose their wires, the database is written
 # unrouted, and flow/stages/eco_route.tcl routes it in a session of its own,
 # at most eco_route_attempts times in all. Returns 1 once routed.
-set reroute_margin 1.0                ;# um around an edited cell, in x
-set reroute_margin_rows 0.3           ;# um around an edited cell, in y
+set reroute_margin 1.0                ;# um around a named pin's cell, in x
+set reroute_margin_rows 0.3           ;# um around a named pin's cell, in y
 set eco_route_attempts 3
 proc route_round {eco_out attempt} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

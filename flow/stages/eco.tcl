@@ -117,12 +117,14 @@ if {$eco_mode eq "swap"} { check_kept_nets $touched }
 #
 # Routing only the changed nets once stopped the router on pins of nets
 # beside them (DRT-1231, no access point: op_ret_set[23]_reg/SI at the top
-# in run T2, u_mshr.entry_data[1466]_reg/D in the bank in run R8), so the
-# signal nets of every cell within reroute_margin of a new, moved or resized
-# cell are routed again too. R8's two pins and h1_line[12]_reg/SI in trial
-# E1 turned out to be ends of kept wires that the first route had cut on the
-# pin (split_points_on_pins in common.tcl finds all three on those first
-# routes), so such nets are routed again as well. Should the router still
+# in run T2, u_mshr.entry_data[1466]_reg/D in the bank in run R8), and the
+# signal nets of every cell within 1 um of a new, moved or resized cell were
+# routed again too. R8's two pins and h1_line[12]_reg/SI in trial E1 turned
+# out to be ends of kept wires that the first route had cut on the pin
+# (split_points_on_pins in common.tcl finds all three on those first
+# routes), so such nets are routed again instead. The nets beside edited
+# cells keep their wires: routed again, 1,087 of them on C4's first route
+# left 32 pins over the slew limit (trial B4). Should the router still
 # stop, route_round takes the wires around the pins that it names and
 # routes again in a session of its own.
 #
@@ -150,15 +152,11 @@ if {$eco_mode eq "full"} {
     }
 
     # A level whose eco_kept_wires is clock keeps only the clock wires;
-    # the other keeps every wire but those near an edited cell.
+    # the other keeps every wire of a net that repair left alone.
     if {$eco_kept_wires eq "clock"} {
       foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
         dict set reroute_set [$net getName] 1
-      }
-    } else {
-      foreach name [signal_nets_near $edited $reroute_margin $reroute_margin_rows] {
-        dict set reroute_set $name 1
       }
     }
 
