@@ -160,22 +160,6 @@ if {$eco_mode eq "full"} {
       }
     }
 
-    # Nets on which the route before left a marker start again from the
-    # new global route, since the router keeps their wires and mends them
-    # only where it can (C3's two markers at the tag SRAM's pin edge
-    # outlived trial B1's round).
-    set drc_report $build_dir/reports/${eco_in}_drc.rpt
-    if {![file readable $drc_report]} { utl::error FLW 124 "no router report $drc_report of $eco_in" }
-    set file [open $drc_report]
-    set markers [read $file]
-    close $file
-    set marked [dict create]
-    foreach {source name} [regexp -all -inline {net:(\S+)} $markers] {
-      if {[$block findNet $name] eq "NULL"} { continue }
-      dict set marked $name 1
-      dict set reroute_set $name 1
-    }
-
     set reroute 0
     set clock_rerouted 0
     foreach name [dict keys $reroute_set] {
@@ -185,7 +169,7 @@ if {$eco_mode eq "full"} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       incr reroute
     }
-    utl::info FLW 110 "routing $reroute nets again ($clock_rerouted clock nets) around [llength $edited] new, moved or resized cells and [dict size $marked] nets with markers"
+    utl::info FLW 110 "routing $reroute nets again ($clock_rerouted clock nets) around [llength $edited] new, moved or resized cells"
 
     # The kept wires hold their tracks, so the new guides overflow in a few
     # places (109 of 582,000 edges in the bank's trial on C2's first route)
