@@ -171,10 +171,10 @@ if {$eco_mode eq "full"} {
     }
     utl::info FLW 110 "routing $reroute nets again ($clock_rerouted clock nets) around [llength $edited] new, moved or resized cells"
 
-    # The kept wires hold their tracks, so the new guides overflow in a few
-    # places (109 of 582,000 edges in the bank's trial on C2's first route)
-    # where the global route of every net had none. The detailed router has
-    # room to go round them, and what it cannot mend shows as markers.
+    # The global router counts the tracks that the kept wires hold. Where
+    # the rest cannot take the new nets it overflows (109 of 582,000 edges
+    # in a trial on C2's first route of the bank) and leaves them to the
+    # detailed router, and what that cannot mend shows as markers.
     route_globally $build_dir/reports/${eco_out}_congestion.rpt -allow_congestion [expr {$eco_kept_wires ne "clock"}]
 
     # Cuts on pins are found on the router's own gcell grid, which the
