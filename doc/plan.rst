@@ -1040,6 +1040,7 @@ It stays out of incremental global routing, whose closing step took the wires of
 Until runs R8 and T5 the second round was a full one: it took the bank from -6.5 to -5.3 ps and the top from -49.7 to -56.4 ps, each for a whole route.
 Tried on R8's final database with its extraction, the swap round took 11 cells to LVT and the bank's setup from -5.3 ps to met, with hold unchanged at +9.2 ps; the one pin over the slew limit (326.1 ps) stayed as it was.
 Routing only the changed nets stopped the router on pins of untouched nets (DRT-1231, at the top in T2 and in the bank in R8), and in R7, where it did finish, its router moved wires that repair had not touched: one round reported +0.6 ps of setup and +10.0 ps of hold, and sign-off read -30.2 ps and -31.3 ps.
+The stops were wires that the first route had cut on a pin, as the last paragraph of this section explains.
 With two rounds R8's bank read -5.3 ps and met hold at sign-off; each full route costs about an hour at the bank.
 
 Nets that the first round makes or changes have no extracted wires.
@@ -1050,10 +1051,19 @@ A swap round keeps every wire; it stops with an error if a net's pins changed (`
 Until run C1 the round repaired inside incremental global routing, which kept the guides of the other nets. With new nets timed on estimates, setup repair at C1's top stopped on its first move there (GRT-0703, a moved pin without a route segment); without incremental global routing the same repair finished on C1's first route, and the whole round, run by hand there, routed every net again to 0 markers. The round now repairs first and routes the block globally again afterwards, with the global route stage's layer settings (``route_globally`` in flow/stages/common.tcl).
 
 Runs C2 and C3 routed every net again in that new route, clock nets included, which cost hold at both levels, the bank's clock slew in C2 and up to 50 ps of setup on paths that repair had not touched.
-The round now keeps wires (``eco_kept_wires`` in each level's setup).
-The top keeps every wire that repair left alone and routes again only the changed nets and the nets of the cells within 1 um of a new, moved or resized cell; its global route allows the overflow that the kept wires cause.
-On C3's first route (trial E1, runs/round4_trials.rst) that took 28 minutes at 9 threads to no marker, with setup and hold met at sign-off where C3 had -2.1 ps of hold.
-The bank keeps only its clock wires and routes every signal net again: its incremental route in E1 stopped in the router's third pass on a pin without access (DRT-1231), and the route of every signal net that then followed in the same session ended at 369 markers.
+The round now keeps every wire of a net that repair left alone, at both levels (``eco_kept_wires`` in each level's setup), and routes again from a new global route:
+
+- the nets that repair changed,
+- the nets on which the route before left a marker (its router report),
+- the nets whose kept wire the first route cut on one of their own pins.
+
+The router cuts a wire where a tile's edge crosses it and leaves a truncated end at the cut.
+When such an end lies on a pin of its own net, a later pass whose tile starts on that gcell line takes the pin through the end but holds none of its access points, and stops (DRT-1231).
+Those were the stops of R8 and trial E1 (``split_points_on_pins`` in flow/stages/common.tcl finds both R8 pins and E1's ``h1_line[12]_reg/SI`` on those first routes), and the nets of every cell beside an edited one, which the round had routed again since R8 to avoid them, now keep their wires.
+Should the router still stop, the nets round the pin that it names lose their wires and the database is routed in a session of its own, at most three routes in all (flow/stages/eco_route.tcl), since a router that has stopped keeps its own copy of the design: in E1 a second route in the same session ended at 369 markers.
+The round's global route gives up no layer capacity around kept wires, where the router already counts the tracks that they hold; with the usual adjustments it sent the bank's nets round by up to four times their length, and 30 pins came out over the slew limit (trial B1).
+On C4's first route of the bank (trial B5, runs/round5_bank_round.rst) the round ended with setup and hold met, no pin over the slew limit and 5 markers at the tag SRAM's pin edge, where the first route had left 4.
+The top's round takes the same steps but has not been run with them; its last round is E1's.
 
 Flow run time
 -------------
@@ -1144,7 +1154,7 @@ Two detailed routes of each level take 185 of those minutes.
 - The bank's first route, which runs beside the top's placement only, gets 11 threads; the bank's first post-route round gets 6 beside the top's tree, route and first round at 8 to 9; the bank's sign-off runs on 5 cores beside the top's post-route rounds, the top's on 14 alone. Each stage's count is pinned in flow/pnr.mk (``THREADS_<block>_<stage>``) and the Makefile (``SIGNOFF_CORES_<level>``).
 - Each session, synthesis, GDS stream, sign-off run and own check appends its name, thread count, start and end to build/stage_times.txt (scripts/stage_time.sh), from which the run record takes its stage times.
 
-The post-route round routes only what repair changed at the top, and every signal net at the bank ("Post-route repair" above); the bank's DRT-1231 stop, on pins of untouched cells beside new ones (runs T2, R8 and trial E1), has no known cause.
+The post-route round routes again only what repair changed at both levels, with the nets cut on their own pins and those with markers ("Post-route repair" above).
 
 Run C1 (runs/c1_clean_run.rst) measured the first parts of the chain on 8c4137c: the bank's first route took 46.8 minutes at 11 threads, and the top's tree started 62 minutes after the first synthesis; the bank's first post-route round took 79.8 minutes at 6 threads beside the top's tree, global route and first route, which took 67 minutes.
 The top's first post-route round stopped there (GRT-0703), so the whole chain has not been timed; from its parts and T7c's, it comes to about 4.5 hours.

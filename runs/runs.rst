@@ -10,7 +10,7 @@ T3 gives the flow's figures after repair at global routing, T4 those on its extr
 R9 gives its sign-off figures, T7 the flow's figures at global routing, T7c sign-off's setup (on the R9 bank) and the flow's final hold.
 C1 (bank) gives its sign-off figures and C1 (top) the flow's figures at global routing.
 C2 gives the sign-off figures of both levels; S1, M2 and M3 the flow's figures at global routing, on C1's bank views.
-C3 gives the sign-off figures of both levels; E1, E2, T3, R4 and R4b the flow's figures at the stage named.
+C3 gives the sign-off figures of both levels; E1, E2, T3, R4 and R4b the flow's figures at the stage named, and B1 to B6 those of the bank's post-route round on its own extraction.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst.
 The global route estimate of C2 and C3 against the extraction of their first routes, with a proposed layer RC, is in rc_correlation.rst.
 
@@ -479,3 +479,58 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - 7
      - 5,343, 57%
      - round4_trials.rst
+   * - B1
+     - ccu_bank, post-route round keeping every unchanged wire, cut pins routed again, on C3's first route
+     - 69f02b9
+     - round 1, its extraction and the swap round
+     - met (round's extraction)
+     - 0
+     - +9.9 ps (round's extraction)
+     - 1 (round's global route)
+     - 2
+     - 5,333, 57%
+     - round5_bank_round.rst
+   * - B2
+     - ccu_bank, B1 on C4's first route
+     - 69f02b9
+     - round 1, its extraction and the swap round
+     - met (round's extraction)
+     - 0
+     - +9.1 ps (round's extraction)
+     - 0 (round's global route)
+     - 2
+     - 5,353, 57%
+     - round5_bank_round.rst
+   * - B3
+     - ccu_bank, B1 with no layer adjustment round kept wires and marker nets routed again, on C3's first route
+     - ada61d4
+     - round 1, its extraction and the swap round
+     - met (round's extraction)
+     - 0
+     - +9.5 ps (round's extraction)
+     - 0 (round's global route)
+     - 8
+     - 5,333, 57%
+     - round5_bank_round.rst
+   * - B4
+     - ccu_bank, B3 on C4's first route
+     - ada61d4
+     - round 1, its extraction and the swap round
+     - -1.5 ps (round's extraction), met after the swap round
+     - -1.5
+     - +9.9 ps (round's extraction)
+     - 0 (round's global route)
+     - 11
+     - 5,353, 57%
+     - round5_bank_round.rst
+   * - B5
+     - ccu_bank, B3 routing again only the changed, cut and marker nets, on C4's first route
+     - c64b24d
+     - round 1, its extraction and the swap round
+     - met (round's extraction)
+     - 0
+     - +10.1 ps (round's extraction)
+     - 0 (round's global route)
+     - 5
+     - 5,353, 57%
+     - round5_bank_round.rst

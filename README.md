@@ -35,16 +35,16 @@ Figures are from sign-off runs unless a flow stage or an own script is named. SR
 
 ## What is closed and what is open
 
-Done in this pass (runs/c3_clean_run.rst, runs/round4_trials.rst, runs/rc_correlation.rst):
+Done in this pass (runs/c3_clean_run.rst, runs/round4_trials.rst, runs/round5_bank_round.rst, runs/rc_correlation.rst):
 - C3: `make -j3 signoff` of commit 8d2097a from a clean checkout, 3 h 13 min as run with side work beside it, a second sign-off of the bank with the run's own rows and a six-minute stop of make so that the top's sign-off read it. C3 is the first clean run with the third round's changes: the top meets setup, its hold miss fell from 47.4 to 2.1 ps and its tree stage from 10,625 hold buffers to 1,836.
-- The post-route round keeps wires (trial E1 on C3's first routes): the top keeps every wire that repair left alone, clock wires included, and routed its round in 28 minutes to no marker with setup met, hold met at sign-off and no slew pin; the bank keeps only its clock wires, since its incremental route stopped on a pin without access (trial E2 below).
+- The post-route round keeps wires (trial E1 on C3's first routes): the top keeps every wire that repair left alone, clock wires included, and routed its round in 28 minutes to no marker with setup met, hold met at sign-off and no slew pin. The bank now does the same (runs/round5_bank_round.rst): its incremental route had stopped on wires that the first route cut on their own pins, which the round now routes again, and it routes again only the nets that repair changed, with no layer adjustment in its global route. On the first routes of C3 and C4 the bank's round met setup and hold (+10.0 and +10.1 ps) with no slew pin, and left 5 router markers at the tag SRAM's pin edge (the first routes had 2 and 4).
 - The top's tree script moves a register that the builder left on a trunk net to a leaf, gives late leaves of the register tree a branch buffer of their own, and stops if a register still shares a net with tree buffers (trials T1 to T3: port registers 71.9 ps apart at the tree stage against 221.1 ps in C3).
 - RTL: the ingress, skid and fill buffer registers take their data whenever they are free, so no port valid enables a wide register (`fill_valid`, `chk_valid`, `ret_valid`, `m_axi_rvalid`), and the AXI slices' empty spare entries follow their source (doc/design_review.rst). The existing bench, mutants and coverage pass on it at both levels; its directed testbench cases did not land (open below).
 - The bank's fanout limit is 48 instead of 24, since repair chained its fanout buffers (trial F1).
 - `make rc-correlation` compares the global-route estimate with the first route's extraction net by net; each level now sets its layer capacitance fitted to C3's extraction (runs/rc_correlation.rst).
 
 Open, each with its figure in signoff/pending (C3's rows):
-- Bank: setup -2.3 ps from the input `fill_valid` (the RTL change above is not yet routed), two slew pins (330.7 ps), five router markers at the tag and data SRAM pin edges and two shorts that LVS also finds. Trial E2 (the bank's round with its clock wires kept, on C3's first route) ended without a marker and with hold +8.7 ps, but with 13 signal pins over 320 ps (worst 382.6 ps), since it routes every signal net again after repair.
+- Bank: setup -2.3 ps from the input `fill_valid` (the RTL change above is not yet routed), two slew pins (330.7 ps), five router markers at the tag and data SRAM pin edges and two shorts that LVS also finds. The round that keeps unchanged wires (trials B5 and B6) ends without slew pins but with 5 markers at the tag SRAM's pin edge and north-east corner; neither it nor a clean run has been through sign-off.
 - Top: hold -2.1 ps at FF on one scan hop, clock slew 197.8 ps at TT on the register on a trunk net, port skew 71.4 ps at SS; E1 and T3 address them, and neither is in a clean run yet.
 - Flat clock skew 120.5 ps (limit 100), both ends leaves of the top's register tree; on the global-route estimate T3 took the register tree's late end in by 56 ps but the message buffer branches came 48 ps later, so the skew moved only from 131.3 to 120.7 ps. Flat setup -4.2 ps (`chk_valid`) and hold -2.1 ps.
 - R4 (the RTL change with E1 and T3 from synthesis) had the tree builder put the top's register tree about 120 ps later than in C3 (nine delay buffers at its root instead of three, the AXI read gates' clock pins at 627 ps against 502 ps), with the bank pins aimed at 358 ps against the 200 ps budget. The cause is not traced, and it has to be understood before the next clean run is judged.
