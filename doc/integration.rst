@@ -755,7 +755,7 @@ Every item below is a row of signoff/pending with C2's figure from the sign-off 
      - 1 pin over 320 ps at SS in both modes, 322.6 ps at ``output2315/A``, the input of an output port buffer
      - inside the bank, and the bank's model is measured with it
    * - ``ccu_bank:routing:rules/*``
-     - 6 router markers, four at the SRAM pin edges (two shorts of ``g_data[0].u_data_sram.rd_data[31]`` with the SRAM's obstruction on M3 and M4, a short of ``net5761`` with the tag SRAM on M4, M4 spacing of ``net3062`` at the tag SRAM) and two in the logic (an M3 short and a V4 cut spacing marker)
+     - 6 router markers, four at the SRAM pin edges (two shorts of ``g_data[0].u_data_sram.rd_data[31]`` with the floorplan's routing obstruction at the tag SRAM's corner on M3 and M4, a short of ``net5761`` with the tag SRAM on M4, M4 spacing of ``net3062`` at the tag SRAM) and two in the logic (an M3 short and a V4 cut spacing marker)
      - chip DRC will report them in each of the four bank placements
    * - ``ccu_bank:routing:shorts``, ``ccu_bank:lvs:shorts``
      - 1 short, ``_02999_`` to ``_09120_`` on M3 at (55.95, 68.08) um in the bank's frame

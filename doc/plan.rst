@@ -704,8 +704,13 @@ All signal pins and the clock pin are on the north edge.
 Operations, answers and their credits sit on the west part, messages, fills and their credits on the east part, and the clock, reset, test and status pins in the middle.
 The clock pin is drawn at the M5 minimum width of 0.024 um, since the deck allows only odd multiples of it (M5.W.3), and no other pin comes within 1 um of it.
 Runs R4 and R5 drew it 0.048 um wide with pins two tracks away, which broke M5.W.3 and M5 spacing.
-Where nets from the logic turn round the north-east corner of an SRAM into its pin channel, the router left shorts in runs R4 and R5.
-An L-shaped routing obstruction of 0.432 um on M2 to M4 outside each such corner keeps wires off it, and a soft blockage keeps the global placer's cells out of the band north of it.
+Most nets of a pin channel leave it to the north, round the north-east corner of its SRAM, and the router left shorts there in runs R4, R5, R8, C2 and C3.
+A soft blockage keeps the global placer's cells out of the band north of each such corner.
+Runs R6 to C3 also had an L-shaped routing obstruction of 0.432 um on M2 to M4 outside the corner, which took the M4 entry into the top of the channel, and the corner markers of R8, C2 and C3 lay on it or just beside it (runs/sram_pin_edge.rst).
+It was removed after C3.
+The SRAM blocks M4 only from 0.1 um inside its pin edge and leaves M5 open, so the router can also run a net down M5 over that strip and drop it to M4 there.
+The via's M4 landing then lies on the SRAM's obstruction or within its wide-metal spacing of 0.072 um, and every run since R8 has had two to seven such vias, nearly all in the top 2.6 um of the tag SRAM and data SRAM 2.
+Neither a V4 blockage nor an M5 obstruction over the strip kept these vias out in our reroutes, so they remain open.
 The data SRAMs' 64 write-mask pins each are held high by a tie cell of their own (256 in all).
 Since the soft blockages keep the global placer out of the pin channels, these sat north of their SRAMs in run R8, up to 6 um above the north-east corners, and their wires came down over the SRAMs on M5 into the pin edges: 8 of R8's 16 router markers were on them, most others beside them.
 From run R9 each tie cell that drives only macro pins goes beside its pin, just outside the halo, before detailed placement (``place_macro_pin_ties`` in flow/stages/common.tcl); at the top this also places the ties of bank and SRAM pins.
