@@ -706,7 +706,7 @@ The clock pin is drawn at the M5 minimum width of 0.024 um, since the deck allow
 Runs R4 and R5 drew it 0.048 um wide with pins two tracks away, which broke M5.W.3 and M5 spacing.
 Most nets of a pin channel leave it to the north, round the north-east corner of its SRAM, and the router left shorts there in runs R4, R5, R8, C2 and C3.
 A soft blockage keeps the global placer's cells out of the band north of each such corner.
-Runs R6 to C3 also had an L-shaped routing obstruction of 0.432 um on M2 to M4 outside the corner, which took the M4 entry into the top of the channel, and the corner markers of R8, C2 and C3 lay on it or just beside it (runs/sram_pin_edge.rst).
+Runs R6 to C3 also had an L-shaped routing obstruction of 0.432 um on M2 to M4 outside the corner, which took the M4 entry into the top of the channel, and the corner markers of R8, C2 and C3 lay on it or just beside it (runs/round5_markers.rst).
 It was removed after C3.
 The SRAM blocks M4 only from 0.1 um inside its pin edge and leaves M5 open, so the router can also run a net down M5 over that strip and drop it to M4 there.
 The via's M4 landing then lies on the SRAM's obstruction or within its wide-metal spacing of 0.072 um, and every run since R8 has had two to seven such vias, nearly all in the top 2.6 um of the tag SRAM and data SRAM 2.

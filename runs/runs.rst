@@ -479,7 +479,7 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - 7
      - 5,343, 57%
      - round4_trials.rst
-   * - E1
+   * - M8
      - ccu_bank, C3's post-route database without the corner obstructions, 877 nets at the SRAM pin edges and corners routed again at 1 thread
      - 8d2097a with the corner change
      - detailed route, seven passes
@@ -489,4 +489,4 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - not run
      - 6 (partial reroute)
      - not kept
-     - sram_pin_edge.rst
+     - round5_markers.rst

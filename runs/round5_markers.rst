@@ -1,9 +1,14 @@
-SRAM pin edge markers
-=====================
+Fifth round: router markers at the bank's SRAMs
+===============================================
 
 Every bank route since R8 has left router markers at the pin edge of the tag SRAM and of data SRAM 2, and in C3 two router shorts at the tag SRAM's north-east corner became sign-off shorts.
-We read the markers of R8, R9, C1, C2 and C3 against their routed databases, the SRAM's LEF and the floorplan, and rerouted the nets at the pin edges of the C2 and C3 databases with changed obstructions.
-The markers are of two kinds: vias from M5 dropped into the strip between the SRAM's M4 obstruction and its pins, and markers on or just outside the floorplan's routing obstruction at the north-east corner, among them C3's shorts between nets.
+We read the markers of R8, R9, C1, C2 and C3 against their routed databases, the register file's LEF and the floorplan, and tried changes by routing the nets at the pin edges of the C2 and C3 databases again (trials M4 to M8).
+Trials M1 to M3 are those of the third round (round3_trials.rst), so this round's numbers start at M4.
+
+The markers are of two kinds:
+
+- vias from M5 dropped into the strip that each SRAM leaves open on M4 at its pin edge, whose M4 landing lies on the SRAM's obstruction or within its spacing,
+- markers on or just outside the floorplan's own L-shaped routing obstruction at each SRAM's north-east corner, among them C3's two shorts between nets.
 
 The pin edge
 ------------
@@ -13,10 +18,10 @@ The register file's LEF gives:
 
 - 210 signal pins, each an M4 square of 0.024 um at the pin edge, at a pitch of 0.144 um,
 - VDD and VSS bars on M4, 0.096 um high and alternating every 0.384 um, from 0.048 um inside the pin edge across the macro,
-- obstructions on M1 to M3 over the whole outline and on M4 from 0.1 um inside the pin edge, and none on M5.
+- obstructions on M1 to M3 over the whole outline and on M4 from 0.1 um inside each edge, and none on M5.
 
 The SRAMs sit at y = 1.104 um, a multiple of the M4 pitch, so every pin centre is on an M4 track.
-Pin access is planar on M4 from the channel for all 1,050 pins (``#macroValidPlanarAp = 1050``, ``#macroNoAp = 0`` in C2's route log and in our own sessions).
+Pin access is planar on M4 from the channel for all 1,050 pins (``#macroValidPlanarAp = 1050``, ``#macroNoAp = 0`` in C2's route log and in every trial).
 Within 2 um of a pin edge the cells (without fill and taps) cover at most 19% of the area, and under 5% further into the channel (C2 final), so cells do not crowd the pins.
 
 The M4 obstruction is 8.16 um wide, so the router holds a wire to the wide-metal spacing of 0.072 um from it.
@@ -45,8 +50,8 @@ The M5 tracks (pitch 0.048 um) fall at a different offset from each pin edge:
      - 86.080
      - -0.004, -0.052, under the VDD strap at x = 86.13 um (0.216 um wide)
 
-Markers
--------
+Markers of earlier runs
+-----------------------
 
 Each marker at a pin edge is the M4 landing of a V4 via whose cut lies in the strip.
 A cut at -0.084 or -0.092 um gives a short with the SRAM (its landing overlaps the obstruction by 0.007 or 0.015 um), one at -0.036 or -0.044 um gives M4 spacing.
@@ -95,74 +100,75 @@ Nearly all the vias lie in the top 2.6 um of the SRAM, where the nets turn round
 The tag SRAM's corner is the busiest of the five.
 Its nets have 214 cell pins north of the row and 74 in its channel, against 46 to 94 north and 141 to 181 in the channel for the data SRAMs, and 34 of its write-mask pins are driven by buffers that repair at placement put in the band north of the corner (``place1969``, ``place1971``, ``place1972`` and three others in C3).
 In a 2 x 2 um window round the corner C3 has 88 nets and 163 vias, against 4 to 78 nets and 2 to 96 vias at the data SRAMs.
-The L of routing obstruction on M2 to M4 (0.432 um) takes the M4 entry into the top of the channel there, and the C3 shorts lie just outside it, on M3 at x = 48.249 um, 0.057 um east of it, and on M4 0.68 um north of it.
+
+The corner obstruction
+----------------------
+
+The L of routing obstruction came in with runs R6 and R7 (commit c2bb986), against the shorts that R4 and R5 had left where the channel's nets turn round each north-east corner: two boxes of 0.432 um on M2, M3 and M4, one north of the corner and one east of it, with a soft placement blockage over the band north of the corner.
+R7's record already found that it did not keep the router away, since eight of its thirty markers were nets routed into or beside it.
+It takes the M4 entry into the top of the channel, where the most nets turn, and every corner marker of R8, C2 and C3 lay on it or just beside it: C3's shorts lie on M3 at x = 48.249 um, 0.057 um east of it, and on M4 0.68 um north of it.
+
+Nothing else reads it.
+No check script, view or stage script looks for routing obstructions in the bank (the views cover every layer with their own), the top never sees the bank's SRAMs, and the plan's floorplan section names it only as a guard against the corner shorts.
+It is removed, and the soft blockage north of each corner stays.
 
 Reroutes
 --------
 
-To try a change without a full route, we read a post-route database, changed the obstructions, removed the wires of every net with a shape near a pin edge or corner, ran a new global route, and ran the detailed router for seven passes at one thread.
+To try a change without a full route, we read a post-route database, changed the obstructions, removed the wires of every net with a shape near a pin edge or corner, ran a new global route (M2 at 0.25, M3 to M5 at 0.10) and ran the detailed router for seven passes.
 The router keeps the other nets' wires in its first three passes.
-A full route takes fourteen passes and routes every net, so the counts below compare the variants with each other, not with a run.
+A full route takes fourteen passes and routes every net, so the counts compare the trials with each other, not with a run.
+Trials M4 to M8 ran at one thread.
+Their scripts and databases stay in each run folder, and no script of them is in the repository.
 
-On C2's final database we removed 831 nets (shapes within x = -0.2 to +0.5 um of a pin edge, y up to 0.5 um above the SRAMs), with the L kept:
-
-.. list-table::
+.. list-table:: Partial reroutes
    :header-rows: 1
 
-   * - Variant
+   * - Trial
+     - Database, nets routed again
+     - Change
      - Markers
      - Vias in a strip
-     - Markers in the strips
      - Markers at the corners
-   * - V4 blockage over the strip (-0.135 to -0.017 um)
-     - 61
+     - Run folder
+   * - M4
+     - C2 final, 831 nets (shapes within x = -0.2 to +0.5 um of a pin edge, y up to 0.5 um above the SRAMs)
+     - L kept, V4 blockage over the strip (-0.135 to -0.017 um)
+     - 61, 13 of them in the strips (4 cut spacing of legal vias to the blockage)
      - 4
-     - 13, 4 of them cut spacing of legal vias to the blockage
      - 40
-   * - M5 obstruction over the strip (-0.135 to -0.089 um)
-     - 90
+     - build_mk4/query (route_block)
+   * - M5
+     - as M4
+     - L kept, M5 obstruction over the strip (-0.135 to -0.089 um)
+     - 90, 10 in the strips
      - 3
-     - 10
      - 51
-
-Neither blockage keeps the vias out.
-The router weighs an obstruction as a cost and still runs M5 through it where it is trapped, and the V4 blockage's cut spacing takes the first legal track as well.
-
-On C3's post-route database we removed 877 nets (shapes within x = -0.2 to +1.0 um of a pin edge, y up to 1.5 um above the SRAMs):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Variant
-     - Markers
-     - Vias in a strip
-     - Markers at the corners
-   * - M5 obstruction, L kept
+     - build_mk4/query (route_m5)
+   * - M6
+     - C3 post-route, 877 nets (shapes within x = -0.2 to +1.0 um of a pin edge, y up to 1.5 um above the SRAMs)
+     - L kept, M5 obstruction as M5
      - 42, 29 of them between two nets (supply nets included)
-     - 1: ``net3102`` at (47.724, 34.188) um, which also shorts the VSS bar there
+     - 1, ``net3102`` at (47.724, 34.188) um, which also shorts the VSS bar there
      - 36 (tag SRAM 8, data 2 4, data 3 24)
-   * - M5 obstruction, L removed
-     - 5: three at the one via in a strip, two of one wire at the tag SRAM's outline corner (M2, M3)
-     - 1: ``g_data[0].u_data_sram.rd_data[19]`` at (47.676, 34.572) um, which also shorts the top VDD bar
+     - build_mk4/query (c3_m5_keep)
+   * - M7
+     - as M6
+     - L removed, M5 obstruction as M5
+     - 5, three at the one via in a strip, two of one wire at the tag SRAM's outline corner (M2, M3)
+     - 1, ``g_data[0].u_data_sram.rd_data[19]`` at (47.676, 34.572) um, which also shorts the top VDD bar
      - 0
-   * - L removed, no M5 obstruction (E1)
-     - 6: four at the vias in the strips, two of one wire at the tag SRAM's outline corner (M2, M3)
-     - 3: ``net3008`` (-0.084 um) and ``g_data[0].u_data_sram.rd_data[19]`` (-0.036 um) at y = 34.4 to 34.5 um at the tag SRAM, ``g_data[2].u_data_sram.rd_data[19]`` (-0.092 um) at data 2, none on a supply bar
+     - build_mk4/query (c3_m5_drop)
+   * - M8
+     - as M6
+     - L removed
+     - 6, four at the vias in the strips, two of one wire at the tag SRAM's outline corner (M2, M3)
+     - 3, ``net3008`` (-0.084 um) and ``g_data[0].u_data_sram.rd_data[19]`` (-0.036 um) at y = 34.4 to 34.5 um at the tag SRAM, ``g_data[2].u_data_sram.rd_data[19]`` (-0.092 um) at data 2, none on a supply bar
      - 0
+     - build_mk4/query (c3_drop_only)
 
-Pin access was the same in every variant (1,050 planar access points, none missing).
-
-Without the L the corners had no marker in either variant, against 36 with it, among them every short between nets.
-The M5 obstruction cut the vias in the strips from three to one, but pushed that one to the top of the SRAM, where only supply bars lie, and it shorted one, which sign-off would find as a short.
-In C2 it left three vias in the strips, against four with the V4 blockage, so it was not taken.
-
-Change
-------
-
-flow/ccu_bank/floorplan.tcl no longer draws the L at the corners and keeps the soft blockage north of them.
-This is the C3 variant with 6 markers.
-The vias in the strips stay open: the router runs a net down the open M5 over the strip only where the top of the channel is full, and an obstruction there is a cost that it pays.
-Remedies that we have not tried are fewer nets round the tag SRAM's corner (the write-mask buffers placed in the band north of it) and a global routing adjustment that keeps guides off the SRAM's east column of gcells.
-
-Not run: a full bank route with the change, the post-route round, sign-off, and the top.
-The partial reroutes ran seven passes where the flow runs fourteen, and kept most nets' wires, so a full route can leave more or fewer markers.
+M8 is the trial that the commit removing the L calls E1.
+Pin access was the same in every trial (1,050 planar access points, none missing).
+Without the L the corners had no marker in M7 and M8, against 36 with it in M6, among them every short between nets.
+Neither blockage kept the vias out of the strips, so they stay open: the floorplan no longer draws the L, which is M8 with its six markers.
+Not run: a full bank route without the L, the post-route round, sign-off and the top.
