@@ -710,7 +710,9 @@ Runs R6 to C3 also had an L-shaped routing obstruction of 0.432 um on M2 to M4 o
 It was removed after C3.
 The SRAM blocks M4 only from 0.1 um inside its pin edge and leaves M5 open, so the router can also run a net down M5 over that strip and drop it to M4 there.
 The via's M4 landing then lies on the SRAM's obstruction or within its wide-metal spacing of 0.072 um, and every run since R8 has had two to seven such vias, nearly all in the top 2.6 um of the tag SRAM and data SRAM 2.
-Neither a V4 blockage nor an M5 obstruction over the strip kept these vias out in our reroutes, so they remain open.
+The detailed router takes that spacing as a cost, which it pays where the top of a channel is full, and a V4 blockage only adds cut spacing costs.
+Each M5 track over a strip from which a V4 via would land within spacing of the M4 obstruction therefore gets a routing obstruction of the track's own width over the SRAM's height, whose grid points the router treats as blocked: two tracks at each SRAM, and none at data SRAM 3, whose strip lies under a VDD strap.
+These are drawn after the power grid, because pdngen cuts its straps round routing obstructions.
 The data SRAMs' 64 write-mask pins each are held high by a tie cell of their own (256 in all).
 Since the soft blockages keep the global placer out of the pin channels, these sat north of their SRAMs in run R8, up to 6 um above the north-east corners, and their wires came down over the SRAMs on M5 into the pin edges: 8 of R8's 16 router markers were on them, most others beside them.
 From run R9 each tie cell that drives only macro pins goes beside its pin, just outside the halo, before detailed placement (``place_macro_pin_ties`` in flow/stages/common.tcl); at the top this also places the ties of bank and SRAM pins.

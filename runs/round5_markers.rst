@@ -2,7 +2,7 @@ Fifth round: router markers at the bank's SRAMs
 ===============================================
 
 Every bank route since R8 has left router markers at the pin edge of the tag SRAM and of data SRAM 2, and in C3 two router shorts at the tag SRAM's north-east corner became sign-off shorts.
-We read the markers of R8, R9, C1, C2 and C3 against their routed databases, the register file's LEF and the floorplan, and tried changes by routing the nets at the pin edges of the C2 and C3 databases again (trials M4 to M8).
+We read the markers of R8, R9, C1, C2 and C3 against their routed databases, the register file's LEF and the floorplan, and tried changes by routing the nets at the pin edges of the C2 and C3 databases again (trials M4 to M10).
 Trials M1 to M3 are those of the third round (round3_trials.rst), so this round's numbers start at M4.
 
 The markers are of two kinds:
@@ -118,7 +118,7 @@ Reroutes
 To try a change without a full route, we read a post-route database, changed the obstructions, removed the wires of every net with a shape near a pin edge or corner, ran a new global route (M2 at 0.25, M3 to M5 at 0.10) and ran the detailed router for seven passes.
 The router keeps the other nets' wires in its first three passes.
 A full route takes fourteen passes and routes every net, so the counts compare the trials with each other, not with a run.
-Trials M4 to M8 ran at one thread.
+Trials M4 to M8 ran at one thread, M9 and M10 at three.
 Their scripts and databases stay in each run folder, and no script of them is in the repository.
 
 .. list-table:: Partial reroutes
@@ -166,9 +166,40 @@ Their scripts and databases stay in each run folder, and no script of them is in
      - 3, ``net3008`` (-0.084 um) and ``g_data[0].u_data_sram.rd_data[19]`` (-0.036 um) at y = 34.4 to 34.5 um at the tag SRAM, ``g_data[2].u_data_sram.rd_data[19]`` (-0.092 um) at data 2, none on a supply bar
      - 0
      - build_mk4/query (c3_drop_only)
+   * - M9
+     - as M6
+     - L removed, an M5 obstruction of the track's width on each M5 track of a strip (8, data 3's under its strap)
+     - 4: two shorts between nets at the tag SRAM's corner (``net1969`` to ``tag_word[8]`` on M2 at (47.73, 34.78) um, ``tag_word[11]`` to ``net3072`` on M3 at (47.84, 34.70) um), and one M4 wire of ``g_data[2].u_data_sram.rd_data[19]`` into data SRAM 2's obstruction at (66.71, 5.38) um, which gives two markers (the SRAM, VDD)
+     - 0
+     - 2
+     - build_mk5/trials (t_m5)
+   * - M10
+     - as M6, with the 253 nets of scan-enable pins and one more net that had M5 over an SRAM (1,131 nets)
+     - L removed, an M5 obstruction on every M5 track over the SRAMs from which a via would land within spacing of the M4 obstruction (801), each 0.084 um longer than the SRAM at both ends
+     - 54, 43 of them between two nets: 28 at the tag SRAM's corner, 10 on M2 to M4 along its top edge, 16 in the logic at x = 55 to 58 um, y = 68 to 71 um
+     - 0
+     - 38
+     - build_mk5/trials (t_m5full)
 
+M8 is the trial that the commit removing the L calls E1.
 M8 is the trial that the commit removing the L calls E1.
 Pin access was the same in every trial (1,050 planar access points, none missing).
 Without the L the corners had no marker in M7 and M8, against 36 with it in M6, among them every short between nets.
-Neither blockage kept the vias out of the strips, so they stay open: the floorplan no longer draws the L, which is M8 with its six markers.
-Not run: a full bank route without the L, the post-route round, sign-off and the top.
+
+The router's costs explain the strips.
+In the source of OpenROAD's detailed router (``FlexDRWorker::initMazeCost_fixedObj``; we read the project's public source, not the installed build's) a routing obstruction, the macro's own included, marks the grid edges of the points that it covers as blocked, and adds spacing costs round itself; an obstruction on a cut layer only adds cut spacing costs and blocks nothing.
+A grid point in the strip lies outside the SRAM's obstruction, so a via there costs only the spacing to it, which the router pays where the top of a channel is full.
+The V4 blockage of trial M4 therefore blocked nothing, and the M5 obstruction of trials M5 to M7 (-0.135 to -0.089 um) covered only data SRAM 2's track at -0.092 um and none of the tag SRAM's two (-0.036 and -0.084 um), which stayed open at the cost of spacing.
+A blocked edge costs far more than spacing but is still a cost: in M9 one net of data SRAM 2, whose load sits in the tag SRAM's channel across the SRAM, left its pin at y = 3.9 um, came back west on M4 into the obstruction and rose to M5 at 66.732 um rather than run up the channel.
+
+M9 is the change taken: each M5 track of a strip gets an obstruction of the track's own width over the SRAM's height, which blocks the track's grid points without a wide-metal spacing to the legal track beside it.
+M10 extended it over the whole SRAM and was worse everywhere round the tag SRAM's corner; it also routed the scan-enable nets again, after two tries with the 877 nets alone stopped in the third pass on pins without access (DRT-1231, ``b4_record[33]_reg/SE`` and ``b3_entry[4]_reg/SE``), so its 16 markers in the logic are not comparable with M9.
+
+The change
+----------
+
+The floorplan no longer draws the L, and after the power grid it draws M9's obstructions (``pin_edge_strip_obstructions`` in flow/stages/common.tcl, for the masters in ``strip_obstructed_macros`` of the level's setup.tcl).
+They go in after the grid because pdngen cuts its straps round routing obstructions.
+The top's list is empty, since the top's routes have left no marker at its three SRAMs.
+The floorplan stage of this commit on C4's netlist gave C4's grid, macro places and pins unchanged, 8 obstructions on M5 and none of the L's 30.
+The obstructions act in routing only: global placement is timing-driven and not routability-driven, and no stage before global routing routes.

@@ -22,6 +22,7 @@ set clock_estimate_layer M5           ;# clock wire resistance and capacitance b
 set layer_capacitance {M2 0.182 M3 0.142 M4 0.224 M5 0.128 M6 0.223}  ;# fF/um, fitted to run C3's first route
 set pin_layer_h M4
 set pin_layer_v M5
+set strip_obstructed_macros {}
 
 # POWER
 set supply_pin_layer M9

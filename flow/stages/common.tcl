@@ -295,3 +295,107 @@ proc place_macro_pin_ties {halo} {
   }
   utl::info FLW 93 "$moved tie cells placed beside the macro pins that they drive"
 }
+
+# PIN EDGE STRIPS
+# The register file obstructs M4 only from 0.1 um inside its pin edge and
+# leaves M5 open. The detailed router takes a via's landing within spacing of
+# an obstruction as a cost, and since run R8 it has paid it where a pin
+# channel is full: a net runs down M5 over the strip and drops to M4 there,
+# onto the obstruction or within its 0.072 um of wide-metal spacing. Each M5
+# track over the strip from which a via would land that close gets a routing
+# obstruction of the track's width over the macro's height, whose grid
+# points the router treats as blocked (runs/round5_markers.rst). It runs
+# after the grid, since pdngen cuts straps round routing obstructions, and
+# leaves out tracks under a strap.
+proc pin_edge_strip_obstructions {master_name lower_name upper_name} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set lower [$tech findLayer $lower_name]
+  set upper [$tech findLayer $upper_name]
+  set landing 0
+  foreach via [$tech getVias] {
+    if {[$via getBottomLayer] ne $lower || [$via getTopLayer] ne $upper} { continue }
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $lower} { set landing [expr {max($landing, [$box xMax])}] }
+    }
+  }
+  if {$landing == 0} {
+    utl::error FLW 130 "no via between $lower_name and $upper_name"
+  }
+  set half_width [expr {[$upper getWidth] / 2}]
+  set tracks [[$block findTrackGrid $upper] getGridX]
+
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { continue }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $upper} { continue }
+        lappend straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+
+  set total 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne $master_name} { continue }
+    set xform [$inst getTransform]
+    set box [$inst getBBox]
+
+    # pin edge and obstruction edge in the block's frame
+    set pin_xs {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} { continue }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne $lower} { continue }
+          foreach x [list [$shape xMin] [$shape xMax]] {
+            set point [odb::new_Point $x [$shape yMin]]
+            $xform apply $point
+            lappend pin_xs [$point getX]
+          }
+        }
+      }
+    }
+    set obstruction_xs {}
+    foreach obstruction [$master getObstructions] {
+      if {[$obstruction getTechLayer] ne $lower} { continue }
+      foreach x [list [$obstruction xMin] [$obstruction xMax]] {
+        set point [odb::new_Point $x [$obstruction yMin]]
+        $xform apply $point
+        lappend obstruction_xs [$point getX]
+      }
+    }
+    if {[llength $pin_xs] == 0 || [llength $obstruction_xs] == 0} {
+      utl::error FLW 131 "$master_name has no $lower_name pins or no $lower_name obstruction"
+    }
+    set obstruction_x0 [tcl::mathfunc::min {*}$obstruction_xs]
+    set obstruction_x1 [tcl::mathfunc::max {*}$obstruction_xs]
+    set spacing [$lower getSpacing [expr {$obstruction_x1 - $obstruction_x0}] [$box getDY]]
+    set reach [expr {$landing + $spacing}]
+    if {[tcl::mathfunc::max {*}$pin_xs] == [$box xMax]} {
+      set strip [list $obstruction_x1 [expr {$obstruction_x1 + $reach}]]
+    } elseif {[tcl::mathfunc::min {*}$pin_xs] == [$box xMin]} {
+      set strip [list [expr {$obstruction_x0 - $reach}] $obstruction_x0]
+    } else {
+      utl::error FLW 133 "[$inst getName]: $lower_name pins on neither vertical edge"
+    }
+
+    set count 0
+    foreach x $tracks {
+      if {$x <= [lindex $strip 0] || $x >= [lindex $strip 1]} { continue }
+      set covered 0
+      foreach strap $straps {
+        lassign $strap strap_x0 strap_x1 strap_y0 strap_y1
+        if {$strap_x0 <= $x && $x <= $strap_x1 && $strap_y0 <= [$box yMin] && $strap_y1 >= [$box yMax]} { set covered 1 }
+      }
+      if {$covered} { continue }
+      odb::dbObstruction_create $block $upper [expr {$x - $half_width}] [$box yMin] [expr {$x + $half_width}] [$box yMax]
+      incr count
+    }
+    utl::info FLW 132 "[$inst getName]: $count $upper_name obstructions over the pin edge strip"
+    incr total $count
+  }
+  return $total
+}

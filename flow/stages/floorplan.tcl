@@ -92,6 +92,11 @@ write_db $build_dir/2_1_floorplan.odb
 # POWER GRID
 source $::env(FLOW_DIR)/stages/pdn.tcl
 
+# PIN EDGE STRIPS
+foreach master $strip_obstructed_macros {
+  pin_edge_strip_obstructions $master $pin_layer_h $pin_layer_v
+}
+
 # PINS
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
 foreach bterm [$block getBTerms] {
