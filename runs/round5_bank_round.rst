@@ -66,8 +66,8 @@ What the round does now
 -----------------------
 
 - Each level keeps every wire that repair left alone (``eco_kept_wires unchanged`` in both setup files).
-- After the round's global route, every net whose kept wire has a cut on one of its own pins loses that wire and is routed again (FLW-0121).
-- Should the router still stop on DRT-1231, ``route_round`` takes the wires of the nets around each named pin (the pin's own net, and the signal nets of every cell within 1 um), writes the database as ``5_2_eco_unrouted.odb``, and flow/stages/eco_route.tcl routes it in a session of its own. flow/route.mk runs such sessions while the round's database is missing, and the third stop ends the round with FLW-0123. This path was exercised with a stand-in for the router that stops on the E1 pin (the nets were taken and the database written, and the third attempt stopped with FLW-0123); no real route has stopped since.
+- After the round's global route, every net whose kept wire has a cut on one of its own pins loses that wire and is routed again (FLW-0144).
+- Should the router still stop on DRT-1231, ``route_round`` takes the wires of the nets around each named pin (the pin's own net, and the signal nets of every cell within 1 um), writes the database as ``5_2_eco_unrouted.odb``, and flow/stages/eco_route.tcl routes it in a session of its own. flow/route.mk runs such sessions while the round's database is missing, and the third stop ends the round with FLW-0147. This path was exercised with a stand-in for the router that stops on the E1 pin (the nets were taken and the database written, and the third attempt stopped with the same message); no real route has stopped since.
 - From B3 on, the round's global route gives up no layer capacity around kept wires, and the nets on which the first route left a marker are routed again from the new global route.
 
 B1: unchanged wires kept, cut pins routed again (C3)

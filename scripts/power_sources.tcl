@@ -17,7 +17,7 @@ proc microns {value} { return [expr {double($value) / $::dbu}] }
 proc strap_boxes {net_name layer_name} {
   set boxes {}
   set net [$::block findNet $net_name]
-  if {$net eq "NULL"} { utl::error FLW 90 "no net $net_name" }
+  if {$net eq "NULL"} { utl::error FLW 150 "no net $net_name" }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} { continue }
@@ -25,7 +25,7 @@ proc strap_boxes {net_name layer_name} {
       lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
     }
   }
-  if {[llength $boxes] == 0} { utl::error FLW 91 "net $net_name has no $layer_name straps" }
+  if {[llength $boxes] == 0} { utl::error FLW 151 "net $net_name has no $layer_name straps" }
   return $boxes
 }
 
@@ -100,9 +100,9 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  if {[llength $points] == 0} { utl::error FLW 92 "no bump points on $net_name" }
+  if {[llength $points] == 0} { utl::error FLW 152 "no bump points on $net_name" }
   puts $top_file "sources.$net_name = [point_list $points]"
-  utl::info FLW 93 "top $net_name: $bumps bumps, [llength $points] feed points"
+  utl::info FLW 153 "top $net_name: $bumps bumps, [llength $points] feed points"
 }
 close $top_file
 

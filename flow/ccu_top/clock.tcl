@@ -437,7 +437,7 @@ dict for {region pairs} $region_srams {
       $iterm connect [[$buffer findITerm Y] getNet]
     }
     dict lappend region_sinks $region $read_iterm $write_iterm
-    utl::info FLW 71 "[[$read_iterm getInst] getName] ($region) clocked beside [$leaf_buffer getName] from [[[$leaf_buffer findITerm A] getNet] getName]"
+    utl::info FLW 137 "[[$read_iterm getInst] getName] ($region) clocked beside [$leaf_buffer getName] from [[[$leaf_buffer findITerm A] getNet] getName]"
     incr sram_index
   }
 }
@@ -526,6 +526,7 @@ set bank_pins [timing_pins $bank_clock_pins]
 # bank pins allow, so no group is made earlier than its own tree allows.
 set delay_buffer $clock_root_buffer
 set delay_step 20.0                   ;# ps at SS, one delay buffer after a tree buffer
+set bank_over 2.0                     ;# ps that the bank pins may stand past M - I
 set groups {}
 foreach region {west south east} {
   lappend groups [list region $region [dict get $branch_start $region] [dict get $region_sinks $region]]
@@ -581,9 +582,10 @@ foreach pass {1 2 3 4} {
     delay_root [lindex $group 2] $count $delay_buffer
     incr added $count
   }
-  # The bank pins never go past M - I, since their budget binds from above:
-  # rounded, one more buffer put C4's placement 6 ps past it (trial K10).
-  set count [expr {int(floor(($target - $bank_inside_middle - $bank_mean) / $delay_step + 0.1))}]
+  # The bank pins never go more than bank_over past M - I, since their budget
+  # binds from above: rounded, one more buffer put C4's placement 6 ps past it
+  # (trial K10).
+  set count [expr {int(floor(($target - $bank_inside_middle - $bank_mean + $bank_over) / $delay_step))}]
   if {$count > 0} {
     delay_root $split_net $count $delay_buffer
     incr added $count
@@ -628,7 +630,7 @@ if {$bank_latest > $bank_pin_limit} {
   utl::error FLW 129 "bank pins at up to [format %.1f $bank_latest] ps, past their limit of $bank_pin_limit ps"
 }
 set bank_target [expr {$target - $bank_inside_middle}]
-if {$bank_mean > $bank_target + 2.0 || $bank_mean < $bank_target - $delay_step} {
+if {$bank_mean > $bank_target + $bank_over || $bank_mean < $bank_target - $delay_step} {
   utl::error FLW 131 "bank pins at [format %.1f $bank_mean] ps, not within a delay step below M less the bank's insertion ([format %.1f $bank_target] ps)"
 }
 

@@ -361,9 +361,9 @@ proc route_round {eco_out attempt} {
     lappend insts $inst
     lappend nets [[[$inst findITerm $term_name] getNet] getName]
   }
-  if {$pins eq {}} { utl::error FLW 123 "the router stopped on DRT-1231 and its log names no pin" }
+  if {$pins eq {}} { utl::error FLW 146 "the router stopped on DRT-1231 and its log names no pin" }
   if {$attempt >= $::eco_route_attempts} {
-    utl::error FLW 123 "the router still stops on pins without access points after $attempt routes: [join $pins]"
+    utl::error FLW 147 "the router still stops on pins without access points after $attempt routes: [join $pins]"
   }
 
   set nets [lsort -unique [concat $nets [signal_nets_near $insts $::reroute_margin $::reroute_margin_rows]]]
@@ -501,7 +501,7 @@ proc pin_edge_strip_obstructions {master_name lower_name upper_name} {
     }
   }
   if {$landing == 0} {
-    utl::error FLW 130 "no via between $lower_name and $upper_name"
+    utl::error FLW 140 "no via between $lower_name and $upper_name"
   }
   set half_width [expr {[$upper getWidth] / 2}]
   set tracks [[$block findTrackGrid $upper] getGridX]
@@ -549,7 +549,7 @@ proc pin_edge_strip_obstructions {master_name lower_name upper_name} {
       }
     }
     if {[llength $pin_xs] == 0 || [llength $obstruction_xs] == 0} {
-      utl::error FLW 131 "$master_name has no $lower_name pins or no $lower_name obstruction"
+      utl::error FLW 141 "$master_name has no $lower_name pins or no $lower_name obstruction"
     }
     set obstruction_x0 [tcl::mathfunc::min {*}$obstruction_xs]
     set obstruction_x1 [tcl::mathfunc::max {*}$obstruction_xs]
@@ -560,7 +560,7 @@ proc pin_edge_strip_obstructions {master_name lower_name upper_name} {
     } elseif {[tcl::mathfunc::min {*}$pin_xs] == [$box xMin]} {
       set strip [list [expr {$obstruction_x0 - $reach}] $obstruction_x0]
     } else {
-      utl::error FLW 133 "[$inst getName]: $lower_name pins on neither vertical edge"
+      utl::error FLW 143 "[$inst getName]: $lower_name pins on neither vertical edge"
     }
 
     set count 0
@@ -575,7 +575,7 @@ proc pin_edge_strip_obstructions {master_name lower_name upper_name} {
       odb::dbObstruction_create $block $upper [expr {$x - $half_width}] [$box yMin] [expr {$x + $half_width}] [$box yMax]
       incr count
     }
-    utl::info FLW 132 "[$inst getName]: $count $upper_name obstructions over the pin edge strip"
+    utl::info FLW 142 "[$inst getName]: $count $upper_name obstructions over the pin edge strip"
     incr total $count
   }
   return $total

@@ -183,7 +183,7 @@ if {$eco_mode eq "full"} {
     dict for {name pin} $split {
       odb::dbWire_destroy [[$block findNet $name] getWire]
     }
-    utl::info FLW 121 "[dict size $split] nets whose kept wire is cut on one of their own pins are routed again: [join [dict values $split]]"
+    utl::info FLW 144 "[dict size $split] nets whose kept wire is cut on one of their own pins are routed again: [join [dict values $split]]"
   }
 
   # Fill before the router, as in the first route.
@@ -199,5 +199,5 @@ if {$routed} {
   report_design_area
   write_db $build_dir/$eco_out.odb
 } else {
-  utl::info FLW 122 "$eco_out is written unrouted and routed again by flow/stages/eco_route.tcl"
+  utl::info FLW 145 "$eco_out is written unrouted and routed again by flow/stages/eco_route.tcl"
 }

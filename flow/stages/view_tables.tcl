@@ -1,8 +1,13 @@
 # Sourced by a view session once its SPEF is read, with clock_slews,
-# data_slews, middle_slew, table_dir and view_lib set, and with arrival_load
+# middle_slew, table_dir and view_lib set, and with arrival_load
 # and view_spef where the clock-to-output tables are pinned to the output
 # pins. Every clock of the constraints is defined on a port, and those ports
 # take the clock slews together. Every other input takes the data slews.
+# The data axis takes the kit's own table points up to 320 ps, between which
+# each margin is close to linear. With points at 50 and 150 ps, setup at
+# scan_in[1] read 1.1 ps optimistic at 65 ps of slew (run V2).
+set data_slews {10 20 40 80 160 320 800}    ;# ps
+
 file delete -force $table_dir
 file mkdir $table_dir
 source [file dirname [info script]]/port_timing.tcl
@@ -40,7 +45,7 @@ set capacitances [open $table_dir/capacitances.txt w]
 foreach port [concat $clock_ports $data_ports] {
   set name [get_full_name $port]
   set net [get_nets -quiet $name]
-  if {$net eq ""} { utl::error FLW 121 "input $name has no net of its own name" }
+  if {$net eq ""} { utl::error FLW 136 "input $name has no net of its own name" }
   puts $capacitances [format "%s %.4f %.4f" $name \
     [expr {[$net capacitance $scene min] * 1e15}] [expr {[$net capacitance $scene max] * 1e15}]]
 }

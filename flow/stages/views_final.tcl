@@ -29,12 +29,7 @@ report_parasitic_annotation
 # pins (run T2), which the bank's first buffers turn into delay, so the
 # model is written as tables over these slews. The clock tree path stays at
 # the middle slew.
-#
-# The data axis takes the kit's own table points up to 320 ps, between which
-# each margin is close to linear. With points at 50 and 150 ps, setup at
-# scan_in[1] read 1.1 ps optimistic at 65 ps of slew (run V2).
 set clock_slews {20 60 100 140 200}         ;# ps
-set data_slews {10 20 40 80 160 320 800}    ;# ps
 set middle_slew 100                         ;# ps
 
 # TIMING MODEL

@@ -26,9 +26,8 @@ report_parasitic_annotation
 # model is written as tables over the port slews, as the bank's views are.
 # The clock axis starts lower than the bank's, since the constraints'
 # driving cell gives clk 34 ps at SS and 17 ps at FF in flat timing. The
-# data axis is the bank's.
+# data axis is the bank's (flow/stages/view_tables.tcl).
 set clock_slews {10 40 100 140 200}         ;# ps
-set data_slews {10 20 40 80 160 320 800}    ;# ps
 set middle_slew 100                         ;# ps
 
 # The clock-to-output tables are pinned to the arrival at the output pins
