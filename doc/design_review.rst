@@ -173,7 +173,7 @@ It found no functional fault: each bank's order, the write fence, the message cr
      - Corrected.
    * - No bench test makes either room check decide: the peak counts were 126 (miss queue) and 127 (writeback buffer), so a mutant of either limit would survive.
      - should fix
-     - Open. Both stalls can be reached (all 128 misses outstanding with the AXI read address channel held, or all 64 victim credits held) and need a directed case.
+     - The directed cases ``miss_queue_room`` and ``victim_queue_room`` (run ``full``) choose the last miss request with 125 words in the queue and the last victim with 124 in the buffer (seen with a probe in a scratch copy of the RTL), and each fails when its limit is lowered by one in a scratch copy of the RTL. A higher limit cannot be seen at the ports, because the entries and the victim credits keep each queue within its 128 words.
    * - A miss burst from one bank now drains at one every two cycles, so that bank's hits wait sooner.
      - note
      - Outside the specification's rates; the plan's rate table gives it.

@@ -1153,7 +1153,8 @@ Verification
 ------------
 
 The testbench checks the top against the sequential reference model and tests the banks where they stand (``dut.u_bank0`` to ``dut.u_bank3``).
-Its runs are selected with ``+test=NAME``:
+Its runs are selected with ``+test=NAME``.
+The last five rows are cases that run at the end of the run named in their row, and ``+test=CASE`` runs one of them alone after bring-up.
 
 .. list-table::
    :header-rows: 1
@@ -1184,6 +1185,16 @@ Its runs are selected with ``+test=NAME``:
      - ``presetn`` alone in traffic, in each cycle of a register write, and together with ``rst_n``
    * - ``cases``
      - the operation sequences listed in tests/cases/cases.lst, including every counterexample of the protocol models
+   * - ``fenced_messages`` (in ``order``)
+     - cold misses of 17 sets in every bank in consecutive cycles, whose fills come back to back with the write channel held, so every bank sends victims and the writeback buffer fills. The evicted lines then miss again behind their victims while the write responses are held, so each read waits at its fence. A miss also waits right behind its own victim, which the full buffer keeps at the head of a message buffer. The reads of each bank must follow the order of its misses, and 48 hits into one bank in consecutive cycles must each be answered within 10 cycles
+   * - ``miss_queue_room`` (in ``full``)
+     - all 128 reads held at the read address channel, with the last miss request chosen alone at the queue's room limit of 125 words. A clean must then finish with the reads still held, and the reads of each bank must follow the order of its misses
+   * - ``victim_queue_room`` (in ``full``)
+     - a clean with the write channel held that takes every victim credit, with bank 2's last victim chosen three cycles after the one before, at the writeback buffer's room limit of 124 words. Bank 2 must then still pass nine miss requests and answer a hit
+   * - ``return_burst`` (in ``spread``)
+     - a return offered in every cycle for 1,200 returns while bank 2 is stalled by 32 held misses, so ``ret_ready`` falls and rises again at least four times, with random payload on the check and return ports while their valid is low. Memory must then hold every credit exactly once
+   * - ``fill_burst`` (in ``spread``)
+     - read data in every cycle for 45 cold lines with their own counters, two in three for bank 1, so bank 1 runs out of fill credits while beats keep arriving, with random payload on R while ``m_axi_rvalid`` is low. Each line must be read once, and every class is probed after its fill
 
 The protocol models (Murphi) and what they leave out are described in Protocol models (doc/models.rst), and ``make model`` runs them.
 The mutants that the testbench leaves alive, and why no output can show two of them, are in Surviving mutants (doc/mutants.rst).

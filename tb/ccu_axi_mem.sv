@@ -62,6 +62,9 @@ module ccu_axi_mem #(
   bit          hold_reads = 1'b0;            // no read data while set
   bit          block_ar = 1'b0;
   bit          block_aw = 1'b0;              // AWREADY and WREADY held low
+  bit          hold_responses = 1'b0;        // writes taken, BVALID held low
+  bit          response_held [longint];      // record addresses whose write response is held
+  bit          idle_noise = 1'b0;            // random R payload while RVALID is low
   int          release_at [longint];         // record address to the first cycle its data may return
   int          read_errors [longint];        // error responses still to give per record
   int          write_errors [longint];
@@ -77,6 +80,8 @@ module ccu_axi_mem #(
   int          read_errors_sent = 0;
   int          write_errors_sent = 0;
   int          reads_outstanding_max = 0;
+  logic [39:0] read_order [$];               // ARADDR of every read, in AR order
+  int          r_stall_cycles = 0;           // cycles with RVALID high and RREADY low
   logic [39:0] written_addr [$];             // write backs for the bench to check
   logic [63:0] written_data [$];
 
@@ -89,6 +94,7 @@ module ccu_axi_mem #(
   write_t      writes [$];
   read_t       r_current;
   logic [63:0] random_state = 64'h2545F4914F6CDD1D;
+  logic [63:0] noise_state = 64'h6A09E667F3BCC909;
 
   logic        ar_stalled = 1'b0;
   logic        aw_stalled = 1'b0;
@@ -237,6 +243,7 @@ module ccu_axi_mem #(
       fail($sformatf("read of %h sent before the write response of its own write back", araddr));
     if (trace) $display("trace %0d AR %h id %0d", cycle, araddr, arid);
     id_busy[arid] = 1'b1;
+    read_order.push_back(araddr);
     request.id = arid;
     request.addr = araddr;
     request.due = cycle + random_between(read_latency_min, read_latency_max);
@@ -254,8 +261,18 @@ module ccu_axi_mem #(
       id_busy[r_current.id] = 1'b0;
       rvalid <= 1'b0;
     end else if (rvalid) begin
+      r_stall_cycles++;
       return;
     end
+
+    // A beat presented below overrides the noise.
+    if (idle_noise) begin
+      noise_state = xorshift(noise_state);
+      rdata <= noise_state;
+      rid <= noise_state[ID_BITS-1:0];
+      rresp <= noise_state[41:40];
+    end
+
     if (random_below(100) < r_gap_pct) return;
     foreach (reads[i]) begin
       if (reads[i].due <= cycle && !held(reads[i].addr)) candidates.push_back(i);
@@ -322,7 +339,7 @@ module ccu_axi_mem #(
     end else if (bvalid) begin
       return;
     end
-    if (writes.size() > 0 && writes[0].due <= cycle) begin
+    if (writes.size() > 0 && writes[0].due <= cycle && !hold_responses && !response_held.exists(longint'(writes[0].addr))) begin
       bvalid <= 1'b1;
       bresp <= writes[0].resp;
     end

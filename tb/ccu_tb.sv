@@ -223,6 +223,11 @@ module ccu_tb;
   int          answer_limit = 0;            // cycles from acceptance to answer, 0 for none
   int          reset_edges = 0;
   bit          ready_allowed = 1'b0;
+  bit          idle_noise = 1'b0;           // random payload on chk_ and ret_ while their valid is low
+  logic [63:0] noise_state = 64'hBB67AE8584CAA73B;
+  int          ret_stall_cycles = 0;        // cycles with ret_valid high and ret_ready low
+  int          ret_stall_runs = 0;          // times ret_ready fell under a waiting return
+  bit          ret_was_stalled = 1'b0;
 
   // measurement window
   int          window_start = -1;
@@ -418,6 +423,11 @@ module ccu_tb;
       fail("ready high while the block is disabled");
     end
 
+    if (ret_valid && !ret_ready && started && reset_edges == 0) begin
+      if (!ret_was_stalled) ret_stall_runs++;
+      ret_stall_cycles++;
+    end
+    ret_was_stalled = ret_valid && !ret_ready;
     if (ret_valid && ret_ready) accept_return(ret_head);
     if (chk_valid && chk_ready) accept_check(chk_head);
     if (trace && ret_valid && ret_ready) $display("trace %0d return %h class %0d credit %h", cycle, ret_head.dest, ret_head.tc, ret_head.amount);
@@ -451,6 +461,13 @@ module ccu_tb;
         chk_tag <= chk_head.tag;
       end else begin
         chk_valid <= 1'b0;
+        if (idle_noise) begin
+          noise_state = xorshift(noise_state);
+          chk_dest <= noise_state[23:0];
+          chk_tc <= noise_state[25:24];
+          chk_demand <= noise_state[41:26];
+          chk_tag <= noise_state[53:42];
+        end
       end
     end
     if (!ret_valid || ret_ready) begin
@@ -462,6 +479,12 @@ module ccu_tb;
         ret_credit <= ret_head.amount;
       end else begin
         ret_valid <= 1'b0;
+        if (idle_noise) begin
+          noise_state = xorshift(noise_state);
+          ret_dest <= noise_state[23:0];
+          ret_tc <= noise_state[25:24];
+          ret_credit <= noise_state[41:26];
+        end
       end
     end
 
@@ -723,6 +746,8 @@ module ccu_tb;
       "reset_core":  test_reset_core();
       "reset_apb":   test_reset_apb();
       "cases":       test_cases();
+      "fenced_messages", "miss_queue_room", "victim_queue_room", "return_burst", "fill_burst":
+                     test_alone(test_name);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

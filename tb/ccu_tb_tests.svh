@@ -112,6 +112,29 @@
     return record_addr(table_base, dest);
   endfunction
 
+  // Each line of the list is read once from the given place in the AR log on, and within a bank
+  // in the order of the list.
+  function automatic void expect_read_order(ref logic [23:0] lines [$], input int from, input string what);
+    int position [int];
+    int last [4];
+    int seen;
+    foreach (last[b]) last[b] = -1;
+    foreach (lines[i]) position[int'(lines[i])] = i;
+    seen = 0;
+    for (int i = from; i < mem.read_order.size(); i++) begin
+      logic [23:0] dest;
+      int bank;
+      dest = mem.read_order[i][26:3];
+      if (!position.exists(int'(dest))) continue;
+      bank = hash_bank(dest);
+      if (position[int'(dest)] < last[bank])
+        fail($sformatf("%s: read of %h in bank %0d passed the read of a line that missed after it", what, dest, bank));
+      last[bank] = position[int'(dest)];
+      seen++;
+    end
+    if (seen != lines.size()) fail($sformatf("%s: %0d reads for %0d lines", what, seen, lines.size()));
+  endfunction
+
   // WORKLOAD
   // One check and one return every cycle, all hits, with the two streams two banks apart.
   logic [23:0] working [4][64];
@@ -211,6 +234,104 @@
     if (real'(window_checks) < 0.99 * length) fail($sformatf("check rate %0.4f under 0.99", real'(window_checks) / real'(length)));
     if (real'(window_returns) < 0.99 * length) fail($sformatf("return rate %0.4f under 0.99", real'(window_returns) / real'(length)));
     clean_and_compare(1'b0);
+
+    $display("spread: return burst");
+    case_return_burst();
+    $display("spread: fill burst");
+    case_fill_burst();
+    clean_and_compare(1'b0);
+  endtask
+
+  // INPUTS AT FULL RATE
+  // Returns are offered in every cycle while bank 2 is stalled by 32 held misses, so its input
+  // buffer and then the held-return queue fill and ret_ready falls. The held reads are then
+  // released one at a time, so ret_ready rises and falls again inside the burst. Idle cycles of
+  // both input ports carry random payload.
+  task automatic case_return_burst();
+    logic [23:0] lines [4][16];
+    logic [23:0] stalled [$];
+    int length;
+    int start;
+    int accepted;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 16; i++) lines[b][i] = dest_in(b, 90 + i);
+    end
+    foreach (lines[b, i]) check(lines[b][i], 2'b00, 16'h0);
+    drain();
+
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      stalled.push_back(dest_in(2, i));
+      mem.hold(addr_of(stalled[i]));
+      check(stalled[i], 2'(i), 16'h1);
+    end
+    wait_offers();
+    foreach (stalled[i]) wait_reads(stalled[i], 1);
+
+    idle_noise = 1'b1;
+    ret_stall_cycles = 0;
+    ret_stall_runs = 0;
+    accepted = returns_accepted;
+    length = 1200;
+    start = cycle + 5;
+    fork
+      for (int i = 0; i < length; i++) begin
+        int bank;
+        bank = (random_below(100) < 40) ? 2 : random_below(4);
+        give(lines[bank][random_below(16)], 2'(random_below(4)), 16'(random_between(1, 999)), start + i);
+      end
+      begin
+        wait_cycles(400);
+        foreach (stalled[i]) begin
+          mem.release_read(addr_of(stalled[i]), cycle);
+          wait_cycles((i < 16) ? 24 : 4);
+        end
+      end
+    join
+    drain();
+    idle_noise = 1'b0;
+    $display("return burst: %0d returns, ret_ready low under a return %0d times for %0d cycles",
+             returns_accepted - accepted, ret_stall_runs, ret_stall_cycles);
+    if (ret_stall_runs < 4) fail($sformatf("return burst: ret_ready fell only %0d times", ret_stall_runs));
+    clean_and_compare(1'b0);
+  endtask
+
+  // Two of every three cold lines are in bank 1, and their reads are released together, so read
+  // data comes in every cycle and bank 1 runs out of fill credits with beats still arriving.
+  // Every line has its own counters in memory and a check waiting on it. Idle cycles of R carry
+  // random payload.
+  task automatic case_fill_burst();
+    logic [23:0] cold [$];
+    int stalls;
+    axi_settings(4, 4, 100, 1'b0);
+    for (int round = 0; round < 2; round++) begin
+      cold.delete();
+      for (int i = 0; i < 45; i++) begin
+        int others [3] = '{0, 2, 3};
+        int bank;
+        bank = (i % 3 == 2) ? others[(i / 3) % 3] : 1;
+        cold.push_back(dest_in(bank, 2 * i + round));
+        mem.poke(addr_of(cold[i]), {16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536))});
+        mem.hold(addr_of(cold[i]));
+      end
+      foreach (cold[i]) check(cold[i], 2'(i), counter(cold[i], 2'(i)) - 16'(round));
+      wait_offers();
+      foreach (cold[i]) wait_reads(cold[i], 1);
+      wait_cycles(20);
+
+      mem.idle_noise = 1'b1;
+      stalls = mem.r_stall_cycles;
+      foreach (cold[i]) mem.release_read(addr_of(cold[i]), cycle + 1);
+      drain();
+      mem.idle_noise = 1'b0;
+      $display("fill burst %0d: R held %0d cycles", round, mem.r_stall_cycles - stalls);
+      if (mem.r_stall_cycles - stalls < 10) fail($sformatf("fill burst: R was held only %0d cycles", mem.r_stall_cycles - stalls));
+      foreach (cold[i]) begin
+        expect_reads(cold[i], 1, "fill burst");
+        for (int tc = 0; tc < 4; tc++) probe(cold[i], 2'(tc));
+      end
+      drain();
+    end
+    axi_settings(8, 24, 100, 1'b1);
   endtask
 
   // RANDOM
@@ -995,6 +1116,141 @@
     traffic_local_pct = 30;
     axi_settings(4, 20, 100, 1'b1);
     clean_and_compare(1'b0);
+
+    $display("order: fenced messages");
+    case_fenced_messages();
+    clean_and_compare(1'b0);
+  endtask
+
+  // FENCED MESSAGES
+  // Seventeen sets of every bank hold four dirty lines each, and the cold fifth lines of all of
+  // them miss in consecutive cycles, bank after bank. Their fills come back to back with the
+  // write channel held, so the writeback buffer fills and every bank sends victims. The old
+  // lines are then checked again, and each one that was evicted misses after its own victim.
+  // When the write channel opens its responses are held, so each of those reads has to wait at
+  // the fence, which the memory model checks on AR.
+  task automatic case_fenced_messages();
+    int banks [$];
+    logic [23:0] lines [$];
+    logic [23:0] old_lines [$];
+    logic [23:0] cold [$];
+    logic [23:0] hot [16];
+    logic [11:0] tags [$];
+    logic [11:0] tag;
+    int first_read;
+    int start;
+    int latency;
+    int worst;
+    clean_and_compare(1'b1);
+    for (int s = 0; s < 17; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        fill_set(b, 30 + s, 5, lines);
+        for (int i = 0; i < 4; i++) old_lines.push_back(lines[i]);
+        cold.push_back(lines[4]);
+      end
+    end
+    foreach (old_lines[i]) give(old_lines[i], 2'(i), 16'h40 + 16'(i % 64));
+    wait_idle();
+
+    // misses from every bank in consecutive cycles
+    foreach (cold[i]) mem.hold(addr_of(cold[i]));
+    first_read = mem.read_order.size();
+    start = cycle + 5;
+    foreach (cold[i]) check(cold[i], 2'(i), 16'(random_below(64)), start + i);
+    wait_offers();
+    foreach (cold[i]) wait_reads(cold[i], 1);
+    expect_read_order(cold, first_read, "fenced messages");
+
+    // fills and victims back to back
+    mem.block_aw = 1'b1;
+    foreach (cold[i]) mem.release_read(addr_of(cold[i]), cycle + 1);
+    wait_cycles(40);
+
+    // the old lines again
+    start = cycle + 5;
+    fork
+      foreach (old_lines[i]) check(old_lines[i], 2'(i + 1), 16'(random_below(64)), start + i);
+      begin
+        wait_cycles(300);
+        mem.hold_responses = 1'b1;
+        mem.block_aw = 1'b0;
+      end
+    join
+    wait_offers();
+    wait_cycles(200);
+    mem.hold_responses = 1'b0;
+    drain();
+
+    // A miss right behind its own victim. Fills one at a time with the write channel held take
+    // every victim credit, and the last victim, bank 1's, is refused by the full writeback
+    // buffer, so it waits at the head of its message buffer. The evicted line then misses
+    // behind it, and its read must count that victim although the two leave the message buffer
+    // three cycles apart. The response to that victim's write is held after every other one.
+    clean_and_compare(1'b1);
+    banks.delete();
+    cold.delete();
+    old_lines.delete();
+    for (int i = 0; i < 16; i++) banks = {banks, 0, 1, 2, 3};
+    banks = {banks, 0, 1};
+    foreach (banks[k]) begin
+      fill_set(banks[k], 60 + k / 4, 5, lines);
+      foreach (lines[i]) if (i < 4) give(lines[i], 2'(i), 16'h21);
+      cold.push_back(lines[4]);
+    end
+    old_lines = lines[0:3];
+    wait_idle();
+    foreach (cold[i]) begin
+      mem.hold(addr_of(cold[i]));
+      check(cold[i], 2'(i), 16'h1);
+    end
+    wait_offers();
+    foreach (cold[i]) wait_reads(cold[i], 1);
+
+    mem.block_aw = 1'b1;
+    foreach (cold[i]) begin
+      mem.release_read(addr_of(cold[i]), cycle);
+      wait_cycles(16);
+    end
+    wait_cycles(40);
+    foreach (old_lines[i]) begin
+      mem.response_held[longint'(addr_of(old_lines[i]))] = 1'b1;
+      check(old_lines[i], 2'(i), 16'h2);
+    end
+    wait_offers();
+    wait_cycles(40);
+    mem.hold_responses = 1'b1;
+    mem.block_aw = 1'b0;
+    wait_cycles(300);
+    mem.hold_responses = 1'b0;
+    wait_cycles(300);
+    mem.response_held.delete();
+    drain();
+
+    // Hits into one bank in consecutive cycles. Each bank has exactly the answer credits for
+    // a check in every cycle, so none may wait.
+    worst = 0;
+    for (int b = 0; b < 4; b++) begin
+      foreach (hot[i]) hot[i] = dest_in(b, 80 + i);
+      foreach (hot[i]) check(hot[i], 2'b00, 16'h0);
+      drain();
+      tags.delete();
+      start = cycle + 5;
+      for (int i = 0; i < 48; i++) begin
+        offer_check(hot[i % 16], 2'(i), 16'(random_below(64)), start + i, tag);
+        tags.push_back(tag);
+      end
+      drain();
+      foreach (tags[i]) begin
+        latency = answered_at[tags[i]] - expect_cycle[tags[i]];
+        if (latency > worst) worst = latency;
+        if (expect_cycle[tags[i]] != expect_cycle[tags[0]] + i)
+          fail($sformatf("fenced messages: hit %0d of the stream into bank %0d accepted %0d cycles after the first",
+                         i, b, expect_cycle[tags[i]] - expect_cycle[tags[0]]));
+        if (latency > HIT_LATENCY + 1)
+          fail($sformatf("fenced messages: hit %0d of the stream into bank %0d answered after %0d cycles", i, b, latency));
+      end
+    end
+    $display("fenced messages: longest answer to a stream of hits into one bank %0d cycles", worst);
   endtask
 
   // AXI ERRORS
@@ -1464,6 +1720,99 @@
     join
     drain();
     clean_and_compare(1'b0);
+
+    $display("full: miss queue at its limit");
+    case_miss_queue_room();
+    $display("full: writeback buffer at its limit");
+    case_victim_queue_room();
+    clean_and_compare(1'b0);
+  endtask
+
+  // QUEUES AT THEIR ROOM LIMITS
+  // All 128 reads are held at the read address channel. The last miss arrives alone, after the
+  // other 127 requests have reached the queue, so it is chosen with the queue at its room limit
+  // of 125 words, because the AR register and its spare hold two. A clean must then finish with
+  // the reads still held, since a request left in a message buffer would hold back the victims
+  // behind it.
+  task automatic case_miss_queue_room();
+    logic [23:0] dirty [$];
+    logic [23:0] cold [$];
+    logic [31:0] status;
+    int first_read;
+    int writes_before;
+    int start;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 8; i++) dirty.push_back(dest_in(b, 100 + i));
+    end
+    foreach (dirty[i]) give(dirty[i], 2'(i), 16'h5);
+    wait_idle();
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      for (int b = 0; b < 4; b++) cold.push_back(dest_in(b, 3 * i));
+    end
+
+    mem.block_ar = 1'b1;
+    first_read = mem.read_order.size();
+    start = cycle + 5;
+    for (int i = 0; i < cold.size() - 1; i++) check(cold[i], 2'(i), 16'(random_below(64)), start + i);
+    check(cold[cold.size() - 1], 2'b00, 16'h1, start + cold.size() + 120);
+    wait_offers();
+    wait_cycles(40);
+
+    writes_before = mem.writes_total;
+    reg_write(REG_CMD, 32'h1);
+    start = cycle;
+    do reg_read(REG_STATUS, status); while (status[2] && int'(cycle) - start < 3000);
+    if (status[2]) fail("miss queue at its limit: a clean did not finish with the reads held");
+    if (mem.writes_total - writes_before < dirty.size())
+      fail($sformatf("miss queue at its limit: the clean wrote %0d records, expected at least %0d", mem.writes_total - writes_before, dirty.size()));
+    mem.block_ar = 1'b0;
+    drain();
+    expect_read_order(cold, first_read, "miss queue at its limit");
+  endtask
+
+  // A clean with the write channel held writes back one dirty line per set. Bank 2 has two in
+  // sets 0 and 1, whose victims go to the AW and W registers and give their credits back, 14 in
+  // sets 10 to 23 and two in sets 126 and 127. The other banks have 16 each in sets 10 to 25.
+  // That takes every victim credit, and bank 2's last two victims are chosen alone, three cycles
+  // apart, the second with 124 words in the buffer, its room limit. Bank 2 must then still pass
+  // nine miss requests and answer a hit.
+  task automatic case_victim_queue_room();
+    int sets [4] = '{0, 1, 126, 127};
+    logic [23:0] dirty [$];
+    logic [23:0] hot [$];
+    logic [23:0] late [$];
+    logic [11:0] tag;
+    clean_and_compare(1'b1);
+    for (int b = 0; b < 4; b++) begin
+      for (int set = 10; set < 26; set++) if (b != 2 || set < 24) dirty.push_back(dest_in(b, set));
+    end
+    foreach (sets[i]) dirty.push_back(dest_in(2, sets[i]));
+    foreach (dirty[i]) give(dirty[i], 2'(i), 16'h30);
+
+    // A denied check leaves its line clean.
+    for (int i = 0; i < 8; i++) begin
+      hot.push_back(dest_in(2, 100 + i));
+      mem.poke(addr_of(hot[i]), 64'd0);
+      check(hot[i], 2'b00, 16'h1);
+    end
+    wait_idle();
+
+    mem.block_aw = 1'b1;
+    reg_write(REG_CMD, 32'h1);
+    wait_cycles(400);
+
+    // bank 2 past its last victim
+    for (int i = 0; i < 9; i++) late.push_back(dest_in(2, 110 + i));
+    foreach (late[i]) check(late[i], 2'(i), 16'h0);
+    offer_check(hot[0], 2'b01, 16'h0, 0, tag);
+    wait_accepted(tag, 300);
+    for (int i = 0; i < 300 && answered_at[tag] < 0; i++) @(posedge clk);
+    if (answered_at[tag] < 0) fail("writeback buffer at its limit: bank 2 stopped behind its last victim");
+
+    mem.block_aw = 1'b0;
+    wait_status(2, 1'b0, 300);
+    drain();
+    foreach (late[i]) expect_reads(late[i], 1, "writeback buffer at its limit");
   endtask
 
   // CORE RESET
@@ -1732,5 +2081,22 @@
     end
     $fclose(list);
     if (count == 0) fail("no case files listed");
+    clean_and_compare(1'b0);
+  endtask
+
+  // One case of a run on its own, for debugging.
+  task automatic test_alone(input string name);
+    mem.init_mask = 16'h3FFF;
+    axi_settings(4, 20, 100, 1'b1);
+    bring_up(13'(random_below(8192)));
+    answer_limit = 6000;
+    case (name)
+      "fenced_messages":   case_fenced_messages();
+      "miss_queue_room":   case_miss_queue_room();
+      "victim_queue_room": case_victim_queue_room();
+      "return_burst":      case_return_burst();
+      "fill_burst":        case_fill_burst();
+      default:             fail($sformatf("unknown case %s", name));
+    endcase
     clean_and_compare(1'b0);
   endtask
