@@ -1194,7 +1194,7 @@ The last five rows are cases that run at the end of the run named in their row, 
    * - ``return_burst`` (in ``spread``)
      - a return offered in every cycle for 1,200 returns while bank 2 is stalled by 32 held misses, so ``ret_ready`` falls and rises again at least four times, with random payload on the check and return ports while their valid is low. Memory must then hold every credit exactly once
    * - ``fill_burst`` (in ``spread``)
-     - read data in every cycle for 45 cold lines with their own counters, two in three for bank 1, so bank 1 runs out of fill credits while beats keep arriving, with random payload on R while ``m_axi_rvalid`` is low. Each line must be read once, and every class is probed after its fill
+     - read data in every cycle for two rounds of 45 cold lines with their own counters, two in three for bank 1, so bank 1 runs out of fill credits while beats keep arriving, with random payload on R while ``m_axi_rvalid`` is low. Each line must be read once, and every class is probed after its fill
 
 The protocol models (Murphi) and what they leave out are described in Protocol models (doc/models.rst), and ``make model`` runs them.
 The mutants that the testbench leaves alive, and why no output can show two of them, are in Surviving mutants (doc/mutants.rst).
