@@ -62,9 +62,11 @@ module ccu_axi_mem #(
   bit          hold_reads = 1'b0;            // no read data while set
   bit          block_ar = 1'b0;
   bit          block_aw = 1'b0;              // AWREADY and WREADY held low
+  int          aw_passes = 0;                // AW handshakes still allowed while block_aw is set
+  int          w_passes = 0;                 // W handshakes still allowed while block_aw is set
   bit          hold_responses = 1'b0;        // writes taken, BVALID held low
   bit          response_held [longint];      // record addresses whose write response is held
-  bit          idle_noise = 1'b0;            // random R payload while RVALID is low
+  bit          idle_noise = 1'b0;            // random R and B payload while RVALID or BVALID is low
   int          release_at [longint];         // record address to the first cycle its data may return
   int          read_errors [longint];        // error responses still to give per record
   int          write_errors [longint];
@@ -225,8 +227,8 @@ module ccu_axi_mem #(
       serve_b();
       serve_r();
       arready <= !block_ar && random_below(100) < ar_ready_pct;
-      awready <= !block_aw && random_below(100) < aw_ready_pct;
-      wready <= !block_aw && random_below(100) < w_ready_pct;
+      awready <= (!block_aw || aw_passes > 0) && random_below(100) < aw_ready_pct;
+      wready <= (!block_aw || w_passes > 0) && random_below(100) < w_ready_pct;
     end
   end
 
@@ -301,11 +303,13 @@ module ccu_axi_mem #(
       if (awaddr[39:27] != base) fail($sformatf("AWADDR %h outside the table at base %h", awaddr, base));
       if (read_pending(awaddr)) fail($sformatf("write back of %h while a read of it is outstanding", awaddr));
       aw_queue.push_back(awaddr);
+      if (block_aw && aw_passes > 0) aw_passes--;
     end
     if (wvalid && wready) begin
       if (wstrb != 8'hFF) fail($sformatf("WSTRB %h", wstrb));
       if (!wlast) fail("WLAST low on a single-beat write");
       w_queue.push_back(wdata);
+      if (block_aw && w_passes > 0) w_passes--;
     end
     while (aw_queue.size() > 0 && w_queue.size() > 0) begin
       write.addr = aw_queue.pop_front();
@@ -338,6 +342,10 @@ module ccu_axi_mem #(
       bvalid <= 1'b0;
     end else if (bvalid) begin
       return;
+    end
+    if (idle_noise) begin
+      noise_state = xorshift(noise_state);
+      bresp <= noise_state[51:50];
     end
     if (writes.size() > 0 && writes[0].due <= cycle && !hold_responses && !response_held.exists(longint'(writes[0].addr))) begin
       bvalid <= 1'b1;

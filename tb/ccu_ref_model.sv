@@ -71,8 +71,10 @@ module ccu_ref_model;
   endfunction
 
   // WRITE BACKS
-  // A written record must be a value that the table held at or after the previous write of the
-  // same record, because a victim carries the line as it stood when it left the bank.
+  // A written record must be a value that the table held after an operation that came after the
+  // previous write of the same record, because a victim carries the line as it stood when it left
+  // the bank, and only an operation makes a line dirty. The first entry of the history is the
+  // value as loaded or as last written.
   function automatic bit match_write(input logic [23:0] dest, input logic [63:0] record);
     int position;
     if (!history.exists(int'(dest))) begin
@@ -80,7 +82,7 @@ module ccu_ref_model;
     end
     position = -1;
     foreach (history[int'(dest)][i]) begin
-      if (position < 0 && history[int'(dest)][i] == record) begin
+      if (position < 0 && i > 0 && history[int'(dest)][i] == record) begin
         position = i;
       end
     end
@@ -89,6 +91,11 @@ module ccu_ref_model;
     end
     for (int i = 0; i < position; i++) history[int'(dest)].delete(0);
     return 1'b1;
+  endfunction
+
+  // The record as loaded or as last written, with no operation after it.
+  function automatic bit unchanged_since_write(input logic [23:0] dest, input logic [63:0] record);
+    return history.exists(int'(dest)) && history[int'(dest)].size() > 0 && history[int'(dest)][0] == record;
   endfunction
 
 endmodule

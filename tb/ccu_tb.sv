@@ -225,9 +225,14 @@ module ccu_tb;
   bit          ready_allowed = 1'b0;
   bit          idle_noise = 1'b0;           // random payload on chk_ and ret_ while their valid is low
   logic [63:0] noise_state = 64'hBB67AE8584CAA73B;
+  bit          fickle = 1'b0;               // a stalled offer may be swapped for another waiting one
   int          ret_stall_cycles = 0;        // cycles with ret_valid high and ret_ready low
   int          ret_stall_runs = 0;          // times ret_ready fell under a waiting return
   bit          ret_was_stalled = 1'b0;
+  int          chk_stall_cycles = 0;        // cycles with chk_valid high and chk_ready low
+  int          chk_stall_runs = 0;          // times chk_ready fell under a waiting check
+  bit          chk_was_stalled = 1'b0;
+  int          swaps = 0;                   // offers swapped while stalled
 
   // measurement window
   int          window_start = -1;
@@ -399,7 +404,10 @@ module ccu_tb;
       if (!model.known(dest)) begin
         fail($sformatf("write back of %h, a record that was never read", addr));
       end else if (!model.match_write(dest, data)) begin
-        fail($sformatf("write back of destination %h carries %h, which the table never held (now %h)", dest, data, model.value(dest)));
+        if (model.unchanged_since_write(dest, data))
+          fail($sformatf("write back of destination %h with no operation on it since it was last read or written", dest));
+        else
+          fail($sformatf("write back of destination %h carries %h, which the table never held (now %h)", dest, data, model.value(dest)));
       end
     end
   endfunction
@@ -428,6 +436,11 @@ module ccu_tb;
       ret_stall_cycles++;
     end
     ret_was_stalled = ret_valid && !ret_ready;
+    if (chk_valid && !chk_ready && started && reset_edges == 0) begin
+      if (!chk_was_stalled) chk_stall_runs++;
+      chk_stall_cycles++;
+    end
+    chk_was_stalled = chk_valid && !chk_ready;
     if (ret_valid && ret_ready) accept_return(ret_head);
     if (chk_valid && chk_ready) accept_check(chk_head);
     if (trace && ret_valid && ret_ready) $display("trace %0d return %h class %0d credit %h", cycle, ret_head.dest, ret_head.tc, ret_head.amount);
@@ -469,6 +482,22 @@ module ccu_tb;
           chk_tag <= noise_state[53:42];
         end
       end
+    // The interface asks for no stable offer while ready is low, so with fickle set a stalled
+    // offer is swapped for another waiting one in some cycles.
+    end else if (fickle && chk_queue.size() > 0 && random_below(2) == 0) begin : swap_check
+      int pick;
+      op_t other;
+      pick = random_below(chk_queue.size());
+      if (chk_queue[pick].not_before <= cycle + 1) begin
+        other = chk_queue[pick];
+        chk_queue[pick] = chk_head;
+        chk_head = other;
+        chk_dest <= chk_head.dest;
+        chk_tc <= chk_head.tc;
+        chk_demand <= chk_head.amount;
+        chk_tag <= chk_head.tag;
+        swaps++;
+      end
     end
     if (!ret_valid || ret_ready) begin
       if (ret_queue.size() > 0 && ret_queue[0].not_before <= cycle + 1) begin
@@ -485,6 +514,19 @@ module ccu_tb;
           ret_tc <= noise_state[25:24];
           ret_credit <= noise_state[41:26];
         end
+      end
+    end else if (fickle && ret_queue.size() > 0 && random_below(2) == 0) begin : swap_return
+      int pick;
+      op_t other;
+      pick = random_below(ret_queue.size());
+      if (ret_queue[pick].not_before <= cycle + 1) begin
+        other = ret_queue[pick];
+        ret_queue[pick] = ret_head;
+        ret_head = other;
+        ret_dest <= ret_head.dest;
+        ret_tc <= ret_head.tc;
+        ret_credit <= ret_head.amount;
+        swaps++;
       end
     end
 
@@ -746,7 +788,8 @@ module ccu_tb;
       "reset_core":  test_reset_core();
       "reset_apb":   test_reset_apb();
       "cases":       test_cases();
-      "fenced_messages", "miss_queue_room", "victim_queue_room", "return_burst", "fill_burst":
+      "fenced_messages", "miss_queue_room", "victim_queue_room", "return_burst", "check_burst", "fill_burst",
+      "full_fill_buffer", "idle_inputs", "clean_behind_fill":
                      test_alone(test_name);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase

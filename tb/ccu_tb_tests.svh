@@ -237,8 +237,15 @@
 
     $display("spread: return burst");
     case_return_burst();
+    $display("spread: check burst");
+    case_check_burst();
     $display("spread: fill burst");
     case_fill_burst();
+    $display("spread: full fill buffer");
+    case_full_fill_buffer(1);
+    case_full_fill_buffer(3);
+    $display("spread: idle inputs");
+    case_idle_inputs();
     clean_and_compare(1'b0);
   endtask
 
@@ -295,6 +302,71 @@
     clean_and_compare(1'b0);
   endtask
 
+  // Checks are offered in every cycle, 40 percent of them into bank 1, which 32 held misses stall.
+  // Its input buffer fills, the check in the ingress register waits for a credit, the next one
+  // takes the skid entry and chk_ready falls. The held reads are then released one at a time, so
+  // chk_ready rises and falls again inside the burst. Returns to the same lines come in every
+  // cycle, and while a port is stalled its offer is swapped for another waiting one at random.
+  // Every answer is checked against the model as it comes, and memory is compared at the end.
+  task automatic case_check_burst();
+    logic [23:0] lines [4][16];
+    logic [23:0] stalled [$];
+    int length;
+    int start;
+    int accepted;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 16; i++) lines[b][i] = dest_in(b, 70 + i);
+    end
+    foreach (lines[b, i]) check(lines[b][i], 2'b00, 16'h0);
+    drain();
+
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      stalled.push_back(dest_in(1, 32 + i));
+      mem.hold(addr_of(stalled[i]));
+      check(stalled[i], 2'(i), 16'h1);
+    end
+    wait_offers();
+    foreach (stalled[i]) wait_reads(stalled[i], 1);
+
+    idle_noise = 1'b1;
+    fickle = 1'b1;
+    chk_stall_cycles = 0;
+    chk_stall_runs = 0;
+    swaps = 0;
+    accepted = checks_accepted;
+    length = 1000;
+    start = cycle + 5;
+    fork
+      for (int i = 0; i < length; i++) begin
+        logic [23:0] dest;
+        logic [1:0] tc;
+        int bank;
+        bank = (random_below(100) < 40) ? 1 : random_below(4);
+        dest = lines[bank][random_below(16)];
+        tc = 2'(random_below(4));
+        check(dest, tc, random_demand(dest, tc), start + i);
+      end
+      for (int i = 0; i < length; i++) begin
+        give(lines[random_below(4)][random_below(16)], 2'(random_below(4)), 16'(random_between(1, 999)), start + i);
+      end
+      begin
+        wait_cycles(300);
+        foreach (stalled[i]) begin
+          mem.release_read(addr_of(stalled[i]), cycle);
+          wait_cycles((i < 16) ? 24 : 4);
+        end
+      end
+    join
+    drain();
+    idle_noise = 1'b0;
+    fickle = 1'b0;
+    $display("check burst: %0d checks, chk_ready low under a check %0d times for %0d cycles, %0d offers swapped",
+             checks_accepted - accepted, chk_stall_runs, chk_stall_cycles, swaps);
+    if (chk_stall_runs < 4) fail($sformatf("check burst: chk_ready fell only %0d times", chk_stall_runs));
+    if (swaps == 0) fail("check burst: no stalled offer was swapped");
+    clean_and_compare(1'b0);
+  endtask
+
   // Two of every three cold lines are in bank 1, and their reads are released together, so read
   // data comes in every cycle and bank 1 runs out of fill credits with beats still arriving.
   // Every line has its own counters in memory and a check waiting on it. Idle cycles of R carry
@@ -332,6 +404,137 @@
       drain();
     end
     axi_settings(8, 24, 100, 1'b1);
+  endtask
+
+  // A fill whose line has 24 waiting operations holds B0 of its bank with their replays, and
+  // three more fills of that bank follow it at once, so one waits at B0 and two fill the bank's
+  // fill buffer. Read data for 12 lines of the other banks follows in every cycle, so the fill
+  // lane's data changes in every cycle while that buffer is full and the bank's fill_valid is
+  // low. A fifth fill of the bank then finds no fill credit at the R port, and the beats behind it
+  // take the skid entry and hold R. Every line has its own counters in memory, and every class is
+  // probed after the fills.
+  task automatic case_full_fill_buffer(input int bank);
+    logic [23:0] busy;
+    logic [23:0] queued [$];
+    logic [23:0] others [$];
+    logic [23:0] late [$];
+    logic [23:0] lines [$];
+    int stalls;
+    int start;
+    axi_settings(4, 4, 100, 1'b0);
+    busy = dest_in(bank, 10);
+    for (int i = 0; i < 4; i++) queued.push_back(dest_in(bank, 11 + i));
+    for (int i = 0; i < 12; i++) others.push_back(dest_in((bank + 1 + i % 3) % 4, 20 + i));
+    for (int i = 0; i < 6; i++) late.push_back(dest_in((bank + 1 + i % 3) % 4, 40 + i));
+    lines = {busy, queued, others, late};
+    foreach (lines[i]) begin
+      mem.poke(addr_of(lines[i]), {16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536))});
+      mem.hold(addr_of(lines[i]));
+    end
+
+    // waiting operations, the busy line's first
+    for (int i = 0; i < 24; i++) begin
+      if (i % 3 == 2) give(busy, 2'(i), 16'(random_between(1, 999)));
+      else check(busy, 2'(i), random_demand(busy, 2'(i)));
+    end
+    foreach (queued[i]) check(queued[i], 2'(i), counter(queued[i], 2'(i)));
+    foreach (others[i]) check(others[i], 2'(i), counter(others[i], 2'(i)));
+    foreach (late[i]) check(late[i], 2'(i), counter(late[i], 2'(i)));
+    wait_offers();
+    foreach (lines[i]) wait_reads(lines[i], 1);
+    wait_cycles(20);
+
+    mem.idle_noise = 1'b1;
+    stalls = mem.r_stall_cycles;
+    start = cycle + 2;
+    mem.release_read(addr_of(busy), start);
+    for (int i = 0; i < 3; i++) mem.release_read(addr_of(queued[i]), start);
+    foreach (others[i]) mem.release_read(addr_of(others[i]), start + 4);
+    mem.release_read(addr_of(queued[3]), start + 18);
+    foreach (late[i]) mem.release_read(addr_of(late[i]), start + 18);
+    drain();
+    mem.idle_noise = 1'b0;
+    $display("full fill buffer in bank %0d: R held %0d cycles", bank, mem.r_stall_cycles - stalls);
+    if (mem.r_stall_cycles - stalls < 5) fail($sformatf("full fill buffer: R was held only %0d cycles", mem.r_stall_cycles - stalls));
+    foreach (lines[i]) begin
+      expect_reads(lines[i], 1, "full fill buffer");
+      for (int tc = 0; tc < 4; tc++) probe(lines[i], 2'(tc));
+    end
+    drain();
+    axi_settings(8, 24, 100, 1'b1);
+  endtask
+
+  // IDLE INPUTS
+  // Every data input of the check, return, R and B ports takes a new random value in each cycle in
+  // which its valid is low. With nothing offered for 400 cycles the block must stay idle: no
+  // answer, no AXI request and no register changed. Then random traffic with idle cycles between
+  // offers runs while bank 3 is stalled by held misses that are released one at a time, so the
+  // ingress, skid and fill buffer registers are free, full and free again between transfers.
+  task automatic case_idle_inputs();
+    logic [11:0] addrs [12] = '{REG_STATUS, REG_RD_ERR_COUNT, REG_WR_ERR_COUNT, REG_RD_ERR_DEST,
+                                REG_BANK_HITS, REG_BANK_HITS + 12'h8, REG_BANK_HITS + 12'h10, REG_BANK_HITS + 12'h18,
+                                REG_BANK_MISSES, REG_BANK_MISSES + 12'h8, REG_BANK_MISSES + 12'h10, REG_BANK_MISSES + 12'h18};
+    logic [31:0] saved [12];
+    logic [31:0] value;
+    logic [23:0] lines [$];
+    logic [23:0] stalled [$];
+    int reads;
+    int writes;
+    int answered;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 8; i++) lines.push_back(dest_in(b, 110 + i));
+    end
+    foreach (lines[i]) give(lines[i], 2'(i), 16'h21);
+    wait_idle();
+
+    // nothing offered
+    foreach (addrs[i]) reg_read(addrs[i], saved[i]);
+    reads = mem.reads_total;
+    writes = mem.writes_total;
+    answered = answers;
+    idle_noise = 1'b1;
+    mem.idle_noise = 1'b1;
+    wait_cycles(400);
+    if (mem.reads_total != reads || mem.writes_total != writes)
+      fail($sformatf("idle inputs: %0d reads and %0d writes with every valid low", mem.reads_total - reads, mem.writes_total - writes));
+    if (answers != answered) fail($sformatf("idle inputs: %0d answers with chk_valid low", answers - answered));
+    foreach (addrs[i]) begin
+      reg_read(addrs[i], value);
+      if (value != saved[i]) fail($sformatf("idle inputs: register %h went from %h to %h with every valid low", addrs[i], saved[i], value));
+    end
+
+    // idle cycles between offers, bank 3 stalled
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      stalled.push_back(dest_in(3, 40 + i));
+      mem.hold(addr_of(stalled[i]));
+      check(stalled[i], 2'(i), 16'h1);
+    end
+    pool = lines;
+    traffic_idle_pct = 50;
+    mem.r_gap_pct = 50;
+    mem.write_latency_min = 1;
+    mem.write_latency_max = 12;
+    fork
+      random_traffic(600);
+      begin
+        wait_cycles(200);
+        foreach (stalled[i]) begin
+          mem.release_read(addr_of(stalled[i]), cycle);
+          wait_cycles(6);
+        end
+      end
+    join
+    drain();
+    foreach (lines[i]) for (int tc = 0; tc < 4; tc++) probe(lines[i], 2'(tc));
+    foreach (stalled[i]) probe(stalled[i], 2'(i));
+    drain();
+    idle_noise = 1'b0;
+    mem.idle_noise = 1'b0;
+    mem.r_gap_pct = 0;
+    mem.write_latency_min = 2;
+    mem.write_latency_max = 2;
+    traffic_idle_pct = 0;
+    clean_and_compare(1'b0);
   endtask
 
   // RANDOM
@@ -1591,6 +1794,80 @@
     axi_settings(4, 12, 100, 1'b1);
   endtask
 
+  // A clean walk of the bank stops for a victim credit at way 0 of set park, behind dirty lines in
+  // way 0 of every lower set and a held write channel. Set park holds four lines used in way
+  // order, so its pseudo-LRU way is way 0, whose line is dirty. Two cold lines then get their read
+  // data: one of set park + 40 with 28 waiting operations, whose fill evicts a dirty line and keeps
+  // its credit, and one of set park with one waiting check. The first fill's replays hold B0 for
+  // 28 cycles, and two writes let through meanwhile give the bank two credits, so the second fill
+  // and the clean step are both waiting when the replays end. The clean step must wait until the
+  // fill has installed its line; otherwise it writes back the evicted line a second time with no
+  // operation in between. The set at which the walk stops depends on how many victims the write
+  // channel's registers hold, so bank 0 runs the case for sets 16 to 19, and bank 2 for set 18,
+  // where the walk stops with two victims in those registers.
+  task automatic case_clean_behind_fill(input int bank, input int park);
+    logic [23:0] dirty [$];
+    logic [23:0] resident [$];
+    logic [23:0] crowded [$];
+    logic [23:0] busy;
+    logic [23:0] line;
+    logic [11:0] first;
+    clean_and_compare(1'b1);
+    axi_settings(4, 12, 100, 1'b0);
+    for (int set = 0; set < park; set++) dirty.push_back(dest_in(bank, set));
+    fill_set(bank, park, 5, resident);
+    fill_set(bank, park + 40, 5, crowded);
+    line = resident[4];
+    busy = crowded[4];
+    foreach (dirty[i]) give(dirty[i], 2'(i), 16'h17);
+    for (int i = 0; i < 4; i++) begin
+      give(crowded[i], 2'(i), 16'h19);
+      if (i == 0) begin
+        give(resident[i], 2'b00, 16'h23);
+      end else begin
+        mem.poke(addr_of(resident[i]), 64'd0);
+        check(resident[i], 2'b00, 16'h1);
+      end
+      drain();
+    end
+    wait_idle();
+
+    // waiting operations, the busy line's first
+    mem.hold(addr_of(busy));
+    mem.hold(addr_of(line));
+    offer_check(busy, 2'b00, 16'h1, 0, first);
+    for (int i = 1; i < 28; i++) begin
+      if (i % 3 == 0) give(busy, 2'(i), 16'h7);
+      else check(busy, 2'(i), 16'h2);
+    end
+    check(line, 2'b01, 16'h3);
+    wait_offers();
+    wait_reads(busy, 1);
+    wait_reads(line, 1);
+
+    mem.block_aw = 1'b1;
+    reg_write(REG_CMD, 32'h1);
+    wait_cycles(300);
+    mem.release_read(addr_of(busy), cycle);
+    mem.release_read(addr_of(line), cycle + 1);
+    wait_cycles(40);
+    pass_writes(1);
+    wait_answer(first, 200);
+    pass_writes(2);
+    wait_cycles(100);
+    mem.block_aw = 1'b0;
+    wait_status(2, 1'b0, 4000);
+    drain();
+    clean_and_compare(1'b0);
+    axi_settings(4, 12, 100, 1'b1);
+  endtask
+
+  // Lets writes through the held write channel, one AW and one W handshake each.
+  task automatic pass_writes(input int count);
+    mem.aw_passes += count;
+    mem.w_passes += count;
+  endtask
+
   task automatic test_saturate();
     logic [23:0] dests [8];
     axi_settings(4, 12, 100, 1'b1);
@@ -1627,6 +1904,11 @@
       else give(dests[random_below(8)], 2'(random_below(4)), amount);
     end
     drain();
+    clean_and_compare(1'b0);
+
+    $display("saturate: clean step behind a fill");
+    for (int park = 16; park < 20; park++) case_clean_behind_fill(0, park);
+    case_clean_behind_fill(2, 18);
     clean_and_compare(1'b0);
   endtask
 
@@ -2095,7 +2377,12 @@
       "miss_queue_room":   case_miss_queue_room();
       "victim_queue_room": case_victim_queue_room();
       "return_burst":      case_return_burst();
+      "check_burst":       case_check_burst();
       "fill_burst":        case_fill_burst();
+      "full_fill_buffer":  case_full_fill_buffer(1);
+      "idle_inputs":       case_idle_inputs();
+      "clean_behind_fill":
+        for (int park = 16; park < 20; park++) case_clean_behind_fill(0, park);
       default:             fail($sformatf("unknown case %s", name));
     endcase
     clean_and_compare(1'b0);
