@@ -226,6 +226,7 @@ module ccu_tb;
   bit          idle_noise = 1'b0;           // random payload on chk_ and ret_ while their valid is low
   logic [63:0] noise_state = 64'hBB67AE8584CAA73B;
   bit          fickle = 1'b0;               // a stalled offer may be swapped for another waiting one
+  bit          hold_offers = 1'b0;          // nothing offered, and a stalled offer withdrawn
   int          ret_stall_cycles = 0;        // cycles with ret_valid high and ret_ready low
   int          ret_stall_runs = 0;          // times ret_ready fell under a waiting return
   bit          ret_was_stalled = 1'b0;
@@ -464,8 +465,11 @@ module ccu_tb;
       end
     end
 
-    if (!chk_valid || chk_ready) begin
-      if (chk_queue.size() > 0 && chk_queue[0].not_before <= cycle + 1) begin
+    // The interface asks for no stable offer while ready is low, so a stalled offer may be
+    // withdrawn (hold_offers) or swapped for another waiting one (fickle).
+    if (!chk_valid || chk_ready || hold_offers) begin
+      if (hold_offers && chk_valid && !chk_ready) chk_queue.push_front(chk_head);
+      if (!hold_offers && chk_queue.size() > 0 && chk_queue[0].not_before <= cycle + 1) begin
         chk_head = chk_queue.pop_front();
         chk_valid <= 1'b1;
         chk_dest <= chk_head.dest;
@@ -482,8 +486,6 @@ module ccu_tb;
           chk_tag <= noise_state[53:42];
         end
       end
-    // The interface asks for no stable offer while ready is low, so with fickle set a stalled
-    // offer is swapped for another waiting one in some cycles.
     end else if (fickle && chk_queue.size() > 0 && random_below(2) == 0) begin : swap_check
       int pick;
       op_t other;
@@ -499,8 +501,9 @@ module ccu_tb;
         swaps++;
       end
     end
-    if (!ret_valid || ret_ready) begin
-      if (ret_queue.size() > 0 && ret_queue[0].not_before <= cycle + 1) begin
+    if (!ret_valid || ret_ready || hold_offers) begin
+      if (hold_offers && ret_valid && !ret_ready) ret_queue.push_front(ret_head);
+      if (!hold_offers && ret_queue.size() > 0 && ret_queue[0].not_before <= cycle + 1) begin
         ret_head = ret_queue.pop_front();
         ret_valid <= 1'b1;
         ret_dest <= ret_head.dest;

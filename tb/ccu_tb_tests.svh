@@ -467,9 +467,12 @@
   // IDLE INPUTS
   // Every data input of the check, return, R and B ports takes a new random value in each cycle in
   // which its valid is low. With nothing offered for 400 cycles the block must stay idle: no
-  // answer, no AXI request and no register changed. Then random traffic with idle cycles between
-  // offers runs while bank 3 is stalled by held misses that are released one at a time, so the
-  // ingress, skid and fill buffer registers are free, full and free again between transfers.
+  // answer, no AXI request and no register changed. Then the check and return ports are stalled
+  // with their skid entries full, by checks and returns to bank 3 while 32 held misses stall it,
+  // and the stalled offers are withdrawn for 200 cycles. The R port is stalled the same way, by
+  // beats for bank 1 while a long replay stream holds its fill buffer full, with no beat left to
+  // offer. Last, random traffic with idle cycles between offers runs while bank 3 is stalled by
+  // held misses that are released one at a time.
   task automatic case_idle_inputs();
     logic [11:0] addrs [12] = '{REG_STATUS, REG_RD_ERR_COUNT, REG_WR_ERR_COUNT, REG_RD_ERR_DEST,
                                 REG_BANK_HITS, REG_BANK_HITS + 12'h8, REG_BANK_HITS + 12'h10, REG_BANK_HITS + 12'h18,
@@ -478,9 +481,12 @@
     logic [31:0] value;
     logic [23:0] lines [$];
     logic [23:0] stalled [$];
+    logic [23:0] busy;
+    logic [23:0] queued [$];
     int reads;
     int writes;
     int answered;
+    int idle_full;
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < 8; i++) lines.push_back(dest_in(b, 110 + i));
     end
@@ -503,9 +509,65 @@
       if (value != saved[i]) fail($sformatf("idle inputs: register %h went from %h to %h with every valid low", addrs[i], saved[i], value));
     end
 
-    // idle cycles between offers, bank 3 stalled
+    // check and return skid entries full, offers withdrawn
     for (int i = 0; i < MSHR_ENTRIES; i++) begin
       stalled.push_back(dest_in(3, 40 + i));
+      mem.hold(addr_of(stalled[i]));
+      check(stalled[i], 2'(i), 16'h1);
+    end
+    wait_offers();
+    foreach (stalled[i]) wait_reads(stalled[i], 1);
+    fork
+      for (int i = 0; i < 24; i++) check(lines[24 + i % 8], 2'(i), 16'(random_below(64)));
+      for (int i = 0; i < 160; i++) give(lines[24 + i % 8], 2'(i), 16'(random_between(1, 99)));
+    join
+    for (int i = 0; i < 600 && !(chk_valid && !chk_ready && ret_valid && !ret_ready); i++) @(posedge clk);
+    hold_offers = 1'b1;
+    wait_cycles(2);
+    for (int i = 0; i < 200; i++) begin
+      @(posedge clk);
+      if (chk_ready || ret_ready) begin
+        fail("idle inputs: the check and return ports were not both stalled when their offers were withdrawn");
+        break;
+      end
+    end
+    hold_offers = 1'b0;
+    foreach (stalled[i]) begin
+      mem.release_read(addr_of(stalled[i]), cycle);
+      wait_cycles(6);
+    end
+    drain();
+
+    // R skid entry full, no beat offered
+    axi_settings(4, 4, 100, 1'b0);
+    busy = dest_in(1, 30);
+    for (int i = 0; i < 5; i++) queued.push_back(dest_in(1, 31 + i));
+    mem.hold(addr_of(busy));
+    foreach (queued[i]) mem.hold(addr_of(queued[i]));
+    for (int i = 0; i < 28; i++) begin
+      if (i % 3 == 2) give(busy, 2'(i), 16'(random_between(1, 99)));
+      else check(busy, 2'(i), 16'(random_below(64)));
+    end
+    foreach (queued[i]) check(queued[i], 2'(i), 16'(random_below(64)));
+    wait_offers();
+    wait_reads(busy, 1);
+    foreach (queued[i]) wait_reads(queued[i], 1);
+    wait_cycles(20);
+    mem.release_read(addr_of(busy), cycle);
+    foreach (queued[i]) mem.release_read(addr_of(queued[i]), cycle);
+    idle_full = 0;
+    for (int i = 0; i < 80; i++) begin
+      @(posedge clk);
+      if (!m_axi_rready && !m_axi_rvalid) idle_full++;
+    end
+    if (idle_full == 0) fail("idle inputs: the R port never idled with RREADY low");
+    drain();
+    axi_settings(4, 20, 100, 1'b1);
+
+    // idle cycles between offers, bank 3 stalled
+    stalled.delete();
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      stalled.push_back(dest_in(3, 80 + i));
       mem.hold(addr_of(stalled[i]));
       check(stalled[i], 2'(i), 16'h1);
     end
@@ -527,7 +589,9 @@
     drain();
     foreach (lines[i]) for (int tc = 0; tc < 4; tc++) probe(lines[i], 2'(tc));
     foreach (stalled[i]) probe(stalled[i], 2'(i));
+    probe(busy, 2'b00);
     drain();
+    $display("idle inputs: R idle with RREADY low for %0d cycles", idle_full);
     idle_noise = 1'b0;
     mem.idle_noise = 1'b0;
     mem.r_gap_pct = 0;
