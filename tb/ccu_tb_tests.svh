@@ -465,6 +465,8 @@
   endtask
 
   // IDLE INPUTS
+  int producers_done = 0;
+
   // Every data input of the check, return, R and B ports takes a new random value in each cycle in
   // which its valid is low. With nothing offered for 400 cycles the block must stay idle: no
   // answer, no AXI request and no register changed. Then the check and return ports are stalled
@@ -517,10 +519,18 @@
     end
     wait_offers();
     foreach (stalled[i]) wait_reads(stalled[i], 1);
+    // More offers than the stalled bank takes, so the producers finish only after the release.
+    producers_done = 0;
     fork
-      for (int i = 0; i < 24; i++) check(lines[24 + i % 8], 2'(i), 16'(random_below(64)));
-      for (int i = 0; i < 160; i++) give(lines[24 + i % 8], 2'(i), 16'(random_between(1, 99)));
-    join
+      begin
+        for (int i = 0; i < 24; i++) check(lines[24 + i % 8], 2'(i), 16'(random_below(64)));
+        producers_done++;
+      end
+      begin
+        for (int i = 0; i < 160; i++) give(lines[24 + i % 8], 2'(i), 16'(random_between(1, 99)));
+        producers_done++;
+      end
+    join_none
     for (int i = 0; i < 600 && !(chk_valid && !chk_ready && ret_valid && !ret_ready); i++) @(posedge clk);
     hold_offers = 1'b1;
     wait_cycles(2);
@@ -536,6 +546,7 @@
       mem.release_read(addr_of(stalled[i]), cycle);
       wait_cycles(6);
     end
+    wait (producers_done == 2);
     drain();
 
     // R skid entry full, no beat offered
