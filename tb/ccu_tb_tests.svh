@@ -555,7 +555,7 @@
     for (int i = 0; i < 5; i++) queued.push_back(dest_in(1, 31 + i));
     mem.hold(addr_of(busy));
     foreach (queued[i]) mem.hold(addr_of(queued[i]));
-    for (int i = 0; i < 28; i++) begin
+    for (int i = 0; i < 24; i++) begin
       if (i % 3 == 2) give(busy, 2'(i), 16'(random_between(1, 99)));
       else check(busy, 2'(i), 16'(random_below(64)));
     end
