@@ -32,7 +32,7 @@ Findings on the plan
      - A fill follows a hit on way 2 of its set by one cycle, reads the set before the hit's write lands and evicts way 2, so the update is lost or written back stale.
      - serious
      - A fill or clean step enters B1 only when nothing of its set is in B1 to B4, and no operation enters B1 behind it until the cycle after its write.
-     - ``directed`` (hit then fill, two fills to one set, clean behind hits), pipeline model
+     - ``directed`` (hit then fill, two fills to one set, clean behind hits), ``clean_behind_fill`` in ``saturate`` (a clean step and a fill of its set both waiting when a replay stream ends), pipeline model
    * - DR-3
      - With bank 0 out of credit, return R1 (+10) is held, check C (demand 50) waits and return R2 (+100) is held, and C waits for both returns and is granted where the model denies it.
      - serious
@@ -144,10 +144,10 @@ Architecture changes since the plan
      - ``random``, ``directed`` (miss after eviction, evictions from every bank), ``full``, ``axi_errors``
    * - The ingress and skid registers of checks, returns and AXI read data, and the words of the bank's fill buffer, take their input on every edge on which they are free. The port valid moves only the valid flags, pointers and counts. No port changes its behaviour or timing.
      - A port valid with most of its cycle spent in the input budget drove the enable of every data flop behind it. In the clean run of commit 8d2097a (C3), ``fill_valid`` reached 48 loads in ``u_fill_buf.store[*]_reg`` through two fanout buffers in series and set the bank's worst setup, -2.3 ps at sign-off into ``u_fill_buf.store[125]_reg/D`` (-3.7 ps in C2, -6.9 ps in C1). At the top the check, return and read data skids had the same structure: ``chk_valid`` into ``chk_skid_data[27]_reg`` set flat timing's worst setup in that run, -4.2 ps, and ``m_axi_rvalid`` into ``u_axi_read.beat[39]_reg`` read -13.0 ps at C2's top sign-off. In the synthesized netlist each of these valids now reaches 3 to 5 timing endpoints, where it reached 97 to 149 at commit 8d2097a.
-     - Every bench run passes through the ingress registers and the fill buffers. ``order``, ``full``, ``random`` and ``directed`` also load the return skid, and most runs load the check and read data skids and fill the fill buffers. ``directed`` (random data on the ``chk_``, ``ret_`` and ``m_axi_r`` inputs while their valids are low)
+     - ``idle_inputs`` (random values on the ``chk_``, ``ret_``, ``m_axi_r`` and ``m_axi_b`` data inputs in every cycle in which their valid is low, with nothing offered, with the check, return and R skid entries full and the offers withdrawn, and between offers), ``check_burst``, ``return_burst`` and ``fill_burst`` (the check, return and R ports at full rate with their skid entries full, a stalled check or return swapped for another at random), ``full_fill_buffer`` (a bank's fill buffer full while the fill lane carries other banks' data in every cycle), all in ``spread``. Every other run also passes through these registers
    * - The spare entries of the AXI read address, write address and write data slices follow their source on every edge on which they are empty.
      - ``m_axi_awready`` enabled the 40-bit spare address of the write address slice and read -7.4 ps into ``u_axi_write.aw_spare_addr[8]_reg`` at C2's top sign-off (``m_axi_arready`` +15.3 ps and ``m_axi_wready`` +12.4 ps into their slices). A ready now reaches only its output register, whose payload AXI requires to be held while the valid waits.
-     - ``random``, ``order`` and ``reset_core``, which hold the AXI readies low at random, and ``full`` and ``directed`` (clean with the write channel held)
+     - ``random``, ``order`` and ``reset_core``, which hold the AXI readies low at random, ``full`` and ``directed`` (clean with the write channel held), and ``fenced_messages``, ``miss_queue_room`` and ``victim_queue_room``, which hold the read address or write channels with requests behind them
 
 Review of the message buffer head register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +173,7 @@ It found no functional fault: each bank's order, the write fence, the message cr
      - Corrected.
    * - No bench test makes either room check decide: the peak counts were 126 (miss queue) and 127 (writeback buffer), so a mutant of either limit would survive.
      - should fix
-     - The directed cases ``miss_queue_room`` and ``victim_queue_room`` (run ``full``) choose the last miss request with 125 words in the queue and the last victim with 124 in the buffer (seen with a probe in a scratch copy of the RTL), and each fails when its limit is lowered by one in a scratch copy of the RTL. A higher limit cannot be seen at the ports, because the entries and the victim credits keep each queue within its 128 words.
+     - The directed cases ``miss_queue_room`` and ``victim_queue_room`` (run ``full``) choose the last miss request with 125 words in the queue and the last victim with 124 in the buffer (seen with a probe in a scratch copy of the RTL), and each fails when its limit is lowered by one in a scratch copy of the RTL (seen first on the RTL of commit 8d2097a, and again on that of 1c687be with the bench of 9770bd7). A higher limit cannot be seen at the ports, because the entries and the victim credits keep each queue within its 128 words.
    * - A miss burst from one bank now drains at one every two cycles, so that bank's hits wait sooner.
      - note
      - Outside the specification's rates; the plan's rate table gives it.

@@ -2,15 +2,15 @@ Surviving mutants
 =================
 
 The mutants check of ``signoff`` changes one bit of the RTL at a time and runs the twelve bench runs against each change.
-On the RTL of commit a9a2617 four mutants survived at the bank level and five at the top.
-We added five directed cases to the testbench, and they catch six of the nine.
-Two bank mutants cannot change any output of the block, and one top mutant only moves the fall of ``STATUS.CLEAN_BUSY`` by one cycle, which the specification leaves free.
+On the RTL of commit 1c687be, which has the input-register change, two mutants survived the bench of that commit at the bank level and one at the top.
+We added directed cases to the testbench, and they catch one of the three.
+No test written from the specification can catch the other two: one changes no output under any traffic that the AXI rules allow, and the other only moves the fall of ``STATUS.CLEAN_BUSY`` by one cycle where the specification leaves that cycle free.
 
 Results
 -------
 
-Each figure comes from ``signoff run signoff/LEVEL.toml --only mutants`` on the RTL of a9a2617, with the testbench named in the second column.
-The draw of mutants depends only on the RTL, so both runs of a level judge the same mutants.
+Each figure comes from ``signoff run signoff/LEVEL.toml -j N --only mutants`` on the RTL of 1c687be, with the testbench of the commit in the second column.
+The RTL is the same in every row, and the draw of mutants depends only on the RTL, so both runs of a level judge the same mutants.
 
 .. list-table::
    :header-rows: 1
@@ -21,28 +21,28 @@ The draw of mutants depends only on the RTL, so both runs of a level judge the s
      - Control logic (bar 14 of 20)
      - Survivors
    * - ``ccu_bank``
-     - a9a2617
-     - 27 of 30, 1 proved equivalent
-     - 19 of 20
-     - 4, 6, 25, 99
-   * - ``ccu_bank``
-     - with the cases below
+     - 1c687be
      - 28 of 30, 1 proved equivalent
      - 20 of 20
-     - 4, 6
-   * - ``ccu_top``
-     - a9a2617
-     - 28 of 30, 1 proved equivalent
-     - 17 of 20
-     - 4, 24, 92, 104, 105
-   * - ``ccu_top``
-     - with the cases below
+     - 6, 10
+   * - ``ccu_bank``
+     - 900296a
      - 29 of 30, 1 proved equivalent
      - 20 of 20
-     - 4
+     - 6
+   * - ``ccu_top``
+     - 1c687be
+     - 29 of 30, 1 proved equivalent
+     - 20 of 20
+     - 5
+   * - ``ccu_top``
+     - 9770bd7
+     - 29 of 30, 1 proved equivalent
+     - 20 of 20
+     - 5
 
 The bank-level mutants sit in ``dut.u_bank0`` of the top-level bench.
-With the new cases, ``signoff run ... --only lock,design,bench`` passes ``design`` and all twelve bench runs at both levels on the unchanged RTL.
+The later commits of the bench (0d1a905, c4ec9dc and 900296a) change only ``idle_inputs`` against 9770bd7, so the top-level figures are a floor for the final bench.
 
 Mutants and what answers them
 -----------------------------
@@ -53,98 +53,134 @@ Mutants and what answers them
    * - Level and number
      - Change
      - Answer
-   * - ``ccu_bank`` 25
-     - ``u_mshr.pinned_ways`` leaves out entry 22, so a ready entry 22 no longer keeps its way from the next fill of its set.
-     - Caught by ``case_fifth_fill`` (run ``directed``).
-   * - ``ccu_bank`` 99
-     - ``u_mshr.replay_valid_q`` clears instead of holding while the replay candidate is blocked, so the first replay after a fill issues one cycle late and a new operation of the set enters B1 ahead of it.
-     - Caught by ``case_replay_ahead_of_hits`` (run ``order``).
-   * - ``ccu_bank`` 4
-     - ``u_fill_buf.do_push`` ignores the full flag of the fill buffer.
-     - Equivalent with the credit loop of the top, see below.
+   * - ``ccu_bank`` 10
+     - ``rtl/ccu_bank.v:480``: ``b1_valid`` is stuck at 0 in the first term of ``clean_blocked``, so a clean step can enter B1 one cycle behind an operation of its set.
+     - Caught in ``random`` by the new rule on write backs, and by ``clean_behind_fill`` (run ``saturate``) alone, see below.
    * - ``ccu_bank`` 6
-     - The clock pin of the clock gate of miss-status entry 3 (``u_mshr.g_entry[3].u_gate.u_icg``) is inverted.
-     - Equivalent, see below.
-   * - ``ccu_top`` 24
-     - In bank 2, ``older_q`` bit 319 (entry 9 against entry 31) is not cleared when entry 9 is allocated, so a reused entry 9 still counts as older than entry 31.
-     - Caught by ``case_reversed_entries`` (run ``order``).
-   * - ``ccu_top`` 92
-     - The pseudo-LRU bits of set 1 in bank 3 are never updated by a hit or a fill, so the tree keeps pointing at way 0.
-     - Caught by ``case_recent_line_kept`` (run ``directed``).
-   * - ``ccu_top`` 104
-     - The read ID table entry of ARID 124 (bank 3, entry 28) is never written.
-     - Caught by ``case_error_dest_every_id`` (run ``axi_errors``).
-   * - ``ccu_top`` 105
-     - The read ID table entry of ARID 77 (bank 2, entry 13) is written by every read request.
-     - Caught by ``case_error_dest_every_id`` (run ``axi_errors``).
-   * - ``ccu_top`` 4
-     - ``u_clean_ctrl`` clears ``busy_q`` after three cycles of its done condition instead of four.
+     - ``rtl/ccu_clock_gate.v:9``: the clock pin of the clock gate of miss-status entry 3 (``u_mshr.g_entry[3].u_gate.u_icg``) is inverted.
+     - Changes no output, see below.
+   * - ``ccu_top`` 5
+     - ``rtl/ccu_clean_ctrl.v:82``: ``done_count[0]`` is stuck at 1 in ``done_count == 2'd3``, so ``u_clean_ctrl`` clears ``busy_q`` after three cycles of its done condition instead of four.
      - Not caught, see below.
 
-Bank mutant 22 (``u_mshr.way_q[9]`` stuck at 1 in the pinned ways, so entry 4 pins way 2 or 3 instead of way 0 or 1) was caught before only by a hang in another directed case.
-In an intermediate run with the new cases placed first in ``directed`` it survived, because the earlier traffic changed.
-The new cases now run after the existing ones, and ``case_fifth_fill`` puts entry 4 in each place on purpose.
+``ccu_bank`` 10 (clean step behind an operation of its set)
+  The terms for B2 to B4 still hold a step behind older operations, so the mutant matters only when the operation of the step's set issued in the cycle just before the step.
+  A new operation of the walk's current set is held at B0 while the walk waits there, and replays and fills have priority over a clean step, so that operation is a replay or a fill.
+  Behind a fill, the step reads its way before the fill installs its line, finds the line that the fill evicts still there and dirty, and writes it back a second time.
+  The bench of 1c687be had no case in which a fill and a clean step of one set wait together, and it accepted a repeated write back of an unchanged record.
+  ``clean_behind_fill`` stops the walk by its victim credits at way 0 of a set whose pseudo-LRU way holds a dirty line, and lets a fill of that set and the clean step wait together behind 28 replays of another line.
+  The model now fails a write back that follows no operation on its record since the record was last read or written, and the mutant fails on it ("write back of destination ... with no operation on it since it was last read or written").
+  In the mutants run of 900296a the rule caught it first in ``random`` (cycle 2100), whose clean in mid-traffic met such a fill, because that run comes before ``saturate``; ``clean_behind_fill`` run alone on a scratch copy with the same change fails the same way (cycle 7456).
+  The walk stops at set 18 in this design, with two victims held in the write channel's registers, and the case also runs for sets 16, 17 and 19 in bank 0 so that a different count still meets the fill.
 
 New cases
 ---------
 
-Each case states the rule it checks, taken from the Design plan (section Bank pipeline) or the Interface specification (section Registers).
-The cases are written for every bank and several entry numbers or sets, not only for the surviving mutant.
+Each case states the rule it checks, taken from the Design plan (sections Top and Bank pipeline) or the Interface specification (sections Ports and Where requests meet), and each was seen to fail on a bad design.
+The hand edits were made in a scratch copy of the RTL of 1c687be, each switched on by its own plusarg, and never committed; each case was run alone (``+test=CASE``) with the bench of 9770bd7, and ``idle_inputs`` again with that of c4ec9dc.
 
-- ``case_fifth_fill``: four old lines fill one set, then five cold lines of that set each get one waiting check, and their reads return back to back in request order.
-  A fill picks its victim among ways whose line has no waiting entry, so the first four fills pin all four ways and the fifth must wait until replays free one.
-  A held filler line moves the five entries to a chosen index, and the order in which the old lines are used last moves the ways that the fills take.
-  In bank 0 this puts each of entries 18 to 22 in each of the first four places, and entries 1 to 8 in several places and ways.
-  If a pinned way is taken, a waiting check is never answered.
-- ``case_replay_ahead_of_hits``: a fill arrives while checks on another line of its set hit in every cycle.
-  New operations of the set are held while the fill waits at B0 and until the cycle after its write, and the replays of the filled line go ahead of them.
-  So the last hit answered before the first replay lies at least one fill pass (five cycles) earlier.
-  In the ``order`` run the design leaves 11 cycles in every case, and the mutant, applied by hand to a copy of the RTL, leaves 1 cycle in bank 0.
-- ``case_reversed_entries``: two checks on one line, the older in entry ``high`` and the younger in entry ``low``, which another line held and freed in between.
-  After the fill they must replay in age order.
-  The two demands are chosen so that the other order changes both grants and the answer order of the destination.
-  It runs for the entry pairs (9, 31), (0, 31), (30, 31), (3, 4) and one more per bank.
-- ``case_recent_line_kept``: after a clean and invalidate, four lines are filled into every set of every bank, the first of them is used again, and a fifth line is filled.
-  No pseudo-LRU choice evicts the line used last, so a further check of that line must not send a read.
-  The five uses rewrite every tree bit of the set, so the case does not depend on earlier traffic.
-- ``case_error_dest_every_id``: 128 cold lines, 32 per bank, take every read ID at once, and their reads then fail one at a time.
-  After each failure ``RD_ERR_DEST`` must give that line's destination, and ``ERR_CLEAR`` re-arms it.
-  This checks every entry of the read ID table after its own request and 127 later ones.
+.. list-table::
+   :header-rows: 1
 
-The twelve runs of the top-level bench take 15.4 s together on the RTL (Verilator walltime in the bench check above), against 12.7 s before.
+   * - Case (run)
+     - Rule
+     - Bad design and how the case failed
+   * - ``idle_inputs`` (``spread``)
+     - A data input is ignored while its valid is low, whatever its value and whatever the state of the registers behind it.
+     - The main ingress register takes the port while it holds an operation and the port's valid is low: the block never became idle. The write error flag taken from ``m_axi_bresp`` without ``m_axi_bvalid``: ``STATUS`` went from 0x3 to 0x13 with every valid low. The skid entry takes the port while it holds an operation and the port's valid is low: an answer came with a tag that no check was waiting for, in the part with the offers withdrawn (bench of c4ec9dc only; the bench of 9770bd7 had no such part and passed with this edit).
+   * - ``check_burst`` (``spread``)
+     - Only the check on the port at the accepting edge is taken, and every accepted check is answered once, in order per destination.
+     - ``ready_q`` computed from the current skid flag instead of the next one, so the port accepts once more when the skid entry fills: a check is never answered.
+   * - ``full_fill_buffer`` (``spread``)
+     - A fill waiting in a full fill buffer keeps its record and entry while the fill lane carries other banks' data.
+     - The fill buffer's write enable stuck at 1 (the mutant ``rtl/ccu_fifo.v:27``, ``u_fill_buf.slot_free`` stuck at 1, bank number 105 of this draw): a check waiting on a buffered fill is never answered.
+   * - ``clean_behind_fill`` (``saturate``)
+     - A clean step enters B1 only when nothing of its set is in B1 to B4, and a line is written back only after an operation has made it dirty.
+     - Bank mutant 10 (above).
+   * - ``fenced_messages`` (``order``)
+     - A read is sent only after the write response of every earlier victim, and hits into one bank are answered within 10 cycles.
+     - The fence dropped: the AXI memory saw a write back while a read of the same record was outstanding. Two answer credits fewer per bank: a hit was answered after 11 cycles.
+   * - ``miss_queue_room``, ``victim_queue_room`` (``full``)
+     - A miss request is chosen at up to 125 words in the miss queue, and a victim at up to 124 in the writeback buffer.
+     - The miss limit lowered to 124: the clean did not finish with the reads held. The victim limit lowered to 123: bank 2 stopped behind its last victim.
+   * - ``return_burst``, ``fill_burst`` (``spread``)
+     - The return and R ports at full rate with their skid entries full lose, repeat and reorder nothing.
+     - ``ready_q`` from the current skid flag, as for ``check_burst``: a check was never answered in ``return_burst``, and a line was never read again in ``fill_burst``.
+
+The bench of c4ec9dc stopped in the R part of ``idle_inputs`` on a check that found no miss-status entry, a fault of the case that 900296a fixes, and every failure above came before that part.
+The ``ready_q`` edit also breaks the set-up traffic of every case that uses it, so those failures show that the cases check the outcome, not that only they catch the edit.
+We did not run the edits against the bench of 1c687be, so we do not claim that the earlier runs miss them, except mutant 10, which survived them.
+
+In the bank-level run of 900296a (``signoff run signoff/ccu_bank.toml -j 2 --only design,bench``, 15 of 15 items passed), which runs the same top-level bench, the cases printed these figures:
+
+- ``return_burst``: 1,200 returns, ``ret_ready`` low under a waiting return 27 times for 182 cycles.
+- ``check_burst``: 1,000 checks, ``chk_ready`` low under a waiting check 8 times for 1,153 cycles, 601 stalled offers swapped.
+- ``fill_burst``: R held for 88 cycles in each of the two rounds.
+- ``full_fill_buffer``: R held for 11 cycles in bank 1 and in bank 3.
+- ``idle_inputs``: R idle with ``m_axi_rready`` low for 4 cycles.
+- ``fenced_messages``: the longest answer to a stream of hits into one bank took 9 cycles.
+- ``full``: 162 checks and 130 returns accepted with every read stalled, then 128 reads outstanding with the read data held.
 
 Mutants that no test can catch
 ------------------------------
 
-``ccu_bank`` 4 (fill buffer push when full)
-  The mutant differs only when a fill arrives while the buffer holds two fills and none leaves.
-  The top holds the two credits of each bank's fill buffer in ``u_axi_read``: ``credits_q`` drops for each fill sent and rises for each ``fill_credit``.
-  The bank raises ``fill_credit`` one cycle after the fill leaves its buffer, and the top registers it once more before counting it.
-  So at every edge the credits, the fills on the lane, the fills in the buffer and the credits on their way back add up to two, and a fill always meets at most one fill in the buffer.
-  Both sides are cleared by the core reset, and the bank leaves reset one edge after the top, before any read can be sent.
-  The proof of ``signoff`` leaves the inputs of the bank free, so it cannot see the credit loop of the top.
-
 ``ccu_bank`` 6 (clock gate of entry 3 clocked on the falling edge)
   With its clock pin inverted, the gate's latch is open while ``clk`` is high, and the gated clock pulses in the low half of the cycle in which the enable (allocation of entry 3) is high.
   The payload register then takes ``alloc_data`` at that falling edge, half a cycle early, and takes the same value, because ``alloc_data`` (``b3_word``) changes only on rising edges.
-  The payload differs only up to the next rising edge, and in that cycle ``valid_q[3]`` is still low.
-  Every reader of the payload is gated by ``valid_q[3]`` (the line match, the pinned ways and the replay pick), except the primary line of a fill.
-  That one is loaded only when the fill buffer holds the fill of a primary entry, which stays valid until its replay retires.
+  The payload differs only up to the next rising edge, and in that cycle entry 3 is free.
+  Every reader of the payload is gated by ``valid_q[3]`` (the line match, the pinned ways and the replay pick), except the primary line of a fill (``fill_line``).
+  The fill register loads that line only for the fill at the head of a non-empty fill buffer, and a fill names its primary entry by the RID of its read.
+  AXI returns data only for an ID that is outstanding, and the entry of an outstanding read stays valid until its replay retires, so that entry is never the one being allocated.
   So no register samples a different value on any rising edge, and no output changes.
+  The input-register change leaves this as it was: the free word of the fill buffer now follows the fill lane on every edge, but the fill register still loads only from a non-empty buffer.
+  The proof of ``signoff`` leaves the bank's ``fill_entry`` input free, so it finds a fill of a free entry that the top never sends.
 
-``ccu_top`` 4 (clean done after three cycles)
-  ``STATUS.CLEAN_BUSY`` falls one cycle earlier at the end of every clean.
-  The done condition (every bank seen busy and now idle, and ``writeback_idle``) already implies that every victim of the walk has been written and its response has arrived.
-  The last victim of a walk is in a message buffer from the second cycle after its step was in B3, and the copy of the bank's ``clean_busy`` in ``u_clean_ctrl`` stays high through that cycle.
-  From there the message buffers, the victim buffer and the write channel hand it on edge to edge until its response.
-  With traffic stopped, the condition therefore holds without a gap once it is first met, and the fourth cycle adds margin that no output can test against the specification.
-  Since the clean controller reads the banks' bits and ``writeback_idle`` one register later, every term of the condition is one cycle older and the argument holds unchanged; the mutant survived again on that RTL (``signoff run --only mutants``, 29 of 30 and 20 of 20, run on the RTL of T5, again with the message buffer change of T6, and again with the message buffers' head registers, where it is drawn as number 5).
-  With traffic running, a miss request or a fill's victim can break the condition after three cycles.
-  The design then waits for the next quiet window, while the mutant has already cleared the bit, but the Interface specification (section Where requests meet) covers only lines written before their clean step, and those are written back by then.
-  The mutant is therefore not equivalent, and it stays a survivor, which the bar allows.
+``ccu_top`` 5 (clean done after three cycles)
+  ``STATUS.CLEAN_BUSY`` falls one cycle earlier when the done condition holds for exactly three cycles and then breaks.
+  With traffic stopped it never breaks once met.
+  The last victim of the walk is in a message buffer from the second cycle after its step was in B3, and the copy of the bank's ``clean_busy`` in ``u_clean_ctrl`` stays high through that cycle.
+  From there the message buffers, the victim buffer and the write channel hand it on edge to edge until its response, and ``messages_idle``, ``victim_empty`` and ``write_idle`` cover every one of those places.
+  Every term of the condition is read at the same age, two registers after the units, so the argument holds for the registered condition.
+  A line that was dirty before its clean step but evicted by a fill earlier is also covered, because its victim leaves the bank before the walk's last step.
+  The condition can therefore break only for a victim of a line written after its clean step, which a fill evicts after the walk.
+  If that victim enters the writeback path in the fourth cycle, the design keeps ``CLEAN_BUSY`` until its write response and the mutant has already cleared it.
+  The Interface specification (section Where requests meet) makes a clean guarantee only what was written before its step, so both behaviours meet it, and a test that told them apart would have to require ``CLEAN_BUSY`` at one exact cycle after the walk, which the specification leaves free.
+  The mutant stays a survivor, which the bar allows.
+
+Run times
+---------
+
+The bench check runs the twelve runs one after the other on one thread, so its time is the sum of the runs.
+The machine was shared with a clean run and other work at every measurement, so the CPU times below vary by some tens of percent between runs of the same bench.
+
+Both benches were also run back to back in one job, twice, at the bank level (the binaries of ``--only bench`` of 1c687be and of 900296a), to compare them under the same load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (bench of 1c687be)
+     - After (bench of 900296a)
+   * - simulated time of the twelve runs
+     - 237 us
+     - 284 us
+   * - CPU time of the twelve runs, back to back
+     - 12.0 and 15.8 s
+     - 18.7 and 17.8 s
+   * - ``--only design,bench``, as reported by ``signoff`` (mostly the Verilator build)
+     - top 80 s, bank 89 s, at ``-j 3``
+     - top 203 s (bench of 9770bd7), bank 170 s, at ``-j 2``
+   * - ``--only mutants``, top level
+     - 680 s at ``-j 3``
+     - 1,073 s at ``-j 2`` (bench of 9770bd7)
+   * - ``--only mutants``, bank level
+     - 343 s at ``-j 3``
+     - 498 s at ``-j 2``
+
+The runs take about 20% more simulated time and 30% more CPU, about 4 s in all, and stay under the 40 s that ``signoff`` allows.
+The mutant runs were made at two threads instead of three because of the shared machine, so their times are not comparable with the earlier ones, and we did not repeat the earlier runs at two threads.
 
 What was not run
 ----------------
 
-We did not run the gate-level simulations (``gatesim``) or ``coverage`` with the new cases.
-The new cases add about 3 s of RTL simulation, which the gate-level runs repeat.
+We did not run the gate-level simulations (``gatesim``) with the new cases.

@@ -1154,7 +1154,8 @@ Verification
 
 The testbench checks the top against the sequential reference model and tests the banks where they stand (``dut.u_bank0`` to ``dut.u_bank3``).
 Its runs are selected with ``+test=NAME``.
-The last five rows are cases that run at the end of the run named in their row, and ``+test=CASE`` runs one of them alone after bring-up.
+The last nine rows are cases that run at the end of the run named in their row, and ``+test=CASE`` runs one of them alone after bring-up.
+In every run a write back must carry a value that the model held after an operation on its record since the record was last read or written, so a line written back twice with no operation in between fails.
 
 .. list-table::
    :header-rows: 1
@@ -1195,9 +1196,17 @@ The last five rows are cases that run at the end of the run named in their row, 
      - a return offered in every cycle for 1,200 returns while bank 2 is stalled by 32 held misses, so ``ret_ready`` falls and rises again at least four times, with random payload on the check and return ports while their valid is low. Memory must then hold every credit exactly once
    * - ``fill_burst`` (in ``spread``)
      - read data in every cycle for two rounds of 45 cold lines with their own counters, two in three for bank 1, so bank 1 runs out of fill credits while beats keep arriving, with random payload on R while ``m_axi_rvalid`` is low. Each line must be read once, and every class is probed after its fill
+   * - ``check_burst`` (in ``spread``)
+     - a check offered in every cycle for 1,000 checks, 40% of them into bank 1 while 32 held misses stall it, with a return to the same lines in every cycle, so ``chk_ready`` falls and rises again at least four times. While a port is stalled, its offer is swapped for another waiting one at random, and idle cycles carry random payload. Every answer is checked as it comes, and memory is compared at the end
+   * - ``full_fill_buffer`` (in ``spread``, banks 1 and 3)
+     - a fill whose line has 24 waiting operations holds B0 with its replays while three more fills of the bank follow, so one waits at B0 and two fill the fill buffer. Read data for 12 lines of the other banks then comes in every cycle, so the fill lane's data changes while that bank's ``fill_valid`` is low, and a fifth fill of the bank finds no credit, so the beats behind it fill the R skid entry. Every class of every line is probed after its fill
+   * - ``idle_inputs`` (in ``spread``)
+     - random values in every cycle on the data inputs of the check, return, R and B ports while their valids are low. With nothing offered for 400 cycles there may be no answer, AXI request or register change. The check, return and R ports are then stalled with their skid entries full and nothing offered (the check and return offers withdrawn, no beat left for R), and last, random traffic with idle cycles between offers runs while bank 3 is stalled by held misses. Every class of every line is probed and memory is compared
+   * - ``clean_behind_fill`` (in ``saturate``)
+     - a clean walk stopped by its victim credits at way 0 of a set whose pseudo-LRU way holds a dirty line, then a fill of that set and the clean step both waiting behind 28 replays of another line, with two credits given back during the replays. The clean step must wait until the fill has installed its line, so the evicted line is written back once. Bank 0 stops at sets 16 to 19 in turn and bank 2 at set 18
 
 The protocol models (Murphi) and what they leave out are described in Protocol models (doc/models.rst), and ``make model`` runs them.
-The mutants that the testbench leaves alive, and why no output can show two of them, are in Surviving mutants (doc/mutants.rst).
+The mutants that the testbench leaves alive, and why no test from the specification can catch them, are in Surviving mutants (doc/mutants.rst).
 Beyond the testbench, ``make signoff`` runs our own scripts for a scan shift simulation through every chain, a four-state simulation of the reset, and the flat clock insertion, skew and timing across both levels.
 
 RTL freeze

@@ -39,7 +39,7 @@ Done in this pass (runs/c3_clean_run.rst, runs/round4_trials.rst, runs/rc_correl
 - C3: `make -j3 signoff` of commit 8d2097a from a clean checkout, 3 h 13 min as run with side work beside it, a second sign-off of the bank with the run's own rows and a six-minute stop of make so that the top's sign-off read it. C3 is the first clean run with the third round's changes: the top meets setup, its hold miss fell from 47.4 to 2.1 ps and its tree stage from 10,625 hold buffers to 1,836.
 - The post-route round keeps wires (trial E1 on C3's first routes): the top keeps every wire that repair left alone, clock wires included, and routed its round in 28 minutes to no marker with setup met, hold met at sign-off and no slew pin; the bank keeps only its clock wires, since its incremental route stopped on a pin without access (trial E2 below).
 - The top's tree script moves a register that the builder left on a trunk net to a leaf, gives late leaves of the register tree a branch buffer of their own, and stops if a register still shares a net with tree buffers (trials T1 to T3: port registers 71.9 ps apart at the tree stage against 221.1 ps in C3).
-- RTL: the ingress, skid and fill buffer registers take their data whenever they are free, so no port valid enables a wide register (`fill_valid`, `chk_valid`, `ret_valid`, `m_axi_rvalid`), and the AXI slices' empty spare entries follow their source (doc/design_review.rst). The existing bench, mutants and coverage pass on it at both levels; its directed testbench cases did not land (open below).
+- RTL: the ingress, skid and fill buffer registers take their data whenever they are free, so no port valid enables a wide register (`fill_valid`, `chk_valid`, `ret_valid`, `m_axi_rvalid`), and the AXI slices' empty spare entries follow their source (doc/design_review.rst). The existing bench, mutants and coverage pass on it at both levels, and its directed testbench cases (`idle_inputs`, `check_burst`, `full_fill_buffer`, with `return_burst` and `fill_burst`) run in `spread` (doc/plan.rst, "Verification").
 - The bank's fanout limit is 48 instead of 24, since repair chained its fanout buffers (trial F1).
 - `make rc-correlation` compares the global-route estimate with the first route's extraction net by net; each level now sets its layer capacitance fitted to C3's extraction (runs/rc_correlation.rst).
 
@@ -50,9 +50,8 @@ Open, each with its figure in signoff/pending (C3's rows):
 - R4 (the RTL change with E1 and T3 from synthesis) had the tree builder put the top's register tree about 120 ps later than in C3 (nine delay buffers at its root instead of three, the AXI read gates' clock pins at 627 ps against 502 ps), with the bank pins aimed at 358 ps against the 200 ps budget. The cause is not traced, and it has to be understood before the next clean run is judged.
 - The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again in C3 with signoff 1.6d: 236 markers at the same pads.
 - The top's `levels` item is open while the bank's sign-off is.
-- Mutants that survive the bench: `rtl/ccu_clock_gate.v:9` (an MSHR entry gate's clock inverted) and `rtl/ccu_bank.v:480` (`b1_valid` stuck at 0 in `clean_blocked`) in the bank, `rtl/ccu_clean_ctrl.v:82` (`done_count[0]` stuck at 1) in the top.
+- Mutants that survive the bench: `rtl/ccu_clock_gate.v:9` (an MSHR entry gate's clock inverted) in the bank and `rtl/ccu_clean_ctrl.v:82` (`done_count[0]` stuck at 1) in the top, which no test from the specification can catch (doc/mutants.rst). `rtl/ccu_bank.v:480` (`b1_valid` stuck at 0 in `clean_blocked`) is now caught by `clean_behind_fill`.
 - `rtl/ccu_bank_mshr.v` uses one loop variable (`integer p`) in two always blocks, which Yosys reports as 32 conflicting drivers; sign-off's equivalence passes, and the RTL was left as it is.
-- The directed testbench cases for the input-register change and for the message queues' room checks (a mutant of either room limit would survive) are not written yet.
 - The models were written alongside the RTL rather than before it.
 
 ## Release 1.0
