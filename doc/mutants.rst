@@ -169,7 +169,7 @@ Both benches were also run back to back in one job, twice, at the bank level (th
      - 18.7 and 17.8 s
    * - ``--only design,bench``, as reported by ``signoff`` (mostly the Verilator build)
      - top 80 s, bank 89 s, at ``-j 3``
-     - top 203 s (bench of 9770bd7), bank 170 s, at ``-j 2``
+     - top 210 s, bank 170 s, at ``-j 2``
    * - ``--only mutants``, top level
      - 680 s at ``-j 3``
      - 1,073 s at ``-j 2`` (bench of 9770bd7)
