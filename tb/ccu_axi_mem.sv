@@ -62,6 +62,11 @@ module ccu_axi_mem #(
   bit          hold_reads = 1'b0;            // no read data while set
   bit          block_ar = 1'b0;
   bit          block_aw = 1'b0;              // AWREADY and WREADY held low
+  int          aw_passes = 0;                // AW handshakes still allowed while block_aw is set
+  int          w_passes = 0;                 // W handshakes still allowed while block_aw is set
+  bit          hold_responses = 1'b0;        // writes taken, BVALID held low
+  bit          response_held [longint];      // record addresses whose write response is held
+  bit          idle_noise = 1'b0;            // random R and B payload while RVALID or BVALID is low
   int          release_at [longint];         // record address to the first cycle its data may return
   int          read_errors [longint];        // error responses still to give per record
   int          write_errors [longint];
@@ -77,6 +82,8 @@ module ccu_axi_mem #(
   int          read_errors_sent = 0;
   int          write_errors_sent = 0;
   int          reads_outstanding_max = 0;
+  logic [39:0] read_order [$];               // ARADDR of every read, in AR order
+  int          r_stall_cycles = 0;           // cycles with RVALID high and RREADY low
   logic [39:0] written_addr [$];             // write backs for the bench to check
   logic [63:0] written_data [$];
 
@@ -89,6 +96,7 @@ module ccu_axi_mem #(
   write_t      writes [$];
   read_t       r_current;
   logic [63:0] random_state = 64'h2545F4914F6CDD1D;
+  logic [63:0] noise_state = 64'h6A09E667F3BCC909;
 
   logic        ar_stalled = 1'b0;
   logic        aw_stalled = 1'b0;
@@ -219,8 +227,8 @@ module ccu_axi_mem #(
       serve_b();
       serve_r();
       arready <= !block_ar && random_below(100) < ar_ready_pct;
-      awready <= !block_aw && random_below(100) < aw_ready_pct;
-      wready <= !block_aw && random_below(100) < w_ready_pct;
+      awready <= (!block_aw || aw_passes > 0) && random_below(100) < aw_ready_pct;
+      wready <= (!block_aw || w_passes > 0) && random_below(100) < w_ready_pct;
     end
   end
 
@@ -237,6 +245,7 @@ module ccu_axi_mem #(
       fail($sformatf("read of %h sent before the write response of its own write back", araddr));
     if (trace) $display("trace %0d AR %h id %0d", cycle, araddr, arid);
     id_busy[arid] = 1'b1;
+    read_order.push_back(araddr);
     request.id = arid;
     request.addr = araddr;
     request.due = cycle + random_between(read_latency_min, read_latency_max);
@@ -254,8 +263,18 @@ module ccu_axi_mem #(
       id_busy[r_current.id] = 1'b0;
       rvalid <= 1'b0;
     end else if (rvalid) begin
+      r_stall_cycles++;
       return;
     end
+
+    // A beat presented below overrides the noise.
+    if (idle_noise) begin
+      noise_state = xorshift(noise_state);
+      rdata <= noise_state;
+      rid <= noise_state[ID_BITS-1:0];
+      rresp <= noise_state[41:40];
+    end
+
     if (random_below(100) < r_gap_pct) return;
     foreach (reads[i]) begin
       if (reads[i].due <= cycle && !held(reads[i].addr)) candidates.push_back(i);
@@ -284,11 +303,13 @@ module ccu_axi_mem #(
       if (awaddr[39:27] != base) fail($sformatf("AWADDR %h outside the table at base %h", awaddr, base));
       if (read_pending(awaddr)) fail($sformatf("write back of %h while a read of it is outstanding", awaddr));
       aw_queue.push_back(awaddr);
+      if (block_aw && aw_passes > 0) aw_passes--;
     end
     if (wvalid && wready) begin
       if (wstrb != 8'hFF) fail($sformatf("WSTRB %h", wstrb));
       if (!wlast) fail("WLAST low on a single-beat write");
       w_queue.push_back(wdata);
+      if (block_aw && w_passes > 0) w_passes--;
     end
     while (aw_queue.size() > 0 && w_queue.size() > 0) begin
       write.addr = aw_queue.pop_front();
@@ -322,7 +343,11 @@ module ccu_axi_mem #(
     end else if (bvalid) begin
       return;
     end
-    if (writes.size() > 0 && writes[0].due <= cycle) begin
+    if (idle_noise) begin
+      noise_state = xorshift(noise_state);
+      bresp <= noise_state[51:50];
+    end
+    if (writes.size() > 0 && writes[0].due <= cycle && !hold_responses && !response_held.exists(longint'(writes[0].addr))) begin
       bvalid <= 1'b1;
       bresp <= writes[0].resp;
     end

@@ -223,6 +223,17 @@ module ccu_tb;
   int          answer_limit = 0;            // cycles from acceptance to answer, 0 for none
   int          reset_edges = 0;
   bit          ready_allowed = 1'b0;
+  bit          idle_noise = 1'b0;           // random payload on chk_ and ret_ while their valid is low
+  logic [63:0] noise_state = 64'hBB67AE8584CAA73B;
+  bit          fickle = 1'b0;               // a stalled offer may be swapped for another waiting one
+  bit          hold_offers = 1'b0;          // nothing offered, and a stalled offer withdrawn
+  int          ret_stall_cycles = 0;        // cycles with ret_valid high and ret_ready low
+  int          ret_stall_runs = 0;          // times ret_ready fell under a waiting return
+  bit          ret_was_stalled = 1'b0;
+  int          chk_stall_cycles = 0;        // cycles with chk_valid high and chk_ready low
+  int          chk_stall_runs = 0;          // times chk_ready fell under a waiting check
+  bit          chk_was_stalled = 1'b0;
+  int          swaps = 0;                   // offers swapped while stalled
 
   // measurement window
   int          window_start = -1;
@@ -394,7 +405,10 @@ module ccu_tb;
       if (!model.known(dest)) begin
         fail($sformatf("write back of %h, a record that was never read", addr));
       end else if (!model.match_write(dest, data)) begin
-        fail($sformatf("write back of destination %h carries %h, which the table never held (now %h)", dest, data, model.value(dest)));
+        if (model.unchanged_since_write(dest, data))
+          fail($sformatf("write back of destination %h with no operation on it since it was last read or written", dest));
+        else
+          fail($sformatf("write back of destination %h carries %h, which the table never held (now %h)", dest, data, model.value(dest)));
       end
     end
   endfunction
@@ -418,6 +432,16 @@ module ccu_tb;
       fail("ready high while the block is disabled");
     end
 
+    if (ret_valid && !ret_ready && started && reset_edges == 0) begin
+      if (!ret_was_stalled) ret_stall_runs++;
+      ret_stall_cycles++;
+    end
+    ret_was_stalled = ret_valid && !ret_ready;
+    if (chk_valid && !chk_ready && started && reset_edges == 0) begin
+      if (!chk_was_stalled) chk_stall_runs++;
+      chk_stall_cycles++;
+    end
+    chk_was_stalled = chk_valid && !chk_ready;
     if (ret_valid && ret_ready) accept_return(ret_head);
     if (chk_valid && chk_ready) accept_check(chk_head);
     if (trace && ret_valid && ret_ready) $display("trace %0d return %h class %0d credit %h", cycle, ret_head.dest, ret_head.tc, ret_head.amount);
@@ -441,8 +465,11 @@ module ccu_tb;
       end
     end
 
-    if (!chk_valid || chk_ready) begin
-      if (chk_queue.size() > 0 && chk_queue[0].not_before <= cycle + 1) begin
+    // The interface asks for no stable offer while ready is low, so a stalled offer may be
+    // withdrawn (hold_offers) or swapped for another waiting one (fickle).
+    if (!chk_valid || chk_ready || hold_offers) begin
+      if (hold_offers && chk_valid && !chk_ready) chk_queue.push_front(chk_head);
+      if (!hold_offers && chk_queue.size() > 0 && chk_queue[0].not_before <= cycle + 1) begin
         chk_head = chk_queue.pop_front();
         chk_valid <= 1'b1;
         chk_dest <= chk_head.dest;
@@ -451,10 +478,32 @@ module ccu_tb;
         chk_tag <= chk_head.tag;
       end else begin
         chk_valid <= 1'b0;
+        if (idle_noise) begin
+          noise_state = xorshift(noise_state);
+          chk_dest <= noise_state[23:0];
+          chk_tc <= noise_state[25:24];
+          chk_demand <= noise_state[41:26];
+          chk_tag <= noise_state[53:42];
+        end
+      end
+    end else if (fickle && chk_queue.size() > 0 && random_below(2) == 0) begin : swap_check
+      int pick;
+      op_t other;
+      pick = random_below(chk_queue.size());
+      if (chk_queue[pick].not_before <= cycle + 1) begin
+        other = chk_queue[pick];
+        chk_queue[pick] = chk_head;
+        chk_head = other;
+        chk_dest <= chk_head.dest;
+        chk_tc <= chk_head.tc;
+        chk_demand <= chk_head.amount;
+        chk_tag <= chk_head.tag;
+        swaps++;
       end
     end
-    if (!ret_valid || ret_ready) begin
-      if (ret_queue.size() > 0 && ret_queue[0].not_before <= cycle + 1) begin
+    if (!ret_valid || ret_ready || hold_offers) begin
+      if (hold_offers && ret_valid && !ret_ready) ret_queue.push_front(ret_head);
+      if (!hold_offers && ret_queue.size() > 0 && ret_queue[0].not_before <= cycle + 1) begin
         ret_head = ret_queue.pop_front();
         ret_valid <= 1'b1;
         ret_dest <= ret_head.dest;
@@ -462,6 +511,25 @@ module ccu_tb;
         ret_credit <= ret_head.amount;
       end else begin
         ret_valid <= 1'b0;
+        if (idle_noise) begin
+          noise_state = xorshift(noise_state);
+          ret_dest <= noise_state[23:0];
+          ret_tc <= noise_state[25:24];
+          ret_credit <= noise_state[41:26];
+        end
+      end
+    end else if (fickle && ret_queue.size() > 0 && random_below(2) == 0) begin : swap_return
+      int pick;
+      op_t other;
+      pick = random_below(ret_queue.size());
+      if (ret_queue[pick].not_before <= cycle + 1) begin
+        other = ret_queue[pick];
+        ret_queue[pick] = ret_head;
+        ret_head = other;
+        ret_dest <= ret_head.dest;
+        ret_tc <= ret_head.tc;
+        ret_credit <= ret_head.amount;
+        swaps++;
       end
     end
 
@@ -723,6 +791,9 @@ module ccu_tb;
       "reset_core":  test_reset_core();
       "reset_apb":   test_reset_apb();
       "cases":       test_cases();
+      "fenced_messages", "miss_queue_room", "victim_queue_room", "return_burst", "check_burst", "fill_burst",
+      "full_fill_buffer", "idle_inputs", "clean_behind_fill":
+                     test_alone(test_name);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -112,6 +112,29 @@
     return record_addr(table_base, dest);
   endfunction
 
+  // Each line of the list is read once from the given place in the AR log on, and within a bank
+  // in the order of the list.
+  function automatic void expect_read_order(ref logic [23:0] lines [$], input int from, input string what);
+    int position [int];
+    int last [4];
+    int seen;
+    foreach (last[b]) last[b] = -1;
+    foreach (lines[i]) position[int'(lines[i])] = i;
+    seen = 0;
+    for (int i = from; i < mem.read_order.size(); i++) begin
+      logic [23:0] dest;
+      int bank;
+      dest = mem.read_order[i][26:3];
+      if (!position.exists(int'(dest))) continue;
+      bank = hash_bank(dest);
+      if (position[int'(dest)] < last[bank])
+        fail($sformatf("%s: read of %h in bank %0d passed the read of a line that missed after it", what, dest, bank));
+      last[bank] = position[int'(dest)];
+      seen++;
+    end
+    if (seen != lines.size()) fail($sformatf("%s: %0d reads for %0d lines", what, seen, lines.size()));
+  endfunction
+
   // WORKLOAD
   // One check and one return every cycle, all hits, with the two streams two banks apart.
   logic [23:0] working [4][64];
@@ -210,6 +233,382 @@
     $display("FIGURE spread_latency_max %0d", window_latency_max);
     if (real'(window_checks) < 0.99 * length) fail($sformatf("check rate %0.4f under 0.99", real'(window_checks) / real'(length)));
     if (real'(window_returns) < 0.99 * length) fail($sformatf("return rate %0.4f under 0.99", real'(window_returns) / real'(length)));
+    clean_and_compare(1'b0);
+
+    $display("spread: return burst");
+    case_return_burst();
+    $display("spread: check burst");
+    case_check_burst();
+    $display("spread: fill burst");
+    case_fill_burst();
+    $display("spread: full fill buffer");
+    case_full_fill_buffer(1);
+    case_full_fill_buffer(3);
+    $display("spread: idle inputs");
+    case_idle_inputs();
+    clean_and_compare(1'b0);
+  endtask
+
+  // INPUTS AT FULL RATE
+  // Returns are offered in every cycle while bank 2 is stalled by 32 held misses, so its input
+  // buffer and then the held-return queue fill and ret_ready falls. The held reads are then
+  // released one at a time, so ret_ready rises and falls again inside the burst. Idle cycles of
+  // both input ports carry random payload.
+  task automatic case_return_burst();
+    logic [23:0] lines [4][16];
+    logic [23:0] stalled [$];
+    int length;
+    int start;
+    int accepted;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 16; i++) lines[b][i] = dest_in(b, 90 + i);
+    end
+    foreach (lines[b, i]) check(lines[b][i], 2'b00, 16'h0);
+    drain();
+
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      stalled.push_back(dest_in(2, i));
+      mem.hold(addr_of(stalled[i]));
+      check(stalled[i], 2'(i), 16'h1);
+    end
+    wait_offers();
+    foreach (stalled[i]) wait_reads(stalled[i], 1);
+
+    idle_noise = 1'b1;
+    ret_stall_cycles = 0;
+    ret_stall_runs = 0;
+    accepted = returns_accepted;
+    length = 1200;
+    start = cycle + 5;
+    fork
+      for (int i = 0; i < length; i++) begin
+        int bank;
+        bank = (random_below(100) < 40) ? 2 : random_below(4);
+        give(lines[bank][random_below(16)], 2'(random_below(4)), 16'(random_between(1, 999)), start + i);
+      end
+      begin
+        wait_cycles(400);
+        foreach (stalled[i]) begin
+          mem.release_read(addr_of(stalled[i]), cycle);
+          wait_cycles((i < 16) ? 24 : 4);
+        end
+      end
+    join
+    drain();
+    idle_noise = 1'b0;
+    $display("return burst: %0d returns, ret_ready low under a return %0d times for %0d cycles",
+             returns_accepted - accepted, ret_stall_runs, ret_stall_cycles);
+    if (ret_stall_runs < 4) fail($sformatf("return burst: ret_ready fell only %0d times", ret_stall_runs));
+    clean_and_compare(1'b0);
+  endtask
+
+  // Checks are offered in every cycle, 40 percent of them into bank 1, which 32 held misses stall.
+  // Its input buffer fills, the check in the ingress register waits for a credit, the next one
+  // takes the skid entry and chk_ready falls. The held reads are then released one at a time, so
+  // chk_ready rises and falls again inside the burst. Returns to the same lines come in every
+  // cycle, and while a port is stalled its offer is swapped for another waiting one at random.
+  // Every answer is checked against the model as it comes, and memory is compared at the end.
+  task automatic case_check_burst();
+    logic [23:0] lines [4][16];
+    logic [23:0] stalled [$];
+    int length;
+    int start;
+    int accepted;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 16; i++) lines[b][i] = dest_in(b, 70 + i);
+    end
+    foreach (lines[b, i]) check(lines[b][i], 2'b00, 16'h0);
+    drain();
+
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      stalled.push_back(dest_in(1, 32 + i));
+      mem.hold(addr_of(stalled[i]));
+      check(stalled[i], 2'(i), 16'h1);
+    end
+    wait_offers();
+    foreach (stalled[i]) wait_reads(stalled[i], 1);
+
+    idle_noise = 1'b1;
+    fickle = 1'b1;
+    chk_stall_cycles = 0;
+    chk_stall_runs = 0;
+    swaps = 0;
+    accepted = checks_accepted;
+    length = 1000;
+    start = cycle + 5;
+    fork
+      for (int i = 0; i < length; i++) begin
+        logic [23:0] dest;
+        logic [1:0] tc;
+        int bank;
+        bank = (random_below(100) < 40) ? 1 : random_below(4);
+        dest = lines[bank][random_below(16)];
+        tc = 2'(random_below(4));
+        check(dest, tc, random_demand(dest, tc), start + i);
+      end
+      for (int i = 0; i < length; i++) begin
+        give(lines[random_below(4)][random_below(16)], 2'(random_below(4)), 16'(random_between(1, 999)), start + i);
+      end
+      begin
+        wait_cycles(300);
+        foreach (stalled[i]) begin
+          mem.release_read(addr_of(stalled[i]), cycle);
+          wait_cycles((i < 16) ? 24 : 4);
+        end
+      end
+    join
+    drain();
+    idle_noise = 1'b0;
+    fickle = 1'b0;
+    $display("check burst: %0d checks, chk_ready low under a check %0d times for %0d cycles, %0d offers swapped",
+             checks_accepted - accepted, chk_stall_runs, chk_stall_cycles, swaps);
+    if (chk_stall_runs < 4) fail($sformatf("check burst: chk_ready fell only %0d times", chk_stall_runs));
+    if (swaps == 0) fail("check burst: no stalled offer was swapped");
+    clean_and_compare(1'b0);
+  endtask
+
+  // Two of every three cold lines are in bank 1, and their reads are released together, so read
+  // data comes in every cycle and bank 1 runs out of fill credits with beats still arriving.
+  // Every line has its own counters in memory and a check waiting on it. Idle cycles of R carry
+  // random payload.
+  task automatic case_fill_burst();
+    logic [23:0] cold [$];
+    int stalls;
+    axi_settings(4, 4, 100, 1'b0);
+    for (int round = 0; round < 2; round++) begin
+      cold.delete();
+      for (int i = 0; i < 45; i++) begin
+        int others [3] = '{0, 2, 3};
+        int bank;
+        bank = (i % 3 == 2) ? others[(i / 3) % 3] : 1;
+        cold.push_back(dest_in(bank, 2 * i + round));
+        mem.poke(addr_of(cold[i]), {16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536))});
+        mem.hold(addr_of(cold[i]));
+      end
+      foreach (cold[i]) check(cold[i], 2'(i), counter(cold[i], 2'(i)) - 16'(round));
+      wait_offers();
+      foreach (cold[i]) wait_reads(cold[i], 1);
+      wait_cycles(20);
+
+      mem.idle_noise = 1'b1;
+      stalls = mem.r_stall_cycles;
+      foreach (cold[i]) mem.release_read(addr_of(cold[i]), cycle + 1);
+      drain();
+      mem.idle_noise = 1'b0;
+      $display("fill burst %0d: R held %0d cycles", round, mem.r_stall_cycles - stalls);
+      if (mem.r_stall_cycles - stalls < 10) fail($sformatf("fill burst: R was held only %0d cycles", mem.r_stall_cycles - stalls));
+      foreach (cold[i]) begin
+        expect_reads(cold[i], 1, "fill burst");
+        for (int tc = 0; tc < 4; tc++) probe(cold[i], 2'(tc));
+      end
+      drain();
+    end
+    axi_settings(8, 24, 100, 1'b1);
+  endtask
+
+  // A fill whose line has 24 waiting operations holds B0 of its bank with their replays, and
+  // three more fills of that bank follow it at once, so one waits at B0 and two fill the bank's
+  // fill buffer. Read data for 12 lines of the other banks follows in every cycle, so the fill
+  // lane's data changes in every cycle while that buffer is full and the bank's fill_valid is
+  // low. A fifth fill of the bank then finds no fill credit at the R port, and the beats behind it
+  // take the skid entry and hold R. Every line has its own counters in memory, and every class is
+  // probed after the fills.
+  task automatic case_full_fill_buffer(input int bank);
+    logic [23:0] busy;
+    logic [23:0] queued [$];
+    logic [23:0] others [$];
+    logic [23:0] late [$];
+    logic [23:0] lines [$];
+    int stalls;
+    int start;
+    axi_settings(4, 4, 100, 1'b0);
+    busy = dest_in(bank, 10);
+    for (int i = 0; i < 4; i++) queued.push_back(dest_in(bank, 11 + i));
+    for (int i = 0; i < 12; i++) others.push_back(dest_in((bank + 1 + i % 3) % 4, 20 + i));
+    for (int i = 0; i < 6; i++) late.push_back(dest_in((bank + 1 + i % 3) % 4, 40 + i));
+    lines = {busy, queued, others, late};
+    foreach (lines[i]) begin
+      mem.poke(addr_of(lines[i]), {16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536))});
+      mem.hold(addr_of(lines[i]));
+    end
+
+    // waiting operations, the busy line's first
+    for (int i = 0; i < 24; i++) begin
+      if (i % 3 == 2) give(busy, 2'(i), 16'(random_between(1, 999)));
+      else check(busy, 2'(i), random_demand(busy, 2'(i)));
+    end
+    foreach (queued[i]) check(queued[i], 2'(i), counter(queued[i], 2'(i)));
+    foreach (others[i]) check(others[i], 2'(i), counter(others[i], 2'(i)));
+    foreach (late[i]) check(late[i], 2'(i), counter(late[i], 2'(i)));
+    wait_offers();
+    foreach (lines[i]) wait_reads(lines[i], 1);
+    wait_cycles(20);
+
+    mem.idle_noise = 1'b1;
+    stalls = mem.r_stall_cycles;
+    start = cycle + 2;
+    mem.release_read(addr_of(busy), start);
+    for (int i = 0; i < 3; i++) mem.release_read(addr_of(queued[i]), start);
+    foreach (others[i]) mem.release_read(addr_of(others[i]), start + 4);
+    mem.release_read(addr_of(queued[3]), start + 18);
+    foreach (late[i]) mem.release_read(addr_of(late[i]), start + 18);
+    drain();
+    mem.idle_noise = 1'b0;
+    $display("full fill buffer in bank %0d: R held %0d cycles", bank, mem.r_stall_cycles - stalls);
+    if (mem.r_stall_cycles - stalls < 5) fail($sformatf("full fill buffer: R was held only %0d cycles", mem.r_stall_cycles - stalls));
+    foreach (lines[i]) begin
+      expect_reads(lines[i], 1, "full fill buffer");
+      for (int tc = 0; tc < 4; tc++) probe(lines[i], 2'(tc));
+    end
+    drain();
+    axi_settings(8, 24, 100, 1'b1);
+  endtask
+
+  // IDLE INPUTS
+  int producers_done = 0;
+
+  // Every data input of the check, return, R and B ports takes a new random value in each cycle in
+  // which its valid is low. With nothing offered for 400 cycles the block must stay idle: no
+  // answer, no AXI request and no register changed. Then the check and return ports are stalled
+  // with their skid entries full, by checks and returns to bank 3 while 32 held misses stall it,
+  // and the stalled offers are withdrawn for 200 cycles. The R port is stalled the same way, by
+  // beats for bank 1 while a long replay stream holds its fill buffer full, with no beat left to
+  // offer. Last, random traffic with idle cycles between offers runs while bank 3 is stalled by
+  // held misses that are released one at a time.
+  task automatic case_idle_inputs();
+    logic [11:0] addrs [12] = '{REG_STATUS, REG_RD_ERR_COUNT, REG_WR_ERR_COUNT, REG_RD_ERR_DEST,
+                                REG_BANK_HITS, REG_BANK_HITS + 12'h8, REG_BANK_HITS + 12'h10, REG_BANK_HITS + 12'h18,
+                                REG_BANK_MISSES, REG_BANK_MISSES + 12'h8, REG_BANK_MISSES + 12'h10, REG_BANK_MISSES + 12'h18};
+    logic [31:0] saved [12];
+    logic [31:0] value;
+    logic [23:0] lines [$];
+    logic [23:0] stalled [$];
+    logic [23:0] busy;
+    logic [23:0] queued [$];
+    int reads;
+    int writes;
+    int answered;
+    int idle_full;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 8; i++) lines.push_back(dest_in(b, 110 + i));
+    end
+    foreach (lines[i]) give(lines[i], 2'(i), 16'h21);
+    wait_idle();
+
+    // nothing offered
+    foreach (addrs[i]) reg_read(addrs[i], saved[i]);
+    reads = mem.reads_total;
+    writes = mem.writes_total;
+    answered = answers;
+    idle_noise = 1'b1;
+    mem.idle_noise = 1'b1;
+    wait_cycles(400);
+    if (mem.reads_total != reads || mem.writes_total != writes)
+      fail($sformatf("idle inputs: %0d reads and %0d writes with every valid low", mem.reads_total - reads, mem.writes_total - writes));
+    if (answers != answered) fail($sformatf("idle inputs: %0d answers with chk_valid low", answers - answered));
+    foreach (addrs[i]) begin
+      reg_read(addrs[i], value);
+      if (value != saved[i]) fail($sformatf("idle inputs: register %h went from %h to %h with every valid low", addrs[i], saved[i], value));
+    end
+
+    // check and return skid entries full, offers withdrawn
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      stalled.push_back(dest_in(3, 40 + i));
+      mem.hold(addr_of(stalled[i]));
+      check(stalled[i], 2'(i), 16'h1);
+    end
+    wait_offers();
+    foreach (stalled[i]) wait_reads(stalled[i], 1);
+    // More offers than the stalled bank takes, so the producers finish only after the release.
+    producers_done = 0;
+    fork
+      begin
+        for (int i = 0; i < 24; i++) check(lines[24 + i % 8], 2'(i), 16'(random_below(64)));
+        producers_done++;
+      end
+      begin
+        for (int i = 0; i < 160; i++) give(lines[24 + i % 8], 2'(i), 16'(random_between(1, 99)));
+        producers_done++;
+      end
+    join_none
+    for (int i = 0; i < 600 && !(chk_valid && !chk_ready && ret_valid && !ret_ready); i++) @(posedge clk);
+    hold_offers = 1'b1;
+    wait_cycles(2);
+    for (int i = 0; i < 200; i++) begin
+      @(posedge clk);
+      if (chk_ready || ret_ready) begin
+        fail("idle inputs: the check and return ports were not both stalled when their offers were withdrawn");
+        break;
+      end
+    end
+    hold_offers = 1'b0;
+    foreach (stalled[i]) begin
+      mem.release_read(addr_of(stalled[i]), cycle);
+      wait_cycles(6);
+    end
+    wait (producers_done == 2);
+    drain();
+
+    // R skid entry full, no beat offered
+    axi_settings(4, 4, 100, 1'b0);
+    busy = dest_in(1, 30);
+    for (int i = 0; i < 5; i++) queued.push_back(dest_in(1, 31 + i));
+    mem.hold(addr_of(busy));
+    foreach (queued[i]) mem.hold(addr_of(queued[i]));
+    for (int i = 0; i < 24; i++) begin
+      if (i % 3 == 2) give(busy, 2'(i), 16'(random_between(1, 99)));
+      else check(busy, 2'(i), 16'(random_below(64)));
+    end
+    foreach (queued[i]) check(queued[i], 2'(i), 16'(random_below(64)));
+    wait_offers();
+    wait_reads(busy, 1);
+    foreach (queued[i]) wait_reads(queued[i], 1);
+    wait_cycles(20);
+    mem.release_read(addr_of(busy), cycle);
+    foreach (queued[i]) mem.release_read(addr_of(queued[i]), cycle);
+    idle_full = 0;
+    for (int i = 0; i < 80; i++) begin
+      @(posedge clk);
+      if (!m_axi_rready && !m_axi_rvalid) idle_full++;
+    end
+    if (idle_full == 0) fail("idle inputs: the R port never idled with RREADY low");
+    drain();
+    axi_settings(4, 20, 100, 1'b1);
+
+    // idle cycles between offers, bank 3 stalled
+    stalled.delete();
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      stalled.push_back(dest_in(3, 80 + i));
+      mem.hold(addr_of(stalled[i]));
+      check(stalled[i], 2'(i), 16'h1);
+    end
+    pool = lines;
+    traffic_idle_pct = 50;
+    mem.r_gap_pct = 50;
+    mem.write_latency_min = 1;
+    mem.write_latency_max = 12;
+    fork
+      random_traffic(600);
+      begin
+        wait_cycles(200);
+        foreach (stalled[i]) begin
+          mem.release_read(addr_of(stalled[i]), cycle);
+          wait_cycles(6);
+        end
+      end
+    join
+    drain();
+    foreach (lines[i]) for (int tc = 0; tc < 4; tc++) probe(lines[i], 2'(tc));
+    foreach (stalled[i]) probe(stalled[i], 2'(i));
+    probe(busy, 2'b00);
+    drain();
+    $display("idle inputs: R idle with RREADY low for %0d cycles", idle_full);
+    idle_noise = 1'b0;
+    mem.idle_noise = 1'b0;
+    mem.r_gap_pct = 0;
+    mem.write_latency_min = 2;
+    mem.write_latency_max = 2;
+    traffic_idle_pct = 0;
     clean_and_compare(1'b0);
   endtask
 
@@ -995,6 +1394,141 @@
     traffic_local_pct = 30;
     axi_settings(4, 20, 100, 1'b1);
     clean_and_compare(1'b0);
+
+    $display("order: fenced messages");
+    case_fenced_messages();
+    clean_and_compare(1'b0);
+  endtask
+
+  // FENCED MESSAGES
+  // Seventeen sets of every bank hold four dirty lines each, and the cold fifth lines of all of
+  // them miss in consecutive cycles, bank after bank. Their fills come back to back with the
+  // write channel held, so the writeback buffer fills and every bank sends victims. The old
+  // lines are then checked again, and each one that was evicted misses after its own victim.
+  // When the write channel opens its responses are held, so each of those reads has to wait at
+  // the fence, which the memory model checks on AR.
+  task automatic case_fenced_messages();
+    int banks [$];
+    logic [23:0] lines [$];
+    logic [23:0] old_lines [$];
+    logic [23:0] cold [$];
+    logic [23:0] hot [16];
+    logic [11:0] tags [$];
+    logic [11:0] tag;
+    int first_read;
+    int start;
+    int latency;
+    int worst;
+    clean_and_compare(1'b1);
+    for (int s = 0; s < 17; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        fill_set(b, 30 + s, 5, lines);
+        for (int i = 0; i < 4; i++) old_lines.push_back(lines[i]);
+        cold.push_back(lines[4]);
+      end
+    end
+    foreach (old_lines[i]) give(old_lines[i], 2'(i), 16'h40 + 16'(i % 64));
+    wait_idle();
+
+    // misses from every bank in consecutive cycles
+    foreach (cold[i]) mem.hold(addr_of(cold[i]));
+    first_read = mem.read_order.size();
+    start = cycle + 5;
+    foreach (cold[i]) check(cold[i], 2'(i), 16'(random_below(64)), start + i);
+    wait_offers();
+    foreach (cold[i]) wait_reads(cold[i], 1);
+    expect_read_order(cold, first_read, "fenced messages");
+
+    // fills and victims back to back
+    mem.block_aw = 1'b1;
+    foreach (cold[i]) mem.release_read(addr_of(cold[i]), cycle + 1);
+    wait_cycles(40);
+
+    // the old lines again
+    start = cycle + 5;
+    fork
+      foreach (old_lines[i]) check(old_lines[i], 2'(i + 1), 16'(random_below(64)), start + i);
+      begin
+        wait_cycles(300);
+        mem.hold_responses = 1'b1;
+        mem.block_aw = 1'b0;
+      end
+    join
+    wait_offers();
+    wait_cycles(200);
+    mem.hold_responses = 1'b0;
+    drain();
+
+    // A miss right behind its own victim. Fills one at a time with the write channel held take
+    // every victim credit, and the last victim, bank 1's, is refused by the full writeback
+    // buffer, so it waits at the head of its message buffer. The evicted line then misses
+    // behind it, and its read must count that victim although the two leave the message buffer
+    // three cycles apart. The response to that victim's write is held after every other one.
+    clean_and_compare(1'b1);
+    banks.delete();
+    cold.delete();
+    old_lines.delete();
+    for (int i = 0; i < 16; i++) banks = {banks, 0, 1, 2, 3};
+    banks = {banks, 0, 1};
+    foreach (banks[k]) begin
+      fill_set(banks[k], 60 + k / 4, 5, lines);
+      foreach (lines[i]) if (i < 4) give(lines[i], 2'(i), 16'h21);
+      cold.push_back(lines[4]);
+    end
+    old_lines = lines[0:3];
+    wait_idle();
+    foreach (cold[i]) begin
+      mem.hold(addr_of(cold[i]));
+      check(cold[i], 2'(i), 16'h1);
+    end
+    wait_offers();
+    foreach (cold[i]) wait_reads(cold[i], 1);
+
+    mem.block_aw = 1'b1;
+    foreach (cold[i]) begin
+      mem.release_read(addr_of(cold[i]), cycle);
+      wait_cycles(16);
+    end
+    wait_cycles(40);
+    foreach (old_lines[i]) begin
+      mem.response_held[longint'(addr_of(old_lines[i]))] = 1'b1;
+      check(old_lines[i], 2'(i), 16'h2);
+    end
+    wait_offers();
+    wait_cycles(40);
+    mem.hold_responses = 1'b1;
+    mem.block_aw = 1'b0;
+    wait_cycles(300);
+    mem.hold_responses = 1'b0;
+    wait_cycles(300);
+    mem.response_held.delete();
+    drain();
+
+    // Hits into one bank in consecutive cycles. Each bank has exactly the answer credits for
+    // a check in every cycle, so none may wait.
+    worst = 0;
+    for (int b = 0; b < 4; b++) begin
+      foreach (hot[i]) hot[i] = dest_in(b, 80 + i);
+      foreach (hot[i]) check(hot[i], 2'b00, 16'h0);
+      drain();
+      tags.delete();
+      start = cycle + 5;
+      for (int i = 0; i < 48; i++) begin
+        offer_check(hot[i % 16], 2'(i), 16'(random_below(64)), start + i, tag);
+        tags.push_back(tag);
+      end
+      drain();
+      foreach (tags[i]) begin
+        latency = answered_at[tags[i]] - expect_cycle[tags[i]];
+        if (latency > worst) worst = latency;
+        if (expect_cycle[tags[i]] != expect_cycle[tags[0]] + i)
+          fail($sformatf("fenced messages: hit %0d of the stream into bank %0d accepted %0d cycles after the first",
+                         i, b, expect_cycle[tags[i]] - expect_cycle[tags[0]]));
+        if (latency > HIT_LATENCY + 1)
+          fail($sformatf("fenced messages: hit %0d of the stream into bank %0d answered after %0d cycles", i, b, latency));
+      end
+    end
+    $display("fenced messages: longest answer to a stream of hits into one bank %0d cycles", worst);
   endtask
 
   // AXI ERRORS
@@ -1335,6 +1869,80 @@
     axi_settings(4, 12, 100, 1'b1);
   endtask
 
+  // A clean walk of the bank stops for a victim credit at way 0 of set park, behind dirty lines in
+  // way 0 of every lower set and a held write channel. Set park holds four lines used in way
+  // order, so its pseudo-LRU way is way 0, whose line is dirty. Two cold lines then get their read
+  // data: one of set park + 40 with 28 waiting operations, whose fill evicts a dirty line and keeps
+  // its credit, and one of set park with one waiting check. The first fill's replays hold B0 for
+  // 28 cycles, and two writes let through meanwhile give the bank two credits, so the second fill
+  // and the clean step are both waiting when the replays end. The clean step must wait until the
+  // fill has installed its line; otherwise it writes back the evicted line a second time with no
+  // operation in between. The set at which the walk stops depends on how many victims the write
+  // channel's registers hold, so bank 0 runs the case for sets 16 to 19, and bank 2 for set 18,
+  // where the walk stops with two victims in those registers.
+  task automatic case_clean_behind_fill(input int bank, input int park);
+    logic [23:0] dirty [$];
+    logic [23:0] resident [$];
+    logic [23:0] crowded [$];
+    logic [23:0] busy;
+    logic [23:0] line;
+    logic [11:0] first;
+    clean_and_compare(1'b1);
+    axi_settings(4, 12, 100, 1'b0);
+    for (int set = 0; set < park; set++) dirty.push_back(dest_in(bank, set));
+    fill_set(bank, park, 5, resident);
+    fill_set(bank, park + 40, 5, crowded);
+    line = resident[4];
+    busy = crowded[4];
+    foreach (dirty[i]) give(dirty[i], 2'(i), 16'h17);
+    for (int i = 0; i < 4; i++) begin
+      give(crowded[i], 2'(i), 16'h19);
+      if (i == 0) begin
+        give(resident[i], 2'b00, 16'h23);
+      end else begin
+        mem.poke(addr_of(resident[i]), 64'd0);
+        check(resident[i], 2'b00, 16'h1);
+      end
+      drain();
+    end
+    wait_idle();
+
+    // waiting operations, the busy line's first
+    mem.hold(addr_of(busy));
+    mem.hold(addr_of(line));
+    offer_check(busy, 2'b00, 16'h1, 0, first);
+    for (int i = 1; i < 28; i++) begin
+      if (i % 3 == 0) give(busy, 2'(i), 16'h7);
+      else check(busy, 2'(i), 16'h2);
+    end
+    check(line, 2'b01, 16'h3);
+    wait_offers();
+    wait_reads(busy, 1);
+    wait_reads(line, 1);
+
+    mem.block_aw = 1'b1;
+    reg_write(REG_CMD, 32'h1);
+    wait_cycles(300);
+    mem.release_read(addr_of(busy), cycle);
+    mem.release_read(addr_of(line), cycle + 1);
+    wait_cycles(40);
+    pass_writes(1);
+    wait_answer(first, 200);
+    pass_writes(2);
+    wait_cycles(100);
+    mem.block_aw = 1'b0;
+    wait_status(2, 1'b0, 4000);
+    drain();
+    clean_and_compare(1'b0);
+    axi_settings(4, 12, 100, 1'b1);
+  endtask
+
+  // Lets writes through the held write channel, one AW and one W handshake each.
+  task automatic pass_writes(input int count);
+    mem.aw_passes += count;
+    mem.w_passes += count;
+  endtask
+
   task automatic test_saturate();
     logic [23:0] dests [8];
     axi_settings(4, 12, 100, 1'b1);
@@ -1371,6 +1979,11 @@
       else give(dests[random_below(8)], 2'(random_below(4)), amount);
     end
     drain();
+    clean_and_compare(1'b0);
+
+    $display("saturate: clean step behind a fill");
+    for (int park = 16; park < 20; park++) case_clean_behind_fill(0, park);
+    case_clean_behind_fill(2, 18);
     clean_and_compare(1'b0);
   endtask
 
@@ -1464,6 +2077,99 @@
     join
     drain();
     clean_and_compare(1'b0);
+
+    $display("full: miss queue at its limit");
+    case_miss_queue_room();
+    $display("full: writeback buffer at its limit");
+    case_victim_queue_room();
+    clean_and_compare(1'b0);
+  endtask
+
+  // QUEUES AT THEIR ROOM LIMITS
+  // All 128 reads are held at the read address channel. The last miss arrives alone, after the
+  // other 127 requests have reached the queue, so it is chosen with the queue at its room limit
+  // of 125 words, because the AR register and its spare hold two. A clean must then finish with
+  // the reads still held, since a request left in a message buffer would hold back the victims
+  // behind it.
+  task automatic case_miss_queue_room();
+    logic [23:0] dirty [$];
+    logic [23:0] cold [$];
+    logic [31:0] status;
+    int first_read;
+    int writes_before;
+    int start;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 8; i++) dirty.push_back(dest_in(b, 100 + i));
+    end
+    foreach (dirty[i]) give(dirty[i], 2'(i), 16'h5);
+    wait_idle();
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      for (int b = 0; b < 4; b++) cold.push_back(dest_in(b, 3 * i));
+    end
+
+    mem.block_ar = 1'b1;
+    first_read = mem.read_order.size();
+    start = cycle + 5;
+    for (int i = 0; i < cold.size() - 1; i++) check(cold[i], 2'(i), 16'(random_below(64)), start + i);
+    check(cold[cold.size() - 1], 2'b00, 16'h1, start + cold.size() + 120);
+    wait_offers();
+    wait_cycles(40);
+
+    writes_before = mem.writes_total;
+    reg_write(REG_CMD, 32'h1);
+    start = cycle;
+    do reg_read(REG_STATUS, status); while (status[2] && int'(cycle) - start < 3000);
+    if (status[2]) fail("miss queue at its limit: a clean did not finish with the reads held");
+    if (mem.writes_total - writes_before < dirty.size())
+      fail($sformatf("miss queue at its limit: the clean wrote %0d records, expected at least %0d", mem.writes_total - writes_before, dirty.size()));
+    mem.block_ar = 1'b0;
+    drain();
+    expect_read_order(cold, first_read, "miss queue at its limit");
+  endtask
+
+  // A clean with the write channel held writes back one dirty line per set. Bank 2 has two in
+  // sets 0 and 1, whose victims go to the AW and W registers and give their credits back, 14 in
+  // sets 10 to 23 and two in sets 126 and 127. The other banks have 16 each in sets 10 to 25.
+  // That takes every victim credit, and bank 2's last two victims are chosen alone, three cycles
+  // apart, the second with 124 words in the buffer, its room limit. Bank 2 must then still pass
+  // nine miss requests and answer a hit.
+  task automatic case_victim_queue_room();
+    int sets [4] = '{0, 1, 126, 127};
+    logic [23:0] dirty [$];
+    logic [23:0] hot [$];
+    logic [23:0] late [$];
+    logic [11:0] tag;
+    clean_and_compare(1'b1);
+    for (int b = 0; b < 4; b++) begin
+      for (int set = 10; set < 26; set++) if (b != 2 || set < 24) dirty.push_back(dest_in(b, set));
+    end
+    foreach (sets[i]) dirty.push_back(dest_in(2, sets[i]));
+    foreach (dirty[i]) give(dirty[i], 2'(i), 16'h30);
+
+    // A denied check leaves its line clean.
+    for (int i = 0; i < 8; i++) begin
+      hot.push_back(dest_in(2, 100 + i));
+      mem.poke(addr_of(hot[i]), 64'd0);
+      check(hot[i], 2'b00, 16'h1);
+    end
+    wait_idle();
+
+    mem.block_aw = 1'b1;
+    reg_write(REG_CMD, 32'h1);
+    wait_cycles(400);
+
+    // bank 2 past its last victim
+    for (int i = 0; i < 9; i++) late.push_back(dest_in(2, 110 + i));
+    foreach (late[i]) check(late[i], 2'(i), 16'h0);
+    offer_check(hot[0], 2'b01, 16'h0, 0, tag);
+    wait_accepted(tag, 300);
+    for (int i = 0; i < 300 && answered_at[tag] < 0; i++) @(posedge clk);
+    if (answered_at[tag] < 0) fail("writeback buffer at its limit: bank 2 stopped behind its last victim");
+
+    mem.block_aw = 1'b0;
+    wait_status(2, 1'b0, 300);
+    drain();
+    foreach (late[i]) expect_reads(late[i], 1, "writeback buffer at its limit");
   endtask
 
   // CORE RESET
@@ -1732,5 +2438,27 @@
     end
     $fclose(list);
     if (count == 0) fail("no case files listed");
+    clean_and_compare(1'b0);
+  endtask
+
+  // One case of a run on its own, for debugging.
+  task automatic test_alone(input string name);
+    mem.init_mask = 16'h3FFF;
+    axi_settings(4, 20, 100, 1'b1);
+    bring_up(13'(random_below(8192)));
+    answer_limit = 6000;
+    case (name)
+      "fenced_messages":   case_fenced_messages();
+      "miss_queue_room":   case_miss_queue_room();
+      "victim_queue_room": case_victim_queue_room();
+      "return_burst":      case_return_burst();
+      "check_burst":       case_check_burst();
+      "fill_burst":        case_fill_burst();
+      "full_fill_buffer":  case_full_fill_buffer(1);
+      "idle_inputs":       case_idle_inputs();
+      "clean_behind_fill":
+        for (int park = 16; park < 20; park++) case_clean_behind_fill(0, park);
+      default:             fail($sformatf("unknown case %s", name));
+    endcase
     clean_and_compare(1'b0);
   endtask
