@@ -60,15 +60,15 @@ xcheck-case:
 	@echo "xcheck-case: the bank with an unreset msg_victim was refused"
 
 # SCAN SHIFT
-# Each placed database is written out as a netlist and shifted through every
-# chain with the kit's cell models. SCAN_DB_<level> can name a later database
-# of the level. The top is shifted with each bank as one stage per chain,
+# Each final database is written out as a netlist and shifted through every
+# chain with the kit's cell models. SCAN_DB_<level> can name an earlier
+# database of the level. The top is shifted with each bank as one stage per chain,
 # which covers its own chains and its wiring of the bank chains in about three
 # minutes. SCAN_SHIFT_BANKS=netlist puts the bank's netlist in every bank
 # instead, which takes five times as long.
 SCAN_KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
-SCAN_DB_ccu_bank ?= $(BANK_DIR)/3_place.odb
-SCAN_DB_ccu_top ?= $(TOP_DIR)/3_place.odb
+SCAN_DB_ccu_bank ?= $(BANK_DIR)/final.odb
+SCAN_DB_ccu_top ?= $(TOP_DIR)/final.odb
 SCAN_BANKS := u_bank0:0 u_bank1:2 u_bank2:4 u_bank3:6
 SCAN_SHIFT_BANKS ?= one-stage
 SCAN_SHIFT_TIMEOUT ?= $(if $(filter netlist,$(SCAN_SHIFT_BANKS)),3600,900)
@@ -103,9 +103,10 @@ scan-shift-top: $(CHECKS_DIR)/scan_ccu_top/netlist.v $(CHECKS_DIR)/scan_ccu_bank
 		--chains $(TOP_DIR)/scan_chains.txt $(SCAN_TOP_BANKS),$(CHECKS_DIR)/scan_ccu_top_$(SCAN_SHIFT_BANKS))
 
 # A copy of the placed bank with chain 0's output cut and one flop left out of
-# chain 1 must fail on both chains, or the check is not working.
+# chain 1 must fail on both chains, or the check is not working. The placed
+# bank is enough here, and CI builds no further.
 SCAN_CASE_DIR := $(CHECKS_DIR)/scan_case
-scan-shift-case: $(SCAN_DB_ccu_bank) $(BANK_DIR)/scan_chains.txt tests/cases/scan_shift_broken.tcl scripts/scan_shift.tcl scripts/scan_shift.py
+scan-shift-case: $(BANK_DIR)/3_place.odb $(BANK_DIR)/scan_chains.txt tests/cases/scan_shift_broken.tcl scripts/scan_shift.tcl scripts/scan_shift.py
 	@mkdir -p $(SCAN_CASE_DIR)
 	env SCAN_DB=$< SCAN_NETLIST=$(SCAN_CASE_DIR)/netlist.v SCAN_EDIT=tests/cases/scan_shift_broken.tcl \
 		SCAN_CHAINS=$(BANK_DIR)/scan_chains.txt $(CHECKS_NICE) openroad -no_init -no_splash -threads 1 \
