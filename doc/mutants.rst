@@ -4,7 +4,7 @@ Surviving mutants
 The mutants check of ``signoff`` changes one bit of the RTL at a time and runs the twelve bench runs against each change.
 On the RTL of commit 1c687be, which has the input-register change, two mutants survived the bench of that commit at the bank level and one at the top.
 We added directed cases to the testbench, and they catch one of the three.
-No test written from the specification can catch the other two: one changes no output under any traffic that the AXI rules allow, and the other only moves the fall of ``STATUS.CLEAN_BUSY`` by one cycle where the specification leaves that cycle free.
+No test written from the specification can catch the other two: one changes no output under any traffic that the AXI rules allow, and the other makes ``STATUS.CLEAN_BUSY`` fall earlier only where the specification leaves its fall free.
 
 Results
 -------
@@ -131,20 +131,27 @@ Mutants that no test can catch
   Every reader of the payload is gated by ``valid_q[3]`` (the line match, the pinned ways and the replay pick), except the primary line of a fill (``fill_line``).
   The fill register loads that line only for the fill at the head of a non-empty fill buffer, and a fill names its primary entry by the RID of its read.
   AXI returns data only for an ID that is outstanding, and the entry of an outstanding read stays valid until its replay retires, so that entry is never the one being allocated.
+  A core reset clears the entries and, being also ARESETn, ends every read in flight, so no fill of a read from before the reset can name an entry after it.
   So no register samples a different value on any rising edge, and no output changes.
   The input-register change leaves this as it was: the free word of the fill buffer now follows the fill lane on every edge, but the fill register still loads only from a non-empty buffer.
   The proof of ``signoff`` leaves the bank's ``fill_entry`` input free, so it finds a fill of a free entry that the top never sends.
+  The RTL of 0359ff6 changes only the loop variables of ``ccu_bank_mshr.v``, which leaves the payload, its gate and its readers as they were.
 
 ``ccu_top`` 5 (clean done after three cycles)
-  ``STATUS.CLEAN_BUSY`` falls one cycle earlier when the done condition holds for exactly three cycles and then breaks.
-  With traffic stopped it never breaks once met.
-  The last victim of the walk is in a message buffer from the second cycle after its step was in B3, and the copy of the bank's ``clean_busy`` in ``u_clean_ctrl`` stays high through that cycle.
+  The mutant clears ``busy_q`` once the done condition has held for three cycles instead of four, which changes two things.
+  At the end of every clean ``STATUS.CLEAN_BUSY`` falls one ``clk`` cycle earlier, and ``STATUS.IDLE`` can rise and a new clean is accepted one cycle earlier with it.
+  When the done condition holds for exactly three cycles and then breaks, the mutant has already cleared ``CLEAN_BUSY``, while the design keeps it until the condition has held again for four cycles.
+  Both are allowed, because the done condition is false from the start of a clean until the write response of its last victim.
+  Let the walk's last step be in B3 in cycle T.
+  The bank's ``clean_busy`` is high in T+1, so the clean controller's first copy of it is high in T+2 and its second copy, which the condition reads, in T+3.
+  The step's victim is in the bank's message register in T+1 and in a message buffer from T+2, so the registered writeback-idle condition is low from T+3.
   From there the message buffers, the victim buffer and the write channel hand it on edge to edge until its response, and ``messages_idle``, ``victim_empty`` and ``write_idle`` cover every one of those places.
-  Every term of the condition is read at the same age, two registers after the units, so the argument holds for the registered condition.
+  The bank term is read one cycle older than the writeback term, so the two overlap in T+3 and leave no gap.
   A line that was dirty before its clean step but evicted by a fill earlier is also covered, because its victim leaves the bank before the walk's last step.
-  The condition can therefore break only for a victim of a line written after its clean step, which a fill evicts after the walk.
-  If that victim enters the writeback path in the fourth cycle, the design keeps ``CLEAN_BUSY`` until its write response and the mutant has already cleared it.
-  The Interface specification (section Where requests meet) makes a clean guarantee only what was written before its step, so both behaviours meet it, and a test that told them apart would have to require ``CLEAN_BUSY`` at one exact cycle after the walk, which the specification leaves free.
+  Both designs therefore clear ``CLEAN_BUSY`` only after every victim of the clean has its write response, and the earlier fall could be told apart only by a test that required ``CLEAN_BUSY`` or ``IDLE`` in one exact ``clk`` cycle.
+  The specification gives no cycle count from the last write response to that fall, and software reads ``STATUS`` through the register bridge, whose round trip it bounds only from below.
+  With traffic stopped the condition never breaks once met, so the second difference needs a victim that enters the writeback path after the walk, which can only be a line written after its clean step and then evicted by a fill.
+  The Interface specification (section Where requests meet) makes a clean guarantee only what was written before its step, so a test cannot require ``CLEAN_BUSY`` to cover that victim, and the design itself does not cover such a victim when it comes later than the fourth cycle.
   The mutant stays a survivor, which the bar allows.
 
 Run times
