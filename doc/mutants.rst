@@ -5,44 +5,65 @@ The mutants check of ``signoff`` changes one bit of the RTL at a time and runs t
 On the RTL of commit 1c687be, which has the input-register change, two mutants survived the bench of that commit at the bank level and one at the top.
 We added directed cases to the testbench, and they catch one of the three.
 No test written from the specification can catch the other two: one changes no output under any traffic that the AXI rules allow, and the other makes ``STATUS.CLEAN_BUSY`` fall earlier only where the specification leaves its fall free.
+The runs of 27 December 2026 on commit 0359ff6, whose RTL differs from that of 1c687be only in the loop variables of ``ccu_bank_mshr.v``, give the same survivors.
 
 Results
 -------
 
-Each figure comes from ``signoff run signoff/LEVEL.toml -j N --only mutants`` on the RTL of 1c687be, with the testbench of the commit in the second column.
-The RTL is the same in every row, and the draw of mutants depends only on the RTL, so both runs of a level judge the same mutants.
+Each figure comes from ``signoff run signoff/LEVEL.toml -j N --only mutants`` (``make ci-mutants-LEVEL CI_CORES=3`` for the rows of 0359ff6), with the RTL and the testbench of the commits in the second and third columns.
+The draw of mutants depends only on the RTL.
+Both runs of a level on 1c687be therefore judge the same mutants, and the mutants that this note names by number (bank 6, 10 and 105, top 5) are the same changes in the draw of 0359ff6.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - RTL
      - Testbench
      - All modules (bar 26 of 30)
      - Control logic (bar 14 of 20)
      - Survivors
    * - ``ccu_bank``
      - 1c687be
+     - 1c687be
      - 28 of 30, 1 proved equivalent
      - 20 of 20
      - 6, 10
    * - ``ccu_bank``
+     - 1c687be
      - 900296a
+     - 29 of 30, 1 proved equivalent
+     - 20 of 20
+     - 6
+   * - ``ccu_bank``
+     - 0359ff6
+     - 0359ff6
      - 29 of 30, 1 proved equivalent
      - 20 of 20
      - 6
    * - ``ccu_top``
      - 1c687be
+     - 1c687be
      - 29 of 30, 1 proved equivalent
      - 20 of 20
      - 5
    * - ``ccu_top``
+     - 1c687be
      - 9770bd7
+     - 29 of 30, 1 proved equivalent
+     - 20 of 20
+     - 5
+   * - ``ccu_top``
+     - 0359ff6
+     - 0359ff6
      - 29 of 30, 1 proved equivalent
      - 20 of 20
      - 5
 
 The bank-level mutants sit in ``dut.u_bank0`` of the top-level bench.
-The later commits of the bench (0d1a905, c4ec9dc and 900296a) change only ``idle_inputs`` against 9770bd7, so the top-level figures are a floor for the final bench.
+The testbench of 0359ff6 is that of 900296a, so the rows of 0359ff6 judge the final bench at both levels.
+In the draws of 0359ff6 the mutant proved equivalent is ``rtl/ccu_bank_mshr.v:124`` (``u_mshr.alloc`` stuck at 1 in the age matrix) at the bank and ``rtl/ccu_fifo.v:29`` (``used != 0`` stuck at 1 in the fill buffer's pop) at the top.
+Mutant 10 of the bank was caught first in ``random`` in the run of 0359ff6, as in that of 900296a.
 
 Mutants and what answers them
 -----------------------------
@@ -111,7 +132,56 @@ The bench of c4ec9dc stopped in the R part of ``idle_inputs`` on a check that fo
 The ``ready_q`` edit also breaks the set-up traffic of every case that uses it, so those failures show that the cases check the outcome, not that only they catch the edit.
 We did not run the edits against the bench of 1c687be, so we do not claim that the earlier runs miss them, except mutant 10, which survived them.
 
-In the bank-level run of 900296a (``signoff run signoff/ccu_bank.toml -j 2 --only design,bench``, 15 of 15 items passed), which runs the same top-level bench, the cases printed these figures:
+We made the same edits again in a scratch copy of the RTL of 0359ff6, again each behind its own plusarg, and built its testbench once with Verilator outside ``signoff``.
+The two ingress edits there act on all three ingress registers (check, return and R).
+Each case was run alone with the bench of 0359ff6, once without an edit, when it passed, and once with each of its edits, when it failed with the first error below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - First error (cycle)
+   * - ``idle_inputs``
+     - main ingress register takes the idle port
+     - ``STATUS`` bit 1 (``IDLE``) did not become 1 (117,032)
+   * - ``idle_inputs``
+     - write error flag without ``m_axi_bvalid``
+     - register 0x010 went from 0x3 to 0x13 with every valid low (1,690)
+   * - ``idle_inputs``
+     - skid entry takes the idle port
+     - an answer with a tag that no check is waiting for (2,832)
+   * - ``check_burst``
+     - ``ready_q`` from the current skid flag
+     - a check accepted in cycle 348 not answered after 6,000 cycles (6,400)
+   * - ``full_fill_buffer``
+     - fill buffer write enable stuck at 1
+     - a check accepted in cycle 365 not answered after 6,000 cycles (6,400)
+   * - ``clean_behind_fill``
+     - mutant 10 of the bank
+     - a write back of a destination with no operation on it since it was last read or written (7,456)
+   * - ``fenced_messages``
+     - write fence dropped
+     - the AXI memory saw a write back while a read of the record was outstanding (2,151)
+   * - ``fenced_messages``
+     - two answer credits fewer per bank
+     - hit 12 of the stream into bank 0 answered after 11 cycles (6,268)
+   * - ``miss_queue_room``
+     - miss limit 124
+     - a clean did not finish with the reads held (3,924)
+   * - ``victim_queue_room``
+     - victim limit 123
+     - bank 2 stopped behind its last victim (2,150)
+   * - ``return_burst``
+     - ``ready_q`` from the current skid flag
+     - a check accepted in cycle 348 not answered after 6,000 cycles (6,400)
+   * - ``fill_burst``
+     - ``ready_q`` from the current skid flag
+     - no read of a destination after 2,000 cycles (2,422)
+
+The ``ready_q`` failures of ``check_burst`` and ``return_burst`` are on checks of the set-up traffic before the burst, as noted above.
+
+In the bank-level runs of 900296a (``signoff run signoff/ccu_bank.toml -j 2 --only design,bench``) and of 0359ff6 (``-j 3 --only lock,design,bench``), with 15 of 15 items passed in each, which run the same top-level bench, the cases printed the same figures:
 
 - ``return_burst``: 1,200 returns, ``ret_ready`` low under a waiting return 27 times for 182 cycles.
 - ``check_burst``: 1,000 checks, ``chk_ready`` low under a waiting check 8 times for 1,153 cycles, 601 stalled offers swapped.
