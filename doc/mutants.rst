@@ -238,26 +238,39 @@ Both benches were also run back to back in one job, twice, at the bank level (th
    * - Figure
      - Before (bench of 1c687be)
      - After (bench of 900296a)
+     - Bench and RTL of 0359ff6
    * - simulated time of the twelve runs
      - 237 us
      - 284 us
-   * - CPU time of the twelve runs, back to back
-     - 12.0 and 15.8 s
-     - 18.7 and 17.8 s
-   * - ``--only design,bench``, as reported by ``signoff`` (mostly the Verilator build)
+     - 284 us
+   * - CPU time of the twelve runs
+     - 12.0 and 15.8 s, back to back
+     - 18.7 and 17.8 s, back to back
+     - 16.0 s (bank level), 19.7 s (top level), inside the bench checks
+   * - bench check, as reported by ``signoff`` (mostly the Verilator build)
      - top 80 s, bank 89 s, at ``-j 3``
      - top 210 s, bank 170 s, at ``-j 2``
+     - top 286 s at ``-j 1``, bank 145 s at ``-j 3``
    * - ``--only mutants``, top level
      - 680 s at ``-j 3``
      - 1,073 s at ``-j 2`` (bench of 9770bd7)
+     - 780 s at ``-j 3``
    * - ``--only mutants``, bank level
      - 343 s at ``-j 3``
      - 498 s at ``-j 2``
+     - 458 s at ``-j 3``
+   * - ``--only coverage``
+     - not recorded
+     - not recorded
+     - top 204 s, bank 242 s, at ``-j 3``
 
 The runs take about 20% more simulated time and 30% more CPU, about 4 s in all, and stay under the 40 s that ``signoff`` allows.
-The mutant runs were made at two threads instead of three because of the shared machine, so their times are not comparable with the earlier ones, and we did not repeat the earlier runs at two threads.
+The mutant runs of 900296a were made at two threads instead of three because of the shared machine, so their times are not comparable with the earlier ones, and we did not repeat the earlier runs at two threads.
+The runs of 0359ff6 were made on 27 December 2026 at three threads, as those of 1c687be, while other flows kept the machine's load at about 14 on its 15 cores.
+Their mutants checks took 34% more time at the bank and 15% more at the top than those of 1c687be, and the load does not let us separate what the new cases add.
+The top-level bench check of 0359ff6 ran at one thread beside the bank's mutants check, so its time compares with none of the others.
 
 What was not run
 ----------------
 
-We did not run the gate-level simulations (``gatesim``) with the new cases.
+We did not run the gate-level simulations (``gatesim``) with the new cases, on the RTL of 1c687be or on that of 0359ff6.
