@@ -144,7 +144,7 @@ Architecture changes since the plan
      - ``random``, ``directed`` (miss after eviction, evictions from every bank), ``full``, ``axi_errors``
    * - The ingress and skid registers of checks, returns and AXI read data, and the words of the bank's fill buffer, take their input on every edge on which they are free. The port valid moves only the valid flags, pointers and counts. No port changes its behaviour or timing.
      - A port valid with most of its cycle spent in the input budget drove the enable of every data flop behind it. In the clean run of commit 8d2097a (C3), ``fill_valid`` reached 48 loads in ``u_fill_buf.store[*]_reg`` through two fanout buffers in series and set the bank's worst setup, -2.3 ps at sign-off into ``u_fill_buf.store[125]_reg/D`` (-3.7 ps in C2, -6.9 ps in C1). At the top the check, return and read data skids had the same structure: ``chk_valid`` into ``chk_skid_data[27]_reg`` set flat timing's worst setup in that run, -4.2 ps, and ``m_axi_rvalid`` into ``u_axi_read.beat[39]_reg`` read -13.0 ps at C2's top sign-off. In the synthesized netlist each of these valids now reaches 3 to 5 timing endpoints, where it reached 97 to 149 at commit 8d2097a.
-     - ``idle_inputs`` (random values on the ``chk_``, ``ret_``, ``m_axi_r`` and ``m_axi_b`` data inputs in every cycle in which their valid is low, with nothing offered, with the check, return and R skid entries full and the offers withdrawn, and between offers), ``check_burst``, ``return_burst`` and ``fill_burst`` (the check, return and R ports at full rate with their skid entries full, a stalled check or return swapped for another at random), ``full_fill_buffer`` (a bank's fill buffer full while the fill lane carries other banks' data in every cycle), all in ``spread``. Every other run also passes through these registers
+     - ``idle_inputs`` (random values on the ``chk_``, ``ret_``, ``m_axi_r`` and ``m_axi_b`` data inputs in every cycle in which their valid is low, with nothing offered, with the check, return and R skid entries full and the offers withdrawn, and between offers), ``check_burst``, ``return_burst`` and ``fill_burst`` (the check, return and R ports at full rate with their skid entries full, and in ``check_burst`` a stalled offer swapped for another waiting one at random), ``full_fill_buffer`` (a bank's fill buffer full while the fill lane carries other banks' data in every cycle), all in ``spread``. Every other run also passes through these registers
    * - The spare entries of the AXI read address, write address and write data slices follow their source on every edge on which they are empty.
      - ``m_axi_awready`` enabled the 40-bit spare address of the write address slice and read -7.4 ps into ``u_axi_write.aw_spare_addr[8]_reg`` at C2's top sign-off (``m_axi_arready`` +15.3 ps and ``m_axi_wready`` +12.4 ps into their slices). A ready now reaches only its output register, whose payload AXI requires to be held while the valid waits.
      - ``random``, ``order`` and ``reset_core``, which hold the AXI readies low at random, ``full`` and ``directed`` (clean with the write channel held), and ``fenced_messages``, ``miss_queue_room`` and ``victim_queue_room``, which hold the read address or write channels with requests behind them
