@@ -63,7 +63,7 @@ Both runs of a level on 1c687be therefore judge the same mutants, and the mutant
 The bank-level mutants sit in ``dut.u_bank0`` of the top-level bench.
 The testbench of 0359ff6 is that of 900296a, so the rows of 0359ff6 judge the final bench at both levels.
 In the draws of 0359ff6 the mutant proved equivalent is ``rtl/ccu_bank_mshr.v:124`` (``u_mshr.alloc`` stuck at 1 in the age matrix) at the bank and ``rtl/ccu_fifo.v:29`` (``used != 0`` stuck at 1 in the fill buffer's pop) at the top.
-Mutant 10 of the bank was caught first in ``random`` in the run of 0359ff6, as in that of 900296a.
+Mutant 10 of the bank was caught first in ``random`` in the run of 0359ff6 by the rule on write backs (cycle 2100), as in that of 900296a.
 
 Mutants and what answers them
 -----------------------------
