@@ -265,7 +265,7 @@ Both benches were also run back to back in one job, twice, at the bank level (th
      - top 204 s, bank 242 s, at ``-j 3``
 
 The runs take about 20% more simulated time and 30% more CPU, about 4 s in all, and stay under the 40 s that ``signoff`` allows.
-The mutant runs of 900296a were made at two threads instead of three because of the shared machine, so their times are not comparable with the earlier ones, and we did not repeat the earlier runs at two threads.
+The mutant runs of the After column were made at two threads instead of three because of the shared machine, so their times are not comparable with the earlier ones, and we did not repeat the earlier runs at two threads.
 The runs of 0359ff6 were made on 27 December 2026 at three threads, as those of 1c687be, while other flows kept the machine's load at about 14 on its 15 cores.
 Their mutants checks took 34% more time at the bank and 15% more at the top than those of 1c687be, and the load does not let us separate what the new cases add.
 The top-level bench check of 0359ff6 ran at one thread beside the bank's mutants check, so its time compares with none of the others.
