@@ -215,8 +215,8 @@ Mutants that no test can catch
   Let the walk's last step be in B3 in cycle T.
   The bank's ``clean_busy`` is high in T+1, so the clean controller's first copy of it is high in T+2 and its second copy, which the condition reads, in T+3.
   The step's victim, if it has one, is in the bank's message register in T+1 and in a message buffer from T+2, so the registered writeback-idle condition is low from T+3.
-  A victim of an earlier step is ahead of it on the same path and is covered in the same way.
   From there the message buffers, the victim buffer and the write channel hand it on edge to edge until its response, and ``messages_idle``, ``victim_empty`` and ``write_idle`` cover every one of those places.
+  A victim of an earlier step is ahead of it on that path and is covered in the same way.
   Both terms first show the step of cycle T in T+3, the bank term as busy and the writeback term as its victim, so they overlap there and leave no gap.
   A line that was dirty before its clean step but evicted by a fill earlier is also covered, because its victim leaves the bank before the walk's last step.
   Both designs therefore clear ``CLEAN_BUSY`` only after every victim of the clean has its write response, and the earlier fall could be told apart only by a test that required ``CLEAN_BUSY`` or ``IDLE`` in one exact ``clk`` cycle.
