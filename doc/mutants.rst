@@ -4,45 +4,66 @@ Surviving mutants
 The mutants check of ``signoff`` changes one bit of the RTL at a time and runs the twelve bench runs against each change.
 On the RTL of commit 1c687be, which has the input-register change, two mutants survived the bench of that commit at the bank level and one at the top.
 We added directed cases to the testbench, and they catch one of the three.
-No test written from the specification can catch the other two: one changes no output under any traffic that the AXI rules allow, and the other only moves the fall of ``STATUS.CLEAN_BUSY`` by one cycle where the specification leaves that cycle free.
+No test written from the specification can catch the other two: one changes no output under any traffic that the AXI rules allow, and the other makes ``STATUS.CLEAN_BUSY`` fall earlier only where the specification leaves its fall free.
+The runs of 27 December 2026 on commit 0359ff6, whose RTL differs from that of 1c687be only in the loop variables of ``ccu_bank_mshr.v``, give the same survivors.
 
 Results
 -------
 
-Each figure comes from ``signoff run signoff/LEVEL.toml -j N --only mutants`` on the RTL of 1c687be, with the testbench of the commit in the second column.
-The RTL is the same in every row, and the draw of mutants depends only on the RTL, so both runs of a level judge the same mutants.
+Each figure comes from ``signoff run signoff/LEVEL.toml -j N --only mutants`` (``make ci-mutants-LEVEL CI_CORES=3`` for the rows of 0359ff6), with the RTL and the testbench of the commits in the second and third columns.
+The draw of mutants depends only on the RTL.
+Both runs of a level on 1c687be therefore judge the same mutants, and the mutants that this note names by number (bank 6, 10 and 105, top 5) are the same changes in the draw of 0359ff6.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - RTL
      - Testbench
      - All modules (bar 26 of 30)
      - Control logic (bar 14 of 20)
      - Survivors
    * - ``ccu_bank``
      - 1c687be
+     - 1c687be
      - 28 of 30, 1 proved equivalent
      - 20 of 20
      - 6, 10
    * - ``ccu_bank``
+     - 1c687be
      - 900296a
+     - 29 of 30, 1 proved equivalent
+     - 20 of 20
+     - 6
+   * - ``ccu_bank``
+     - 0359ff6
+     - 0359ff6
      - 29 of 30, 1 proved equivalent
      - 20 of 20
      - 6
    * - ``ccu_top``
      - 1c687be
+     - 1c687be
      - 29 of 30, 1 proved equivalent
      - 20 of 20
      - 5
    * - ``ccu_top``
+     - 1c687be
      - 9770bd7
+     - 29 of 30, 1 proved equivalent
+     - 20 of 20
+     - 5
+   * - ``ccu_top``
+     - 0359ff6
+     - 0359ff6
      - 29 of 30, 1 proved equivalent
      - 20 of 20
      - 5
 
 The bank-level mutants sit in ``dut.u_bank0`` of the top-level bench.
-The later commits of the bench (0d1a905, c4ec9dc and 900296a) change only ``idle_inputs`` against 9770bd7, so the top-level figures are a floor for the final bench.
+The testbench of 0359ff6 is that of 900296a, so the rows of 0359ff6 judge the final bench at both levels.
+In the draws of 0359ff6 the mutant proved equivalent is ``rtl/ccu_bank_mshr.v:124`` (``u_mshr.alloc`` stuck at 1 in the age matrix) at the bank and ``rtl/ccu_fifo.v:29`` (``used != 0`` stuck at 1 in the fill buffer's pop) at the top.
+Mutant 10 of the bank was caught first in ``random`` in the run of 0359ff6 by the rule on write backs (cycle 2100), as in that of 900296a.
 
 Mutants and what answers them
 -----------------------------
@@ -111,7 +132,56 @@ The bench of c4ec9dc stopped in the R part of ``idle_inputs`` on a check that fo
 The ``ready_q`` edit also breaks the set-up traffic of every case that uses it, so those failures show that the cases check the outcome, not that only they catch the edit.
 We did not run the edits against the bench of 1c687be, so we do not claim that the earlier runs miss them, except mutant 10, which survived them.
 
-In the bank-level run of 900296a (``signoff run signoff/ccu_bank.toml -j 2 --only design,bench``, 15 of 15 items passed), which runs the same top-level bench, the cases printed these figures:
+We made the same edits again in a scratch copy of the RTL of 0359ff6, again each behind its own plusarg, and built its testbench once with Verilator outside ``signoff``.
+The two ingress edits there act on all three ingress registers (check, return and R).
+Each case was run alone with the bench of 0359ff6, once without an edit, when it passed, and once with each of its edits, when it failed with the first error below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - First error (cycle)
+   * - ``idle_inputs``
+     - main ingress register takes the idle port
+     - ``STATUS`` bit 1 (``IDLE``) did not become 1 (117,032)
+   * - ``idle_inputs``
+     - write error flag without ``m_axi_bvalid``
+     - register 0x010 went from 0x3 to 0x13 with every valid low (1,690)
+   * - ``idle_inputs``
+     - skid entry takes the idle port
+     - an answer with a tag that no check is waiting for (2,832)
+   * - ``check_burst``
+     - ``ready_q`` from the current skid flag
+     - a check accepted in cycle 348 not answered after 6,000 cycles (6,400)
+   * - ``full_fill_buffer``
+     - fill buffer write enable stuck at 1
+     - a check accepted in cycle 365 not answered after 6,000 cycles (6,400)
+   * - ``clean_behind_fill``
+     - mutant 10 of the bank
+     - a write back of a destination with no operation on it since it was last read or written (7,456)
+   * - ``fenced_messages``
+     - write fence dropped
+     - the AXI memory saw a write back while a read of the record was outstanding (2,151)
+   * - ``fenced_messages``
+     - two answer credits fewer per bank
+     - hit 12 of the stream into bank 0 answered after 11 cycles (6,268)
+   * - ``miss_queue_room``
+     - miss limit 124
+     - a clean did not finish with the reads held (3,924)
+   * - ``victim_queue_room``
+     - victim limit 123
+     - bank 2 stopped behind its last victim (2,150)
+   * - ``return_burst``
+     - ``ready_q`` from the current skid flag
+     - a check accepted in cycle 348 not answered after 6,000 cycles (6,400)
+   * - ``fill_burst``
+     - ``ready_q`` from the current skid flag
+     - no read of a destination after 2,000 cycles (2,422)
+
+The ``ready_q`` failures of ``check_burst`` and ``return_burst`` are on checks of the set-up traffic before the burst, as noted above.
+
+In the bank-level runs of 900296a (``signoff run signoff/ccu_bank.toml -j 2 --only design,bench``) and of 0359ff6 (``-j 3 --only lock,design,bench``), with 15 of 15 items passed in each, which run the same top-level bench, the cases printed the same figures:
 
 - ``return_burst``: 1,200 returns, ``ret_ready`` low under a waiting return 27 times for 182 cycles.
 - ``check_burst``: 1,000 checks, ``chk_ready`` low under a waiting check 8 times for 1,153 cycles, 601 stalled offers swapped.
@@ -131,20 +201,28 @@ Mutants that no test can catch
   Every reader of the payload is gated by ``valid_q[3]`` (the line match, the pinned ways and the replay pick), except the primary line of a fill (``fill_line``).
   The fill register loads that line only for the fill at the head of a non-empty fill buffer, and a fill names its primary entry by the RID of its read.
   AXI returns data only for an ID that is outstanding, and the entry of an outstanding read stays valid until its replay retires, so that entry is never the one being allocated.
+  A core reset clears the entries and, being also ARESETn, ends every read in flight, so no fill of a read from before the reset can name an entry after it.
   So no register samples a different value on any rising edge, and no output changes.
   The input-register change leaves this as it was: the free word of the fill buffer now follows the fill lane on every edge, but the fill register still loads only from a non-empty buffer.
   The proof of ``signoff`` leaves the bank's ``fill_entry`` input free, so it finds a fill of a free entry that the top never sends.
+  The RTL of 0359ff6 changes only the loop variables of ``ccu_bank_mshr.v``, which leaves the payload, its gate and its readers as they were.
 
 ``ccu_top`` 5 (clean done after three cycles)
-  ``STATUS.CLEAN_BUSY`` falls one cycle earlier when the done condition holds for exactly three cycles and then breaks.
-  With traffic stopped it never breaks once met.
-  The last victim of the walk is in a message buffer from the second cycle after its step was in B3, and the copy of the bank's ``clean_busy`` in ``u_clean_ctrl`` stays high through that cycle.
+  The mutant clears ``busy_q`` once the done condition has held for three cycles instead of four, which changes two things.
+  At the end of every clean ``STATUS.CLEAN_BUSY`` falls one ``clk`` cycle earlier, and ``STATUS.IDLE`` can rise and a new clean is accepted one cycle earlier with it.
+  When the done condition holds for exactly three cycles and then breaks, the mutant has already cleared ``CLEAN_BUSY``, while the design keeps it until the condition has held again for four cycles.
+  Both are allowed, because the done condition is false from the start of a clean until the write response of its last victim.
+  Let the walk's last step be in B3 in cycle T.
+  The bank's ``clean_busy`` is high in T+1, so the clean controller's first copy of it is high in T+2 and its second copy, which the condition reads, in T+3.
+  The step's victim, if it has one, is in the bank's message register in T+1 and in a message buffer from T+2, so the registered writeback-idle condition is low from T+3.
   From there the message buffers, the victim buffer and the write channel hand it on edge to edge until its response, and ``messages_idle``, ``victim_empty`` and ``write_idle`` cover every one of those places.
-  Every term of the condition is read at the same age, two registers after the units, so the argument holds for the registered condition.
+  A victim of an earlier step is ahead of it on that path and is covered in the same way.
+  Both terms first show the step of cycle T in T+3, the bank term as busy and the writeback term as its victim, so they overlap there and leave no gap.
   A line that was dirty before its clean step but evicted by a fill earlier is also covered, because its victim leaves the bank before the walk's last step.
-  The condition can therefore break only for a victim of a line written after its clean step, which a fill evicts after the walk.
-  If that victim enters the writeback path in the fourth cycle, the design keeps ``CLEAN_BUSY`` until its write response and the mutant has already cleared it.
-  The Interface specification (section Where requests meet) makes a clean guarantee only what was written before its step, so both behaviours meet it, and a test that told them apart would have to require ``CLEAN_BUSY`` at one exact cycle after the walk, which the specification leaves free.
+  Both designs therefore clear ``CLEAN_BUSY`` only after every victim of the clean has its write response, and the earlier fall could be told apart only by a test that required ``CLEAN_BUSY`` or ``IDLE`` in one exact ``clk`` cycle.
+  The specification gives no cycle count from the last write response to that fall, and software reads ``STATUS`` through the register bridge, whose round trip it bounds only from below.
+  With traffic stopped the condition never breaks once met, so the second difference needs a victim that enters the writeback path after the walk, which can only be a line written after its clean step and then evicted by a fill.
+  The Interface specification (section Where requests meet) makes a clean guarantee only what was written before its step, so a test cannot require ``CLEAN_BUSY`` to cover that victim, and the design itself does not cover such a victim when it comes later than the fourth cycle.
   The mutant stays a survivor, which the bar allows.
 
 Run times
@@ -161,26 +239,39 @@ Both benches were also run back to back in one job, twice, at the bank level (th
    * - Figure
      - Before (bench of 1c687be)
      - After (bench of 900296a)
+     - Bench and RTL of 0359ff6
    * - simulated time of the twelve runs
      - 237 us
      - 284 us
-   * - CPU time of the twelve runs, back to back
-     - 12.0 and 15.8 s
-     - 18.7 and 17.8 s
-   * - ``--only design,bench``, as reported by ``signoff`` (mostly the Verilator build)
+     - 284 us
+   * - CPU time of the twelve runs
+     - 12.0 and 15.8 s, back to back
+     - 18.7 and 17.8 s, back to back
+     - 16.0 s (bank level), 19.7 s (top level), inside the bench checks
+   * - bench check, as reported by ``signoff`` (mostly the Verilator build)
      - top 80 s, bank 89 s, at ``-j 3``
      - top 210 s, bank 170 s, at ``-j 2``
+     - top 286 s at ``-j 1``, bank 145 s at ``-j 3``
    * - ``--only mutants``, top level
      - 680 s at ``-j 3``
      - 1,073 s at ``-j 2`` (bench of 9770bd7)
+     - 780 s at ``-j 3``
    * - ``--only mutants``, bank level
      - 343 s at ``-j 3``
      - 498 s at ``-j 2``
+     - 458 s at ``-j 3``
+   * - ``--only coverage``
+     - not recorded
+     - not recorded
+     - top 204 s, bank 242 s, at ``-j 3``
 
 The runs take about 20% more simulated time and 30% more CPU, about 4 s in all, and stay under the 40 s that ``signoff`` allows.
-The mutant runs were made at two threads instead of three because of the shared machine, so their times are not comparable with the earlier ones, and we did not repeat the earlier runs at two threads.
+The mutant runs of the After column were made at two threads instead of three because of the shared machine, so their times are not comparable with the earlier ones, and we did not repeat the earlier runs at two threads.
+The runs of 0359ff6 were made on 27 December 2026 at three threads, as those of 1c687be, while other flows kept the machine's load at about 14 on its 15 cores.
+Their mutants checks took 34% more time at the bank and 15% more at the top than those of 1c687be, and the load does not let us separate what the new cases add.
+The top-level bench check of 0359ff6 ran at one thread beside the bank's mutants check, so its time compares with none of the others.
 
 What was not run
 ----------------
 
-We did not run the gate-level simulations (``gatesim``) with the new cases.
+We did not run the gate-level simulations (``gatesim``) with the new cases, on the RTL of 1c687be or on that of 0359ff6.
