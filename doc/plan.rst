@@ -221,7 +221,9 @@ A ``CMD`` write with ``CLEAN`` sends ``clean_start`` to all four banks, with ``c
 Each bank walks 512 clean steps, one per way of each set, through B0 among the traffic.
 The walk visits every set for one way before it moves to the next way, so consecutive steps never wait for each other at B0.
 ``STATUS.CLEAN_BUSY`` clears when every bank's ``clean_busy`` is low, the writeback buffer is empty and every write response has arrived.
-The clean controller reads the banks' busy and idle bits and the top's idle and writeback-idle conditions two registers after the units, every term at the same age, since each condition is an AND over units on both sides of the die; ``CLEAN_BUSY`` and ``STATUS.IDLE`` follow the units two cycles late.
+The clean controller reads the banks' busy and idle bits and the top's idle and writeback-idle conditions two registers after the units, every term at the same age, since each condition is an AND over units on both sides of the die.
+``CLEAN_BUSY`` clears, and ``STATUS.IDLE`` sets, only after its condition has held on those registers for four cycles in a row, which covers the cycles in which a victim moves between a bank, the link and the buffers.
+A bank's busy bit that falls therefore clears ``CLEAN_BUSY`` six cycles later.
 When every line is dirty the writeback buffer sets the pace, and a clean takes at least 4,096 cycles (2,048 victims at two cycles each).
 
 Registers and APB bridge
