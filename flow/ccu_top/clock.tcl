@@ -168,20 +168,20 @@ proc extent {sinks axis} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
-# A group of at most 12 flops within 20 um is not cut further. It goes on
-# through single buffers instead, so that every flop of the gate sits
+# A group of at most leaf sinks within 20 um is not cut further. It goes on
+# through single buffers instead, so that every sink of the branch sits
 # behind the same number of buffers.
-proc build_branch {sinks input_net levels} {
+proc build_branch {sinks input_net levels {leaf 12}} {
   lassign [centre $sinks] x y
   set net [clock_net clkedit_net_$::clock_cell_index]
   clock_buffer BUFx12_ASAP7_75t_L $x $y $input_net $net
   if {$levels == 0} {
     foreach iterm $sinks { $iterm connect $net }
-  } elseif {[llength $sinks] < 2 || ([llength $sinks] <= 12 && [extent $sinks 1] + [extent $sinks 2] <= 20000)} {
-    build_branch $sinks $net [expr {$levels - 1}]
+  } elseif {[llength $sinks] < 2 || ([llength $sinks] <= $leaf && [extent $sinks 1] + [extent $sinks 2] <= 20000)} {
+    build_branch $sinks $net [expr {$levels - 1}] $leaf
   } else {
     foreach half [halves $sinks] {
-      build_branch $half $net [expr {$levels - 1}]
+      build_branch $half $net [expr {$levels - 1}] $leaf
     }
   }
 }
@@ -316,15 +316,13 @@ dict for {region sinks} $region_sinks {
 }
 
 # LOCAL TREES
-# The builder makes the tree under each tap and the pclk tree, and nothing
-# else: the trunk, the gated nets and the bank branch stay as built here.
-# The clock gates form macro trees of their own under their taps, in
-# clusters of 8 within 40 um: with 16 of the LVT gates on a leaf their
-# clock pins read up to 91 ps of slew at TT on the global route of trial
-# K10. The flop clusters are set too: left to itself the builder chose
-# clusters of 30 flops for C4's register tree where it had chosen 10 for
-# C3's, and that tree came about 95 ps later.
-set builder_nets [lmap net [dict values $tap_nets] { $net getName }]
+# The builder makes the tree under each flop tap and the pclk tree, and
+# nothing else: the trunk, the gate taps' trees, the gated nets and the bank
+# branch stay as built here. Left to itself the builder chose clusters of 30
+# flops for C4's register tree where it had chosen 10 for C3's, and that
+# tree came about 95 ps later, so the flop clusters are set.
+set flop_regions [lsearch -all -inline -not -glob [dict keys $tap_nets] gates_*]
+set builder_nets [lmap region $flop_regions { [dict get $tap_nets $region] getName }]
 if {[$block findNet pclk] ne "NULL"} { lappend builder_nets pclk }
 clock_tree_synthesis \
   -clk_nets $builder_nets \
@@ -333,8 +331,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 10 \
   -sink_clustering_max_diameter 50 \
-  -macro_clustering_size 8 \
-  -macro_clustering_max_diameter 40 \
   -repair_clock_nets \
   -apply_ndr none
 
@@ -398,7 +394,8 @@ proc nearest_net_driver {nets x y} {
 # left u_steer.op_credit_q[3]_reg on a net whose leaf buffers were 38 um
 # away (198 ps of slew at TT). Such a sink joins the leaf net of its own
 # region whose buffer is nearest.
-dict for {region tap_net} $tap_nets {
+foreach region $flop_regions {
+  set tap_net [dict get $tap_nets $region]
   set tree [tree_nets $tap_net]
   set leaves [region_leaves $tap_net]
   set moved 0
@@ -448,23 +445,45 @@ dict for {region pairs} $region_srams {
 # end of a far half's run, drives as many first buffers as that takes, so
 # the leaves get smaller without a deeper tree: depth is the number of
 # buffer levels below the driving net.
-proc plant {sinks input_net depth} {
-  set room [expr {12 * (1 << ($depth - 1))}]
+proc plant {sinks input_net depth {leaf 12}} {
+  set room [expr {$leaf * (1 << ($depth - 1))}]
   set groups [list $sinks]
   while {[llength $groups] * $room < [llength $sinks]} {
     set groups [concat {*}[lmap group $groups { expr {[llength $group] > 1 ? [halves $group] : [list $group]} }]]
   }
   foreach group $groups {
-    build_branch $group $input_net [expr {$depth - 1}]
+    build_branch $group $input_net [expr {$depth - 1}] $leaf
   }
 }
 
+# GATE TAPS
+# The gates hang on two levels of the script's own buffers below their tap,
+# with leaves of at most 6 gates within 20 um. The builder's macro trees
+# ignored their cluster size and left up to 18 gates (41 fF of clock pins)
+# on one BUFx16f whose net spanned 30 to 90 um, and on K11's extraction 36
+# gate clock pins read 61 to 109 ps of slew at TT. Five levels put the gates
+# 44 ps later and M with them (trial K12).
+set gate_leaf 6
+foreach region {gates_west gates_east} {
+  set sinks [dict get $region_sinks $region]
+  foreach iterm $sinks { $iterm disconnect }
+  plant $sinks [dict get $tap_nets $region] 2 $gate_leaf
+}
+
+# GATED TREES
 # A gate whose flops fall in two groups more than a trunk step apart, as the
 # halves of a message entry up to 230 um apart, starts each half with a
 # buffer of its own beside the gate, so that the far half and the near half
 # can be balanced apart. Other gates drive their tree directly.
+#
+# A flop of such a gate that lies nearer the gate than the centre of its
+# half goes to a near group with a first buffer of its own. On K11's
+# extraction one or two flops of a west bank's entry in the central channel
+# came 40 ps before the rest of a far half on a branch of their own within
+# its tree, and the balance then put the rest of the half 20 ps after M.
 set branches {}
 set step [expr {$clock_trunk_step * $dbu}]
+set near_count 0
 foreach iterm $gate_roots {
   set gate [$iterm getInst]
   set gclk_net [[$gate findITerm GCLK] getNet]
@@ -481,15 +500,39 @@ foreach iterm $gate_roots {
     lappend branches [list gate [$gate getName] $gclk_net $sinks [$gate getName]]
     continue
   }
-  set half_index 0
+  set near {}
+  set bodies {}
   foreach half [halves $sinks] {
+    lassign [centre $half] half_x half_y
+    set body {}
+    foreach sink $half {
+      lassign [$sink getAvgXY] found sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) < abs($sink_x - $half_x) + abs($sink_y - $half_y)} {
+        lappend near $sink
+      } else {
+        lappend body $sink
+      }
+    }
+    lappend bodies $body
+  }
+  set half_index 0
+  foreach half $bodies {
+    if {![llength $half]} continue
     set half_net [clock_net clkedit_net_$clock_cell_index]
     clock_buffer $clock_root_buffer $x $y $gclk_net $half_net
     plant $half [reach $half_net [list $x $y] [centre $half]] $depth
     lappend branches [list gate [$gate getName]/$half_index $half_net $half [$gate getName]]
     incr half_index
   }
+  if {[llength $near]} {
+    set near_net [clock_net clkedit_net_$clock_cell_index]
+    clock_buffer $clock_root_buffer $x $y $gclk_net $near_net
+    plant $near [reach $near_net [list $x $y] [centre $near]] $depth
+    lappend branches [list gate [$gate getName]/near $near_net $near [$gate getName]]
+    incr near_count [llength $near]
+  }
 }
+utl::info FLW 139 "$near_count flops of split gates in near groups"
 
 # BANK BRANCH
 # The hub's bank branch splits to a buffer beside each pin, which gives it a
