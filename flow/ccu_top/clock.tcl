@@ -392,11 +392,13 @@ proc nearest_net_driver {nets x y} {
 # SINKS LEFT ON NO NET OR ON A TRUNK NET
 # In runs T1 and C1a the builder left a clock gate on no net, and in C3 it
 # left u_steer.op_credit_q[3]_reg on a net whose leaf buffers were 38 um
-# away (198 ps of slew at TT). Such a sink joins the leaf net of its own
-# region whose buffer is nearest.
+# away (198 ps of slew at TT). Such a sink gets a copy of the nearest leaf
+# buffer of its own region beside it. Joined to that leaf itself, K11's
+# u_msg_arbiter.g_bank[0].u_buffer.head[22]_reg hung 90 um from its buffer
+# and read 77 ps of slew at TT on the extraction.
+set moved_index 0
 foreach region $flop_regions {
   set tap_net [dict get $tap_nets $region]
-  set tree [tree_nets $tap_net]
   set leaves [region_leaves $tap_net]
   set moved 0
   foreach iterm [dict get $region_sinks $region] {
@@ -405,15 +407,18 @@ foreach region $flop_regions {
     lassign [$iterm getAvgXY] found x y
     set nearest [nearest_net_driver $leaves $x $y]
     if {$nearest eq ""} { utl::error FLW 113 "no leaf net below [$tap_net getName]" }
+    set leaf_buffer [[net_driver $nearest] getInst]
+    if {$net ne "NULL"} { $iterm disconnect }
+    set buffer [clock_buffer_copy $leaf_buffer clkbuf_moved_$moved_index [[$leaf_buffer getMaster] getName] $x $y]
+    $iterm connect [[$buffer findITerm Y] getNet]
     if {$moved < 3} {
       set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]]}]
-      utl::info FLW 130 "[[$iterm getInst] getName]/CLK on [expr {$net eq "NULL" ? "no net" : [$net getName]}] ($loads pins) moved to [$nearest getName]"
+      utl::info FLW 130 "[[$iterm getInst] getName]/CLK on [expr {$net eq "NULL" ? "no net" : [$net getName]}] ($loads pins) moved to [$buffer getName], a copy of [$leaf_buffer getName]"
     }
-    if {$net ne "NULL"} { $iterm disconnect }
-    $iterm connect $nearest
     incr moved
+    incr moved_index
   }
-  if {$moved} { utl::warn FLW 114 "region $region: $moved sinks off a leaf net after the tree, moved to the nearest leaf" }
+  if {$moved} { utl::warn FLW 114 "region $region: $moved sinks off a leaf net after the tree, each on a copy of the nearest leaf buffer" }
 }
 
 # SRAM LEAF BUFFERS
@@ -562,20 +567,45 @@ set bank_pins [timing_pins $bank_clock_pins]
 # BALANCE
 # Every group is brought to one arrival M at SS, taken halfway between its
 # earliest and latest sink so that each group's spread is centred on M: a
-# free region by delay buffers after the first buffer of its branch, a half
-# of a gated branch by delay buffers after its own first buffer, and the
-# bank pins so that the bank's flops are centred on M or up to one delay
-# buffer before it. M is the latest group middle, or the earliest that the
-# bank pins allow, so no group is made earlier than its own tree allows.
+# leaf net of a free region by delay buffers at its leaf buffer, a half of a
+# gated branch by delay buffers after its own first buffer, and the bank
+# pins so that the bank's flops are centred on M or up to one delay buffer
+# before it. M is the latest group middle, or the earliest that the bank
+# pins allow, so no group is made earlier than its own tree allows.
+#
+# The free regions are balanced leaf by leaf because the builder's own
+# leaves spread 27 to 34 ps on the estimate within a region (K11's east
+# region: 439.7 to 473.4 ps), which the region's single delay could not
+# take out.
 set delay_buffer $clock_root_buffer
 set delay_step 20.0                   ;# ps at SS, one delay buffer after a tree buffer
 set bank_over 2.0                     ;# ps that the bank pins may stand past M - I
 set groups {}
 foreach region {west south east} {
-  lappend groups [list region $region [dict get $branch_start $region] [dict get $region_sinks $region]]
+  set count 0
+  foreach leaf [region_leaves [dict get $tap_nets $region]] {
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^BUF} [$master getName]] && ([$master isSequential] || [$master isBlock])} { lappend sinks $iterm }
+    }
+    if {![llength $sinks]} continue
+    lappend groups [list leaf $region/[$leaf getName] $leaf $sinks $region]
+    incr count [llength $sinks]
+  }
+  if {$count != [llength [dict get $region_sinks $region]]} {
+    utl::error FLW 116 "region $region: $count sinks on its leaf nets, [llength [dict get $region_sinks $region]] in the region"
+  }
 }
 set groups [concat $groups $branches]
 set group_pins [lmap group $groups { timing_pins [lindex $group 3] }]
+
+# The region whose branch start carries the delay that its groups share.
+proc shared_region {group} {
+  if {[lindex $group 0] eq "gate"} { return [dict get $::gate_region [lindex $group 4]] }
+  return [lindex $group 4]
+}
 
 proc middle {pins} {
   lassign [arrivals $pins] earliest mean latest
@@ -600,14 +630,13 @@ foreach pass {1 2 3 4} {
   set added 0
   set counts [lmap value $middles { expr {int(round(($target - $value) / $delay_step))} }]
 
-  # In the first pass the delay that every gated group of a gate region
-  # needs goes ahead of its gates, once for the region, so the gates see
-  # their clock later and their enables get that time.
+  # In the first pass the delay that every group of a region needs goes
+  # ahead of the region, once, after the first buffer of its branch. The
+  # gates then see their clock later and their enables get that time.
   set shared [dict create]
   if {$pass == 1} {
     foreach group $groups count $counts {
-      if {[lindex $group 0] ne "gate"} { continue }
-      set region [dict get $gate_region [lindex $group 4]]
+      set region [shared_region $group]
       if {![dict exists $shared $region] || $count < [dict get $shared $region]} { dict set shared $region $count }
     }
     dict for {region count} $shared {
@@ -617,10 +646,8 @@ foreach pass {1 2 3 4} {
     }
   }
   foreach group $groups count $counts {
-    if {[lindex $group 0] eq "gate"} {
-      set region [dict get $gate_region [lindex $group 4]]
-      if {[dict exists $shared $region]} { set count [expr {$count - max([dict get $shared $region], 0)}] }
-    }
+    set region [shared_region $group]
+    if {[dict exists $shared $region]} { set count [expr {$count - max([dict get $shared $region], 0)}] }
     if {$count <= 0} { continue }
     delay_root [lindex $group 2] $count $delay_buffer
     incr added $count
@@ -646,7 +673,9 @@ foreach iterm $bank_clock_pins {
 estimate_parasitics -placement
 set half_window [expr {$clock_window / 2.0}]
 set missed 0
+set region_pins [dict create west {} south {} east {}]
 foreach group $groups pins $group_pins {
+  if {[lindex $group 0] eq "leaf"} { dict lappend region_pins [lindex $group 4] {*}$pins }
   lassign [arrivals $pins] earliest mean latest
   set line "[lindex $group 0] [lindex $group 1]: [llength $pins] pins, [format %.1f $earliest] / [format %.1f $mean] / [format %.1f $latest] ps"
   if {$earliest < $target - $half_window || $latest > $target + $half_window} {
@@ -658,9 +687,11 @@ foreach group $groups pins $group_pins {
       }
     }
     incr missed
-  } elseif {[lindex $group 0] eq "region"} {
-    utl::info FLW 126 $line
   }
+}
+dict for {region pins} $region_pins {
+  lassign [arrivals $pins] earliest mean latest
+  utl::info FLW 126 "region $region: [llength $pins] pins, [format %.1f $earliest] / [format %.1f $mean] / [format %.1f $latest] ps"
 }
 lassign [arrivals $bank_pins] bank_earliest bank_mean bank_latest
 utl::info FLW 127 "M [format %.1f $target] ps, bank pins [format %.1f $bank_earliest] to [format %.1f $bank_latest] ps, bank flops about [format %.1f [expr {$bank_mean + $bank_inside_min}]] to [format %.1f [expr {$bank_mean + $bank_inside_max}]] ps"
