@@ -580,6 +580,7 @@ set bank_pins [timing_pins $bank_clock_pins]
 set delay_buffer $clock_root_buffer
 set delay_step 20.0                   ;# ps at SS, one delay buffer after a tree buffer
 set bank_over 2.0                     ;# ps that the bank pins may stand past M - I
+set bank_trim_down 4.0                ;# ps that a stronger pin buffer takes back at least
 set groups {}
 foreach region {west south east} {
   set count 0
@@ -654,8 +655,9 @@ foreach pass {1 2 3 4} {
   }
   # The bank pins never go more than bank_over past M - I, since their budget
   # binds from above: rounded, one more buffer put C4's placement 6 ps past it
-  # (trial K10).
-  set count [expr {int(floor(($target - $bank_inside_middle - $bank_mean + $bank_over) / $delay_step))}]
+  # (trial K10). A buffer that overshoots by less than bank_trim_down is
+  # taken, since the pin trim below brings it back.
+  set count [expr {int(floor(($target - $bank_inside_middle - $bank_mean + $bank_over + $bank_trim_down) / $delay_step))}]
   if {$count > 0} {
     delay_root $split_net $count $delay_buffer
     incr added $count
@@ -663,6 +665,33 @@ foreach pass {1 2 3 4} {
   utl::info FLW 124 "balance pass $pass: group middles [format %.1f [tcl::mathfunc::min {*}$middles]] to [format %.1f [tcl::mathfunc::max {*}$middles]] ps, bank pins [format %.1f $bank_mean] ps, M [format %.1f $target] ps, $added delay buffers"
   if {!$added} { break }
 }
+# BANK PIN TRIM
+# The drive of the four pin buffers is the bank branch's last and finer
+# step: from BUFx12f to BUFx4 it moves the bank's flops by about -6 to +13
+# ps at SS, where a delay buffer moves them by 20. Left one delay buffer
+# short, C4's bank flops stood 10 ps before M (trial K14). The bank's flops
+# follow the pin by about 0.2 ps for each ps of slew at it, and the pins'
+# slew is kept within 40 ps at SS.
+set pin_buffers {}
+foreach iterm $bank_clock_pins { lappend pin_buffers [[net_driver [$iterm getNet]] getInst] }
+set bank_target [expr {$target - $bank_inside_middle}]
+set best_error 1e30
+foreach master_name {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+  foreach buffer $pin_buffers { $buffer swapMaster [[ord::get_db] findMaster $master_name] }
+  estimate_parasitics -placement
+  set bank_mean [lindex [arrivals $bank_pins] 1]
+  set slew [expr {[tcl::mathfunc::sum {*}[lmap pin $bank_pins { get_property $pin slew_max_rise }]] / 4}]
+  set effective [expr {$bank_mean + 0.2 * ($slew - 20.0)}]
+  if {$slew > 40.0 || $effective > $bank_target + $bank_over || $bank_mean > $bank_target + $bank_over} { continue }
+  if {abs($effective - $bank_target) < $best_error} {
+    set best_error [expr {abs($effective - $bank_target)}]
+    set best_master $master_name
+    set best_line "pins [format %.1f $bank_mean] ps with [format %.1f $slew] ps of slew, as [format %.1f $effective] ps at a 20 ps edge against [format %.1f $bank_target] ps"
+  }
+}
+if {![info exists best_master]} { utl::error FLW 118 "no pin buffer keeps the bank pins within [format %.1f [expr {$bank_target + $bank_over}]] ps" }
+foreach buffer $pin_buffers { $buffer swapMaster [[ord::get_db] findMaster $best_master] }
+utl::info FLW 117 "bank pin buffers $best_master: $best_line"
 foreach iterm $bank_clock_pins {
   utl::info FLW 74 "[[$iterm getInst] getName]/clk on [[$iterm getNet] getName]"
 }
@@ -703,7 +732,6 @@ if {$missed} {
 if {$bank_latest > $bank_pin_limit} {
   utl::error FLW 129 "bank pins at up to [format %.1f $bank_latest] ps, past their limit of $bank_pin_limit ps"
 }
-set bank_target [expr {$target - $bank_inside_middle}]
 if {$bank_mean > $bank_target + $bank_over || $bank_mean < $bank_target - $delay_step} {
   utl::error FLW 131 "bank pins at [format %.1f $bank_mean] ps, not within a delay step below M less the bank's insertion ([format %.1f $bank_target] ps)"
 }
