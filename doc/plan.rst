@@ -811,8 +811,8 @@ The tree stage reads every arrival with the port driver and the 5% late derate: 
      - 225 to 267 ps
    * - ``clk`` port to the top's own flops and SRAMs
      - M - 35 to M + 35
-   * - M after the tree, trial K9
-     - 458 ps
+   * - M after the tree, trial K17
+     - 442 ps
    * - specification's cap
      - 595 ps
 
@@ -858,21 +858,32 @@ The trunk is built in this order:
 - The tree stage estimates the top's clock wires on M4 across and M5 up and down (``clock_estimate_layer``). The long runs across the die are routed on M4 and M6, whose capacitance is about 75% above M5's, and on M5 alone the estimate read a far message half up to 80 ps earlier than global routing did (trial K7).
 - A tap buffer at the centre of each region's sinks drives a net that holds every sink of the region.
 
-The tree builder is then run with the tap nets and ``pclk`` as its only nets, so it builds the local trees and leaves the trunk alone.
-A sink that the builder leaves off a leaf net joins the nearest leaf of its own region, and each SRAM gets two leaf buffers of its own, one for each clock pin, as copies of the nearest leaf buffer of its region.
+The tree builder is then run with the taps of the three flop regions and ``pclk`` as its only nets, so it builds the local trees and leaves the trunk and the gate taps alone.
+A sink that the builder leaves off a leaf net gets a copy of the nearest leaf buffer of its own region beside it, and each SRAM gets two leaf buffers of its own, one for each clock pin, as copies of the nearest leaf buffer of its region.
+Joined to the nearest leaf itself, a message buffer head register hung 90 um from its buffer and read 77 ps of slew at TT (trial K11).
+
+The gates hang on two levels of the script's own buffers below their tap, with leaves of at most 6 gates within 20 um.
+An ``ICGx4`` clock pin loads 2.3 fF, as much as five flops.
+The builder's macro trees ignored their cluster size and left up to 18 gates on one ``BUFx16f`` whose net spanned up to 90 um, and 36 gate clock pins read 61 to 109 ps of slew at TT on K11's extraction.
+With five levels the latest gate came 55 ps later than with two, and M with it (trials K12 and K13).
 
 Each gate then gets a tree of the script's own, with a buffer at the centre of each group of its flops and halves cut along the longer side where the larger half is shortest.
-Message entries take two levels (87 flops, then halves of about 43) and AXI read IDs one (22 flops close together).
+The gate drives as many first buffers as keep every leaf at about 12 flops: message entries take two levels (87 flops) and AXI read IDs one (22 flops close together).
 When the two halves of a gate's flops lie more than 90 um from the gate, each half starts with a buffer of its own beside the gate and gets buffers on the way every 90 um, so the far half and the near half can be balanced apart.
+A flop of such a gate that lies nearer the gate than the centre of its half goes to a near group with a first buffer of its own (18 flops of the west banks' entries on C4's placement, all between their two halves).
+Inside a far half those flops came 20 to 40 ps before the rest, and the balance then put the rest of the half more than 25 ps after M (trial K11).
 
 The script then balances the groups on the placement's estimate at SS.
-A group is the flops and SRAMs of a free region, or the flops of a gate or of one half of a gate, and its arrival is taken halfway between its earliest and latest sink, so that each group's spread is centred on M:
+A group is the flops and SRAMs of one leaf net of a free region, or the flops of a gate or of one half or near group of a gate, and its arrival is taken halfway between its earliest and latest sink, so that each group's spread is centred on M.
+The free regions are balanced leaf by leaf because the builder's leaves spread 18 to 34 ps within a region on the estimate (K11).
 
 - M is the latest group arrival, or the earliest that the bank pins allow (their arrival with no delay added, plus I), so no group is made earlier than its own tree allows.
-- Delay buffers (``BUFx16f_ASAP7_75t_L``, about 20 ps each) go after the first buffer of each group's branch until the group is within half a buffer of M.
-- The bank branch gets delay buffers after its first buffer until the pins are at M - I.
+- In the first pass the delay that every group of a region needs goes after the first buffer of the region's branch, once. The gates then see their clock later, and their enables get that time.
+- Delay buffers (``BUFx16f_ASAP7_75t_L``, about 20 ps each) then go after the first buffer of each gated group's branch, or at the leaf buffer of a free leaf, until the group is within half a buffer of M.
+- The bank branch gets delay buffers after its first buffer while the pins stay within 4 ps past M - I.
+- The drive of the four pin buffers is the bank branch's last and finer step. From ``BUFx12f`` to ``BUFx4`` it moves the bank's flops by about -6 to +13 ps, and the script takes the one that brings them nearest M - I without passing it by more than 2 ps. It counts about 0.2 ps of the bank's insertion for each ps of slew at the pin, which it keeps within 40 ps at SS.
 
-The stage stops with an error when a group's earliest or latest sink lies outside M - 35 to M + 35 ps, when the bank pins are more than half a delay buffer from M - I or past 230 ps, or when a flop or SRAM clock pin shares a net with tree buffers.
+The stage stops with an error when a group's earliest or latest sink lies outside M - 35 to M + 35 ps, when the bank pins are more than 2 ps past M - I, more than a delay buffer below it or past 230 ps, or when a flop or SRAM clock pin shares a net with tree buffers.
 The window and limits are in flow/ccu_top/setup.tcl.
 The tree stage runs at a thread count pinned in flow/pnr.mk, 3 for the top, and the same inputs give the same tree.
 

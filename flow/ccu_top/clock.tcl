@@ -466,8 +466,8 @@ proc plant {sinks input_net depth {leaf 12}} {
 # with leaves of at most 6 gates within 20 um. The builder's macro trees
 # ignored their cluster size and left up to 18 gates (41 fF of clock pins)
 # on one BUFx16f whose net spanned 30 to 90 um, and on K11's extraction 36
-# gate clock pins read 61 to 109 ps of slew at TT. Five levels put the gates
-# 44 ps later and M with them (trial K12).
+# gate clock pins read 61 to 109 ps of slew at TT. With five levels the
+# latest gate came 55 ps later and M with it (trial K12).
 set gate_leaf 6
 foreach region {gates_west gates_east} {
   set sinks [dict get $region_sinks $region]
@@ -483,9 +483,10 @@ foreach region {gates_west gates_east} {
 #
 # A flop of such a gate that lies nearer the gate than the centre of its
 # half goes to a near group with a first buffer of its own. On K11's
-# extraction one or two flops of a west bank's entry in the central channel
-# came 40 ps before the rest of a far half on a branch of their own within
-# its tree, and the balance then put the rest of the half 20 ps after M.
+# extraction one to three flops of a west bank's entry in the central
+# channel came 20 to 40 ps before the rest of a far half on a branch of their
+# own within its tree, and the balance then put the rest of the half more
+# than 25 ps after M.
 set branches {}
 set step [expr {$clock_trunk_step * $dbu}]
 set near_count 0
@@ -569,12 +570,13 @@ set bank_pins [timing_pins $bank_clock_pins]
 # earliest and latest sink so that each group's spread is centred on M: a
 # leaf net of a free region by delay buffers at its leaf buffer, a half of a
 # gated branch by delay buffers after its own first buffer, and the bank
-# pins so that the bank's flops are centred on M or up to one delay buffer
-# before it. M is the latest group middle, or the earliest that the bank
-# pins allow, so no group is made earlier than its own tree allows.
+# pins so that the bank's flops come as near M as the pin trim allows but
+# never more than bank_over after it. M is the latest group middle, or the
+# earliest that the bank pins allow, so no group is made earlier than its
+# own tree allows.
 #
 # The free regions are balanced leaf by leaf because the builder's own
-# leaves spread 27 to 34 ps on the estimate within a region (K11's east
+# leaves spread 18 to 34 ps on the estimate within a region (K11's east
 # region: 439.7 to 473.4 ps), which the region's single delay could not
 # take out.
 set delay_buffer $clock_root_buffer
@@ -665,6 +667,7 @@ foreach pass {1 2 3 4} {
   utl::info FLW 124 "balance pass $pass: group middles [format %.1f [tcl::mathfunc::min {*}$middles]] to [format %.1f [tcl::mathfunc::max {*}$middles]] ps, bank pins [format %.1f $bank_mean] ps, M [format %.1f $target] ps, $added delay buffers"
   if {!$added} { break }
 }
+
 # BANK PIN TRIM
 # The drive of the four pin buffers is the bank branch's last and finer
 # step: from BUFx12f to BUFx4 it moves the bank's flops by about -6 to +13
