@@ -235,3 +235,228 @@ K11 takes the clock slew from 722 pins over the limit to 37, all but a few of th
 Its skew is 17 ps worse than K9's: the free flops came 22 ps earlier at their early end (``u_regs.bank_counts[101]_reg`` at 415.1 ps) and bank 0's message entries 13 ps later at their late end (``g_entry[2].data_q[78]`` at 516.5 ps).
 The message entries of the west banks, with far halves more than 90 um from their gate, are the widest group in every trial; balancing each half on the global route's wires rather than the placement estimate, a finer last delay step and the gate taps' leaf slew are the next steps.
 Neither K9 nor K11 went through a post-route round or a sign-off.
+
+K11's extraction read again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+K11's first route and its extraction were read once more, pin by pin, to find the causes behind its two misses.
+The clock pins at TT were listed with their driver, fanout and net span, and every gate's flops at SS were grouped by the first buffer below the gate, so a far half, a near half and a local entry could be told apart.
+The same groups were read on the tree stage's estimate (``4_cts.odb``, M4 across and M5 up and down) and on the global route's estimate (``5_1_grt.odb``).
+Routing layers of the slow nets were not read.
+
+.. list-table:: K11's clock pins over 60 ps at TT, by driver (extraction)
+   :header-rows: 1
+
+   * - Driver
+     - Pins on its net
+     - Net span (half perimeter)
+     - Slew at the driver, at the pins
+   * - ``clkbuf_4_15__f_clk_gates_east`` (``BUFx16f``)
+     - 18 AXI read ID gates
+     - 44.5 um
+     - 32.3 ps, 62.1 to 109.2 ps
+   * - ``clkbuf_4_14__f_clk_gates_east`` (``BUFx16f``)
+     - 13 AXI read ID gates
+     - 42.2 um
+     - 31.0 ps, 62.0 to 95.5 ps
+   * - ``clkbuf_4_12__f_clk_gates_east`` (``BUFx16f``)
+     - 10 gates, bank 2's entry gates among them, about 70 um from the driver
+     - 90.7 um
+     - 28.0 ps, 82.0 to 83.8 ps
+   * - ``clkbuf_4_13__f_clk_gates_east`` (``BUFx16f``)
+     - 13 AXI read ID gates
+     - 31.3 um
+     - 32.5 ps, 61.2 to 61.3 ps
+   * - ``clkbuf_leaf_177_clk_east`` (``BUFx8``)
+     - 11 flops, ``u_msg_arbiter.g_bank[0].u_buffer.head[22]_reg`` 90.1 um away
+     - 97.6 um
+     - 26.6 ps, 77.2 ps
+
+Thirty-six of the 37 pins are gate clock pins on the gate taps' macro trees.
+The builder ignored the macro clusters of 8 and hung up to 18 gates on one of the last buffers of its gate tree, and an ``ICGx4`` clock pin loads 2.3 fF, as much as five flops.
+The 37th is the sink that the builder left on an upper net and the script joined to the nearest leaf, 90 um away.
+
+.. list-table:: K11's message entries at SS by bank and half (extraction, and the shift of each group's middle from the tree stage's estimate)
+   :header-rows: 1
+
+   * - Bank
+     - Entry gates
+     - West strip halves
+     - East strip halves
+     - Shift from the estimate
+   * - 0 (south-west)
+     - central channel, 115 to 123 um from the west halves and 181 to 196 um from the east halves
+     - 446.5 to 482.1 ps
+     - 438.8 to 516.5 ps (bodies 464.9 to 516.5 ps)
+     - west -5.5 to +13.4 ps, east -11.5 to +21.1 ps
+   * - 1 (north-west)
+     - central channel, 115 to 122 um and 186 to 193 um
+     - 445.3 to 498.2 ps
+     - 458.4 to 478.2 ps
+     - west -3.7 to +13.2 ps, east +5.1 to +16.0 ps
+   * - 2 (south-east)
+     - beside their flops
+     - local, 453.0 to 462.4 ps
+     -
+     - -5.7 to -8.8 ps
+   * - 3 (north-east)
+     - beside their flops
+     - local, 448.6 to 468.3 ps
+     -
+     - -3.1 to -7.6 ps
+
+The west banks' entries are the wide ones, and bank 0's east strip halves the widest.
+Two causes stand out:
+
+- In bank 0's entries one to three flops lie in the central channel between the halves, 13 to 66 um from the gate, and fell into a far half. The half's own tree gave them a branch of their own, and they came 20 to 40 ps before the rest (``g_entry[2]``: one flop at 472.2 ps, the other 33 at 511.7 to 516.5 ps). The balance took the half's middle with them, so the body of the half stood 26 to 29 ps after M on the estimate already (491.7 to 494.3 ps against M 465.3 ps).
+- The runs of 86 to 90 um between the buffers of ``g_entry[2]``'s halves took 45 to 81 ps at SS on the extraction against 42 to 60 ps on the estimate. The far halves moved by -11.5 to +21.1 ps from the estimate, each by its own amount, while the local entries moved by -3 to -9 ps and the free regions by -11 (west), -19 (east) and -32 ps (south). The global route's estimate did not predict them better: the far halves lay -29 to +11 ps from it on the extraction.
+
+The free flops' early end had a cause of its own.
+The builder's leaves within one region spread 18 to 34 ps on the estimate (east 439.7 to 473.4 ps), and the region's single delay could not take that out: 531 of the east region's flops, the register block's counters at the north end, came at 415 to 420 ps on the extraction.
+
+K12 to K17
+~~~~~~~~~~
+
+Each change was run as a trial on C4's placement (tree stage at 3 threads), with C4's routed bank views at the tree stage and global routing and C4's signed-off bank in ``make clock-branches``' script.
+
+.. list-table:: Tree stage (flow estimate at SS)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - K12
+     - the gate taps' trees built by the script with leaves of at most 4 gates, five buffer levels below the east tap; near groups for a split gate's flops that lie nearer the gate than their half's centre (18 flops)
+     - gate clock pins 183.5 / 363.3 / 394.1 ps against K11's 200.9 / 319.1 / 350.7 ps, so M rose to 498.1 ps and the bank pins to 242.4 ps, and the stage stopped on the bank limit (FLW-0129)
+   * - K13
+     - K12 with two levels below each gate tap and leaves of at most 6 gates
+     - passed: M 441.7 ps, clock gate pins 206.1 / 311.6 / 339.0 ps, bank pins 182.6 to 183.2 ps, west 431.9 to 459.8, south 437.8 to 455.5, east 414.6 to 460.2 ps; 254 s
+   * - K14
+     - K13 with the free regions balanced leaf by leaf after their shared delay, and a copy of the nearest leaf buffer beside each sink that the builder leaves off a leaf
+     - passed: M 441.7 ps, bank pins 182.6 to 183.2 ps, west 431.6 to 451.1, south 435.0 to 448.2, east 431.6 to 451.8 ps; 726 delay buffers against K13's 386; 282 s
+   * - K15
+     - K14 with a buffer every 45 um along the trunk and every branch
+     - M 488.7 ps, clock gate pins 223.1 / 355.5 / 386.0 ps, bank pins 239.6 ps; stopped on the bank limit (FLW-0129)
+   * - K16
+     - K14 with 45 um runs only on the free regions' branches and the gated halves, and the bank's pin buffer trim
+     - passed: M 468.8 ps, set by the copy beside the head register moved in the east region; bank pins 205.1 to 205.6 ps (``BUFx5``, 11.9 ps before their target); 344 s
+   * - K17
+     - K14 with the bank's pin buffer trim, and the delay buffers of the bank branch allowed 4 ps past the target that a stronger pin buffer takes back
+     - passed: M 441.7 ps, bank pins 185.4 to 185.9 ps (``BUFx5``, 4.5 ps before their target against K14's 9.8 ps), regions as K14; 374 s
+
+K12 and K15 were clearly worse at the tree stage and were not routed.
+Both show where M comes from: the latest natural group is a local entry of bank 2 behind the east gate tap, so every buffer added on the way to the gates moves M, and the bank pins, which must stand at M - I, with it.
+
+.. list-table:: Global routing (flat clock groups on the global route's estimate with C4's signed-off bank, and the top's clock pin slew at TT on the same estimate)
+   :header-rows: 1
+
+   * - Figure
+     - K11
+     - K14
+     - K16
+     - K17
+   * - setup before repair (TNS), after
+     - -92.9 ps (-1,652.2), met
+     - -144.1 ps (-2,350.2), met
+     - -81.2 ps (-898.5), met
+     - -103.7 ps (-637.5), -0.5 ps (``scan_en`` into ``u_apb_bridge.state[1]_reg``)
+   * - hold buffers at the tree stage, at global routing
+     - not read
+     - 1,257, 119
+     - 1,314, 74
+     - 1,257, 107
+   * - top free flops
+     - 438.3 to 496.0 ps
+     - 435.7 to 463.4 ps
+     - 465.3 to 493.1 ps
+     - 432.6 to 462.6 ps
+   * - AXI read ID gates
+     - 459.2 to 499.3 ps
+     - 440.2 to 475.5 ps
+     - 465.0 to 501.9 ps
+     - 435.3 to 471.4 ps
+   * - message entry gates
+     - 443.9 to 511.4 ps
+     - 437.0 to 476.9 ps
+     - 465.4 to 506.5 ps
+     - 432.7 to 491.9 ps
+   * - top SRAMs
+     - 465.4 to 481.4 ps
+     - 441.0 to 442.3 ps
+     - 472.0 to 490.7 ps
+     - 440.2 to 442.3 ps
+   * - bank clock pins
+     - 204.8 to 206.7 ps
+     - 185.1 to 189.7 ps
+     - 208.4 to 218.2 ps
+     - 186.6 to 188.6 ps
+   * - inside the banks
+     - 426.7 to 479.8 ps
+     - 407.0 to 462.9 ps
+     - 433.2 to 494.6 ps
+     - 411.4 to 464.7 ps
+   * - all sinks, spread
+     - 426.7 to 511.4 ps, 84.7 ps
+     - 407.0 to 476.9 ps, 69.9 ps
+     - 433.2 to 506.5 ps, 73.3 ps
+     - 411.4 to 491.9 ps, 80.5 ps
+   * - clock pins over 60 ps at TT, worst
+     - 43, 102.5 ps (``u_msg_arbiter.g_bank[0].u_buffer.head[22]_reg``)
+     - 0, 41.1 ps
+     - 0, 43.0 ps
+     - 0, 41.5 ps
+
+K17 was kept and routed.
+It is K14's tree with the bank's flops 5 ps nearer M.
+Its spread at global routing is 80.5 ps against K14's 69.9 ps because one far half, the west half of bank 0's ``g_entry[5]``, moved 38.7 ps from the tree stage's estimate to the global route's (491.9 ps), where the other far halves moved 2 to 27 ps and the local entries 7 to 10 ps.
+The difference is one long run routed differently, not the trim.
+K16's 45 um runs did not narrow the global route's spread (73.3 ps) and cost 27 ps of M, so they were dropped.
+
+K17's first route and its extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+K17's global-route database was routed with the flow's ``route.tcl`` (14 passes, 3 threads, 73 minutes) to 0 markers and 0 antenna violations, and extracted with ``extract.tcl``.
+It was read as K11 was: flat timing's script and ``make clock-branches``' script on the top's routed netlist (fill and tap cells left out) and extraction with C4's signed-off bank, and ``flow/ccu_top/clock_figures.tcl`` on the top alone at each corner.
+
+.. list-table:: K11 and K17 on their first route's extraction
+   :header-rows: 1
+
+   * - Figure
+     - K11
+     - K17
+   * - flat setup at SS, hold at FF (func)
+     - +29.5 ps, -7.7 ps
+     - +12.3 ps, +3.4 ps
+   * - clock insertion over both levels, flat skew (limit 100 ps, target 80 ps)
+     - 415.1 to 516.5 ps, 101.4 ps
+     - 399.7 to 472.9 ps, 73.1 ps
+   * - earliest and latest sink
+     - ``u_regs.bank_counts[101]_reg``, bank 0's ``g_entry[2].data_q[78]_reg``
+     - ``u_held_queue.u_sram.u_mem/rclk``, bank 0's ``g_entry[5].data_q[15]_reg``
+   * - bank pins, flat budget figure (budget 200 ps)
+     - 182.3 to 182.7 ps
+     - 167.2 to 169.3 ps
+   * - top free flops, AXI read IDs, message entries, SRAMs
+     - 415.1 to 470.6, 445.9 to 491.5, 438.8 to 516.5, 437.2 to 446.7 ps
+     - 402.7 to 446.0, 423.7 to 460.4, 426.2 to 472.9, 399.7 to 426.1 ps
+   * - inside the banks
+     - 418.7 to 470.3 ps
+     - 406.1 to 459.5 ps
+   * - clock pins over 60 ps at TT, worst
+     - 37 of 8,822, 109.2 ps (``u_axi_read.g_id[84].u_gate.u_icg/CLK``)
+     - 0 of 8,822 (none over 50 ps), 42.5 ps (``u_axi_read.g_id[106].line_q[20]_reg/CLK``)
+   * - port registers more than 60 ps from the mean (SS, TT, FF)
+     - 0, 0, 0 of 522
+     - 0, 0, 0 of 522; worst 33.7, 31.2 and 29.2 ps (``held_push_data[11]_reg``)
+
+K17 meets every figure that this round set for the first route: no clock pin over 55 ps at TT, 73.1 ps of flat skew against the 80 ps target, the bank pins about 26 ps inside their 195 ps mark and the latest sink at 472.9 ps against 575 ps.
+The latest sinks are still the far halves of bank 0's entries, and the earliest the south region: the held-return queue's SRAM and the return ingress came 34 ps before the tree stage's estimate (K11: 32 ps), where the other free regions came 12 to 14 ps before it.
+The two ends are the next margin: the south branch runs about 150 um along the south edge on two long runs, and the far halves' runs move by up to 39 ps between the estimates, one run at a time.
+Neither is taken out by the balance, which reads the placement's estimate.
+
+K17 was run twice on the same inputs at 3 threads (K17 and K17r, the second with the script as committed, whose code is the same).
+Both tree stages wrote the same 181 flow, builder and repair lines, and the listing of every clock buffer, gate, delay and hold buffer of the tree database and of the repaired ``4_cts.odb`` (7,169 and 8,492 cells) is the same byte for byte.
+
+Not run for K12 to K17: a post-route round, sign-off, flat timing in the shift mode, and a reading of the routed clock nets' layers.
+K12, K13 and K15 went no further than the tree stage, and K14 and K16 no further than global routing.
+The flat setup and hold are the first route's, before the post-route round, and the 0.5 ps setup miss that K17's global routing left (``scan_en`` into the APB bridge, flow constraints) was not followed up.

@@ -11,7 +11,7 @@ R9 gives its sign-off figures, T7 the flow's figures at global routing, T7c sign
 C1 (bank) gives its sign-off figures and C1 (top) the flow's figures at global routing.
 C2 gives the sign-off figures of both levels; S1, M2 and M3 the flow's figures at global routing, on C1's bank views.
 C3 gives the sign-off figures of both levels; E1, E2, T3, R4 and R4b the flow's figures at the stage named, and B1 to B6 those of the bank's post-route round on its own extraction.
-C4 gives the sign-off figures of both levels; K6 to K11 the flow's figures at global routing, and K9's flat setup on its first route's extraction.
+C4 gives the sign-off figures of both levels; K6 to K17 the flow's figures at the stage named, and K9's, K11's and K17's flat setup on their first route's extraction.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst, and the trace of the hand-off model's remaining setup difference at ``scan_in[7]`` in v2_view_tables.rst.
 The global route estimate of C2 and C3 against the extraction of their first routes, with a proposed layer RC, is in rc_correlation.rst.
 
@@ -556,6 +556,72 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - 0
      - 0
      - 46,521, 53%
+     - round5_trials.rst
+   * - K12
+     - ccu_top, K11 with the gate taps' trees built by the script at five levels and near groups for split gates
+     - not committed (the work tree before b5a9560)
+     - tree stage, stopped on the bank pin limit (M 498.1 ps)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - round5_trials.rst
+   * - K13
+     - ccu_top, K12 with the gate taps' trees at two levels
+     - b5a9560
+     - tree stage
+     - met after repair (flow, tree stage)
+     - 0
+     - +9.0 ps (flow, tree stage)
+     - not run
+     - not run
+     - 46,485, 53%
+     - round5_trials.rst
+   * - K14
+     - ccu_top, K13 with the free regions balanced leaf by leaf and own leaf buffers for stray sinks
+     - 6ad94c4
+     - global route
+     - -144.1 (global route, before repair), met after
+     - -2,350.2
+     - +9.2 ps (flow)
+     - 0
+     - not run
+     - 46,613, 53%
+     - round5_trials.rst
+   * - K15
+     - ccu_top, K14 with a trunk buffer every 45 um
+     - not committed (6ad94c4 with the shorter runs)
+     - tree stage, stopped on the bank pin limit (M 488.7 ps)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - round5_trials.rst
+   * - K16
+     - ccu_top, K14 with 45 um runs on the free regions' branches and the gated halves, and the bank's pin buffer trim
+     - not committed (a21f0b8 without the trim's allowance, with the shorter runs)
+     - global route
+     - -81.2 (global route, before repair), met after
+     - -898.5
+     - +9.3 ps (flow)
+     - 0
+     - not run
+     - 46,672, 53%
+     - round5_trials.rst
+   * - K17
+     - ccu_top, K14 with the bank's pin buffer trim
+     - a21f0b8
+     - first route and its extraction
+     - -103.7 (global route, before repair), -0.5 after (``scan_en`` into the APB bridge); +12.3 flat at SS on the first route
+     - -637.5
+     - +9.7 ps (flow, global route); +3.4 flat at FF on the first route
+     - 0
+     - 0
+     - 46,610, 53%
      - round5_trials.rst
    * - B1
      - ccu_bank, post-route round keeping every unchanged wire, cut pins routed again, on C3's first route
