@@ -168,20 +168,20 @@ proc extent {sinks axis} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
-# A group of at most 12 flops within 20 um is not cut further. It goes on
-# through single buffers instead, so that every flop of the gate sits
+# A group of at most leaf sinks within 20 um is not cut further. It goes on
+# through single buffers instead, so that every sink of the branch sits
 # behind the same number of buffers.
-proc build_branch {sinks input_net levels} {
+proc build_branch {sinks input_net levels {leaf 12}} {
   lassign [centre $sinks] x y
   set net [clock_net clkedit_net_$::clock_cell_index]
   clock_buffer BUFx12_ASAP7_75t_L $x $y $input_net $net
   if {$levels == 0} {
     foreach iterm $sinks { $iterm connect $net }
-  } elseif {[llength $sinks] < 2 || ([llength $sinks] <= 12 && [extent $sinks 1] + [extent $sinks 2] <= 20000)} {
-    build_branch $sinks $net [expr {$levels - 1}]
+  } elseif {[llength $sinks] < 2 || ([llength $sinks] <= $leaf && [extent $sinks 1] + [extent $sinks 2] <= 20000)} {
+    build_branch $sinks $net [expr {$levels - 1}] $leaf
   } else {
     foreach half [halves $sinks] {
-      build_branch $half $net [expr {$levels - 1}]
+      build_branch $half $net [expr {$levels - 1}] $leaf
     }
   }
 }
@@ -316,15 +316,13 @@ dict for {region sinks} $region_sinks {
 }
 
 # LOCAL TREES
-# The builder makes the tree under each tap and the pclk tree, and nothing
-# else: the trunk, the gated nets and the bank branch stay as built here.
-# The clock gates form macro trees of their own under their taps, in
-# clusters of 8 within 40 um: with 16 of the LVT gates on a leaf their
-# clock pins read up to 91 ps of slew at TT on the global route of trial
-# K10. The flop clusters are set too: left to itself the builder chose
-# clusters of 30 flops for C4's register tree where it had chosen 10 for
-# C3's, and that tree came about 95 ps later.
-set builder_nets [lmap net [dict values $tap_nets] { $net getName }]
+# The builder makes the tree under each flop tap and the pclk tree, and
+# nothing else: the trunk, the gate taps' trees, the gated nets and the bank
+# branch stay as built here. Left to itself the builder chose clusters of 30
+# flops for C4's register tree where it had chosen 10 for C3's, and that
+# tree came about 95 ps later, so the flop clusters are set.
+set flop_regions [lsearch -all -inline -not -glob [dict keys $tap_nets] gates_*]
+set builder_nets [lmap region $flop_regions { [dict get $tap_nets $region] getName }]
 if {[$block findNet pclk] ne "NULL"} { lappend builder_nets pclk }
 clock_tree_synthesis \
   -clk_nets $builder_nets \
@@ -333,8 +331,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 10 \
   -sink_clustering_max_diameter 50 \
-  -macro_clustering_size 8 \
-  -macro_clustering_max_diameter 40 \
   -repair_clock_nets \
   -apply_ndr none
 
@@ -396,10 +392,13 @@ proc nearest_net_driver {nets x y} {
 # SINKS LEFT ON NO NET OR ON A TRUNK NET
 # In runs T1 and C1a the builder left a clock gate on no net, and in C3 it
 # left u_steer.op_credit_q[3]_reg on a net whose leaf buffers were 38 um
-# away (198 ps of slew at TT). Such a sink joins the leaf net of its own
-# region whose buffer is nearest.
-dict for {region tap_net} $tap_nets {
-  set tree [tree_nets $tap_net]
+# away (198 ps of slew at TT). Such a sink gets a copy of the nearest leaf
+# buffer of its own region beside it. Joined to that leaf itself, K11's
+# u_msg_arbiter.g_bank[0].u_buffer.head[22]_reg hung 90 um from its buffer
+# and read 77 ps of slew at TT on the extraction.
+set moved_index 0
+foreach region $flop_regions {
+  set tap_net [dict get $tap_nets $region]
   set leaves [region_leaves $tap_net]
   set moved 0
   foreach iterm [dict get $region_sinks $region] {
@@ -408,15 +407,18 @@ dict for {region tap_net} $tap_nets {
     lassign [$iterm getAvgXY] found x y
     set nearest [nearest_net_driver $leaves $x $y]
     if {$nearest eq ""} { utl::error FLW 113 "no leaf net below [$tap_net getName]" }
+    set leaf_buffer [[net_driver $nearest] getInst]
+    if {$net ne "NULL"} { $iterm disconnect }
+    set buffer [clock_buffer_copy $leaf_buffer clkbuf_moved_$moved_index [[$leaf_buffer getMaster] getName] $x $y]
+    $iterm connect [[$buffer findITerm Y] getNet]
     if {$moved < 3} {
       set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]]}]
-      utl::info FLW 130 "[[$iterm getInst] getName]/CLK on [expr {$net eq "NULL" ? "no net" : [$net getName]}] ($loads pins) moved to [$nearest getName]"
+      utl::info FLW 130 "[[$iterm getInst] getName]/CLK on [expr {$net eq "NULL" ? "no net" : [$net getName]}] ($loads pins) moved to [$buffer getName], a copy of [$leaf_buffer getName]"
     }
-    if {$net ne "NULL"} { $iterm disconnect }
-    $iterm connect $nearest
     incr moved
+    incr moved_index
   }
-  if {$moved} { utl::warn FLW 114 "region $region: $moved sinks off a leaf net after the tree, moved to the nearest leaf" }
+  if {$moved} { utl::warn FLW 114 "region $region: $moved sinks off a leaf net after the tree, each on a copy of the nearest leaf buffer" }
 }
 
 # SRAM LEAF BUFFERS
@@ -448,23 +450,46 @@ dict for {region pairs} $region_srams {
 # end of a far half's run, drives as many first buffers as that takes, so
 # the leaves get smaller without a deeper tree: depth is the number of
 # buffer levels below the driving net.
-proc plant {sinks input_net depth} {
-  set room [expr {12 * (1 << ($depth - 1))}]
+proc plant {sinks input_net depth {leaf 12}} {
+  set room [expr {$leaf * (1 << ($depth - 1))}]
   set groups [list $sinks]
   while {[llength $groups] * $room < [llength $sinks]} {
     set groups [concat {*}[lmap group $groups { expr {[llength $group] > 1 ? [halves $group] : [list $group]} }]]
   }
   foreach group $groups {
-    build_branch $group $input_net [expr {$depth - 1}]
+    build_branch $group $input_net [expr {$depth - 1}] $leaf
   }
 }
 
+# GATE TAPS
+# The gates hang on two levels of the script's own buffers below their tap,
+# with leaves of at most 6 gates within 20 um. The builder's macro trees
+# ignored their cluster size and left up to 18 gates (41 fF of clock pins)
+# on one BUFx16f whose net spanned 30 to 90 um, and on K11's extraction 36
+# gate clock pins read 61 to 109 ps of slew at TT. With five levels the
+# latest gate came 55 ps later and M with it (trial K12).
+set gate_leaf 6
+foreach region {gates_west gates_east} {
+  set sinks [dict get $region_sinks $region]
+  foreach iterm $sinks { $iterm disconnect }
+  plant $sinks [dict get $tap_nets $region] 2 $gate_leaf
+}
+
+# GATED TREES
 # A gate whose flops fall in two groups more than a trunk step apart, as the
 # halves of a message entry up to 230 um apart, starts each half with a
 # buffer of its own beside the gate, so that the far half and the near half
 # can be balanced apart. Other gates drive their tree directly.
+#
+# A flop of such a gate that lies nearer the gate than the centre of its
+# half goes to a near group with a first buffer of its own. On K11's
+# extraction one to three flops of a west bank's entry in the central
+# channel came 20 to 40 ps before the rest of a far half on a branch of their
+# own within its tree, and the balance then put the rest of the half more
+# than 25 ps after M.
 set branches {}
 set step [expr {$clock_trunk_step * $dbu}]
+set near_count 0
 foreach iterm $gate_roots {
   set gate [$iterm getInst]
   set gclk_net [[$gate findITerm GCLK] getNet]
@@ -481,15 +506,39 @@ foreach iterm $gate_roots {
     lappend branches [list gate [$gate getName] $gclk_net $sinks [$gate getName]]
     continue
   }
-  set half_index 0
+  set near {}
+  set bodies {}
   foreach half [halves $sinks] {
+    lassign [centre $half] half_x half_y
+    set body {}
+    foreach sink $half {
+      lassign [$sink getAvgXY] found sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) < abs($sink_x - $half_x) + abs($sink_y - $half_y)} {
+        lappend near $sink
+      } else {
+        lappend body $sink
+      }
+    }
+    lappend bodies $body
+  }
+  set half_index 0
+  foreach half $bodies {
+    if {![llength $half]} continue
     set half_net [clock_net clkedit_net_$clock_cell_index]
     clock_buffer $clock_root_buffer $x $y $gclk_net $half_net
     plant $half [reach $half_net [list $x $y] [centre $half]] $depth
     lappend branches [list gate [$gate getName]/$half_index $half_net $half [$gate getName]]
     incr half_index
   }
+  if {[llength $near]} {
+    set near_net [clock_net clkedit_net_$clock_cell_index]
+    clock_buffer $clock_root_buffer $x $y $gclk_net $near_net
+    plant $near [reach $near_net [list $x $y] [centre $near]] $depth
+    lappend branches [list gate [$gate getName]/near $near_net $near [$gate getName]]
+    incr near_count [llength $near]
+  }
 }
+utl::info FLW 139 "$near_count flops of split gates in near groups"
 
 # BANK BRANCH
 # The hub's bank branch splits to a buffer beside each pin, which gives it a
@@ -519,20 +568,47 @@ set bank_pins [timing_pins $bank_clock_pins]
 # BALANCE
 # Every group is brought to one arrival M at SS, taken halfway between its
 # earliest and latest sink so that each group's spread is centred on M: a
-# free region by delay buffers after the first buffer of its branch, a half
-# of a gated branch by delay buffers after its own first buffer, and the
-# bank pins so that the bank's flops are centred on M or up to one delay
-# buffer before it. M is the latest group middle, or the earliest that the
-# bank pins allow, so no group is made earlier than its own tree allows.
+# leaf net of a free region by delay buffers at its leaf buffer, a half of a
+# gated branch by delay buffers after its own first buffer, and the bank
+# pins so that the bank's flops come as near M as the pin trim allows but
+# never more than bank_over after it. M is the latest group middle, or the
+# earliest that the bank pins allow, so no group is made earlier than its
+# own tree allows.
+#
+# The free regions are balanced leaf by leaf because the builder's own
+# leaves spread 18 to 34 ps on the estimate within a region (K11's east
+# region: 439.7 to 473.4 ps), which the region's single delay could not
+# take out.
 set delay_buffer $clock_root_buffer
 set delay_step 20.0                   ;# ps at SS, one delay buffer after a tree buffer
 set bank_over 2.0                     ;# ps that the bank pins may stand past M - I
+set bank_trim_down 4.0                ;# ps that a stronger pin buffer takes back at least
 set groups {}
 foreach region {west south east} {
-  lappend groups [list region $region [dict get $branch_start $region] [dict get $region_sinks $region]]
+  set count 0
+  foreach leaf [region_leaves [dict get $tap_nets $region]] {
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^BUF} [$master getName]] && ([$master isSequential] || [$master isBlock])} { lappend sinks $iterm }
+    }
+    if {![llength $sinks]} continue
+    lappend groups [list leaf $region/[$leaf getName] $leaf $sinks $region]
+    incr count [llength $sinks]
+  }
+  if {$count != [llength [dict get $region_sinks $region]]} {
+    utl::error FLW 116 "region $region: $count sinks on its leaf nets, [llength [dict get $region_sinks $region]] in the region"
+  }
 }
 set groups [concat $groups $branches]
 set group_pins [lmap group $groups { timing_pins [lindex $group 3] }]
+
+# The region whose branch start carries the delay that its groups share.
+proc shared_region {group} {
+  if {[lindex $group 0] eq "gate"} { return [dict get $::gate_region [lindex $group 4]] }
+  return [lindex $group 4]
+}
 
 proc middle {pins} {
   lassign [arrivals $pins] earliest mean latest
@@ -557,14 +633,13 @@ foreach pass {1 2 3 4} {
   set added 0
   set counts [lmap value $middles { expr {int(round(($target - $value) / $delay_step))} }]
 
-  # In the first pass the delay that every gated group of a gate region
-  # needs goes ahead of its gates, once for the region, so the gates see
-  # their clock later and their enables get that time.
+  # In the first pass the delay that every group of a region needs goes
+  # ahead of the region, once, after the first buffer of its branch. The
+  # gates then see their clock later and their enables get that time.
   set shared [dict create]
   if {$pass == 1} {
     foreach group $groups count $counts {
-      if {[lindex $group 0] ne "gate"} { continue }
-      set region [dict get $gate_region [lindex $group 4]]
+      set region [shared_region $group]
       if {![dict exists $shared $region] || $count < [dict get $shared $region]} { dict set shared $region $count }
     }
     dict for {region count} $shared {
@@ -574,18 +649,17 @@ foreach pass {1 2 3 4} {
     }
   }
   foreach group $groups count $counts {
-    if {[lindex $group 0] eq "gate"} {
-      set region [dict get $gate_region [lindex $group 4]]
-      if {[dict exists $shared $region]} { set count [expr {$count - max([dict get $shared $region], 0)}] }
-    }
+    set region [shared_region $group]
+    if {[dict exists $shared $region]} { set count [expr {$count - max([dict get $shared $region], 0)}] }
     if {$count <= 0} { continue }
     delay_root [lindex $group 2] $count $delay_buffer
     incr added $count
   }
   # The bank pins never go more than bank_over past M - I, since their budget
   # binds from above: rounded, one more buffer put C4's placement 6 ps past it
-  # (trial K10).
-  set count [expr {int(floor(($target - $bank_inside_middle - $bank_mean + $bank_over) / $delay_step))}]
+  # (trial K10). A buffer that overshoots by less than bank_trim_down is
+  # taken, since the pin trim below brings it back.
+  set count [expr {int(floor(($target - $bank_inside_middle - $bank_mean + $bank_over + $bank_trim_down) / $delay_step))}]
   if {$count > 0} {
     delay_root $split_net $count $delay_buffer
     incr added $count
@@ -593,6 +667,34 @@ foreach pass {1 2 3 4} {
   utl::info FLW 124 "balance pass $pass: group middles [format %.1f [tcl::mathfunc::min {*}$middles]] to [format %.1f [tcl::mathfunc::max {*}$middles]] ps, bank pins [format %.1f $bank_mean] ps, M [format %.1f $target] ps, $added delay buffers"
   if {!$added} { break }
 }
+
+# BANK PIN TRIM
+# The drive of the four pin buffers is the bank branch's last and finer
+# step: from BUFx12f to BUFx4 it moves the bank's flops by about -6 to +13
+# ps at SS, where a delay buffer moves them by 20. Left one delay buffer
+# short, C4's bank flops stood 10 ps before M (trial K14). The bank's flops
+# follow the pin by about 0.2 ps for each ps of slew at it, and the pins'
+# slew is kept within 40 ps at SS.
+set pin_buffers {}
+foreach iterm $bank_clock_pins { lappend pin_buffers [[net_driver [$iterm getNet]] getInst] }
+set bank_target [expr {$target - $bank_inside_middle}]
+set best_error 1e30
+foreach master_name {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+  foreach buffer $pin_buffers { $buffer swapMaster [[ord::get_db] findMaster $master_name] }
+  estimate_parasitics -placement
+  set bank_mean [lindex [arrivals $bank_pins] 1]
+  set slew [expr {[tcl::mathfunc::sum {*}[lmap pin $bank_pins { get_property $pin slew_max_rise }]] / 4}]
+  set effective [expr {$bank_mean + 0.2 * ($slew - 20.0)}]
+  if {$slew > 40.0 || $effective > $bank_target + $bank_over || $bank_mean > $bank_target + $bank_over} { continue }
+  if {abs($effective - $bank_target) < $best_error} {
+    set best_error [expr {abs($effective - $bank_target)}]
+    set best_master $master_name
+    set best_line "pins [format %.1f $bank_mean] ps with [format %.1f $slew] ps of slew, as [format %.1f $effective] ps at a 20 ps edge against [format %.1f $bank_target] ps"
+  }
+}
+if {![info exists best_master]} { utl::error FLW 118 "no pin buffer keeps the bank pins within [format %.1f [expr {$bank_target + $bank_over}]] ps" }
+foreach buffer $pin_buffers { $buffer swapMaster [[ord::get_db] findMaster $best_master] }
+utl::info FLW 117 "bank pin buffers $best_master: $best_line"
 foreach iterm $bank_clock_pins {
   utl::info FLW 74 "[[$iterm getInst] getName]/clk on [[$iterm getNet] getName]"
 }
@@ -603,7 +705,9 @@ foreach iterm $bank_clock_pins {
 estimate_parasitics -placement
 set half_window [expr {$clock_window / 2.0}]
 set missed 0
+set region_pins [dict create west {} south {} east {}]
 foreach group $groups pins $group_pins {
+  if {[lindex $group 0] eq "leaf"} { dict lappend region_pins [lindex $group 4] {*}$pins }
   lassign [arrivals $pins] earliest mean latest
   set line "[lindex $group 0] [lindex $group 1]: [llength $pins] pins, [format %.1f $earliest] / [format %.1f $mean] / [format %.1f $latest] ps"
   if {$earliest < $target - $half_window || $latest > $target + $half_window} {
@@ -615,9 +719,11 @@ foreach group $groups pins $group_pins {
       }
     }
     incr missed
-  } elseif {[lindex $group 0] eq "region"} {
-    utl::info FLW 126 $line
   }
+}
+dict for {region pins} $region_pins {
+  lassign [arrivals $pins] earliest mean latest
+  utl::info FLW 126 "region $region: [llength $pins] pins, [format %.1f $earliest] / [format %.1f $mean] / [format %.1f $latest] ps"
 }
 lassign [arrivals $bank_pins] bank_earliest bank_mean bank_latest
 utl::info FLW 127 "M [format %.1f $target] ps, bank pins [format %.1f $bank_earliest] to [format %.1f $bank_latest] ps, bank flops about [format %.1f [expr {$bank_mean + $bank_inside_min}]] to [format %.1f [expr {$bank_mean + $bank_inside_max}]] ps"
@@ -629,7 +735,6 @@ if {$missed} {
 if {$bank_latest > $bank_pin_limit} {
   utl::error FLW 129 "bank pins at up to [format %.1f $bank_latest] ps, past their limit of $bank_pin_limit ps"
 }
-set bank_target [expr {$target - $bank_inside_middle}]
 if {$bank_mean > $bank_target + $bank_over || $bank_mean < $bank_target - $delay_step} {
   utl::error FLW 131 "bank pins at [format %.1f $bank_mean] ps, not within a delay step below M less the bank's insertion ([format %.1f $bank_target] ps)"
 }
