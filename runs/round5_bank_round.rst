@@ -68,7 +68,7 @@ What the round does now
 - Each level keeps every wire that repair left alone (``eco_kept_wires unchanged`` in both setup files).
 - After the round's global route, every net whose kept wire has a cut on one of its own pins loses that wire and is routed again (FLW-0144).
 - Should the router still stop on DRT-1231, ``route_round`` takes the wires of the nets around each named pin (the pin's own net, and the signal nets of every cell within 1 um), writes the database as ``5_2_eco_unrouted.odb``, and flow/stages/eco_route.tcl routes it in a session of its own. flow/route.mk runs such sessions while the round's database is missing, and the third stop ends the round with FLW-0147. This path was exercised with a stand-in for the router that stops on the E1 pin (the nets were taken and the database written, and the third attempt stopped with the same message); no real route has stopped since.
-- From B3 on, the round's global route gives up no layer capacity around kept wires, and the nets on which the first route left a marker are routed again from the new global route.
+- From B3 on, the round's global route gives up no layer capacity around kept wires. In B3 to B6 the nets on which the first route left a marker were routed again from the new global route, and from B7 on they keep their wires.
 
 B1: unchanged wires kept, cut pins routed again (C3)
 ----------------------------------------------------
@@ -143,3 +143,40 @@ Repair was as in B1, and the round routed again the 69 changed nets, the 2 marke
 The router ran its fourteen passes down to 5 violations (369, 61, 56, 29, 27, 27, 7, 7, 6, 6, 6, 5, 5, 5) in 52.5 minutes.
 Setup and hold were met (hold +10.0 ps), no pin was over the slew limit, and the swap round found nothing to swap.
 The 5 markers lie at the tag SRAM's pin edge and north-east corner, among them ``net3014``, one of the first route's two, which the round had routed again.
+
+B7 in full runs: R10 and M11
+----------------------------
+
+From B7 on (commit 23c1d75) the nets with a marker of the first route keep their wires too, since in B3 to B6 they gave up their markers at the tag SRAM's pin edge to other nets there.
+The round then routes again only the nets that repair changed and those cut on their own pins.
+B7 was first judged in R10, a full run of both levels from an empty build folder (runs/r10_full_run.rst), and again in trial M11, the same bank with the corner L of the floorplan drawn again (runs/round5_markers.rst).
+
+.. list-table:: The bank's round in R10 and M11 (sign-off at SS for slew, flow figures otherwise)
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - M11
+   * - repair on the first route's extraction
+     - 3 repeaters, 19 hold buffers, 43 nets changed, no driver over 288 ps
+     - 7 repeaters, 22 hold buffers, 58 nets changed
+   * - nets cut on their own pins, routed again
+     - 4 (``b3_victim_tag[6]_reg/SI``, ``u_mshr.entry_data[674]_reg/SI``, ``u_mshr.entry_data[89]_reg/D``, ``u_state.dirty_rows[506]_reg/SE``)
+     - 9
+   * - router violations by pass, time
+     - 252 down to 12 in 14 passes, 53.7 minutes at 6 threads
+     - 331 down to 29 in 11 passes, 22.8 minutes at 6 threads
+   * - markers, first route and after the round
+     - 19, 12
+     - 6, 29
+   * - signal pins over 320 ps at sign-off (C4: 31)
+     - 0
+     - 0
+   * - setup and hold at sign-off
+     - +27.8 ps, +10.0 ps
+     - met (sign-off stopped after its slack group)
+
+Neither round stopped on a pin without an access point, and neither left a slew pin, which meets the slew part of this work's target on both floorplans.
+Both rounds left their markers round the tag SRAM's north-east corner, where every bank floorplan of this round has had most of its markers.
+In M11 most of the round's markers are on nets of two repeaters that the round added (``wire3875`` north of the tag SRAM and ``wire3874`` in its channel) and of placement buffers that stand in the band north of the corner (``place1994``, ``place1999`` and ``place2015`` at y = 36.45 to 36.72 um), where the channels' nets turn.
+The markers are followed in runs/round5_markers.rst.

@@ -182,7 +182,6 @@ Their scripts and databases stay in each run folder, and no script of them is in
      - build_mk5/trials (t_m5full)
 
 M8 is the trial that the commit removing the L calls E1.
-M8 is the trial that the commit removing the L calls E1.
 Pin access was the same in every trial (1,050 planar access points, none missing).
 Without the L the corners had no marker in M7 and M8, against 36 with it in M6, among them every short between nets.
 
@@ -203,3 +202,52 @@ They go in after the grid because pdngen cuts its straps round routing obstructi
 The top's list is empty, since the top's routes have left no marker at its three SRAMs.
 The floorplan stage of this commit on C4's netlist gave C4's grid, macro places and pins unchanged, 8 obstructions on M5 and none of the L's 30.
 The obstructions act in routing only: global placement is timing-driven and not routability-driven, and no stage before global routing routes.
+
+Full routes of the bank: R10, M11 and M12
+-----------------------------------------
+
+The change above was first routed in full in run R10 (runs/r10_full_run.rst), with the post-route round of trial B7 (runs/round5_bank_round.rst).
+Trials M11 and M12 then routed the same netlist with other corner treatments, each from its floorplan at 6 threads beside other work, and ran the same round.
+
+.. list-table:: The bank's markers in full routes (router reports; C4 from its own run)
+   :header-rows: 1
+
+   * - Run
+     - Corner L
+     - M5 over the strips
+     - Corner band
+     - First route
+     - After the round
+   * - C4
+     - drawn
+     - none
+     - soft
+     - 4
+     - 2 (clock wires kept, every signal net routed again)
+   * - R10
+     - none
+     - 8 obstructions
+     - soft
+     - 19, all round the tag SRAM's north-east corner
+     - 12, with 4 shorts between nets
+   * - M11
+     - drawn
+     - 8 obstructions
+     - soft
+     - 6: four at the L north of the tag SRAM's corner (``g_data[1].u_data_sram.rd_data[6]`` and ``net3458``), two at data SRAM 2's pin edge
+     - 29
+   * - M12
+     - drawn
+     - none
+     - hard after the end caps
+     - M12_FIRST
+     - M12_ROUND
+
+Every full route puts most of its markers within about 1.5 um of the tag SRAM's north-east corner (x = 47.2 to 49.0 um, y = 33.0 to 36.5 um).
+The tag SRAM's own pins rise there out of its channel, and data SRAM 1's read data crosses there (its ``rd_data`` nets are in most of the markers of R10, M11 and C4).
+Without the L, wires ran along the SRAM's top edge on M2 and M3 and shorted with it (R10), so the partial reroutes of trials M7 and M8, which saw no corner marker without the L, did not carry over to a full route.
+The M5 obstructions kept every V4 via out of the strips in R10 and M11, but neither route had fewer markers than C4's.
+In M11's round most markers are on nets of two repeaters that the round added and of placement buffers in the soft band north of the corner, which repair may use.
+M12 therefore keeps the L, drops the M5 obstructions and makes the band a hard placement blockage once the end caps are placed (a hard blockage before them cuts the end caps of the rows in the SRAM's halo, and check_placement fails on a fixed cell inside one, so the band leaves out those rows west of the caps' east edge).
+
+M12_TEXT
