@@ -30,7 +30,10 @@ Stage times
    ccu_top/5_2_eco                        9   126.4   159.6    33.2 0
    signoff/ccu_bank                       5   127.1   152.6    25.5 1
    signoff/ccu_bank_pending              10   154.2   169.7    15.4 0
-   TOP_SIGNOFF_ROW
+   signoff/ccu_top                       14   169.7   237.3    67.6 1
+   check/flat-timing                      1   237.3   240.1     2.8 2
+
+   whole run: 247.3 minutes (4.12 h) from the first start to the last end
 
 The bank's first route took 54 minutes against C4's 34, on a more loaded machine, and its last pass ended at 70 violations where C4's ended at 4 (below).
 The top's post-route round took 33 minutes against C4's 93: it routed 261 nets again and 6 nets cut on their own pins, and did not stop on a pin without an access point.
@@ -124,12 +127,93 @@ The top
      - met before
      - met before, no cell swapped
 
-TOP_SIGNOFF_TABLE
+``signoff run signoff/ccu_top.toml -j 14 --record``: SIGNOFF FAIL, 25 passed; failed slack and clocks; open DRC and levels.
+It was not run again, since beside the stale row it fails on a clock slew miss that no row covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C4
+     - R10
+   * - setup at SS (func)
+     - -3.9 ps, 2 of 18,380 endpoints
+     - +24.2 ps (its row for C4's miss had nothing under it)
+   * - hold at FF
+     - +2.7 ps
+     - +0.02 ps (met)
+   * - clock slew at TT
+     - 54.4 ps
+     - 75.0 ps at ``u_msg_arbiter.g_bank[0].u_buffer.head[22]_reg/CLK``, 1 of 8,655 pins over 60 ps
+   * - clock skew, port skew at SS
+     - not recorded, 32.6 ps
+     - 89.1 ps, 36.7 ps
+   * - signal slew over 320 ps
+     - none
+     - none
+   * - DRC
+     - 236 M4.W.3 markers ('tool:' row)
+     - the same 236 M4.W.3 markers at the SRAM supply pads, among them (225.77, 18.01) um, with signoff 1.6d
+   * - routing, LVS, IR drop, power
+     - 0 markers, met, 1.27%, 235.5 mW
+     - 0 markers, met, 1.27%, 234.7 mW
+   * - mutants
+     - 29 of 30; survivor ``rtl/ccu_clean_ctrl.v:82``
+     - 29 of 30; survivor ``rtl/ccu_clean_ctrl.v:82`` (doc/mutants.rst)
+
+The new clock structure took the top's setup from -3.9 to +24.2 ps and its tree stage from 1,607 hold buffers to 1,420.
+Its one slew miss is the register that the builder left off a leaf and the script joined to the nearest leaf net, whose buffer stood 90 um away; trial K17's script gives such a register a copy of the leaf buffer beside it, and K17's sign-off (runs/round5_trials.rst) reads the same pin well within the limit.
+The top's round stopped on no pin and routed only what repair changed.
+
+.. image:: img/ccu_top_r10_clock.png
+   :width: 520
+
+.. image:: img/ccu_bank_r10_clock.png
+   :width: 300
+
 
 Own checks and flat timing
 --------------------------
 
-FLAT_TABLE
+The own checks ran after the top's sign-off in the same make.
+Flat timing failed on hold; the IR sum, scan shift, the four-state reset check, the Vt mix, both floorplan checks and the view comparison passed, and every bad-input case was refused.
+
+.. list-table:: Flat timing (``make flat-timing``, both levels linked, each bank copy with its own SPEF)
+   :header-rows: 1
+
+   * - Figure
+     - C4
+     - R10
+   * - func setup at SS
+     - -5.3 ps
+     - +24.2 ps
+   * - hold at FF, func and shift
+     - -9.7 ps (``chk_dest[18]`` into ``chk_skid_data[48]_reg``)
+     - -12.4 ps (``scan_in[8]`` into ``u_msg_arbiter.g_bank[0].u_buffer.g_entry[7].data_q[8]_reg/SI``)
+   * - shift setup at SS
+     - +333.8 ps
+     - +332.3 ps
+   * - clock insertion (cap 595 ps), skew (limit 100 ps)
+     - 540.8 to 700.5 ps, 159.7 ps
+     - 418.0 to 516.6 ps, 98.6 ps
+   * - top flops, bank flops
+     - not recorded here
+     - 420.5 to 516.6 ps, 418.0 to 471.0 ps
+   * - bank pins (budget 200 ps)
+     - 272.1 to 273.2 ps
+     - 181.5 to 183.1 ps
+   * - IR drop summed, VDD and VSS (2.5%)
+     - 2.19%, 1.80%
+     - 2.19%, 1.80%
+   * - Vt mix, final netlists
+     - bank 88.5% LVT, top 88.8% LVT, no SLVT
+     - bank 88.7% LVT, top 90.1% LVT, no SLVT
+
+The latest sinks are the far half of bank 0's message entry 5 (516.6 ps), and the earliest are bank 0's own message and line registers (418.0 ps), so R10's flat skew is the widest message entry half against the banks, as K11's first route showed (runs/round5_trials.rst).
+The hold miss is a scan hop from the port: the input's external delay counts from the clock of ``u_bank1/chk_word_q[25]_reg`` (244.5 ps at FF), and the message entry flop is clocked at 284.9 ps behind its gate's own tree, with one port buffer on the path.
+The top's sign-off, which counts that input from its own reference, met hold by 0.02 ps.
+R10's scan shift check still read the placed netlists; from this round it reads the final ones.
+
 
 What failed or went unchecked
 -----------------------------

@@ -12,6 +12,7 @@ C1 (bank) gives its sign-off figures and C1 (top) the flow's figures at global r
 C2 gives the sign-off figures of both levels; S1, M2 and M3 the flow's figures at global routing, on C1's bank views.
 C3 gives the sign-off figures of both levels; E1, E2, T3, R4 and R4b the flow's figures at the stage named, and B1 to B6 those of the bank's post-route round on its own extraction.
 C4 gives the sign-off figures of both levels; K6 to K17 the flow's figures at the stage named, and K9's, K11's and K17's flat setup on their first route's extraction.
+R10 gives the sign-off figures of both levels, M11 and M12 the router's markers of bank floorplan trials, and K17f the top's sign-off figures of trial K17 after its post-route round.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst, and the trace of the hand-off model's remaining setup difference at ``scan_in[7]`` in v2_view_tables.rst.
 The global route estimate of C2 and C3 against the extraction of their first routes, with a proposed layer RC, is in rc_correlation.rst.
 
@@ -689,3 +690,58 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - 6 (partial reroute)
      - not kept
      - round5_markers.rst
+   * - R10 (bank)
+     - ccu_bank, ``make -j3 signoff`` from an empty build folder, both levels
+     - 0359ff6
+     - post-route rounds, GDS, views, sign-off (OPEN after a second run with the run's rows)
+     - +27.8 (sign-off)
+     - 0
+     - +10.0 ps (sign-off)
+     - 0
+     - 12
+     - 5,349 (final), 57%
+     - r10_full_run.rst
+   * - R10 (top)
+     - ccu_top, from the same run
+     - 0359ff6
+     - post-route rounds, GDS, sign-off (FAIL on one clock slew pin and a stale row), own checks
+     - +24.2 (sign-off)
+     - 0
+     - +0.02 ps (sign-off)
+     - 0
+     - 0 (236 'tool:' DRC markers)
+     - 46,544 (final), 53%
+     - r10_full_run.rst
+   * - M11
+     - ccu_bank, R10's bank with the corner L drawn again
+     - m11 branch (R10's commit with the L)
+     - first route, round 1, sign-off to its slack group
+     - met (sign-off)
+     - 0
+     - not read
+     - 0
+     - 29
+     - not kept
+     - round5_markers.rst
+   * - M12
+     - ccu_bank, the L without M5 obstructions, the corner band hard after the end caps
+     - m12 branch
+     - first route, round 1
+     - M12_WNS
+     - M12_TNS
+     - M12_HOLD
+     - 0
+     - M12_DRC
+     - not kept
+     - round5_markers.rst
+   * - K17f
+     - ccu_top, K17's first route through the post-route rounds, GDS and sign-off, on C4's bank
+     - the landing branch's K17 script
+     - post-route rounds, GDS, sign-off (FAIL on setup and rows)
+     - -15.9 (sign-off)
+     - -163.1
+     - +9.7 ps (sign-off)
+     - 0
+     - K17F_DRC
+     - 46,636 (final), 53%
+     - round5_trials.rst
