@@ -715,6 +715,7 @@ The via's M4 landing then lies on the SRAM's obstruction or within its wide-meta
 The detailed router takes that spacing as a cost, which it pays where the top of a channel is full, and a V4 blockage only adds cut spacing costs.
 Each M5 track over a strip from which a V4 via would land within spacing of the M4 obstruction therefore gets a routing obstruction of the track's own width over the SRAM's height, whose grid points the router treats as blocked: two tracks at each SRAM, and none at data SRAM 3, whose strip lies under a VDD strap.
 These are drawn after the power grid, because pdngen cuts its straps round routing obstructions.
+In the first full route of this floorplan (run R10) no V4 via was left in a strip, but most markers still lay round the tag SRAM's north-east corner, where its pins rise out of the channel and data SRAM 1's read data crosses; drawing the L again did not lower them (trials M11 and M12, runs/round5_markers.rst).
 The data SRAMs' 64 write-mask pins each are held high by a tie cell of their own (256 in all).
 Since the soft blockages keep the global placer out of the pin channels, these sat north of their SRAMs in run R8, up to 6 um above the north-east corners, and their wires came down over the SRAMs on M5 into the pin edges: 8 of R8's 16 router markers were on them, most others beside them.
 From run R9 each tie cell that drives only macro pins goes beside its pin, just outside the halo, before detailed placement (``place_macro_pin_ties`` in flow/stages/common.tcl); at the top this also places the ties of bank and SRAM pins.
@@ -1124,8 +1125,9 @@ Runs C2 and C3 routed every net again in that new route, clock nets included, wh
 The round now keeps every wire of a net that repair left alone, at both levels (``eco_kept_wires`` in each level's setup), and routes again from a new global route:
 
 - the nets that repair changed,
-- the nets on which the route before left a marker (its router report),
 - the nets whose kept wire the first route cut on one of their own pins.
+
+The nets on which the route before left a marker keep their wires too: routed again from the new global route in trials B3 to B6, they gave up their markers at the tag SRAM's pin edge to other nets there.
 
 The router cuts a wire where a tile's edge crosses it and leaves a truncated end at the cut.
 When such an end lies on a pin of its own net, a later pass whose tile starts on that gcell line takes the pin through the end but holds none of its access points, and stops (DRT-1231).
@@ -1133,6 +1135,7 @@ Those were the stops of R8 and trial E1 (``split_points_on_pins`` in flow/stages
 Should the router still stop, the nets round the pin that it names lose their wires and the database is routed in a session of its own, at most three routes in all (flow/stages/eco_route.tcl), since a router that has stopped keeps its own copy of the design: in E1 a second route in the same session ended at 369 markers.
 The round's global route gives up no layer capacity around kept wires, where the router already counts the tracks that they hold; with the usual adjustments it sent the bank's nets round by up to four times their length, and 30 pins came out over the slew limit (trial B1).
 On C4's first route of the bank (trial B5, runs/round5_bank_round.rst) the round ended with setup and hold met, no pin over the slew limit and 5 markers at the tag SRAM's pin edge, where the first route had left 4.
+In run R10 it stopped on no pin at either level, and left no signal pin over 320 ps at the bank (C4's round, which routed every signal net again, left 31).
 The top's round takes the same steps but has not been run with them; its last round is E1's.
 
 Flow run time
@@ -1224,7 +1227,7 @@ Two detailed routes of each level take 185 of those minutes.
 - The bank's first route, which runs beside the top's placement only, gets 11 threads; the bank's first post-route round gets 6 beside the top's tree, route and first round at 8 to 9; the bank's sign-off runs on 5 cores beside the top's post-route rounds, the top's on 14 alone. Each stage's count is pinned in flow/pnr.mk (``THREADS_<block>_<stage>``) and the Makefile (``SIGNOFF_CORES_<level>``).
 - Each session, synthesis, GDS stream, sign-off run and own check appends its name, thread count, start and end to build/stage_times.txt (scripts/stage_time.sh), from which the run record takes its stage times.
 
-The post-route round routes again only what repair changed at both levels, with the nets cut on their own pins and those with markers ("Post-route repair" above).
+The post-route round routes again only what repair changed at both levels, with the nets cut on their own pins ("Post-route repair" above).
 
 Run C1 (runs/c1_clean_run.rst) measured the first parts of the chain on 8c4137c: the bank's first route took 46.8 minutes at 11 threads, and the top's tree started 62 minutes after the first synthesis; the bank's first post-route round took 79.8 minutes at 6 threads beside the top's tree, global route and first route, which took 67 minutes.
 The top's first post-route round stopped there (GRT-0703), so the whole chain has not been timed; from its parts and T7c's, it comes to about 4.5 hours.

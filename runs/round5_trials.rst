@@ -460,3 +460,66 @@ Both tree stages wrote the same 181 flow, builder and repair lines, and the list
 Not run for K12 to K17: a post-route round, sign-off, flat timing in the shift mode, and a reading of the routed clock nets' layers.
 K12, K13 and K15 went no further than the tree stage, and K14 and K16 no further than global routing.
 The flat setup and hold are the first route's, before the post-route round, and the 0.5 ps setup miss that K17's global routing left (``scan_en`` into the APB bridge, flow constraints) was not followed up.
+
+K17f: K17 through the post-route round and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+K17's first route was taken on through the flow's post-route rounds, final stage and GDS by hand, in the flow's own sessions and thread counts (``eco.tcl`` at 9 threads, the swap round and ``finish.tcl`` at 8), with C4's bank, and then through ``signoff run signoff/ccu_top.toml -j 10`` with C4's bank sign-off as the bank's level.
+The machine carried about 30 threads on 15 cores while it ran.
+
+The round changed 320 nets around 160 edited cells (9 repeaters, 26 hold buffers, 81 drivers over 288 ps of which 24 were sized up), routed them again with 5 nets cut on their own pins, and ended at 0 violations after 28.6 minutes of routing.
+The swap round changed 11 cells from RVT to LVT, and its own session then read -946.0 ps of setup, where the final stage's session read the same layout as met with hold +9.7 ps; B2 showed the same kind of reading (runs/round5_bank_round.rst), and it was not traced.
+
+.. list-table:: The top's sign-off, R10 (K11's tree) and K17f (C4's bank)
+   :header-rows: 1
+
+   * - Check
+     - R10
+     - K17f
+   * - setup at SS (func)
+     - +24.2 ps
+     - -15.9 ps, 19 of 18,372 endpoints (-163.1 ps in all), ``m_axi_wready`` into ``m_axi_wdata[*]_reg``
+   * - hold at FF
+     - +0.02 ps
+     - +9.7 ps
+   * - clocks (clock slew at TT, port skew)
+     - FAIL, 75.0 ps at ``u_msg_arbiter.g_bank[0].u_buffer.head[22]_reg/CLK``
+     - PASS, 16 of 16 items
+   * - electrical, routing, LVS, IR drop
+     - pass
+     - pass
+   * - DRC
+     - 236 M4.W.3 markers ('tool:' row)
+     - K17F_DRC
+
+K17 closes the top's clock checks at sign-off.
+Its setup miss is an input path: ``m_axi_wready`` passes three hold buffers (about 95 ps) on its way to the write data registers, which the flow's hold repair put on the input's shared net for the later of its capture flops, and ``m_axi_wdata[6]_reg`` is clocked at 360 ps at SS, 73 ps before the register at the mean arrival from which sign-off counts the port's budget (``u_answer_merge.g_bank[2].u_buffer.store[32]_reg``, 434 ps).
+About 40 ps of that is the 5% derate, early on the capture clock and late on the reference, and the rest is the distance of the two registers from the mean on the extraction (each within the 60 ps that the port registers are held to).
+R10's final layout, on K11's tree, also starts this input with hold buffers (``hold7184``) and met setup by 24.2 ps over the whole top.
+Where the hold buffers go, and the east region's place against the mean on the final layout, are the next step; neither was changed here.
+
+Flat timing of K17f's final layout with C4's signed-off bank, run as ``make flat-timing`` runs it (four sessions, both netlists linked, each bank copy with its own SPEF):
+
+.. list-table:: Flat timing, R10 (K11's tree) and K17f
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - K17f
+   * - func setup at SS
+     - +24.2 ps
+     - -14.6 ps (TNS -139.5 ps), ``m_axi_wready`` into ``m_axi_wdata[6]_reg``, the path above
+   * - hold at FF, func and shift
+     - -12.4 ps, ``scan_in[8]`` into a message entry flop of bank 0
+     - +6.0 ps
+   * - clock insertion (cap 595 ps), flat skew (limit 100 ps, target 80 ps)
+     - 418.0 to 516.6 ps, 98.6 ps
+     - 399.7 to 472.7 ps, 73.0 ps
+   * - bank pins (budget 200 ps)
+     - 181.5 to 183.1 ps
+     - 167.3 to 169.4 ps
+   * - shift setup at SS
+     - +332.3 ps
+     - +328.7 ps
+
+On the final layout K17 keeps the figures of its first route: 73.0 ps of flat skew, the latest sink at 472.7 ps and the bank pins 31 ps inside their budget, and flat hold is met, scan hops included.

@@ -4,54 +4,52 @@ The credit cache keeps the end-to-end credit state of one port of an 800G NIC.
 It answers one credit check per cycle from the packet scheduler, applies one credit return per cycle from the receive parser, and keeps a 64-bit record of four 16-bit class counters per 24-bit destination, cached in four 4-way banks of 128 sets and backed by host memory over an AXI4 master.
 It is built for ASAP7 without the SLVT implant at 1.2 ns (833 MHz), as four identical hardened bank partitions (`ccu_bank`) and a top (`ccu_top`), with 23 SRAMs.
 
-**Status: not signed off; release 1.0 is made from run C2, and run C4 is the latest clean run.** C4 is `make -j3 signoff` of commit 1c687be from a clean checkout (record in runs/c4_clean_run.rst), with the fourth round's input-register RTL, the post-route round that keeps wires, the fitted layer capacitance and the bank's fanout limit of 48. The bank's sign-off is OPEN (after a second run with the run's own rows) on 31 signal slew pins over 320 ps (worst 357.6 ps) and two router markers at the tag SRAM's pin edge; it meets setup (+24.9 ps) and hold. The top's sign-off is FAIL on a setup miss of 3.9 ps into two message entry gates' enables, beside three rows for C3's misses that C4 no longer has, and open on the DRC 'tool:' row and the bank's level; it meets hold, clock slew and port skew. Flat timing fails: the builder's tree of the top came about 95 ps later than in C3, so the clock reaches 540.8 to 700.5 ps (cap 595) with 159.7 ps of skew and the bank pins at 273 ps (budget 200), and setup misses by 5.3 ps and hold by 9.7 ps. The fifth round replaces that tree with a designed trunk and regional taps (doc/plan.rst, runs/round5_trials.rst); on C4's placement its first route read 419.4 to 503.3 ps over both levels, 84.0 ps of skew and the bank pins at 184 to 185 ps (trial K9), and it is not yet in a clean run. Release 1.0 (doc/release.rst) hands integration C2's views.
+**Status: not signed off; release 1.0 is made from run C2, run C4 is the latest clean run, and run R10 is the latest full run.** R10 is `make -j3 signoff` of commit 0359ff6 from an empty build folder (record in runs/r10_full_run.rst), with the fifth round's first changes together: the top's designed clock structure in its K11 form, the bank's post-route round that keeps every unchanged wire, a bank floorplan without the corner L and the bench's directed cases. The bank's sign-off is OPEN on 12 router markers, 4 shorts and 3 LVS shorts round the tag SRAM's north-east corner, and meets setup (+27.8 ps), hold (+10.0 ps) and slew (no pin over 320 ps, C4: 31). The top's sign-off is FAIL on one clock pin at 75.0 ps of slew at TT and a stale row, meets setup (+24.2 ps) and hold, and is open on the DRC 'tool:' row and the bank's level. Flat timing meets setup (+24.2 ps), insertion (418.0 to 516.6 ps) and skew (98.6 ps) and misses hold by 12.4 ps on a scan input at FF. The clock now on main is trial K17 (runs/round5_trials.rst): on C4's placement its first route reads 73.1 ps of flat skew, 399.7 to 472.9 ps of insertion, no clock pin over 50 ps at TT and the bank pins at 167 to 169 ps, and after the post-route round (K17f, on C4's bank) the top's sign-off passes every clock check and hold, and flat timing reads 73.0 ps of skew and hold met (+6.0 ps), but both miss setup at `m_axi_wready` (15.9 ps at sign-off, 14.6 ps flat). Neither is a clean run yet. Release 1.0 (doc/release.rst) hands integration C2's views.
 
-<img src="runs/img/ccu_top_c4_clock.png" width="520" alt="ccu_top C4, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_c4_clock.png" width="300" alt="ccu_bank C4, final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
+<img src="runs/img/ccu_top_r10_clock.png" width="520" alt="ccu_top R10, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_r10_clock.png" width="300" alt="ccu_bank R10, final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
 
 ## Targets and results
 
-Figures are from sign-off runs unless a flow stage or an own script is named. SRAM timing and power rest on a typical-only Liberty (derated by 10%) and are estimates. Every figure is C4's (commit 1c687be, runs/c4_clean_run.rst), both levels from one clean `make -j3 signoff`, unless another run is named.
+Figures are from sign-off runs unless a flow stage or an own script is named. SRAM timing and power rest on a typical-only Liberty (derated by 10%) and are estimates. Every figure is R10's (commit 0359ff6, runs/r10_full_run.rst), both levels from one `make -j3 signoff` from an empty build folder, unless another run is named.
 
 | Target (the specification's) | Result | Run, commit |
 |---|---|---|
-| check rate, return rate at least 1.0 per cycle | 1.0, 1.0 | bench `workload`, sign-off C4 (both levels) |
-| hit answered within 10 cycles | 9 cycles | bench `workload`, sign-off C4 |
-| random bank spread (review finding DR-1) at least 0.99 | 0.991 checks, 0.996 returns | bench `spread`, sign-off C4 |
-| 1.2 ns at SS, 5% OCV, 36 ps setup uncertainty, `ccu_bank` | +24.9 ps (met); C3 -2.3 ps | [C4](runs/c4_clean_run.rst) |
-| same, `ccu_top` | -3.9 ps, 2 of 18,380 endpoints, `u_bank0/msg_valid` into the enables of two message entry gates (open); C3 +3.5 ps | [C4](runs/c4_clean_run.rst) |
-| hold at FF, 8 ps uncertainty | bank +4.8 ps, top +2.7 ps (met); flat -9.7 ps at the check port (open); C3 +3.3 and -2.1 ps | C4, `make flat-timing` |
-| flat timing over both levels, SS and FF, both modes | func setup -5.3 ps at SS (the same path as the top's), hold -9.7 ps at FF in both modes (`chk_dest[18]` into `chk_skid_data[48]_reg`), shift setup +333.8 ps at SS | `make flat-timing` on C4 |
-| clock insertion at most 595 ps, skew within 100 ps over every flop and SRAM of both levels | 540.8 to 700.5 ps (open), skew 159.7 ps (open), the latest sinks message entries; bank pins at 272.1 to 273.2 ps against the 200 ps budget. The fifth round's tree on C4's placement, first route only: 419.4 to 503.3 ps, skew 84.0 ps, bank pins 184.0 to 185.1 ps (trial K9) | `make flat-timing` on C4; [round5_trials.rst](runs/round5_trials.rst) |
-| clock slew within 60 ps at TT; port registers within 60 ps of their mean | bank 38.6 ps, top 54.4 ps (met); top port skew 32.6 ps at SS (met) | C4 |
-| zero SLVT instances, Vt mix per level | 0 SLVT; 88.5% LVT and 11.5% RVT (bank), 88.8% and 11.2% (top) in the final netlists | `make vt-mix` on C4 |
-| partition: rectangle, 53% starting utilization, M1 to M5 | 96.8 x 97.2 um core, M1 to M5, die 9,829 um2 (goal at most 9,900) | `make check-floorplan-bank`, sign-off C4 |
-| top: 1.5:1, 52%, channels at most 12 um, M1 to M7, M8/M9 power | 361.8 x 241.4 um core, channels 8.2 and 11.9 um, signals M2 to M7, straps to M9, die 88,639 um2 (goal at most 89,200) | `make check-floorplan-top`, sign-off C4 |
-| static IR drop within 2.5% per rail, both levels added | summed 2.19% on VDD and 1.80% on VSS; top 1.27% and 0.94% (within its 1.5%), bank 0.92% and 0.86% (within its 1.0%) | `make ir-sum` on C4 |
-| bank about 22,000 cells (`MSHR_ENTRIES` 8 to 32) | 21,768 synthesized with 32 entries | C4 |
-| top about 15,000 cells, about 103,000 over all levels | 30,525 synthesized (the plan's size is now 30,400, doc/plan.rst "Floorplan"); 106,173 over all levels in sign-off's own count (`all_levels_cells`) | C4 |
-| functional and scan shift modes, full scan, clock gating | chains stitched at both levels; a pattern shifted through every chain of the placed netlists, which the later stages change only by buffers (bank 2 chains, 2,584 shifts; top 11 chains, 4,357 shifts, the banks as one stage each) | `make scan-shift` on C4 |
-| coverage of lines and branches at least 90% | 100% and 100% at both levels | sign-off C4 |
-| mutants caught (sign-off bars 26 of 30, 14 of 20) | bank 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (doc/mutants.rst) | sign-off C4 |
+| check rate, return rate at least 1.0 per cycle | 1.0, 1.0 | bench `workload`, sign-off R10 (both levels) |
+| hit answered within 10 cycles | 9 cycles | bench `workload`, sign-off R10 |
+| random bank spread (review finding DR-1) at least 0.99 | 0.991 checks, 0.996 returns | bench `spread`, sign-off R10 |
+| 1.2 ns at SS, 5% OCV, 36 ps setup uncertainty, `ccu_bank` | +27.8 ps (met); C4 +24.9 ps | [R10](runs/r10_full_run.rst) |
+| same, `ccu_top` | +24.2 ps (met); C4 -3.9 ps. The K17 tree after its post-route round, on C4's bank: -15.9 ps, 19 endpoints, `m_axi_wready` into `m_axi_wdata[*]_reg` behind three hold buffers (open) | [R10](runs/r10_full_run.rst); K17f in [round5_trials.rst](runs/round5_trials.rst) |
+| hold at FF, 8 ps uncertainty | bank +10.0 ps, top +0.02 ps (met); flat -12.4 ps from `scan_in[8]` into a message entry flop. The K17 tree (K17f): top +9.7 ps, flat +6.0 ps (met) | R10, `make flat-timing`; K17f |
+| flat timing over both levels, SS and FF, both modes | func setup +24.2 ps at SS, hold -12.4 ps at FF in both modes, shift setup +332.3 ps at SS. K17f: setup -14.6 ps at `m_axi_wready` (open), hold +6.0 ps, shift setup +328.7 ps | `make flat-timing` on R10; K17f in [round5_trials.rst](runs/round5_trials.rst) |
+| clock insertion at most 595 ps, skew within 100 ps over every flop and SRAM of both levels | 418.0 to 516.6 ps, skew 98.6 ps (met; the round's target of 80 ps missed), bank pins 181.5 to 183.1 ps within their 200 ps budget. The K17 tree on C4's placement after its post-route round (K17f): 399.7 to 472.7 ps, skew 73.0 ps (met, and the target), bank pins 167.3 to 169.4 ps | `make flat-timing` on R10; [round5_trials.rst](runs/round5_trials.rst) |
+| clock slew within 60 ps at TT; port registers within 60 ps of their mean | bank 47.5 ps (met), top 75.0 ps at one register (open; K17f passes); top port skew 36.7 ps at SS (met) | R10 |
+| zero SLVT instances, Vt mix per level | 0 SLVT; 88.7% LVT and 11.3% RVT (bank), 90.1% and 9.9% (top) in the final netlists | `make vt-mix` on R10 |
+| partition: rectangle, 53% starting utilization, M1 to M5 | 96.8 x 97.2 um core, M1 to M5, die 9,829 um2 (goal at most 9,900) | `make check-floorplan-bank`, sign-off R10 |
+| top: 1.5:1, 52%, channels at most 12 um, M1 to M7, M8/M9 power | 361.8 x 241.4 um core, channels 8.2 and 11.9 um, signals M2 to M7, straps to M9, die 88,639 um2 (goal at most 89,200) | `make check-floorplan-top`, sign-off R10 |
+| static IR drop within 2.5% per rail, both levels added | summed 2.19% on VDD and 1.80% on VSS; top 1.27% and 0.94% (within its 1.5%), bank 0.92% and 0.86% (within its 1.0%) | `make ir-sum` on R10 |
+| bank about 22,000 cells (`MSHR_ENTRIES` 8 to 32) | 21,768 synthesized with 32 entries | R10 |
+| top about 15,000 cells, about 103,000 over all levels | 30,525 synthesized in sign-off's count (the plan's size is now 30,400, doc/plan.rst "Floorplan"); 106,173 over all levels in sign-off's own count (`all_levels_cells`) | R10 |
+| functional and scan shift modes, full scan, clock gating | chains stitched at both levels; a pattern shifted through every chain of C4's final netlists (bank 2 chains, 2,584 shifts; top 11 chains, 4,357 shifts, the banks as one stage each); R10's run of the check still read its placed netlists | `make scan-shift` |
+| coverage of lines and branches at least 90% | 100% and 100% at both levels | sign-off R10 |
+| mutants caught (sign-off bars 26 of 30, 14 of 20) | bank 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (doc/mutants.rst) | sign-off R10 |
 
 ## What is closed and what is open
 
-Done in this pass (runs/c4_clean_run.rst, runs/round5_trials.rst, runs/v2_view_tables.rst):
-- C4: `make -j3 signoff` of commit 1c687be from a clean checkout, 4 h 40 min as run with side work beside it and a second sign-off of the bank with the run's own rows. The fourth round's RTL and fitted layer capacitance closed the bank's setup (+24.9 ps, met at every stage), and the top meets hold, clock slew and port skew at sign-off.
-- The top's clock is a designed structure (doc/plan.rst, section Tree): a trunk built by script from the `clk` port to a hub at the bank pins, one tap per region (west, south, east and the clock gates either side of the centre line), the builder only under each tap at fixed clusters, the message entry gates at the centre of their flops, and every group balanced to one arrival with the bank pins at that arrival less the bank's insertion. The tree stage stops when a group leaves its window or the bank pins their target. On C4's placement (trial K9) the first route's extraction reads 419.4 to 503.3 ps over both levels, 84.0 ps of skew, the bank pins at 184 to 185 ps, flat setup +9.2 ps and every port register within 34 ps of the mean at all three corners; the same inputs gave the same tree twice. Its plan was reviewed independently before the first trial (doc/design_review.rst, "Review of the top's clock structure").
-- C4's late tree is traced: the builder chose sink clusters of 30 flops for the register tree where it had chosen 10 for C3, and the new script fixes them at 10.
-- `rtl/ccu_bank_mshr.v`: each always block has its own loop variable; the synthesized bank netlist is byte-identical and a Yosys equivalence check of the two RTLs proved every cell (a copy with one loop entry short failed it).
-- The timing views' data slew axis sits on the kit's table points and every input carries its net's capacitance range; on C3's layout the top model's setup at `scan_in[7]` moved from 3.89 to 1.57 ps below flat timing (run V2).
+Done in this pass (runs/r10_full_run.rst, runs/round5_trials.rst, runs/round5_bank_round.rst, runs/round5_markers.rst):
+- R10: `make -j3 signoff` of the fifth round's first changes together from an empty build folder, 4 h 7 min as run, with a second sign-off of the bank with the run's own rows. The designed clock structure took the top's setup from -3.9 to +24.2 ps, flat insertion from 700.5 to 516.6 ps and flat skew from 159.7 to 98.6 ps, with the bank pins inside their budget (181.5 to 183.1 ps).
+- The top's clock (doc/plan.rst, section Tree) now builds the gate taps' trees itself, in two levels with leaves of at most 6 gates, gives a split gate's flops near the gate a group of their own, balances the free regions leaf by leaf, gives a register that the builder leaves off a leaf its own copy of the nearest leaf buffer, and trims the bank pins with the drive of their buffers. On C4's placement (trial K17) its first route meets every target of this round: flat skew 73.1 ps, insertion up to 472.9 ps, bank pins at 167 to 169 ps, no clock pin over 50 ps at TT, port registers within 34 ps of their mean at SS, TT and FF, and flat setup and hold met; the same inputs gave the same tree twice. After the post-route round and sign-off on C4's bank (K17f) the top passes every clock check and hold (+9.7 ps).
+- The bank's post-route round keeps every wire that repair left alone and routes again only the nets that repair changed and those that the first route cut on their own pins, the cut that stopped its earlier rounds (DRT-1231). In R10 it stopped on no pin and left no signal pin over 320 ps (C4: 31), with setup +27.8 ps and hold +10.0 ps.
+- Bench: directed cases for fenced messages from all four banks, the miss and victim queues' room, return and fill bursts, data that moves while each valid is low (`idle_inputs`), each port at full rate with its skid full (`check_burst`, `full_fill_buffer`) and a clean behind fills (`clean_behind_fill`); `rtl/ccu_bank.v:480` is now killed, and the two survivors are argued in doc/mutants.rst.
+- The scan shift check now reads each level's final netlist (C4's pass at both levels).
+- Flow messages each have an ID of their own, and the views' data slew axis is set in one place.
 
-Open, each with its figure in signoff/pending (C4's rows):
-- The top's new clock is not in a clean run, and two of its targets are not reached on a first route. In K9 (the clock's first committed form) 722 clock pins read over 60 ps at TT on gate tree leaves of 22 and 43 flops, and the skew was 84.0 ps against the 80 ps target; K11 (the form on main) has leaves of about 12 flops and gate clusters of 8, which left 37 pins over 60 ps (worst 109.2 ps, gate clock pins), but its skew is 101.4 ps, between the free flops' early end and the west banks' message entries' late end, with the bank pins at 182 ps (runs/round5_trials.rst).
-- Bank: 31 signal slew pins over 320 ps (357.6 ps) and two router markers at the tag SRAM's pin edge, both after the post-route round that routes every signal net again.
-- Top: setup -3.9 ps into two message entry gates' enables, from C4's builder tree, which the new structure replaces (K9's flat setup +9.2 ps).
-- Flat timing of C4: insertion 700.5 ps (cap 595), skew 159.7 ps, bank pins 273 ps, setup -5.3 ps and hold -9.7 ps at the check port; all on C4's builder tree.
-- The top's post-route round in C4 stopped on DRT-1231 and routed every signal net again (93 minutes, 470 router violations at its end that sign-off's routing check did not report, not traced).
-- The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again in C4 with signoff 1.6d: 236 markers at the same pads.
+Open, each with its figure in signoff/pending:
+- Top setup after the K17 tree's post-route round: -15.9 ps at SS on 19 endpoints from `m_axi_wready` into `m_axi_wdata[*]_reg`, behind three hold buffers on the input, with the capture registers clocked 73 ps before the port's reference register at sign-off (K17f, not a clean run; flat timing -14.6 ps on the same path). R10's K11 tree met setup (+24.2 ps), missed clock slew at one register (75.0 ps), which K17 fixes, and missed flat hold by 12.4 ps on a scan input, which K17f meets (+6.0 ps).
+- Bank markers: every full route of this round leaves most of its markers within 1.5 um of the tag SRAM's north-east corner. R10 (no corner L, M5 obstructions over the pin-edge strips) left 12 markers and 4 shorts after its round, M11 (L and M5 obstructions) 29; M12 (L, no M5 obstructions, the corner band a hard placement blockage) is in runs/round5_markers.rst. C4's 2 markers are the best after a round so far.
+- The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again in R10 with signoff 1.6d: the same 236 markers at the same pads.
 - The top's `levels` item is open while the bank's sign-off is.
-- Mutants that survive the bench: `rtl/ccu_clock_gate.v:9` and `rtl/ccu_bank.v:480` in the bank, `rtl/ccu_clean_ctrl.v:82` in the top.
-- The directed testbench cases for the input-register change and for the message queues' room checks are not in the bench yet.
+- Mutants that survive the bench: `rtl/ccu_clock_gate.v:9` in the bank and `rtl/ccu_clean_ctrl.v:82` in the top, each argued in doc/mutants.rst as one that no test from the specification can tell from the design.
+- The swap round's own session reads -946 ps after it swaps cells (K17f; B2: -378.7 ps) where the next stage reads the same layout as met; not traced.
 - The hand-off model's remaining setup difference at `scan_in[7]` (ideal edge at the bank's clock pin, about 0.5 to 0.8 ps) and the read-back script's slew lookup are open (run V2); C2's hand-off was not written again.
 - The models were written alongside the RTL rather than before it.
 
@@ -66,7 +64,7 @@ Release 1.0 hands chip integration both levels from run C2 (doc/release.rst; vie
 | `signoff run --release` | SIGNOFF FAIL: 24 passed; failed routing, LVS, slack, clocks, electrical | SIGNOFF FAIL: 26 passed; failed DRC (the 'tool:' row is not accepted there), slack, electrical, levels |
 | hand-off views | `make handoff`, read back by `make handoff-check` | the same; `make handoff-check` FAIL on one arc: the top's model reads setup at SS on `scan_in[7]` 5.06 ps below flat timing (tolerance 5 ps); `make handoff-check-case` refused all four spoilt inputs |
 
-Wall times: `make -j3 signoff` 4 h 40 min as run (279.6 minutes from the first start to the last end, with two pauses of make, a second sign-off of the bank and a restart of the top's sign-off; about 4 h 15 min for the same stages without them); `make handoff` 17.4 minutes (1,045 s, beside the top's sign-off). Closed are function, coverage, mutants, equivalence, gate simulation, crossings, IR drop, power, LVS and routing of the top, the floorplans and the Vt mix; open are the items listed above.
+Wall times: `make -j3 signoff` 4 h 7 min in R10 (247.3 minutes from the first start to the last end, with a second sign-off of the bank, a five-minute pause of make and trials at up to 9 threads beside it; C4 took 4 h 40 min); `make handoff` 17.4 minutes in C2. Closed in R10 are function, coverage, mutants, equivalence, gate simulation, crossings, IR drop, power, electrical, setup and hold of both levels, LVS and routing of the top, the floorplans and the Vt mix; open are the items listed above.
 
 ## Using the repository
 
@@ -95,14 +93,14 @@ Own checks, each refusing a bad input of its own (`-case` targets):
 | flat setup at SS and hold at FF in `func` and `shift`, both netlists linked, each bank copy with its own SPEF | no negative slack, every instance linked, every loaded net annotated | `make flat-timing` |
 | clock insertion and skew at every flop and SRAM clock pin of both levels, with the port driver and 5% derate | 595 ps, 100 ps; the 200 ps and 280 ps budgets as figures | `make flat-timing` |
 | IR drop of each rail, bank plus top | 2.5% of the supply | `make ir-sum` |
-| scan shift through every chain of the stitched netlists | every chain shifts its pattern | `make scan-shift` |
+| scan shift through every chain of the final netlists | every chain shifts its pattern | `make scan-shift` |
 | four-state simulation after reset (Icarus) | no control output unknown | `make xcheck` |
 | SLVT count and Vt mix per level | zero SLVT | `make vt-mix` |
 | starting utilization, outline, macro and pin placement per level | the specification's floorplan targets | `make check-floorplan-bank`, `make check-floorplan-top` |
 | the bank's views of its first route against its final views, every boundary arc at SS and FF | every arc in both; the largest difference of each kind as a figure | `make compare-views` |
 
 The SDC sets no transition limit on clock paths, so the clock-pin slew script that the specification asks for in that case does not apply; `signoff` judges clock slew itself.
-Detailed routing stops after 14 iterations (`ROUTE_ITERATIONS`), and so does the router of the first post-route round (`ECO_ROUTE_ITERATIONS`), which routes every net again; the second round only swaps RVT to LVT and keeps the wires. The markers left are listed at sign-off.
+Detailed routing stops after 14 iterations (`ROUTE_ITERATIONS`), and so does the router of the first post-route round (`ECO_ROUTE_ITERATIONS`), which keeps every wire that repair left alone and routes again the nets that repair changed and those that the first route cut on their own pins; the second round only swaps RVT to LVT and keeps the wires. The markers left are listed at sign-off.
 `make build/ccu_bank/final_clock.png` (any stage, either level) draws the cells, macros and routed clock tree without the supply and signal wiring.
 
 `build/` may be a link to a folder elsewhere. Stages are redone when the content of their inputs changes.
