@@ -477,6 +477,20 @@ proc place_macro_pin_ties {halo} {
   utl::info FLW 93 "$moved tie cells placed beside the macro pins that they drive"
 }
 
+# x edges of one layer's shapes in the block's frame
+proc frame_xs {shapes layer xform} {
+  set xs {}
+  foreach shape $shapes {
+    if {[$shape getTechLayer] ne $layer} { continue }
+    foreach x [list [$shape xMin] [$shape xMax]] {
+      set point [odb::new_Point $x [$shape yMin]]
+      $xform apply $point
+      lappend xs [$point getX]
+    }
+  }
+  return $xs
+}
+
 # PIN EDGE STRIPS
 # The register file obstructs M4 only from 0.1 um inside its pin edge and
 # leaves M5 open. The detailed router takes a via's landing within spacing of
@@ -525,29 +539,13 @@ proc pin_edge_strip_obstructions {master_name lower_name upper_name} {
     set box [$inst getBBox]
 
     # pin edge and obstruction edge in the block's frame
-    set pin_xs {}
+    set pin_shapes {}
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] in {POWER GROUND}} { continue }
-      foreach mpin [$mterm getMPins] {
-        foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] ne $lower} { continue }
-          foreach x [list [$shape xMin] [$shape xMax]] {
-            set point [odb::new_Point $x [$shape yMin]]
-            $xform apply $point
-            lappend pin_xs [$point getX]
-          }
-        }
-      }
+      foreach mpin [$mterm getMPins] { lappend pin_shapes {*}[$mpin getGeometry] }
     }
-    set obstruction_xs {}
-    foreach obstruction [$master getObstructions] {
-      if {[$obstruction getTechLayer] ne $lower} { continue }
-      foreach x [list [$obstruction xMin] [$obstruction xMax]] {
-        set point [odb::new_Point $x [$obstruction yMin]]
-        $xform apply $point
-        lappend obstruction_xs [$point getX]
-      }
-    }
+    set pin_xs [frame_xs $pin_shapes $lower $xform]
+    set obstruction_xs [frame_xs [$master getObstructions] $lower $xform]
     if {[llength $pin_xs] == 0 || [llength $obstruction_xs] == 0} {
       utl::error FLW 141 "$master_name has no $lower_name pins or no $lower_name obstruction"
     }
