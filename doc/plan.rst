@@ -706,16 +706,13 @@ All signal pins and the clock pin are on the north edge.
 Operations, answers and their credits sit on the west part, messages, fills and their credits on the east part, and the clock, reset, test and status pins in the middle.
 The clock pin is drawn at the M5 minimum width of 0.024 um, since the deck allows only odd multiples of it (M5.W.3), and no other pin comes within 1 um of it.
 Runs R4 and R5 drew it 0.048 um wide with pins two tracks away, which broke M5.W.3 and M5 spacing.
-Most nets of a pin channel leave it to the north, round the north-east corner of its SRAM, and the router left shorts there in runs R4, R5, R8, C2 and C3.
-A soft blockage keeps the global placer's cells out of the band north of each such corner.
-Runs R6 to C3 also had an L-shaped routing obstruction of 0.432 um on M2 to M4 outside the corner, which took the M4 entry into the top of the channel, and the corner markers of R8, C2 and C3 lay on it or just beside it (runs/round5_markers.rst).
-It was removed after C3.
-The SRAM blocks M4 only from 0.1 um inside its pin edge and leaves M5 open, so the router can also run a net down M5 over that strip and drop it to M4 there.
-The via's M4 landing then lies on the SRAM's obstruction or within its wide-metal spacing of 0.072 um, and every run since R8 has had two to seven such vias, nearly all in the top 2.6 um of the tag SRAM and data SRAM 2.
-The detailed router takes that spacing as a cost, which it pays where the top of a channel is full, and a V4 blockage only adds cut spacing costs.
-Each M5 track over a strip from which a V4 via would land within spacing of the M4 obstruction therefore gets a routing obstruction of the track's own width over the SRAM's height, whose grid points the router treats as blocked: two tracks at each SRAM, and none at data SRAM 3, whose strip lies under a VDD strap.
-These are drawn after the power grid, because pdngen cuts its straps round routing obstructions.
-In the first full route of this floorplan (run R10) no V4 via was left in a strip, but most markers still lay round the tag SRAM's north-east corner, where its pins rise out of the channel and data SRAM 1's read data crosses; drawing the L again did not lower them (trials M11 and M12, runs/round5_markers.rst).
+Most nets of a pin channel leave it to the north, round the north-east corner of its SRAM, and every route of the bank has left most of its markers there, at the tag SRAM's corner above all, where its own pins rise out of the channel and data SRAM 1's read data crosses.
+An L-shaped routing obstruction of 0.432 um on M2 to M4 outside each corner keeps wires a few tracks off it.
+Without it (run R10) the first route left 19 markers round the tag SRAM's corner, against 4 with it in C4 (runs/round5_markers.rst).
+The band north of each corner is a soft placement blockage during global placement and a hard one from the end caps on, so that no repair, hold or tree buffer lands where the channel's nets turn; the hard part leaves out the rows whose end caps lie in the band, since a fixed cell inside a hard blockage fails check_placement.
+In trial M11, with the band soft, the post-route round's repeaters and placement buffers in it took the markers from 6 to 29; with it hard (trial M12) the first route left 2 and the round 4, all at the tag SRAM's pin edge.
+The SRAM blocks M4 only from 0.1 um inside its pin edge and leaves M5 open, so the router can also drop a net from M5 to M4 in that strip, onto the SRAM's obstruction or within its wide-metal spacing.
+Routing obstructions on the M5 tracks over the strips kept every via out of them in R10 and M11, but neither route had fewer markers, so they are not drawn.
 The data SRAMs' 64 write-mask pins each are held high by a tie cell of their own (256 in all).
 Since the soft blockages keep the global placer out of the pin channels, these sat north of their SRAMs in run R8, up to 6 um above the north-east corners, and their wires came down over the SRAMs on M5 into the pin edges: 8 of R8's 16 router markers were on them, most others beside them.
 From run R9 each tie cell that drives only macro pins goes beside its pin, just outside the halo, before detailed placement (``place_macro_pin_ties`` in flow/stages/common.tcl); at the top this also places the ties of bank and SRAM pins.

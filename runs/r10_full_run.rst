@@ -162,7 +162,7 @@ It was not run again, since beside the stale row it fails on a clock slew miss t
      - 29 of 30; survivor ``rtl/ccu_clean_ctrl.v:82`` (doc/mutants.rst)
 
 The new clock structure took the top's setup from -3.9 to +24.2 ps and its tree stage from 1,607 hold buffers to 1,420.
-Its one slew miss is the register that the builder left off a leaf and the script joined to the nearest leaf net, whose buffer stood 90 um away; trial K17's script gives such a register a copy of the leaf buffer beside it, and K17's sign-off (runs/round5_trials.rst) reads the same pin well within the limit.
+Its one slew miss is the register that the builder left off a leaf and the script joined to the nearest leaf net, whose buffer stood 90 um away; trial K17's script gives such a register a copy of the leaf buffer beside it, and K17f's sign-off of that script (runs/round5_trials.rst) reads 42.5 ps at its worst clock pin.
 The top's round stopped on no pin and routed only what repair changed.
 
 .. image:: img/ccu_top_r10_clock.png

@@ -191,16 +191,15 @@ A grid point in the strip lies outside the SRAM's obstruction, so a via there co
 The V4 blockage of trial M4 therefore blocked nothing, and the M5 obstruction of trials M5 to M7 (-0.135 to -0.089 um) covered only data SRAM 2's track at -0.092 um and none of the tag SRAM's two (-0.036 and -0.084 um), which stayed open at the cost of spacing.
 A blocked edge costs far more than spacing but is still a cost: in M9 one net of data SRAM 2, whose load sits in the tag SRAM's channel across the SRAM, left its pin at y = 3.9 um, came back west on M4 into the obstruction and rose to M5 at 66.732 um rather than run up the channel.
 
-M9 is the change taken: each M5 track of a strip gets an obstruction of the track's own width over the SRAM's height, which blocks the track's grid points without a wide-metal spacing to the legal track beside it.
+M9 is the change that was taken into R10: each M5 track of a strip gets an obstruction of the track's own width over the SRAM's height, which blocks the track's grid points without a wide-metal spacing to the legal track beside it.
 M10 extended it over the whole SRAM and was worse everywhere round the tag SRAM's corner; it also routed the scan-enable nets again, after two tries with the 877 nets alone stopped in the third pass on pins without access (DRT-1231, ``b4_record[33]_reg/SE`` and ``b3_entry[4]_reg/SE``), so its 16 markers in the logic are not comparable with M9.
 
-The change
-----------
+The change tried in full routes
+-------------------------------
 
-The floorplan no longer draws the L, and after the power grid it draws M9's obstructions (``pin_edge_strip_obstructions`` in flow/stages/common.tcl, for the masters in ``strip_obstructed_macros`` of the level's setup.tcl).
-They go in after the grid because pdngen cuts its straps round routing obstructions.
-The top's list is empty, since the top's routes have left no marker at its three SRAMs.
-The floorplan stage of this commit on C4's netlist gave C4's grid, macro places and pins unchanged, 8 obstructions on M5 and none of the L's 30.
+The floorplan of run R10 did not draw the L, and after the power grid it drew M9's obstructions (a floorplan step for the bank's SRAM master, since removed).
+They went in after the grid because pdngen cuts its straps round routing obstructions, and the top had none, since its routes have left no marker at its three SRAMs.
+That floorplan stage on C4's netlist gave C4's grid, macro places and pins unchanged, 8 obstructions on M5 and none of the L's 30.
 The obstructions act in routing only: global placement is timing-driven and not routability-driven, and no stage before global routing routes.
 
 Full routes of the bank: R10, M11 and M12
@@ -240,8 +239,8 @@ Trials M11 and M12 then routed the same netlist with other corner treatments, ea
      - drawn
      - none
      - hard after the end caps
-     - M12_FIRST
-     - M12_ROUND
+     - 2, both M4 wires into the tag SRAM's obstruction at its pin edge (``g_data[3].u_data_sram.rd_data[0]`` at (47.65, 33.98) um, spacing of ``g_data[1].u_data_sram.rd_data[23]`` at (47.66, 33.65) um)
+     - 4, all M4 at the tag SRAM's pin edge: the first route's two, and ``_08553_`` into the SRAM's obstruction and onto a VSS wire at (47.22 to 47.71, 34.13) um
 
 Every full route puts most of its markers within about 1.5 um of the tag SRAM's north-east corner (x = 47.2 to 49.0 um, y = 33.0 to 36.5 um).
 The tag SRAM's own pins rise there out of its channel, and data SRAM 1's read data crosses there (its ``rd_data`` nets are in most of the markers of R10, M11 and C4).
@@ -250,4 +249,13 @@ The M5 obstructions kept every V4 via out of the strips in R10 and M11, but neit
 In M11's round most markers are on nets of two repeaters that the round added and of placement buffers in the soft band north of the corner, which repair may use.
 M12 therefore keeps the L, drops the M5 obstructions and makes the band a hard placement blockage once the end caps are placed (a hard blockage before them cuts the end caps of the rows in the SRAM's halo, and check_placement fails on a fixed cell inside one, so the band leaves out those rows west of the caps' east edge).
 
-M12_TEXT
+M12's first route left no marker at any corner, and its round, which added 6 repeaters and 20 hold buffers and routed 51 changed and 6 cut nets again, left 4 markers on the tag SRAM's pin edge, one of them a short to VSS.
+That is the fewest markers of any route with the round that keeps unchanged wires (R10: 12, M11: 29), and the only short left is to a supply wire; C4's round, which routed every signal net again and left 31 slew pins, ended at 2.
+M12 was judged on its router reports only: it had no sign-off, no LVS and no timing read beyond the round's own.
+
+What the bank's floorplan does now
+----------------------------------
+
+The floorplan draws the corner L again, makes each corner band a hard placement blockage once the end caps are placed, and draws no M5 obstruction over the strips (M12's form).
+The strip obstructions are gone from the flow, since two full routes with them had no fewer markers than C4's without them.
+The target of this round, no marker and no short after the round, is not met: M12's 4 markers at the tag SRAM's pin edge, the strip vias of the analysis above, remain.

@@ -484,14 +484,15 @@ The swap round changed 11 cells from RVT to LVT, and its own session then read -
      - +9.7 ps
    * - clocks (clock slew at TT, port skew)
      - FAIL, 75.0 ps at ``u_msg_arbiter.g_bank[0].u_buffer.head[22]_reg/CLK``
-     - PASS, 16 of 16 items
+     - PASS, 16 of 16 items: worst clock pin 42.5 ps, port skew 28.6 ps
    * - electrical, routing, LVS, IR drop
-     - pass
-     - pass
+     - pass, 1.27%
+     - pass, 1.27%
    * - DRC
      - 236 M4.W.3 markers ('tool:' row)
-     - K17F_DRC
+     - the same 236 M4.W.3 markers ('tool:' row)
 
+The verdict was SIGNOFF FAIL with 27 items passed: levels failed because C4's bank report predates a change of ``rtl/ccu_bank_mshr.v`` (its own loop variable, which leaves the netlist unchanged), and slack and DRC were open on their rows.
 K17 closes the top's clock checks at sign-off.
 Its setup miss is an input path: ``m_axi_wready`` passes three hold buffers (about 95 ps) on its way to the write data registers, which the flow's hold repair put on the input's shared net for the later of its capture flops, and ``m_axi_wdata[6]_reg`` is clocked at 360 ps at SS, 73 ps before the register at the mean arrival from which sign-off counts the port's budget (``u_answer_merge.g_bank[2].u_buffer.store[32]_reg``, 434 ps).
 About 40 ps of that is the 5% derate, early on the capture clock and late on the reference, and the rest is the distance of the two registers from the mean on the extraction (each within the 60 ps that the port registers are held to).

@@ -727,11 +727,11 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - ccu_bank, the L without M5 obstructions, the corner band hard after the end caps
      - m12 branch
      - first route, round 1
-     - M12_WNS
-     - M12_TNS
-     - M12_HOLD
+     - met (round's flow report)
      - 0
-     - M12_DRC
+     - +8.1 ps (round's flow report)
+     - 0
+     - 4
      - not kept
      - round5_markers.rst
    * - K17f
@@ -742,6 +742,6 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - -163.1
      - +9.7 ps (sign-off)
      - 0
-     - K17F_DRC
+     - 0 (236 'tool:' DRC markers)
      - 46,636 (final), 53%
      - round5_trials.rst

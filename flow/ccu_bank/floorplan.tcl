@@ -52,15 +52,29 @@ foreach place $sram_places {
 }
 
 # SRAM CORNERS
-# A soft blockage keeps the global placer's logic out of the band north of
-# each north-east corner, where the channel's nets turn. A hard one would
-# cover the end caps of the rows that the halo cuts. No routing obstruction
-# goes round the corner: the L on M2 to M4 of runs R6 to C3 took the M4
-# entry into the top of the channel, and the router's shorts sat beside it.
+# In runs R4 and R5 the router left shorts and spacing markers where nets
+# from the logic to the north turn into the pin channels round the north-east
+# corner of an SRAM. An L of routing obstruction on M2 to M4 outside the
+# corner keeps wires a few tracks off it, and a soft blockage keeps the
+# global placer's logic out of the band north of it. That band turns hard
+# once the end caps are in (corner_bands): in trial M11 the post-route
+# round's buffers sat in it and its markers went from 6 to 29.
+set corner_size 0.432
+set corner_bands {}
 foreach place $sram_places {
   set x1 [expr {[lindex $place 0] + $sram_width}]
   set y1 [expr {$sram_y + $sram_height}]
-  create_blockage -soft -region [list [expr {$x1 - 2.0}] $y1 [expr {min($x1 + 2.0, $core_x1)}] [expr {$y1 + 2 * $macro_halo}]]
+  set north [list [expr {$x1 - $corner_size}] $y1 [expr {$x1 + $corner_size}] [expr {$y1 + $corner_size}]]
+  set east [list $x1 [expr {$y1 - $corner_size}] [expr {$x1 + $corner_size}] $y1]
+  foreach layer {M2 M3 M4} {
+    foreach box [list $north $east] {
+      lassign [lmap value $box {ord::microns_to_dbu $value}] bx0 by0 bx1 by1
+      odb::dbObstruction_create $block [$tech findLayer $layer] $bx0 $by0 $bx1 $by1
+    }
+  }
+  set band [list [expr {$x1 - 2.0}] $y1 [expr {min($x1 + 2.0, $core_x1)}] [expr {$y1 + 2 * $macro_halo}]]
+  create_blockage -soft -region $band
+  lappend corner_bands $band
 }
 
 # PINS

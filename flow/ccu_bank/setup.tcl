@@ -19,7 +19,6 @@ set clock_estimate_layer M5           ;# clock wire resistance and capacitance b
 set layer_capacitance {M2 0.198 M3 0.174 M4 0.220 M5 0.170}  ;# fF/um, fitted to run C3's first route
 set pin_layer_h M4
 set pin_layer_v M5
-set strip_obstructed_macros [list $sram_master]  ;# M5 blocked over the pin edge strip
 
 # POWER
 set supply_pin_layer M5

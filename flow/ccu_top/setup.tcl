@@ -22,7 +22,6 @@ set clock_estimate_layer {M4 M5}     ;# clock wire resistance and capacitance be
 set layer_capacitance {M2 0.182 M3 0.142 M4 0.224 M5 0.128 M6 0.223}  ;# fF/um, fitted to run C3's first route
 set pin_layer_h M4
 set pin_layer_v M5
-set strip_obstructed_macros {}
 
 # CLOCK TREE
 set clock_south_band 40.0             ;# um from the south edge: return ingress and held-return queue
