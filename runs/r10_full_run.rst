@@ -2,7 +2,7 @@ R10: make signoff of the fifth round's changes together
 =========================================================
 
 R10 is ``make -j3 signoff SIGNOFF_RECORD=--record`` of commit 0359ff6 in a work tree of its own with build/ a link to an empty folder, started at 13:52:48 UTC on the 15-core build machine.
-Commit 0359ff6 is C4's head with the fifth round's first changes together: the top's designed clock structure in its K11 form, the bank's post-route round that keeps every unchanged wire (trial B7), the bank floorplan of runs/round5_markers.rst (no corner L, M5 obstructions over the SRAM pin-edge strips) and the bench's directed cases.
+Commit 0359ff6 carries the fifth round's first changes together: the top's designed clock structure in its K11 form (already on main at ff20510), the bank's post-route round that keeps every unchanged wire (trial B7), the bank floorplan of runs/round5_markers.rst (no corner L, M5 obstructions over the SRAM pin-edge strips), unique flow message IDs and the bench's directed cases.
 It is not a clean run in the sense of C3 and C4: the work tree was not a fresh clone, and trials at up to 9 threads ran beside it, so the machine carried up to 30 threads on 15 cores for much of the top's stages and its sign-off.
 
 The chain ran as C4's did:
