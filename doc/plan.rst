@@ -709,8 +709,9 @@ Runs R4 and R5 drew it 0.048 um wide with pins two tracks away, which broke M5.W
 Most nets of a pin channel leave it to the north, round the north-east corner of its SRAM, and every route of the bank has left most of its markers there, at the tag SRAM's corner above all, where its own pins rise out of the channel and data SRAM 1's read data crosses.
 An L-shaped routing obstruction of 0.432 um on M2 to M4 outside each corner keeps wires a few tracks off it.
 Without it (run R10) the first route left 19 markers round the tag SRAM's corner, against 4 with it in C4 (runs/round5_markers.rst).
-The band north of each corner is a soft placement blockage during global placement and a hard one from the end caps on, so that no repair, hold or tree buffer lands where the channel's nets turn; the hard part leaves out the rows whose end caps lie in the band, since a fixed cell inside a hard blockage fails check_placement.
-In trial M11, with the band soft, the post-route round's repeaters and placement buffers in it took the markers from 6 to 29; with it hard (trial M12) the first route left 2 and the round 4, all at the tag SRAM's pin edge.
+A soft blockage keeps the global placer's cells out of the band north of each corner; a hard one would cover the end caps of the rows that the halo cuts.
+In trial M11 the post-route round's repeaters and placement buffers in that band took the markers from 6 to 29.
+Made hard once the end caps were in (trial M12), the band kept them out, and the first route left 2 markers and the round 4, but sign-off's LVS found an n-well with no tap at (38.18, 36.45) um, since no filler goes into a hard blockage and the band cut the rows' wells; the band therefore stays soft.
 The SRAM blocks M4 only from 0.1 um inside its pin edge and leaves M5 open, so the router can also drop a net from M5 to M4 in that strip, onto the SRAM's obstruction or within its wide-metal spacing.
 Routing obstructions on the M5 tracks over the strips kept every via out of them in R10 and M11, but neither route had fewer markers, so they are not drawn.
 The data SRAMs' 64 write-mask pins each are held high by a tie cell of their own (256 in all).

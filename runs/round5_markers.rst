@@ -251,11 +251,13 @@ M12 therefore keeps the L, drops the M5 obstructions and makes the band a hard p
 
 M12's first route left no marker at any corner, and its round, which added 6 repeaters and 20 hold buffers and routed 51 changed and 6 cut nets again, left 4 markers on the tag SRAM's pin edge, one of them a short to VSS.
 That is the fewest markers of any route with the round that keeps unchanged wires (R10: 12, M11: 29), and the only short left is to a supply wire; C4's round, which routed every signal net again and left 31 slew pins, ended at 2.
-M12 was judged on its router reports only: it had no sign-off, no LVS and no timing read beyond the round's own.
+M12's sign-off (``signoff run signoff/ccu_bank.toml``, from its own build folder) met setup, hold and slew, and its LVS failed twice: the short of ``_08553_`` to VSS, and an n-well that reaches no tap at (38.178, 36.45) um.
+No filler goes into a hard placement blockage, so each row across a band was cut, and the piece of well between the band and the next SRAM's halo kept no tap.
 
 What the bank's floorplan does now
 ----------------------------------
 
-The floorplan draws the corner L again, makes each corner band a hard placement blockage once the end caps are placed, and draws no M5 obstruction over the strips (M12's form).
-The strip obstructions are gone from the flow, since two full routes with them had no fewer markers than C4's without them.
-The target of this round, no marker and no short after the round, is not met: M12's 4 markers at the tag SRAM's pin edge, the strip vias of the analysis above, remain.
+The floorplan is C4's again: the corner L, a soft blockage over each corner band, and no M5 obstruction over the strips.
+The strip obstructions are gone from the flow, since two full routes with them had no fewer markers than C4's without them, and the hard band is not kept, since it broke the wells.
+The target of this round, no marker and no short after the round, is not met.
+With C4's floorplan and this round's post-route round the bank has only been routed as trial B5 on C4's first route (5 markers at the tag SRAM's pin edge and north-east corner, runs/round5_bank_round.rst) and as C4 itself with the earlier round (2 markers, 31 slew pins).

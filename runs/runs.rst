@@ -726,8 +726,8 @@ The global route estimate of C2 and C3 against the extraction of their first rou
    * - M12
      - ccu_bank, the L without M5 obstructions, the corner band hard after the end caps
      - m12 branch
-     - first route, round 1
-     - met (round's flow report)
+     - first route, round 1, sign-off (LVS failed on a VSS short and an n-well without a tap)
+     - met (sign-off)
      - 0
      - +8.1 ps (round's flow report)
      - 0

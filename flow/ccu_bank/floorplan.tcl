@@ -56,11 +56,9 @@ foreach place $sram_places {
 # from the logic to the north turn into the pin channels round the north-east
 # corner of an SRAM. An L of routing obstruction on M2 to M4 outside the
 # corner keeps wires a few tracks off it, and a soft blockage keeps the
-# global placer's logic out of the band north of it. That band turns hard
-# once the end caps are in (corner_bands): in trial M11 the post-route
-# round's buffers sat in it and its markers went from 6 to 29.
+# global placer's logic out of the band north of it. A hard one would cover
+# the end caps of the rows that the halo cuts.
 set corner_size 0.432
-set corner_bands {}
 foreach place $sram_places {
   set x1 [expr {[lindex $place 0] + $sram_width}]
   set y1 [expr {$sram_y + $sram_height}]
@@ -72,9 +70,7 @@ foreach place $sram_places {
       odb::dbObstruction_create $block [$tech findLayer $layer] $bx0 $by0 $bx1 $by1
     }
   }
-  set band [list [expr {$x1 - 2.0}] $y1 [expr {min($x1 + 2.0, $core_x1)}] [expr {$y1 + 2 * $macro_halo}]]
-  create_blockage -soft -region $band
-  lappend corner_bands $band
+  create_blockage -soft -region [list [expr {$x1 - 2.0}] $y1 [expr {min($x1 + 2.0, $core_x1)}] [expr {$y1 + 2 * $macro_halo}]]
 }
 
 # PINS

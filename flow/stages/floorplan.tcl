@@ -87,30 +87,6 @@ tapcell \
   -endcap_master $tap_cell \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
-
-# A hard blockage would have cut the end caps of these rows, so it comes
-# after them, and leaves out the rows that hold end caps west of the caps'
-# east edge, since a fixed cell in a hard blockage fails check_placement.
-if {[info exists corner_bands]} {
-  set dbu [$block getDbUnitsPerMicron]
-  foreach band $corner_bands {
-    lassign [lmap value $band { expr {round($value * $dbu)} }] bx0 by0 bx1 by1
-    set caps_top $by0
-    set caps_east $bx0
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[$box xMax] <= $bx0 || [$box xMin] >= $bx1 || [$box yMax] <= $by0 || [$box yMin] >= $by1} continue
-      set caps_top [expr {max($caps_top, [$box yMax])}]
-      set caps_east [expr {max($caps_east, [$box xMax])}]
-    }
-    set pieces [list [list $bx0 $caps_top $bx1 $by1]]
-    if {$caps_top > $by0} { lappend pieces [list $caps_east $by0 $bx1 $caps_top] }
-    foreach piece $pieces {
-      lassign $piece px0 py0 px1 py1
-      if {$px1 > $px0 && $py1 > $py0} { create_blockage -region [lmap value $piece { expr {double($value) / $dbu} }] }
-    }
-  }
-}
 write_db $build_dir/2_1_floorplan.odb
 
 # POWER GRID

@@ -4,7 +4,7 @@ The credit cache keeps the end-to-end credit state of one port of an 800G NIC.
 It answers one credit check per cycle from the packet scheduler, applies one credit return per cycle from the receive parser, and keeps a 64-bit record of four 16-bit class counters per 24-bit destination, cached in four 4-way banks of 128 sets and backed by host memory over an AXI4 master.
 It is built for ASAP7 without the SLVT implant at 1.2 ns (833 MHz), as four identical hardened bank partitions (`ccu_bank`) and a top (`ccu_top`), with 23 SRAMs.
 
-**Status: not signed off; release 1.0 is made from run C2, run C4 is the latest clean run, and run R10 is the latest full run.** R10 is `make -j3 signoff` of commit 0359ff6 from an empty build folder (record in runs/r10_full_run.rst), with the fifth round's first changes together: the top's designed clock structure in its K11 form, the bank's post-route round that keeps every unchanged wire, a bank floorplan without the corner L and the bench's directed cases. Main has moved on from R10 in two places, each tried on its own: the top's clock is trial K17's and the bank floorplan trial M12's. The bank's sign-off is OPEN on 12 router markers, 4 shorts and 3 LVS shorts round the tag SRAM's north-east corner, and meets setup (+27.8 ps), hold (+10.0 ps) and slew (no pin over 320 ps, C4: 31). The top's sign-off is FAIL on one clock pin at 75.0 ps of slew at TT and a stale row, meets setup (+24.2 ps) and hold, and is open on the DRC 'tool:' row and the bank's level. Flat timing meets setup (+24.2 ps), insertion (418.0 to 516.6 ps) and skew (98.6 ps) and misses hold by 12.4 ps on a scan input at FF. The clock now on main is trial K17 (runs/round5_trials.rst): on C4's placement its first route reads 73.1 ps of flat skew, 399.7 to 472.9 ps of insertion, no clock pin over 50 ps at TT and the bank pins at 167 to 169 ps, and after the post-route round (K17f, on C4's bank) the top's sign-off passes every clock check and hold, and flat timing reads 73.0 ps of skew and hold met (+6.0 ps), but both miss setup at `m_axi_wready` (15.9 ps at sign-off, 14.6 ps flat). Neither is a clean run yet. Release 1.0 (doc/release.rst) hands integration C2's views.
+**Status: not signed off; release 1.0 is made from run C2, run C4 is the latest clean run, and run R10 is the latest full run.** R10 is `make -j3 signoff` of commit 0359ff6 from an empty build folder (record in runs/r10_full_run.rst), with the fifth round's first changes together: the top's designed clock structure in its K11 form, the bank's post-route round that keeps every unchanged wire, a bank floorplan without the corner L and the bench's directed cases. Main has moved on from R10 in two places, each tried on its own: the top's clock is trial K17's, and the bank floorplan is C4's again (the corner L, no M5 obstructions). The bank's sign-off is OPEN on 12 router markers, 4 shorts and 3 LVS shorts round the tag SRAM's north-east corner, and meets setup (+27.8 ps), hold (+10.0 ps) and slew (no pin over 320 ps, C4: 31). The top's sign-off is FAIL on one clock pin at 75.0 ps of slew at TT and a stale row, meets setup (+24.2 ps) and hold, and is open on the DRC 'tool:' row and the bank's level. Flat timing meets setup (+24.2 ps), insertion (418.0 to 516.6 ps) and skew (98.6 ps) and misses hold by 12.4 ps on a scan input at FF. The clock now on main is trial K17 (runs/round5_trials.rst): on C4's placement its first route reads 73.1 ps of flat skew, 399.7 to 472.9 ps of insertion, no clock pin over 50 ps at TT and the bank pins at 167 to 169 ps, and after the post-route round (K17f, on C4's bank) the top's sign-off passes every clock check and hold, and flat timing reads 73.0 ps of skew and hold met (+6.0 ps), but both miss setup at `m_axi_wready` (15.9 ps at sign-off, 14.6 ps flat). Neither is a clean run yet. Release 1.0 (doc/release.rst) hands integration C2's views.
 
 <img src="runs/img/ccu_top_r10_clock.png" width="520" alt="ccu_top R10, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_r10_clock.png" width="300" alt="ccu_bank R10, final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
 
@@ -40,13 +40,13 @@ Done in this pass (runs/r10_full_run.rst, runs/round5_trials.rst, runs/round5_ba
 - The top's clock (doc/plan.rst, section Tree) now builds the gate taps' trees itself, in two levels with leaves of at most 6 gates, gives a split gate's flops near the gate a group of their own, balances the free regions leaf by leaf, gives a register that the builder leaves off a leaf its own copy of the nearest leaf buffer, and trims the bank pins with the drive of their buffers. On C4's placement (trial K17) its first route meets every target of this round: flat skew 73.1 ps, insertion up to 472.9 ps, bank pins at 167 to 169 ps, no clock pin over 50 ps at TT, port registers within 34 ps of their mean at SS, TT and FF, and flat setup and hold met; the same inputs gave the same tree twice. After the post-route round and sign-off on C4's bank (K17f) the top passes every clock check and hold (+9.7 ps).
 - The bank's post-route round keeps every wire that repair left alone and routes again only the nets that repair changed and those that the first route cut on their own pins, the cut that stopped its earlier rounds (DRT-1231). In R10 it stopped on no pin and left no signal pin over 320 ps (C4: 31), with setup +27.8 ps and hold +10.0 ps.
 - Bench: directed cases for fenced messages from all four banks, the miss and victim queues' room, return and fill bursts, data that moves while each valid is low (`idle_inputs`), each port at full rate with its skid full (`check_burst`, `full_fill_buffer`) and a clean behind fills (`clean_behind_fill`); `rtl/ccu_bank.v:480` is now killed, and the two survivors are argued in doc/mutants.rst.
-- The bank floorplan draws the corner L again and makes each SRAM corner band a hard placement blockage from the end caps on, and no longer draws M5 obstructions over the pin-edge strips (trials R10, M11 and M12, runs/round5_markers.rst).
+- The bank floorplan is C4's again, with the corner L and without the M5 obstructions over the pin-edge strips that R10 tried; a hard corner band (trial M12) broke the n-well taps and is not kept (runs/round5_markers.rst).
 - The scan shift check now reads each level's final netlist (C4's pass at both levels).
 - Flow messages each have an ID of their own, and the views' data slew axis is set in one place.
 
 Open, each with its figure in signoff/pending:
 - Top setup after the K17 tree's post-route round: -15.9 ps at SS on 19 endpoints from `m_axi_wready` into `m_axi_wdata[*]_reg`, behind three hold buffers on the input, with the capture registers clocked 73 ps before the port's reference register at sign-off (K17f, not a clean run; flat timing -14.6 ps on the same path). R10's K11 tree met setup (+24.2 ps), missed clock slew at one register (75.0 ps), which K17 fixes, and missed flat hold by 12.4 ps on a scan input, which K17f meets (+6.0 ps).
-- Bank markers: R10 (no corner L, M5 obstructions over the pin-edge strips) left 12 markers, 4 shorts and 3 LVS shorts round the tag SRAM's north-east corner after its round, and M11 (L and M5 obstructions) 29. The floorplan now takes trial M12's form (the L, the corner band a hard placement blockage from the end caps on, no M5 obstructions), whose first route left 2 markers and its round 4, all at the tag SRAM's pin edge with one short to VSS; M12 was judged on its router reports only (runs/round5_markers.rst).
+- Bank markers: R10 (no corner L, M5 obstructions over the pin-edge strips) left 12 markers, 4 shorts and 3 LVS shorts round the tag SRAM's north-east corner after its round, and M11 (L and M5 obstructions) 29. Trial M12 (the L and a hard corner band) left 2 and 4 markers, with one short to VSS, but its LVS found an n-well without a tap where the hard band cut the rows. The floorplan on main is C4's (the L, a soft band), which with this round's post-route round was routed only as trial B5 on C4's first route (5 markers; runs/round5_markers.rst).
 - The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again in R10 with signoff 1.6d: the same 236 markers at the same pads.
 - The top's `levels` item is open while the bank's sign-off is.
 - Mutants that survive the bench: `rtl/ccu_clock_gate.v:9` in the bank and `rtl/ccu_clean_ctrl.v:82` in the top, each argued in doc/mutants.rst as one that no test from the specification can tell from the design.
