@@ -62,9 +62,9 @@ xcheck-case:
 # SCAN SHIFT
 # Each final database is written out as a netlist and shifted through every
 # chain with the kit's cell models. SCAN_DB_<level> can name an earlier
-# database of the level. The top is shifted with each bank as one stage per chain,
-# which covers its own chains and its wiring of the bank chains in about three
-# minutes. SCAN_SHIFT_BANKS=netlist puts the bank's netlist in every bank
+# database of the level. The top is shifted with each bank as one stage per
+# chain, which covers its own chains and its wiring of the bank chains in
+# about three minutes. SCAN_SHIFT_BANKS=netlist puts the bank's netlist in every bank
 # instead, which takes five times as long.
 SCAN_KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_DB_ccu_bank ?= $(BANK_DIR)/final.odb
@@ -76,7 +76,7 @@ SCAN_TOP_BANKS = $(if $(filter netlist,$(SCAN_SHIFT_BANKS)),\
 	$(foreach bank,$(SCAN_BANKS),--chains $(BANK_DIR)/scan_chains.txt:$(bank)),\
 	$(foreach bank,$(SCAN_BANKS),--one-stage $(bank):clk))
 
-# $(1) level, $(2) placed database
+# $(1) level, $(2) database
 define scan_netlist
 $(CHECKS_DIR)/scan_$(1)/netlist.v: $(2) scripts/scan_shift.tcl
 	@mkdir -p $$(@D)
