@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set load_stage $eco_in.odb
+set constraints_after_parasitics 1
 source $::env(FLOW_DIR)/stages/open.tcl
 set eco_mode full
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} { set eco_mode $::env(ECO_MODE) }
@@ -43,6 +44,15 @@ if {$eco_mode eq "full"} {
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/$eco_in.spef
 }
+
+# CONSTRAINTS ON EXTRACTED WIRES
+# at_mean_arrival fixes the reference register of every port budget when the
+# constraints are read, and sign-off chooses it with its extraction read.
+# Read before the SPEF, the round chose chk_skid_data[14]_reg on bare clock
+# wires, which on trial K17f's final extraction sat 18 ps under the mean at SS
+# and 12 ps under it at FF, so m_axi_wready to m_axi_wdata[6]_reg read +3.7 ps
+# here and -15.9 ps at sign-off.
+read_constraints
 report_stage_timing ${eco_out}_pre_repair
 
 # NET SIGNATURES

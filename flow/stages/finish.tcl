@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 set load_stage 5_3_eco.odb
+set constraints_after_parasitics 1
 source $::env(FLOW_DIR)/stages/open.tcl
 
 # FINAL DATABASE
@@ -8,7 +9,6 @@ check_supply_pins
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
-write_sdc -no_timestamp $build_dir/final.sdc
 
 # PARASITICS
 # The kit has one set of extraction rules, so both corners read one SPEF.
@@ -17,6 +17,12 @@ write_spef $build_dir/final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/final.spef
 }
+
+# CONSTRAINTS ON EXTRACTED WIRES
+# As in the post-route rounds, the port budgets take their reference
+# registers from the extracted clock wires.
+read_constraints
+write_sdc -no_timestamp $build_dir/final.sdc
 
 # TIMING ON EXTRACTED WIRES
 report_clock_latency -scenes ss -digits 1 > $build_dir/reports/final_clock.rpt

@@ -22,9 +22,11 @@ set tech [[ord::get_db] getTech]
 
 # CONSTRAINTS
 # Port budgets follow the tree, so a stage after the tree sets
-# clock_tree_built before the constraints are read again.
+# clock_tree_built before the constraints are read again. A stage that times
+# extracted wires sets constraints_after_parasitics and calls read_constraints
+# itself once its SPEF is read (eco.tcl, finish.tcl).
 source $::env(FLOW_DIR)/stages/common.tcl
-read_constraints
+if {![info exists constraints_after_parasitics]} { read_constraints }
 source $rc_script
 set_design_layer_rc
 set_dont_use $dont_use
