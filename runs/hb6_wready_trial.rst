@@ -61,10 +61,13 @@ Fix
 ---
 
 The rounds (flow/stages/eco.tcl) and the final stage (flow/stages/finish.tcl) now set ``constraints_after_parasitics`` before open.tcl, which then leaves the constraints out.
-Each stage calls ``read_constraints`` once its SPEF is read, so the reference register is chosen on extracted clock wires as at sign-off.
+Each stage calls ``read_stage_constraints`` (open.tcl) once its SPEF is read, so the reference register is chosen on extracted clock wires as at sign-off.
 The full round still estimates every net from placement before it reads the SPEF.
 The final stage writes ``final.sdc`` after that read.
-``read_constraints`` logs the reference of each clock (``FLW-0154``).
+``read_stage_constraints`` logs the reference of each clock (``FLW-0154``).
+K17g ran with that message in ``read_constraints`` (flow/stages/common.tcl).
+It was then moved to open.tcl, because common.tcl is an input of the floorplan and placement stages and a change there would redo them.
+Two sessions on K17f's final layout and extraction, one with the old order and one with the new, showed the messages and read setup at 0.0 ps and -15.9 ps (TNS 0.0 and -163.2 ps), both with hold at +9.7 ps.
 Paths between registers do not depend on the reference, and read the same as before on the same wires.
 A step that removes hold buffers from failing setup paths was not written, because the round no longer adds such a buffer once the reference is right.
 

@@ -6,12 +6,6 @@ proc read_constraints {} {
   if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
     utl::error FLW 1 "constraints: $message"
   }
-  if {[array exists ::clock_arrival::chosen]} {
-    foreach key [lsort [array names ::clock_arrival::chosen]] {
-      lassign [split $key ,] clock pin
-      utl::info FLW 154 "port budgets of $clock count from $pin"
-    }
-  }
 }
 
 # LAYER CAPACITANCE

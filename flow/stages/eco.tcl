@@ -52,7 +52,7 @@ foreach corner {ss ff} {
 # wires, which on trial K17f's final extraction sat 18 ps under the mean at SS
 # and 12 ps under it at FF, so m_axi_wready to m_axi_wdata[6]_reg read +3.7 ps
 # here and -15.9 ps at sign-off.
-read_constraints
+read_stage_constraints
 report_stage_timing ${eco_out}_pre_repair
 
 # NET SIGNATURES

@@ -21,7 +21,7 @@ foreach corner {ss ff} {
 # CONSTRAINTS ON EXTRACTED WIRES
 # As in the post-route rounds, the port budgets take their reference
 # registers from the extracted clock wires.
-read_constraints
+read_stage_constraints
 write_sdc -no_timestamp $build_dir/final.sdc
 
 # TIMING ON EXTRACTED WIRES

@@ -23,10 +23,19 @@ set tech [[ord::get_db] getTech]
 # CONSTRAINTS
 # Port budgets follow the tree, so a stage after the tree sets
 # clock_tree_built before the constraints are read again. A stage that times
-# extracted wires sets constraints_after_parasitics and calls read_constraints
-# itself once its SPEF is read (eco.tcl, finish.tcl).
+# extracted wires sets constraints_after_parasitics and reads them itself once
+# its SPEF is read (eco.tcl, finish.tcl).
 source $::env(FLOW_DIR)/stages/common.tcl
-if {![info exists constraints_after_parasitics]} { read_constraints }
+proc read_stage_constraints {} {
+  read_constraints
+  if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      lassign [split $key ,] clock pin
+      utl::info FLW 154 "port budgets of $clock count from $pin"
+    }
+  }
+}
+if {![info exists constraints_after_parasitics]} { read_stage_constraints }
 source $rc_script
 set_design_layer_rc
 set_dont_use $dont_use
