@@ -166,3 +166,5 @@ What was not checked
 - In both runs the swap round's own timing after its first pass reads a WNS of about -1 ns (-946.0 ps in K17f, -1,186.4 ps in K17g), and its second pass then swaps nothing. The final stage, in a session of its own, reads 0.0 ps. This was not investigated.
 - ``RSZ-0032`` reports 26 (K17f) and 20 (K17g) hold buffers, while the databases hold 70 and 35 more ``hold*`` cells than the first route. The table gives the database counts.
 - Flat timing was not run on K17g.
+- The bank's rounds and final stage run the same scripts, so its port budgets now take their reference on extracted wires too. The bank was not run with the change.
+- open.tcl is an input of every stage from the tree on, so a kept build folder redoes both levels from the tree stage.
