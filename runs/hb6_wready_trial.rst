@@ -75,7 +75,7 @@ Results
 -------
 
 Both runs used the same first route and C4's bank views (``views_route`` for the rounds, ``views_final`` at sign-off).
-K17f ran the first round at 9 threads, the rest at 8 and its whole sign-off at 10.
+K17f ran the first round at 9 threads, the extraction at 2, the swap round and the final stage at 8, and its whole sign-off at 10.
 K17g ran the same stages at 2 threads, then GDS and ``signoff run signoff/ccu_top.toml -j 2 --only slack,clocks,electrical``.
 
 .. list-table::
@@ -162,7 +162,7 @@ What was not checked
 
 - Sign-off ran slack, clocks and electrical alone. Routing, DRC, LVS, antennas, IR drop and the rest were not run on K17g. Its router ended the first round with 0 markers.
 - The flow's final report reads 1.9 ps more than sign-off on the worst path (+16.9 against +15.0 ps). A round holds one reference for both corners (``store[104]_reg``, 433.7 ps late at SS), and sign-off chose another at SS (``u_msg_arbiter.g_bank[2].u_buffer.g_entry[5].data_q[79]_reg``, 435.6 ps). The flow's extraction also differs a little from sign-off's.
-- Global routing and the tree stage also read the constraints before their parasitics (grt.tcl and cts.tcl). They were left as they are and were not measured.
+- Global routing (grt.tcl) also reads the constraints before its parasitics, and repairs on the global route estimate with those references. It was left as it is and was not measured. The tree stage reads them again on its placement estimate.
 - In both runs the swap round's own timing after its first pass reads a WNS of about -1 ns (-946.0 ps in K17f, -1,186.4 ps in K17g), and its second pass then swaps nothing. The final stage, in a session of its own, reads 0.0 ps. This was not investigated.
 - ``RSZ-0032`` reports 26 (K17f) and 20 (K17g) hold buffers, while the databases hold 70 and 35 more ``hold*`` cells than the first route. The table gives the database counts.
 - Flat timing was not run on K17g.
