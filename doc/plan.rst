@@ -1119,7 +1119,7 @@ The round also repairs slew and capacitance to the limits less 10% (``eco_slew_m
 Each round, and the final stage, reads the constraints only once its SPEF is read, because ``at_mean_arrival`` chooses the reference register of every port budget when they are read.
 Until trial K17f they were read before the SPEF, and the choice on bare clock wires fell 18 ps under the mean at SS and 12 ps under it at FF.
 K17f's first round then put 34 hold buffers on input port nets, and sign-off missed setup from ``m_axi_wready`` by 15.9 ps where the flow's final report read +3.7 ps.
-With the SPEF read first, trial K17g met that path by 15.0 ps at sign-off (runs/hb6_wready_trial.rst).
+With the SPEF read first, trial K17g met that path by 15.0 ps at sign-off (runs/k17g_port_reference.rst).
 A swap round keeps every wire; it stops with an error if a net's pins changed (``check_kept_nets``, shown failing on a moved cell by ``make check-swap-case``).
 Until run C1 the round repaired inside incremental global routing, which kept the guides of the other nets. With new nets timed on estimates, setup repair at C1's top stopped on its first move there (GRT-0703, a moved pin without a route segment); without incremental global routing the same repair finished on C1's first route, and the whole round, run by hand there, routed every net again to 0 markers. The round now repairs first and routes the block globally again afterwards, with the global route stage's layer settings (``route_globally`` in flow/stages/common.tcl).
 
