@@ -13,6 +13,7 @@ C2 gives the sign-off figures of both levels; S1, M2 and M3 the flow's figures a
 C3 gives the sign-off figures of both levels; E1, E2, T3, R4 and R4b the flow's figures at the stage named, and B1 to B6 those of the bank's post-route round on its own extraction.
 C4 gives the sign-off figures of both levels; K6 to K17 the flow's figures at the stage named, and K9's, K11's and K17's flat setup on their first route's extraction.
 R10 gives the sign-off figures of both levels, M11 and M12 the router's markers of bank floorplan trials, and K17f the top's sign-off figures of trial K17 after its post-route round.
+C5 gives the sign-off figures of both levels, and K17g the top's sign-off figures of K17f's first route with the port reference chosen on extracted wires.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst, and the trace of the hand-off model's remaining setup difference at ``scan_in[7]`` in v2_view_tables.rst.
 The global route estimate of C2 and C3 against the extraction of their first routes, with a proposed layer RC, is in rc_correlation.rst.
 
@@ -745,3 +746,36 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - 0 (236 'tool:' DRC markers)
      - 46,636 (final), 53%
      - round5_trials.rst
+   * - C5 (bank)
+     - ccu_bank, ``make -j3 signoff`` from a clean checkout, both levels
+     - 73f49df
+     - post-route rounds, GDS, views, sign-off (OPEN after a second run with the run's rows)
+     - +20.9 (sign-off)
+     - 0
+     - +6.7 ps (sign-off)
+     - 0
+     - 6
+     - 5,350 (final), 57%
+     - c5_clean_run.rst
+   * - C5 (top)
+     - ccu_top, from the same run
+     - 73f49df
+     - post-route rounds, GDS, sign-off (OPEN after a second run with the run's rows), own checks
+     - +18.3 (sign-off)
+     - 0
+     - +9.6 ps (sign-off)
+     - 0
+     - 0 (236 'tool:' DRC markers)
+     - 46,635 (final), 53%
+     - c5_clean_run.rst
+   * - K17g
+     - ccu_top, K17f's first route with the rounds and the final stage reading the constraints after the SPEF, on C4's bank
+     - 742b7aa
+     - post-route rounds, GDS, sign-off of slack, clocks and electrical
+     - +15.0 (sign-off)
+     - 0
+     - +9.6 ps (sign-off)
+     - 0
+     - 0 (router)
+     - 46,633 (final), 53%
+     - k17g_port_reference.rst
