@@ -7,18 +7,18 @@ ccu_bank,bench_spread_latency_max,17
 ccu_bank,bench_spread_return_rate,0.9963
 ccu_bank,bench_window_end_ns,5905.8
 ccu_bank,bench_window_start_ns,1105.8
-ccu_bank,cell_area_um2,3883.4
+ccu_bank,cell_area_um2,3884.17
 ccu_bank,core_area_um2,9405.85
 ccu_bank,die_area_um2,9829.49
 ccu_bank,excepted_endpoints,0
 ccu_bank,exceptions,2
-ccu_bank,hold_slack_ns,0.01002
+ccu_bank,hold_slack_ns,0.006693
 ccu_bank,period_ns,1.2
-ccu_bank,power_mw,50.2497
-ccu_bank,setup_slack_ns,0.027817
+ccu_bank,power_mw,50.2543
+ccu_bank,setup_slack_ns,0.020862
 ccu_bank,synth_cells,21768
 ccu_bank,timed_endpoints,21416
-ccu_bank,wire_length_um,224602
+ccu_bank,wire_length_um,225285
 ccu_top,bench_check_rate,1
 ccu_top,bench_hit_latency_max,9
 ccu_top,bench_return_rate,1
@@ -27,16 +27,16 @@ ccu_top,bench_spread_latency_max,17
 ccu_top,bench_spread_return_rate,0.9963
 ccu_top,bench_window_end_ns,5905.8
 ccu_top,bench_window_start_ns,1105.8
-ccu_top,cell_area_um2,6153.88
+ccu_top,cell_area_um2,6244.4
 ccu_top,core_area_um2,87331.3
 ccu_top,die_area_um2,88638.8
 ccu_top,excepted_endpoints,473
 ccu_top,exceptions,17
-ccu_top,hold_slack_ns,2e-05
+ccu_top,hold_slack_ns,0.009564
 ccu_top,max_delays_ns,1.2
 ccu_top,period_ns,1.2
-ccu_top,power_mw,234.676
-ccu_top,setup_slack_ns,0.024155
+ccu_top,power_mw,237.151
+ccu_top,setup_slack_ns,0.018341
 ccu_top,synth_cells,30525
 ccu_top,timed_endpoints,37148
-ccu_top,wire_length_um,399217
+ccu_top,wire_length_um,397762
