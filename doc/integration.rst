@@ -6,9 +6,9 @@ Each bank holds five SRAMs.
 Both levels are built in ASAP7 from LVT and RVT cells only, with one supply and no power gating.
 The chip places ``ccu_top``; the bank's views are handed over too, because the top's GDS, netlist and timing model are built on them.
 
-Release 1.0 is built from run C2 (commit 6584539), one ``make -j3 signoff`` that built both levels from the RTL in one checkout.
-Every figure below names the run that it comes from, which is C2 unless C2 has no such figure.
-Neither level of C2 is signed off, and the items that remain open are listed under "Open items" below.
+Release 1.1 is built from run C5 (commit 73f49df), one ``make -j3 signoff`` that built both levels from the RTL on a fresh clone with an empty build folder.
+Every figure below names the run that it comes from, which is C5 unless C5 has no such figure.
+Neither level of C5 is signed off, and the items that remain open are listed under "Open items" below.
 The SRAM has a typical-only Liberty view, derated by 10% in the constraints, so every SS and FF figure that runs through an SRAM is an estimate.
 
 Outline and pins
@@ -17,7 +17,7 @@ Outline and pins
 Both outlines are rectangles with the origin at the lower left corner.
 Signal pins sit on the die edge, horizontal pins on M4 and vertical pins on M5.
 The abstracts block every layer that the level uses, so nothing of the chip is routed over either macro.
-The sizes, pin counts, supply straps and obstructions below were read from C2's hand-off LEFs.
+The sizes, pin counts, supply straps and obstructions below were read from C5's hand-off LEFs.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ The sizes, pin counts, supply straps and obstructions below were read from C2's 
      - Supply pins
      - Obstructions
    * - ``ccu_top``
-     - 363.528 x 243.54
+     - 363.96 x 243.54
      - 469
      - ``VDD``, ``VSS``: vertical M9 straps, 2 um wide at a 7.2 um pitch per rail
      - M1 to M9 and the Vt implant layers, whole outline
@@ -38,13 +38,12 @@ The sizes, pin counts, supply straps and obstructions below were read from C2's 
      - ``VDD``, ``VSS``: 18 vertical M5 straps each, 0.216 um wide at a 5.4 um pitch
      - M1 to M5 and the Vt implant layers, from x = 1.08 to 97.848 um
 
-The pin map below was taken from run T2.
-The top's floorplan has not changed since then.
-We compared it with C2's hand-off LEF, which has every group on the same edge and layer with the same count and the same span to 0.1 um, and ``clk`` and ``rst_n`` at the same positions.
-The top's floorplan check of this release also passes on C2's placed top, with 71 pins on the west edge, 44 parser return pins on the south edge, 245 on the east edge, 83 on the north edge, the clock pin and 25 test pins.
-C2's own checks ran the check's earlier version, which gives the same pin counts and fails only the item on the M6 straps over the banks' SRAM rows, since held to the span of the bank's supply pins rather than its outline.
+The pin map below was read from C5's hand-off LEF.
+Against release 1.0 (C2) the top is 0.432 um wider, with one ``VDD`` strap more, ``rst_n`` 0.19 um further east and the north group ending 0.4 um further east; every group has the same edge, layer and count, and the other spans are the same to 0.1 um.
+The bank's LEF has the same size and the same pins as C2's.
+The top's floorplan check of C5 passes, with 71 pins on the west edge, 44 parser return pins on the south edge, 245 on the east edge, 83 on the north edge, the clock pin and 25 test pins.
 
-Pin map of ``ccu_top`` (T2, unchanged in C2), with the span of each group along its edge:
+Pin map of ``ccu_top`` (C5), with the span of each group along its edge:
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +62,7 @@ Pin map of ``ccu_top`` (T2, unchanged in C2), with the span of each group along 
      - x = 53.4 to 57.6
    * - south
      - M5
-     - ``clk`` at x = 162.7, ``rst_n`` at x = 181.6, ``scan_en``, ``test_mode``, ``scan_in[10:0]``, ``scan_out[10:0]`` (26)
+     - ``clk`` at x = 162.7, ``rst_n`` at x = 181.8, ``scan_en``, ``test_mode``, ``scan_in[10:0]``, ``scan_out[10:0]`` (26)
      - x = 61.7 to 228.6
    * - east
      - M4
@@ -72,9 +71,9 @@ Pin map of ``ccu_top`` (T2, unchanged in C2), with the span of each group along 
    * - north
      - M5
      - every ``apb_`` port, ``pclk``, ``presetn`` (83)
-     - x = 267.7 to 362.4
+     - x = 267.7 to 362.8
 
-Every signal pin of ``ccu_bank`` is on the north edge on M5, between x = 26.4 and 77.8 um (C2).
+Every signal pin of ``ccu_bank`` is on the north edge on M5, between x = 26.46 and 77.82 um (C5).
 The top places the north banks mirrored, so all bank pins face the channel between the bank rows.
 The bank's ports are internal to ``ccu_top`` and are described in the Design plan, "Bank link".
 
@@ -89,16 +88,15 @@ In the shift mode both clocks run at 10 ns (100 MHz).
 The insertion delay of ``clk`` runs from the port to every flop and SRAM clock pin, the banks' included.
 The flat and read-back figures below assume the port driven by ``BUFx4_ASAP7_75t_R`` and 5% OCV.
 
-Over every sink of both levels, from the late arrivals at SS in the functional mode, the clock arrives between 464.4 and 588.5 ps in C2, a skew of 124.0 ps (``make flat-timing`` of C2's own checks).
-Both ends are message buffer entries of the top, the earliest at ``u_msg_arbiter.g_bank[0].u_buffer.g_entry[3].data_q[24]_reg`` and the latest at ``u_msg_arbiter.g_bank[1].u_buffer.g_entry[5].data_q[53]_reg``.
-That run counted 28,386 sinks, because its script did not yet count the register files' ``wclk`` pins.
-``make clock-branches`` counts them on C2's netlists and SPEF, 28,409 sinks in all, and finds the same two ends.
-The specification's limits are 595 ps of insertion, which is met, and 100 ps of skew, which is not.
+Over every sink of both levels, from the late arrivals at SS in the functional mode, the clock arrives between 399.7 and 468.1 ps in C5, a skew of 68.5 ps over 28,789 sinks (``make flat-timing`` of C5's own checks).
+The earliest sink is the read clock of the top's register file ``u_held_queue.u_sram.u_mem`` and the latest a message buffer entry, ``u_msg_arbiter.g_bank[0].u_buffer.g_entry[1].data_q[76]_reg``.
+``make clock-branches`` on C5's netlists and SPEF finds the same two ends.
+Both of the specification's limits, 595 ps of insertion and 100 ps of skew, are met.
 
 The table below gives the insertion delay as the read-back times the hand-off views (``make handoff-check``), minimum from the early arrivals and maximum from the late ones.
 At the top the banks are read from their hand-off model, whose clock tree path is added at each bank's ``clk`` pin.
 
-.. list-table:: ``clk`` insertion delay (ps), read-back of C2
+.. list-table:: ``clk`` insertion delay (ps), read-back of C5
    :header-rows: 1
 
    * - Level
@@ -108,34 +106,34 @@ At the top the banks are read from their hand-off model, whose clock tree path i
      - Spread
    * - ``ccu_top``
      - SS
-     - 397.7
-     - 588.5
-     - 190.8
+     - 347.9
+     - 468.1
+     - 120.2
    * - ``ccu_top``
      - TT
-     - 306.3
-     - 464.8
-     - 158.5
+     - 264.5
+     - 361.7
+     - 97.2
    * - ``ccu_top``
      - FF
-     - 254.5
-     - 394.0
-     - 139.5
+     - 217.9
+     - 302.6
+     - 84.7
    * - ``ccu_bank``
      - SS
-     - 208.9
-     - 299.0
-     - 90.1
+     - 206.6
+     - 298.9
+     - 92.3
    * - ``ccu_bank``
      - TT
-     - 152.1
-     - 223.1
-     - 70.9
+     - 150.6
+     - 221.1
+     - 70.5
    * - ``ccu_bank``
      - FF
-     - 120.9
-     - 181.9
-     - 60.9
+     - 120.0
+     - 177.9
+     - 57.9
 
 The spread mixes early and late arrivals, so it is larger than the skew.
 
@@ -164,7 +162,7 @@ The top's model differs from the bank's in two ways:
 The bank's views keep their single clock-to-output table from the output buffer, as signed off with the top.
 The combinational arcs from ``rst_n`` to the five AXI valid and ready outputs (the asynchronous clear of the port gate) stay tables over the load alone.
 
-.. list-table:: Clock tree path of C2's hand-off models, rising edge (ps)
+.. list-table:: Clock tree path of C5's hand-off models, rising edge (ps)
    :header-rows: 1
 
    * - Model
@@ -172,17 +170,22 @@ The combinational arcs from ``rst_n`` to the five AXI valid and ready outputs (t
      - TT
      - FF
    * - ``ccu_top``, ``clk``
-     - 415.2 to 554.0
-     - 321.9 to 440.4
-     - 267.4 to 373.7
+     - 377.6 (earliest), 183.2 (latest); see below
+     - 288.3 to 353.1
+     - 237.0 to 294.9
    * - ``ccu_top``, ``pclk``
-     - 66.1 to 72.9
-     - 50.5 to 56.0
-     - 40.6 to 45.7
+     - 71.0 to 79.8
+     - 55.0 to 62.2
+     - 45.0 to 51.7
    * - ``ccu_bank``, ``clk``
-     - 211.9 to 274.1
-     - 157.9 to 209.1
-     - 126.6 to 172.3
+     - 209.0 to 273.8
+     - 155.9 to 207.0
+     - 125.4 to 168.4
+
+The top's SS model of C5 gives ``clk`` a latest rising clock tree path (183.2 ps) below its earliest (377.6 ps), and an earliest falling one of 190.3 ps against 499.9 ps for the latest.
+Both low values lie at the bank clock pins, which the clock reaches at 181.7 to 182.7 ps (``make clock-branches``), so ``write_timing_model`` seems to have taken a bank pin for a sink in those two tables; the TT and FF models and every table of C2's models are in order.
+This was not traced, and no check of the project looks at these values.
+Until it is, the chip should take the top's SS insertion from the read-back above rather than from the SS model's clock tree path.
 
 Port timing
 -----------
@@ -304,7 +307,7 @@ The block has 11 scan chains, every flop in one of them except the two asynchron
 Both are low in functional operation.
 Scan flops have inverting outputs, so a chain with an odd number of flops returns its pattern inverted.
 
-.. list-table:: Chains (C2)
+.. list-table:: Chains (C5)
    :header-rows: 1
 
    * - Chain
@@ -318,17 +321,17 @@ Scan flops have inverting outputs, so a chain with an odd number of flops return
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk``
-     - 4,102
+     - 4,292
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
      - ``clk``
-     - 4,103
+     - 4,293
    * - 10
      - ``scan_in[10]``, ``scan_out[10]``
      - ``pclk``
      - 68
 
-``make scan-shift`` shifted a pattern through every chain of both levels on C2's placed databases, with no mismatch.
+``make scan-shift`` shifted a pattern through every chain of both levels on C5's final databases, with no mismatch.
 The bank's run covers its two chains flop by flop, and the top's run takes each bank chain as one stage.
 The bank's two chains run from its own ``scan_in[1:0]`` to ``scan_out[1:0]``.
 
@@ -345,7 +348,7 @@ The specification's static IR drop limit of 2.5% per rail is shared out as 1.5% 
 Every SRAM counts 4 mW.
 The chip's own drop above the bump points is outside this budget.
 
-.. list-table:: Static IR drop, C2
+.. list-table:: Static IR drop, C5
    :header-rows: 1
 
    * - Rail
@@ -355,18 +358,18 @@ The chip's own drop above the bump points is outside this budget.
      - Limit
    * - ``VDD``
      - 0.915% (6.4 mV)
-     - 1.275% (8.9 mV)
-     - 2.191%
+     - 1.272% (8.9 mV)
+     - 2.187%
      - 2.5%
    * - ``VSS``
      - 0.861% (6.0 mV)
-     - 0.939% (6.6 mV)
-     - 1.799%
+     - 0.965% (6.8 mV)
+     - 1.826%
      - 2.5%
 
-Each level meets its share and both sums meet the specification's limit (``make ir-sum`` of C2's own checks, which reads the two sign-off reports).
+Each level meets its share and both sums meet the specification's limit (``make ir-sum`` of C5's own checks, which reads the two sign-off reports).
 
-The power of the workload run at TT, from the sign-off reports of C2, is 50.4 mW for each bank and 235.3 mW for the top with its four banks.
+The power of the workload run at TT, from the sign-off reports of C5, is 50.3 mW for each bank and 237.2 mW for the top with its four banks.
 Because the register file's power rests on that fixed figure, both power and IR drop are estimates.
 
 Vt mix
@@ -374,7 +377,7 @@ Vt mix
 
 No view contains an SLVT cell: the technology setup leaves the SLVT views out, and ``make handoff`` runs scripts/vt_mix.py on every hand-off netlist.
 
-.. list-table:: Instances by Vt, hand-off netlists of C2 (build/handoff/vt_mix.rpt)
+.. list-table:: Instances by Vt, hand-off netlists of C5 (build/handoff/vt_mix.rpt)
    :header-rows: 1
 
    * - Netlist
@@ -384,29 +387,29 @@ No view contains an SLVT cell: the technology setup leaves the SLVT views out, a
      - Other
      - LVT share
    * - ``ccu_bank``, logic
-     - 20,841
-     - 5,520
+     - 20,732
+     - 2,941
      - 0
      - 5 SRAMs
-     - 79.1%
+     - 87.6%
    * - ``ccu_bank``, with fill, tap and decap
-     - 58,632
-     - 13,061
+     - 59,540
+     - 7,585
      - 0
      - 5 SRAMs
-     - 81.8%
+     - 88.7%
    * - ``ccu_top``, own logic
-     - 29,722
-     - 17,300
+     - 29,637
+     - 6,482
      - 0
      - 3 SRAMs, 4 banks
-     - 63.2%
+     - 82.1%
    * - ``ccu_top``, with fill, tap and decap
-     - 187,872
-     - 45,306
+     - 194,078
+     - 20,853
      - 0
      - 3 SRAMs, 4 banks
-     - 80.6%
+     - 90.3%
 
 The Liberty models hold one cell each, the level itself.
 They are written on the LVT and RVT libraries of build/tech/lib, which hold no SLVT file.
@@ -450,7 +453,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view into build/handoff/LEVEL/ from the routed databases and the sign-off extraction, with build/handoff/manifest.txt listing each file with its level, corner or mode, make target, run, commit and checksum.
-For release 1.0 every file of both levels is from run C2 and commit 6584539.
+For release 1.1 every file of both levels is from run C5 and commit 73f49df.
 It reads the stage outputs and never runs the flow.
 None of the views is committed.
 
@@ -466,62 +469,62 @@ None of the views is committed.
      - ``ccu_top``
      - none
      - ``make handoff-ccu_top``
-     - C2
+     - C5
    * - ``ccu_top.lef``
      - ``ccu_top``
      - none
      - ``make handoff-ccu_top``
-     - C2
+     - C5
    * - ``ccu_top_ss.lib``, ``ccu_top_tt.lib``, ``ccu_top_ff.lib``
      - ``ccu_top``
      - SS, TT, FF
      - ``make handoff-ccu_top``
-     - C2
+     - C5
    * - ``ccu_top.v``, ``ccu_top_physical.v``
      - ``ccu_top``
      - none
      - ``make handoff-ccu_top``
-     - C2
+     - C5
    * - ``ccu_top_ss.spef``, ``ccu_top_ff.spef``
      - ``ccu_top``
      - SS, FF
      - ``make handoff-ccu_top``
-     - C2
+     - C5
    * - ``ccu_top_func.sdc``, ``ccu_top_shift.sdc``
      - ``ccu_top``
      - func, shift
      - ``make handoff-ccu_top``
-     - C2
+     - C5
    * - ``ccu_bank.gds``
      - ``ccu_bank``
      - none
      - ``make handoff-ccu_bank``
-     - C2
+     - C5
    * - ``ccu_bank.lef``
      - ``ccu_bank``
      - none
      - ``make handoff-ccu_bank``
-     - C2
+     - C5
    * - ``ccu_bank_ss.lib``, ``ccu_bank_tt.lib``, ``ccu_bank_ff.lib``
      - ``ccu_bank``
      - SS, TT, FF
      - ``make handoff-ccu_bank``
-     - C2
+     - C5
    * - ``ccu_bank.v``, ``ccu_bank_physical.v``
      - ``ccu_bank``
      - none
      - ``make handoff-ccu_bank``
-     - C2
+     - C5
    * - ``ccu_bank_ss.spef``, ``ccu_bank_ff.spef``
      - ``ccu_bank``
      - SS, FF
      - ``make handoff-ccu_bank``
-     - C2
+     - C5
    * - ``ccu_bank_func.sdc``, ``ccu_bank_shift.sdc``
      - ``ccu_bank``
      - func, shift
      - ``make handoff-ccu_bank``
-     - C2
+     - C5
 
 After a new layout run, ``make handoff HANDOFF_RUN_ccu_bank=NAME HANDOFF_RUN_ccu_top=NAME HANDOFF_COMMIT_ccu_bank=COMMIT HANDOFF_COMMIT_ccu_top=COMMIT`` writes the views again with the runs' names and commits.
 Without the commits the manifest takes the checkout's own.
@@ -535,7 +538,7 @@ Notes on the views:
 - Each Liberty model is written in a session with one corner loaded, on the sign-off SPEF of that corner. The top's model reads the bank's hand-off model and is written from the functional constraints without driving cells, port budgets and the bounds from the reset ports, as the bank's are from its own.
 - The models list ``VDD`` and ``VSS`` as inputs without arcs.
 - The models are written in the functional mode, with ``scan_en`` held low, so they have no scan shift arcs between flops. The top's model still gives setup and hold at every ``scan_in`` (the scan input of the first flop of each chain) and clock-to-output at every ``scan_out``. Shift-mode timing at the chip must read the netlists.
-- The bank's hand-off model is a copy of the flow's final bank views (build/ccu_bank/views_final), which read the final SPEF. The top's clock tree stage reads the views of the bank's first route (build/ccu_bank/views_route), so that it can start while the bank's post-route rounds run. In C2 their clock tree path at SS is 210.5 to 270.1 ps, against 211.9 to 274.1 ps in the hand-off model. The top's sign-off reads the final views.
+- The bank's hand-off model is a copy of the flow's final bank views (build/ccu_bank/views_final), which read the final SPEF. The top's clock tree stage reads the views of the bank's first route (build/ccu_bank/views_route), so that it can start while the bank's post-route rounds run. In C5 their clock tree path at SS is 209.2 to 274.1 ps, against 209.0 to 273.8 ps in the hand-off model. The top's sign-off reads the final views.
 
 Read-back
 ---------
@@ -547,10 +550,10 @@ KLayout opens each GDS and compares its top cell and bounding box with the LEF, 
 ``make handoff-check-case`` must see the check refuse a bank GDS whose top cell is renamed, a bank Liberty without the ``msg_victim`` pin (in the bank's session and where the top links it), a bank SPEF with the clock net alone, and a top model with one arc off (below).
 It does not repeat what ``signoff`` judges.
 
-Every timing session of C2's read-back passed its checks, and KLayout found each GDS to match its LEF and the top's four ``ccu_bank`` placements to match the bank's own GDS.
-The timing figures carry the open items below, and only the port comparison further down fails.
+Every timing session of C5's read-back passed its checks, and KLayout found each GDS to match its LEF and the top's four ``ccu_bank`` placements to match the bank's own GDS.
+The check fails on one comparison with the flat run, described below, and every port arc of the top's model is within its tolerance.
 
-.. list-table:: Read-back of C2 (ps)
+.. list-table:: Read-back of C5 (ps)
    :header-rows: 1
 
    * - Level
@@ -559,20 +562,23 @@ The timing figures carry the open items below, and only the port comparison furt
      - Hold at TT
      - Hold at FF
    * - ``ccu_top``, on the bank's model
-     - -20.5 (TNS -93.5)
-     - +161.2
-     - -37.7 (TNS -377.3)
-     - -47.4 (TNS -904.0)
+     - +18.5
+     - +186.2
+     - +16.1
+     - +9.6
    * - ``ccu_bank``
-     - -3.6 (TNS -10.8)
-     - +124.5
+     - +20.9
+     - +209.1
+     - +18.0
      - +6.7
-     - -2.3
 
-On C2 the top's figures on the bank's hand-off model equal the flat timing of both netlists to the reported digit, and the top's sign-off, which reads the same bank model, gives the same worst setup and hold.
-On R5 and T2 the two had differed by up to 6.8 ps.
+The top's figures on the bank's hand-off model are those of the top's sign-off to within 0.2 ps (setup +18.3 ps, hold +9.6 ps).
+Flat timing reads them differently, and for two reasons.
+Its worst hold path lies inside a bank (+7.8 ps, the bank's own sign-off figure being +6.7 ps), which the bank's model does not show.
+Its worst setup path runs from ``m_axi_wready`` like the top's, but its input delay counts from another reference register: the project's constraints choose it with ``at_mean_arrival`` among the registers of the design that is loaded, which is both levels in flat timing and the top with the bank's model in the top's sessions, while the hand-off SDC names the register that the top's sessions choose (``u_axi_read.g_id[74].line_q[13]_reg``).
+In C2 the worst setup path ran between registers, where the reference plays no part, and the two had been equal to the reported digit.
 
-.. list-table:: ``ccu_top`` on the bank's model against the flat run, C2 (ps)
+.. list-table:: ``ccu_top`` on the bank's model against the flat run, C5 (ps)
    :header-rows: 1
 
    * - Figure
@@ -580,20 +586,20 @@ On R5 and T2 the two had differed by up to 6.8 ps.
      - Flat
      - Difference
    * - setup at SS, func
-     - -20.5
-     - -20.5
-     - 0.0
+     - +18.5
+     - +21.1
+     - -2.6
    * - latest ``clk`` arrival at SS
-     - 588.5
-     - 588.5
+     - 468.1
+     - 468.1
      - 0.0
    * - hold at FF, func
-     - -47.4
-     - -47.4
-     - 0.0
+     - +9.6
+     - +7.8
+     - +1.8
    * - setup at SS, shift
-     - +292.4
-     - +292.4
+     - +329.2
+     - +329.2
      - 0.0
 
 The top's own model is then compared with flat timing port by port, at SS and FF.
@@ -611,12 +617,12 @@ A path into a bank carries the bank view's own difference, which was within 4.4 
 5 ps is also below the 8 ps hold uncertainty and a seventh of the 36 ps setup uncertainty of the specification's constraints.
 ``make handoff-check-case`` adds a top model whose ``rsp_valid`` clock-to-output at SS is 15 ps late, which the comparison must refuse on that arc.
 
-On C2 the ports sessions read the flat run's worst slack to the reported digit (-20.50 ps of setup at SS, -47.36 ps of hold at FF).
-The model agrees with flat timing within the tolerance on every compared arc but one, setup at SS on ``scan_in[7]`` (fall), where it reads 5.06 ps less than flat timing.
-``make handoff-check`` therefore fails on C2, by 0.06 ps on that arc.
+On C5 the ports sessions read the flat run's worst hold to the reported digit (+7.81 ps at FF), and its worst setup 2.60 ps lower (+18.51 against +21.11 ps at SS), because the hand-off SDC's reference register is not the one that flat timing chooses (above).
+``make handoff-check`` therefore fails on C5, on that comparison, whose limit is 0.01 ps.
+The port comparison itself reads the same flat figures in both sessions, and the model agrees with flat timing within the tolerance on every compared arc, the largest difference being 1.58 ps.
 A negative difference means the model reads the port earlier or with a smaller margin than flat timing.
 
-.. list-table:: ``ccu_top`` model against flat timing at its ports, C2, largest difference of each kind (ps)
+.. list-table:: ``ccu_top`` model against flat timing at its ports, C5, largest difference of each kind (ps)
    :header-rows: 1
 
    * - Corner
@@ -629,45 +635,47 @@ A negative difference means the model reads the port earlier or with a smaller m
    * - SS
      - setup
      - 434
-     - ``scan_in[7]`` (fall)
-     - -98.9
-     - -93.8
-     - -5.06
+     - ``scan_in[2]`` (rise)
+     - -142.5
+     - -141.2
+     - -1.28
    * - SS
      - hold
      - 434
-     - ``scan_in[7]`` (fall)
-     - 216.3
-     - 215.0
-     - +1.27
+     - ``presetn`` (rise)
+     - 1.4
+     - 2.4
+     - -1.03
    * - SS
      - clock to output
      - 424
-     - ``scan_out[7]`` (rise)
-     - 862.6
-     - 863.6
-     - -1.08
+     - ``scan_out[3]`` (rise)
+     - 771.9
+     - 772.7
+     - -0.84
    * - FF
      - setup
      - 434
      - ``scan_in[7]`` (fall)
-     - -89.6
-     - -87.8
-     - -1.79
+     - -103.8
+     - -102.3
+     - -1.55
    * - FF
      - hold
      - 434
-     - ``scan_in[8]`` (rise)
-     - 244.3
-     - 245.1
-     - -0.84
+     - ``scan_in[7]`` (fall)
+     - 168.0
+     - 166.4
+     - +1.58
    * - FF
      - clock to output
      - 424
-     - ``scan_out[6]`` (fall)
-     - 413.2
-     - 414.1
-     - -0.90
+     - ``scan_out[0]`` (rise)
+     - 401.6
+     - 400.8
+     - +0.85
+
+In release 1.0 (C2) the model missed the tolerance on one arc, setup at SS on ``scan_in[7]`` (fall), by 0.06 ps (-5.06 ps); with the view tables of run V2 that arc is now within 1.6 ps at both corners.
 
 On R9 and T7c the model had agreed within the tolerance on every compared arc.
 The flat slews at the ports were 11 to 34 ps at SS and 6 to 17 ps at FF there, so the lowest points of the tables carry them and inputs below 10 ps are extrapolated.
@@ -726,56 +734,33 @@ The flat slews at the ports were 11 to 34 ps at SS and 6 to 17 ps at FF there, s
      - -1.20
 
 On R9 and T7c the setup differences beyond 3 ps at SS were all on ``scan_in[0]`` to ``scan_in[7]`` (3.4 to 4.8 ps), each of which enters a bank's scan chain behind one input buffer, so they are the bank view's own, and every other port was within 1.3 ps.
-C2's worst arc is on the same group of ports.
+C2's worst arc was on the same group of ports.
 Run V2 traced most of that difference to the bank's model, whose input tables were interpolated between 50 and 150 ps and whose ``clk`` pin carried only the largest load of its net.
 On C3's layout, with both corrected, the largest setup difference at SS fell from -4.31 to -1.59 ps and that of ``scan_in[7]`` from -3.89 to -1.57 ps (runs/v2_view_tables.rst).
 The combinational arcs from ``rst_n`` to the AXI valid and ready outputs are not compared.
 
-In the shift mode OpenSTA drops the ``CLK`` to ``GCLK`` arc of the kit's clock gate, whose timing condition names ``SE``, so the registers behind clock gates are left untimed (2,952 of 5,044 register clock pins in the bank and 5,568 of 8,282 in the top, C2).
+In the shift mode OpenSTA drops the ``CLK`` to ``GCLK`` arc of the kit's clock gate, whose timing condition names ``SE``, so the registers behind clock gates are left untimed (2,952 of 5,044 register clock pins in the bank and 5,600 of 8,662 in the top, C5).
 The flat run times them on a copy of the libraries without that condition, and the shift figures of the two are not like for like.
 
 Open items
 ----------
 
-Both sign-off runs of C2 end OPEN, and the top's run also lists the bank's verdict.
-Every item below is a row of signoff/pending with C2's figure from the sign-off reports of C2, or from the own checks where the row names one.
+The bank's sign-off run of C5 ends OPEN and the top's OPEN, and the top's run also lists the bank's verdict.
+Every item below is a row of signoff/pending with C5's figure from the sign-off reports of C5, or from the own checks where the row names one.
+Every other check of both levels passes in C5, and so does flat timing over both levels (setup +21.1 ps at SS, hold +7.8 ps at FF, clock insertion 399.7 to 468.1 ps, skew 68.5 ps, the bank clock pins at 167.6 to 168.6 ps against the top's budget of 200 ps).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - C2 figure
+     - C5 figure
      - For integration
-   * - ``ccu_bank:slack:setup/func/SS``
-     - -3.7 ps at SS, 5 of 10,591 endpoints (-11.3 ps in all), from the input ``fill_valid`` into ``u_fill_buf.store[55]_reg/D``
-     - measured against the bank's own 700 ps input budget, which the top's timing replaces with the real link paths
-   * - ``ccu_bank:slack:hold/*``
-     - -2.3 ps at FF in both modes, 1 endpoint, the scan hop from ``u_mshr.entry_data[1550]_reg`` to ``u_mshr.entry_data[1338]_reg/SI``
-     - a scan input, so it matters in the shift mode at the fast corner, in one chain of each bank
-   * - ``ccu_bank:clocks:slew/*``
-     - 3 of 5,039 clock pins over 60 ps at TT in both modes, worst 62.6 ps at ``u_mshr.entry_data[1331]_reg/CLK``
-     - inside the bank, no effect on its pins
-   * - ``ccu_bank:electrical:slew/*``
-     - 1 pin over 320 ps at SS in both modes, 322.6 ps at ``output2315/A``, the input of an output port buffer
-     - inside the bank, and the bank's model is measured with it
    * - ``ccu_bank:routing:rules/*``
-     - 6 router markers, four at the SRAM pin edges (two shorts of ``g_data[0].u_data_sram.rd_data[31]`` with the floorplan's routing obstruction at the tag SRAM's corner on M3 and M4, a short of ``net5761`` with the tag SRAM on M4, M4 spacing of ``net3062`` at the tag SRAM) and two in the logic (an M3 short and a V4 cut spacing marker)
-     - chip DRC will report them in each of the four bank placements
-   * - ``ccu_bank:routing:shorts``, ``ccu_bank:lvs:shorts``
-     - 1 short, ``_02999_`` to ``_09120_`` on M3 at (55.95, 68.08) um in the bank's frame
-     - chip LVS will report it in each of the four bank placements
-   * - ``ccu_top:slack:setup/func/SS``
-     - -20.5 ps at SS, 22 of 17,612 endpoints (-139.8 ps in all), from ``u_msg_arbiter.g_bank[1].u_buffer.rd_ptr[0]_reg`` to ``u_msg_arbiter.victim_data[61]_reg/D``
-     - a path between registers of the top with no port on it, so the block misses 1.2 ns at SS by that much
-   * - ``ccu_top:slack:hold/*``
-     - -47.4 ps at FF (90 endpoints, -904 ps in all), -37.7 ps at TT and -15.7 ps at SS, in both modes, on scan hops between message buffer entries (worst at ``u_msg_arbiter.g_bank[0].u_buffer.g_entry[7].data_q[15]_reg/SI``)
-     - scan inputs, so they matter in the shift mode, in chains 8 and 9, at every corner
-   * - ``ccu_top:electrical:slew/*``
-     - 7 pins over 320 ps at SS in both modes, worst 353.0 ps at ``place4916/Y`` and 340.9 ps at ``place4905/Y``, placement repeaters
-     - inside the top
-   * - ``flat-timing``
-     - setup -20.5 ps at SS in func (TNS -91.2 ps) and hold -47.4 ps at FF in both modes (TNS -913.3 ps), clock insertion 464.4 to 588.5 ps within the 595 ps cap and skew 124.0 ps against 100 ps, with the bank clock pins reached at 245.1 to 245.7 ps before derate against the top's own budget of 200 ps
-     - the worst setup and hold slacks equal those of the top's sign-off, and the skew is over every sink of the block. The top's port registers are within 35.4 ps of their mean arrival at SS (695 registers, limit 60 ps, sign-off's port skew check)
+     - 6 router markers: M4 spacing of ``_08516_`` to the corner obstruction at (48.17, 35.16) um, of ``_08555_`` to data SRAM 2 at (66.84, 21.37) um and of ``g_data[0].u_data_sram.rd_data[15]`` to the tag SRAM at (47.68, 33.61) um, M3 and M4 shorts of ``net3524`` with the corner obstruction at (47.93, 35.13) and (48.05, 35.14) um, and an M4 short of ``g_data[3].u_data_sram.rd_data[7]`` with the tag SRAM at (47.66, 33.95) um, in the bank's frame
+     - chip DRC will report them in each of the four bank placements. None is a short between two nets, and LVS of both levels is clean
    * - ``ccu_top:drc:rule/M4.W.3``
-     - 234 markers, as in T1, T2 and T7c, the first at (225.77, 18.01) um
+     - 236 markers at the pads that every run since T2 has shown (234 until C2), the first at (225.77, 18.01) um
      - a fault of the sign-off tool. Every marker lies inside a bank's SRAM, on the M4 pads of the vias to the SRAM's supply bars, which the top's DRC leaves without the bars. Chip DRC with the register file's own layout decides
+   * - ``handoff-check``
+     - the ports session at SS reads the top's worst setup 2.60 ps below flat timing (+18.51 against +21.11 ps, from ``m_axi_wready``), against the check's 0.01 ps; every port arc of the top's model is within 5 ps of flat timing (largest 1.58 ps)
+     - the hand-off SDC and flat timing count the input budgets from different reference registers (above). The hand-off SDC's is the one that the top's own sessions choose, and the top's sign-off reads +18.3 ps
