@@ -129,7 +129,7 @@ Layout:
 - Scan chains follow clock branches, so a chain steps through the flops behind one clock gate before it leaves it.
 - The post-route round keeps every wire that repair left alone and routes again only the nets that repair changed and those that the first route cut on their own pins; a driver still over the slew limit on the extracted wires is sized up.
 - The bank's repair takes a fanout limit of 48, and each level's layer capacitance is fitted to an earlier run's extraction.
-- The bank floorplan keeps a routing L round each SRAM's north-east corner, with a soft placement band there.
+- The bank floorplan is release 1.0's again (a routing L round each SRAM's north-east corner and a soft placement band there), after trials without the L and with a hard band.
 - The timing views' data slew axis is on the kit's table points, and each model input carries its net's capacitance range.
 
 Bench and checks:
