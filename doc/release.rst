@@ -155,7 +155,7 @@ Each is a row of signoff/pending with C5's figure.
      - R10 (no L) 12 markers and 4 shorts, M11 29, M12 (hard corner band) 4 but an n-well without a tap (runs/round5_markers.rst); chip DRC will report them in each of the four bank placements
    * - top DRC M4.W.3 ('tool:')
      - 236 markers on the M4 pads of the register file's supply vias inside the banks, which the top's run draws without the bars
-     - the bank's own DRC on the same GDS passes and stands in; tried again in every run since T2 with signoff 1.6d, unchanged
+     - the bank's own DRC on the same GDS passes and stands in; tried again in every run since T2 with signoff 1.6d, at the same pads (234 markers until C2, 236 since C3)
    * - top levels
      - open while the bank's sign-off is open
      -
