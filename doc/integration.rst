@@ -575,7 +575,7 @@ The check fails on one comparison with the flat run, described below, and every 
 The top's figures on the bank's hand-off model are those of the top's sign-off to within 0.2 ps (setup +18.3 ps, hold +9.6 ps).
 Flat timing reads them differently, and for two reasons.
 Its worst hold path lies inside a bank (+7.8 ps, the bank's own sign-off figure being +6.7 ps), which the bank's model does not show.
-Its worst setup path runs from ``m_axi_wready`` like the top's, but its input delay counts from another reference register: the project's constraints choose it with ``at_mean_arrival`` among the registers of the design that is loaded, which is both levels in flat timing and the top with the bank's model in the top's sessions, while the hand-off SDC names the register that the top's sessions choose (``u_axi_read.g_id[74].line_q[13]_reg``).
+Its worst setup path runs from ``m_axi_wready`` like the top's, but its input delay counts from another reference register: the project's constraints choose it with ``at_mean_arrival`` among the registers of the design that is loaded, which is both levels in flat timing and the top with the bank's model in the top's sessions, while the hand-off SDC names the register that scripts/handoff/sdc.tcl found nearest the mean at SS on the top with the bank's model (``u_axi_read.g_id[74].line_q[13]_reg``). The top's sign-off chose yet another (``u_msg_arbiter.g_bank[2].u_buffer.g_entry[2].data_q[39]_reg``), hence its +18.3 ps.
 In C2 the worst setup path ran between registers, where the reference plays no part, and the two had been equal to the reported digit.
 
 .. list-table:: ``ccu_top`` on the bank's model against the flat run, C5 (ps)
@@ -619,7 +619,7 @@ A path into a bank carries the bank view's own difference, which was within 4.4 
 
 On C5 the ports sessions read the flat run's worst hold to the reported digit (+7.81 ps at FF), and its worst setup 2.60 ps lower (+18.51 against +21.11 ps at SS), because the hand-off SDC's reference register is not the one that flat timing chooses (above).
 ``make handoff-check`` therefore fails on C5, on that comparison, whose limit is 0.01 ps.
-The port comparison itself reads the same flat figures in both sessions, and the model agrees with flat timing within the tolerance on every compared arc, the largest difference being 1.58 ps.
+The port arcs are compared between the two ports sessions of each corner, which both read the hand-off SDC, and the model agrees with flat timing within the tolerance on every compared arc, the largest difference being 1.58 ps.
 A negative difference means the model reads the port earlier or with a smaller margin than flat timing.
 
 .. list-table:: ``ccu_top`` model against flat timing at its ports, C5, largest difference of each kind (ps)
@@ -763,4 +763,4 @@ Every other check of both levels passes in C5, and so does flat timing over both
      - a fault of the sign-off tool. Every marker lies inside a bank's SRAM, on the M4 pads of the vias to the SRAM's supply bars, which the top's DRC leaves without the bars. Chip DRC with the register file's own layout decides
    * - ``handoff-check``
      - the ports session at SS reads the top's worst setup 2.60 ps below flat timing (+18.51 against +21.11 ps, from ``m_axi_wready``), against the check's 0.01 ps; every port arc of the top's model is within 5 ps of flat timing (largest 1.58 ps)
-     - the hand-off SDC and flat timing count the input budgets from different reference registers (above). The hand-off SDC's is the one that the top's own sessions choose, and the top's sign-off reads +18.3 ps
+     - the hand-off SDC and flat timing count the input budgets from different reference registers (above). The hand-off SDC's is the register nearest the mean on the top with the bank's model, and the top's sign-off, with a reference of its own, reads +18.3 ps

@@ -54,7 +54,7 @@ Checks of the views
 - Every OpenSTA session of both levels (SS, TT and FF in the functional mode, SS in the shift mode) links every instance to a Liberty cell, finds the same signal pins in netlist, Liberty and LEF, annotates every loaded net, reads the constraints without a message and clocks every register.
 - The GDS read-back of both levels passes: each top cell and outline matches its LEF, and the top's four ``ccu_bank`` placements match the bank's own GDS.
 - The top's model against flat timing at every port, at SS and FF (868 check figures and 424 output arrivals a corner): every arc within the 5 ps tolerance, the largest difference 1.58 ps (hold at FF on ``scan_in[7]``). Release 1.0's miss on ``scan_in[7]`` (5.06 ps) is gone.
-- The failing comparison: the ports session at SS must read flat timing's worst setup to 0.01 ps, and reads +18.51 against +21.11 ps on the same path from ``m_axi_wready``. The hand-off SDC counts the input budgets from the register that the top's own sessions choose (``u_axi_read.g_id[74].line_q[13]_reg``), and flat timing from one that it chooses among both levels' registers. In C2 the worst setup path ran between registers, where the reference does not count. The tolerance was not changed, and the miss is a row of signoff/pending.
+- The failing comparison: the ports session at SS must read flat timing's worst setup to 0.01 ps, and reads +18.51 against +21.11 ps on the same path from ``m_axi_wready``. The hand-off SDC counts the input budgets from the register that its constraint script found nearest the mean on the top with the bank's model (``u_axi_read.g_id[74].line_q[13]_reg``), and flat timing from one that it chooses among both levels' registers. In C2 the worst setup path ran between registers, where the reference does not count. The tolerance was not changed, and the miss is a row of signoff/pending.
 
 ``make handoff-check-case`` (27 s) refused all four spoilt inputs: a bank GDS whose top cell is renamed, a bank Liberty without the ``msg_victim`` pin (in the bank's session and where the top links it), a bank SPEF with the clock net alone, and a top model with one arc moved by 15 ps (read as +14.67 ps).
 

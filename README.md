@@ -44,7 +44,7 @@ Open, each with its figure in signoff/pending:
 - Bank markers: C5 left 6 router markers after its round (the first route left 5), five at the tag SRAM's north-east corner against the corner L or the SRAM's pin edge and one at data SRAM 2's pin edge; none is a short between nets, and LVS is clean. R10 (no L) left 12 and 4 shorts, trial M12 (a hard corner band) 4 but broke the n-well taps (runs/round5_markers.rst).
 - The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again in C5 with signoff 1.6d: the same 236 markers at the same pads.
 - The top's `levels` item is open while the bank's sign-off is.
-- The hand-off read-back (`make handoff-check`) fails on one comparison: its ports session at SS reads the top's worst setup 2.60 ps below flat timing (+18.51 against +21.11 ps, from `m_axi_wready`), since the hand-off SDC counts the input budgets from the register that the top's own sessions choose and flat timing from one among both levels' registers. Every port arc of the top's model is within 5 ps of flat timing (largest 1.58 ps), and release 1.0's miss at `scan_in[7]` is gone.
+- The hand-off read-back (`make handoff-check`) fails on one comparison: its ports session at SS reads the top's worst setup 2.60 ps below flat timing (+18.51 against +21.11 ps, from `m_axi_wready`), since the hand-off SDC counts the input budgets from the register that its constraint script found nearest the mean on the top with the bank's model, and flat timing from one among both levels' registers. Every port arc of the top's model is within 5 ps of flat timing (largest 1.58 ps), and release 1.0's miss at `scan_in[7]` is gone.
 - The top's SS hand-off model gives `clk` a latest rising clock tree path (183.2 ps, the bank pins' arrival) below its earliest (377.6 ps); the TT and FF models are in order. Not traced, and no check reads it.
 - Mutants that survive the bench: `rtl/ccu_clock_gate.v:9` in the bank and `rtl/ccu_clean_ctrl.v:82` in the top, each argued in doc/mutants.rst as one that no test from the specification can tell from the design.
 - The port reference change (K17g) has not been in a full run, and the bank's rounds take it untried; global routing still chooses the reference on its estimate. A kept build folder redoes both levels from the tree stage.
