@@ -31,7 +31,7 @@ check_supply_pins
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again with the clocks propagated.
 set ::clock_tree_built 1
-read_constraints
+read_stage_constraints
 estimate_parasitics -placement
 report_clock_latency -scenes ss -digits 1
 report_clock_skew -scenes ss -digits 1
