@@ -13,7 +13,7 @@ A check (destination, class, demand, tag) is granted when the class counter is a
 A granted check subtracts the demand from the counter.
 A denied check leaves the counter unchanged.
 Every accepted check gets exactly one answer on the ``rsp_`` port, carrying its tag, the grant and an error flag.
-A demand of zero is always granted and changes nothing.
+A demand of zero is granted and changes nothing, unless the record could not be read.
 
 A return (destination, class, credit) adds the credit to the class counter and saturates at 0xFFFF.
 Returns get no answer.
@@ -86,6 +86,7 @@ Scheduler checks (west edge)
      - tag returned with the answer
 
 A check is accepted on a rising edge of ``clk`` where ``chk_valid`` and ``chk_ready`` are both high.
+An offer may be changed or withdrawn while ``chk_ready`` is low.
 ``chk_ready`` does not depend on ``chk_valid`` in the same cycle.
 
 Answers (west edge)
@@ -148,6 +149,8 @@ Parser returns (south edge)
      - in
      - 16
      - credit returned
+
+An offer may be changed or withdrawn while ``ret_ready`` is low.
 
 AXI4 master (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,7 +251,7 @@ The ID width is two bank bits plus ``log2(MSHR_ENTRIES)`` entry bits, seven bits
 Read data can return in any order across IDs.
 At most one read is outstanding per ID, so at most ``4 x MSHR_ENTRIES`` reads are outstanding.
 The master never makes a valid signal depend on a ready signal, and holds address and data stable while valid is high and ready is low.
-Write address and write data of one record are offered together, and either handshake may complete first.
+The write address and write data channels carry the records in the same order, each on its own handshake, and either can run ahead of the other.
 
 APB3 slave (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,6 +350,8 @@ Registers
 
 Registers are 32 bits wide and sit in the ``clk`` domain behind the APB bridge.
 A read returns zero in bits that the table does not define.
+A read of ``CMD`` or ``ERR_CLEAR`` completes normally and returns zero.
+Writes ignore bits that the table does not define.
 An access to an undefined address completes with PSLVERR and has no effect.
 A write to a read-only register completes with PSLVERR and has no effect.
 
@@ -402,7 +407,7 @@ A write to a read-only register completes with PSLVERR and has no effect.
      - ``RD_ERR_DEST``
      - RO
      - 0
-     - bits [23:0]: destination of the first read error since ``RD_ERR`` was last clear
+     - bits [23:0]: destination of the first read error, in the order of the R handshakes, since ``RD_ERR`` was last clear; it keeps its value until then
    * - 0x040 + 8b
      - ``BANK_HITS[b]``
      - RO
@@ -416,7 +421,7 @@ A write to a read-only register completes with PSLVERR and has no effect.
 
 ``STATUS.READY`` is set once every bank has cleared its tags after the core reset.
 Because every access completes with PSLVERR until then, software polls ``STATUS`` until a read completes without PSLVERR, and ``READY`` then reads 1.
-``STATUS.IDLE`` is set when no operation is held anywhere in the block: ingress, queues, banks, miss-status entries, miss requests, victims and outstanding AXI transactions.
+``STATUS.IDLE`` is set when no operation is held anywhere in the block (ingress, queues, banks, miss-status entries, miss requests, victims and outstanding AXI transactions), and it is clear while ``CLEAN_BUSY`` is set.
 ``STATUS.CLEAN_BUSY`` is set from the ``CMD`` write that starts a clean until every dirty line has been written back and its write response has arrived.
 
 ``TABLE_BASE`` must be written only while ``CTRL.ENABLE`` is clear and ``STATUS.IDLE`` is set.
@@ -427,6 +432,8 @@ A clean started while ``CLEAN_BUSY`` is set completes with PSLVERR.
 ``CMD`` with ``CLEAN`` and ``INVALIDATE`` set also clears every valid bit.
 It is accepted only while ``CTRL.ENABLE`` is clear and ``STATUS.IDLE`` is set, and otherwise completes with PSLVERR.
 ``INVALIDATE`` without ``CLEAN`` completes with PSLVERR.
+``CMD`` with neither bit set has no effect and completes normally.
+``CTRL.ENABLE`` may be set while an invalidating clean runs; as for a clean among traffic, it covers only what its step finds in each way.
 
 When a clean is started with traffic stopped and ``CLEAN_BUSY`` has cleared, host memory holds every record that the reference model holds for the destinations that were accessed.
 
@@ -447,7 +454,9 @@ Latency and throughput
 
 A check that hits and meets no contention is answered 9 cycles after the edge that accepted it, so the scheduler samples ``rsp_valid`` high on the ninth rising edge after the one on which it saw ``chk_ready`` and ``chk_valid`` high.
 The block sustains one check and one return per cycle when their destinations are spread over the banks and hit.
-A miss adds the AXI read latency and one more pass through the bank.
+Contention is another operation ahead of the check in its bank's input buffer or another bank's answer ahead of it at the merge.
+With the banks taken in turn the rate is 1.0 and every hit takes 9 cycles; with banks drawn at random the rate is at least 0.99 and a hit is answered within 17 cycles.
+A miss without contention is offered on AR 16 cycles after the check was accepted and is answered 16 cycles after its R handshake.
 
 Misses, fills and victims
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,6 +482,7 @@ Each read error sets ``STATUS.RD_ERR`` and increments ``RD_ERR_COUNT``.
 
 A write whose response is an error sets ``STATUS.WR_ERR`` and increments ``WR_ERR_COUNT``.
 The record is lost from the cache, since the line was already replaced.
+A failed clean write leaves its line valid and clean, so host memory keeps the old record and the update is lost when the line is evicted.
 
 Where requests meet
 -------------------
@@ -488,6 +498,8 @@ Where requests meet
      - the return is held until the check has been issued to the bank
    * - a return held because its bank is full or a check is ahead, and a later check to the same bank
      - the check waits until every older return to its bank has been issued
+   * - checks and returns to one bank beyond its rate
+     - the share between them is free, and each check still waits for every older return to its bank
    * - operations on one destination in consecutive cycles, all hits
      - each sees the result of the previous one, with no stall
    * - two or more operations on one cold line in consecutive cycles
