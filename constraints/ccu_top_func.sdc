@@ -8,8 +8,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous. Every path between them ends in a two-flop
-# synchronizer or in data held stable by the register bridge handshake, so it
-# is bounded to one core cycle without clock latency and has no hold check.
+# synchronizer or in data that the register bridge changes only while the
+# other half cannot sample it, whichever reset falls, so it is bounded to one
+# core cycle without clock latency and has no hold check.
 set_max_delay 1200 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1200 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -49,6 +49,7 @@ module ccu_apb_bridge (
   );
 
   wire access = apb_psel && apb_penable && !pready_q;
+  wire start_request = (state == IDLE) && access && !ack_seen;
 
   // While the core is in reset the slave answers every access with an
   // error itself, because the clk half gives no acknowledge.
@@ -56,9 +57,6 @@ module ccu_apb_bridge (
     if (!apb_rst_n) begin
       state      <= IDLE;
       request    <= 1'b0;
-      hold_write <= 1'b0;
-      hold_addr  <= 10'd0;
-      hold_wdata <= 32'd0;
       pready_q   <= 1'b0;
       pslverr_q  <= 1'b0;
       prdata_q   <= 32'd0;
@@ -75,12 +73,9 @@ module ccu_apb_bridge (
       end else begin
         case (state)
           IDLE: begin
-            if (access && !ack_seen) begin
-              state      <= WAIT_ACK;
-              request    <= 1'b1;
-              hold_write <= apb_pwrite;
-              hold_addr  <= apb_paddr[11:2];
-              hold_wdata <= apb_pwdata;
+            if (start_request) begin
+              state   <= WAIT_ACK;
+              request <= 1'b1;
             end
           end
           WAIT_ACK: begin
@@ -99,6 +94,17 @@ module ccu_apb_bridge (
           end
         endcase
       end
+    end
+  end
+
+  // The request's write flag, address and data change only when a request
+  // starts, which the clk half cannot be serving then, and no reset clears
+  // them, so the clk half never samples them while they change.
+  always @(posedge pclk) begin
+    if (apb_rst_n && core_on_pclk && start_request) begin
+      hold_write <= apb_pwrite;
+      hold_addr  <= apb_paddr[11:2];
+      hold_wdata <= apb_pwdata;
     end
   end
 
@@ -122,19 +128,25 @@ module ccu_apb_bridge (
 
   always @(posedge clk) begin
     if (!bridge_rst_n) begin
-      armed       <= 1'b0;
+      armed <= 1'b0;
+    end else if (!request_seen) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // The acknowledge, the error and the read data have no reset: the pclk
+  // half may be about to take them when the clk half's reset falls, and it
+  // learns of that reset only two pclk edges later. They change only when a
+  // request is served, which needs the clk half out of reset, and when the
+  // request is low, which the pclk half makes it once it has taken them or
+  // has seen either reset.
+  always @(posedge clk) begin
+    if (!request_seen) begin
       acknowledge <= 1'b0;
-      error_hold  <= 1'b0;
-      rdata_hold  <= 32'd0;
-    end else begin
-      if (!request_seen) begin
-        armed       <= 1'b1;
-        acknowledge <= 1'b0;
-      end else if (serve) begin
-        acknowledge <= 1'b1;
-        error_hold  <= reg_error;
-        rdata_hold  <= reg_error ? 32'd0 : reg_rdata;
-      end
+    end else if (serve) begin
+      acknowledge <= 1'b1;
+      error_hold  <= reg_error;
+      rdata_hold  <= reg_error ? 32'd0 : reg_rdata;
     end
   end
 

@@ -20,6 +20,7 @@ module ccu_regs (
   input         write_error,
   input  [3:0]  hit_pulse,
   input  [3:0]  miss_pulse,
+  input         port_accept,      // a check or return was accepted, registered once
 
   output        ctrl_enable,
   output [12:0] table_base,
@@ -50,6 +51,10 @@ module ccu_regs (
   reg [3:0]  miss_q;
   reg        clean_start_q;
   reg        clean_invalidate_q;
+  reg        accept_q;
+  reg        table_in_use_q;
+  reg        invalidate_running_q;
+  reg        invalidate_clears_q;    // no operation accepted since the invalidating clean started
 
   // DECODE
   wire bank_word   = (reg_addr[9:3] == 7'd2);
@@ -67,12 +72,14 @@ module ccu_regs (
 
   assign reg_error = !banks_ready || !is_defined
                      || (reg_write && !is_writable)
-                     || (reg_write && (reg_addr == A_CMD) && cmd_refused);
+                     || (reg_write && (reg_addr == A_CMD) && cmd_refused)
+                     || (reg_write && (reg_addr == A_TABLE_BASE) && table_in_use_q);
 
   wire write_ok   = reg_valid && reg_write && !reg_error;
   wire clear_rd   = write_ok && (reg_addr == A_ERR_CLEAR) && reg_wdata[3];
   wire clear_wr   = write_ok && (reg_addr == A_ERR_CLEAR) && reg_wdata[4];
   wire start      = write_ok && (reg_addr == A_CMD) && cmd_clean;
+  wire start_invalidate = start && cmd_invalidate;
 
   // CONTROL REGISTERS
   always @(posedge clk) begin
@@ -89,7 +96,41 @@ module ccu_regs (
         table_base_q <= reg_wdata[12:0];
       end
       clean_start_q      <= start;
-      clean_invalidate_q <= start && cmd_invalidate;
+      clean_invalidate_q <= start_invalidate;
+    end
+  end
+
+  // TABLE IN USE
+  // Lines are tagged by destination alone, so no line read under one base may
+  // stay valid when the base changes. Only an invalidating clean that starts
+  // after the last accepted check or return leaves none, so TABLE_BASE writes
+  // are refused from that operation until such a clean has ended, which is
+  // when CLEAN_BUSY is low after the start register.
+  wire invalidate_end = invalidate_running_q && !clean_busy && !clean_start_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      accept_q             <= 1'b0;
+      table_in_use_q       <= 1'b0;
+      invalidate_running_q <= 1'b0;
+      invalidate_clears_q  <= 1'b0;
+    end else begin
+      accept_q <= port_accept;
+      if (start_invalidate) begin
+        invalidate_running_q <= 1'b1;
+      end else if (invalidate_end) begin
+        invalidate_running_q <= 1'b0;
+      end
+      if (accept_q) begin
+        invalidate_clears_q <= 1'b0;
+      end else if (start_invalidate) begin
+        invalidate_clears_q <= 1'b1;
+      end
+      if (accept_q) begin
+        table_in_use_q <= 1'b1;
+      end else if (invalidate_end && invalidate_clears_q) begin
+        table_in_use_q <= 1'b0;
+      end
     end
   end
 

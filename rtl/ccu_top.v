@@ -396,6 +396,17 @@ module ccu_top (
 
   assign ret_ready = ret_ready_q && core_rst_n;
 
+  // ACCEPTED OPERATIONS
+  reg port_accept_q;
+
+  always @(posedge clk) begin
+    if (!rst_chk_ingress_n) begin
+      port_accept_q <= 1'b0;
+    end else begin
+      port_accept_q <= (chk_valid && chk_ready) || (ret_valid && ret_ready);
+    end
+  end
+
   // STEERING
   wire        held_push;
   wire [45:0] held_push_data;
@@ -704,6 +715,7 @@ module ccu_top (
     .write_error      (write_error),
     .hit_pulse        (hit_pulse),
     .miss_pulse       (miss_pulse),
+    .port_accept      (port_accept_q),
     .ctrl_enable      (ctrl_enable),
     .table_base       (table_base),
     .clean_start      (cmd_clean),
