@@ -82,7 +82,7 @@ Clocks
 
 ``clk`` is the core clock at 1.2 ns and ``pclk`` the APB clock at 10 ns.
 The two are asynchronous.
-Every path between them ends in a two-flop synchronizer or in data held by the register bridge handshake, and is bounded to 1.2 ns without clock latency.
+Every path between them ends in a two-flop synchronizer or in data that the register bridge holds stable under either reset, and is bounded to 1.2 ns without clock latency.
 In the shift mode both clocks run at 10 ns (100 MHz).
 
 The insertion delay of ``clk`` runs from the port to every flop and SRAM clock pin, the banks' included.
@@ -255,7 +255,7 @@ Every exception of the top's hand-off SDC, with its reason as the file gives it:
      - Reason
    * - ``set_max_delay 1200 -ignore_clock_latency`` between ``clk`` and ``pclk``, both ways, with ``set_false_path -hold``
      - both
-     - the clocks are asynchronous, and every path ends in a two-flop synchronizer or in data held by the register bridge handshake
+     - the clocks are asynchronous, and every path ends in a two-flop synchronizer or in data that the register bridge holds stable under either reset
    * - ``set_max_delay 1200 -ignore_clock_latency`` from ``rst_n`` and ``presetn``, with ``set_false_path -hold``
      - func
      - both resets are asynchronous and enter two-flop synchronizers

@@ -425,6 +425,8 @@ Because every access completes with PSLVERR until then, software polls ``STATUS`
 ``STATUS.CLEAN_BUSY`` is set from the ``CMD`` write that starts a clean until every dirty line has been written back and its write response has arrived.
 
 ``TABLE_BASE`` must be written only while ``CTRL.ENABLE`` is clear and ``STATUS.IDLE`` is set.
+Lines do not record the base that they were read from, so once a check or return has been accepted after the core reset, a ``TABLE_BASE`` write completes with PSLVERR and has no effect until a clean with ``INVALIDATE`` that started after the last accepted check or return has completed.
+Software therefore runs ``CMD`` with ``CLEAN`` and ``INVALIDATE`` before it changes the base.
 
 ``CMD`` with ``CLEAN`` set starts a clean: every bank walks all of its sets and ways among the traffic and writes every dirty line back.
 Lines stay valid and become clean.
@@ -531,8 +533,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously inside the block.
-Every control flop takes a synchronous reset, and only the reset synchronizers have an asynchronous one.
+Every control flop except the register bridge's acknowledge takes a synchronous reset, and only the reset synchronizers have an asynchronous one.
 Storage arrays whose entries are qualified by reset valid bits or pointers (buffer entries, the read ID table) have no reset.
+The register bridge's held access (write flag, address and data) and its answer (acknowledge, error and read data) have no reset either, because the other half may be taking them when a reset falls.
+They change only when a request starts or is served, and the acknowledge falls once the request is low.
 
 .. list-table::
    :header-rows: 1
@@ -542,10 +546,10 @@ Storage arrays whose entries are qualified by reset valid bits or pointers (buff
      - What it clears
    * - ``rst_n``
      - 40 ns (4 ``pclk`` periods)
-     - the whole ``clk`` domain: cache contents, queues, counters, registers; the ``clk`` half of the register bridge; through its synchronized copy, the ``pclk`` half of the bridge
+     - the ``clk`` domain (cache contents, queues, counters, registers, and the ``clk`` half of the register bridge except its answer); through its synchronized copy, the request of the ``pclk`` half of the bridge
    * - ``presetn``
      - 40 ns (4 ``pclk`` periods)
-     - the ``pclk`` half of the register bridge; through its synchronized copy, the ``clk`` half of the bridge; the registers keep their values
+     - the ``pclk`` half of the register bridge except its held access; through its synchronized copy, the ``clk`` half of the bridge except its answer; the registers keep their values
 
 The minimum lengths let the two-flop synchronizer in the other clock domain see each reset.
 
@@ -573,7 +577,7 @@ APB reset
 
 ``presetn`` clears the ``pclk`` half of the bridge from the second rising edge of ``pclk`` after it falls, and the ``clk`` half a few ``clk`` cycles later.
 The ``clk`` domain and its registers keep running, so traffic on the other ports is not disturbed.
-An APB access that was in progress is abandoned.
+An APB access that was in progress is abandoned, and it takes effect whole or not at all.
 After ``presetn`` rises, ``apb_pready`` stays low until the ``pclk`` half has left reset, so an access that starts in the first cycle after the reset ends waits and then completes normally.
 
 Scan

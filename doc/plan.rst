@@ -231,6 +231,8 @@ Registers and APB bridge
 
 The registers sit in the ``clk`` domain.
 The bridge carries one APB access at a time to the ``clk`` half as a request and acknowledge handshake through two-flop synchronizers, with address and data held stable while the request is up.
+The held access and the answer (acknowledge, error and read data) have no reset, so neither half's reset changes them while the other half may be sampling them.
+Lines carry no table base, so the registers refuse a ``TABLE_BASE`` write from the first check or return accepted at the ports (a flag registered beside the ingress) until an invalidating clean that started after the last one has ended.
 
 Bank link
 ---------
@@ -558,10 +560,10 @@ All reset handling of the top sits in ``ccu_reset_ctrl``, and ``test_mode`` bypa
      - gates ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready`` at once
    * - ``apb_rst_n``
      - ``presetn`` through a two-flop synchronizer on ``pclk``
-     - the ``pclk`` half of the register bridge
+     - the ``pclk`` half of the register bridge except its held access
    * - ``bridge_rst_n``
      - ``core_rst_n`` and a copy of ``apb_rst_n`` synchronized to ``clk``
-     - the ``clk`` half of the register bridge
+     - the ``clk`` half of the register bridge except its answer, so it serves no request
    * - ``core_on_pclk``
      - ``core_rst_n`` synchronized to ``pclk``
      - the ``pclk`` half of the register bridge as well, so APB accesses get PSLVERR while the core is in reset
@@ -574,7 +576,7 @@ The per-unit copies are kit flops in ``ccu_reset_copy``, because synthesis merge
 Each bank registers ``core_rst_n`` once more, so the banks enter and leave reset one edge after the top's core.
 That cycle does no harm, because the top's core is already in reset when the banks enter it and sends nothing to a bank before its ``ready`` rises.
 
-Either reset alone leaves the register bridge idle and consistent, because each half is cleared by its own reset and by a synchronized copy of the other.
+Either reset alone leaves the register bridge idle and consistent, because each half's state is cleared by its own reset and by a synchronized copy of the other, while the held access and the answer keep their values.
 
 Clocks and modes
 ----------------
@@ -601,7 +603,7 @@ Clocks and modes
 Each mode has its own SDC for each level.
 The planned timing exceptions are these, and each one carries its reason in the SDC:
 
-- Every path between ``clk`` and ``pclk`` gets ``set_max_delay`` of 1.2 ns without clock latency and no hold check. Each one ends in a two-flop synchronizer or in data that the bridge handshake holds stable for at least two cycles of the receiving clock.
+- Every path between ``clk`` and ``pclk`` gets ``set_max_delay`` of 1.2 ns without clock latency and no hold check. Each one ends in a two-flop synchronizer or in data that the bridge handshake holds stable for at least two cycles of the receiving clock, whichever reset falls.
 - Every path from ``rst_n`` and ``presetn`` gets the same bound and no hold or removal check, because both are asynchronous and their release is synchronized again inside. The bound also covers the path through the asynchronous clear of the AXI reset synchronizer to the gated AXI ports, so those ports fall within one core cycle.
 
 No multicycle path and no false path inside one clock is planned.

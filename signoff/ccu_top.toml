@@ -47,12 +47,12 @@ reason = "Request and acknowledge levels of the register bridge handshake."
 [[crossing]]
 scheme = "qualified"
 from = ["reg_addr[*]_reg", "reg_write_reg", "reg_wdata[*]_reg", "u_regs.cmd_clean_reg", "u_regs.cmd_invalidate_reg"]
-reason = "The pclk half holds the access from its request until the acknowledge returns, and the clk half reads it only while the synchronized request is high."
+reason = "The pclk half loads the access only when a request starts, has no reset on it, and holds it until the acknowledge returns. The clk half reads it only while the synchronized request is high."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.rdata_hold[*]_reg", "u_apb_bridge.error_hold_reg"]
-reason = "The clk half holds read data and error with the acknowledge, and the pclk half takes them once the synchronized acknowledge is high."
+reason = "The clk half loads read data and error only when it serves a request and has no reset on them, so they hold through either reset until the request falls. The pclk half takes them once the synchronized acknowledge is high and lowers the request only after that or once it has seen a reset."
 
 # SCAN
 [[inserted]]
