@@ -235,6 +235,11 @@ module ccu_tb;
   bit          chk_was_stalled = 1'b0;
   int          swaps = 0;                   // offers swapped while stalled
 
+  // TABLE_BASE rule
+  bit          table_in_use = 1'b0;         // a check or return accepted since the core reset
+  bit          invalidate_running = 1'b0;   // invalidating clean started, end not yet seen in STATUS
+  bit          invalidate_clears = 1'b0;    // no check or return accepted since it started
+
   // measurement window
   int          window_start = -1;
   int          window_end = -1;
@@ -309,6 +314,8 @@ module ccu_tb;
       return;
     end
     returns_accepted++;
+    table_in_use = 1'b1;
+    invalidate_clears = 1'b0;
     if (int'(cycle) >= window_start && int'(cycle) < window_end) window_returns++;
     ensure_known(op.dest);
     if (poisoned.exists(int'(op.dest))) begin
@@ -326,6 +333,8 @@ module ccu_tb;
     end
     if (expect_valid[op.tag]) fail($sformatf("bench reused tag %h", op.tag));
     checks_accepted++;
+    table_in_use = 1'b1;
+    invalidate_clears = 1'b0;
     ensure_known(op.dest);
     expect_valid[op.tag] = 1'b1;
     expect_dest[op.tag] = op.dest;
@@ -392,6 +401,9 @@ module ccu_tb;
     dest_order.delete();
     poisoned.delete();
     model.forget_all();
+    table_in_use = 1'b0;
+    invalidate_running = 1'b0;
+    invalidate_clears = 1'b0;
   endfunction
 
   function automatic void check_write_backs();
@@ -616,18 +628,53 @@ module ccu_tb;
   endtask
 
   // REGISTER ACCESS
+  // A TABLE_BASE write is refused from the first check or return accepted after the core reset
+  // until an invalidating clean that started after the last one has ended. The bench sees that end
+  // only in a STATUS read with CLEAN_BUSY clear, so before that read either outcome is taken.
+  function automatic bit base_refused();
+    return table_in_use && !(invalidate_running && invalidate_clears);
+  endfunction
+
+  function automatic bit base_undecided();
+    return table_in_use && invalidate_running && invalidate_clears;
+  endfunction
+
+  function automatic void note_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                      input logic [31:0] read_data);
+    if (write && addr[11:2] == REG_CMD[11:2] && data[1:0] == 2'b11) begin
+      invalidate_running = 1'b1;
+      invalidate_clears = 1'b1;
+    end
+    if (!write && addr[11:2] == REG_STATUS[11:2] && !read_data[2] && invalidate_running) begin
+      if (invalidate_clears) table_in_use = 1'b0;
+      invalidate_running = 1'b0;
+    end
+    if (write && addr[11:2] == REG_TABLE_BASE[11:2] && base_undecided()) begin
+      table_in_use = 1'b0;
+      invalidate_running = 1'b0;
+    end
+  endfunction
+
   task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error);
     bit aborted;
     apb.access(write, addr, data, read_data, error, aborted);
     if (aborted) fail($sformatf("APB access to %h abandoned", addr));
+    if (!aborted && !error) note_access(write, addr, data, read_data);
   endtask
 
+  // TABLE_BASE writes are judged by the rule above, whatever the caller expects.
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input bit error_expected = 1'b0);
     logic [31:0] unused;
     bit error;
+    bit either;
+    either = 1'b0;
+    if (addr[11:2] == REG_TABLE_BASE[11:2]) begin
+      error_expected = base_refused();
+      either = base_undecided();
+    end
     reg_access(1'b1, addr, data, unused, error);
-    if (error != error_expected) fail($sformatf("write of %h to register %h: PSLVERR %b, expected %b", data, addr, error, error_expected));
+    if (error != error_expected && !either) fail($sformatf("write of %h to register %h: PSLVERR %b, expected %b", data, addr, error, error_expected));
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);

@@ -2280,8 +2280,13 @@
     end
 
     // presetn in each cycle of a register write
+    // TABLE_BASE is the register written, so it is made writable first, with traffic stopped and
+    // every line cleaned and invalidated.
     set_enable(1'b0);
     wait_idle();
+    reg_write(REG_CMD, 32'h3);
+    wait_status(2, 1'b0, 4000);
+    compare_memory("clean and invalidate");
     reg_write(REG_TABLE_BASE, {19'd0, table_base});
     length = apb.last_wait + 3;
     old_base = {19'd0, table_base};
