@@ -2223,6 +2223,66 @@
     drain();
   endtask
 
+  // rst_n falls at one offset from the setup edge of a register access, with the block enabled
+  // and idle, and the block is brought back afterwards. Offsets are kept off the clk edges, where
+  // the AXI model would sample rst_n and the gated readies in a race. The access must complete either normally,
+  // with what the registers held, or with PSLVERR. Kind 0 reads ID, 1 reads STATUS, 2 reads an
+  // undefined address and 3 writes a refused CMD (INVALIDATE alone).
+  task automatic core_reset_across_access(input int kind, input real offset_ns, output bit completed_normally);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    write = (kind == 3);
+    addr = (kind == 0) ? REG_ID : (kind == 1) ? REG_STATUS : (kind == 2) ? 12'h024 : REG_CMD;
+    wdata = (kind == 3) ? 32'h2 : 32'h0;
+    fork
+      apb.access(write, addr, wdata, data, error, aborted);
+      begin
+        @(posedge pclk iff (apb_psel && !apb_penable));
+        #(offset_ns);
+        rst_n = 1'b0;
+        #(RESET_NS);
+        rst_n = 1'b1;
+      end
+    join
+    completed_normally = !aborted && !error;
+    if (aborted) fail($sformatf("access to %h abandoned with rst_n low %0.1f ns after its setup edge", addr, offset_ns));
+    if (!aborted && !error) begin
+      if (kind == 0 && data != ID_VALUE)
+        fail($sformatf("ID read met by rst_n %0.1f ns after its setup edge completed normally with %h", offset_ns, data));
+      if (kind == 1 && data[4:0] != 5'b00011)
+        fail($sformatf("STATUS read met by rst_n %0.1f ns after its setup edge completed normally with %h, expected READY and IDLE alone", offset_ns, data));
+      if (kind >= 2)
+        fail($sformatf("refused access to %h met by rst_n %0.1f ns after its setup edge completed without PSLVERR", addr, offset_ns));
+    end
+
+    // bring the block back
+    wait_status(0, 1'b1);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_write(REG_TABLE_BASE, {19'd0, table_base});
+    set_enable(1'b1);
+    wait_cycles(10);
+  endtask
+
+  task automatic case_reset_across_access();
+    string names [3] = '{"an ID read", "a STATUS read", "a refused access"};
+    bit completed_normally;
+    int normal;
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h3);
+    for (int kind = 0; kind < 3; kind++) begin
+      normal = 0;
+      for (int i = 0; i < 100; i++) begin
+        core_reset_across_access((kind == 2) ? 2 + i % 2 : kind, 0.35 + 0.6 * i, completed_normally);
+        if (completed_normally) normal++;
+      end
+      $display("core reset across %s: 100 offsets, %0d completed normally, %0d with PSLVERR", names[kind], normal, 100 - normal);
+    end
+  endtask
+
   task automatic test_reset_core();
     mem.init_mask = 16'h3FFF;
     axi_settings(2, 40, 80, 1'b1);
@@ -2231,6 +2291,7 @@
     answer_limit = 5000;
     crowded_pool(3, 6, random_below(128));
     for (int i = 0; i < 5; i++) core_reset_in_traffic(i, period_ns * (0.05 + 0.2 * i));
+    case_reset_across_access();
     random_traffic(300);
     clean_and_compare(1'b0);
   endtask
