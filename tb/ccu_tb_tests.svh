@@ -1808,6 +1808,152 @@
     set_enable(1'b1);
     drain();
     clean_and_compare(1'b0);
+
+    // TABLE_BASE with lines of the old table cached
+    for (int dirty = 0; dirty < 2; dirty++) case_base_change(dirty[0]);
+    case_invalidate_meets_check();
+    clean_and_compare(1'b0);
+  endtask
+
+  // TABLE BASE CHANGES
+  // The core alone is reset with traffic stopped, so that no check or return has been accepted
+  // since.
+  task automatic quiet_core_reset();
+    wait_idle();
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    wait_status(0, 1'b1);
+  endtask
+
+  // Host memory is then judged at the new table, and the model reads its records afresh there.
+  function automatic void follow_base(input logic [12:0] base);
+    table_base = base;
+    mem.base = base;
+    model.forget_all();
+  endfunction
+
+  // Every destination has a record in the old table that denies the later demand and one in the
+  // new table that grants it. A clean variant caches the lines with a denied check each, a dirty
+  // one with a return each. The first TABLE_BASE write must be refused and leave the base as it
+  // was, and after a clean and invalidate the same write must take effect. If it takes effect at
+  // once, the case carries on under the new base to show what the cached lines do.
+  task automatic case_base_change(input bit dirty);
+    logic [12:0] old_base = 13'h0123;
+    logic [12:0] new_base = 13'h0456;
+    logic [23:0] dests [$];
+    logic [1:0] tc;
+    logic [31:0] data;
+    logic [63:0] stored;
+    int count;
+    int reads_before;
+    count = dirty ? 20 : 8;
+    quiet_core_reset();
+    for (int i = 0; i < count; i++) begin
+      dests.push_back(dest_in(i % 4, 20 + 3 * i));
+      tc = 2'(i);
+      mem.poke(record_addr(old_base, dests[i]), with_class(64'd0, tc, 16'h0010));
+      mem.poke(record_addr(new_base, dests[i]), with_class(64'd0, tc, 16'h0100));
+    end
+
+    // a write with no operation since the core reset
+    reg_write(REG_TABLE_BASE, {19'd0, old_base});
+    reg_expect(REG_TABLE_BASE, {19'd0, old_base});
+    follow_base(old_base);
+    set_enable(1'b1);
+
+    // lines of the old table
+    foreach (dests[i]) begin
+      if (dirty) give(dests[i], 2'(i), 16'h0005);
+      else check(dests[i], 2'(i), 16'h0020);
+    end
+    drain();
+    set_enable(1'b0);
+    wait_cycles(400);
+    reg_expect(REG_STATUS, 32'h2, 32'h2);
+
+    // refused with lines cached, taken after a clean and invalidate
+    reg_write(REG_TABLE_BASE, {19'd0, new_base});
+    reg_read(REG_TABLE_BASE, data);
+    if (data[12:0] == old_base) begin
+      reg_write(REG_CMD, 32'h3);
+      wait_status(2, 1'b0, 4000);
+      compare_memory("clean and invalidate before the base changes");
+      reg_write(REG_TABLE_BASE, {19'd0, new_base});
+      reg_expect(REG_TABLE_BASE, {19'd0, new_base});
+    end else begin
+      fail($sformatf("TABLE_BASE reads %h after a write of %h with lines of table %h cached", data, new_base, old_base));
+    end
+    follow_base(new_base);
+
+    // every check misses and reads its record from the new table
+    reads_before = mem.reads_total;
+    set_enable(1'b1);
+    foreach (dests[i]) check(dests[i], 2'(i), 16'h0080);
+    drain();
+    foreach (dests[i]) expect_reads(dests[i], 1, "check after the base changed");
+    if (mem.reads_total - reads_before != count)
+      fail($sformatf("%0d reads for %0d checks after the base changed", mem.reads_total - reads_before, count));
+
+    // no record of the old table lost or written into the new one
+    wait_idle();
+    reg_write(REG_CMD, 32'h1);
+    wait_status(2, 1'b0, 4000);
+    compare_memory("clean under the new base");
+    foreach (dests[i]) begin
+      stored = mem.peek(record_addr(old_base, dests[i]));
+      if (stored != with_class(64'd0, 2'(i), dirty ? 16'h0015 : 16'h0010))
+        fail($sformatf("record of %h in table %h holds %h after the base changed", dests[i], old_base, stored));
+    end
+  endtask
+
+  // An invalidating clean during which CTRL.ENABLE is set again and a check is accepted leaves
+  // TABLE_BASE refused. A dirty line with its write response held keeps CLEAN_BUSY set until the
+  // check has been accepted. A clean and invalidate with no operation during it then makes the
+  // base writable.
+  task automatic case_invalidate_meets_check();
+    logic [12:0] first_base = 13'h0321;
+    logic [12:0] second_base = 13'h0654;
+    logic [23:0] dirty_line;
+    logic [23:0] other;
+    logic [11:0] tag;
+    quiet_core_reset();
+    reg_write(REG_TABLE_BASE, {19'd0, first_base});
+    follow_base(first_base);
+    set_enable(1'b1);
+    dirty_line = dest_in(2, 77);
+    other = dest_in(3, 78);
+    give(dirty_line, 2'b00, 16'h0007);
+    drain();
+    set_enable(1'b0);
+    wait_idle();
+
+    // a check accepted while the clean runs
+    mem.hold_responses = 1'b1;
+    reg_write(REG_CMD, 32'h3);
+    set_enable(1'b1);
+    offer_check(other, 2'b01, 16'h0, 0, tag);
+    wait_accepted(tag);
+    reg_expect(REG_STATUS, 32'h4, 32'h4);
+    mem.hold_responses = 1'b0;
+    drain();
+    wait_status(2, 1'b0, 4000);
+    set_enable(1'b0);
+    wait_idle();
+    reg_write(REG_TABLE_BASE, {19'd0, second_base});
+    reg_expect(REG_TABLE_BASE, {19'd0, first_base});
+
+    // a clean and invalidate with nothing accepted during it
+    reg_write(REG_CMD, 32'h3);
+    wait_status(2, 1'b0, 4000);
+    compare_memory("clean and invalidate with traffic stopped");
+    reg_write(REG_TABLE_BASE, {19'd0, second_base});
+    reg_expect(REG_TABLE_BASE, {19'd0, second_base});
+    follow_base(second_base);
+    set_enable(1'b1);
+    check(other, 2'b01, 16'h0);
+    drain();
+    expect_reads(other, 1, "check after the base changed");
   endtask
 
   // SATURATION
