@@ -2369,9 +2369,9 @@
     drain();
   endtask
 
-  // rst_n falls at one offset from the setup edge of a register access, with the block enabled
-  // and idle, and the block is brought back afterwards. Offsets are kept off the clk edges, where
-  // the AXI model would sample rst_n and the gated readies in a race. The access must complete either normally,
+  // rst_n falls at one offset from the setup edge of a register access (the master's second pclk
+  // edge), with the block enabled and idle, and the block is brought back afterwards. Offsets are
+  // kept off the clk edges, where the AXI model would sample rst_n and the gated readies in a race. The access must complete either normally,
   // with what the registers held, or with PSLVERR. Kind 0 reads ID, 1 reads STATUS, 2 reads an
   // undefined address and 3 writes a refused CMD (INVALIDATE alone).
   task automatic core_reset_across_access(input int kind, input real offset_ns, output bit completed_normally);
@@ -2387,7 +2387,7 @@
     fork
       apb.access(write, addr, wdata, data, error, aborted);
       begin
-        @(posedge pclk iff (apb_psel && !apb_penable));
+        repeat (2) @(posedge pclk);
         #(offset_ns);
         rst_n = 1'b0;
         #(RESET_NS);
@@ -2421,11 +2421,11 @@
     reg_expect(REG_STATUS, 32'h3);
     for (int kind = 0; kind < 3; kind++) begin
       normal = 0;
-      for (int i = 0; i < 100; i++) begin
+      for (int i = 0; i < 110; i++) begin
         core_reset_across_access((kind == 2) ? 2 + i % 2 : kind, 0.35 + 0.6 * i, completed_normally);
         if (completed_normally) normal++;
       end
-      $display("core reset across %s: 100 offsets, %0d completed normally, %0d with PSLVERR", names[kind], normal, 100 - normal);
+      $display("core reset across %s: 110 offsets, %0d completed normally, %0d with PSLVERR", names[kind], normal, 110 - normal);
     end
   endtask
 
