@@ -425,7 +425,7 @@ Because every access completes with PSLVERR until then, software polls ``STATUS`
 ``STATUS.CLEAN_BUSY`` is set from the ``CMD`` write that starts a clean until every dirty line has been written back and its write response has arrived.
 
 ``TABLE_BASE`` must be written only while ``CTRL.ENABLE`` is clear and ``STATUS.IDLE`` is set.
-Lines do not record the base that they were read from, so once a check or return has been accepted after the core reset, a ``TABLE_BASE`` write completes with PSLVERR and has no effect until a clean with ``INVALIDATE`` that started after the last accepted check or return has completed.
+Lines do not record the base that they were read from, so such a write completes with PSLVERR and has no effect once a check or return has been accepted after the core reset, until a clean with ``INVALIDATE`` that started after the last accepted check or return has completed.
 Software therefore runs ``CMD`` with ``CLEAN`` and ``INVALIDATE`` before it changes the base.
 
 ``CMD`` with ``CLEAN`` set starts a clean: every bank walks all of its sets and ways among the traffic and writes every dirty line back.
