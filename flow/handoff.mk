@@ -8,10 +8,10 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 # Layout run of each level, as runs/runs.rst names it, and the commit that
 # the run was built from. After a new run, give both on the command line.
-HANDOFF_RUN_ccu_bank ?= C5
-HANDOFF_RUN_ccu_top ?= C5
-HANDOFF_COMMIT_ccu_bank ?= 73f49df
-HANDOFF_COMMIT_ccu_top ?= 73f49df
+HANDOFF_RUN_ccu_bank ?= C6
+HANDOFF_RUN_ccu_top ?= C6
+HANDOFF_COMMIT_ccu_bank ?= 7209156
+HANDOFF_COMMIT_ccu_top ?= 7209156
 
 # The kit's extraction rules define one corner, so sign-off writes the same
 # extraction under each corner's name. SS and FF are handed over, and the TT

@@ -14,6 +14,7 @@ C3 gives the sign-off figures of both levels; E1, E2, T3, R4 and R4b the flow's 
 C4 gives the sign-off figures of both levels; K6 to K17 the flow's figures at the stage named, and K9's, K11's and K17's flat setup on their first route's extraction.
 R10 gives the sign-off figures of both levels, M11 and M12 the router's markers of bank floorplan trials, and K17f the top's sign-off figures of trial K17 after its post-route round.
 C5 gives the sign-off figures of both levels, and K17g the top's sign-off figures of K17f's first route with the port reference chosen on extracted wires.
+C6 gives the sign-off figures of both levels after the register bridge and ``TABLE_BASE`` mends.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst, and the trace of the hand-off model's remaining setup difference at ``scan_in[7]`` in v2_view_tables.rst.
 The global route estimate of C2 and C3 against the extraction of their first routes, with a proposed layer RC, is in rc_correlation.rst.
 
@@ -779,3 +780,25 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - 0 (router)
      - 46,633 (final), 53%
      - k17g_port_reference.rst
+   * - C6 (bank)
+     - ccu_bank, ``make signoff`` from a clean checkout, both levels
+     - 329bf3d (bank inputs the same as 7209156's)
+     - post-route rounds, GDS, views, sign-off (OPEN on the first run)
+     - +20.9 (sign-off)
+     - 0
+     - +6.7 ps (sign-off)
+     - 0
+     - 6
+     - 5,350 (final), 57%
+     - c6_clean_run.rst
+   * - C6 (top)
+     - ccu_top, from the same run, with the register bridge and ``TABLE_BASE`` mends
+     - dcd23aa (layout), 7209156 (sign-off)
+     - post-route rounds, GDS, sign-off (OPEN on the first run), own checks
+     - +13.1 (sign-off)
+     - 0
+     - +9.9 ps (sign-off)
+     - 0
+     - 0 (236 'tool:' DRC markers)
+     - 46,711 (final), 53%
+     - c6_clean_run.rst

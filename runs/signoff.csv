@@ -27,16 +27,16 @@ ccu_top,bench_spread_latency_max,17
 ccu_top,bench_spread_return_rate,0.9963
 ccu_top,bench_window_end_ns,5905.8
 ccu_top,bench_window_start_ns,1105.8
-ccu_top,cell_area_um2,6244.4
+ccu_top,cell_area_um2,6321.06
 ccu_top,core_area_um2,87331.3
 ccu_top,die_area_um2,88638.8
-ccu_top,excepted_endpoints,473
+ccu_top,excepted_endpoints,481
 ccu_top,exceptions,17
-ccu_top,hold_slack_ns,0.009564
+ccu_top,hold_slack_ns,0.009919
 ccu_top,max_delays_ns,1.2
 ccu_top,period_ns,1.2
-ccu_top,power_mw,237.151
-ccu_top,setup_slack_ns,0.018341
-ccu_top,synth_cells,30525
-ccu_top,timed_endpoints,37148
-ccu_top,wire_length_um,397762
+ccu_top,power_mw,238.983
+ccu_top,setup_slack_ns,0.01306
+ccu_top,synth_cells,30502
+ccu_top,timed_endpoints,37168
+ccu_top,wire_length_um,405031

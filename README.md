@@ -4,56 +4,58 @@ The credit cache keeps the end-to-end credit state of one port of an 800G NIC.
 It answers one credit check per cycle from the packet scheduler, applies one credit return per cycle from the receive parser, and keeps a 64-bit record of four 16-bit class counters per 24-bit destination, cached in four 4-way banks of 128 sets and backed by host memory over an AXI4 master.
 It is built for ASAP7 without the SLVT implant at 1.2 ns (833 MHz), as four identical hardened bank partitions (`ccu_bank`) and a top (`ccu_top`), with 23 SRAMs.
 
-**Status: not signed off; release 1.1 is made from the clean run C5 (commit 73f49df), and its verdicts are these.** C5 is `make -j3 signoff` of commit 73f49df on a fresh clone with an empty build folder (record in runs/c5_clean_run.rst). The bank's sign-off is **SIGNOFF OPEN** (27 passed) on six router markers, five at the tag SRAM's north-east corner and one at data SRAM 2's pin edge, none of them a short between nets. The top's sign-off is **SIGNOFF OPEN** (27 passed), open only on the DRC 'tool:' row and on the bank's level. Every other check of both levels passes: setup (bank +20.9 ps, top +18.3 ps), hold (+6.7 and +9.6 ps), clock slew (44.3 and 42.7 ps), signal slew (no pin over 320 ps), routing and LVS of the top, LVS of the bank, IR drop and power. Every own check of `make signoff` passes too, flat timing included: setup +21.1 ps, hold +7.8 ps, clock insertion 399.7 to 468.1 ps and skew 68.5 ps over every sink of both levels. Both release runs end SIGNOFF FAIL (bank 28 passed, failed routing; top 28 passed, failed DRC and levels), since a release run accepts no open item, and the hand-off read-back fails on one comparison with flat timing (below). Main has moved on from C5 in one place: the post-route rounds and the final stage read the constraints after the SPEF, so that the port budgets count from the reference register that sign-off uses (trial K17g, runs/k17g_port_reference.rst, tried on K17f's top only).
+**Status: not signed off; the latest layout is the clean run C6 (commit 7209156), and its verdicts are these.** C6 is `make signoff` on a fresh clone with an empty build folder (record in runs/c6_clean_run.rst), and lays out the two mends of the register logic: the register bridge keeps its held access and its answer through either reset, and `TABLE_BASE` writes are refused while lines of the old table may be valid (doc/interface.rst, Registers and Resets). The bank's sign-off is **SIGNOFF OPEN** (27 passed) on six router markers, five at the tag SRAM's north-east corner and one at data SRAM 2's pin edge, none of them a short between nets; the bank's layout and every figure of it are C5's. The top's sign-off is **SIGNOFF OPEN** (27 passed), open only on the DRC 'tool:' row and on the bank's level. Every other check of both levels passes: setup (bank +20.9 ps, top +13.1 ps), hold (+6.7 and +9.9 ps), clock slew (44.3 and 42.9 ps), signal slew (no pin over 320 ps), routing and LVS of the top, LVS of the bank, IR drop and power. Every own check of `make signoff` passes too, flat timing included: setup +13.1 ps, hold +1.95 ps, clock insertion 400.7 to 485.3 ps and skew 84.6 ps over every sink of both levels. Both release runs of C6 end SIGNOFF FAIL (bank 28 passed, failed routing; top 28 passed, failed DRC and levels), and C6's hand-off read-back fails on one comparison (below). Release 1.1 (run C5, commit 73f49df) is the last release whose documents were written (doc/release.rst, doc/integration.rst); it predates both mends, and C6's views have been written and read back but not yet released.
 
-<img src="runs/img/ccu_top_c5_clock.png" width="520" alt="ccu_top C5, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_c5_clock.png" width="300" alt="ccu_bank C5, final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
+<img src="runs/img/ccu_top_c6_clock.png" width="520" alt="ccu_top C6, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_c5_clock.png" width="300" alt="ccu_bank C5 and C6 (the same layout), final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
 
 ## Targets and results
 
-Figures are from sign-off runs unless a flow stage or an own script is named. SRAM timing and power rest on a typical-only Liberty (derated by 10%) and are estimates. Every figure is C5's (commit 73f49df, runs/c5_clean_run.rst), both levels from one `make -j3 signoff` on a fresh clone with an empty build folder, unless another run is named.
+Figures are from sign-off runs unless a flow stage or an own script is named. SRAM timing and power rest on a typical-only Liberty (derated by 10%) and are estimates. Every figure is C6's (commit 7209156, runs/c6_clean_run.rst), both levels from one `make signoff` on a fresh clone with an empty build folder, unless another run is named.
 
 | Target (the specification's) | Result | Run, commit |
 |---|---|---|
-| check rate, return rate at least 1.0 per cycle | 1.0, 1.0 | bench `workload`, sign-off C5 (both levels) |
-| hit answered within 10 cycles | 9 cycles | bench `workload`, sign-off C5 |
-| random bank spread (review finding DR-1) at least 0.99 | 0.991 checks, 0.996 returns | bench `spread`, sign-off C5 |
-| 1.2 ns at SS, 5% OCV, 36 ps setup uncertainty, `ccu_bank` | +20.9 ps (met), `u_mshr.valid_q[1]_reg` into an MSHR entry gate's enable | [C5](runs/c5_clean_run.rst) |
-| same, `ccu_top` | +18.3 ps (met), `m_axi_wready` into `m_axi_wdata[46]_reg` | [C5](runs/c5_clean_run.rst) |
-| hold at FF, 8 ps uncertainty | bank +6.7 ps, top +9.6 ps, flat +7.8 ps (met) | C5, `make flat-timing` |
-| flat timing over both levels, SS and FF, both modes | func setup +21.1 ps at SS, hold +7.8 ps at FF in both modes, shift setup +329.2 ps at SS (met) | `make flat-timing` on C5 |
-| clock insertion at most 595 ps, skew within 100 ps over every flop and SRAM of both levels | 399.7 to 468.1 ps, skew 68.5 ps (met, and within the round's target of 80 ps), bank pins 167.6 to 168.6 ps within their 200 ps budget | `make flat-timing` on C5 |
-| clock slew within 60 ps at TT; port registers within 60 ps of their mean | bank 44.3 ps, top 42.7 ps (met); port skew at SS 27.7 ps (bank) and 28.1 ps (top) (met) | C5 |
-| zero SLVT instances, Vt mix per level | 0 SLVT; 88.7% LVT and 11.3% RVT (bank), 90.3% and 9.7% (top) in the final netlists | `make vt-mix` on C5 |
-| partition: rectangle, 53% starting utilization, M1 to M5 | 96.8 x 97.2 um core, M1 to M5, die 9,829 um2 (goal at most 9,900) | `make check-floorplan-bank`, sign-off C5 |
-| top: 1.5:1, 52%, channels at most 12 um, M1 to M7, M8/M9 power | 361.8 x 241.4 um core, channels 8.2 and 11.9 um, signals M2 to M7, straps to M9, die 88,639 um2 (goal at most 89,200) | `make check-floorplan-top`, sign-off C5 |
-| static IR drop within 2.5% per rail, both levels added | summed 2.19% on VDD and 1.83% on VSS; top 1.27% and 0.97% (within its 1.5%), bank 0.92% and 0.86% (within its 1.0%) | `make ir-sum` on C5 |
-| bank about 22,000 cells (`MSHR_ENTRIES` 8 to 32) | 21,768 synthesized with 32 entries | C5 |
-| top about 15,000 cells, about 103,000 over all levels | 30,525 synthesized in sign-off's count (the plan's size is now 30,400, doc/plan.rst "Floorplan"); 106,173 over all levels in sign-off's own count (`all_levels_cells`) | C5 |
-| functional and scan shift modes, full scan, clock gating | chains stitched at both levels; a pattern shifted through every chain of the final netlists (bank 2 chains, 2,584 shifts; top 11 chains, 4,357 shifts, the banks as one stage each) | `make scan-shift` on C5 |
-| coverage of lines and branches at least 90% | 100% and 100% at both levels | sign-off C5 |
-| mutants caught (sign-off bars 26 of 30, 14 of 20) | bank 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (doc/mutants.rst) | sign-off C5 |
+| check rate, return rate at least 1.0 per cycle | 1.0, 1.0 | bench `workload`, sign-off C6 (both levels) |
+| hit answered within 10 cycles | 9 cycles | bench `workload`, sign-off C6 |
+| random bank spread (review finding DR-1) at least 0.99 | 0.991 checks, 0.996 returns | bench `spread`, sign-off C6 |
+| 1.2 ns at SS, 5% OCV, 36 ps setup uncertainty, `ccu_bank` | +20.9 ps (met), `u_mshr.valid_q[1]_reg` into an MSHR entry gate's enable | [C6](runs/c6_clean_run.rst) |
+| same, `ccu_top` | +13.1 ps (met), `u_axi_read.beat[68]_reg` into `read_error_dest[1]_reg` | [C6](runs/c6_clean_run.rst) |
+| hold at FF, 8 ps uncertainty | bank +6.7 ps, top +9.9 ps, flat +1.95 ps (met) | C6, `make flat-timing` |
+| flat timing over both levels, SS and FF, both modes | func setup +13.1 ps at SS, hold +1.95 ps at FF in both modes, shift setup +337.3 ps at SS (met) | `make flat-timing` on C6 |
+| clock insertion at most 595 ps, skew within 100 ps over every flop and SRAM of both levels | 400.7 to 485.3 ps, skew 84.6 ps (met, but over the fifth round's target of 80 ps), bank pins 177.6 to 178.0 ps within their 200 ps budget | `make flat-timing` on C6 |
+| clock slew within 60 ps at TT; port registers within 60 ps of their mean | bank 44.3 ps, top 42.9 ps (met); port skew at SS 27.7 ps (bank) and 40.6 ps (top) (met) | C6 |
+| zero SLVT instances, Vt mix per level | 0 SLVT; 88.7% LVT and 11.3% RVT (bank), 90.5% and 9.5% (top) in the final netlists | `make vt-mix` on C6 |
+| partition: rectangle, 53% starting utilization, M1 to M5 | 96.8 x 97.2 um core, M1 to M5, die 9,829 um2 (goal at most 9,900) | `make check-floorplan-bank`, sign-off C6 |
+| top: 1.5:1, 52%, channels at most 12 um, M1 to M7, M8/M9 power | 361.8 x 241.4 um core, channels 8.2 and 11.9 um, signals M2 to M7, straps to M9, die 88,639 um2 (goal at most 89,200) | `make check-floorplan-top`, sign-off C6 |
+| static IR drop within 2.5% per rail, both levels added | summed 2.19% on VDD and 2.05% on VSS; top 1.27% and 1.19% (within its 1.5%), bank 0.92% and 0.86% (within its 1.0%) | `make ir-sum` on C6 |
+| bank about 22,000 cells (`MSHR_ENTRIES` 8 to 32) | 21,768 synthesized with 32 entries | C6 |
+| top about 15,000 cells, about 103,000 over all levels | 30,502 synthesized in sign-off's count (the plan's size is now 30,400, doc/plan.rst "Floorplan"); 106,198 over all levels in sign-off's own count (`all_levels_cells`) | C6 |
+| functional and scan shift modes, full scan, clock gating | chains stitched at both levels; a pattern shifted through every chain of the final netlists (bank 2 chains, 2,584 shifts; top 11 chains, 4,359 shifts, the banks as one stage each) | `make scan-shift` on C6 |
+| coverage of lines and branches at least 90% | 100% and 100% at both levels | sign-off C6 |
+| mutants caught (sign-off bars 26 of 30, 14 of 20) | bank 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (doc/mutants.rst) | sign-off C6 |
 
 ## What is closed and what is open
 
-Done in this pass (runs/c5_clean_run.rst, runs/k17g_port_reference.rst, doc/release.rst):
-- C5: `make -j3 signoff` of the fifth round's head from a fresh clone, 2 h 56 min for make (C4: 4 h 40 min), with a second sign-off of each level on the run's own rows. Against C4 the top's setup went from -3.9 to +18.3 ps and its hold from +2.7 to +9.6 ps, flat timing from four misses to none (insertion 700.5 to 468.1 ps, skew 159.7 to 68.5 ps), and the bank's signal slew pins from 31 to none. The top's post-route round routed 332 nets around its edits and ended at 0 markers in 21.7 minutes (C4: every signal net after a router stop, 470 violations, 93 minutes).
-- Release 1.1 from C5 (doc/release.rst): the hand-off views of both levels with C5's run names and commit, their read-back, the refused spoilt inputs and both release runs.
-- The post-route rounds and the final stage now read the constraints only after the SPEF, since `at_mean_arrival` chooses each port budget's reference register when the constraints are read. Read before it, on bare clock wires, the choice fell 18 ps under the mean at SS, and trial K17f's round then put 34 hold buffers on input nets and missed setup by 15.9 ps at `m_axi_wready`. Trial K17g, the same first route with the change, met that path by 15.0 ps at sign-off with hold at +9.6 ps. It landed after C5 and is not in release 1.1.
+Done in this pass (runs/c6_clean_run.rst):
+- The register bridge's held access and answer have no reset, so an APB access that meets either reset completes normally with its own data or with PSLVERR; before, a core reset could clear the read data that the `pclk` half was about to take, and the read completed without PSLVERR and returned zero. The bench's `reset_core` run sweeps `rst_n` over 110 offsets of an ID read, a `STATUS` read and a refused access; it failed on the RTL before the mend and passes.
+- `TABLE_BASE` writes complete with PSLVERR from the first accepted check or return until an invalidating clean that started after the last one has ended; before, lines of the old table stayed valid after a base change. The bench's `apb` run caches clean and dirty lines, changes the base and checks every record of both tables; it failed before the mend and passes.
+- C6: both levels laid out again from a fresh clone in 141.0 minutes from first start to last verdict, each sign-off OPEN on its first run. It is the first full run in which the post-route rounds and the final stage read the constraints after the SPEF. Against C5 the top's setup went from +18.3 to +13.1 ps, flat hold from +7.8 to +1.95 ps and flat skew from 68.5 to 84.6 ps, all still met.
+- The interface specification's false sentences and gaps were mended (zero demand, write channels, withdrawn offers, register read and write rules, `RD_ERR_DEST`, `IDLE` during a clean, failed clean writes, miss latency, contention and the rate with banks drawn at random).
 
 Open, each with its figure in signoff/pending:
-- Bank markers: C5 left 6 router markers after its round (the first route left 5), five at the tag SRAM's north-east corner against the corner L or the SRAM's pin edge and one at data SRAM 2's pin edge; none is a short between nets, and LVS is clean. R10 (no L) left 12 and 4 shorts, trial M12 (a hard corner band) 4 but broke the n-well taps (runs/round5_markers.rst).
-- The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again in C5 with signoff 1.6d: the same 236 markers at the same pads.
+- Bank markers: C6, as C5, left 6 router markers after its round (the first route left 5), five at the tag SRAM's north-east corner against the corner L or the SRAM's pin edge and one at data SRAM 2's pin edge; none is a short between nets, and LVS is clean. R10 (no L) left 12 and 4 shorts, trial M12 (a hard corner band) 4 but broke the n-well taps (runs/round5_markers.rst).
+- The top's DRC M4.W.3 row is a 'tool:' row: the top's run leaves the register file inside the bank's GDS without the LEF supply bars that the bank's own run draws; the bank's own DRC on the same GDS passes and stands in. Tried again in C6 with signoff 1.6d: the same 236 markers at the same pads.
 - The top's `levels` item is open while the bank's sign-off is.
-- The hand-off read-back (`make handoff-check`) fails on one comparison: its ports session at SS reads the top's worst setup 2.60 ps below flat timing (+18.51 against +21.11 ps, from `m_axi_wready`), since the hand-off SDC counts the input budgets from the register that its constraint script found nearest the mean on the top with the bank's model, and flat timing from one among both levels' registers. Every port arc of the top's model is within 5 ps of flat timing (largest 1.58 ps), and release 1.0's miss at `scan_in[7]` is gone.
-- The top's SS hand-off model gives `clk` a latest rising clock tree path (183.2 ps, the bank pins' arrival) below its earliest (377.6 ps); the TT and FF models are in order. Not traced, and no check reads it.
+- The hand-off read-back of C6 (`make handoff-check`) fails on one comparison: its ports session at FF reads the top's worst hold 6.07 ps above flat timing (+8.02 against +1.95 ps, from `m_axi_wready`), since the hand-off SDC counts the input budgets from the register that its constraint script found nearest the mean on the top with the bank's model, and flat timing from one among both levels' registers. C5's failed the same comparison on setup. Every port arc of the top's model is within 5 ps of flat timing (largest 1.67 ps). C5's SS top model had its latest rising clock tree path below its earliest; C6's models are all in order, and the cause was not traced.
+- Release documents for C6 (doc/release.rst, doc/integration.rst) are not written: both still describe release 1.1 from C5, which predates the two mends. C6's views were written by `make handoff` and read back, and its release runs were made (runs/c6_clean_run.rst).
+- Flat hold margin is +1.95 ps at an input port (`m_axi_wready` into `u_axi_write.wvalid_reg`), counted from flat timing's own reference register; the top's sign-off reads +9.9 ps. Flat skew is 84.6 ps, over the 80 ps that the fifth round aimed at.
+- The `TABLE_BASE` refusal follows an accepted operation by three edges, so a write served within three cycles of an acceptance while enabled would be taken; the specification allows the write only with `CTRL.ENABLE` clear, and no test covers that window. The held access's lost reset (the `presetn` direction) is argued, not shown by a test, since RTL simulation cannot show mixed bits.
 - Mutants that survive the bench: `rtl/ccu_clock_gate.v:9` in the bank and `rtl/ccu_clean_ctrl.v:82` in the top, each argued in doc/mutants.rst as one that no test from the specification can tell from the design.
-- The port reference change (K17g) has not been in a full run, and the bank's rounds take it untried; global routing still chooses the reference on its estimate. A kept build folder redoes both levels from the tree stage.
-- The swap round's own session read -946 ps after its swaps in K17f (and -1,186 ps in K17g) where the next stage reads met; in C5 it swapped nothing. Not traced.
+- The swap round's own session read -946 ps after its swaps in K17f (and -1,186 ps in K17g) where the next stage reads met; in C5 and C6 it swapped nothing. Not traced.
 - The models were written alongside the RTL rather than before it.
 
 ## Release 1.1
 
-Release 1.1 hands chip integration both levels from run C5 (doc/release.rst; views, ports, clock, power and open items in doc/integration.rst).
+Release 1.1, made before the register bridge and `TABLE_BASE` mends, hands chip integration both levels from run C5 (doc/release.rst; views, ports, clock, power and open items in doc/integration.rst).
 
 | | `ccu_bank` | `ccu_top` |
 |---|---|---|
