@@ -457,7 +457,7 @@ Latency and throughput
 A check that hits and meets no contention is answered 9 cycles after the edge that accepted it, so the scheduler samples ``rsp_valid`` high on the ninth rising edge after the one on which it saw ``chk_ready`` and ``chk_valid`` high.
 The block sustains one check and one return per cycle when their destinations are spread over the banks and hit.
 Contention is another operation ahead of the check in its bank's input buffer or another bank's answer ahead of it at the merge.
-With the banks taken in turn the rate is 1.0 and every hit takes 9 cycles; with banks drawn at random the rate is at least 0.99 and a hit is answered within 17 cycles.
+With the banks taken in turn the rate is 1.0 and every hit takes 9 cycles, and with banks drawn at random the rate is at least 0.99.
 A miss without contention is offered on AR 16 cycles after the check was accepted and is answered 16 cycles after its R handshake.
 
 Misses, fills and victims
