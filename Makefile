@@ -17,7 +17,7 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 LEVELS := ccu_bank ccu_top
 
-.PHONY: all tech synth validate early vt-mix vt-mix-case ci ci-signoff signoff FORCE
+.PHONY: all tech synth validate early vt-mix vt-mix-case short-edges-case ci ci-signoff signoff FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -107,6 +107,23 @@ vt-mix-case:
 	@if $(PYTHON) scripts/vt_mix.py bad=tests/cases/vt_mix_slvt.v; then echo "vt-mix-case: vt_mix passed a netlist with SLVT cells"; exit 1; fi
 	@echo "vt-mix-case: the netlist with SLVT cells was refused"
 
+# SHORT EDGES
+# signoff/decks/short_edges.drc runs inside each level's sign-off (decks.own).
+# Here it reads a layout with one gap under the minimum of each class and
+# one with every gap at the minimum, and must mark exactly the former.
+SHORT_EDGES_CASE := $(abspath $(BUILD))/checks/short_edges_case
+short-edges-case: signoff/decks/short_edges.drc tests/cases/short_edges_layout.py scripts/short_edges_case.py
+	@mkdir -p $(SHORT_EDGES_CASE)
+	@for variant in bad at; do \
+		klayout -b -r tests/cases/short_edges_layout.py -rd variant=$$variant -rd out=$(SHORT_EDGES_CASE)/$$variant.gds \
+			> $(SHORT_EDGES_CASE)/$$variant.log 2>&1 || { cat $(SHORT_EDGES_CASE)/$$variant.log; exit 1; }; \
+		rm -f $(SHORT_EDGES_CASE)/$$variant.lyrdb; \
+		klayout -b -r signoff/decks/short_edges.drc -rd input=$(SHORT_EDGES_CASE)/$$variant.gds -rd top_cell=short_edges_case \
+			-rd report=$(SHORT_EDGES_CASE)/$$variant.lyrdb >> $(SHORT_EDGES_CASE)/$$variant.log 2>&1 \
+			|| { cat $(SHORT_EDGES_CASE)/$$variant.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/short_edges_case.py $(SHORT_EDGES_CASE)/bad.lyrdb $(SHORT_EDGES_CASE)/at.lyrdb
+
 # SIGN-OFF
 # The early runs read the bank's placed database, which the flow builds, and
 # the top's synthesized netlist, since the top is not placed in CI.
@@ -161,7 +178,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 SIGNOFF_RECORD ?=
 OWN_CHECKS := flat-timing flat-timing-case ir-sum ir-sum-case scan-shift scan-shift-case \
 	xcheck xcheck-case vt-mix vt-mix-case check-floorplan-bank check-floorplan-top \
-	compare-views compare-views-case
+	compare-views compare-views-case short-edges-case
 FINAL_NETLISTS := $(foreach level,$(LEVELS),VT_MIX_INPUT_$(level)=$(BUILD)/$(level)/final.v)
 # The top's run also reads the bank's final views, which nothing else of
 # the top's chain asks for (run C2's top sign-off started without them).
@@ -195,7 +212,7 @@ ci-coverage: $(foreach level,$(LEVELS),ci-coverage-$(level))
 ci-coverage-%:
 	signoff run signoff/$*.toml -j $(CI_CORES) --only coverage --out $(BUILD)/ci/coverage_$*
 
-ci: vt-mix-case ir-sum-case compare-views-case validate vt-mix ci-signoff ci-mutants ci-coverage ci-flow early xcheck xcheck-case
+ci: vt-mix-case ir-sum-case compare-views-case short-edges-case validate vt-mix ci-signoff ci-mutants ci-coverage ci-flow early xcheck xcheck-case
 	@echo "ci: every item passed"
 
 .PHONY: ci-mutants ci-coverage

@@ -10,6 +10,13 @@ synth = "$layout/synth.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
+# DECKS
+# The flow's deck drops nearly every marker of the M1 to M3 rules on gaps at
+# short edges (tip to side and tip to tip, S.2 to S.5); this deck measures
+# them (items own/short_edges/RULE).
+[decks]
+own = ["signoff/decks/short_edges.drc"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -6,6 +6,13 @@ synth = "build/ccu_top/synth.v"
 odb = "build/ccu_top/final.odb"
 gds = "build/ccu_top/final.gds"
 
+# DECKS
+# The flow's deck drops nearly every marker of the M1 to M3 rules on gaps at
+# short edges (tip to side and tip to tip, S.2 to S.5); this deck measures
+# them (items own/short_edges/RULE).
+[decks]
+own = ["signoff/decks/short_edges.drc"]
+
 # MODES
 [[mode]]
 name = "func"

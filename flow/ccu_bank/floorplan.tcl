@@ -84,10 +84,9 @@ set band [expr {$die_x1 / 8}]
 set m5_pitch [ord::dbu_to_microns [[$tech findLayer M5] getPitch]]
 set m5_offset [ord::dbu_to_microns [[$tech findLayer M5] getOffset]]
 set clk_x [expr {round(($middle - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset}]
-# Runs R4 and R5 drew clk 0.048 um wide, an even multiple of the M5 minimum
-# width (M5.W.3), with signal pins two tracks away (M5 spacing markers). It
-# is now drawn at the minimum width, and the other pins keep a micron clear
-# on each side.
+# clk is drawn at the minimum M5 width, since an M5 shape may not be an even
+# multiple of it wide (M5.W.3), and the other pins keep a micron clear on
+# each side.
 set clk_width [ord::dbu_to_microns [[$tech findLayer M5] getWidth]]
 place_pin -pin_name clk -layer $pin_layer_v -location [list $clk_x $die_y1] -pin_size [list $clk_width 0.192] -force_to_die_boundary
 set clk_clear 1.0

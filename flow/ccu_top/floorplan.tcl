@@ -86,7 +86,10 @@ set m5_pitch [ord::dbu_to_microns [[$tech findLayer M5] getPitch]]
 set m5_offset [ord::dbu_to_microns [[$tech findLayer M5] getOffset]]
 set centre_x [expr {($cluster_x + $cluster_x1) / 2}]
 set clk_x [expr {round(($centre_x - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset}]
-place_pin -pin_name clk -layer $pin_layer_v -location [list $clk_x 0] -pin_size {0.048 0.192} -force_to_die_boundary
+# clk is drawn at the minimum M5 width, since an M5 shape may not be an even
+# multiple of it wide (M5.W.3).
+set clk_width [ord::dbu_to_microns [[$tech findLayer M5] getWidth]]
+place_pin -pin_name clk -layer $pin_layer_v -location [list $clk_x 0] -pin_size [list $clk_width 0.192] -force_to_die_boundary
 
 set_io_pin_constraint -pin_names [port_names {chk_* rsp_*}] -region left:*
 set_io_pin_constraint -pin_names [port_names {ret_*}] -region bottom:$core_x0-[expr {$cluster_x - 2}]
