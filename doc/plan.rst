@@ -775,7 +775,7 @@ About 15 um remain above and below the cluster for the top's own routing and the
 Clock tree
 ----------
 
-``clk`` enters the top on the south edge at the cluster's centre line.
+``clk`` enters the top on the south edge at the cluster's centre line, drawn at the M5 minimum width as in the bank (M5.W.3).
 It reaches three kinds of sinks: the flops and SRAMs inside the four banks, behind each bank's ``clk`` pin, the top's own flops and three SRAMs, and the top's flops behind its 160 clock gates (one for each of the 32 message buffer entries and one for each of the 128 AXI read IDs).
 Clock buffers are LVT, because SLVT is not available.
 

@@ -15,6 +15,7 @@ C4 gives the sign-off figures of both levels; K6 to K17 the flow's figures at th
 R10 gives the sign-off figures of both levels, M11 and M12 the router's markers of bank floorplan trials, and K17f the top's sign-off figures of trial K17 after its post-route round.
 C5 gives the sign-off figures of both levels, and K17g the top's sign-off figures of K17f's first route with the port reference chosen on extracted wires.
 C6 gives the sign-off figures of both levels after the register bridge and ``TABLE_BASE`` mends.
+C7 gives the sign-off figures of both levels with the top's clock pin at the M5 minimum width and the gaps at short edges measured.
 The check of the bank's timing views against flat timing is in v1_bank_views.rst, and the trace of the hand-off model's remaining setup difference at ``scan_in[7]`` in v2_view_tables.rst.
 The global route estimate of C2 and C3 against the extraction of their first routes, with a proposed layer RC, is in rc_correlation.rst.
 
@@ -802,3 +803,25 @@ The global route estimate of C2 and C3 against the extraction of their first rou
      - 0 (236 'tool:' DRC markers)
      - 46,711 (final), 53%
      - c6_clean_run.rst
+   * - C7 (bank)
+     - ccu_bank, ``make`` from an empty build folder, both levels
+     - 37622b8
+     - post-route rounds, GDS, views, sign-off (OPEN on the first run)
+     - +13.7 (sign-off)
+     - 0
+     - +10.1 ps (sign-off)
+     - 0
+     - 3 (router); 7,746 M1 gaps at short edges (own deck)
+     - 5,353 (final), 57%
+     - c7_clean_run.rst
+   * - C7 (top)
+     - ccu_top, from the same run, clock pin at the M5 minimum width
+     - 37622b8
+     - post-route rounds, GDS, sign-off (OPEN on the first run), own checks
+     - +14.5 (sign-off)
+     - 0
+     - +8.0 ps (sign-off)
+     - 0
+     - 0 (236 'tool:' DRC markers); 42,842 M1 gaps at short edges (own deck, banks included)
+     - 46,712 (final), 53%
+     - c7_clean_run.rst
