@@ -4,7 +4,7 @@ C7: the top's clock pin at the M5 minimum width, and the gaps at short edges mea
 C7 lays out both levels again from an empty build folder with commit 37622b8, on the 15-core, 47 GiB build machine, started at 21:05 UTC.
 It changes two things against C6:
 
-- The top's ``clk`` pin is drawn at the M5 minimum width (0.024 um). C6 drew it 0.048 um wide, an even multiple of that width, which breaks M5.W.3 at (162.684, 0.192) um; sign-off's DRC reads 185 of the top's 925 windows of 10 um, and its default draw does not cover that place.
+- The top's ``clk`` pin is drawn at the M5 minimum width (0.024 um). C6 drew it 0.048 um wide, an even multiple of that width, which breaks M5.W.3 at (162.684, 0.192) um; sign-off's DRC reads 185 of the top's 925 windows of 10 um, and none of the 185 windows of C7's own sign-off holds that place (read from the window GDS files in build/signoff/ccu_top/drc).
 - signoff/decks/short_edges.drc measures the gaps at the short edges of M1 to M3 (tip to side and tip to tip, rules S.2 to S.5 of the kit's design rule manual, table 3.12.1) and runs in both sign-offs through ``decks.own``.
 
 Nothing else changed in the RTL, the constraints or the flow; the bank's floorplan script differs from C6's in a comment only.
@@ -189,7 +189,7 @@ Flat timing's worst hold path runs from ``chk_demand[10]`` into ``chk_skid_data[
 The clock runs from 400.9 to 487.3 ps over 28,794 sinks, a skew of 86.4 ps (C6: 84.6 ps), and the bank pins are reached at 176.2 to 176.8 ps, within their 200 ps budget.
 
 The other own checks: ``make ir-sum`` 2.19% on VDD and 2.055% on VSS (bank 0.92% and 0.86%, top 1.27% and 1.19%); ``make scan-shift`` shifted a pattern through every chain of the final netlists (bank 2 chains, 2,584 shifts; top 11 chains, 4,359 shifts); ``make vt-mix`` no SLVT instance, 88.5% LVT in the bank and 90.4% in the top; ``make xcheck``, both floorplan checks and every refused-input case passed, ``make short-edges-case`` among them.
-``make compare-views``: largest +32.8 ps (SS setup at ``fill_data[0]``; C6: +1.4 ps), since this bank's round changed 75 nets where C6's changed 56.
+``make compare-views``: largest +32.8 ps (SS setup at ``fill_data[0]``; C6: +1.4 ps); this bank's round changed 75 nets and C6's 56, and the difference was not traced further.
 
 No hand-off views and no release run were made from C7.
 
@@ -199,6 +199,6 @@ What failed or went unchecked
 - The bank is OPEN on its three router markers and its three M1 short-edge rows, the top on the DRC 'tool:' row, its three M1 short-edge rows and the bank's level.
 - The M1 short-edge markers (7,746 in the bank, 42,842 in the top with its banks) are not mended: they come from where the router lands V1 on the kit's pins.
 - The deck measures M1 to M3 only; the tip-to-tip rules of M4 to M7 on adjacent tracks (S.3 and S.4) are in the flow's deck, where sign-off counts them among the rules that stock blocks break and does not judge them.
-- The bank's layout differs from C6's with the same inputs, from global routing on; not traced.
+- The bank's layout differs from C6's, though its inputs differ in a comment only, from global routing on; not traced.
 - Flat hold is +1.74 ps and flat skew 86.4 ps (over the 80 ps that the fifth round aimed at, within the 100 ps limit).
 - C7 ran in the work tree, not in a fresh clone, and the bank's first start was stopped and restarted.

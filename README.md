@@ -6,7 +6,7 @@ It is built for ASAP7 without the SLVT implant at 1.2 ns (833 MHz), as four iden
 
 **Status: not signed off; the latest layout is run C7 (commit 37622b8), and its verdicts are these.** C7 is `make` of both levels from an empty build folder in the work tree (record in runs/c7_clean_run.rst). It draws the top's clock pin at the M5 minimum width (M5.W.3) and measures the gaps at the short edges of M1 to M3 in both sign-offs with an own deck (below). The bank's sign-off is **SIGNOFF OPEN** (26 passed) on three router markers at the tag SRAM's north-east corner, none of them a short between nets, and on 7,746 M1 gaps at short edges. The top's sign-off is **SIGNOFF OPEN** (27 passed) on the DRC 'tool:' row, on 42,842 M1 gaps at short edges (30,984 of them in the four banks) and on the bank's level. Every M1 gap lies within 30 nm of a V1 pad that the router put on a kit cell's pin; there is none on M2 or M3. Every other check of both levels passes: setup (bank +13.7 ps, top +14.5 ps), hold (+10.1 and +8.0 ps), clock slew (39.2 and 43.3 ps), signal slew (no pin over 320 ps), routing and LVS of the top, LVS of the bank, IR drop and power. Every own check of `make signoff` passes too, flat timing included: setup +14.5 ps, hold +1.74 ps, clock insertion 400.9 to 487.3 ps and skew 86.4 ps over every sink of both levels. No hand-off views and no release run were made from C7. Release 1.1 (run C5, commit 73f49df) is the last release whose documents were written (doc/release.rst, doc/integration.rst); it predates the register logic mends of C6 and the clock pin of C7.
 
-<img src="runs/img/ccu_top_c6_clock.png" width="520" alt="ccu_top C6, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_c5_clock.png" width="300" alt="ccu_bank C5 and C6 (the same layout), final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
+<img src="runs/img/ccu_top_c7_clock.png" width="520" alt="ccu_top C7, final: cells, banks, SRAMs and the clock tree, supply and signal wiring hidden"> <img src="runs/img/ccu_bank_c7_clock.png" width="300" alt="ccu_bank C7, final: cells, SRAMs and the clock tree, supply and signal wiring hidden">
 
 ## Targets and results
 
